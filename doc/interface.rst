@@ -1,0 +1,441 @@
+Wicket-QSCH interface
+=====================
+
+Wicket-QSCH takes queue updates and configuration packets from the submission-queue manager on a 64-bit ingress stream, and returns commands to fetch and configuration read data to the command engine on a 48-bit dispatch stream. This document gives everything that can be seen at the block's ports and registers. The partition ports of ``qsch_slice`` are given at the end, because each slice is hardened and signed off alone.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.111 ns
+   * - ``clk_ref``
+     - in
+     - 1
+     -
+     - time-base clock, 10 ns, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asynchronous assertion
+   * - ``rst_ref_n``
+     - in
+     - 1
+     - async
+     - time-base reset, active low, asynchronous assertion
+   * - ``ingress_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - ingress beat valid
+   * - ``ingress_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - ingress beat accepted when high together with ``ingress_valid``
+   * - ``ingress_data``
+     - in
+     - 64
+     - ``clk_core``
+     - ingress beat
+   * - ``dispatch_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - dispatch record valid
+   * - ``dispatch_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - dispatch record taken when high together with ``dispatch_valid``
+   * - ``dispatch_data``
+     - out
+     - 48
+     - ``clk_core``
+     - dispatch record
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_core``
+     - scan shift enable, also the clock gates' test enable. Held low in functional mode
+   * - ``scan_in``
+     - in
+     - 20
+     - ``clk_core``, ``clk_ref``
+     - scan chain inputs. Chains 0 to 15 are the slice chains, 16 to 18 the top's core chains, 19 the time-base chain
+   * - ``scan_out``
+     - out
+     - 20
+     - ``clk_core``, ``clk_ref``
+     - scan chain outputs, low in the RTL until scan insertion
+
+Both streams follow the usual valid/ready rules. A transfer takes place at a rising edge of ``clk_core`` where valid and ready are both high. Once ``dispatch_valid`` is high it stays high, with ``dispatch_data`` unchanged, until the record is taken. ``ingress_valid`` may fall without a transfer. ``ingress_ready`` and ``dispatch_valid`` come straight from registers, and ``ingress_valid``, ``ingress_data`` and ``dispatch_ready`` go only to registers.
+
+Units and sizes
+---------------
+
+A command length counts in units of 64 bytes. The longest command is 2,047 units (131,008 bytes), called one maximum command below. A length of 0 is legal and is charged as one operation and no bytes. A tick is one period of ``clk_ref`` (10 ns), and ``now`` is the block's 16-bit tick count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - queues
+     - 4,096, in four slices of 1,024. Queue ``q`` lives in slice ``q[11:10]``
+   * - tenants
+     - 256
+   * - namespace groups per slice (``NUM_GROUPS``)
+     - 64
+   * - slice pull latency, pull to response at the slice ports
+     - 9 cycles
+   * - tenant overshoot bound
+     - 16 commands
+   * - minimum tenant quantum
+     - 32,752 units (16 maximum commands)
+   * - minimum group quantum
+     - 2,047 units (one maximum command)
+
+Ingress beats
+-------------
+
+Bits 63 to 60 of a beat hold its opcode. Fields not listed are ignored. A beat with any other opcode is accepted and dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Beat
+     - Fields
+   * - ``0x1``
+     - queue update
+     - ``[43:32]`` queue, ``[10:0]`` head-command length
+   * - ``0x2``
+     - configuration write
+     - ``[51:32]`` address, ``[31:0]`` data
+   * - ``0x3``
+     - configuration read
+     - ``[51:32]`` address, ``[7:0]`` tag
+
+A queue update tells the block that the queue holds a command at its head, of the given length. The manager sends one when a queue turns non-empty, and one after each dispatch record of a queue that still holds commands.
+
+Dispatch records
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits ``[47:46]``
+     - Record
+     - Fields
+   * - ``01``
+     - command
+     - ``[43:32]`` queue, ``[31:24]`` tenant, ``[10:0]`` length
+   * - ``10``
+     - configuration read response
+     - ``[39:32]`` tag, ``[31:0]`` data
+
+All other bits of a record are zero. A command record names a queue that was pending, with the head length that its last update gave and the tenant that owned its namespace group when it was pulled. Its pending state ends with the record, so the queue is not dispatched again before a new update.
+
+Read responses leave in the order of their reads. Commands and read responses share the stream, and a read response can leave ahead of commands that were pulled before the read was decoded, but never ahead of a command pulled before the read was issued to its target.
+
+Scheduling
+----------
+
+Every queue belongs to one namespace group of its slice, and every group to one tenant, its owner. A queue is pending from its update until its dispatch record. A pending queue stands on its group's ready list, is in flight between its pull and its verdict, or is parked after a refusal.
+
+Each cycle the top offers the pull slot to one slice in rotation (slice 0, 1, 2, 3, 0 and so on). It picks one tenant with work in that slice by deficit round robin over the tenants, and pulls a command of that tenant from the slice. The slice picks one of the tenant's groups by deficit round robin over its groups, pops the head queue of that group's ready list, and meters it. An admitted queue is dispatched. A refused queue is parked, and the pull returns nothing.
+
+Tenant pick
+~~~~~~~~~~~
+
+A tenant can be picked in the slot of slice ``s`` when its work bit from slice ``s`` is set, it is in profile, it has a positive deficit or a pending quantum, and the dispatch queue has room for the response. Among those, the first tenant after the one last picked in that slot is taken, in increasing tenant number with wrap-around. When tenants with work in slice ``s`` are in profile but none of them has a positive deficit or a pending quantum, a new round starts for that slot. Each of those tenants gets a pending quantum, and the pick is made from them in the same cycle.
+
+A charge of tenant ``t`` for a command of length ``L`` is made when the command is dispatched:
+
+1. Its buckets are refilled (see Token buckets).
+2. A pending quantum is added to its deficit and cleared.
+3. If no slice reports work for ``t``, its deficit is set to zero.
+4. ``L`` is taken from its deficit, ``L`` units from its byte bucket and one operation from its operations bucket.
+5. Its flags are set again: in profile when both buckets are positive (or unmetered), positive deficit when the deficit is above zero.
+
+A tenant whose buckets are refilled while it is not charged is put back in profile within 600 cycles of the tick at which both buckets turn positive. A tenant can be picked again before its earlier charges land, so it can overshoot its profile and its deficit by at most 16 commands (the overshoot bound). The tenant quantum is clamped to at least 16 maximum commands, so that one quantum always clears the debt of one round.
+
+Group pick
+~~~~~~~~~~
+
+A pull for tenant ``t`` considers the groups that ``t`` owns and whose ready lists are not empty. If one of them has a positive deficit, the first such group after the group last picked in the slice, in increasing group number with wrap-around, is taken. If none has a positive deficit, every one of them gets its quantum added to its deficit, and the first of them after the group last picked is taken. If ``t`` owns no group with a non-empty list, the pull misses. A dispatched command's length is taken from its group's deficit. A group's deficit is set to zero when its list turns empty. Each pick sees the charges of every earlier pull of the slice.
+
+Ready lists and parking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An update of a queue that is not pending appends it to the tail of its group's list. The pull pops the head. A refused queue leaves its list and its tenant's work, and is parked until the tick at which its refill covers its shortfall. It is then appended again, no later than twice its wait plus 64 ticks after the refusal and no earlier than the wait itself, or after 1,024 ticks where the wait is longer. When due re-appends and updates both wait at a slice, they are taken in turn.
+
+Work vector
+~~~~~~~~~~~
+
+Bit ``t`` of a slice's work vector is set while some group owned by ``t`` has a non-empty ready list and the slice is enabled. Parked and in-flight queues set no bit.
+
+Token buckets
+-------------
+
+Each queue and each tenant has an operations bucket and a byte bucket, with a refill stamp. Both buckets are signed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Byte bucket
+     - Operations bucket
+     - Stamp
+   * - queue
+     - 24 bits, LSB 1/256 unit, depth 4,096 units
+     - 14 bits, LSB 1/256 operation, depth 16 operations
+     - 16 bits
+   * - tenant
+     - 20 bits, LSB 1/16 unit, depth 16,384 units
+     - 12 bits, LSB 1/16 operation, depth 64 operations
+     - 12 bits, with a saturating wrap count of 7 bits in flops
+
+A rate code ``c`` has 7 bits. Code 0 means unmetered: the bucket is neither refilled, checked nor charged, and counts as positive. Any other code adds ``c[3:0] << c[6:4]`` LSBs of its bucket per tick.
+
+A refill at tick ``now`` computes the elapsed ticks ``e = (now - stamp) mod 2^16`` for a queue. For a tenant, ``e`` is the wrap count times 4,096 plus ``(now - stamp) mod 4,096``, at most 2^19 - 1. Each bucket becomes ``min(bucket + e * rate, depth)``, unless it already exceeds ``depth``, and the stamp becomes ``now``. Every read-modify-write of a queue's state word refills and restamps it, and the slice refreshes every idle queue at least once in 2^15 ticks, so ``e`` never wraps. The tenant wrap count is kept by the tenant sweep, which visits every tenant at least once in 2,048 ticks, and is cleared by a charge.
+
+A queue is admitted when its operations bucket holds at least one operation and its byte bucket holds at least its head length. An admitted queue is charged one operation and its length in units. The charge is seen by the next access to the same state word, however soon it follows.
+
+Configuration
+-------------
+
+A configuration address has 20 bits. Bits 19 to 16 select the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``addr[19:16]``
+     - Target
+   * - ``0x0``
+     - top registers
+   * - ``0x1``
+     - tenant table
+   * - ``0x4`` to ``0x7``
+     - slice 0 to 3, with ``addr[15:0]`` as the slice address
+
+Reads of an address that holds nothing return 0, and writes to it are dropped. A read response carries the read's tag.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x00000``
+     - ``ID``
+     - RO
+     - ``0x51534348``
+   * - ``0x00001``
+     - ``STATUS``
+     - RO
+     - ``[0]`` initialization done, ``[1]`` time base counting
+   * - ``0x00002``
+     - ``NOW``
+     - RO
+     - ``[15:0]`` ``now``
+
+Tenant table
+~~~~~~~~~~~~
+
+The tenant table of tenant ``t`` starts at ``0x10000 + 4t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0
+     - ``TENANT_RATE``
+     - RW
+     - ``[6:0]`` operations rate code, ``[13:7]`` byte rate code, ``[31:14]`` quantum in units (writes below 32,752 are clamped to 32,752)
+   * - 1
+     - ``TENANT_BUCKETS``
+     - RO
+     - ``[19:0]`` byte bucket, ``[31:20]`` operations bucket, as stored
+   * - 2
+     - ``TENANT_DEFICIT``
+     - RO
+     - ``[11:0]`` stamp, ``[31:12]`` deficit (signed), as stored
+   * - 3
+     - ``TENANT_FLAGS``
+     - RO
+     - ``[0]`` in profile, ``[1]`` positive deficit, ``[2]`` pending quantum
+
+A write of ``TENANT_RATE`` refills the tenant's buckets at the old rates and restamps them before the new rates apply. Reset leaves every tenant unmetered, with a zero deficit and the minimum quantum.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+Slice addresses are 16 bits. ``q`` is the queue number within the slice and ``g`` the group number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x0000 + q``
+     - ``QUEUE_PARAM``
+     - RW
+     - ``[6:0]`` operations rate code, ``[13:7]`` byte rate code, ``[20:14]`` group, ``[31:21]`` head length (read only)
+   * - ``0x0800 + 2q``
+     - ``QUEUE_STATE_LO``
+     - RO
+     - bits 31 to 0 of the state word
+   * - ``0x0801 + 2q``
+     - ``QUEUE_STATE_HI``
+     - RO
+     - bits 63 to 32 of the state word
+   * - ``0x1000 + 2g``
+     - ``GROUP_CONFIG``
+     - RW
+     - ``[7:0]`` owner tenant, ``[19:8]`` quantum in units (writes below 2,047 are clamped to 2,047)
+   * - ``0x1001 + 2g``
+     - ``GROUP_STATE``
+     - RO
+     - ``[15:0]`` deficit (signed), ``[26:16]`` ready-list count
+   * - ``0x2000``
+     - ``SLICE_CONTROL``
+     - RW
+     - ``[0]`` enable (reset 1). Bits 31 to 1 are reserved, read as 0
+   * - ``0x2001``
+     - ``SLICE_STATUS``
+     - RO, W1C
+     - ``[0]`` initialization done (RO), ``[1]`` group code refused (write 1 to clear)
+
+The state word holds ``[23:0]`` byte bucket, ``[37:24]`` operations bucket, ``[53:38]`` stamp and ``[63:54]`` ready-list link. It reads as stored, without a refill.
+
+A ``QUEUE_PARAM`` write whose group is ``NUM_GROUPS`` or above is refused whole: no field changes and ``SLICE_STATUS[1]`` is set. Group registers of a group at ``NUM_GROUPS`` or above read as 0 and drop writes. While ``SLICE_CONTROL[0]`` is low, the slice's work vector is zero and its pulls miss, and updates are still taken. Reset leaves every queue unmetered in group 0, and every group owned by tenant 0 with the minimum quantum.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - update of a pending queue, listed or parked
+     - the head length is replaced, and the queue keeps its place
+   * - update of a queue in flight
+     - waits for the verdict, then acts as an update of a queue that is pending (after a refusal) or not pending (after a dispatch)
+   * - ``QUEUE_PARAM`` write and update of one queue
+     - both land, in either order
+   * - ``QUEUE_PARAM`` write of a listed or parked queue's group
+     - takes effect at the queue's next append
+   * - ``QUEUE_PARAM`` write of a rate while the queue is in flight
+     - the verdict uses the old or the new rate, in either order
+   * - back-to-back charges of one queue or one tenant
+     - each sees the one before it
+   * - ``GROUP_CONFIG`` owner write under traffic
+     - a pull issued before the write lands can still take the group's queue, charged to the old owner. Both tenants' work bits are recomputed
+   * - pull for a tenant whose work has gone
+     - misses, and changes nothing
+   * - configuration read of a state word during traffic
+     - returns the word before or after a concurrent write
+   * - configuration write of tenant rates during a charge of that tenant
+     - the charge uses the old or the new rates, in either order
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``rst_core_n``
+     - 8 cycles of ``clk_core``
+     - Clears every core register, the configuration and, by an initialization pass of 260 cycles or less after release, every memory. ``now`` restarts at 0. ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion, and the logic behind it is reset one edge later, so no beat is taken by logic in reset. ``dispatch_valid`` falls by the second edge. ``ingress_ready`` rises when initialization ends.
+   * - ``rst_ref_n``
+     - 4 cycles of ``clk_ref``
+     - Stops and clears the time-base counter. ``now`` stands still from at most two ticks after the assertion until the counter runs again, and never jumps or goes back. Traffic goes on.
+
+With both asserted together, the core reset's effect applies and ``now`` restarts at 0 when the time base runs again.
+
+Slice partition ports
+---------------------
+
+Every port is registered inside the slice, and every output is registered again at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's synchronizer
+   * - ``slice_id``
+     - in
+     - 2
+     - tied at the top
+   * - ``now``
+     - in
+     - 16
+     - tick count
+   * - ``pull_valid``, ``pull_tenant``
+     - in
+     - 1, 8
+     - pull for a tenant
+   * - ``resp_valid``, ``resp_hit``, ``resp_queue``, ``resp_length``
+     - out
+     - 1, 1, 10, 11
+     - response, exactly 9 cycles after the pull. ``resp_hit`` low means no command
+   * - ``upd_valid``, ``upd_ready``, ``upd_queue``, ``upd_length``
+     - in, out, in, in
+     - 1, 1, 10, 11
+     - queue update, at most one taken per frame
+   * - ``cfg_valid``, ``cfg_ready``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in, out, in, in, in
+     - 1, 1, 1, 16, 32
+     - configuration access
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - read data, exactly 9 cycles after the read is taken
+   * - ``work``
+     - out
+     - 256
+     - work vector
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan, outputs low until insertion
+
+The slice runs a frame of four cycles. Its phase counter is cleared by ``rst_n`` to ``(4 - slice_id) mod 4`` and counts up by one each cycle. The top keeps a copy of each counter, and ``pull_valid`` and ``cfg_valid`` are high only in phase 0, and never together. A read is always taken. A write is taken when ``cfg_ready`` is high, and otherwise offered again at the next phase 0.
