@@ -160,7 +160,7 @@ Each cycle the top offers the pull slot to one slice in rotation (slice 0, 1, 2,
 Tenant pick
 ~~~~~~~~~~~
 
-A tenant can be picked in the slot of slice ``s`` when its work bit from slice ``s`` is set, it is in profile, it has a positive deficit or a pending quantum, and the dispatch queue has room for the response. Among those, the first tenant after the one last picked in that slot is taken, in increasing tenant number with wrap-around. When tenants with work in slice ``s`` are in profile but none of them has a positive deficit or a pending quantum, a new round starts for that slot. Each of those tenants gets a pending quantum, and the pick is made from them in the same cycle.
+A tenant can be picked in the slot of slice ``s`` when its work bit from slice ``s`` is set, it is in profile, it has a positive deficit or a pending quantum, and the dispatch queue has room for the response. Among those, the first tenant after the one last picked in that slot is taken, in increasing tenant number with wrap-around. After reset each slot's search starts at tenant 0. When tenants with work in slice ``s`` are in profile but none of them has a positive deficit or a pending quantum, a new round starts for that slot. Each of those tenants gets a pending quantum, and the pick is made from them in the same cycle.
 
 A charge of tenant ``t`` for a command of length ``L`` is made when the command is dispatched:
 
@@ -175,12 +175,12 @@ A tenant whose buckets are refilled while it is not charged is put back in profi
 Group pick
 ~~~~~~~~~~
 
-A pull for tenant ``t`` considers the groups that ``t`` owns and whose ready lists are not empty. If one of them has a positive deficit, the first such group after the group last picked in the slice, in increasing group number with wrap-around, is taken. If none has a positive deficit, every one of them gets its quantum added to its deficit, and the first of them after the group last picked is taken. If ``t`` owns no group with a non-empty list, the pull misses. A dispatched command's length is taken from its group's deficit. A group's deficit is set to zero when its list turns empty. Each pick sees the charges of every earlier pull of the slice.
+A pull for tenant ``t`` considers the groups that ``t`` owns and whose ready lists are not empty. If one of them has a positive deficit, the first such group after the group last picked in the slice, in increasing group number with wrap-around, is taken. If none has a positive deficit, every one of them gets its quantum added to its deficit, and the first of them after the group last picked is taken. If ``t`` owns no group with a non-empty list, the pull misses. A dispatched command's length is taken from its group's deficit. A group's deficit is zero while its list is empty, so the charge of a command that emptied its list leaves it at zero. Each pick sees the charges of every pull made two frames (eight cycles) or more before it, and every replenish and pop. The charge of the pull one frame earlier can come too late, so a group can be taken once more on a deficit that this charge would have made non-positive. After reset the search starts at group 0.
 
 Ready lists and parking
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An update of a queue that is not pending appends it to the tail of its group's list. The pull pops the head. A refused queue leaves its list and its tenant's work, and is parked until the tick at which its refill covers its shortfall. It is then appended again, no later than twice its wait plus 64 ticks after the refusal and no earlier than the wait itself, or after 1,024 ticks where the wait is longer. When due re-appends and updates both wait at a slice, they are taken in turn.
+An update of a queue that is not pending appends it to the tail of its group's list. The pull pops the head. A refused queue leaves its list and its tenant's work, and is parked until the tick at which its refill covers its shortfall. With ``w`` the wait, or 1,024 ticks where the wait is longer or the rate never covers the shortfall, the queue is appended again between ``w`` and ``2w + 64`` ticks after the refusal. The upper bound holds while no more queues fall due within 32 ticks than the update port can take in that time (about 36 when updates arrive every frame). When due re-appends and updates both wait at a slice, they are taken in turn.
 
 Work vector
 ~~~~~~~~~~~
@@ -210,7 +210,7 @@ Each queue and each tenant has an operations bucket and a byte bucket, with a re
 
 A rate code ``c`` has 7 bits. Code 0 means unmetered: the bucket is neither refilled, checked nor charged, and counts as positive. Any other code adds ``c[3:0] << c[6:4]`` LSBs of its bucket per tick.
 
-A refill at tick ``now`` computes the elapsed ticks ``e = (now - stamp) mod 2^16`` for a queue. For a tenant, ``e`` is the wrap count times 4,096 plus ``(now - stamp) mod 4,096``, at most 2^19 - 1. Each bucket becomes ``min(bucket + e * rate, depth)``, unless it already exceeds ``depth``, and the stamp becomes ``now``. Every read-modify-write of a queue's state word refills and restamps it, and the slice refreshes every idle queue at least once in 2^15 ticks, so ``e`` never wraps. The tenant wrap count is kept by the tenant sweep, which visits every tenant at least once in 2,048 ticks, and is cleared by a charge.
+A refill at tick ``now`` computes the elapsed ticks ``e = (now - stamp) mod 2^16`` for a queue. For a tenant, ``e`` is the wrap count times 4,096 plus ``(now - stamp) mod 4,096``, at most 2^19 - 1. Each bucket becomes ``min(bucket + e * rate, depth)``, unless it already exceeds ``depth``, and the stamp becomes ``now``. A dispatch write and a scrub write of a queue's state word refill and restamp it. A write of the link alone keeps the buckets and stamp, because refills compose exactly. The slice refreshes every idle queue at least once in 2^15 ticks, so ``e`` never wraps. The tenant wrap count is kept by the tenant sweep, which visits every tenant at least once in 2,048 ticks, and is cleared by a charge.
 
 A queue is admitted when its operations bucket holds at least one operation and its byte bucket holds at least its head length. An admitted queue is charged one operation and its length in units. The charge is seen by the next access to the same state word, however soon it follows.
 
@@ -322,7 +322,7 @@ Slice addresses are 16 bits. ``q`` is the queue number within the slice and ``g`
    * - ``0x2000``
      - ``SLICE_CONTROL``
      - RW
-     - ``[0]`` enable (reset 1). Bits 31 to 1 are reserved, read as 0
+     - ``[0]`` enable (reset 1). Bits 31 to 1 are reserved and read as 0 in the base revision. The ECO revision adds ``[1]``, admit while the byte bucket is positive (reset 0)
    * - ``0x2001``
      - ``SLICE_STATUS``
      - RO, W1C
@@ -350,6 +350,8 @@ Requests that meet
      - takes effect at the queue's next append
    * - ``QUEUE_PARAM`` write of a rate while the queue is in flight
      - the verdict uses the old or the new rate, in either order
+   * - ``QUEUE_PARAM`` write of a rate
+     - no refill at the old rate is made first, so the new rate applies back to the word's last refill
    * - back-to-back charges of one queue or one tenant
      - each sees the one before it
    * - ``GROUP_CONFIG`` owner write under traffic

@@ -1,0 +1,129 @@
+Wicket-QSCH design review
+=========================
+
+Before design work the plan was reviewed by working concrete cases through it and recomputing its budgets. Every finding below was shown with a failing case, and the plan was fixed before the specification was written. D1 to D11 are serious and D12 to D14 minor. The runs named are those of the verification plan in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A group holds one queue, which is popped in the frame in which a second queue of the group is appended. The second queue is linked behind the popped one, or the pop follows a stale link into another list, and a queue is lost with its tenant's work bit left set.
+     - serious
+     - The update reads its group one frame ahead, the pop is applied before the append, an append to an emptied list needs no link access, and a link in flight is forwarded to the pop.
+     - ``test=lists``
+   * - D2
+     - A refused queue rejoined its list at once, so with half the queues of a slice throttled every other pull missed, and its re-append took the frame's link slot and stalled the ingress.
+     - serious
+     - A refused queue is parked until its refill covers the shortfall and then re-appended through the update port. The work vector shows admissible work only.
+     - ``test=single_slice``
+   * - D3
+     - A group whose quantum is smaller than its commands needed several pulls in a row to replenish, and empty groups replenished with the rest until their deficits wrapped.
+     - serious
+     - Group quanta are clamped to one maximum command, only non-empty groups are replenished, and a group's deficit is cleared when its list empties.
+     - ``test=deficits``
+   * - D4
+     - A loaded tenant waited for the sweep at each round boundary and lost two thirds of its rate, and an idle tenant banked quanta that later held all others off.
+     - serious
+     - A round start gives every tenant with work a pending quantum that counts as positive, and a tenant whose work has gone loses its deficit at its next charge.
+     - ``test=deficits``, ``test=workload``
+   * - D5
+     - With all loaded tenants in one half of the tenant space, the charges used every read port of the pair, so the sweep stopped, and a sweep write and a charge write of one tenant overwrote each other.
+     - serious
+     - The charge is the only writer and reads only the first macro of the pair. The sweep reads only the second and writes no memory.
+     - ``test=tenants``
+   * - D6
+     - At one dispatch per frame the scrub had no slot left, so either the rate fell below one per cycle or an idle queue refilled from a wrapped elapsed time.
+     - serious
+     - State and parameter macros are banks by ``queue[1:0]``, each with its own port, and an idle bank serves the scrub with a cursor of its own.
+     - ``test=metering``
+   * - D7
+     - A configuration write of a queue's rate and an update of its head length met between read and write, and one of the two fields was lost.
+     - serious
+     - Parameter writes from configuration use the update port's read-modify-write in frames with no update.
+     - ``test=lists``
+   * - D8
+     - A group changed owner under traffic, and per-tenant work counters left the old owner with phantom work and wrapped the new owner's count.
+     - serious
+     - The work vector is a registered bit per tenant, recomputed on every list or owner change by matching all groups.
+     - ``test=tenants``
+   * - D9
+     - About 826 wires, 512 of them work bits, met the 641 horizontal tracks of a 10 um channel at the cut east of S0 and S1, and the band under the notch was short as well.
+     - serious
+     - The top routes the buses over the slices on M6 and M7, the slices keep their M6 straps to at most half of the M6 tracks, and the floorplan script counts wires against tracks at every cut.
+     - wire count of the floorplan script and overflow of the top's global route with the slice abstracts
+   * - D10
+     - The flops counted as scan flops put the slice at 60% utilization, so three slices no longer fit in a row of the L.
+     - serious
+     - Work counters were replaced by the matched vector, the slice was resized to 145 by 105 um and the L to 470 by 235 um, to be derived again from the first synthesis.
+     - cell area and utilization of the first synthesis at each level
+   * - D11
+     - A time-base reset cleared several Gray bits at once, and the core added a false increment, so ``now`` jumped and every bucket refilled.
+     - serious
+     - A separately synchronized counting flag falls before the counter clears and rises before it counts, and the core adds increments only while it is high.
+     - ``test=ref_reset``, ``test=both_resets``
+   * - D12
+     - A configuration read found no dispatch entry while ``dispatch_ready`` was low, and at full load its response met a pull response in one cycle.
+     - minor
+     - Configuration reads take a pull slot and the same credits as pulls.
+     - ``test=config``
+   * - D13
+     - At 48 groups a queue written to group 50 joined a group with no flops and stayed pending for ever.
+     - minor
+     - Group codes at ``NUM_GROUPS`` and above are refused and set a status bit.
+     - ``test=lists``, and the slice bench at 48 and 96 groups
+   * - D14
+     - ``ingress_ready`` stayed high at the edge where the core reset acted, so a beat counted as sent was dropped.
+     - minor
+     - ``ingress_ready`` falls before the logic behind it is reset (see case 6 below for the final rule).
+     - ``test=core_reset``
+
+Second review of the plan
+-------------------------
+
+A second review of the plan found six more cases. The specification adopted each fix before the RTL was written. All six are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A tenant driven about 1.3 MB into debt needs more than 2^16 ticks to repay it, but its refill saw only the stamp's 16 bits and the top had no scrub, so it never came back into profile.
+     - serious
+     - The sweep keeps a saturating wrap count and a half-period bit for each tenant, both refills include them, and a charge clears them.
+     - ``test=metering``
+   * - 2
+     - The scrub read an old tail in a free slot, an append then wrote the tail's link, and the scrub's later write restored the old link, losing the appended queue and all behind it.
+     - serious
+     - A free-slot read-modify-write drops its write and retries when another step has written the same word in between.
+     - ``test=lists``
+   * - 3
+     - At full rate every frame carried an update, so a parked queue, allowed back only in frames without one, was never re-appended.
+     - serious
+     - Due re-appends and updates are taken in turn.
+     - ``test=metering``
+   * - 4
+     - An out-of-profile tenant with a positive deficit kept a new round from starting, so all in-profile tenants that had used their deficits stopped.
+     - serious
+     - A round starts for a slot when its in-profile tenants with work have no positive deficit or pending quantum, and only they get the quantum.
+     - ``test=deficits``
+   * - 5
+     - A tenant picked several times before its first charge landed entered each round in debt, and its pending quantum still counted as positive, so its debt grew and weights of 1 to 8 were not honored.
+     - serious
+     - The tenant quantum is clamped to the overshoot bound of 16 maximum commands, so one quantum always clears a round's debt.
+     - ``test=deficits``
+   * - 6
+     - Clearing ``ingress_ready`` directly from the asynchronous reset could change it inside the setup window of the running submission-queue manager.
+     - serious
+     - ``ingress_ready`` is cleared synchronously from the reset synchronizer at the first edge, and the logic behind it is reset one edge later.
+     - ``test=core_reset``

@@ -1,0 +1,158 @@
+Wicket-QSCH integration notes
+=============================
+
+Wicket-QSCH is delivered as a hard macro, ``qsch_top``, with its four slice partitions inside. It sits beside the submission-queue manager, which takes the northeast quarter of the block's L-shaped outline, and sends commands to the command engine across the die. The functions and registers at its ports are given in the interface specification (Wicket-QSCH interface).
+
+Ports and budgets
+-----------------
+
+Both streams are registered on the block's side. ``ingress_ready`` and ``dispatch_valid`` come straight from registers, and ``ingress_valid``, ``ingress_data`` and ``dispatch_ready`` go only to registers. The external delays below are taken from the mean arrival of ``clk_core`` at the block's registers and apply to both directions of each handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - External delay
+     - Internal budget
+   * - ``ingress_valid``, ``ingress_data[63:0]`` (in), ``ingress_ready`` (out)
+     - notch, west-facing
+     - 444 ps
+     - 634 ps
+   * - ``dispatch_ready`` (in), ``dispatch_valid``, ``dispatch_data[47:0]`` (out)
+     - south
+     - 611 ps
+     - 467 ps
+   * - ``clk_core``
+     - south, at the S1/S2 channel
+     -
+     -
+   * - ``clk_ref``, ``rst_core_n``, ``rst_ref_n``
+     - west
+     -
+     -
+   * - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - west
+     -
+     -
+
+The internal budget is the 1,111 ps period less the external delay and the 33 ps setup uncertainty. The neighbor abuts the ingress edge, so its share is small. The command engine sits across the die and takes the larger share of the dispatch path. Hold is checked with 8 ps of uncertainty at the slow and fast corners.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Notes
+   * - ``clk_core``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - one tree inside the block, from the pin at the S1/S2 channel
+   * - ``clk_ref``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``clk_core``, clocks the time base only
+
+The port budgets count from the mean arrival of ``clk_core`` at the block's registers, so the chip's clock tree must balance the block's insertion delay, which its Liberty view gives, against the registers of the neighbor and the command engine. ``clk_ref`` must be slower than ``clk_core``. The two clocks are never timed together, and the block's own constraints bound the only crossing, the time base.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain. Either can be asserted alone while the other domain runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Seen at the ports
+   * - ``rst_core_n``
+     - 8 cycles of ``clk_core``
+     - ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion and stays low until the memories are initialized, 260 cycles or less after the release. ``dispatch_valid`` falls by the second edge. Configuration returns to its reset values and ``now`` restarts at 0.
+   * - ``rst_ref_n``
+     - 4 cycles of ``clk_ref``
+     - Traffic goes on. ``now`` stands still from at most two ticks after the assertion until the time base runs again, and never jumps or goes back.
+
+The two resets need no order. With both asserted together the core reset's effect applies, and ``now`` restarts at 0 when the time base runs again. ``ingress_ready`` changes only at a ``clk_core`` edge, also when the core reset is asserted, so the submission-queue manager can keep running through a reset of this block.
+
+Scan
+----
+
+The block has 20 scan chains, shifted at 10 ns on both clocks with ``scan_en`` high. ``scan_en`` is also the test enable of the clock gates and is held low in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Contents
+   * - 0 to 15
+     - ``clk_core``
+     - four chains in each slice
+   * - 16 to 18
+     - ``clk_core``
+     - the top's core registers
+   * - 19
+     - ``clk_ref``
+     - the time base
+
+Chain lengths are set at scan insertion and reported with the netlist.
+
+Outline and pins
+----------------
+
+The outline is an L of about 470 by 235 um with its northeast quarter (about 235 by 117.5 um) removed for the submission-queue manager. The outline is fixed at RTL freeze. The ingress pins stand on the notch's west-facing edge, the dispatch pins and ``clk_core`` on the south edge, and ``clk_ref``, the resets and the scan pins on the west edge.
+
+Power
+-----
+
+The block takes its supplies on M8 and M9 at the top level and carries them down to the slices' M6 pins. The chip grid must connect to the block's M8 and M9 straps. The block's static IR drop is at most 3% per rail, shared as 1.0% in a slice and 2.0% at the top, measured from the block's M8 and M9 pins. At full activity the macros draw 1.2 mW per ``fakeram_256x64``, 0.8 mW per ``fakeregfile_128x64`` and 0.7 mW per ``fakeram7_256x32``, 34.3 mW in all.
+
+Revisions
+---------
+
+Two revisions are delivered, with the same outline, pins, macros, clock tree and top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Admission of a queue
+     - ``SLICE_CONTROL[1]``
+   * - base
+     - when its operations bucket holds one operation and its byte bucket holds its head length
+     - reserved, reads 0
+   * - ECO
+     - as the base revision, or, with ``SLICE_CONTROL[1]`` set, also while its byte bucket is positive, carrying the debt of at most one maximum command into later refills
+     - enable of the new rule, resets to 0
+
+The ECO revision behaves as the base revision until software sets ``SLICE_CONTROL[1]`` in each slice (addresses ``0x42000`` to ``0x72000``). The byte bucket is signed in both revisions.
+
+Hand-off views
+--------------
+
+Each revision is delivered with the following views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block with its slices merged
+   * - LEF
+     - abstract with the L outline, pins and M8/M9 supply straps
+   * - Liberty
+     - timing model of the block, one for each sign-off corner
+   * - netlist
+     - routed Verilog netlist with scan chains
+   * - SPEF
+     - parasitics of the routed block, one for each corner
+   * - SDC
+     - the block's constraints for the functional and scan shift modes
+
+The Makefile builds every view from the repository and the installed tools. The SRAM figures in the Liberty views rest on the macros' typical-only models and are estimates.
