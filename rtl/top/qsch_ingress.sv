@@ -72,10 +72,11 @@ module qsch_ingress (
     logic [53:0] stored;
 
     always_ff @(posedge entry_clock[i]) begin
-      stored <= {beat[54:52] == 3'b001, beat[54:52] == 3'b010, beat[51:0]};
+      stored <= ~{beat[54:52] == 3'b001, beat[54:52] == 3'b010, beat[51:0]};
     end
 
-    assign entries[i] = stored;
+    // held inverted, which saves an inverter per flop
+    assign entries[i] = ~stored;
   end
 
   assign head_valid = count != 3'd0;

@@ -165,17 +165,22 @@ module qsch_issue (
   end
 
   // slot history up to the response
+  // Odd stages of the tenant line hold it inverted, so each step is a plain
+  // inverting connection between flops.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       line_kind <= '0;
     end else begin
       line_kind <= {line_kind[RESPONSE_DELAY-1:0], issue_kind};
     end
-    line_tenant <= {line_tenant[RESPONSE_DELAY-1:0], issue_tenant};
+    line_tenant[0] <= issue_tenant;
+    for (int k = 1; k <= RESPONSE_DELAY; k++) begin
+      line_tenant[k] <= ~line_tenant[k-1];
+    end
   end
 
   assign meter_kind = line_kind[RESPONSE_DELAY-1];
-  assign meter_tenant = line_tenant[RESPONSE_DELAY-1];
+  assign meter_tenant = ~line_tenant[RESPONSE_DELAY-1];
 
   // A rate write reads the rate memory in its own slot and writes it five
   // cycles later, so the next five slots carry no pull or tenant access.

@@ -1,7 +1,6 @@
 module qsch_meter (
   input  logic                clk,
   input  logic                reset_n,
-  input  logic                scan_en,
   input  logic [15:0]         now,
   output logic                init_done,
   input  logic [2:0]          read_kind,
@@ -56,11 +55,13 @@ module qsch_meter (
 
   // wrap counts: bit 0 follows the top bit of the elapsed time seen by the
   // sweep, bits 7 to 1 count the stamp's wraps and saturate at 127
-  logic [255:0][7:0] wrap_count;
-  logic [255:0]      wrap_clock;
-  logic [255:0]      wrap_clear;
-  logic [255:0]      wrap_load;
+  logic [255:0][7:0] wrap_ring;
+  logic [255:0]      wrap_stale;
+  logic [255:0]      wrap_stale_set;
+  logic [7:0]        wrap_read_position;
+  logic [7:0]        wrap_clear_position;
   logic [7:0]        wrap_next;
+  logic [7:0]        wrap_write;
 
   // stage registers
   logic              read_valid;
@@ -144,7 +145,7 @@ module qsch_meter (
       a_kind <= read_valid ? read_kind : 3'd0;
     end
     a_tenant <= read_tenant;
-    a_wrap <= wrap_count[read_tenant];
+    a_wrap <= wrap_stale[wrap_read_position] ? 8'd0 : wrap_ring[wrap_read_position] ^ {8{wrap_read_position[0]}};
   end
 
   // stage a: words arrive
@@ -316,11 +317,11 @@ module qsch_meter (
     if (d_forward[0]) begin
       d_base = e_word;
     end else if (d_forward[1]) begin
-      d_base = history[0];
+      d_base = ~history[0];
     end else if (d_forward[2]) begin
       d_base = history[1];
     end else if (d_forward[3]) begin
-      d_base = history[2];
+      d_base = ~history[2];
     end else if (d_forward[4]) begin
       d_base = history[3];
     end else begin
@@ -379,6 +380,8 @@ module qsch_meter (
     profile_new = ((flag_rates[13:7] == 7'd0) || (byte_new > 20'sd0)) && ((flag_rates[6:0] == 7'd0) || (ops_new > 12'sd0));
   end
 
+  // history entries 0 and 2 hold the word inverted, so each step is a plain
+  // inverting connection between flops
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       e_change <= 1'b0;
@@ -391,7 +394,10 @@ module qsch_meter (
     e_tenant <= d_tenant;
     e_rates <= d_rates;
     e_word <= {deficit_new, stamp_new, ops_new, byte_new};
-    history <= {history[2:0], e_word};
+    history[0] <= ~e_word;
+    history[1] <= ~history[0];
+    history[2] <= ~history[1];
+    history[3] <= ~history[2];
     history_tenant <= e_tenant;
   end
 
@@ -471,9 +477,7 @@ module qsch_meter (
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
-      if (init_done) begin
-        sweep_tenant <= sweep_tenant + 8'd1;
-      end
+      sweep_tenant <= sweep_tenant + 8'd1;
       s1_valid <= init_done;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
@@ -484,7 +488,7 @@ module qsch_meter (
   // after the sweep read it, since the sweep's view is then stale.
   always_ff @(posedge clk) begin
     s1_tenant <= sweep_tenant;
-    s1_wrap <= wrap_count[sweep_tenant];
+    s1_wrap <= wrap_stale[0] ? 8'd0 : wrap_ring[0];
     s1_dirty <= (d_change && d_tenant == sweep_tenant) || (e_change && e_tenant == sweep_tenant);
     s2_tenant <= s1_tenant;
     s2_dirty <= s1_dirty || (d_change && d_tenant == s1_tenant);
@@ -518,8 +522,12 @@ module qsch_meter (
     end else begin
       s1_elapsed = {s1_wrap[7:1] + {6'd0, s1_wrap[0] && !s1_elapsed_low[11]}, s1_elapsed_low};
     end
-    s1_wrap_write = s1_valid && !s1_dirty && !(d_change && d_tenant == s1_tenant) && (s1_elapsed_low[11] != s1_wrap[0]) && (s1_wrap != 8'hff);
-    wrap_next = s1_wrap + 8'd1;
+    s1_wrap_write = s1_valid && !s1_dirty && !(d_change && d_tenant == s1_tenant);
+    if ((s1_elapsed_low[11] != s1_wrap[0]) && (s1_wrap != 8'hff)) begin
+      wrap_next = s1_wrap + 8'd1;
+    end else begin
+      wrap_next = s1_wrap;
+    end
   end
 
   qsch_refill #(.WIDTH(20)) u_sweep_byte_refill (
@@ -560,25 +568,42 @@ module qsch_meter (
     end
   end
 
-  // wrap counts: one clock gate per tenant
-  for (genvar t = 0; t < 256; t++) begin : g_wrap
-    assign wrap_clear[t] = !reset_n || (d_change && d_tenant == 8'(t));
-    assign wrap_load[t] = wrap_clear[t] || (s1_wrap_write && s1_tenant == 8'(t));
+  // Wrap counts rotate with the sweep, so the sweep reads position 0 and
+  // writes back at position 254. A charge marks its tenant's count stale
+  // instead of clearing eight bits in place, and the sweep's write-back
+  // applies the clear. Odd positions hold the count inverted, so each step
+  // of the ring is a plain inverting connection between flops.
+  assign wrap_read_position = read_tenant - sweep_tenant;
+  assign wrap_clear_position = d_tenant - sweep_tenant - 8'd1;
+  assign wrap_write = s1_wrap_write ? wrap_next : ~wrap_ring[255];
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (wrap_load[t]),
-      .test_enable (scan_en),
-      .gated_clk   (wrap_clock[t])
-    );
+  always_comb begin
+    wrap_stale_set = '0;
+    wrap_stale_set[wrap_clear_position] = d_change;
+  end
 
-    logic [7:0] count;
-
-    always_ff @(posedge wrap_clock[t]) begin
-      count <= wrap_clear[t] ? 8'd0 : wrap_next;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 256; i++) begin
+      if (i == 254) begin
+        wrap_ring[i] <= wrap_write;
+      end else begin
+        wrap_ring[i] <= ~wrap_ring[(i + 1) % 256];
+      end
     end
+  end
 
-    assign wrap_count[t] = count;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wrap_stale <= '1;
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        if (i == 254) begin
+          wrap_stale[i] <= wrap_stale_set[i] || (wrap_stale[i + 1] && !s1_wrap_write);
+        end else begin
+          wrap_stale[i] <= wrap_stale_set[i] || wrap_stale[(i + 1) % 256];
+        end
+      end
+    end
   end
 
 endmodule

@@ -338,7 +338,6 @@ module qsch_top (
   qsch_meter u_meter (
     .clk                  (clk_core),
     .reset_n              (core_reset_n),
-    .scan_en              (scan_en),
     .now                  (now),
     .init_done            (init_done),
     .read_kind            (meter_kind),

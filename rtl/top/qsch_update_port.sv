@@ -33,7 +33,7 @@ module qsch_update_port (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer[1:0]] <= {push_queue, push_length};
+      entries[write_pointer[1:0]] <= ~{push_queue, push_length};
     end
   end
 
@@ -84,6 +84,7 @@ module qsch_update_port (
   end
 
   assign upd_valid = state == OFFER;
-  assign {upd_queue, upd_length} = entries[read_pointer[1:0]];
+  // entries are held inverted, which saves an inverter per flop
+  assign {upd_queue, upd_length} = ~entries[read_pointer[1:0]];
 
 endmodule
