@@ -1,0 +1,56 @@
+QSCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+QSCH_FLOW := $(QSCH_ROOT)/flow
+SLICE_BUILD ?= $(QSCH_ROOT)/build/qsch_slice
+
+export DESIGN_NAME = qsch_slice
+export DESIGN_NICKNAME = qsch_slice
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(SLICE_BUILD)/synth/qsch_slice.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(QSCH_ROOT)/constraints/qsch_slice_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# corners
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# floorplan
+include $(SLICE_BUILD)/floorplan/floorplan.mk
+export PRE_FLOORPLAN_TCL = $(QSCH_FLOW)/scripts/check_constraints.tcl
+export POST_FLOORPLAN_TCL = $(QSCH_FLOW)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(QSCH_FLOW)/scripts/macro_place.tcl
+export PDN_TCL = $(QSCH_FLOW)/scripts/slice_pdn.tcl
+export POST_PDN_TCL = $(QSCH_FLOW)/scripts/check_supply.tcl
+export M6_STRAP_PITCH = 21.6
+export M6_TRACK_SHARE = 0.05
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QSCH_FLOW)/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(QSCH_FLOW)/scripts/slice_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(QSCH_FLOW)/scripts/check_endpoints.tcl
+export SCAN_GROUPS = 0 4 clk_core *
+export SCAN_NO_TAIL = *stage1*
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
+export HOLD_SLACK_MARGIN = 0.02
+export SKIP_CTS_REPAIR_TIMING = 1

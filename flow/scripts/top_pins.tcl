@@ -1,0 +1,75 @@
+set block [ord::get_db_block]
+
+proc ports_matching { block patterns } {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [$block getBTerms] {
+      if { [string match $pattern [$bterm getName]] } {
+        lappend group [$bterm getName]
+      }
+    }
+    if { $group == {} } {
+      utl::error FLW 711 "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
+# ingress on the notch's west-facing edge, north to south on M4 tracks
+# The edge lies inside the die, so these pins are fixed here and the pin placer
+# only fills the die's own edges.
+lassign $::env(INGRESS_SPAN) notch_x ingress_y0 ingress_y1
+set ingress [ports_matching $block {ingress_valid ingress_ready ingress_data*}]
+set m4_pitch 0.048
+set m4_offset 0.012
+set step [expr { floor(($ingress_y1 - $ingress_y0) / [llength $ingress] / $m4_pitch) * $m4_pitch }]
+set y [expr { floor(($ingress_y1 - $m4_offset) / $m4_pitch) * $m4_pitch + $m4_offset }]
+foreach name $ingress {
+  place_pin -pin_name $name -layer M4 -location [list [expr { $notch_x - 0.2 }] $y] -pin_size {0.2 0.024}
+  set y [expr { $y - $step }]
+}
+
+# clk_core in the middle of the S1/S2 channel mouth, dispatch on M5 tracks to either side
+# The pin placer keeps a wider pitch than this 9 um span allows for 50 pins, so they are fixed here.
+set m5_pitch 0.048
+set m5_offset 0.012
+set clock_x [expr { round(($::env(CLK_CORE_X) - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset }]
+place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0.1] -pin_size {0.024 0.2}
+lassign $::env(DISPATCH_SPAN) dispatch_x0 dispatch_x1
+set dispatch [ports_matching $block {dispatch_valid dispatch_ready dispatch_data*}]
+set half [expr { ([llength $dispatch] + 1) / 2 }]
+set step [expr { floor(min($clock_x - $dispatch_x0, $dispatch_x1 - $clock_x) / ($half + 1) / $m5_pitch) * $m5_pitch }]
+if { $step < 2 * $m5_pitch } {
+  utl::error FLW 713 "[llength $dispatch] dispatch pins do not fit the S1/S2 channel"
+}
+set index 0
+foreach name $dispatch {
+  if { $index < $half } {
+    set x [expr { $clock_x - ($half - $index) * $step }]
+  } else {
+    set x [expr { $clock_x + ($index - $half + 1) * $step }]
+  }
+  place_pin -pin_name $name -layer M5 -location [list $x 0.1] -pin_size {0.024 0.2}
+  incr index
+}
+
+# west edge, south to north: S1's chains, clocks, resets and the top's chains, the southern slices' chains, S0's
+lassign $::env(WEST_SPAN) west_y0 west_y1
+set chains {}
+foreach index {4 5 6 7 clock 16 17 18 19 8 9 10 11 12 13 14 15 0 1 2 3} {
+  if { $index == "clock" } {
+    lappend chains clk_ref rst_core_n rst_ref_n scan_en
+  } else {
+    lappend chains "scan_in\[$index\]" "scan_out\[$index\]"
+  }
+}
+set west {}
+foreach name $chains {
+  if { [$block findBTerm $name] == "NULL" } {
+    utl::error FLW 712 "no port $name"
+  }
+  lappend west $name
+}
+set_io_pin_constraint -group -order -pin_names $west -region [format "left:%.3f-%.3f" $west_y0 $west_y1]
