@@ -162,7 +162,7 @@ module qsch_slice #(
   logic        cfg_q_valid;
   logic        cfg_q_write;
   logic [15:0] cfg_q_addr;
-  logic [31:0] cfg_q_wdata;
+  logic [20:0] cfg_q_wdata;
   logic        slice_enable;
   logic        group_refused;
   logic        param_buffer_valid;
@@ -191,7 +191,7 @@ module qsch_slice #(
     if (cfg_valid) begin
       cfg_q_write <= cfg_write;
       cfg_q_addr <= cfg_addr;
-      cfg_q_wdata <= cfg_wdata;
+      cfg_q_wdata <= cfg_wdata[20:0];
     end
   end
 
@@ -202,6 +202,9 @@ module qsch_slice #(
   logic [NUM_GROUPS-1:0]        group_append;
   logic [NUM_GROUPS-1:0]        group_head_write;
   logic [NUM_GROUPS-1:0]        group_charge;
+  logic [NUM_GROUPS-1:0]        group_deficit_load;
+  logic [NUM_GROUPS-1:0]        group_count_load;
+  logic [NUM_GROUPS-1:0]        group_head_load;
   logic [NUM_GROUPS-1:0][7:0]   group_owner;
   logic [NUM_GROUPS-1:0][11:0]  group_quantum;
   logic [NUM_GROUPS-1:0][15:0]  group_deficit;
@@ -212,7 +215,9 @@ module qsch_slice #(
   logic [NUM_GROUPS-1:0]        group_positive;
   logic [9:0]                   append_queue;
   logic [9:0]                   head_value;
-  logic [10:0]                  charge_length;
+  logic [15:0]                  deficit_value;
+  logic [10:0]                  count_value;
+  logic [11:0]                  config_quantum;
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
     slice_group u_group (
@@ -221,15 +226,16 @@ module qsch_slice #(
       .scan_en        (scan_en),
       .config_write   (group_config_write[g]),
       .config_owner   (cfg_q_wdata[7:0]),
-      .config_quantum (cfg_q_wdata[19:8]),
+      .config_quantum (config_quantum),
       .replenish      (group_replenish[g]),
-      .pop            (group_pop[g]),
-      .append         (group_append[g]),
-      .append_queue   (append_queue),
-      .head_write     (group_head_write[g]),
+      .deficit_load   (group_deficit_load[g]),
+      .deficit_value  (deficit_value),
+      .count_load     (group_count_load[g]),
+      .count_value    (count_value),
+      .head_load      (group_head_load[g]),
       .head_value     (head_value),
-      .charge         (group_charge[g]),
-      .charge_length  (charge_length),
+      .tail_load      (group_append[g]),
+      .tail_value     (append_queue),
       .owner          (group_owner[g]),
       .quantum        (group_quantum[g]),
       .deficit        (group_deficit[g]),
@@ -241,6 +247,7 @@ module qsch_slice #(
     );
   end
 
+  assign config_quantum = (cfg_q_wdata[19:8] < 12'd2047) ? 12'd2047 : cfg_q_wdata[19:8];
   assign cfg_group_code = cfg_q_addr[7:1];
   assign cfg_group = cfg_group_code[GW-1:0];
   assign cfg_param_group = cfg_q_wdata[20:14];
@@ -257,6 +264,33 @@ module qsch_slice #(
       group_config_write[g] = cfg_q_valid && cfg_q_write && cfg_is_group && !cfg_q_addr[0] && (cfg_group == GW'(g));
     end
   end
+
+  // shared group reads, indexed by the step that owns the phase
+  logic [GW-1:0] count_index;
+  logic [GW-1:0] owner_index;
+  logic [GW-1:0] deficit_index;
+  logic [10:0]   count_selected;
+  logic [7:0]    owner_selected;
+  logic [15:0]   deficit_selected;
+  logic [11:0]   quantum_selected;
+  logic [GW-1:0] select_index;
+  logic [GW-1:0] engine_group;
+  logic [GW-1:0] s4_group;
+
+  always_comb begin
+    case (phase)
+      2'd3: count_index = select_index;
+      2'd0: count_index = engine_group;
+      default: count_index = cfg_group;
+    endcase
+  end
+
+  assign owner_index = (phase == 2'd0) ? engine_group : cfg_group;
+  assign deficit_index = (phase == 2'd0) ? s4_group : cfg_group;
+  assign count_selected = group_count[count_index];
+  assign owner_selected = group_owner[owner_index];
+  assign deficit_selected = group_deficit[deficit_index];
+  assign quantum_selected = group_quantum[cfg_group];
 
   // control and status
   always_ff @(posedge clk_core) begin
@@ -287,9 +321,9 @@ module qsch_slice #(
   always_comb begin
     register_data = 32'd0;
     if (cfg_is_group && !cfg_q_addr[0]) begin
-      register_data = {12'd0, group_quantum[cfg_group], group_owner[cfg_group]};
+      register_data = {12'd0, quantum_selected, owner_selected};
     end else if (cfg_is_group) begin
-      register_data = {5'd0, group_count[cfg_group], group_deficit[cfg_group]};
+      register_data = {5'd0, count_selected, deficit_selected};
     end else if (cfg_is_control) begin
       register_data = {31'd0, slice_enable};
     end else if (cfg_is_status) begin
@@ -312,12 +346,20 @@ module qsch_slice #(
       read_high <= cfg_q_addr[0];
       read_queue <= cfg_is_state ? cfg_q_addr[10:1] : cfg_q_addr[9:0];
       read_data <= register_data;
-    end else if (read_delay[3] && read_memory && read_state && read_high) begin
-      read_data <= state_rdata[read_queue[1:0]][63:32];
+    end
+  end
+
+  // reads can follow each other every frame, so the answer moves to the port
+  // register when the memory data arrives and is held there until cfg_rvalid
+  always_ff @(posedge clk_core) begin
+    if (read_delay[3] && read_memory && read_state && read_high) begin
+      cfg_rdata <= state_rdata[read_queue[1:0]][63:32];
     end else if (read_delay[3] && read_memory && read_state) begin
-      read_data <= state_rdata[read_queue[1:0]][31:0];
+      cfg_rdata <= state_rdata[read_queue[1:0]][31:0];
     end else if (read_delay[3] && read_memory) begin
-      read_data <= param_rdata[read_queue[1:0]];
+      cfg_rdata <= param_rdata[read_queue[1:0]];
+    end else if (read_delay[3]) begin
+      cfg_rdata <= read_data;
     end
   end
 
@@ -326,12 +368,6 @@ module qsch_slice #(
       cfg_rvalid <= 1'b0;
     end else begin
       cfg_rvalid <= read_delay[6];
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (read_delay[6]) begin
-      cfg_rdata <= read_data;
     end
   end
 
@@ -377,19 +413,18 @@ module qsch_slice #(
     end
   end
 
-  // pending bits
+  // pending bits, one write per cycle
   logic [1023:0] pending;
-  logic [1023:0] pending_set;
-  logic [1023:0] pending_clear;
+  logic          pending_write;
+  logic [9:0]    pending_queue;
+  logic          pending_value;
 
   for (genvar q = 0; q < 1024; q++) begin : g_pending
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
         pending[q] <= 1'b0;
-      end else if (pending_set[q]) begin
-        pending[q] <= 1'b1;
-      end else if (pending_clear[q]) begin
-        pending[q] <= 1'b0;
+      end else if (pending_write && (pending_queue == 10'(q))) begin
+        pending[q] <= pending_value;
       end
     end
   end
@@ -411,20 +446,17 @@ module qsch_slice #(
   logic [1:0]  engine_source;
   logic [1:0]  engine_last;
   logic [9:0]  engine_queue;
-  logic [20:0] engine_data;
-  logic [10:0] engine_length;
   logic [31:0] engine_param;
   logic        engine_select;
   logic [1:0]  engine_choice;
   logic        engine_commit;
   logic        engine_abort;
   logic        engine_append;
-  logic [GW-1:0] engine_group;
   logic        in_flight;
   logic        param_write_valid;
-  logic [9:0]  param_write_queue;
   logic [31:0] param_write_data;
   logic        link_read_valid;
+  logic        link_read_done;
   logic [9:0]  link_target;
   logic [9:0]  link_value;
   logic        link_write_valid;
@@ -499,8 +531,6 @@ module qsch_slice #(
       end else begin
         engine_queue <= param_buffer_queue;
       end
-      engine_length <= update_buffer_length;
-      engine_data <= param_buffer_data;
     end
   end
 
@@ -526,35 +556,23 @@ module qsch_slice #(
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < 1024; q++) begin
-      pending_set[q] = update_done && (engine_queue == 10'(q));
-    end
-  end
-
   // parameter write and link read-modify-write
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       param_write_valid <= 1'b0;
       link_read_valid <= 1'b0;
+      link_read_done <= 1'b0;
       link_write_valid <= 1'b0;
     end else begin
       param_write_valid <= engine_commit && !engine_abort && (engine_source != SOURCE_DUE);
-      link_read_valid <= engine_append && group_nonempty[engine_group];
-      link_write_valid <= link_read_valid;
+      link_read_valid <= engine_append && (count_selected != 11'd0);
+      link_read_done <= link_read_valid;
+      link_write_valid <= link_read_done;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (engine_commit) begin
-      param_write_queue <= engine_queue;
-      if (engine_source == SOURCE_UPDATE) begin
-        param_write_data <= {engine_length, engine_param[20:0]};
-      end else begin
-        param_write_data <= {engine_param[31:21], engine_data};
-      end
-    end
-  end
+  // the buffers and engine registers hold until the write in the next cycle
+  assign param_write_data = (engine_source == SOURCE_UPDATE) ? {update_buffer_length, engine_param[20:0]} : {engine_param[31:21], param_buffer_data};
 
   always_ff @(posedge clk_core) begin
     if (engine_append) begin
@@ -564,7 +582,7 @@ module qsch_slice #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (link_read_valid) begin
+    if (link_read_done) begin
       link_word <= {link_value, state_rdata[link_target[1:0]][53:0]};
     end
   end
@@ -614,7 +632,6 @@ module qsch_slice #(
   logic                  select_hit;
   logic [7:0]            select_tenant;
   logic [NUM_GROUPS-1:0] select_onehot;
-  logic [GW-1:0]         select_index;
 
   assign pick_positive = pick_owned & group_positive;
   assign pick_candidates = (pick_positive != '0) ? pick_positive : pick_owned;
@@ -702,7 +719,7 @@ module qsch_slice #(
     if (select_valid) begin
       pop_queue <= pop_head;
       pop_group <= select_index;
-      pop_emptied <= (group_count[select_index] == 11'd1);
+      pop_emptied <= (count_selected == 11'd1);
     end
   end
 
@@ -727,7 +744,8 @@ module qsch_slice #(
   logic [GW-1:0] s1_group;
   logic        s1_emptied;
   logic [63:0] s1_word;
-  logic [31:0] s1_param;
+  logic [13:0] s1_codes;
+  logic [10:0] s1_length;
   logic [15:0] s1_elapsed;
 
   always_ff @(posedge clk_core) begin
@@ -753,11 +771,21 @@ module qsch_slice #(
   end
 
   assign s1_word = state_rdata[s1_queue[1:0]];
-  assign s1_param = param_rdata[s1_queue[1:0]];
+  assign s1_codes = param_rdata[s1_queue[1:0]][13:0];
+  assign s1_length = param_rdata[s1_queue[1:0]][31:21];
   assign s1_elapsed = now_q - s1_word[53:38];
 
   // link of the popped queue becomes the group's head
-  assign head_value = s1_word[63:54];
+  assign head_value = s1_pop ? s1_word[63:54] : engine_queue;
+  assign count_value = (phase == 2'd3) ? (count_selected - 11'd1) : (count_selected + 11'd1);
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      group_count_load[g] = group_pop[g] || group_append[g];
+      group_head_load[g] = group_head_write[g] || (group_append[g] && (count_selected == 11'd0));
+      group_deficit_load[g] = group_charge[g] || (group_pop[g] && (count_selected == 11'd1));
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -775,7 +803,8 @@ module qsch_slice #(
   logic [13:0] s2_operation;
   logic [15:0] s2_stamp;
   logic [9:0]  s2_link;
-  logic [31:0] s2_param;
+  logic [13:0] s2_codes;
+  logic [10:0] s2_length;
   logic [15:0] s2_elapsed;
 
   always_ff @(posedge clk_core) begin
@@ -798,7 +827,8 @@ module qsch_slice #(
     s2_operation <= s1_word[37:24];
     s2_stamp <= now_q;
     s2_link <= s1_word[63:54];
-    s2_param <= s1_param;
+    s2_codes <= s1_codes;
+    s2_length <= s1_length;
     s2_elapsed <= s1_elapsed;
   end
 
@@ -808,8 +838,8 @@ module qsch_slice #(
   logic [21:0] byte_add;
   logic [13:0] operation_add;
 
-  assign byte_scaled = 27'(s2_elapsed * s2_param[10:7]) << s2_param[13:11];
-  assign operation_scaled = 27'(s2_elapsed * s2_param[3:0]) << s2_param[6:4];
+  assign byte_scaled = 27'(s2_elapsed * s2_codes[10:7]) << s2_codes[13:11];
+  assign operation_scaled = 27'(s2_elapsed * s2_codes[3:0]) << s2_codes[6:4];
   assign byte_add = (byte_scaled[26:21] != 6'd0) ? 22'h200000 : byte_scaled[21:0];
   assign operation_add = (operation_scaled[26:13] != 14'd0) ? 14'h2000 : operation_scaled[13:0];
 
@@ -825,7 +855,8 @@ module qsch_slice #(
   logic [13:0] s3_operation_add;
   logic [15:0] s3_stamp;
   logic [9:0]  s3_link;
-  logic [31:0] s3_param;
+  logic [13:0] s3_codes;
+  logic [10:0] s3_length;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -849,7 +880,8 @@ module qsch_slice #(
     s3_operation_add <= operation_add;
     s3_stamp <= s2_stamp;
     s3_link <= s2_link;
-    s3_param <= s2_param;
+    s3_codes <= s2_codes;
+    s3_length <= s2_length;
   end
 
   // refill, saturating at the depth unless already above it
@@ -872,7 +904,7 @@ module qsch_slice #(
   assign operation_sum_above = !operation_sum[15] && (operation_sum[14:0] > 15'(OPERATION_DEPTH));
 
   always_comb begin
-    if ((s3_param[13:7] == 7'd0) || byte_above) begin
+    if ((s3_codes[13:7] == 7'd0) || byte_above) begin
       byte_refilled = s3_byte;
     end else if (byte_sum_above) begin
       byte_refilled = BYTE_DEPTH;
@@ -882,7 +914,7 @@ module qsch_slice #(
   end
 
   always_comb begin
-    if ((s3_param[6:0] == 7'd0) || operation_above) begin
+    if ((s3_codes[6:0] == 7'd0) || operation_above) begin
       operation_refilled = s3_operation;
     end else if (operation_sum_above) begin
       operation_refilled = OPERATION_DEPTH;
@@ -898,14 +930,13 @@ module qsch_slice #(
     return magnitude + {1'b0, exponent};
   endfunction
 
-  assign byte_shift = rate_shift(s3_param[13:11], s3_param[10:8]);
-  assign operation_shift = rate_shift(s3_param[6:4], s3_param[3:1]);
+  assign byte_shift = rate_shift(s3_codes[13:11], s3_codes[10:8]);
+  assign operation_shift = rate_shift(s3_codes[6:4], s3_codes[3:1]);
 
   logic        s4_pull;
   logic        s4_pop;
   logic        s4_scrub;
   logic [9:0]  s4_queue;
-  logic [GW-1:0] s4_group;
   logic        s4_emptied;
   logic [23:0] s4_byte;
   logic [13:0] s4_operation;
@@ -937,9 +968,9 @@ module qsch_slice #(
     s4_operation <= operation_refilled;
     s4_stamp <= s3_stamp;
     s4_link <= s3_link;
-    s4_byte_code <= s3_param[13:7];
-    s4_operation_code <= s3_param[6:0];
-    s4_length <= s3_param[31:21];
+    s4_byte_code <= s3_codes[13:7];
+    s4_operation_code <= s3_codes[6:0];
+    s4_length <= s3_length;
     s4_byte_shift <= byte_shift;
     s4_operation_shift <= operation_shift;
   end
@@ -1008,12 +1039,6 @@ module qsch_slice #(
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < 1024; q++) begin
-      pending_clear[q] = s4_pop && admit && (s4_queue == 10'(q));
-    end
-  end
-
   // an update waits while its queue is popped and not yet judged
   assign in_flight = (pop_hit && (pop_queue == engine_queue)) || (s4_pop && (s4_queue == engine_queue));
 
@@ -1023,7 +1048,6 @@ module qsch_slice #(
   logic [9:0]  s5_queue;
   logic [GW-1:0] s5_group;
   logic        s5_emptied;
-  logic [10:0] s5_length;
   logic [23:0] s5_byte;
   logic [13:0] s5_operation;
   logic [15:0] s5_stamp;
@@ -1047,7 +1071,6 @@ module qsch_slice #(
     s5_queue <= s4_queue;
     s5_group <= s4_group;
     s5_emptied <= s4_emptied;
-    s5_length <= s4_length;
     s5_byte <= s4_pop ? byte_charged : s4_byte;
     s5_operation <= s4_pop ? operation_charged : s4_operation;
     s5_stamp <= s4_stamp;
@@ -1056,8 +1079,32 @@ module qsch_slice #(
     s5_operation_wait <= operation_wait;
   end
 
-  // group deficit charge
-  assign charge_length = s5_length;
+  // sets land at phase 1 and clears at phase 2, before the next commit reads
+  // them. A clear two cycles after the verdict is never seen late, because an
+  // update of the queue committed in the verdict's cycle is held back
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      pending_write <= 1'b0;
+    end else begin
+      pending_write <= update_done || s5_admit;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    pending_queue <= update_done ? engine_queue : s5_queue;
+    pending_value <= update_done;
+  end
+
+  // group deficit charge, dropped when a pop emptied the list since this one
+  logic [15:0] charge_deficit;
+
+  always_ff @(posedge clk_core) begin
+    if (s4_pop) begin
+      charge_deficit <= deficit_selected - {5'd0, s4_length};
+    end
+  end
+
+  assign deficit_value = (phase == 2'd3) ? 16'd0 : charge_deficit;
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -1102,10 +1149,23 @@ module qsch_slice #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (park) begin
-      wheel_head[park_slot] <= s5_queue;
+  for (genvar w = 0; w < 64; w++) begin : g_wheel
+    logic slot_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk_core),
+      .enable      (park && (park_slot == 6'(w))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [9:0] slot_head;
+
+    always_ff @(posedge slot_clk) begin
+      slot_head <= s5_queue;
     end
+
+    assign wheel_head[w] = slot_head;
   end
 
   always_ff @(posedge clk_core) begin
@@ -1205,21 +1265,35 @@ module qsch_slice #(
   end
 
   // macro port schedule
+  logic [63:0] state_write_data;
+  logic [31:0] param_write_word;
+
+  always_comb begin
+    if (init_busy) begin
+      state_write_data = {10'd0, now_q, 38'd0};
+    end else if (phase == 2'd3) begin
+      state_write_data = link_word;
+    end else begin
+      state_write_data = s6_word;
+    end
+  end
+
+  assign param_write_word = init_busy ? 32'd0 : param_write_data;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       state_enable[b] = 1'b0;
       state_write[b] = 1'b0;
       state_address[b] = 8'd0;
-      state_wdata[b] = 64'd0;
+      state_wdata[b] = state_write_data;
       param_enable[b] = 1'b0;
       param_write[b] = 1'b0;
       param_address[b] = 8'd0;
-      param_wdata[b] = 32'd0;
+      param_wdata[b] = param_write_word;
       if (init_busy) begin
         state_enable[b] = 1'b1;
         state_write[b] = 1'b1;
         state_address[b] = init_index;
-        state_wdata[b] = {10'd0, now_q, 38'd0};
         param_enable[b] = 1'b1;
         param_write[b] = 1'b1;
         param_address[b] = init_index;
@@ -1246,13 +1320,11 @@ module qsch_slice #(
               state_enable[b] = 1'b1;
               state_write[b] = 1'b1;
               state_address[b] = s6_queue[9:2];
-              state_wdata[b] = s6_word;
             end
-            if (param_write_valid && (param_write_queue[1:0] == 2'(b))) begin
+            if (param_write_valid && (engine_queue[1:0] == 2'(b))) begin
               param_enable[b] = 1'b1;
               param_write[b] = 1'b1;
-              param_address[b] = param_write_queue[9:2];
-              param_wdata[b] = param_write_data;
+              param_address[b] = engine_queue[9:2];
             end
           end
           2'd2: begin
@@ -1260,7 +1332,6 @@ module qsch_slice #(
               state_enable[b] = 1'b1;
               state_write[b] = 1'b1;
               state_address[b] = s6_queue[9:2];
-              state_wdata[b] = s6_word;
             end else if (due_read && (due_head[1:0] == 2'(b))) begin
               state_enable[b] = 1'b1;
               state_address[b] = due_head[9:2];
@@ -1275,7 +1346,6 @@ module qsch_slice #(
               state_enable[b] = 1'b1;
               state_write[b] = 1'b1;
               state_address[b] = link_target[9:2];
-              state_wdata[b] = link_word;
             end else if (scrub_start && (scrub_bank == 2'(b))) begin
               state_enable[b] = 1'b1;
               state_address[b] = scrub_cursor[b];
@@ -1327,13 +1397,13 @@ module qsch_slice #(
 
   always_ff @(posedge clk_core) begin
     if (engine_append) begin
-      work_append_tenant <= group_owner[engine_group];
+      work_append_tenant <= owner_selected;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (group_config_write != '0) begin
-      work_old_owner <= group_owner[cfg_group];
+      work_old_owner <= owner_selected;
       work_new_owner <= cfg_q_wdata[7:0];
     end
   end

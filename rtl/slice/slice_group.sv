@@ -6,13 +6,14 @@ module slice_group (
   input  logic [7:0]  config_owner,
   input  logic [11:0] config_quantum,
   input  logic        replenish,
-  input  logic        pop,
-  input  logic        append,
-  input  logic [9:0]  append_queue,
-  input  logic        head_write,
+  input  logic        deficit_load,
+  input  logic [15:0] deficit_value,
+  input  logic        count_load,
+  input  logic [10:0] count_value,
+  input  logic        head_load,
   input  logic [9:0]  head_value,
-  input  logic        charge,
-  input  logic [10:0] charge_length,
+  input  logic        tail_load,
+  input  logic [9:0]  tail_value,
   output logic [7:0]  owner,
   output logic [11:0] quantum,
   output logic [15:0] deficit,
@@ -23,68 +24,88 @@ module slice_group (
   output logic        positive
 );
 
-  logic gated_clk;
-  logic clock_enable;
+  logic config_clk;
+  logic deficit_clk;
+  logic count_clk;
+  logic head_clk;
+  logic tail_clk;
 
-  assign clock_enable = !rst_n || config_write || replenish || pop || append || head_write || charge;
-
-  clock_gate u_clock_gate (
+  // one gate per field, so the registers need no enable
+  clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (!rst_n || config_write),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (config_clk)
+  );
+
+  clock_gate u_deficit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || replenish || deficit_load),
+    .test_enable (scan_en),
+    .gated_clk   (deficit_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
   );
 
   assign nonempty = (count != 11'd0);
   assign positive = !deficit[15] && (deficit != 16'd0);
 
   // owner and quantum
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       owner <= 8'd0;
       quantum <= 12'd2047;
-    end else if (config_write) begin
+    end else begin
       owner <= config_owner;
-      quantum <= (config_quantum < 12'd2047) ? 12'd2047 : config_quantum;
+      quantum <= config_quantum;
     end
   end
 
-  // deficit, cleared when the list empties
-  always_ff @(posedge gated_clk) begin
+  // deficit
+  always_ff @(posedge deficit_clk) begin
     if (!rst_n) begin
       deficit <= 16'd0;
     end else if (replenish) begin
       deficit <= deficit + {4'd0, quantum};
-    end else if (pop && (count == 11'd1)) begin
-      deficit <= 16'd0;
-    end else if (charge) begin
-      deficit <= deficit - {5'd0, charge_length};
+    end else begin
+      deficit <= deficit_value;
     end
   end
 
   // ready list
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       count <= 11'd0;
-    end else if (pop) begin
-      count <= count - 11'd1;
-    end else if (append) begin
-      count <= count + 11'd1;
+    end else begin
+      count <= count_value;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (append) begin
-      tail <= append_queue;
-    end
+  always_ff @(posedge head_clk) begin
+    head <= head_value;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (append && !nonempty) begin
-      head <= append_queue;
-    end else if (head_write) begin
-      head <= head_value;
-    end
+  always_ff @(posedge tail_clk) begin
+    tail <= tail_value;
   end
 
 endmodule
