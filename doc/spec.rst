@@ -24,7 +24,7 @@ The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). 
      - ingress decoder, time base, tenant picker, response merge and dispatch, tenant meter, five macros
      - 17,000
 
-The slices are hardened partitions. Each slice port is registered inside the slice and registered again at the top, so no path runs combinationally through a slice or from one slice to another. The number of namespace groups per slice is the parameter ``NUM_GROUPS``. It is 64, and any value from 48 to 96 is legal. Throughput does not depend on it.
+The slices are hardened partitions. Each slice port is registered inside the slice and registered again at the top, so no path runs combinationally through a slice or from one slice to another. The number of namespace groups per slice is the parameter ``NUM_GROUPS``. It is 48, set from the cell count of the first synthesis (see runs), and any value from 48 to 96 is legal. Throughput does not depend on it.
 
 One dispatch per cycle comes from four loaded slices, each pulled once per four-cycle frame. A single loaded slice gives one dispatch per four cycles.
 

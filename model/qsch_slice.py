@@ -65,7 +65,7 @@ class TimeBase:
 
 
 class SliceModel:
-    def __init__(self, index, time, num_groups=64, eco=False):
+    def __init__(self, index, time, num_groups=48, eco=False):
         if not 48 <= num_groups <= 96:
             raise ValueError("NUM_GROUPS must lie between 48 and 96")
         self.index = index

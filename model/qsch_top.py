@@ -27,7 +27,7 @@ class Tenant:
 
 
 class BlockModel:
-    def __init__(self, num_groups=64, eco=False):
+    def __init__(self, num_groups=48, eco=False):
         self.time = TimeBase()
         self.slices = [SliceModel(s, self.time, num_groups, eco) for s in range(SLICES)]
         self.core_reset()

@@ -1,5 +1,5 @@
 module qsch_slice #(
-  parameter int NUM_GROUPS = 64
+  parameter int NUM_GROUPS = 48
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
