@@ -1,0 +1,78 @@
+lassign $argv top variant out_dir sdc
+set sources [lrange $argv 4 end]
+set platform $env(FLOW_HOME)/platforms/asap7
+file mkdir $out_dir
+
+# slow corner, lvt first
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+
+# memories last
+# The hardened slice has a Liberty view only once its layout has been written.
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+if {$top eq "qsch_top" && $variant eq "block" && [info exists env(SLICE_LIB)] && [file exists $env(SLICE_LIB)]} {
+  read_liberty $env(SLICE_LIB)
+}
+
+# wires
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# cells
+# The platform's small and fractional cells are barred to ease routing, as in
+# layout. Flip-flops without a scan twin (DFFHQx4, DFFLQx4) and latches are
+# barred because every register is swapped for a scan flop after the floorplan.
+# Scan flops come later, and the clock gates are instantiated. DFFASRHQNx1 stays
+# for the reset synchronizers, the only registers with an asynchronous clear,
+# which no scan flop can replace.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHLx* DLLx*}]
+
+# registers
+# Registers keep their names and polarity, and equal or constant ones are not
+# joined, so that equivalence and the sign-off register comparison can pair them.
+# Where a choice's select is still unknown after power-up but both arms agree,
+# the gates give that value as the RTL does, so that four-state simulations of
+# the netlist match the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -needed_arms
+if {$top eq "qsch_slice"} {
+  set_reset_inputs rst_n
+} else {
+  set_reset_inputs {rst_core_n rst_ref_n}
+}
+
+set_thread_count 4
+
+# the top as block keeps the slices as macros
+if {$top eq "qsch_top" && $variant eq "block"} {
+  read_rtl -top $top -blackbox qsch_slice $sources
+} else {
+  read_rtl -top $top $sources
+}
+read_sdc -read_dir /opt/signoff $sdc
+
+# Synthesis aims 5% past the late derate of sign-off, which leaves room for
+# what placement and the clock tree lose.
+set_timing_derate -late -cell_delay 1.10
+
+file delete -force $out_dir/stages
+synthesize -stages $out_dir/stages
+
+report_results > $out_dir/results.txt
+report_estimate > $out_dir/estimate.txt
+report_cell_usage > $out_dir/cells.txt
+report_self_check > $out_dir/self_check.txt
+write_register_record $out_dir/registers.tsv
+write_netlist $out_dir/$top.v

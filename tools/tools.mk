@@ -1,0 +1,105 @@
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+SIMULATOR ?= poppy
+PYTHON ?= python3
+
+# the router, for the flow's OPENROAD_EXE
+PNR_EXE ?= $(shell command -v laypnr)
+
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+
+design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+SLICE_RTL := $(call design_files,designs/qsch_slice.json)
+TOP_RTL := $(call design_files,designs/qsch_top.json)
+
+# synthesis
+SLICE_SYNTH ?= build/qsch_slice/synth/qsch_slice.v
+TOP_SYNTH ?= build/qsch_top/synth/qsch_top.v
+TOP_SYNTH_FLAT ?= build/qsch_top/synth_flat/qsch_top.v
+
+.PHONY: synth synth-slice synth-top synth-top-flat eqcheck-slice eqcheck-top-flat
+
+synth: synth-slice synth-top
+synth-slice: $(SLICE_SYNTH)
+synth-top: $(TOP_SYNTH)
+synth-top-flat: $(TOP_SYNTH_FLAT)
+
+# the slice's slow view, once its layout has written one
+SLICE_LIB ?= build/qsch_slice/abstract/qsch_slice_slow.lib
+
+# Each run synthesizes a copy of its sources, which the equivalence check then
+# reads as its reference, so that both see the same text.
+# $(1) top, $(2) variant, $(3) netlist, $(4) constraints, $(5) sources
+define synth_run
+	rm -rf $(dir $(3))
+	mkdir -p $(dir $(3))sources
+	cp --parents $(5) $(dir $(3))sources
+	SLICE_LIB=$(SLICE_LIB) $(GATESYN) tools/synth.tcl $(1) $(2) $(dir $(3)) $(4) $(addprefix $(dir $(3))sources/,$(5)) > $(patsubst %/,%,$(dir $(3))).log 2>&1 || (tail -20 $(patsubst %/,%,$(dir $(3))).log; false)
+	@grep -E "FLOW-040|PROOF-001" $(patsubst %/,%,$(dir $(3))).log
+endef
+
+$(SLICE_SYNTH): tools/synth.tcl constraints/qsch_slice_func.sdc designs/qsch_slice.json $(SLICE_RTL)
+	$(call synth_run,qsch_slice,block,$@,constraints/qsch_slice_func.sdc,$(SLICE_RTL))
+
+$(TOP_SYNTH): tools/synth.tcl constraints/qsch_top_func.sdc designs/qsch_top.json $(TOP_RTL) $(wildcard $(SLICE_LIB))
+	$(call synth_run,qsch_top,block,$@,constraints/qsch_top_func.sdc,$(TOP_RTL))
+
+$(TOP_SYNTH_FLAT): tools/synth.tcl constraints/qsch_top_func.sdc designs/qsch_top.json $(TOP_RTL)
+	$(call synth_run,qsch_top,flat,$@,constraints/qsch_top_func.sdc,$(TOP_RTL))
+
+# equivalence
+# eqcheck refuses paths through links and inputs in its working folder, so each
+# job runs in the real build folder with its inputs in in/. Scan outputs are
+# taken off both sides and scan_en is held low, since stitching rewires the
+# chains. The resets are held for the first four cycles, so states that no reset
+# leads to are not compared. An explicit x of the RTL is taken as a free choice.
+# Only exit 0 passes.
+EQCHECK_SLICE_NETLIST ?= $(SLICE_SYNTH)
+EQCHECK_TOP_NETLIST ?= $(TOP_SYNTH_FLAT)
+EQCHECK_WALL_S ?= 3600
+
+comma := ,
+space := $() $()
+eqcheck_libs = $(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))
+
+# $(1) top, $(2) job folder, $(3) netlist, $(4) synthesis folder, $(5) sources, $(6) clocks,
+# $(7) resets held for the first cycles, $(8) extra job lines
+define eqcheck_job
+	@rm -rf $(2)
+	@mkdir -p $(2)/in
+	@echo "reference and job for $(1) in $(2)"
+	@$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(addprefix $(4)sources/,$(5)) > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; false)
+	@$(PYTHON) tools/drop_ports.py --top $(1) --port scan_out $(3) $(2)/in/netlist.v
+	@cp -r $(4)stages $(2)/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(eqcheck_libs)]" \
+	  "mode: replace" \
+	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt && echo dont_care || echo free)" \
+	  "coarse_cells: true" \
+	  "clock: [$(6)]" \
+	  "constants: {scan_en: 0}" \
+	  "reset: {$(7)}" \
+	  "reset_cycles: 4" \
+	  "hints: [in/stages]" \
+	  "threads: 4" \
+	  "budget_wall_s: $(EQCHECK_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" \
+	  $(8) > $(2)/job.yaml
+	@cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+endef
+
+eqcheck-slice: $(EQCHECK_SLICE_NETLIST) $(SLICE_SYNTH)
+	$(call eqcheck_job,qsch_slice,build/qsch_slice/eqcheck,$(EQCHECK_SLICE_NETLIST),$(dir $(SLICE_SYNTH)),$(SLICE_RTL),clk_core,rst_n: 0,)
+
+# With two clocks the control rule is off, so glitches and crossings are left to
+# the sign-off crossing check.
+eqcheck-top-flat: $(EQCHECK_TOP_NETLIST) $(TOP_SYNTH_FLAT)
+	$(call eqcheck_job,qsch_top,build/qsch_top/eqcheck_flat,$(EQCHECK_TOP_NETLIST),$(dir $(TOP_SYNTH_FLAT)),$(TOP_RTL),clk_core$(comma) clk_ref,rst_core_n: 0$(comma) rst_ref_n: 0,"control_rule: off")
