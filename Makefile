@@ -1,0 +1,36 @@
+QSCH_ROOT := $(CURDIR)
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := ci
+.PHONY: ci model-test ci-function ci-slice-place ci-slice-views ci-eqcheck ci-early
+
+# checks that CI runs on every landing
+ci: model-test ci-function ci-slice-place ci-eqcheck ci-early
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -t . -q
+
+ci-function:
+	$(SIGNOFF) run signoff/qsch_top.toml --only lock,design,bench --out build/ci/top_function
+	$(SIGNOFF) run signoff/qsch_slice.toml --only lock,design,bench --out build/ci/slice_function
+
+ci-slice-place: ci-place-slice
+
+# the netlist of the last stage that CI runs, proved against the RTL
+$(SLICE_BUILD)/global_place.v: $(SLICE_RESULTS)/3_3_place_gp.odb
+	LAYOUT_ODB=$< LAYOUT_NETLIST=$@ $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/write_netlist.tcl
+
+ci-eqcheck: $(SLICE_BUILD)/global_place.v
+	$(MAKE) eqcheck-slice EQCHECK_SLICE_NETLIST=$(SLICE_BUILD)/global_place.v
+
+# CI stops the slice at global placement, so the top's early run reads views of that stage
+ci-slice-views: ci-slice-place
+	$(MAKE) slice-abstract slice-abstract-typical SLICE_ABSTRACT_STAGE=3_3_place_gp
+
+ci-early: ci-slice-views
+	$(MAKE) $(TOP_SYNTH)
+	$(SIGNOFF) run signoff/qsch_slice.toml --early $(SLICE_BUILD)/global_place.def --out build/ci/slice_early
+	$(SIGNOFF) run signoff/qsch_top.toml --early $(TOP_SYNTH) --out build/ci/top_early

@@ -1,0 +1,88 @@
+{
+  "top": "qsch_slice",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/slice/qsch_slice.sv",
+    "rtl/slice/slice_admit.sv",
+    "rtl/slice/slice_group.sv",
+    "rtl/slice/slice_work.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "qsch_tb",
+    "files": [
+      "rtl/common/regfile_128x64.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sync_bit.sv",
+      "rtl/top/qsch_dispatch.sv",
+      "rtl/top/qsch_first_set.sv",
+      "rtl/top/qsch_ingress.sv",
+      "rtl/top/qsch_issue.sv",
+      "rtl/top/qsch_meter.sv",
+      "rtl/top/qsch_picker.sv",
+      "rtl/top/qsch_refill.sv",
+      "rtl/top/qsch_time_core.sv",
+      "rtl/top/qsch_time_ref.sv",
+      "rtl/top/qsch_update_port.sv",
+      "tb/qsch_tb_pkg.sv",
+      "tb/qsch_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=single_slice",
+      "+test=lists",
+      "+test=deficits",
+      "+test=metering",
+      "+test=tenants",
+      "+test=config",
+      "+test=core_reset",
+      "+test=ref_reset",
+      "+test=both_resets",
+      "+test=random +seed=1"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/qsch_slice.py",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": "rtl/macros/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": "rtl/macros/fakeram7_256x32.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/qsch_slice/config.mk",
+    "sdc": [
+      "constraints/qsch_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,108 @@
+{
+  "top": "qsch_top",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/regfile_128x64.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/slice/qsch_slice.sv",
+    "rtl/slice/slice_admit.sv",
+    "rtl/slice/slice_group.sv",
+    "rtl/slice/slice_work.sv",
+    "rtl/top/qsch_dispatch.sv",
+    "rtl/top/qsch_first_set.sv",
+    "rtl/top/qsch_ingress.sv",
+    "rtl/top/qsch_issue.sv",
+    "rtl/top/qsch_meter.sv",
+    "rtl/top/qsch_picker.sv",
+    "rtl/top/qsch_refill.sv",
+    "rtl/top/qsch_time_core.sv",
+    "rtl/top/qsch_time_ref.sv",
+    "rtl/top/qsch_top.sv",
+    "rtl/top/qsch_update_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_ref",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ref_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "qsch_tb",
+    "files": [
+      "tb/qsch_tb_pkg.sv",
+      "tb/qsch_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=single_slice",
+      "+test=lists",
+      "+test=deficits",
+      "+test=metering",
+      "+test=tenants",
+      "+test=config",
+      "+test=core_reset",
+      "+test=ref_reset",
+      "+test=both_resets",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/qsch_top.py",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": "rtl/macros/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": "rtl/macros/fakeram7_256x32.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "rtl/macros/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "qsch_slice",
+      "config": "signoff/qsch_slice.toml"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/qsch_top/config.mk",
+    "sdc": [
+      "constraints/qsch_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_loaded_dispatch_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,43 @@
+include = "signoff/qsch_slice.limits.toml"
+design = "designs/qsch_slice.json"
+
+[files]
+synth = "build/qsch_slice/synth/qsch_slice.v"
+def = "build/qsch_slice/final.def"
+gds = "build/qsch_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qsch_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qsch_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,88 @@
+include = "signoff/qsch_top.limits.toml"
+design = "designs/qsch_top.json"
+
+[files]
+synth = "build/qsch_top/synth/qsch_top.v"
+def = "build/qsch_top/final.def"
+gds = "build/qsch_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qsch_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qsch_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "qsch_slice"
+lef = "build/qsch_slice/abstract/qsch_slice.lef"
+gds = "build/qsch_slice/final.gds"
+lib = { slow = "build/qsch_slice/abstract/qsch_slice_slow.lib", typical = "build/qsch_slice/abstract/qsch_slice_typical.lib", fast = "build/qsch_slice/abstract/qsch_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_ref.gray*"]
+reason = "Gray count of the time base: one bit changes per clk_ref cycle, and each bit has its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_ref.counting*"]
+reason = "counting flag of the time base, synchronized on its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ref_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ref_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive through the shift, and the synchronizer stages shift through scan muxes"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ingress_*"
+modes = ["shift"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "dispatch_*"
+modes = ["shift"]
+input_ns = [0.0, 0.611]
+output_ns = [0.0, 0.611]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.111]
+output_ns = [0.0, 0.111]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
