@@ -262,7 +262,10 @@ def check_macros(plan, components, masters, boxes, units, faults):
         placed = sorted((round(components[n]["x"], 1), round(components[n]["y"], 1), components[n]["orient"])
                         for n in boxes if components[n]["master"] == master)
         wanted = sorted((round(x, 1), round(y, 1), orient) for x, y, orient in slots)
-        if placed != wanted:
+        # slots are snapped to the placement grid after planning, so allow that step
+        same = len(placed) == len(wanted) and all(
+            abs(p[0] - w[0]) <= 0.15 and abs(p[1] - w[1]) <= 0.15 and p[2] == w[2] for p, w in zip(placed, wanted))
+        if not same:
             faults.add("macros", f"{master} placed at {placed}, planned at {wanted}")
 
 

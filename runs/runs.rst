@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are the worst over the slow and fast corners as the flow reports them after detailed placement, with ideal clocks, the 5% derates and the 33 ps setup uncertainty. Overflow is that of global placement until global routing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - groups-trial
+     - ``qsch_slice``
+     - shared group arithmetic
+     - synthesis at 48, 64 and 96 groups
+     - 4, 4, 0 (estimate)
+     -
+     -
+     -
+     -
+     - 25,315, 28,582 and 35,872 cells
+   * - top-place-open
+     - ``qsch_top``
+     - first full-size version, 64 groups
+     - detailed placement
+     - -228
+     - -22,723
+     - not timed
+     - not recorded
+     - not run
+     - not recorded
+   * - slice-place-48
+     - ``qsch_slice``
+     - ``NUM_GROUPS`` 48
+     - detailed placement
+     - +50.8
+     - 0
+     - not timed
+     - 0.0994
+     - not run
+     - 8,886 um2 over a 149.0 x 108.0 um core, 55.3%
+   * - top-place-48
+     - ``qsch_top``
+     - ``NUM_GROUPS`` 48
+     - detailed placement
+     - +81.7
+     - 0
+     - not timed
+     - 0.0998
+     - not run
+     - die 476.5 x 239.2 um, top region at 59.4%
+
+Hold is not timed before the clock tree is built, and no run has reached routing, so there is no DRC count yet.
