@@ -170,7 +170,7 @@ A charge of tenant ``t`` for a command of length ``L`` is made when the command 
 4. ``L`` is taken from its deficit, ``L`` units from its byte bucket and one operation from its operations bucket.
 5. Its flags are set again: in profile when both buckets are positive (or unmetered), positive deficit when the deficit is above zero.
 
-A tenant whose buckets are refilled while it is not charged is put back in profile within 600 cycles of the tick at which both buckets turn positive. A tenant can be picked again before its earlier charges land, so it can overshoot its profile and its deficit by at most 16 commands (the overshoot bound). The tenant quantum is clamped to at least 16 maximum commands, so that one quantum always clears the debt of one round.
+A tenant whose buckets are refilled while it is not charged is put back in profile within 600 cycles of the tick at which both buckets turn positive. A tenant can be picked again before its earlier charges land, so it can overshoot its profile and its deficit by at most 16 commands (the overshoot bound), counting the command whose charge takes it out of profile or to a deficit of zero or less. Its byte bucket therefore never falls below -16 maximum commands (-32,752 units), which the bucket's field holds. The tenant quantum is clamped to at least 16 maximum commands, so that one quantum always clears the debt of one round.
 
 Group pick
 ~~~~~~~~~~
@@ -231,7 +231,7 @@ A configuration address has 20 bits. Bits 19 to 16 select the target.
    * - ``0x4`` to ``0x7``
      - slice 0 to 3, with ``addr[15:0]`` as the slice address
 
-Reads of an address that holds nothing return 0, and writes to it are dropped. A read response carries the read's tag.
+Reads of an address that holds nothing return 0, and writes to it are dropped. A read response carries the read's tag. A write lands within 600 cycles of its beat being taken. A read of the same address that follows a write can return the old value until the write has landed, so the order of a write and a later read of one address is free within that time.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -285,7 +285,7 @@ The tenant table of tenant ``t`` starts at ``0x10000 + 4t``.
      - RO
      - ``[0]`` in profile, ``[1]`` positive deficit, ``[2]`` pending quantum
 
-A write of ``TENANT_RATE`` refills the tenant's buckets at the old rates and restamps them before the new rates apply. Reset leaves every tenant unmetered, with a zero deficit and the minimum quantum.
+A write of ``TENANT_RATE`` refills the tenant's buckets at the old rates and restamps them before the new rates apply. Reset leaves every tenant unmetered, with zero buckets, stamp and deficit and the minimum quantum, so ``TENANT_FLAGS`` reads 1.
 
 Slice registers
 ~~~~~~~~~~~~~~~
