@@ -1,3 +1,5 @@
+QSCH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 SIMULATOR ?= poppy
@@ -14,10 +16,22 @@ design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c 'import json, sys; pri
 SLICE_RTL := $(call design_files,designs/qsch_slice.json)
 TOP_RTL := $(call design_files,designs/qsch_top.json)
 
+# content stamps
+# A checkout gives every source a new date, so each stage depends on a stamp
+# that is rewritten only when the names or contents of its sources change. The
+# stamp rules run on every call, under -n too (the + prefix), so that a dry run
+# shows the stages that a change would redo.
+STAMPS ?= $(QSCH_ROOT)/build/stamps
+STAMP_CMD ?= $(PYTHON) $(QSCH_ROOT)/scripts/content_stamp.py --root $(QSCH_ROOT)
+
+.PHONY: FORCE
+FORCE:
+
 # synthesis
-SLICE_SYNTH ?= build/qsch_slice/synth/qsch_slice.v
-TOP_SYNTH ?= build/qsch_top/synth/qsch_top.v
-TOP_SYNTH_FLAT ?= build/qsch_top/synth_flat/qsch_top.v
+# absolute, so that the layout's netlist prerequisites name these same targets
+SLICE_SYNTH ?= $(QSCH_ROOT)/build/qsch_slice/synth/qsch_slice.v
+TOP_SYNTH ?= $(QSCH_ROOT)/build/qsch_top/synth/qsch_top.v
+TOP_SYNTH_FLAT ?= $(QSCH_ROOT)/build/qsch_top/synth_flat/qsch_top.v
 
 .PHONY: synth synth-slice synth-top synth-top-flat eqcheck-slice eqcheck-top-flat
 
@@ -40,13 +54,23 @@ define synth_run
 	@grep -E "FLOW-040|PROOF-001" $(patsubst %/,%,$(dir $(3))).log
 endef
 
-$(SLICE_SYNTH): tools/synth.tcl constraints/qsch_slice_func.sdc designs/qsch_slice.json $(SLICE_RTL)
+$(STAMPS)/synth_slice.stamp: FORCE
+	+@$(STAMP_CMD) $@ tools/synth.tcl constraints/qsch_slice_func.sdc designs/qsch_slice.json $(SLICE_RTL)
+
+# the top's synthesis reads the slice's slow view where one exists
+$(STAMPS)/synth_top.stamp: FORCE
+	+@$(STAMP_CMD) $@ tools/synth.tcl constraints/qsch_top_func.sdc designs/qsch_top.json $(TOP_RTL) $(wildcard $(SLICE_LIB))
+
+$(STAMPS)/synth_top_flat.stamp: FORCE
+	+@$(STAMP_CMD) $@ tools/synth.tcl constraints/qsch_top_func.sdc designs/qsch_top.json $(TOP_RTL)
+
+$(SLICE_SYNTH): $(STAMPS)/synth_slice.stamp
 	$(call synth_run,qsch_slice,block,$@,constraints/qsch_slice_func.sdc,$(SLICE_RTL))
 
-$(TOP_SYNTH): tools/synth.tcl constraints/qsch_top_func.sdc designs/qsch_top.json $(TOP_RTL) $(wildcard $(SLICE_LIB))
+$(TOP_SYNTH): $(STAMPS)/synth_top.stamp
 	$(call synth_run,qsch_top,block,$@,constraints/qsch_top_func.sdc,$(TOP_RTL))
 
-$(TOP_SYNTH_FLAT): tools/synth.tcl constraints/qsch_top_func.sdc designs/qsch_top.json $(TOP_RTL)
+$(TOP_SYNTH_FLAT): $(STAMPS)/synth_top_flat.stamp
 	$(call synth_run,qsch_top,flat,$@,constraints/qsch_top_func.sdc,$(TOP_RTL))
 
 # equivalence
@@ -96,10 +120,30 @@ define eqcheck_job
 	@cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
 
-eqcheck-slice: $(EQCHECK_SLICE_NETLIST) $(SLICE_SYNTH)
+# A proof is kept until the netlist, the reference sources or the job's inputs
+# change. The marker is written only on exit 0.
+eqcheck_inputs = tools/drop_ports.py $(1) $(dir $(2))sources $(dir $(2))stages --value wall=$(EQCHECK_WALL_S)
+
+$(STAMPS)/eqcheck_slice.stamp: $(EQCHECK_SLICE_NETLIST) $(SLICE_SYNTH) FORCE
+	+@$(STAMP_CMD) $@ $(call eqcheck_inputs,$(EQCHECK_SLICE_NETLIST),$(SLICE_SYNTH))
+
+$(STAMPS)/eqcheck_slice.proven: $(STAMPS)/eqcheck_slice.stamp $(EQCHECK_SLICE_NETLIST) $(SLICE_SYNTH)
+	@rm -f $@
 	$(call eqcheck_job,qsch_slice,build/qsch_slice/eqcheck,$(EQCHECK_SLICE_NETLIST),$(dir $(SLICE_SYNTH)),$(SLICE_RTL),clk_core,rst_n: 0,)
+	@tail -3 build/qsch_slice/eqcheck/run.log > $@
+
+eqcheck-slice: $(STAMPS)/eqcheck_slice.proven
+	@echo "equivalence of $(EQCHECK_SLICE_NETLIST) to the RTL:"; cat $<
 
 # With two clocks the control rule is off, so glitches and crossings are left to
 # the sign-off crossing check.
-eqcheck-top-flat: $(EQCHECK_TOP_NETLIST) $(TOP_SYNTH_FLAT)
+$(STAMPS)/eqcheck_top_flat.stamp: $(EQCHECK_TOP_NETLIST) $(TOP_SYNTH_FLAT) FORCE
+	+@$(STAMP_CMD) $@ $(call eqcheck_inputs,$(EQCHECK_TOP_NETLIST),$(TOP_SYNTH_FLAT))
+
+$(STAMPS)/eqcheck_top_flat.proven: $(STAMPS)/eqcheck_top_flat.stamp $(EQCHECK_TOP_NETLIST) $(TOP_SYNTH_FLAT)
+	@rm -f $@
 	$(call eqcheck_job,qsch_top,build/qsch_top/eqcheck_flat,$(EQCHECK_TOP_NETLIST),$(dir $(TOP_SYNTH_FLAT)),$(TOP_RTL),clk_core$(comma) clk_ref,rst_core_n: 0$(comma) rst_ref_n: 0,"control_rule: off")
+	@tail -3 build/qsch_top/eqcheck_flat/run.log > $@
+
+eqcheck-top-flat: $(STAMPS)/eqcheck_top_flat.proven
+	@echo "equivalence of $(EQCHECK_TOP_NETLIST) to the RTL:"; cat $<
