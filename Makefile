@@ -31,6 +31,6 @@ ci-slice-views: ci-slice-place
 	$(MAKE) slice-abstract slice-abstract-typical SLICE_ABSTRACT_STAGE=3_3_place_gp
 
 ci-early: ci-slice-views
-	$(MAKE) $(TOP_SYNTH)
+	$(MAKE) $(TOP_SYNTH) SLICE_ABSTRACT_STAGE=3_3_place_gp
 	$(SIGNOFF) run signoff/qsch_slice.toml --early $(SLICE_BUILD)/global_place.def --out build/ci/slice_early
 	$(SIGNOFF) run signoff/qsch_top.toml --early $(TOP_SYNTH) --out build/ci/top_early

@@ -9,6 +9,12 @@ PYTHON ?= python3
 LAYOUT_THREADS ?= 4
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
+STAMPS ?= $(QSCH_ROOT)/build/stamps
+STAMP_CMD ?= $(PYTHON) $(QSCH_ROOT)/scripts/content_stamp.py --root $(QSCH_ROOT)
+
+.PHONY: FORCE
+FORCE:
+
 SLICE_BUILD ?= $(QSCH_ROOT)/build/qsch_slice
 SLICE_NETLIST ?= $(SLICE_BUILD)/synth/qsch_slice.v
 SLICE_SDC ?= $(QSCH_ROOT)/constraints/qsch_slice_func.sdc
@@ -18,6 +24,8 @@ SLICE_ORFS_HOME := $(SLICE_BUILD)/orfs
 SLICE_RESULTS := $(SLICE_ORFS_HOME)/results/asap7/qsch_slice/base
 
 # one make call of the stock flow on a level, its synthesis taken as done
+# The stock flow also dates some of our scripts. It is told that they are old,
+# because their contents already clear its results through the inputs stamp.
 define orfs
 $(if $(PNR_EXE),,$(error PNR_EXE is not set: the layout tool comes from tools/tools.mk))
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -26,35 +34,35 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(LAYOUT_THREADS) \
   $(3) \
-  -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc
+  -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $(foreach script,$(5),-o $(script))
 endef
 
 # slice floorplan from the measured netlist
-$(SLICE_BUILD)/floorplan/floorplan.mk: $(SLICE_NETLIST) $(QSCH_ROOT)/flow/floorplan.py
+$(STAMPS)/slice_floorplan.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/floorplan.py --value "lefs=$(SLICE_LEFS)"
+
+$(SLICE_BUILD)/floorplan/floorplan.mk: $(SLICE_NETLIST) $(STAMPS)/slice_floorplan.stamp
 	mkdir -p $(SLICE_BUILD)/floorplan
 	$(PYTHON) $(QSCH_ROOT)/flow/floorplan.py --netlist $(SLICE_NETLIST) \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef)) \
 	  --out $(SLICE_BUILD)/floorplan | tee $(SLICE_BUILD)/floorplan/floorplan.txt
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
-	mkdir -p $(SLICE_RESULTS)
-	cp $(SLICE_NETLIST) $@
-
-$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
-	mkdir -p $(SLICE_RESULTS)
-	cp $(SLICE_SDC) $@
-
 SLICE_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl check_endpoints.tcl check_macros.tcl \
   check_supply.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl slice_pdn.tcl slice_pins.tcl)
 
 # the stock flow is told that synthesis is done, so a changed input clears its later stages here
-$(SLICE_RESULTS)/inputs.stamp: $(SLICE_BUILD)/floorplan/floorplan.mk $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc \
-  $(QSCH_ROOT)/flow/qsch_slice/config.mk $(SLICE_SCRIPTS)
+$(STAMPS)/slice_flow.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(SLICE_SDC) $(QSCH_ROOT)/flow/qsch_slice/config.mk $(SLICE_SCRIPTS)
+
+$(SLICE_RESULTS)/inputs.stamp: $(SLICE_BUILD)/floorplan/floorplan.mk $(SLICE_NETLIST) $(STAMPS)/slice_flow.stamp
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-9]_*
 	touch $@
 
 SLICE_INPUTS := $(SLICE_RESULTS)/inputs.stamp
-SLICE_ORFS = $(call orfs,qsch_slice,$(SLICE_ORFS_HOME),SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) SLICE_BUILD=$(SLICE_BUILD) $(1),$(SLICE_RESULTS))
+SLICE_ORFS = $(call orfs,qsch_slice,$(SLICE_ORFS_HOME),SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) SLICE_BUILD=$(SLICE_BUILD) $(1),$(SLICE_RESULTS),$(SLICE_SCRIPTS))
 
 .PHONY: slice-floorplan slice-place ci-place-slice slice-image slice-clean
 
@@ -64,7 +72,8 @@ slice-floorplan: $(SLICE_INPUTS)
 
 slice-place: $(SLICE_INPUTS)
 	$(call SLICE_ORFS,place)
-	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk $(SLICE_BUILD)/floorplan.def $(SLICE_BUILD)/global_place.def $(SLICE_BUILD)/placed.def
+	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk $(SLICE_BUILD)/floorplan.def $(SLICE_BUILD)/global_place.def $(SLICE_BUILD)/placed.def \
+	  $(SLICE_BUILD)/placed_corners.rpt
 
 # through global placement, stopping on the first constraint, macro or supply fault
 ci-place-slice: $(SLICE_INPUTS)
@@ -98,18 +107,22 @@ SLICE_ABSTRACT_VIEWS := $(SLICE_ABSTRACT)/qsch_slice.lef $(SLICE_ABSTRACT)/qsch_
 .PHONY: slice-abstract slice-abstract-typical
 slice-abstract: $(SLICE_ABSTRACT_VIEWS)
 
-# the driving cell of the block's SDC names the slow library and would be counted into every arc
-$(SLICE_ABSTRACT)/views.sdc: $(SLICE_SDC)
-	mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+$(STAMPS)/slice_abstract.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(SLICE_SDC) $(QSCH_ROOT)/flow/scripts/write_abstract.tcl \
+	  --value stage=$(SLICE_ABSTRACT_STAGE) --value "open=$(SLICE_SUPPLY_ONLY_LAYERS)"
 
-$(SLICE_ABSTRACT)/qsch_slice.lef $(SLICE_ABSTRACT)/qsch_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc $(QSCH_ROOT)/flow/scripts/write_abstract.tcl
+# the driving cell of the block's SDC names the slow library and would be counted into every arc
+$(SLICE_ABSTRACT)/views.sdc: $(STAMPS)/slice_abstract.stamp
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(SLICE_SDC) > $@
+
+$(SLICE_ABSTRACT)/qsch_slice.lef $(SLICE_ABSTRACT)/qsch_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc
 	$(call SLICE_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_OPEN_LAYERS=$(SLICE_SUPPLY_ONLY_LAYERS) \
 	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
 	test -s $(SLICE_ABSTRACT)/qsch_slice.lef -a -s $(SLICE_ABSTRACT)/qsch_slice_slow.lib
 
-$(SLICE_ABSTRACT)/qsch_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc $(QSCH_ROOT)/flow/scripts/write_abstract.tcl
+$(SLICE_ABSTRACT)/qsch_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc
 	$(call SLICE_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
 	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 \
 	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
@@ -128,31 +141,35 @@ TOP_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef
 TOP_ORFS_HOME := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/qsch_top/base
 TOP_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl check_endpoints.tcl check_macros.tcl \
-  check_supply.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl top_floorplan.tcl top_pdn.tcl top_pins.tcl)
+  check_supply.tcl layer_rc.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl top_floorplan.tcl top_pdn.tcl top_pins.tcl)
+
+# The top's synthesis reads the slice's slow view, so the view is brought up to
+# date first wherever the slice's layout can make it.
+$(STAMPS)/synth_top.stamp: | $(if $(wildcard $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb),$(SLICE_ABSTRACT)/qsch_slice_slow.lib)
 
 # outline, slots, pin spans and channel table of the top from the slice's view and the top's netlist
-$(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(QSCH_ROOT)/flow/floorplan.py
+$(STAMPS)/top_floorplan.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/floorplan.py --value "lefs=$(TOP_LEFS)"
+
+$(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(STAMPS)/top_floorplan.stamp
 	mkdir -p $(TOP_BUILD)/floorplan
 	$(PYTHON) $(QSCH_ROOT)/flow/floorplan.py --level qsch_top --netlist $(TOP_NETLIST) \
 	  --slice-lef $(SLICE_ABSTRACT)/qsch_slice.lef \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
 	  --out $(TOP_BUILD)/floorplan | tee $(TOP_BUILD)/floorplan/floorplan.txt
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
-	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_NETLIST) $@
+$(STAMPS)/top_flow.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(TOP_SDC) $(QSCH_ROOT)/flow/qsch_top/config.mk $(TOP_SCRIPTS)
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+$(TOP_RESULTS)/inputs.stamp: $(TOP_BUILD)/floorplan/floorplan.mk $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(STAMPS)/top_flow.stamp
 	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_SDC) $@
-
-$(TOP_RESULTS)/inputs.stamp: $(TOP_BUILD)/floorplan/floorplan.mk $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
-  $(SLICE_ABSTRACT_VIEWS) $(QSCH_ROOT)/flow/qsch_top/config.mk $(TOP_SCRIPTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-9]_*
 	touch $@
 
 TOP_INPUTS := $(TOP_RESULTS)/inputs.stamp
-TOP_ORFS = $(call orfs,qsch_top,$(TOP_ORFS_HOME),SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_BUILD=$(SLICE_BUILD) SLICE_ABSTRACT=$(SLICE_ABSTRACT) TOP_BUILD=$(TOP_BUILD) $(1),$(TOP_RESULTS))
+TOP_ORFS = $(call orfs,qsch_top,$(TOP_ORFS_HOME),SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_BUILD=$(SLICE_BUILD) SLICE_ABSTRACT=$(SLICE_ABSTRACT) TOP_BUILD=$(TOP_BUILD) $(1),$(TOP_RESULTS),$(TOP_SCRIPTS))
 
 .PHONY: top-floorplan-plan top-floorplan top-place top-check top-image top-clean
 
@@ -164,7 +181,8 @@ top-floorplan: $(TOP_INPUTS)
 
 top-place: $(TOP_INPUTS)
 	$(call TOP_ORFS,place)
-	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/global_place.def $(TOP_BUILD)/placed.def
+	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/global_place.def $(TOP_BUILD)/placed.def \
+	  $(TOP_BUILD)/placed_corners.rpt
 
 top-check: $(TOP_BUILD)/placed.def
 	$(PYTHON) $(QSCH_ROOT)/scripts/check_floorplan.py --level qsch_top --legal \
@@ -187,3 +205,63 @@ top-image: $(TOP_BUILD)/placed.def
 
 top-clean:
 	rm -rf $(TOP_ORFS_HOME) $(TOP_BUILD)/floorplan $(TOP_BUILD)/*.def
+
+# placed timing by corner, one corner a session
+$(STAMPS)/corner_report.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/scripts/corner_report.tcl
+
+# $(1) call of the stock flow, $(2) report
+define corner_report
+	$(call $(1),run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/corner_report.tcl RUN_LOG_NAME_STEM=corner_slow CORNERS=slow CORNER_REPORT=$(2).slow)
+	$(call $(1),run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/corner_report.tcl RUN_LOG_NAME_STEM=corner_fast CORNERS=fast CORNER_REPORT=$(2).fast)
+	printf '%-10s %-5s %-5s %9s %10s %6s\n' level corner check worst/ps tns/ps failing > $(2)
+	cat $(2).slow $(2).fast >> $(2)
+	rm -f $(2).slow $(2).fast
+	cat $(2)
+endef
+
+$(SLICE_BUILD)/placed_corners.rpt: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/corner_report.stamp
+	$(call corner_report,SLICE_ORFS,$@)
+
+$(TOP_BUILD)/placed_corners.rpt: $(TOP_RESULTS)/3_place.odb $(STAMPS)/corner_report.stamp
+	$(call corner_report,TOP_ORFS,$@)
+
+.PHONY: corner-report flat-estimate
+corner-report: $(SLICE_BUILD)/placed_corners.rpt $(TOP_BUILD)/placed_corners.rpt
+
+# flat estimate of the paths between the slices and the top
+ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(addprefix $(ASAP7_NLDM)/,fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_128x64.lib)
+FLAT_BUILD := $(TOP_BUILD)/flat
+FLAT_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(sort $(filter-out $(SLICE_ABSTRACT)/%,$(SLICE_LEFS) $(TOP_LEFS)))
+
+$(STAMPS)/flat_estimate.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(TOP_SDC) $(QSCH_ROOT)/flow/scripts/placed_views.tcl $(QSCH_ROOT)/flow/scripts/flat_estimate.tcl
+
+# $(1) database, $(2) libraries, $(3) level
+define placed_views
+	VIEWS_ODB=$(1) VIEWS_LIBS="$(2)" VIEWS_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  VIEWS_SPEF=$(FLAT_BUILD)/$(3).spef VIEWS_NETLIST=$(FLAT_BUILD)/$(3).v \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(QSCH_ROOT)/flow/scripts/placed_views.tcl > $(FLAT_BUILD)/$(3)_views.log 2>&1 \
+	  || (tail -20 $(FLAT_BUILD)/$(3)_views.log; false)
+	test -s $(FLAT_BUILD)/$(3).spef -a -s $(FLAT_BUILD)/$(3).v
+endef
+
+$(TOP_BUILD)/flat_estimate.rpt: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb $(SLICE_ABSTRACT)/qsch_slice_slow.lib \
+  $(STAMPS)/flat_estimate.stamp
+	rm -rf $(FLAT_BUILD)
+	mkdir -p $(FLAT_BUILD)
+	$(call placed_views,$(SLICE_RESULTS)/3_place.odb,$(SLOW_LIBS),qsch_slice)
+	$(call placed_views,$(TOP_RESULTS)/3_place.odb,$(SLOW_LIBS) $(SLICE_ABSTRACT)/qsch_slice_slow.lib,qsch_top)
+	FLAT_TOP=qsch_top FLAT_BLOCK=qsch_slice FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(SLOW_LIBS)" \
+	  FLAT_TOP_NETLIST=$(FLAT_BUILD)/qsch_top.v FLAT_BLOCK_NETLIST=$(FLAT_BUILD)/qsch_slice.v \
+	  FLAT_TOP_SPEF=$(FLAT_BUILD)/qsch_top.spef FLAT_BLOCK_SPEF=$(FLAT_BUILD)/qsch_slice.spef \
+	  FLAT_SDC=$(TOP_SDC) FLAT_REPORT=$@.part \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(QSCH_ROOT)/flow/scripts/flat_estimate.tcl > $(FLAT_BUILD)/flat_estimate.log 2>&1 \
+	  || (tail -20 $(FLAT_BUILD)/flat_estimate.log; false)
+	mv $@.part $@
+	@tail -4 $(FLAT_BUILD)/flat_estimate.log
+	@echo "report: $@"
+
+flat-estimate: $(TOP_BUILD)/flat_estimate.rpt
