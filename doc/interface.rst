@@ -97,7 +97,7 @@ A command length counts in units of 64 bytes. The longest command is 2,047 units
    * - tenants
      - 256
    * - namespace groups per slice (``NUM_GROUPS``)
-     - 48, set from the synthesized cell count (64 gave 28,582 cells per slice, 48 gave 25,315)
+     - 48
    * - slice pull latency, pull to response at the slice ports
      - 9 cycles
    * - tenant overshoot bound

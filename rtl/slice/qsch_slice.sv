@@ -376,13 +376,13 @@ module qsch_slice #(
   logic [9:0]  update_buffer_queue;
   logic [10:0] update_buffer_length;
   logic        update_take;
-  logic        update_done;
+  logic        update_release;
   logic        update_buffer_next;
   logic        param_buffer_done;
   logic        param_buffer_next;
 
   assign update_take = upd_valid && upd_ready;
-  assign update_buffer_next = update_take || (update_buffer_valid && !update_done);
+  assign update_buffer_next = update_take || (update_buffer_valid && !update_release);
   assign param_buffer_next = cfg_param_accept || (param_buffer_valid && !param_buffer_done);
 
   always_ff @(posedge clk_core) begin
@@ -446,12 +446,14 @@ module qsch_slice #(
   logic [1:0]  engine_source;
   logic [1:0]  engine_last;
   logic [9:0]  engine_queue;
+  logic [10:0] engine_length;
   logic [31:0] engine_param;
   logic        engine_select;
   logic [1:0]  engine_choice;
   logic        engine_commit;
   logic        engine_abort;
   logic        engine_append;
+  logic        update_done;
   logic        in_flight;
   logic        param_write_valid;
   logic [31:0] param_write_data;
@@ -513,17 +515,16 @@ module qsch_slice #(
       engine_last <= SOURCE_CONFIG;
     end else if (engine_select) begin
       engine_valid <= 1'b1;
-    end else if (engine_valid && (phase == 2'd0)) begin
+    end else if (engine_commit && !engine_abort) begin
       engine_valid <= 1'b0;
-      if (!engine_abort) begin
-        engine_last <= engine_source;
-      end
+      engine_last <= engine_source;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (engine_select) begin
       engine_source <= engine_choice;
+      engine_length <= update_buffer_length;
       if (engine_choice == SOURCE_UPDATE) begin
         engine_queue <= update_buffer_queue;
       end else if (engine_choice == SOURCE_DUE) begin
@@ -540,7 +541,10 @@ module qsch_slice #(
     end
   end
 
-  // an update of a queue in flight waits for the verdict
+  // An update of a queue in flight stays in the engine and commits in the next
+  // frame instead. Its buffer is freed when it is chosen, so that the port can
+  // take the next update in the same frame.
+  assign update_release = engine_select && (engine_choice == SOURCE_UPDATE);
   assign engine_commit = engine_valid && (phase == 2'd0);
   assign engine_abort = (engine_source == SOURCE_UPDATE) && in_flight;
   assign engine_group = engine_param[14 +: GW];
@@ -571,8 +575,8 @@ module qsch_slice #(
     end
   end
 
-  // the buffers and engine registers hold until the write in the next cycle
-  assign param_write_data = (engine_source == SOURCE_UPDATE) ? {update_buffer_length, engine_param[20:0]} : {engine_param[31:21], param_buffer_data};
+  // the configuration buffer and engine registers hold until the write in the next cycle
+  assign param_write_data = (engine_source == SOURCE_UPDATE) ? {engine_length, engine_param[20:0]} : {engine_param[31:21], param_buffer_data};
 
   always_ff @(posedge clk_core) begin
     if (engine_append) begin
@@ -1149,23 +1153,10 @@ module qsch_slice #(
     end
   end
 
-  for (genvar w = 0; w < 64; w++) begin : g_wheel
-    logic slot_clk;
-
-    clock_gate u_clock_gate (
-      .clk         (clk_core),
-      .enable      (park && (park_slot == 6'(w))),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    logic [9:0] slot_head;
-
-    always_ff @(posedge slot_clk) begin
-      slot_head <= s5_queue;
+  always_ff @(posedge clk_core) begin
+    if (park) begin
+      wheel_head[park_slot] <= s5_queue;
     end
-
-    assign wheel_head[w] = slot_head;
   end
 
   always_ff @(posedge clk_core) begin

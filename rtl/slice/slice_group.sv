@@ -24,88 +24,60 @@ module slice_group (
   output logic        positive
 );
 
-  logic config_clk;
-  logic deficit_clk;
-  logic count_clk;
-  logic head_clk;
-  logic tail_clk;
+  logic group_clk;
 
-  // one gate per field, so the registers need no enable
-  clock_gate u_config_gate (
+  // one gate for the whole group, with plain enables where the fields differ
+  clock_gate u_gate (
     .clk         (clk),
-    .enable      (!rst_n || config_write),
+    .enable      (!rst_n || config_write || replenish || deficit_load || count_load || head_load || tail_load),
     .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
-
-  clock_gate u_deficit_gate (
-    .clk         (clk),
-    .enable      (!rst_n || replenish || deficit_load),
-    .test_enable (scan_en),
-    .gated_clk   (deficit_clk)
-  );
-
-  clock_gate u_count_gate (
-    .clk         (clk),
-    .enable      (!rst_n || count_load),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
-
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (tail_load),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
+    .gated_clk   (group_clk)
   );
 
   assign nonempty = (count != 11'd0);
   assign positive = !deficit[15] && (deficit != 16'd0);
 
   // owner and quantum
-  always_ff @(posedge config_clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       owner <= 8'd0;
       quantum <= 12'd2047;
-    end else begin
+    end else if (config_write) begin
       owner <= config_owner;
       quantum <= config_quantum;
     end
   end
 
   // deficit
-  always_ff @(posedge deficit_clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       deficit <= 16'd0;
     end else if (replenish) begin
       deficit <= deficit + {4'd0, quantum};
-    end else begin
+    end else if (deficit_load) begin
       deficit <= deficit_value;
     end
   end
 
   // ready list
-  always_ff @(posedge count_clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       count <= 11'd0;
-    end else begin
+    end else if (count_load) begin
       count <= count_value;
     end
   end
 
-  always_ff @(posedge head_clk) begin
-    head <= head_value;
+  always_ff @(posedge group_clk) begin
+    if (head_load) begin
+      head <= head_value;
+    end
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail <= tail_value;
+  always_ff @(posedge group_clk) begin
+    if (tail_load) begin
+      tail <= tail_value;
+    end
   end
 
 endmodule
