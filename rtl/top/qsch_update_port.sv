@@ -1,6 +1,7 @@
 module qsch_update_port (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic [1:0]  phase,
   input  logic        push,
   input  logic [9:0]  push_queue,
   input  logic [10:0] push_length,
@@ -11,29 +12,24 @@ module qsch_update_port (
   output logic [10:0] upd_length
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    OFFER,
-    CHECK,
-    RETRY
-  } offer_state_t;
+  localparam int DEPTH = 8;
+  localparam int BITS = $clog2(DEPTH);
 
-  logic [3:0][20:0] entries;
-  logic [2:0]       write_pointer;
-  logic [2:0]       read_pointer;
-  logic             empty;
-  logic             taken;
-  logic             more;
-  offer_state_t     state;
+  logic [DEPTH-1:0][20:0] entries;
+  logic [BITS:0]          write_pointer;
+  logic [BITS:0]          read_pointer;
+  logic                   empty;
+  logic                   offered;
+  logic                   taken;
+  logic                   late_skip;
 
   assign empty = write_pointer == read_pointer;
-  assign full = (write_pointer[1:0] == read_pointer[1:0]) && (write_pointer[2] != read_pointer[2]);
-  assign taken = (state == CHECK) && upd_ready_seen;
-  assign more = (write_pointer - read_pointer) > 3'd1;
+  assign full = (write_pointer[BITS-1:0] == read_pointer[BITS-1:0]) && (write_pointer[BITS] != read_pointer[BITS]);
+  assign taken = offered && upd_ready_seen;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer[1:0]] <= ~{push_queue, push_length};
+      entries[write_pointer[BITS-1:0]] <= ~{push_queue, push_length};
     end
   end
 
@@ -43,48 +39,33 @@ module qsch_update_port (
       read_pointer <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (taken) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
     end
   end
 
-  // An offer lasts one cycle and its outcome is seen in the next, because
-  // upd_ready is registered on both sides. A refused offer is repeated three
-  // cycles later so that successive offers meet every phase of the frame.
+  // The outcome of an offer is seen one cycle late, because upd_ready is
+  // registered on both sides. The entry stays offered in that cycle, which is
+  // safe inside a frame since the slice takes at most one update per frame.
+  // Offers therefore never run from phase 3 into phase 0, and phase 3 is left
+  // out in every other frame so that each phase is still offered.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      state <= IDLE;
+      offered <= 1'b0;
+      late_skip <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (!empty) begin
-            state <= OFFER;
-          end
-        end
-        OFFER: begin
-          state <= CHECK;
-        end
-        CHECK: begin
-          if (!upd_ready_seen) begin
-            state <= RETRY;
-          end else if (more) begin
-            state <= OFFER;
-          end else begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= OFFER;
-        end
-      endcase
+      offered <= upd_valid;
+      if (phase == 2'd3) begin
+        late_skip <= !late_skip;
+      end
     end
   end
 
-  assign upd_valid = state == OFFER;
+  assign upd_valid = !empty && !((phase == 2'd0) && offered) && !((phase == 2'd3) && late_skip);
   // entries are held inverted, which saves an inverter per flop
-  assign {upd_queue, upd_length} = ~entries[read_pointer[1:0]];
+  assign {upd_queue, upd_length} = ~entries[read_pointer[BITS-1:0]];
 
 endmodule
