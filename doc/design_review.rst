@@ -31,7 +31,7 @@ Before design work the plan was reviewed by working concrete cases through it an
      - A loaded tenant waited for the sweep at each round boundary and lost two thirds of its rate, and an idle tenant banked quanta that later held all others off.
      - serious
      - A round start gives every tenant with work a pending quantum that counts as positive, and a tenant whose work has gone loses its deficit at its next charge.
-     - ``test=deficits``, ``test=workload``
+     - ``test=deficits``
    * - D5
      - With all loaded tenants in one half of the tenant space, the charges used every read port of the pair, so the sweep stopped, and a sweep write and a charge write of one tenant overwrote each other.
      - serious
@@ -55,13 +55,13 @@ Before design work the plan was reviewed by working concrete cases through it an
    * - D9
      - About 826 wires, 512 of them work bits, met the 641 horizontal tracks of a 10 um channel at the cut east of S0 and S1, and the band under the notch was short as well.
      - serious
-     - The top routes the buses over the slices on M6 and M7, the slices keep their M6 straps to at most half of the M6 tracks, and the floorplan script counts wires against tracks at every cut.
-     - wire count of the floorplan script and overflow of the top's global route with the slice abstracts
+     - The top routes the buses over the slices on M6 and M7, the slices keep their M6 straps to a small share of the M6 tracks (3.1% as placed), and the floorplan script counts wires against tracks at every cut.
+     - wire count of the floorplan script in run ``top-place-48`` (at most 0.26 of the tracks at any cut). The overflow of the top's global route with the slice abstracts is not yet run
    * - D10
      - The flops counted as scan flops put the slice at 60% utilization, so three slices no longer fit in a row of the L.
      - serious
-     - Work counters were replaced by the matched vector, the slice was resized to 145 by 105 um and the L to 470 by 235 um, to be derived again from the first synthesis.
-     - cell area and utilization of the first synthesis at each level
+     - Work counters were replaced by the matched vector, and the outlines are derived from the measured cell area. At 48 groups the slice core is 149.0 by 108.0 um at 53.7% and the L is 476.5 by 239.2 um.
+     - runs ``groups-trial``, ``slice-place-48`` and ``top-place-48``
    * - D11
      - A time-base reset cleared several Gray bits at once, and the core added a false increment, so ``now`` jumped and every bucket refilled.
      - serious
@@ -76,7 +76,7 @@ Before design work the plan was reviewed by working concrete cases through it an
      - At 48 groups a queue written to group 50 joined a group with no flops and stayed pending for ever.
      - minor
      - Group codes at ``NUM_GROUPS`` and above are refused and set a status bit.
-     - ``test=lists``, and the slice bench at 48 and 96 groups
+     - ``test=lists``, and ``groups_tb`` at 48 and 96 groups
    * - D14
      - ``ingress_ready`` stayed high at the edge where the core reset acted, so a beat counted as sent was dropped.
      - minor

@@ -72,7 +72,7 @@ Both resets are active low, asserted asynchronously and released through a two-s
      - Seen at the ports
    * - ``rst_core_n``
      - 8 cycles of ``clk_core``
-     - ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion and stays low until the memories are initialized, 260 cycles or less after the release. ``dispatch_valid`` falls by the second edge. Configuration returns to its reset values and ``now`` restarts at 0.
+     - ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion and stays low until the memories are initialized. The pass takes 260 cycles from the release of the internal reset, which follows the release of ``rst_core_n`` by three edges, so ``ingress_ready`` rises about 264 cycles after the release. ``dispatch_valid`` falls by the second edge. Configuration returns to its reset values and ``now`` restarts at 0.
    * - ``rst_ref_n``
      - 4 cycles of ``clk_ref``
      - Traffic goes on. ``now`` stands still from at most two ticks after the assertion until the time base runs again, and never jumps or goes back.
@@ -105,7 +105,28 @@ Chain lengths are set at scan insertion and reported with the netlist.
 Outline and pins
 ----------------
 
-The outline is an L of about 470 by 235 um with its northeast quarter (about 235 by 117.5 um) removed for the submission-queue manager. The outline is fixed at RTL freeze. The ingress pins stand on the notch's west-facing edge, the dispatch pins and ``clk_core`` on the south edge, and ``clk_ref``, the resets and the scan pins on the west edge.
+The outline is an L of 476.5 by 239.2 um with a notch of 229.0 by 115.0 um at its northeast corner for the submission-queue manager (run ``top-place-48``). The outline is fixed at RTL freeze. Coordinates below are from the southwest corner of the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span
+   * - ``ingress_valid``, ``ingress_ready``, ``ingress_data[63:0]``
+     - the notch's west-facing edge, at x = 247.5 um
+     - y = 216.5 to 236.0 um
+   * - ``dispatch_valid``, ``dispatch_ready``, ``dispatch_data[47:0]``
+     - south, at the S1/S2 channel
+     - x = 152.8 to 161.8 um
+   * - ``clk_core``
+     - south, at the S1/S2 channel
+     - x = 157.3 um
+   * - ``clk_ref``, ``rst_core_n``, ``rst_ref_n``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - west
+     - y = 86.4 to 152.3 um
+
+The spans are those of the floorplan script in run ``top-place-48`` and move with the outline until it is frozen.
 
 Power
 -----

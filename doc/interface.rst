@@ -162,7 +162,7 @@ Tenant pick
 
 A tenant can be picked in the slot of slice ``s`` when its work bit from slice ``s`` is set, it is in profile, it has a positive deficit or a pending quantum, and the dispatch queue has room for the response. Among those, the first tenant after the one last picked in that slot is taken, in increasing tenant number with wrap-around. After reset each slot's search starts at tenant 0. When tenants with work in slice ``s`` are in profile but none of them has a positive deficit or a pending quantum, a new round starts for that slot. Each of those tenants gets a pending quantum, and the pick is made from them in the same cycle.
 
-A charge of tenant ``t`` for a command of length ``L`` is made when the command is dispatched:
+A charge of tenant ``t`` for a command of length ``L`` is made when the slice returns the command, whether or not the record has left the dispatch stream yet:
 
 1. Its buckets are refilled (see Token buckets).
 2. A pending quantum is added to its deficit and cleared.
@@ -175,7 +175,7 @@ A tenant whose buckets are refilled while it is not charged is put back in profi
 Group pick
 ~~~~~~~~~~
 
-A pull for tenant ``t`` considers the groups that ``t`` owns and whose ready lists are not empty. If one of them has a positive deficit, the first such group after the group last picked in the slice, in increasing group number with wrap-around, is taken. If none has a positive deficit, every one of them gets its quantum added to its deficit, and the first of them after the group last picked is taken. If ``t`` owns no group with a non-empty list, the pull misses. A dispatched command's length is taken from its group's deficit. A group's deficit is zero while its list is empty, so the charge of a command that emptied its list leaves it at zero. Each pick sees the charges of every pull made two frames (eight cycles) or more before it, and every replenish and pop. The charge of the pull one frame earlier can come too late, so a group can be taken once more on a deficit that this charge would have made non-positive. After reset the search starts at group 0.
+A pull for tenant ``t`` considers the groups that ``t`` owns and whose ready lists are not empty. If one of them has a positive deficit, the first such group after the group last picked in the slice, in increasing group number with wrap-around, is taken. If none has a positive deficit, every one of them gets its quantum added to its deficit, and the first of them after the group last picked is taken. If ``t`` owns no group with a non-empty list, the pull misses. A dispatched command's length is taken from its group's deficit. A group's deficit is zero while its list is empty. The charge is dropped when the group's list has turned empty between the pick and the charge, even if an append has filled it again since. Each pick sees the charges of every pull made two frames (eight cycles) or more before it, and every replenish and pop. The charge of the pull one frame earlier can come too late, so a group can be taken once more on a deficit that this charge would have made non-positive. After reset the search starts at group 0.
 
 Ready lists and parking
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,7 +376,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - Effect alone
    * - ``rst_core_n``
      - 8 cycles of ``clk_core``
-     - Clears every core register, the configuration and, by an initialization pass of 260 cycles or less after release, every memory. ``now`` restarts at 0. ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion, and the logic behind it is reset one edge later, so no beat is taken by logic in reset. ``dispatch_valid`` falls by the second edge. ``ingress_ready`` rises when initialization ends.
+     - Clears every core register, the configuration and, by an initialization pass that ends at most 270 cycles after release, every memory. ``now`` restarts at 0. ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion, and the logic behind it is reset one edge later, so no beat is taken by logic in reset. ``dispatch_valid`` falls by the second edge. ``ingress_ready`` rises when initialization ends.
    * - ``rst_ref_n``
      - 4 cycles of ``clk_ref``
      - Stops and clears the time-base counter. ``now`` stands still from at most two ticks after the assertion until the counter runs again, and never jumps or goes back. Traffic goes on.
@@ -441,3 +441,5 @@ Every port is registered inside the slice, and every output is registered again 
      - scan, outputs low until insertion
 
 The slice runs a frame of four cycles. Its phase counter is cleared by ``rst_n`` to ``(4 - slice_id) mod 4`` and counts up by one each cycle. The top keeps a copy of each counter, and ``pull_valid`` and ``cfg_valid`` are high only in phase 0, and never together. A read is always taken. A write is taken when ``cfg_ready`` is high, and otherwise offered again at the next phase 0.
+
+``upd_ready`` comes from a register, and the slice takes at most one update per frame, never in two consecutive cycles. The top sees ``upd_ready`` a cycle late, so it offers an update it has just seen taken once more, and relies on the slice refusing that offer.

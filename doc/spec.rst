@@ -3,10 +3,12 @@ Wicket-QSCH specification
 
 Wicket-QSCH is the I/O QoS scheduler of the storage processor. It meters 4,096 submission queues, grouped by namespace and owned by up to 256 tenants, and picks the next command to fetch. Four identical slices of 1,024 queues do the queue-level work. The top decodes the ingress stream, picks a tenant every cycle, pulls one command from a slice, charges the tenant and returns the command on the dispatch stream. Everything that can be seen at the block's ports and registers is given in the interface specification (Wicket-QSCH interface), which this document cites by section. Where the two differ, the interface specification applies.
 
+Measured figures name the run that produced them, and the runs are listed in the document Runs.
+
 Block overview
 --------------
 
-The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). It holds about 117,000 cells and 37 SRAM macros.
+The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). It holds 37 SRAM macros and, after synthesis, about 125,500 standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -14,17 +16,19 @@ The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). 
    * - Level
      - Instances
      - Contents
-     - Cells (estimate)
+     - Cells
    * - ``qsch_slice``
      - ``u_slice0`` to ``u_slice3``
-     - queue-update port, namespace-group picker, queue picker, metering pipeline, tenant-work vector, eight macros
-     - 25,000 each
+     - queue-update port, namespace-group picker, queue picker, metering pipeline, timer wheel, scrub, tenant-work vector, eight macros
+     - 25,315 each at 48 groups, macros included, with a clock gate for each group field (run ``groups-trial``)
    * - ``qsch_top``
      - one
-     - ingress decoder, time base, tenant picker, response merge and dispatch, tenant meter, five macros
-     - 17,000
+     - ingress decoder, time base, slot schedule and tenant picker, dispatch queue, tenant meter and sweep, five macros
+     - 24,303 standard cells (floorplan of run ``top-place-48``)
 
-The slices are hardened partitions. Each slice port is registered inside the slice and registered again at the top, so no path runs combinationally through a slice or from one slice to another. The number of namespace groups per slice is the parameter ``NUM_GROUPS``. It is 48, set from the cell count of the first synthesis (see runs), and any value from 48 to 96 is legal. Throughput does not depend on it.
+The first estimate was 25,000 cells for each slice and 17,000 at the top. The slices came close to it at 48 groups, while the top is 43% above it.
+
+The slices are hardened partitions. Each slice port is registered inside the slice and registered again at the top, so no path runs combinationally through a slice or from one slice to another. The number of namespace groups per slice is the parameter ``NUM_GROUPS``. It is 48, the value nearest the estimated slice size in run ``groups-trial`` (25,315 cells at 48 groups, 28,582 at 64 and 35,872 at 96). Any value from 48 to 96 is legal, and throughput does not depend on it.
 
 One dispatch per cycle comes from four loaded slices, each pulled once per four-cycle frame. A single loaded slice gives one dispatch per four cycles.
 
@@ -34,44 +38,96 @@ Slice
 Frame
 ~~~~~
 
-The slice runs a fixed frame of four cycles. Its phase counter is cleared by ``rst_n`` to ``(4 - slice_id) mod 4`` (see Slice partition ports in the interface specification), so the top's rotating pull slot meets every slice in phase 0. The four state macros and the four parameter macros are banks selected by ``queue[1:0]``, each with its own port. No macro has a write mask, so every write of a word is a read-modify-write by the one writer of that field.
+The slice runs a fixed frame of four cycles. Its phase counter is cleared by ``rst_n`` to ``(4 - slice_id) mod 4`` (see Slice partition ports in the interface specification), so the top's rotating pull slot meets every slice in phase 0. Cycles below are named frame.phase. A pull or configuration access is at the ports in phase 0 of frame F (cycle F.0), and the slice first acts on it in F.1 because every port is captured in a register.
+
+The four state macros and the four parameter macros are banks selected by ``queue[1:0]``, each with its own port. A step owns a bank in a phase only when its queue lies in that bank, and any other bank is free in that phase. No macro has a write mask, so each write of a word is a read-modify-write by the one writer of that field.
 
 .. list-table::
    :header-rows: 1
 
    * - Phase
-     - State banks
-     - Parameter banks
+     - State bank
+     - Parameter bank
    * - 0
-     - dispatch read
-     - dispatch read
+     - dispatch read of the popped queue, or a configuration read in the frame after a configuration access
+     - dispatch read, or a configuration read
    * - 1
-     - link read of the old tail
-     - update write (head length, or a configuration write)
+     - link read of the old tail, otherwise the scrub write
+     - update-port write (head length or ``QUEUE_PARAM``)
    * - 2
-     - dispatch write
-     - maintenance read (configuration read, initialization)
+     - dispatch write, six cycles after its read, otherwise the link read of the due list
+     - update-port read
    * - 3
-     - link write of the old tail
-     - update read, for the next frame's append
+     - link write of the old tail, otherwise the scrub read
+     - scrub read of the rate codes
 
-A state bank that no step uses in a slot serves the scrub, configuration reads and the parked lists, with one scrub cursor for each bank. Within a frame the pop is applied to the group's head, tail and count before the append. An append to a list that the pop has emptied sets the head and tail with no link access. A link that is still being written is forwarded to a pop of the old tail.
+A pull and a configuration access never share phase 0 of one frame, so the configuration read in phase 0 of the next frame never meets a dispatch read.
 
-A read-modify-write that uses a free slot (the scrub, a parked-list step) compares its word address with every write that lands between its read and its write. If another step has written the word, or is writing it in the same cycle, the free-slot write is dropped and the step is retried at the next free slot of that bank. This keeps the scrub from restoring a stale link behind an append.
+Pops commit in phase 3 and appends in phase 0, so the pop of a frame is applied to the group's head, tail and count before the following append. An append to a list that the pop has emptied sets the head and tail and makes no link access.
+
+No read-modify-write of a state word can read the word between another step's read and write of it, so the state path has no forwarding multiplexer:
+
+- The link write of an old tail lands in phase 3, and the earliest pop of that tail reads it in the next phase 0.
+- A popped queue is written six cycles after its read. It can be popped again only after its verdict, a new update through the update port and a new pick, at least 12 cycles after the read.
+- A refused queue joins the timer wheel one cycle before its write lands, and the due list reads links one phase after that at the earliest.
+
+The scrub is the exception, and it is described below.
 
 Queue-update port
 ~~~~~~~~~~~~~~~~~
 
-The port accepts one update per frame. Its parameter read in phase 3 gives the queue's group one frame ahead, so the append and its link read-modify-write fall in the next frame. It writes the head-command length, sets the queue's pending bit (1,024 flops) and appends the queue to its group's ready list. Configuration writes of parameter words and the re-appends of parked queues use the same read-modify-write, in frames that carry no update. When a due re-append and an update both wait, the port takes them in turn, so a slice running at full rate still returns its parked queues. Each refused pull has already saved one update, so alternation costs no sustained dispatch rate.
+The port makes one read-modify-write of a parameter word per frame. It serves three sources in turn: queue updates, re-appends of parked queues from the due list, and buffered ``QUEUE_PARAM`` writes. After an update the due list goes first, then configuration, so a slice running at full update rate still returns its parked queues. Each refused pull has already saved one update, so the alternation costs no sustained dispatch rate.
 
-The outcomes of an update that meets another request are given in Requests that meet in the interface specification.
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - U.1
+     - source chosen. An update is copied into the engine and its buffer freed, so ``upd_ready`` rises in U.2 and the next update can be taken in the same frame
+   * - U.2
+     - parameter read, which gives the queue's group
+   * - U.3
+     - parameter word registered
+   * - U+1.0
+     - commit. An update of a queue that is popped and not yet judged stays in the engine and commits at a later phase 0, at most two frames later, after reading the parameter word again in phase 2. Otherwise the pending bit is set and the queue is appended to the group named by the word
+   * - U+1.1
+     - parameter write, link read of the old tail
+   * - U+1.2
+     - old tail's word captured with the new link
+   * - U+1.3
+     - link write of the old tail
+
+The group is therefore known one frame before the append. The parameter write at U+1.1 takes its data from the engine's length register or from the configuration buffer, which hold until then. Because the update buffer is freed when the engine takes the update, the port takes one update in each frame. A slice whose queues come back by an update after each dispatch therefore keeps one dispatch per frame.
+
+The 1,024 pending bits have one registered write port. Sets land in phase 1 and clears of admitted queues in phase 2. The commit reads a bit in phase 0, and an update that commits in the cycle of the verdict (F+2.0 below) is held as in flight, so no commit acts on a bit whose clear is still on its way.
+
+The outcomes of an update that meets another request are given in Requests that meet in the interface specification. A ``QUEUE_PARAM`` write whose group code is ``NUM_GROUPS`` or above is refused whole and sets ``SLICE_STATUS[1]``.
 
 Namespace-group picker
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The picker is a deficit round robin over ``NUM_GROUPS`` groups with all state in flops. Each group holds its owner tenant (8 bits), quantum (12 bits), signed deficit (16 bits), ready-list head and tail (10 bits each) and count (11 bits). On a pull for tenant ``t`` it picks, in round-robin order from the group after the one last picked in the slice, a group owned by ``t`` with a non-empty list and a positive deficit. When ``t`` has such lists but none with a positive deficit, only its non-empty groups are replenished, in the same cycle, and the pick is made among them. The pointer resets to group ``NUM_GROUPS - 1``, so the first pick after reset starts its search at group 0.
+The picker is a deficit round robin over ``NUM_GROUPS`` groups with all state in flops. Each group holds its owner tenant (8 bits), quantum (12 bits), signed deficit (16 bits), ready-list head and tail (10 bits each) and count (11 bits), 67 flops in all. On a pull for tenant ``t`` it picks, in round-robin order from the group after the one last picked in the slice, a group owned by ``t`` with a non-empty list and a positive deficit. When ``t`` has such lists but none with a positive deficit, only its non-empty groups are replenished by their quanta, in the same cycle, and the pick is made among them. The pointer resets to group ``NUM_GROUPS - 1``, so the first search after reset starts at group 0.
 
-A group quantum is at least one maximum command (2,047 units), and smaller writes are clamped, so one replenishment always makes the deficit of a group that was not positive reach at least zero. A group's deficit is cleared when its list turns empty, at the pop, and stays zero while the list is empty. The charge of a command that emptied its list is therefore dropped. A parameter write whose group code is ``NUM_GROUPS`` or above is refused whole and sets ``SLICE_STATUS[1]``.
+A group quantum is at least one maximum command (2,047 units), and smaller writes are clamped, so one replenishment always lifts a deficit that was not positive to at least zero. A group's deficit is cleared when its list turns empty, at the pop, and stays zero while the list is empty.
+
+Each group has one clock gate, open when any of its fields is written, and each field (owner and quantum, deficit, count, head, tail) has a plain enable behind it. The slice has 50 clock gates, one for each group and two for the work vector (its raw bits and its output copy). The arithmetic is built once, for the group that changes, on shared reads whose index depends on the phase. Only the replenish adder, a 12-bit add with a carry into the upper four bits, is repeated in each group. No two writers of a field share a phase. A ``GROUP_CONFIG`` write lands at the end of F.1 of its frame, so the pull of the next frame sees the new owner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Written in phase
+   * - count
+     - 3 by the pop, 0 by the append
+   * - head
+     - 0 by an append to an empty list, 1 with the link of the popped queue
+   * - deficit
+     - 1 by the charge, 2 by the replenishment, 3 cleared by the pop that empties the list
+   * - owner and quantum
+     - 1 by a configuration write
+
+The charge of a command pulled in frame F lands in its group's deficit in F+2.1, after the pick of the next frame (F+1.2) and before the pick of the frame after (F+2.2). The pick of the next frame does not see it, so a group can be taken once more on a deficit that this charge would have made non-positive (see Group pick in the interface specification). The charge is dropped when a pop emptied the group's list after the pick, either the pull's own pop or the pop of the next frame. The deficit cleared by that pop stays as it is, even where an append has refilled the list before the charge. No other pop falls between a pick and its charge.
 
 Queue picker
 ~~~~~~~~~~~~
@@ -81,20 +137,39 @@ The queue picker is a round robin within the chosen group, kept as the group's r
 Metering pipeline
 ~~~~~~~~~~~~~~~~~
 
-The pipeline reads the queue's state word (operations and byte buckets, refill stamp) and parameter word (rate codes, head length), refills both buckets from the elapsed time and the rate codes, saturates at the bucket depth, checks, charges and writes the word back. The arithmetic and the admission rule are those of Token buckets in the interface specification. The charge is forwarded to any access of the same word that reads before the write lands.
+The pipeline reads the queue's state word (operations and byte buckets, refill stamp, link) and parameter word (rate codes, head length), refills both buckets from the elapsed time and the rate codes, saturates at the bucket depth, checks, charges and writes the word back. The arithmetic and the admission rule are those of Token buckets in the interface specification. Its stages are given under Pipelines.
 
-A refused queue leaves its ready list and its tenant's work bit. It is parked in a timer wheel of lists chained through the link field, until the tick at which its refill covers the shortfall. It is then re-appended through the update port. Let ``w`` be the wait computed at the refusal, or 1,024 ticks where the rate never covers the shortfall or the wait is longer. The re-append falls no earlier than ``w`` and no later than ``2w + 64`` ticks after the refusal. A refused queue therefore costs one pull per shortfall, not one per round.
+A refused queue leaves its ready list and its tenant's work bit and is parked in the timer wheel until its refill covers the shortfall. A refused queue therefore costs one pull per shortfall, not one per round.
 
-Every read-modify-write of a state word refills and restamps it. The scrub visits every queue at least once in 2^15 ticks, so the elapsed time ``(now - stamp) mod 2^16`` never wraps. A parameter write does not touch the state word, so the refill that follows a rate change uses the new rate for the whole time since the word's last restamp, which the scrub keeps below 2^15 ticks.
+Every dispatch write and scrub write of a state word refills and restamps it. A link write keeps the buckets and stamp, because refills compose exactly. A parameter write does not touch the state word, so the refill that follows a rate change uses the new rate for the whole time since the word's last restamp, which the scrub keeps below 2^15 ticks.
 
-The admission compare and charge are one small module beside the state macros. The ECO revision changes only that module and adds bit 1 of ``SLICE_CONTROL``, which resets to 0. With the bit set, a queue is also admitted while its byte bucket is positive, and the charge carries the debt into later refills. The debt is bounded by one maximum command below zero because the bucket was positive before the charge. The operations bucket keeps the base rule.
+The admission compare and charge are one small module (``slice_admit``) beside the state macros. The ECO revision changes only that module and adds bit 1 of ``SLICE_CONTROL``, which resets to 0. With the bit set, a queue is also admitted while its byte bucket is positive, and the charge carries the debt into later refills. The debt is bounded by one maximum command below zero because the bucket was positive before the charge. The operations bucket keeps the base rule.
 
-Stage detail follows the RTL.
+Timer wheel
+~~~~~~~~~~~
+
+The wheel has 64 slots of 32 ticks each. A slot is a list chained through the link field of the state words. The slot head registers have plain enables on the ungated clock. A list ends at a queue linked to itself.
+
+For each metered bucket the wait of a refused queue is ``(shortfall >> (floor(log2(c[3:0])) + c[6:4])) + 1`` ticks, where ``c`` is the bucket's rate code. This is at least the true wait and less than twice it plus one. The queue takes the larger wait of its two buckets, capped at 1,024 ticks, and is placed in slot ``((now + wait) >> 5) + 1``. It falls due more than ``wait`` and at most 32 ticks after that. A drain pointer follows ``now[10:5]`` and moves one due slot at a time to the due list, which re-appends through the update port.
+
+With ``w`` the true wait, or 1,024 ticks where the rate never covers the shortfall or the wait is longer, the re-append falls between ``w`` and ``2w + 64`` ticks after the refusal. The wheel itself takes less than ``2w + 33`` ticks of that, and the rest is left to the due list and the update port, as Ready lists and parking in the interface specification states.
+
+Scrub
+~~~~~
+
+The scrub refills and restamps idle state words so that the elapsed time ``(now - stamp) mod 2^16`` never wraps. It makes one attempt every 8 frames (32 cycles), rotating over the four banks, with an 8-bit cursor for each bank. It reads the state word and the rate codes in a free phase 3 and writes the refilled word in a free phase 1.
+
+The scrub is the only read-modify-write that uses free slots, so it guards itself. It records every dispatch write and link write that hits its word between its read and its write, and then drops its write. It also drops the write when its write slot meets a link read of the same bank. A cursor moves only after a write that lands, and a dropped word is retried at the bank's next turn. Without drops each bank is swept in 32,768 cycles (3,641 ticks at 10 ns), against the 2^15 ticks required, so at 10 ns ticks about eight of nine attempts can be lost before the bound is at risk. Note that the margin rests on the traffic. Under a sustained update load whose appends all have their old tails in one bank, each write slot of that bank can meet a link read, and nothing then bounds the sweep of that bank. No run covers that case.
 
 Tenant-work vector
 ~~~~~~~~~~~~~~~~~~
 
-The work vector is a registered 256-bit vector behind a clock gate. When a group's list turns empty or non-empty, or its owner is written, the bits of the tenants concerned are recomputed by matching every group's owner and list count. Parked and in-flight queues therefore raise no bit, and the vector is zero while ``SLICE_CONTROL[0]`` is low.
+The work vector is a registered 256-bit vector, with its raw bits and its output copy each behind a clock gate. When a group's list turns empty or non-empty, or its owner is written, the bits of the tenants concerned are recomputed by matching every group's owner and list count. Parked and in-flight queues therefore raise no bit, and the vector is zero while ``SLICE_CONTROL[0]`` is low.
+
+Initialization
+~~~~~~~~~~~~~~
+
+For 256 cycles after ``rst_n`` is released the slice writes all eight macros together. Parameter words become 0 (unmetered, group 0, length 0) and state words get both buckets 0, the stamp ``now`` and link 0. ``SLICE_STATUS[0]`` rises at the end, and ``upd_ready`` and ``cfg_ready`` stay low until then. The slice has no port for the end of initialization, so the top counts on it ending within 256 cycles.
 
 Top
 ---
@@ -102,39 +177,66 @@ Top
 Ingress decoder
 ~~~~~~~~~~~~~~~
 
-The decoder splits each 64-bit beat into a queue update, a configuration write or a configuration read, as Ingress beats in the interface specification gives. Updates go to a small FIFO for each slice. Configuration packets address the top registers, the tenant table or a slice. ``ingress_ready`` comes straight from a register, and a skid buffer keeps a beat that arrives while ready falls.
+The port register takes ``ingress_valid`` and the used fields of the beat, and a four-entry skid buffer follows it. ``ingress_ready`` is a register that is high only when at most two entries will be occupied after the current edge. Beats with an unknown opcode are dropped before the buffer. The head of the buffer goes to one of four update queues of eight entries, chosen by queue bits 11 and 10, or to the configuration hold register. The beat fields are those of Ingress beats in the interface specification. The update queues use plain enables, not clock gates.
+
+An update queue offers its head (``upd_valid`` high) in every cycle in which it holds an entry, except in phase 0 of its slice after an offer in phase 3, and in phase 3 of every other frame. It keeps its own copy of the slice's phase counter for this, apart from the one of the slot schedule. Leaving out phase 3 in every other frame gives each phase of the frame an offer at least once in two frames. ``upd_ready`` is registered at the top, so a take at one edge is seen in the next cycle and the pointer moves at the end of that cycle. The head taken is therefore still offered for one more cycle. This is safe because the slice takes at most one update per frame and an offer never runs from phase 3 into phase 0, so the extra offer always falls in the frame of the take. A slice that took two updates in consecutive cycles across a frame boundary would break this rule.
+
+An update that waits for a full update queue holds every beat behind it. A long run of updates for one slice is therefore taken at that slice's update rate while the other slices run dry, and their records, which bring the next updates, stop as well. The eight entries let this state dissolve under steady load, but only after several thousand cycles.
 
 Time base
 ~~~~~~~~~
 
-A Gray counter on ``clk_ref`` counts ticks. Each bit is synchronized into ``clk_core`` on its own, converted to binary, and its increments are added to the core time ``now``. The Gray register feeds the first synchronizer stages directly, and the paths between them are bounded to one core period, so the sampled code is never more than one step from a code that the counter held.
+In the ``clk_ref`` domain the counting flag is a register of the synchronized time-base reset. The 4-bit Gray register counts only when the flag was high in the cycle before, and clears otherwise. The flag therefore falls one ``clk_ref`` cycle before the counter clears and rises one cycle before the first count.
 
-A counting flag, synchronized on its own, falls one ``clk_ref`` cycle before the counter clears and rises one cycle before it counts again. The core adds increments only while the synchronized flag is high, and it reloads its last sample otherwise and in the first cycles after a core reset. ``now`` therefore stands still through a time-base reset and never jumps.
+Each Gray bit and the flag pass their own two-stage synchronizer (``sync_bit``) into ``clk_core``. The Gray register feeds the first synchronizer stages directly, and the paths between them are bounded to one core period, so the sampled code is never more than one step from a code that the counter held. The core converts the sample to binary every cycle, keeps the last sample, and adds the difference to ``now`` only when the synchronized flag is high in this cycle and the one before. The first cycle of a high flag and the cycles after a core reset only reload the sample, so ``now`` stands still through a time-base reset and never jumps.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+The top keeps a copy of each slice's phase counter, reset by the same registered ``rst_n``. The slot decided in cycle P belongs to the slice whose copy reads 3 in P, and that slice sees the access in its phase 0 at P + 1. Exactly one of these is issued in a slot: the pending configuration access if its target accepts the slot, else a pull from the tenant picker, else nothing. Slice accesses take only their own slice's slot, and reads of the tenant table and the top registers take any slot. Writes to read-only or empty addresses complete at once and take no slot.
+
+Each issued slot enters an 11-stage history of its kind and tenant. The response of a slot is handled one cycle after the slice drives it, ten cycles after the slice saw the access, because every slice output is registered again at the top. Responses therefore reach the dispatch queue in slot order, one per cycle at most.
+
+Only one configuration access is in flight at a time. A slice write that is not taken (``cfg_ready`` low in phase 0, seen one cycle later) is offered again at that slice's next phase 0.
 
 Tenant picker
 ~~~~~~~~~~~~~
 
-Each cycle one slice holds the pull slot, in the rotation 0, 1, 2, 3. The picker masks that slice's registered work vector with the in-profile bits, the positive-deficit or pending-quantum bits, and the dispatch credit, and picks the first tenant after the one last picked in that slot, in one cycle. Each slot keeps its own pointer, which resets to tenant 255.
+Each cycle one slice holds the pull slot, in the rotation 0, 1, 2, 3. The picker decides in one cycle from registered state. The candidates are the work vector of the slot's slice, as registered at the top, masked with the in-profile bits. The eligible tenants are the candidates with a positive deficit or a pending quantum. Four 256-bit lowest-set-bit trees run in parallel, over the eligible tenants above the slot's last pick, all eligible tenants, the candidates above the last pick and all candidates. The first tree that finds a tenant gives the pick. Each slot keeps its own last pick, which resets to tenant 255.
 
-A new round is started for a slot when tenants with work in its slice are in profile but none of them has a positive deficit or a pending quantum. Each of those tenants gets a pending quantum, and the pick is made from them in the same cycle. Tenants that are out of profile take no part, so one throttled tenant with a positive deficit can't hold back the round of the others.
+If no tenant is eligible but some are candidates, and the pull is issued, every candidate gets a pending quantum at the same edge, which starts a new round for the slot. Tenants that are out of profile take no part, so one throttled tenant with a positive deficit can't hold back the round of the others.
 
-Response merge and dispatch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A pull is issued only with a free dispatch credit, no configuration access in the slot, initialization done, and no tenant rate write in flight (see Tenant meter).
 
-Responses return in pull order, one per cycle at most, into a dispatch FIFO. Pulls and configuration reads are issued only against free FIFO entries, and a configuration read takes a pull slot, so ``dispatch_ready`` low never loses a response.
+Dispatch queue
+~~~~~~~~~~~~~~
 
-Stage detail follows the RTL.
+The dispatch queue has 16 entries, each behind its own clock gate, and a separate output register that drives ``dispatch_valid`` and ``dispatch_data``. ``dispatch_ready`` steers only the output register and the read pointer.
+
+A pull or a configuration read reserves an entry at its issue edge, and only while fewer than 16 are reserved. The reservation ends when the entry moves to the output register (counted one cycle later) or when the pull returns no command. At full rate a reservation lasts 14 cycles, so 16 entries sustain one dispatch per cycle. Because configuration reads take a pull slot and a reservation, a low ``dispatch_ready`` never meets a full queue with a response in flight.
 
 Tenant meter
 ~~~~~~~~~~~~
 
-The charge pipeline is the only writer of tenant state. For each dispatched command it reads the tenant's word from the first macro of the tenant's pair and the rate codes and quantum from ``u_trate``. It refills from the stamp and the wrap count, adds a pending quantum, charges as Tenant pick in the interface specification gives, writes the word to both macros of the pair and sets the tenant's in-profile and positive-deficit flops. A charge of the same tenant that reads before the last write lands takes the forwarded word.
+The charge pipeline is the only writer of tenant state. For each command response it reads the tenant's word from the first macro of the tenant's pair and the rate codes and quantum from ``u_trate``. It refills from the stamp and the wrap count, adds a pending quantum, charges as Tenant pick in the interface specification gives, writes the word to both macros of the pair and sets the tenant's in-profile and positive-deficit flops. Its stages are given under Pipelines.
 
-The sweep reads only the second macro of each pair. It refills the buckets of tenants that are not being charged in arithmetic alone, and sets their in-profile flops when both buckets are positive again. It visits every tenant at least once in 2,048 ticks and writes no memory. It also keeps each tenant's saturating 7-bit wrap count and one bit that records in which half of the 4,096-tick stamp period ``now - stamp`` lay at the last visit. A refill adds one to the count when that bit is set and ``now - stamp`` now lies in the lower half, so a wrap that the sweep has not yet seen is still counted. A charge clears both.
+An operation of the same tenant in stages B, C, D or E, or one cycle past E, has not landed in the macro when a later one reads it. The newest such result replaces the read word in stage D. A forwarded charge uses zero elapsed ticks and keeps the forwarded stamp, so the refill that it skips is made by the next charge that reads the macro.
 
-A tenant can be picked again before its earlier charges land. The overshoot is at most the number of picks issued between a pick and the flag update of its charge, one per cycle, which is bounded at 16 commands. The slice takes 9 of those cycles, so the top's stages before the pull and after the response may take at most 7 cycles together. The tenant quantum is clamped to at least 16 maximum commands (32,752 units), so one quantum always clears the debt of one round, as in the slice.
+A ``TENANT_RATE`` write goes down the same pipeline with no charge and no change of the deficit. It refills at the old rates and restamps, then writes the new rates to ``u_trate`` and to the copy in the second macro. Because it writes ``u_trate`` in stage E, the five slots after it carry no pull and no tenant access, so no charge reads ``u_trate`` or a stale rate copy while the write is in flight.
 
-Stage detail follows the RTL.
+The sweep reads only the second macro of each pair (``u_tstate1`` for tenants 0 to 127, ``u_tstate3`` for 128 to 255). It visits one tenant per cycle in a fixed order from reset on, all 256 in 256 cycles (about 28 ticks), and writes no memory. It refills the buckets of tenants that are not being charged in arithmetic alone and sets their in-profile flops when both buckets are positive or unmetered. A sweep result is dropped when a charge of the same tenant reaches stage D between the cycle before the sweep's read and its update, because the sweep then worked from a stale word. A tenant refilled while not charged is set back in profile within 260 cycles of the first sweep visit after its buckets turn positive, so within about 520 cycles of that tick.
+
+Wrap counts
+~~~~~~~~~~~
+
+The tenant stamp has 12 bits, and a saturating 7-bit wrap count for each tenant extends the elapsed time to 2^19 - 1 ticks. Each tenant has 8 flops and a stale flag. Bit 0 follows bit 11 of ``(now - stamp) mod 4096`` as the sweep last saw it, and bits 7 to 1 hold the count. Visits are less than 2,048 ticks apart, so a wrap is a change of bit 11 from 1 to 0, and a charge or sweep that has not yet seen the latest change adds it itself (count + (bit 0 and not bit 11)). A saturated count gives the largest elapsed time, 2^19 - 1 ticks.
+
+The counts are held in a ring of 256 entries that turns one place per cycle with the sweep pointer, so entry ``i`` holds tenant ``(pointer + i) mod 256``. The sweep reads entry 0 and writes its result back into entry 254, where that tenant has moved by then. A charge does not clear a count in place. It sets the tenant's stale flag in a second 256-bit ring, a read of a stale count gives 0, and the sweep's next write-back stores the cleared or incremented count and drops the flag. Reset sets every stale flag. The charge reads its tenant's entry through one 9-bit 256-to-1 multiplexer. Odd entries hold the count inverted, so each step of the ring is a bare connection from a flop's QN output to the next D input. The pointer and the ring run from reset on, and sweep results count only after initialization.
+
+Overshoot
+~~~~~~~~~
+
+The flags of the charge of a pick made in cycle P are updated at the end of P + 14. Picks in P + 1 to P + 14 do not see them, so a tenant can be picked at most 14 more times after the pick whose charge exhausts it. With the exhausting command that makes 15, within the overshoot bound of 16 commands of the interface specification. The tenant quantum is clamped to at least 16 maximum commands (32,752 units), so one quantum always clears the debt of one round.
 
 Memories and word formats
 -------------------------
@@ -147,40 +249,156 @@ Each macro sits behind a wrapper module (``sram_256x64``, ``sram_256x32``, ``reg
    * - Level
      - Instances
      - Macro
+     - Size (um)
      - Word
    * - slice
      - ``u_state0`` to ``u_state3``
      - ``fakeram_256x64``
+     - 16.72 x 42.0
      - state word of a queue, as ``QUEUE_STATE_LO`` and ``QUEUE_STATE_HI``
    * - slice
      - ``u_param0`` to ``u_param3``
      - ``fakeram7_256x32``
+     - 8.36 x 42.0
      - parameter word of a queue, as ``QUEUE_PARAM``
    * - top
      - ``u_tstate0`` to ``u_tstate3``
      - ``fakeregfile_128x64``
+     - 8.36 x 33.6
      - tenant words, two pairs chosen by the tenant's top bit
    * - top
      - ``u_trate``
      - ``fakeram7_256x32``
+     - 8.36 x 42.0
      - rate codes and quantum of a tenant, as ``TENANT_RATE``
 
-Queue ``q`` of a slice lives at address ``q[9:2]`` of bank ``q[1:0]``. The state and parameter words hold the fields of the registers named above, at the same bit positions (see Slice registers in the interface specification). The first macro of a tenant pair holds ``[19:0]`` byte bucket, ``[31:20]`` operations bucket, ``[43:32]`` stamp and ``[63:44]`` deficit, which ``TENANT_BUCKETS`` and ``TENANT_DEFICIT`` read. The second holds the same buckets and stamp with ``[45:32]`` rate codes in place of the deficit, for the sweep.
+Queue ``q`` of a slice lives at address ``q[9:2]`` of bank ``q[1:0]``. The state and parameter words hold the fields of the registers named above, at the same bit positions (see Slice registers in the interface specification). The first macro of a tenant pair (``u_tstate0`` or ``u_tstate2``) holds ``[19:0]`` byte bucket, ``[31:20]`` operations bucket, ``[43:32]`` stamp and ``[63:44]`` deficit, which ``TENANT_BUCKETS`` and ``TENANT_DEFICIT`` read. The second holds the same buckets and stamp, with the two rate codes in place of the deficit, for the sweep.
 
-The field widths follow from the limits. A queue's byte bucket of 24 bits holds the depth of 2^20 LSBs and, in the ECO revision, a debt of one maximum command (524,032 LSBs). A tenant's byte bucket of 20 bits reaches down to -524,288 LSBs, which holds the overshoot of 16 maximum commands (524,032 LSBs) charged to a bucket of one LSB. At the slowest non-zero rate of one LSB per tick that debt is repaid in 524,032 ticks, within the 2^19 - 1 ticks that the stamp and its 7-bit wrap count cover.
-
-After a core reset an initialization pass clears every memory in 260 cycles or less, and ``ingress_ready`` stays low until it ends.
+The field widths follow from the limits. A queue's byte bucket of 24 bits holds the depth of 2^20 LSBs and, in the ECO revision, a debt of one maximum command (524,032 LSBs). A tenant's byte bucket of 20 bits reaches down to -524,288 LSBs, which holds the overshoot of 16 maximum commands (524,032 LSBs) charged to a bucket of one LSB. At the slowest non-zero rate of one LSB per tick that debt is repaid in 524,032 ticks, within the 2^19 - 1 ticks that the stamp and its wrap count cover.
 
 Pipelines
 ---------
 
-The slice returns a pulled command, or a miss, exactly 9 cycles after ``pull_valid``, and read data exactly 9 cycles after the read is taken. The group pick, pop, state read, refill, admission and write-back fit into those cycles, with each pick seeing the charges of every earlier pull of the slice.
+.. list-table::
+   :header-rows: 1
 
-Stage detail follows the RTL.
+   * - Path
+     - Cycles
+   * - ``pull_valid`` to the response at the slice ports
+     - 9
+   * - configuration read taken to ``cfg_rvalid`` at the slice ports
+     - 9
+   * - group charge to the first pick of the slice that sees it
+     - two frames
+   * - tenant pick to ``dispatch_valid``, with an empty dispatch queue
+     - 13
+   * - configuration read beat taken to ``dispatch_valid``, with the hold register free
+     - about 14
+   * - tenant pick to the flag update of its charge
+     - 14
+   * - sweep over all 256 tenants
+     - 256
+   * - release of the slices' ``rst_n`` to the end of initialization
+     - 260
 
-The top's path from pick to dispatch record, the charge pipeline and the sweep are bounded by the overshoot rule above.
+Slice pull pipeline
+~~~~~~~~~~~~~~~~~~~
 
-Stage detail follows the RTL.
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - F.0
+     - ``pull_valid`` and ``pull_tenant`` registered
+   * - F.1
+     - owned mask (group owner equals the tenant, list not empty, slice enabled)
+   * - F.2
+     - deficit round robin, with positive groups first, else every owned group replenished and the owned set used
+   * - F.3
+     - pop of the chosen group's head. Count decremented, deficit cleared if the list empties
+   * - F+1.0
+     - state and parameter read of the popped queue
+   * - F+1.1
+     - elapsed ticks ``now - stamp``. The word's link becomes the group's head, unless the pop emptied the list
+   * - F+1.2
+     - refill amounts ``(e * c[3:0]) << c[6:4]``, clamped above the depth
+   * - F+1.3
+     - refill with saturation at the depth (kept when already above it), wait shift for each rate
+   * - F+2.0
+     - ``slice_admit`` compare and charge, shortfall and wait in ticks. Response registers loaded. The group's new deficit computed from the shared deficit read
+   * - F+2.1
+     - response at the ports. Group deficit loaded, pending clear issued (lands in F+2.2), refused queue pushed on the timer wheel
+   * - F+2.2
+     - dispatch write of the state word
+
+The configuration read answer is loaded into ``cfg_rdata`` when the memory data arrives, four cycles before ``cfg_rvalid``, and held there, because a read in the next frame captures its own memory data in the same cycle.
+
+Top pick to dispatch
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - P
+     - tenant pick
+   * - P + 1
+     - ``pull_valid`` at the slice, in its phase 0
+   * - P + 10
+     - response at the slice ports
+   * - P + 11
+     - response registered at the top and written to the dispatch queue
+   * - P + 12
+     - moved to the output register
+   * - P + 13
+     - ``dispatch_valid`` high
+
+Charge pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - read
+     - P + 10
+     - read of the first macro of the pair and of ``u_trate`` for the slot's tenant, wrap count sampled
+   * - A
+     - P + 11
+     - words arrive with the response, hit known. Pending quantum read and cleared, work of every slice read, elapsed ticks from the stamp, ``now`` and the wrap count, forwarding match against the five operations still to land
+   * - B
+     - P + 12
+     - elapsed ticks times the rate mantissa, for both buckets
+   * - C
+     - P + 13
+     - exponent shift, saturation, and the terms that do not depend on the word (refill less charge, depth less refill, depth less charge, deficit addend)
+   * - D
+     - P + 14
+     - one-cycle loop of the bucket and deficit update from the forwarded or read word. In-profile, positive-deficit and wrap-count flops updated at the end of the stage
+   * - E
+     - P + 15
+     - write of both macros of the pair, the second with the rate-code copy, and of ``u_trate`` for a rate write
+
+Sweep
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Z
+     - read of the second macro, wrap count sampled from ring entry 0
+   * - S1
+     - elapsed ticks. The wrap count is written back at the end of the stage
+   * - S2
+     - elapsed ticks times the rate mantissa
+   * - S3
+     - shift, saturation and addition to the buckets. In-profile set at the end of the stage when both are positive or unmetered
 
 Clocks and resets
 -----------------
@@ -198,9 +416,9 @@ Clocks and resets
      - 10 ns, asynchronous to ``clk_core``
      - the time base only
 
-``clk_core`` has one tree at the top, over the four slice clock pins, the top's registers and its macros. Each slice has its own tree inside, and all four slices have the same insertion delay. SRAM clock pins hang on the register tree. Clock gates with a test enable (ICG cells behind the ``clock_gate`` wrapper) gate the group state and the work vector. The only crossing between the clocks is the time base (Gray bits and counting flag), each through a two-stage synchronizer.
+``clk_core`` has one tree at the top, over the four slice clock pins, the top's registers and its macros. Each slice has its own tree inside, and all four slices have the same insertion delay. SRAM clock pins hang on the register tree. Clock gates with a test enable (ICG cells behind the ``clock_gate`` wrapper) gate each group and the work vector in the slice, and the dispatch queue entries at the top. The only crossing between the clocks is the time base (Gray bits and counting flag), each bit through its own two-stage synchronizer.
 
-``rst_core_n`` and ``rst_ref_n`` are asserted asynchronously and each passes a two-stage synchronizer in its own domain. All other registers reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The slices get a registered ``rst_n`` from the top.
+``rst_core_n`` and ``rst_ref_n`` are asserted asynchronously and each passes a two-stage synchronizer in its own domain. All other registers reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The output of the core synchronizer clears ``ingress_ready`` synchronously, and one register of that output, one edge later, resets all other core logic and drives the slices' ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +428,7 @@ Clocks and resets
      - Effect alone
    * - ``rst_core_n``
      - 8 cycles of ``clk_core``
-     - Clears every core register and the configuration, then every memory by the initialization pass. ``now`` restarts at 0. ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion, from the synchronizer's output, and the logic behind it is reset one edge later. ``dispatch_valid`` falls by the second edge.
+     - Clears every core register and the configuration. ``now`` restarts at 0. ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion, and the logic behind it is reset one edge later. ``dispatch_valid`` falls by the second edge. After the release the slices clear their macros in 256 cycles, and the tenant meter writes zeros to the four tenant macros (128 cycles) and the minimum quantum with unmetered rates to every ``u_trate`` word (256 cycles). Initialization ends 260 cycles after the release of the slices' ``rst_n``, and ``ingress_ready`` rises at the next edge.
    * - ``rst_ref_n``
      - 4 cycles of ``clk_ref``
      - Stops and clears the time-base counter behind the counting flag. ``now`` stands still from at most two ticks after the assertion until the counter runs again. Traffic goes on.
@@ -220,7 +438,7 @@ The core length covers the first edge that clears ``ingress_ready``, the edge th
 Partitions and floorplan
 ------------------------
 
-All figures in this section are estimates from the cell counts of Block overview and the macros' LEF sizes, and are replaced by the measured cell area at the first synthesis. The SRAM timing rests on the typical-only Liberty views of the macros.
+The floorplan script derives both outlines from the synthesized netlists and the LEF sizes. The figures below are those of runs ``slice-place-48`` and ``top-place-48`` at 48 groups. They replace the first estimate of a 145 x 105 um slice in a 470 x 235 um outline. Both runs used the slice RTL with a clock gate for each group field. The slice with one clock gate for each group is larger, and the outline will be derived again from its synthesis when that run is recorded.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -232,30 +450,35 @@ Slice outline
      - Figure
      - Derivation
    * - state macros
-     - 2,809 um2
+     - 2,809.0 um2
      - 4 x 16.72 x 42.0 um
    * - parameter macros
-     - 1,404 um2
+     - 1,404.5 um2
      - 4 x 8.36 x 42.0 um
-   * - scan flops
-     - 2,030 um2
-     - 1,024 pending bits, 4,288 bits of group state (67 per group at 64 groups) and 256 work bits, at 0.3645 um2 (1.35 x 0.27 um) each
-   * - other cells
-     - 1,770 um2
-     - estimate for 19,400 logic cells
+   * - standard cells
+     - 3,948.6 um2
+     - 25,307 cells at their LEF sizes, 6,711 of them flops
+   * - scan swap
+     - 489.2 um2
+     - area of the scan flops over their plain twins
    * - core at 54% utilization
-     - 14,840 um2
-     - (4,213 + 3,800) / 0.54
-   * - slice outline
-     - 145 x 105 um
-     - core of 143 x 103 um (54.4%) inside a 1 um margin
+     - 16,020.9 um2
+     - (4,213.4 + 3,948.6 + 489.2) / 0.54
+   * - core
+     - 149.0 x 108.0 um
+     - width from the 145 : 105 aspect, rounded up to the 0.432 um grid, height rounded up to the 2.16 um grid, 53.7% planned
+   * - die
+     - 151.2 x 112.3 um
+     - 1.08 um margin at the west and east, 2.16 um at the south and north
 
-The state macros stand in two columns of two on the west and east edges, 84 um tall, with their pin edges turned to the center (MY on the west, R0 on the east). The parameter macros stand in two facing pairs along the south edge between the columns. The metering pipeline sits in the center, within reach of all eight macros, and the ports, the group picker and the work vector lie along the north edge in the 19 um above the columns. Macros keep R0, MY, MX or R180, because their pins are on M4. The slice routes on M1 to M5 and carries its supply up to M6.
+The slice placed at 55.3% in run ``slice-place-48``.
+
+The state macros stand in two columns of two on the west and east edges, 87.4 um tall, with their pin edges turned to the center (MY on the west, R0 on the east). The parameter macros stand along the south edge between the columns, in two pairs whose pin edges face each other across a 10 um channel. The floorplan script chose that arrangement over the other candidates by the capacity-weighted bounding-box net cost. The metering pipeline sits in the center, within reach of all eight macros, and the ports, the group picker and the work vector lie along the north edge in the 20.6 um above the columns. Macros keep R0, MY, MX or R180, because their pins are on M4. The slice routes on M1 to M5 and carries its supply up to M6.
 
 Top and outline
 ~~~~~~~~~~~~~~~
 
-The outline is an L, with the northeast quarter given to the submission-queue manager. S1, S2 and S3 stand in the southern band from west to east, and S0 in the west of the northwest quarter. The top's logic and its five macros (1,475 um2) fill the northwest quarter's east part, against the notch's west-facing edge where the ingress pins are, and reach down to the inner corner.
+The outline is an L, with the northeast part given to the submission-queue manager. S1, S2 and S3 stand in the southern band from west to east, and S0 (mirrored, MX) in the west of the northern band. The top's logic and its five macros fill the region east of S0, against the notch's west-facing edge where the ingress pins are, and reach down to the inner corner. The macros stand in two columns against the notch with their pins turned west to the logic.
 
 .. list-table::
    :header-rows: 1
@@ -263,33 +486,77 @@ The outline is an L, with the northeast quarter given to the submission-queue ma
    * - Item
      - Figure
      - Derivation
-   * - width
-     - 470 um
-     - 3 slices of 145 um, 2 channels of 10 um, 7.5 um at each outer edge
-   * - height
-     - 235 um
-     - 2 slices of 105 um, 1 channel of 10 um, 7.5 um at each outer edge
-   * - notch
-     - 235 x 117.5 um
-     - the northeast quarter
-   * - area of the L
-     - 82,840 um2
-     - three quarters of 470 x 235 um
+   * - vertical channels
+     - 9.99 um
+     - 10 um rounded down to the 0.054 um site
+   * - horizontal channel
+     - 9.72 um
+     - 10 um rounded down to two 0.27 um rows
+   * - core width
+     - 474.3 um
+     - 3 slices of 151.2 um, 2 channels of 9.99 um and 0.432 um of slack for the placement of the slices on tracks, rounded up to the 0.432 um grid
+   * - core height
+     - 234.9 um
+     - 2 slices of 112.32 um, the 9.72 um channel and two rows
+   * - die
+     - 476.5 x 239.2 um
+     - 1.08 um margin at the west and east, 2.16 um at the south and north
    * - top region
-     - about 72 x 105 um
-     - northwest quarter east of S0 and its channel
-   * - top need at 54%
-     - about 7,520 um2
-     - 17,000 cells at the slice's mean of 0.152 um2 (2,584 um2) and 1,475 um2 of macros
+     - 94.1 x 112.9 um
+     - (4,366.8 um2 of cells with scan swap + 1,474.7 um2 of macros) / 0.55, over the height from the channel to the core's north edge
+   * - notch
+     - 229.0 x 115.0 um
+     - east of the top region and north of the channel
+   * - area of the L
+     - 87,646 um2
+     - 476.5 x 239.2 um less the notch
+
+The top region placed at 59.4% in run ``top-place-48``. The outline is fixed at RTL freeze.
 
 Channels and tracks
 ~~~~~~~~~~~~~~~~~~~
 
-Plain channels between slices are 10 um wide at most. The ASAP7 technology LEF gives horizontal pitches of 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6, so a 10 um channel holds 277, 208 and 156 tracks, 641 in all. The platform's track pattern places seven M2 tracks in each 0.270 um cell row, which leaves 259 on M2 and 623 in all where the router uses that pattern.
+The ASAP7 technology LEF gives pitches of 0.036 um on M2 and M3, 0.048 um on M4 and M5, and 0.064 um on M6 and M7. The 9.72 um channel between S0 and the southern band therefore holds 270, 202 and 151 horizontal tracks on M2, M4 and M6, 624 in all (623 as whole tracks). The platform's track pattern places seven M2 tracks in each 0.27 um cell row, which leaves 252 on M2 and 605 in all where the router uses that pattern. The 9.99 um channels between S1, S2 and S3 hold 642 vertical tracks on M3, M5 and M7.
 
-At the cut east of S0 and S1 about 826 wires cross, 512 of them work bits, against those 641 tracks. Under the notch, the band between S2 and S3 and the notch edge is 5 um (117.5 - 105 - 7.5), which holds 320 tracks against about 600 wires. The top therefore routes the buses across the slices on M6 and M7 as well. Over a 105 um slice M6 offers 1,640 horizontal tracks, and each slice keeps its M6 supply straps to at most half of them, which leaves about 820 tracks, against the 185 wires that the channel at S0 and S1 can't take. The work vectors of S0 and S1 run east and S2's rise straight into the top region. S3's run west under the notch and turn up at the inner corner. The floorplan script counts the wires crossing every cut against its tracks before the outline is frozen.
+The top routes the buses across the slices on M6 and M7 as well. The slices' M6 supply straps take 3.1% of the M6 tracks, so each slice leaves 1,700 of its 1,755 horizontal M6 tracks open. The work vectors of S0 and S1 run east and S2's rise straight into the top region. S3's run west under the notch and turn up at the inner corner. The notch's south edge lies on the north edge of the channel, so the band under the notch is the full channel.
 
-The top routes to M7 and carries power on M8 and M9 down to the slices' M6 pins.
+The floorplan script counts the wires crossing each cut against its tracks (run ``top-place-48``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Wires
+     - Channel tracks
+     - Tracks over slices
+     - Use
+   * - S0/S1 channel, east end
+     - 828
+     - 624
+     - 3,400
+     - 0.21
+   * - S1/S2 channel
+     - 60
+     - 642
+     - 0
+     - 0.09
+   * - S2/S3 channel
+     - 9
+     - 642
+     - 0
+     - 0.01
+   * - under the notch, inner corner
+     - 601
+     - 624
+     - 1,700
+     - 0.26
+   * - top region, south edge
+     - 828
+     - 6,046
+     - 0
+     - 0.14
+
+The S1/S2 channel carries the 50 dispatch pins, ``clk_core`` and the scan pins of S2. The top routes to M7 and carries power on M8 and M9 down to the slices' M6 pins. The wire counts are not yet confirmed by the overflow of a global route.
 
 Budgets
 ~~~~~~~
@@ -313,8 +580,8 @@ Budgets
      - one cycle
      - register to register, up to about 300 um of wire around the notch
    * - tenant overshoot
-     - 16 commands
-     - pick-to-flag latency of 16 cycles at one pick per cycle
+     - 15 commands, bound 16
+     - pick to flag update in 14 cycles at one pick per cycle, with the exhausting command
    * - minimum tenant quantum
      - 32,752 units
      - 16 maximum commands of 2,047 units
@@ -328,39 +595,55 @@ Budgets
      - at most 28% of cells
      - at each level
 
+The slack of the placement runs is an estimate, because the SRAM timing rests on the typical-only views and the top was timed with the slice's abstract. Run ``slice-place-48`` reported +50.8 ps and run ``top-place-48`` +81.7 ps of worst setup slack, with ideal clocks, and neither run timed hold.
+
 Verification plan
 -----------------
 
-The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
+The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Its scoreboard checks that every command record names a pending queue with its latest head length and the tenant that owned its group, that no record repeats and no queue is lost, that rates hold within the stated bounds, and that configuration reads return what the interface specification gives. Each run below is one plusargs entry of the sign-off bench.
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each run below is one plusargs entry of the sign-off bench, and ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.53 core periods (2.81 ns).
+
+The scoreboard applies to every run:
+
+- A command record names a pending queue, with one of the head lengths sent since its last record, and none older than the latest one that has had 600 cycles to land.
+- The record's tenant owned one of the queue's recent groups, with 700 cycles for an owner write and 4,000 cycles for a group write to land.
+- No record comes from a slice disabled more than 700 cycles before.
+- Over any window the bytes and operations of a metered queue stay within its depth plus its rate, and those of a metered tenant within its depth, its rate and 17 of its longest commands. Each bound has 32 ticks of slack and starts 700 cycles after a rate write.
+- Spare record bits are zero, read responses come in the order of their reads with their tags, and a record held by a low ``dispatch_ready`` does not change.
+- ``ingress_ready`` moves only at a ``clk_core`` edge, is low from the first edge of a core reset and rises within 286 cycles of the release. ``dispatch_valid`` is low from the second edge and during initialization.
+- At the end of a run every rate is made unmetered and every slice enabled, and every pending queue must leave, so no queue is lost. Every group used must then read a count of 0 and a deficit between -2,047 and 0.
+
+The landing windows count cycles with ``dispatch_ready`` high. Each run has a watchdog.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Covers
+     - Checks
    * - ``test=workload``
-     - All four slices loaded with many tenants at generous rates, ``clk_ref`` at 10 ns. Measures the loaded dispatch rate (goal 1.0 per cycle) over a steady window and gives the activity for power.
+     - 32 tenants with fast rates and quanta of 32,752 to 64,496 units, 32 groups in each slice with quanta of 2,047 to 4,031 units and two queues each, loaded with commands of 1 to 64 units. The load is sent slice by slice, 64 updates at a time, so the window 1,500 cycles later still includes the recovery from the blocked ingress described under Ingress decoder. Prints the loaded dispatch rate over 2,000 cycles with ``dispatch_ready`` high (goal 1.0 per cycle) and checks that every tenant gets at least a quarter of its fair share. Then 1,500 cycles with ``dispatch_ready`` high 90% of the time. The printed window gives the activity for power.
    * - ``test=single_slice``
-     - One slice loaded. Measures the single-slice rate (goal 0.25 per cycle), with throttled and unthrottled queues and tenants mixed, and checks that the unthrottled ones keep one dispatch per frame.
+     - Slice 2 alone, 16 tenants with one group of four queues each. Prints the single-slice rate over 2,000 cycles (goal 0.25 per cycle). Then the unthrottled queues move to maximum commands, eight queues throttled at byte rate code 0x01 and four throttled tenants with their own groups are added, and over 3,000 cycles the unthrottled work must keep 0.24 dispatches per cycle and every unthrottled tenant 60% of its share.
    * - ``test=lists``
-     - A one-queue group popped in the frame that appends a second queue, at every phase offset. A rate write and an update of one queue in every relative cycle. Refusal of group codes at ``NUM_GROUPS`` and above, with the status bit and its clear. Appends during long idle periods, against the scrub.
+     - A one-queue group popped as a second queue is appended, at offsets of 0 to 23 cycles, first alone and then under load in the other slices, and both queues must leave within 3,000 cycles. A ``QUEUE_PARAM`` write and an update of one queue in a disabled slice, 8 cycles before to 8 cycles after each other, after which ``QUEUE_PARAM`` must show both. Group codes ``NUM_GROUPS``, ``NUM_GROUPS + 1``, 100 and 127 refused with ``SLICE_STATUS[1]`` set, a write of 0 that leaves it and a write of 1 that clears it, group registers at codes ``NUM_GROUPS`` and 127 reading 0, and queues of the first and the last group dispatched. 512 updates spread over long idle periods in a disabled slice, against the scrub, which must all leave once it is enabled.
    * - ``test=deficits``
-     - Smallest group quantum with maximum commands, a group left empty through many rounds, throughput across many round boundaries, a tenant idle for many rounds then woken, a throttled tenant with a positive deficit beside loaded tenants, and tenant weights of 1 to 8.
+     - Eight tenants of slice 0 with group quanta written as 100 (read back as 2,047) and maximum commands, which must give 0.245 dispatches per cycle, while an empty group of one of them reads a ``GROUP_STATE`` of 0 four times. The empty group then joins, and it may take at most two picks in a row and must stay within four picks of its tenant's other group. One tenant across many round boundaries at 0.98 per cycle. A tenant woken after 3,000 cycles, with neither of the others waiting more than 250 cycles and the woken one getting no more than 64 dispatches above them. A throttled tenant with a positive deficit beside seven loaded tenants, at 0.95 per cycle with each of them over 1/14 of the dispatches. Tenant quanta in the ratio 1 to 8 must give a service ratio within 15% of 8 over 6,000 cycles, and group quanta of 1 to 2 a ratio between 1.7 and 2.3.
    * - ``test=metering``
-     - Rate codes, depth, admission, unmetered codes, parking and re-append timing. A queue idle past 2^16 ticks found with a full bucket. A parked queue re-appended under a full update load. A tenant driven deep into debt that returns to profile at the right time across stamp wraps.
+     - A tenant at byte rate code 0x01 driven into debt by maximum commands, which must stop with a negative bucket, then given a rate that repays it in about 58,000 ticks, across some 14 wraps of the tenant stamp. It must not return before its bucket can be positive, and must return within 4,600 cycles of the latest tick at which the bucket turns positive. Six queues with byte rate codes 0x71, 0x35, 0x18, 0x0f and 0x23 and operations rate codes 0x11 and 0x21 under full load, each served at least as often as the re-append bound allows. A parked queue re-appended under a full update load within the ``2w + 64`` bound. A queue at byte rate code 0x7f, idle until its bucket is full, whose first command of 1,024 units leaves a byte bucket between the depth less 1,024 units and that plus the refill since, and which then takes at least five commands of 1,024 units in 1,500 ticks. Slices 0 to 2 at 0.249 dispatches per cycle under full load, and a queue idle for more than 2^16 ticks that reads a full byte bucket after one unit.
    * - ``test=tenants``
-     - All loaded tenants in one half of the tenant space at one dispatch per cycle with a throttled tenant among them. Owner writes during traffic, also while the group is being popped.
+     - Ten tenants numbered 0 to 9 loaded in all slices, with tenant 12 at byte rate code 0x35 among them in the same half of the tenant space, at 0.98 dispatches per cycle over 8,000 cycles, with the throttled tenant getting at least half of its rate. Twenty owner writes of a loaded group at random times, after which the last owner and the other tenant of the slice are served, the first owner is not, and slice 0 keeps 0.24 dispatches per cycle over 3,000 cycles.
    * - ``test=config``
-     - Every register class, reset values, clamps, read tags and order, and reads while ``dispatch_ready`` is held low and at full load.
+     - Reset values of ``ID``, ``STATUS``, ``NOW``, the tenant table of tenants 0, 1, 127, 128 and 255 (``TENANT_FLAGS`` reads 1), sample queues and groups of each slice (groups 0, 1 and ``NUM_GROUPS - 1``, and ``NUM_GROUPS`` reading 0), ``SLICE_CONTROL`` and ``SLICE_STATUS``. Eleven addresses that hold nothing read 0 after a write, and read-only registers drop writes. Clamps of both quanta for writes below the minimum, and the values one above the minimum and the largest value, read back unchanged. Read-only head-length bits, reserved ``SLICE_CONTROL`` bits, ``TENANT_FLAGS`` without work. The head length from an update and its replacement read back in ``QUEUE_PARAM``, and the count of a listed queue. 48 reads issued while ``dispatch_ready`` is held low under load, answered in order once it rises, and 200 reads at full load with ``dispatch_ready`` high 70% of the time.
    * - ``test=core_reset``
-     - The core reset alone at 8 cycles in mid-traffic and in every cycle of an ingress transfer, and a beat offered in the first cycle after the reset ends.
+     - The core reset alone at 8 cycles in mid-traffic, with a ``TENANT_RATE`` write offered from the first cycle after the release that must land, and configuration back at its reset values. The reset asserted in each of 8 cycles of an ingress transfer, early and late in the period. A reset under load with ``dispatch_ready`` high 60% of the time, then normal traffic.
    * - ``test=ref_reset``
-     - The time-base reset alone at 4 ``clk_ref`` cycles, in mid-traffic and in every phase of the crossing, with ``NOW`` read throughout.
+     - ``NOW`` read every few cycles under traffic, which must never go back or jump beyond the ticks between reads. Eight time-base resets of 4 ``clk_ref`` cycles at eight phases of the ``clk_ref`` period, and four of 16 cycles with ``STATUS[1]`` low during and high after. ``NOW`` must stand still from two ticks after the assertion to the release and must have moved in reads issued 16 ticks after the release, and records must keep coming.
    * - ``test=both_resets``
-     - Both resets together at their minimum lengths from a random start state, then normal operation.
+     - Four rounds of random traffic, an owner write and a tenant rate write, then both resets asserted together at a random point of the period, for 8 core cycles and 4 ``clk_ref`` cycles. A ``TENANT_RATE`` write offered in the first cycle after the core release must land, ``NOW`` must be no more than 2 ticks past the time-base release count, ``STATUS`` must read 3, and the written group and tenant must be back at their reset values. Then eight loaded tenants must give 0.9 dispatches per cycle.
    * - ``test=random``
-     - Random traffic and configuration under the full scoreboard.
+     - Twelve random tenants, 16 groups in each slice and 256 queues with random rates, then 20,000 cycles of random actions: ``dispatch_ready`` patterns, gaps in ``ingress_valid``, head-length replacements, owner, queue rate and tenant rate writes, slices disabled for 50 to 350 cycles, reloads, and reads of ``GROUP_CONFIG``, ``TENANT_RATE`` and ``QUEUE_PARAM`` that must show the written value within 4,000 cycles.
 
-A second bench outside the sign-off set runs the slice alone at 48 and 96 groups and checks the refusal of group codes and picks at the edge groups.
+A second bench outside the sign-off set, ``groups_tb``, runs the slice alone at 48 and 96 groups side by side. It checks ``SLICE_STATUS`` after initialization, group registers at codes 0, 47, 48, 95, 96 and 127 (reading 0 at ``NUM_GROUPS`` and above), the refusal of queue group codes at ``NUM_GROUPS`` and above with ``SLICE_STATUS[1]`` and its clear, and pulls of queues in groups 0, 47 and 95 with their work bits. It also checks that responses and read data come 9 cycles after the access.
+
+``test=workload`` and the first part of ``test=single_slice`` print the loaded and the single-slice dispatch rates but do not fail below their goals, so those two figures are checked only by reading them.

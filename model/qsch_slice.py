@@ -65,13 +65,14 @@ class TimeBase:
 
 
 class SliceModel:
-    def __init__(self, index, time, num_groups=48, eco=False):
+    def __init__(self, index, time, num_groups=48, eco=False, late_group_charge=False):
         if not 48 <= num_groups <= 96:
             raise ValueError("NUM_GROUPS must lie between 48 and 96")
         self.index = index
         self.time = time
         self.num_groups = num_groups
         self.eco = eco
+        self.late_group_charge = late_group_charge
         self.reset()
 
     def reset(self):
@@ -82,12 +83,15 @@ class SliceModel:
         self.debt_enabled = False
         self.refused_code = False
         self.parked = []
+        self.group_charge = None
 
     # refill of one state word
 
+    # the scrub restamps an idle word well within 2^16 ticks and refills compose, so the
+    # whole elapsed time counts here
     def refresh(self, number):
         queue = self.queues[number]
-        elapsed = min(self.time.ticks - queue.stamp, QUEUE.max_elapsed)
+        elapsed = self.time.ticks - queue.stamp
         queue.ops = buckets.refill(queue.ops, queue.ops_code, elapsed, QUEUE.ops_depth_lsb)
         queue.bytes = buckets.refill(queue.bytes, queue.byte_code, elapsed, QUEUE.byte_depth)
         queue.stamp = self.time.ticks
@@ -109,6 +113,25 @@ class SliceModel:
         group.ready.remove(number)
         if not group.ready:
             group.deficit = 0
+            return True
+        return False
+
+    # group charges
+
+    def charge_group(self, chosen, length, emptied):
+        group = self.groups[chosen]
+        if not emptied:
+            group.deficit = buckets.saturate(group.deficit - length, GROUP_DEFICIT_BITS)
+
+    def land_group_charge(self, emptied_now=None):
+        if self.group_charge is None:
+            return
+        chosen, length, emptied = self.group_charge
+        self.group_charge = None
+        self.charge_group(chosen, length, emptied or emptied_now == chosen)
+
+    def settle(self):
+        self.land_group_charge()
 
     def update(self, number, length):
         queue = self.queues[number]
@@ -159,16 +182,21 @@ class SliceModel:
         order = sorted(positive, key=lambda g: (g - self.last_group - 1) % self.num_groups)
         return order[0]
 
+    # with late_group_charge the charge of a pull lands after the pick of the next pull of the
+    # slice, and is dropped when that pull's pop empties the same list
     def pull(self, tenant):
         if not self.enabled:
+            self.land_group_charge()
             return PullResult(False, tenant)
         chosen = self.pick_group(tenant)
         if chosen is None:
+            self.land_group_charge()
             return PullResult(False, tenant)
         self.last_group = chosen
         group = self.groups[chosen]
         number = group.ready[0]
-        self.remove_from_list(number)
+        emptied = self.remove_from_list(number)
+        self.land_group_charge(chosen if emptied else None)
 
         queue = self.queues[number]
         self.refresh(number)
@@ -182,8 +210,10 @@ class SliceModel:
 
         queue.ops, queue.bytes = buckets.charge(queue.ops, queue.bytes, queue.ops_code,
                                                 queue.byte_code, queue.length, QUEUE)
-        if group.ready:
-            group.deficit = buckets.saturate(group.deficit - queue.length, GROUP_DEFICIT_BITS)
+        if self.late_group_charge:
+            self.group_charge = (chosen, queue.length, emptied)
+        else:
+            self.charge_group(chosen, queue.length, emptied)
         queue.place = IDLE
         return PullResult(True, tenant, number, queue.length, chosen)
 

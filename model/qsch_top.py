@@ -1,3 +1,4 @@
+from collections import deque
 from dataclasses import dataclass
 
 from . import buckets, records
@@ -6,7 +7,8 @@ from .qsch_slice import TENANTS, SliceModel, TimeBase
 
 SLICES = 4
 ID_VALUE = 0x51534348
-MIN_TENANT_QUANTUM = 16 * buckets.MAX_LENGTH
+OVERSHOOT_COMMANDS = 16
+MIN_TENANT_QUANTUM = OVERSHOOT_COMMANDS * buckets.MAX_LENGTH
 TENANT_DEFICIT_BITS = 20
 
 TOP_TARGET = 0x0
@@ -26,10 +28,16 @@ class Tenant:
     pending: bool = False
 
 
+# charge_lag is the number of later picks that are made before a pick's charge lands. The
+# overshoot bound counts the exhausting command too, so the lag must stay below it.
 class BlockModel:
-    def __init__(self, num_groups=48, eco=False):
+    def __init__(self, num_groups=48, eco=False, charge_lag=0, late_group_charge=False):
+        if not 0 <= charge_lag < OVERSHOOT_COMMANDS:
+            raise ValueError(f"charge lag {charge_lag} breaks the overshoot bound of {OVERSHOOT_COMMANDS}")
         self.time = TimeBase()
-        self.slices = [SliceModel(s, self.time, num_groups, eco) for s in range(SLICES)]
+        self.charge_lag = charge_lag
+        self.slices = [SliceModel(s, self.time, num_groups, eco, late_group_charge)
+                       for s in range(SLICES)]
         self.core_reset()
 
     def core_reset(self):
@@ -41,6 +49,7 @@ class BlockModel:
         self.slot = 0
         self.dispatched = []
         self.saturations = 0
+        self.in_flight = deque()
 
     def ref_reset(self, asserted):
         self.time.counting = not asserted
@@ -126,20 +135,35 @@ class BlockModel:
             candidates = with_work
         return min(candidates, key=lambda t: (t - self.last_tenant[slot] - 1) % TENANTS)
 
+    # one call is one cycle of the pull slot
+
+    def land_charges(self, keep=0):
+        while len(self.in_flight) > keep:
+            charge = self.in_flight.popleft()
+            if charge is not None:
+                self.charge_tenant(*charge)
+
+    def settle(self):
+        self.land_charges()
+        for slice_ in self.slices:
+            slice_.settle()
+
     def pull(self, slot=None):
         if slot is None:
             slot = self.slot
             self.slot = (self.slot + 1) % SLICES
         tenant = self.pick_tenant(slot)
-        if tenant is None:
-            return None
-        self.last_tenant[slot] = tenant
-        result = self.slices[slot].pull(tenant)
-        if not result.hit:
-            return None
-        self.charge_tenant(tenant, result.length)
-        record = records.command_record(slot << 10 | result.queue, tenant, result.length)
-        self.dispatched.append(record)
+        record = None
+        charge = None
+        if tenant is not None:
+            self.last_tenant[slot] = tenant
+            result = self.slices[slot].pull(tenant)
+            if result.hit:
+                charge = (tenant, result.length)
+                record = records.command_record(slot << 10 | result.queue, tenant, result.length)
+                self.dispatched.append(record)
+        self.in_flight.append(charge)
+        self.land_charges(self.charge_lag)
         return record
 
     def update(self, queue, length):

@@ -128,6 +128,40 @@ class Configuration(unittest.TestCase):
         block.config_write(SLICE0 + 0x1000 + 2 * 64, group_config(1, 3000))
         self.assertEqual(block.config_read(SLICE0 + 0x1000 + 2 * 64), 0)
 
+    def test_group_codes_at_the_default_size(self):
+        block = self.block
+        block.config_write(SLICE0 + 7, queue_param(0, 0, 47))
+        self.assertEqual(block.config_read(SLICE0 + 7), queue_param(0, 0, 47))
+        self.assertEqual(block.config_read(SLICE0 + 0x2001), 0x1)
+        block.config_write(SLICE0 + 7, queue_param(0, 0, 48))
+        self.assertEqual(block.config_read(SLICE0 + 7), queue_param(0, 0, 47))
+        self.assertEqual(block.config_read(SLICE0 + 0x2001), 0x3)
+        block.config_write(SLICE0 + 0x1000 + 2 * 47, group_config(3, 3000))
+        block.config_write(SLICE0 + 0x1000 + 2 * 48, group_config(3, 3000))
+        self.assertEqual(block.config_read(SLICE0 + 0x1000 + 2 * 47), group_config(3, 3000))
+        self.assertEqual(block.config_read(SLICE0 + 0x1000 + 2 * 48), 0)
+
+    def test_reset_values_after_traffic(self):
+        block = self.block
+        block.config_write(0x10000, tenant_rate(0, 0x35, 40000))
+        block.config_write(SLICE0 + 0x1000, group_config(9, 3000))
+        block.config_write(SLICE0 + 3, queue_param(0x11, 0x22, 0))
+        block.advance(500)
+        block.update(3, 10)
+        self.assertEqual(block.pull(0), records.command_record(3, 9, 10))
+        self.assertNotEqual(block.config_read(0x10000 + 4 * 9 + 2), 0)
+        block.core_reset()
+        self.assertEqual(block.config_read(0x10000), 32752 << 14)
+        self.assertEqual(block.config_read(0x10001), 0)
+        self.assertEqual(block.config_read(0x10002), 0)
+        self.assertEqual(block.config_read(0x10003), 0x1)
+        self.assertEqual(block.config_read(0x10000 + 4 * 9 + 2), 0)
+        self.assertEqual(block.config_read(SLICE0 + 0x1000), 2047 << 8)
+        self.assertEqual(block.config_read(SLICE0 + 0x1001), 0)
+        self.assertEqual(block.config_read(SLICE0 + 3), 0)
+        self.assertEqual(block.config_read(SLICE0 + 0x0800 + 2 * 3), 0)
+        self.assertEqual(block.config_read(SLICE0 + 0x0801 + 2 * 3), 0)
+
     def test_control_bit_one_by_revision(self):
         self.block.config_write(SLICE0 + 0x2000, 0x3)
         self.assertEqual(self.block.config_read(SLICE0 + 0x2000), 0x1)
@@ -209,6 +243,51 @@ class GroupPick(unittest.TestCase):
         block.config_write(SLICE0 + 0x1000, group_config(77, 2047))
         self.assertEqual(self.slice.work(), 1 << 77)
         self.assertEqual(block.pull(0), records.command_record(4, 77, 10))
+
+
+class LateGroupCharge(unittest.TestCase):
+    def groups_taken(self, late):
+        block = BlockModel(late_group_charge=late)
+        slice_ = block.slices[0]
+        for queue in range(6):
+            block.config_write(SLICE0 + queue, queue_param(0, 0, 1 + queue % 2))
+            block.update(queue, 2047)
+        groups = []
+        for _ in range(40):
+            result = slice_.pull(0)
+            groups.append(result.group)
+            block.update(result.queue, 2047)
+        slice_.settle()
+        return groups
+
+    def longest_run(self, groups):
+        longest = run = 0
+        for index, group in enumerate(groups):
+            run = run + 1 if index and group == groups[index - 1] else 1
+            longest = max(longest, run)
+        return longest
+
+    def test_immediate_charges_alternate(self):
+        groups = self.groups_taken(False)
+        self.assertEqual(self.longest_run(groups), 1)
+
+    def test_late_charge_takes_a_group_once_more(self):
+        groups = self.groups_taken(True)
+        self.assertEqual(groups[:3], [1, 2, 2])
+        self.assertEqual(self.longest_run(groups), 2)
+        self.assertLessEqual(abs(groups.count(1) - groups.count(2)), 1)
+
+    def test_late_charge_dropped_when_the_next_pop_empties_the_list(self):
+        block = BlockModel(late_group_charge=True)
+        slice_ = block.slices[0]
+        for queue in range(2):
+            block.config_write(SLICE0 + queue, queue_param(0, 0, 4))
+            block.update(queue, 100)
+        slice_.pull(0)
+        slice_.pull(0)
+        block.update(0, 100)
+        slice_.settle()
+        self.assertEqual(block.config_read(SLICE0 + 0x1001 + 2 * 4), 1 << 16)
 
 
 class Parking(unittest.TestCase):
@@ -313,6 +392,55 @@ class TenantMeter(unittest.TestCase):
         block.config_write(0x10000, tenant_rate(0, 0x01, 32752))
         self.assertEqual(block.config_read(0x10001) & 0xFFFFF, 4000)
         self.assertEqual(block.config_read(0x10002) & 0xFFF, 100)
+
+
+class Overshoot(unittest.TestCase):
+    def dispatches_until_out_of_profile(self, lag):
+        block = BlockModel(charge_lag=lag)
+        block.config_write(0x10000, tenant_rate(0, 0x01, 32752))
+        block.advance(1)
+        for queue in range(4096):
+            if queue & 0x3FF < 24:
+                block.update(queue, 2047)
+        count = 0
+        for _ in range(64):
+            record = block.pull()
+            if record is not None:
+                count += 1
+                kind, fields = records.decode_record(record)
+                block.update(fields["queue"], 2047)
+        block.settle()
+        return block, count
+
+    def test_bound_counts_the_exhausting_command(self):
+        block, count = self.dispatches_until_out_of_profile(15)
+        self.assertEqual(count, 16)
+        self.assertEqual(block.tenants[0].bytes, 1 - 16 * 2047 * 16)
+        self.assertGreaterEqual(block.tenants[0].bytes, -16 * 2047 * 16)
+        self.assertEqual(block.saturations, 0)
+        self.assertFalse(block.in_profile(0))
+
+    def test_lag_of_the_top_pipeline(self):
+        block, count = self.dispatches_until_out_of_profile(14)
+        self.assertEqual(count, 15)
+
+    def test_no_lag(self):
+        block, count = self.dispatches_until_out_of_profile(0)
+        self.assertEqual(count, 1)
+
+    def test_lag_beyond_the_bound_refused(self):
+        with self.assertRaises(ValueError):
+            BlockModel(charge_lag=16)
+
+
+class IdleQueue(unittest.TestCase):
+    def test_refill_beyond_the_stamp_period(self):
+        block = BlockModel()
+        block.config_write(SLICE0 + 9, queue_param(0, 0x01, 0))
+        block.advance(100000)
+        block.update(9, 390)
+        self.assertEqual(block.pull(0), records.command_record(9, 0, 390))
+        self.assertEqual(block.config_read(SLICE0 + 0x0800 + 2 * 9) & 0xFFFFFF, 100000 - 390 * 256)
 
 
 class TimeKeeping(unittest.TestCase):

@@ -222,7 +222,7 @@ SETS = {
     "admit": (admit_cases, "admission, charge and parking of a queue, buckets in LSBs, wait fffff where the rate never covers"),
     "beats": (beat_cases, "ingress beat decode"),
     "records": (record_cases, "dispatch record encode, kind 1 command, 2 read response"),
-    "config": (config_cases, "configuration from reset at 64 groups, op 1 write, 2 read, compare read data under mask"),
+    "config": (config_cases, "configuration from reset at 48 groups, op 1 write, 2 read, compare read data under mask"),
 }
 
 
