@@ -56,7 +56,8 @@
       "+test=both_resets",
       "+test=random +seed=1"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/qsch_slice.py",

@@ -68,7 +68,8 @@
       "+test=ref_reset",
       "+test=both_resets",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/qsch_top.py",

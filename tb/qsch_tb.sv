@@ -1,0 +1,2251 @@
+module qsch_tb;
+
+  import qsch_tb_pkg::*;
+
+  logic        clk_core = '0;
+  logic        clk_ref = '0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_ref_n = 1'b1;
+  logic        ingress_valid = '0;
+  logic        ingress_ready;
+  logic [63:0] ingress_data = '0;
+  logic        dispatch_valid;
+  logic        dispatch_ready = '0;
+  logic [47:0] dispatch_data;
+  logic        scan_en = '0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  qsch_top dut (
+    .clk_core       (clk_core),
+    .clk_ref        (clk_ref),
+    .rst_core_n     (rst_core_n),
+    .rst_ref_n      (rst_ref_n),
+    .ingress_valid  (ingress_valid),
+    .ingress_ready  (ingress_ready),
+    .ingress_data   (ingress_data),
+    .dispatch_valid (dispatch_valid),
+    .dispatch_ready (dispatch_ready),
+    .dispatch_data  (dispatch_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // landing windows, in cycles with dispatch_ready high
+  localparam longint UPDATE_WINDOW = 600;
+  localparam longint OWNER_WINDOW = WRITE_LAND_CYCLES + 100;
+  localparam longint PARAM_WINDOW = 4000;
+  localparam longint RATE_WINDOW = WRITE_LAND_CYCLES + 100;
+  localparam longint ENABLE_WINDOW = WRITE_LAND_CYCLES + 100;
+
+  // metering time slack, in ticks
+  localparam longint METER_SLACK = 32;
+
+  string test_name = "";
+  int unsigned seed = '0;
+  real core_period_ns = 0.0;
+  real ref_period_ns = 0.0;
+  int errors = '0;
+  longint watchdog_limit = '0;
+
+  // run control
+  longint cycle = '0;
+  longint ticks = '0;
+  longint ready_cycles = '0;
+  realtime last_core_edge = 0.0;
+
+  // clocks
+  initial begin
+    clk_core = 1'b0;
+    #(1ns);
+    forever begin
+      #(core_period_ns * 0.5 * 1ns);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_ref = 1'b0;
+    #(0.37ns);
+    forever begin
+      #(ref_period_ns * 0.5 * 1ns);
+      clk_ref = ~clk_ref;
+    end
+  end
+
+  always @(posedge clk_ref)
+    ticks = ticks + 1;
+
+  // ingress driver
+  logic [63:0] beat_fifo[$];
+  bit beat_offered = '0;
+  bit beat_taken_flag = '0;
+  bit ingress_pause = '0;
+  int ingress_drop_percent = '0;
+  longint beats_taken = '0;
+  longint beats_pushed = '0;
+  longint beats_done = '0;
+  int     q_unsent[NUM_QUEUES] = '{default: 0};
+  bit     q_urgent[NUM_QUEUES] = '{default: 0};
+
+  always @(negedge clk_core) begin
+    if (beat_taken_flag) begin
+      beat_taken_flag = 1'b0;
+      beat_offered = 1'b0;
+    end
+    if (!beat_offered && !ingress_pause && beat_fifo.size() > 0) begin
+      ingress_data = beat_fifo.pop_front();
+      beat_offered = 1'b1;
+    end
+    if (beat_offered && ingress_drop_percent > 0 && $urandom_range(99) < ingress_drop_percent)
+      ingress_valid = 1'b0;
+    else
+      ingress_valid = beat_offered;
+  end
+
+  // dispatch ready driver
+  int ready_mode = '0;
+  int ready_percent = '0;
+
+  always @(negedge clk_core) begin
+    case (ready_mode)
+      0: dispatch_ready = 1'b1;
+      1: dispatch_ready = ($urandom_range(99) < ready_percent);
+      default: dispatch_ready = 1'b0;
+    endcase
+  end
+
+  // queue model
+  int      q_lengths[NUM_QUEUES][$];
+  longint  q_length_times[NUM_QUEUES][$];
+  longint  q_first_update[NUM_QUEUES] = '{default: 0};
+  int      q_backlog[NUM_QUEUES] = '{default: 0};
+  int      q_length_low[NUM_QUEUES] = '{default: 0};
+  int      q_length_high[NUM_QUEUES] = '{default: 0};
+  bit [6:0] q_ops_code[NUM_QUEUES] = '{default: 0};
+  bit [6:0] q_byte_code[NUM_QUEUES] = '{default: 0};
+  int      q_group_history[NUM_QUEUES][$];
+  longint  q_group_times[NUM_QUEUES][$];
+  longint  q_update_tick[NUM_QUEUES] = '{default: 0};
+  longint  q_record_tick[NUM_QUEUES] = '{default: 0};
+  bit      q_window[NUM_QUEUES] = '{default: 0};
+  longint  q_window_after[NUM_QUEUES] = '{default: 0};
+  longint  q_byte_sum[NUM_QUEUES] = '{default: 0};
+  longint  q_byte_start[NUM_QUEUES] = '{default: 0};
+  longint  q_ops_sum[NUM_QUEUES] = '{default: 0};
+  longint  q_ops_start[NUM_QUEUES] = '{default: 0};
+  int      pending_total = '0;
+  bit      manager_on = '0;
+
+  // group and slice model
+  int      owner_history[NUM_SLICES * NUM_GROUPS][$];
+  longint  owner_times[NUM_SLICES * NUM_GROUPS][$];
+  int      group_quantum[NUM_SLICES * NUM_GROUPS] = '{default: 0};
+  bit      group_used[NUM_SLICES * NUM_GROUPS] = '{default: 0};
+  bit      slice_enabled[NUM_SLICES] = '{default: 0};
+  longint  slice_enable_time[NUM_SLICES] = '{default: 0};
+  bit      slice_refused[NUM_SLICES] = '{default: 0};
+
+  // tenant model
+  bit [6:0] t_ops_code[NUM_TENANTS] = '{default: 0};
+  bit [6:0] t_byte_code[NUM_TENANTS] = '{default: 0};
+  bit [31:0] t_rate_word[NUM_TENANTS] = '{default: 0};
+  int      t_max_length[NUM_TENANTS] = '{default: 0};
+  bit      t_window[NUM_TENANTS] = '{default: 0};
+  longint  t_window_after[NUM_TENANTS] = '{default: 0};
+  longint  t_byte_sum[NUM_TENANTS] = '{default: 0};
+  longint  t_byte_start[NUM_TENANTS] = '{default: 0};
+  longint  t_ops_sum[NUM_TENANTS] = '{default: 0};
+  longint  t_ops_start[NUM_TENANTS] = '{default: 0};
+
+  // statistics
+  longint  rec_total = '0;
+  longint  rec_slice[NUM_SLICES] = '{default: 0};
+  longint  rec_tenant[NUM_TENANTS] = '{default: 0};
+  longint  rec_tenant_units[NUM_TENANTS] = '{default: 0};
+  longint  rec_queue[NUM_QUEUES] = '{default: 0};
+  longint  rec_group[NUM_SLICES * NUM_GROUPS] = '{default: 0};
+  longint  last_tenant_cycle[NUM_TENANTS] = '{default: 0};
+  longint  max_tenant_gap[NUM_TENANTS] = '{default: 0};
+  int      last_record_queue = '0;
+  int      last_record_tenant = '0;
+  int      last_record_group = '0;
+  longint  last_record_cycle = '0;
+  int      trace_tenant = '0;
+  int      trace_groups[$];
+  int      trace_queue = '0;
+  longint  trace_ticks[$];
+
+  // reads
+  longint  read_next_seq = '0;
+  longint  read_order[$];
+  longint  read_tag_seq[256] = '{default: 0};
+  bit [31:0] read_data[longint];
+  longint  read_issue_tick[longint];
+  longint  read_done_tick[longint];
+  longint  responses_total = '0;
+
+  // reset bookkeeping
+  bit      core_in_reset = '0;
+  int      edges_since_core_assert = '0;
+  bit      ignore_records = '0;
+  bit      dispatch_held = '0;
+  logic [47:0] dispatch_held_data = '0;
+  bit      init_expected = '0;
+  longint  core_release_cycle = '0;
+
+  class bench_tasks;
+
+    function automatic void fail(string what);
+      errors++;
+      $error("BENCH FAIL %s %s", test_name, what);
+    endfunction
+
+    function automatic real fast_ref_period();
+      return core_period_ns * 2.51;
+    endfunction
+
+    function automatic longint ticks_for_cycles(longint cycles);
+      return longint'($ceil(real'(cycles) * core_period_ns / ref_period_ns));
+    endfunction
+
+    function automatic longint cycles_for_ticks(longint count);
+      return longint'($ceil(real'(count) * ref_period_ns / core_period_ns));
+    endfunction
+
+    function automatic int queue_group(int queue);
+      return q_group_history[queue][q_group_history[queue].size() - 1];
+    endfunction
+
+    function automatic int group_owner(int slice, int group);
+      int index;
+      index = slice * NUM_GROUPS + group;
+      return owner_history[index][owner_history[index].size() - 1];
+    endfunction
+
+    function automatic void stats_clear();
+      rec_total = 0;
+      foreach (rec_slice[s])
+        rec_slice[s] = 0;
+      foreach (rec_tenant[t]) begin
+        rec_tenant[t] = 0;
+        rec_tenant_units[t] = 0;
+        last_tenant_cycle[t] = cycle;
+        max_tenant_gap[t] = 0;
+      end
+      foreach (rec_queue[q])
+        rec_queue[q] = 0;
+      foreach (rec_group[g])
+        rec_group[g] = 0;
+    endfunction
+
+    function automatic void model_reset();
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        q_lengths[q] = {};
+        q_length_times[q] = {};
+        q_backlog[q] = 0;
+        q_length_low[q] = 1;
+        q_length_high[q] = 1;
+        q_ops_code[q] = 0;
+        q_byte_code[q] = 0;
+        q_group_history[q] = '{0};
+        q_group_times[q] = '{ready_cycles};
+        q_window[q] = 0;
+        q_window_after[q] = 0;
+        q_urgent[q] = 0;
+      end
+      for (int g = 0; g < NUM_SLICES * NUM_GROUPS; g++) begin
+        owner_history[g] = '{0};
+        owner_times[g] = '{ready_cycles};
+        group_quantum[g] = GROUP_QUANTUM_MIN;
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        slice_enabled[s] = 1'b1;
+        slice_enable_time[s] = ready_cycles;
+        slice_refused[s] = 1'b0;
+      end
+      for (int t = 0; t < NUM_TENANTS; t++) begin
+        t_ops_code[t] = 0;
+        t_byte_code[t] = 0;
+        t_rate_word[t] = TENANT_RATE_RESET;
+        t_max_length[t] = 0;
+        t_window[t] = 0;
+        t_window_after[t] = 0;
+      end
+      pending_total = 0;
+      read_order.delete();
+    endfunction
+
+    // ingress beats as taken
+    function automatic void model_update(int queue, int length);
+      int lengths[$];
+      longint times[$];
+      lengths = q_lengths[queue];
+      times = q_length_times[queue];
+      if (lengths.size() == 0) begin
+        q_first_update[queue] = ready_cycles;
+        q_update_tick[queue] = ticks;
+        pending_total++;
+      end
+      lengths.push_back(length);
+      times.push_back(ready_cycles);
+      if (lengths.size() > 64) begin
+        void'(lengths.pop_front());
+        void'(times.pop_front());
+      end
+      q_lengths[queue] = lengths;
+      q_length_times[queue] = times;
+    endfunction
+
+    function automatic void push_group(int queue, int group);
+      int groups[$];
+      longint times[$];
+      groups = q_group_history[queue];
+      times = q_group_times[queue];
+      groups.push_back(group);
+      times.push_back(ready_cycles);
+      if (groups.size() > 8) begin
+        void'(groups.pop_front());
+        void'(times.pop_front());
+      end
+      q_group_history[queue] = groups;
+      q_group_times[queue] = times;
+    endfunction
+
+    function automatic void push_owner(int index, int owner);
+      int owners[$];
+      longint times[$];
+      owners = owner_history[index];
+      times = owner_times[index];
+      owners.push_back(owner);
+      times.push_back(ready_cycles);
+      if (owners.size() > 8) begin
+        void'(owners.pop_front());
+        void'(times.pop_front());
+      end
+      owner_history[index] = owners;
+      owner_times[index] = times;
+    endfunction
+
+    function automatic void model_write(bit [19:0] address, bit [31:0] data);
+      int slice;
+      int offset;
+      int queue;
+      int group;
+      int tenant;
+      if (address[19:16] == 4'h1) begin
+        if (address[15:10] == 0 && address[1:0] == TENANT_RATE) begin
+          tenant = int'(address[9:2]);
+          t_rate_word[tenant] = tenant_rate_readback(data);
+          t_ops_code[tenant] = data[6:0];
+          t_byte_code[tenant] = data[13:7];
+          t_window[tenant] = 1'b0;
+          t_window_after[tenant] = ready_cycles + RATE_WINDOW;
+        end
+        return;
+      end
+      if (address[19:16] < 4'h4 || address[19:16] > 4'h7)
+        return;
+      slice = int'(address[19:16]) - 4;
+      offset = int'(address[15:0]);
+      if (offset < SLICE_QUEUES) begin
+        queue = slice * SLICE_QUEUES + offset;
+        group = int'(data[20:14]);
+        if (group >= NUM_GROUPS) begin
+          slice_refused[slice] = 1'b1;
+          return;
+        end
+        if (data[6:0] != q_ops_code[queue] || data[13:7] != q_byte_code[queue]) begin
+          q_window[queue] = 1'b0;
+          q_window_after[queue] = ready_cycles + RATE_WINDOW;
+        end
+        q_ops_code[queue] = data[6:0];
+        q_byte_code[queue] = data[13:7];
+        if (group != queue_group(queue))
+          push_group(queue, group);
+      end else if (offset >= 16'h1000 && offset < 16'h1000 + 2 * NUM_GROUPS && offset[0] == 1'b0) begin
+        group = (offset - 16'h1000) / 2;
+        if (int'(data[7:0]) != group_owner(slice, group))
+          push_owner(slice * NUM_GROUPS + group, int'(data[7:0]));
+        group_quantum[slice * NUM_GROUPS + group] = group_quantum_clamp(int'(data[19:8]));
+      end else if (offset == 16'h2000) begin
+        if (slice_enabled[slice] != data[0])
+          slice_enable_time[slice] = ready_cycles;
+        slice_enabled[slice] = data[0];
+      end else if (offset == 16'h2001) begin
+        if (data[1])
+          slice_refused[slice] = 1'b0;
+      end
+    endfunction
+
+    function automatic void beat_taken(logic [63:0] beat);
+      beats_taken++;
+      case (beat[63:60])
+        OP_UPDATE: begin
+          if (q_unsent[beat[43:32]] > 0)
+            q_unsent[beat[43:32]]--;
+          model_update(int'(beat[43:32]), int'(beat[10:0]));
+        end
+        OP_WRITE: model_write(beat[51:32], beat[31:0]);
+        OP_READ: read_order.push_back(read_tag_seq[beat[7:0]]);
+        default: ;
+      endcase
+    endfunction
+
+    // rate window step, returns 1 when the charge breaks the bound
+    function automatic bit window_step(ref longint sum, ref longint start, input longint charge, input longint rate,
+                                       input longint depth, input longint allowance, input longint tick);
+      longint here;
+      here = sum - rate * tick;
+      if (here < start)
+        start = here;
+      sum = sum + charge;
+      return (sum - rate * tick) > (depth + allowance + rate * METER_SLACK + start);
+    endfunction
+
+    function automatic bit owner_allowed(int slice, int group, int tenant, longint from_time);
+      int index;
+      index = slice * NUM_GROUPS + group;
+      for (int i = owner_history[index].size() - 1; i >= 0; i--) begin
+        if (owner_history[index][i] == tenant)
+          return 1'b1;
+        if (owner_times[index][i] <= from_time)
+          break;
+      end
+      return 1'b0;
+    endfunction
+
+    function automatic bit tenant_allowed(int queue, int tenant);
+      int slice;
+      longint group_from;
+      slice = queue / SLICE_QUEUES;
+      group_from = q_first_update[queue] - PARAM_WINDOW;
+      for (int i = q_group_history[queue].size() - 1; i >= 0; i--) begin
+        if (owner_allowed(slice, q_group_history[queue][i], tenant, ready_cycles - OWNER_WINDOW))
+          return 1'b1;
+        if (q_group_times[queue][i] <= group_from)
+          break;
+      end
+      return 1'b0;
+    endfunction
+
+    // ahead of the queued beats, for queues whose timing is checked under full load
+    function automatic void send_urgent(logic [63:0] beat);
+      beat_fifo.push_front(beat);
+      beats_pushed++;
+      if (beat[63:60] == OP_UPDATE)
+        q_unsent[beat[43:32]]++;
+    endfunction
+
+    function automatic void send_beat(logic [63:0] beat);
+      beat_fifo.push_back(beat);
+      beats_pushed++;
+      if (beat[63:60] == OP_UPDATE)
+        q_unsent[beat[43:32]]++;
+    endfunction
+
+    function automatic int next_length(int queue);
+      if (q_length_high[queue] <= q_length_low[queue])
+        return q_length_low[queue];
+      return int'($urandom_range(q_length_high[queue], q_length_low[queue]));
+    endfunction
+
+    function automatic void command_record(int queue, int tenant, int length);
+      int lengths[$];
+      longint times[$];
+      int slice;
+      int landed;
+      int match;
+      int group;
+      longint tick;
+      slice = queue / SLICE_QUEUES;
+      tick = ticks;
+      if (q_lengths[queue].size() == 0) begin
+        fail($sformatf("cycle %0d queue %0d dispatched while not pending (tenant %0d length %0d, last record at tick %0d, now %0d, updates unsent %0d)",
+                       cycle, queue, tenant, length, q_record_tick[queue], ticks, q_unsent[queue]));
+        return;
+      end
+
+      // head length
+      landed = -1;
+      match = -1;
+      for (int i = 0; i < q_lengths[queue].size(); i++) begin
+        if (ready_cycles - q_length_times[queue][i] > UPDATE_WINDOW)
+          landed = i;
+        if (q_lengths[queue][i] == length)
+          match = i;
+      end
+      if (match < 0 || match < landed)
+        fail($sformatf("cycle %0d queue %0d length %0d, expected %0d", cycle, queue, length,
+                       q_lengths[queue][landed < 0 ? q_lengths[queue].size() - 1 : landed]));
+      if (match < 0)
+        match = q_lengths[queue].size() - 1;
+
+      // owner
+      if (!tenant_allowed(queue, tenant))
+        fail($sformatf("cycle %0d queue %0d tenant %0d, expected owner %0d of group %0d (owner written %0d ready cycles before)",
+                       cycle, queue, tenant, group_owner(slice, queue_group(queue)), queue_group(queue),
+                       ready_cycles - owner_times[slice * NUM_GROUPS + queue_group(queue)][$]));
+
+      // slice enable
+      if (!slice_enabled[slice] && ready_cycles - slice_enable_time[slice] > ENABLE_WINDOW)
+        fail($sformatf("cycle %0d queue %0d dispatched from disabled slice %0d", cycle, queue, slice));
+
+      // queue buckets
+      if (ready_cycles > q_window_after[queue] && (q_byte_code[queue] != 0 || q_ops_code[queue] != 0)) begin
+        if (!q_window[queue]) begin
+          q_window[queue] = 1'b1;
+          q_byte_sum[queue] = 0;
+          q_ops_sum[queue] = 0;
+          q_byte_start[queue] = 64'h3fff_ffff_ffff_ffff;
+          q_ops_start[queue] = 64'h3fff_ffff_ffff_ffff;
+        end
+        if (q_byte_code[queue] != 0 && window_step(q_byte_sum[queue], q_byte_start[queue], longint'(length) * QUEUE_UNIT,
+                                                  rate_per_tick(q_byte_code[queue]), QUEUE_BYTE_DEPTH, 0, tick))
+          fail($sformatf("cycle %0d queue %0d exceeds byte rate code %02h", cycle, queue, q_byte_code[queue]));
+        if (q_ops_code[queue] != 0 && window_step(q_ops_sum[queue], q_ops_start[queue], QUEUE_UNIT,
+                                                 rate_per_tick(q_ops_code[queue]), QUEUE_OPS_DEPTH, 0, tick))
+          fail($sformatf("cycle %0d queue %0d exceeds operations rate code %02h", cycle, queue, q_ops_code[queue]));
+      end
+
+      // tenant buckets
+      if (length > t_max_length[tenant])
+        t_max_length[tenant] = length;
+      if (ready_cycles > t_window_after[tenant] && (t_byte_code[tenant] != 0 || t_ops_code[tenant] != 0)) begin
+        if (!t_window[tenant]) begin
+          t_window[tenant] = 1'b1;
+          t_byte_sum[tenant] = 0;
+          t_ops_sum[tenant] = 0;
+          t_byte_start[tenant] = 64'h3fff_ffff_ffff_ffff;
+          t_ops_start[tenant] = 64'h3fff_ffff_ffff_ffff;
+        end
+        if (t_byte_code[tenant] != 0 && window_step(t_byte_sum[tenant], t_byte_start[tenant], longint'(length) * TENANT_UNIT,
+                                                   rate_per_tick(t_byte_code[tenant]), TENANT_BYTE_DEPTH,
+                                                   longint'(OVERSHOOT_COMMANDS + 1) * t_max_length[tenant] * TENANT_UNIT, tick))
+          fail($sformatf("cycle %0d tenant %0d exceeds byte rate code %02h beyond the overshoot bound", cycle, tenant, t_byte_code[tenant]));
+        if (t_ops_code[tenant] != 0 && window_step(t_ops_sum[tenant], t_ops_start[tenant], TENANT_UNIT,
+                                                  rate_per_tick(t_ops_code[tenant]), TENANT_OPS_DEPTH,
+                                                  longint'(OVERSHOOT_COMMANDS + 1) * TENANT_UNIT, tick))
+          fail($sformatf("cycle %0d tenant %0d exceeds operations rate code %02h beyond the overshoot bound", cycle, tenant, t_ops_code[tenant]));
+      end
+
+      // statistics
+      group = queue_group(queue);
+      rec_total++;
+      rec_slice[slice]++;
+      rec_tenant[tenant]++;
+      rec_tenant_units[tenant] += length;
+      rec_queue[queue]++;
+      rec_group[slice * NUM_GROUPS + group]++;
+      if (cycle - last_tenant_cycle[tenant] > max_tenant_gap[tenant])
+        max_tenant_gap[tenant] = cycle - last_tenant_cycle[tenant];
+      last_tenant_cycle[tenant] = cycle;
+      last_record_queue = queue;
+      last_record_tenant = tenant;
+      last_record_group = group;
+      last_record_cycle = cycle;
+      q_record_tick[queue] = tick;
+      if (tenant == trace_tenant)
+        trace_groups.push_back(group);
+      if (queue == trace_queue)
+        trace_ticks.push_back(tick);
+
+      // pending state
+      lengths = q_lengths[queue];
+      times = q_length_times[queue];
+      for (int i = 0; i <= match; i++) begin
+        void'(lengths.pop_front());
+        void'(times.pop_front());
+      end
+      q_lengths[queue] = lengths;
+      q_length_times[queue] = times;
+      if (q_lengths[queue].size() == 0)
+        pending_total--;
+      else
+        q_first_update[queue] = q_length_times[queue][0];
+
+      // the queue manager sends the next head
+      if (manager_on && q_lengths[queue].size() == 0 && q_backlog[queue] != 0) begin
+        if (q_backlog[queue] > 0)
+          q_backlog[queue]--;
+        if (q_urgent[queue])
+          send_urgent(beat_update(queue, next_length(queue)));
+        else
+          send_beat(beat_update(queue, next_length(queue)));
+      end
+    endfunction
+
+    function automatic void response_record(bit [7:0] tag, bit [31:0] data);
+      longint seq;
+      responses_total++;
+      if (read_order.size() == 0) begin
+        fail($sformatf("cycle %0d read response with tag %02h and no read outstanding", cycle, tag));
+        return;
+      end
+      seq = read_order.pop_front();
+      if (tag != seq[7:0]) begin
+        fail($sformatf("cycle %0d read response tag %02h, expected %02h (order or tag lost)", cycle, tag, seq[7:0]));
+        return;
+      end
+      read_data[seq] = data;
+      read_done_tick[seq] = ticks;
+    endfunction
+
+    function automatic void record_taken(logic [47:0] record);
+      case (record[47:46])
+        REC_COMMAND: begin
+          if (record[45:44] != 0 || record[23:11] != 0)
+            fail($sformatf("cycle %0d command record %012h has nonzero spare bits", cycle, record));
+          command_record(int'(record[43:32]), int'(record[31:24]), int'(record[10:0]));
+        end
+        REC_RESPONSE: begin
+          if (record[45:40] != 0)
+            fail($sformatf("cycle %0d response record %012h has nonzero spare bits", cycle, record));
+          response_record(record[39:32], record[31:0]);
+        end
+        default: fail($sformatf("cycle %0d record %012h of unknown kind", cycle, record));
+      endcase
+    endfunction
+
+    // helpers
+    task automatic wait_cycles(longint count);
+      repeat (count) @(posedge clk_core);
+    endtask
+
+    task automatic wait_ticks(longint count);
+      longint stop_tick;
+      stop_tick = ticks + count;
+      while (ticks < stop_tick)
+        @(posedge clk_core);
+    endtask
+
+    // wait until every beat pushed so far is taken
+    task automatic wait_ingress_idle();
+      longint target;
+      target = beats_pushed;
+      while (beats_done < target)
+        @(posedge clk_core);
+    endtask
+
+    task automatic send_and_wait(logic [63:0] beat);
+      send_beat(beat);
+      wait_ingress_idle();
+    endtask
+
+    function automatic longint read_issue(bit [19:0] address);
+      longint seq;
+      seq = read_next_seq;
+      read_next_seq++;
+      read_tag_seq[seq[7:0]] = seq;
+      read_issue_tick[seq] = ticks;
+      send_beat(beat_read(address, seq[7:0]));
+      return seq;
+    endfunction
+
+    task automatic read_wait(longint seq, output bit [31:0] data);
+      longint start;
+      start = cycle;
+      while (!read_data.exists(seq)) begin
+        @(posedge clk_core);
+        if (cycle - start > 20000) begin
+          fail($sformatf("cycle %0d read with tag %02h never answered", cycle, seq[7:0]));
+          data = '0;
+          return;
+        end
+      end
+      data = read_data[seq];
+      read_data.delete(seq);
+    endtask
+
+    task automatic read(bit [19:0] address, output bit [31:0] data);
+      longint seq;
+      seq = read_issue(address);
+      read_wait(seq, data);
+    endtask
+
+    task automatic expect_read(bit [19:0] address, bit [31:0] mask, bit [31:0] value, string what);
+      bit [31:0] data;
+      read(address, data);
+      if ((data & mask) != (value & mask))
+        fail($sformatf("cycle %0d %s: read %05h gave %08h, expected %08h under mask %08h", cycle, what, address, data, value, mask));
+    endtask
+
+    task automatic poll_read(bit [19:0] address, bit [31:0] mask, bit [31:0] value, string what, longint timeout);
+      bit [31:0] data;
+      longint start;
+      start = cycle;
+      forever begin
+        read(address, data);
+        if ((data & mask) == (value & mask))
+          return;
+        if (cycle - start > timeout) begin
+          fail($sformatf("cycle %0d %s: read %05h gave %08h, expected %08h under mask %08h", cycle, what, address, data, value, mask));
+          return;
+        end
+        wait_cycles(16);
+      end
+    endtask
+
+    task automatic write(bit [19:0] address, bit [31:0] data);
+      send_beat(beat_write(address, data));
+    endtask
+
+    task automatic set_owner(int slice, int group, int tenant, int quantum);
+      write(group_config_address(slice, group), group_config_word(tenant, quantum));
+      group_used[slice * NUM_GROUPS + group] = 1'b1;
+    endtask
+
+    task automatic set_queue(int queue, int group, bit [6:0] ops_code, bit [6:0] byte_code);
+      write(queue_param_address(queue), queue_param_word(ops_code, byte_code, group));
+    endtask
+
+    task automatic set_tenant(int tenant, bit [6:0] ops_code, bit [6:0] byte_code, int quantum);
+      write(tenant_address(tenant, TENANT_RATE), tenant_rate_word(ops_code, byte_code, quantum));
+    endtask
+
+    function automatic void load_queue(int queue, int backlog, int low, int high);
+      q_length_low[queue] = low;
+      q_length_high[queue] = high;
+      q_backlog[queue] = backlog;
+      if (q_lengths[queue].size() == 0 && backlog != 0) begin
+        if (q_backlog[queue] > 0)
+          q_backlog[queue]--;
+        if (q_urgent[queue])
+          send_urgent(beat_update(queue, next_length(queue)));
+        else
+          send_beat(beat_update(queue, next_length(queue)));
+      end
+    endfunction
+
+    function automatic void stop_queue(int queue);
+      q_backlog[queue] = 0;
+    endfunction
+
+    function automatic void stop_all();
+      foreach (q_backlog[q])
+        q_backlog[q] = 0;
+    endfunction
+
+    function automatic int pending_in_slice(int slice);
+      int count;
+      count = 0;
+      for (int q = slice * SLICE_QUEUES; q < (slice + 1) * SLICE_QUEUES; q++)
+        if (q_lengths[q].size() != 0)
+          count++;
+      return count;
+    endfunction
+
+    // wait for a queue to be dispatched
+    task automatic wait_dispatched(int queue, longint timeout, string what);
+      longint start;
+      start = cycle;
+      while (q_lengths[queue].size() != 0 || q_unsent[queue] != 0) begin
+        @(posedge clk_core);
+        if (cycle - start > timeout) begin
+          fail($sformatf("cycle %0d %s: queue %0d not dispatched within %0d cycles", cycle, what, queue, timeout));
+          return;
+        end
+      end
+    endtask
+
+    // rates off, slices on, and every pending queue must leave
+    task automatic drain(string what);
+      longint start;
+      longint timeout;
+      int shown;
+      stop_all();
+      ready_mode = 0;
+      ingress_drop_percent = 0;
+      for (int t = 0; t < NUM_TENANTS; t++)
+        if (t_ops_code[t] != 0 || t_byte_code[t] != 0)
+          write(tenant_address(t, TENANT_RATE), {t_rate_word[t][31:14], 14'd0});
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (q_ops_code[q] != 0 || q_byte_code[q] != 0)
+          write(queue_param_address(q), queue_param_word(0, 0, queue_group(q)));
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (!slice_enabled[s])
+          write(slice_control_address(s), 32'h1);
+      wait_ingress_idle();
+      start = cycle;
+      timeout = cycles_for_ticks(2 * PARK_CAP_TICKS + 2 * PARK_SLACK_TICKS) + 4 * pending_total + 4000;
+      while (pending_total > 0 && cycle - start < timeout)
+        @(posedge clk_core);
+      if (pending_total > 0) begin
+        shown = 0;
+        for (int q = 0; q < NUM_QUEUES && shown < 8; q++)
+          if (q_lengths[q].size() != 0) begin
+            fail($sformatf("cycle %0d %s: queue %0d (group %0d, owner %0d) still pending after the drain", cycle, what, q,
+                           queue_group(q), group_owner(q / SLICE_QUEUES, queue_group(q))));
+            shown++;
+          end
+        fail($sformatf("cycle %0d %s: %0d queues lost", cycle, what, pending_total));
+      end
+      wait_cycles(64);
+    endtask
+
+    // every used group empty, with no banked deficit
+    task automatic check_groups_empty(string what);
+      longint seqs[$];
+      int indices[$];
+      bit [31:0] data;
+      longint deficit;
+      for (int index = 0; index < NUM_SLICES * NUM_GROUPS; index++)
+        if (group_used[index]) begin
+          seqs.push_back(read_issue(group_state_address(index / NUM_GROUPS, index % NUM_GROUPS)));
+          indices.push_back(index);
+          if (seqs.size() >= 64) begin
+            foreach (seqs[i]) begin
+              read_wait(seqs[i], data);
+              deficit = signed_field(longint'(data[15:0]), 16);
+              if (data[26:16] != 0 || deficit > 0 || deficit < -MAX_LENGTH)
+                fail($sformatf("cycle %0d %s: slice %0d group %0d state %08h after the drain (count 0, deficit -2047 to 0 expected)",
+                               cycle, what, indices[i] / NUM_GROUPS, indices[i] % NUM_GROUPS, data));
+            end
+            seqs.delete();
+            indices.delete();
+          end
+        end
+      foreach (seqs[i]) begin
+        read_wait(seqs[i], data);
+        deficit = signed_field(longint'(data[15:0]), 16);
+        if (data[26:16] != 0 || deficit > 0 || deficit < -MAX_LENGTH)
+          fail($sformatf("cycle %0d %s: slice %0d group %0d state %08h after the drain (count 0, deficit -2047 to 0 expected)",
+                         cycle, what, indices[i] / NUM_GROUPS, indices[i] % NUM_GROUPS, data));
+      end
+    endtask
+
+    task automatic finish_run(string what);
+      drain(what);
+      check_groups_empty(what);
+    endtask
+
+    // resets
+    task automatic core_reset_begin();
+      core_in_reset = 1'b1;
+      edges_since_core_assert = 0;
+      ignore_records = 1'b1;
+      rst_core_n = 1'b0;
+      model_reset();
+      beat_fifo.delete();
+      beats_done = beats_pushed - ((beat_offered && !beat_taken_flag) ? 1 : 0);
+      foreach (q_unsent[q])
+        q_unsent[q] = 0;
+    endtask
+
+    task automatic core_reset_end();
+      rst_core_n = 1'b1;
+      core_in_reset = 1'b0;
+      core_release_cycle = cycle;
+      init_expected = 1'b1;
+    endtask
+
+    task automatic wait_init(string what);
+      longint start;
+      start = cycle;
+      while (ingress_ready !== 1'b1) begin
+        @(posedge clk_core);
+        if (cycle - start > 4 + INIT_CYCLES + 64) begin
+          fail($sformatf("cycle %0d %s: initialization did not end", cycle, what));
+          return;
+        end
+      end
+      @(negedge clk_core);
+    endtask
+
+    // a core reset of the given length in core periods, asserted away from an edge
+    task automatic pulse_core_reset(real offset_fraction, int length);
+      @(posedge clk_core);
+      #(core_period_ns * offset_fraction * 1ns);
+      core_reset_begin();
+      #(core_period_ns * length * 1ns);
+      core_reset_end();
+    endtask
+
+    // runs
+    task automatic startup();
+      model_reset();
+      stats_clear();
+
+      // assert after time zero, so that the reset flops see a falling edge
+      #(0.2ns);
+      rst_core_n = 1'b0;
+      rst_ref_n = 1'b0;
+      core_in_reset = 1'b1;
+      ignore_records = 1'b1;
+      edges_since_core_assert = 0;
+      #(ref_period_ns * (REF_RESET_CYCLES + 1) * 1ns);
+      rst_ref_n = 1'b1;
+      #(core_period_ns * (CORE_RESET_CYCLES + 2) * 1ns);
+      core_reset_end();
+      wait_init("startup");
+    endtask
+
+    task automatic measure_rate(longint window, output real rate, output longint count);
+      longint start_records;
+      longint start_cycle;
+      start_records = rec_total;
+      start_cycle = cycle;
+      wait_cycles(window);
+      count = rec_total - start_records;
+      rate = real'(count) / real'(cycle - start_cycle);
+    endtask
+
+    // common set-up
+    task automatic settle();
+      wait_ingress_idle();
+      wait_cycles(WRITE_LAND_CYCLES + 50);
+    endtask
+
+    task automatic stop_and_empty(string what);
+      longint start;
+      stop_all();
+      start = cycle;
+      while (pending_total > 0 && cycle - start < 20000)
+        @(posedge clk_core);
+      if (pending_total > 0)
+        fail($sformatf("cycle %0d %s: %0d queues still pending after the load stopped", cycle, what, pending_total));
+    endtask
+
+    // a tenant with one group in each listed slice and its queues
+    task automatic give_groups(int tenant, int group, int slices, int first, int count, bit [6:0] ops_code, bit [6:0] byte_code,
+                               int quantum);
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (slices[s]) begin
+          set_owner(s, group, tenant, quantum);
+          for (int i = 0; i < count; i++)
+            set_queue(s * SLICE_QUEUES + first + i, group, ops_code, byte_code);
+        end
+    endtask
+
+    task automatic load_groups(int slices, int first, int count, int backlog, int low, int high);
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (slices[s])
+          for (int i = 0; i < count; i++)
+            load_queue(s * SLICE_QUEUES + first + i, backlog, low, high);
+    endtask
+
+    task automatic stop_groups(int slices, int first, int count);
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (slices[s])
+          for (int i = 0; i < count; i++)
+            stop_queue(s * SLICE_QUEUES + first + i);
+    endtask
+
+    task automatic print_rate(string name, real rate);
+      $display("%s: %0.4f dispatches per cycle", name, rate);
+    endtask
+
+    // sustained load in every slice, also the power run
+    task automatic run_workload();
+      real rate;
+      longint count;
+      longint measured;
+      real share;
+      watchdog_limit = 60000;
+      for (int i = 0; i < 32; i++)
+        set_tenant(8 * i + 3, 7'h7f, 7'h7f, TENANT_QUANTUM_MIN + 1024 * i);
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int g = 0; g < 32; g++) begin
+          set_owner(s, g, 8 * ((g + 8 * s) % 32) + 3, GROUP_QUANTUM_MIN + 64 * g);
+          for (int k = 0; k < 2; k++)
+            set_queue(s * SLICE_QUEUES + 16 * g + 5 * k + s, g, (g % 4 == 0) ? 7'h7f : 7'h00, (g % 4 == 1) ? 7'h7f : 7'h00);
+        end
+      settle();
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int g = 0; g < 32; g++)
+          for (int k = 0; k < 2; k++)
+            load_queue(s * SLICE_QUEUES + 16 * g + 5 * k + s, -1, 1, 64);
+      wait_cycles(1500);
+
+      // steady window with dispatch_ready high
+      $display("FIGURE power_window_start_ns %0.1f", $realtime / 1ns);
+      stats_clear();
+      measure_rate(2000, rate, count);
+      print_rate("workload", rate);
+      $display("FIGURE loaded_dispatch_per_cycle %0.4f", rate);
+      for (int i = 0; i < 32; i++) begin
+        share = real'(rec_tenant[8 * i + 3]) * 32.0 / real'(count);
+        if (share < 0.25)
+          fail($sformatf("tenant %0d got %0.2f of its fair share under load", 8 * i + 3, share));
+      end
+
+      // ready mostly high
+      ready_mode = 1;
+      ready_percent = 90;
+      wait_cycles(1500);
+      ready_mode = 0;
+      $display("FIGURE power_window_end_ns %0.1f", $realtime / 1ns);
+      finish_run("workload");
+    endtask
+
+    // one slice loaded, then throttled and unthrottled work mixed in it (D2)
+    task automatic run_single_slice();
+      real rate;
+      longint count;
+      longint start_total;
+      longint start_throttled;
+      longint throttled;
+      longint start_cycle;
+      real unthrottled_rate;
+      watchdog_limit = 80000;
+      for (int g = 0; g < 16; g++) begin
+        set_owner(2, g, 100 + g, GROUP_QUANTUM_MIN);
+        for (int i = 0; i < 4; i++)
+          set_queue(2 * SLICE_QUEUES + 64 * i + g, g, 0, 0);
+      end
+      settle();
+      for (int g = 0; g < 16; g++)
+        for (int i = 0; i < 4; i++)
+          load_queue(2 * SLICE_QUEUES + 64 * i + g, -1, 1, 128);
+      wait_cycles(800);
+      stats_clear();
+      measure_rate(2000, rate, count);
+      print_rate("single slice", rate);
+      $display("FIGURE single_slice_dispatch_per_cycle %0.4f", rate);
+
+      // throttled queues among the unthrottled ones, and throttled tenants
+      for (int i = 0; i < 8; i++)
+        set_queue(2 * SLICE_QUEUES + 300 + i, i, 7'h00, 7'h01);
+      for (int t = 0; t < 4; t++) begin
+        set_tenant(116 + t, 7'h00, 7'h01, TENANT_QUANTUM_MIN);
+        set_owner(2, 16 + t, 116 + t, GROUP_QUANTUM_MIN);
+        for (int i = 0; i < 4; i++)
+          set_queue(2 * SLICE_QUEUES + 400 + 4 * t + i, 16 + t, 0, 0);
+      end
+      wait_ingress_idle();
+      wait_cycles(200);
+      for (int i = 0; i < 8; i++)
+        load_queue(2 * SLICE_QUEUES + 300 + i, -1, 64, 64);
+      for (int i = 0; i < 16; i++)
+        load_queue(2 * SLICE_QUEUES + 400 + i, -1, 512, 512);
+
+      // maximum lengths keep a tenant round shorter than the window, because a tenant that joins late waits a round
+      for (int g = 0; g < 16; g++)
+        for (int i = 0; i < 4; i++)
+          load_queue(2 * SLICE_QUEUES + 64 * i + g, -1, MAX_LENGTH, MAX_LENGTH);
+      wait_cycles(1500);
+      stats_clear();
+      start_cycle = cycle;
+      wait_cycles(3000);
+      throttled = 0;
+      for (int i = 0; i < 8; i++)
+        throttled += rec_queue[2 * SLICE_QUEUES + 300 + i];
+      count = 0;
+      for (int t = 100; t < 116; t++)
+        count += rec_tenant[t];
+      unthrottled_rate = real'(count - throttled) / real'(cycle - start_cycle);
+      print_rate("single slice, unthrottled work beside throttled work", unthrottled_rate);
+      if (unthrottled_rate < 0.24)
+        fail($sformatf("D2: unthrottled queues got %0.4f dispatches per cycle beside throttled ones, expected one per four cycles",
+                       unthrottled_rate));
+      for (int t = 100; t < 116; t++)
+        if (real'(rec_tenant[t]) < 0.6 * real'(count) / 16.0)
+          fail($sformatf("D2: unthrottled tenant %0d got %0d of %0d dispatches", t, rec_tenant[t], count));
+      finish_run("single_slice");
+    endtask
+
+    // ready lists: D1, D7, D13 and the scrub against link writes
+    task automatic run_lists();
+      int queue_a;
+      int queue_b;
+      int queue;
+      int length;
+      bit [6:0] ops_code;
+      bit [6:0] byte_code;
+      bit [31:0] data;
+      int refused_codes[4] = '{NUM_GROUPS, NUM_GROUPS + 1, 100, 127};
+      watchdog_limit = 120000;
+
+      // D1, a one-queue group popped as a second queue is appended
+      set_tenant(40, 0, 0, TENANT_QUANTUM_MIN);
+      set_owner(1, 5, 40, GROUP_QUANTUM_MIN);
+      for (int i = 0; i < 96; i++)
+        set_queue(SLICE_QUEUES + 100 + i, 5, 0, 0);
+      for (int t = 41; t < 44; t++)
+        give_groups(t, t - 40, 4'b1101, 16 * (t - 40), 8, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      for (int offset = 0; offset < 48; offset++) begin
+        if (offset == 24)
+          for (int t = 41; t < 44; t++)
+            load_groups(4'b1101, 16 * (t - 40), 8, -1, 1, 200);
+        queue_a = SLICE_QUEUES + 100 + 2 * offset;
+        queue_b = queue_a + 1;
+        wait_ingress_idle();
+        @(negedge clk_core);
+        send_beat(beat_update(queue_a, 10 + offset));
+        repeat (offset % 24)
+          @(negedge clk_core);
+        send_beat(beat_update(queue_b, 200 + offset));
+        wait_dispatched(queue_a, 3000, "D1");
+        wait_dispatched(queue_b, 3000, "D1");
+      end
+      stop_and_empty("D1");
+      check_groups_empty("D1");
+
+      // D7, a rate write and an update of one queue in every relative cycle
+      queue = 2 * SLICE_QUEUES + 37;
+      set_owner(2, 6, 45, GROUP_QUANTUM_MIN);
+      write(slice_control_address(2), 32'h0);
+      set_queue(queue, 6, 0, 0);
+      settle();
+      for (int offset = -8; offset <= 8; offset++) begin
+        length = 300 + 3 * (offset + 8);
+        ops_code = 7'(1 + (offset + 8));
+        byte_code = 7'(7'h20 + (offset + 8));
+        wait_ingress_idle();
+        @(negedge clk_core);
+        if (offset < 0) begin
+          send_beat(beat_update(queue, length));
+          repeat (-offset)
+            @(negedge clk_core);
+          write(queue_param_address(queue), queue_param_word(ops_code, byte_code, 6));
+        end else begin
+          write(queue_param_address(queue), queue_param_word(ops_code, byte_code, 6));
+          repeat (offset)
+            @(negedge clk_core);
+          send_beat(beat_update(queue, length));
+        end
+        wait_ingress_idle();
+        poll_read(queue_param_address(queue), 32'hffff_ffff, {11'(length), 7'd6, byte_code, ops_code},
+                  $sformatf("D7 offset %0d", offset), 3000);
+      end
+      set_queue(queue, 6, 0, 0);
+      write(slice_control_address(2), 32'h1);
+      wait_dispatched(queue, 4000, "D7");
+
+      // D13, group codes beyond NUM_GROUPS
+      queue = 3 * SLICE_QUEUES + 500;
+      set_owner(3, NUM_GROUPS - 1, 46, 3000);
+      set_owner(3, 0, 46, GROUP_QUANTUM_MIN);
+      set_queue(queue, NUM_GROUPS - 1, 7'h05, 7'h06);
+      set_queue(queue + 1, 0, 0, 0);
+      settle();
+      expect_read(group_config_address(3, NUM_GROUPS - 1), 32'hffff_ffff, group_config_word(46, 3000), "D13 last group");
+      expect_read(slice_status_address(3), 32'h3, 32'h1, "D13 status before refusal");
+      foreach (refused_codes[i]) begin
+        int code;
+        code = refused_codes[i];
+        write(queue_param_address(queue), queue_param_word(7'h11, 7'h12, code));
+        wait_ingress_idle();
+        wait_cycles(200);
+        expect_read(queue_param_address(queue), 32'h001f_ffff, queue_param_word(7'h05, 7'h06, NUM_GROUPS - 1),
+                    $sformatf("D13 refused group code %0d", code));
+        expect_read(slice_status_address(3), 32'h3, 32'h3, $sformatf("D13 status after group code %0d", code));
+      end
+      write(slice_status_address(3), 32'h0);
+      wait_cycles(100);
+      expect_read(slice_status_address(3), 32'h3, 32'h3, "D13 status after a write of 0");
+      write(slice_status_address(3), 32'h2);
+      wait_cycles(100);
+      expect_read(slice_status_address(3), 32'h3, 32'h1, "D13 status after a write of 1 to clear");
+      write(group_config_address(3, NUM_GROUPS), group_config_word(5, 3000));
+      write(group_config_address(3, 127), group_config_word(6, 3000));
+      wait_cycles(100);
+      expect_read(group_config_address(3, NUM_GROUPS), 32'hffff_ffff, 32'h0, "D13 group config beyond NUM_GROUPS");
+      expect_read(group_state_address(3, NUM_GROUPS), 32'hffff_ffff, 32'h0, "D13 group state beyond NUM_GROUPS");
+      expect_read(group_config_address(3, 127), 32'hffff_ffff, 32'h0, "D13 group config 127");
+      set_queue(queue, NUM_GROUPS - 1, 0, 0);
+      settle();
+      load_queue(queue, 3, 2047, 2047);
+      load_queue(queue + 1, 3, 2047, 2047);
+      wait_cycles(600);
+      if (rec_queue[queue] == 0 || rec_queue[queue + 1] == 0)
+        fail("D13 queues in the first and last group were not both dispatched");
+
+      // the scrub against link writes: appends over long idle periods
+      write(slice_control_address(1), 32'h0);
+      for (int t = 0; t < 4; t++)
+        set_owner(1, 20 + t, 50 + t, GROUP_QUANTUM_MIN);
+      for (int i = 0; i < 512; i++)
+        set_queue(SLICE_QUEUES + 512 + i, 20 + i % 4, 0, 0);
+      settle();
+      for (int i = 0; i < 512; i++) begin
+        send_beat(beat_update(SLICE_QUEUES + 512 + ((i * 37) % 512), 1 + i % 2047));
+        wait_cycles(4 + $urandom_range(24));
+      end
+      wait_cycles(2000);
+      if (pending_in_slice(1) != 512)
+        fail($sformatf("scrub test: %0d queues pending in slice 1, expected 512", pending_in_slice(1)));
+      write(slice_control_address(1), 32'h1);
+      wait_cycles(4 * 512 + 1000);
+      if (pending_in_slice(1) != 0)
+        fail($sformatf("scrub test: %0d of 512 queues appended over idle periods were lost", pending_in_slice(1)));
+      finish_run("lists");
+    endtask
+
+    // deficit round robin at both levels (D3, D4, review cases 4 and 5)
+    task automatic run_deficits();
+      real rate;
+      longint count;
+      int run_length;
+      int longest;
+      int count_first;
+      int count_second;
+      bit [31:0] data;
+      real ratio;
+      watchdog_limit = 150000;
+
+      // D3, smallest group quantum with maximum-length commands
+      for (int t = 60; t < 68; t++) begin
+        set_owner(0, t - 60, t, 100);
+        for (int i = 0; i < 4; i++)
+          set_queue(16 * (t - 60) + i, t - 60, 0, 0);
+      end
+      set_owner(0, 8, 60, 100);
+      for (int i = 0; i < 4; i++)
+        set_queue(200 + i, 8, 0, 0);
+      settle();
+      expect_read(group_config_address(0, 3), 32'hffff_ffff, group_config_word(63, GROUP_QUANTUM_MIN), "D3 quantum clamp");
+      for (int t = 60; t < 68; t++)
+        for (int i = 0; i < 4; i++)
+          load_queue(16 * (t - 60) + i, -1, MAX_LENGTH, MAX_LENGTH);
+      wait_cycles(400);
+      stats_clear();
+      for (int k = 0; k < 4; k++) begin
+        wait_cycles(400);
+        expect_read(group_state_address(0, 8), 32'hffff_ffff, 32'h0, "D3 empty group through many rounds");
+      end
+      rate = real'(rec_slice[0]) / 1600.0;
+      print_rate("D3 slice 0", rate);
+      if (rate < 0.245)
+        fail($sformatf("D3: slice 0 gave %0.4f dispatches per cycle with minimum quanta and maximum commands", rate));
+
+      // the empty group joins
+      trace_tenant = 60;
+      for (int i = 0; i < 4; i++)
+        load_queue(200 + i, -1, MAX_LENGTH, MAX_LENGTH);
+      wait_cycles(200);
+      trace_groups.delete();
+      wait_cycles(2000);
+      longest = 0;
+      run_length = 0;
+      count_first = 0;
+      count_second = 0;
+      foreach (trace_groups[i]) begin
+        if (trace_groups[i] == 8) begin
+          run_length++;
+          count_second++;
+        end else begin
+          run_length = 0;
+          count_first++;
+        end
+        if (run_length > longest)
+          longest = run_length;
+      end
+      trace_tenant = -1;
+      if (longest > 2 || count_first == 0 || count_second > count_first + 4 || count_first > count_second + 4)
+        fail($sformatf("D3: after waking, group 8 took %0d in a row and %0d against %0d", longest, count_second, count_first));
+      stop_and_empty("D3");
+
+      // D4, one tenant loaded across many round boundaries
+      give_groups(70, 10, 4'b1111, 256, 16, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      load_groups(4'b1111, 256, 16, -1, MAX_LENGTH, MAX_LENGTH);
+      wait_cycles(500);
+      measure_rate(2000, rate, count);
+      print_rate("D4 one tenant", rate);
+      if (rate < 0.98)
+        fail($sformatf("D4: one loaded tenant gave %0.4f dispatches per cycle across round boundaries", rate));
+      stop_and_empty("D4");
+
+      // D4, a tenant idle for many rounds, then woken
+      give_groups(71, 11, 4'b1111, 300, 8, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(72, 12, 4'b1111, 310, 8, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(73, 13, 4'b1111, 320, 8, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      load_groups(4'b1111, 300, 8, -1, MAX_LENGTH, MAX_LENGTH);
+      load_groups(4'b1111, 310, 8, -1, MAX_LENGTH, MAX_LENGTH);
+      wait_cycles(3000);
+      load_groups(4'b1111, 320, 8, -1, MAX_LENGTH, MAX_LENGTH);
+      wait_cycles(50);
+      stats_clear();
+      wait_cycles(2000);
+      $display("D4 woken tenant: gaps %0d and %0d cycles, counts %0d %0d %0d", max_tenant_gap[71], max_tenant_gap[72],
+               rec_tenant[71], rec_tenant[72], rec_tenant[73]);
+      if (max_tenant_gap[71] > 250 || max_tenant_gap[72] > 250)
+        fail($sformatf("D4: a woken tenant held the others off for %0d cycles", max_tenant_gap[71] > max_tenant_gap[72] ?
+                       max_tenant_gap[71] : max_tenant_gap[72]));
+      if (rec_tenant[73] == 0 || rec_tenant[73] > rec_tenant[71] + 64 || rec_tenant[73] > rec_tenant[72] + 64)
+        fail($sformatf("D4: the woken tenant got %0d dispatches against %0d and %0d", rec_tenant[73], rec_tenant[71], rec_tenant[72]));
+      stop_and_empty("D4 woken");
+
+      // case 4, a throttled tenant with a positive deficit
+      set_tenant(80, 7'h00, 7'h01, 8 * TENANT_QUANTUM_MIN);
+      give_groups(80, 14, 4'b1111, 340, 8, 0, 0, GROUP_QUANTUM_MIN);
+      for (int t = 81; t < 88; t++)
+        give_groups(t, 15 + t - 81, 4'b1111, 360 + 8 * (t - 81), 4, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      load_groups(4'b1111, 340, 8, -1, 1024, 1024);
+      for (int t = 81; t < 88; t++)
+        load_groups(4'b1111, 360 + 8 * (t - 81), 4, -1, MAX_LENGTH, MAX_LENGTH);
+      wait_cycles(1500);
+      stats_clear();
+      measure_rate(3000, rate, count);
+      print_rate("case 4 beside a throttled tenant", rate);
+      if (rate < 0.95)
+        fail($sformatf("case 4: %0.4f dispatches per cycle while a throttled tenant holds a positive deficit", rate));
+      for (int t = 81; t < 88; t++)
+        if (rec_tenant[t] < count / 14)
+          fail($sformatf("case 4: tenant %0d got %0d of %0d dispatches", t, rec_tenant[t], count));
+      set_tenant(80, 0, 0, 8 * TENANT_QUANTUM_MIN);
+      stop_and_empty("case 4");
+
+      // case 5, tenant weights 1 to 8
+      give_groups(90, 22, 4'b1111, 420, 8, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(91, 23, 4'b1111, 430, 8, 0, 0, GROUP_QUANTUM_MIN);
+      set_tenant(90, 0, 0, TENANT_QUANTUM_MIN);
+      set_tenant(91, 0, 0, 8 * TENANT_QUANTUM_MIN);
+      settle();
+      load_groups(4'b1111, 420, 8, -1, MAX_LENGTH, MAX_LENGTH);
+      load_groups(4'b1111, 430, 8, -1, MAX_LENGTH, MAX_LENGTH);
+      wait_cycles(1000);
+      stats_clear();
+      wait_cycles(6000);
+      ratio = real'(rec_tenant_units[91]) / real'(rec_tenant_units[90] > 0 ? rec_tenant_units[90] : 1);
+      $display("case 5: service ratio %0.3f for weights 1 to 8", ratio);
+      if (ratio < 8.0 * 0.85 || ratio > 8.0 * 1.15)
+        fail($sformatf("case 5: service ratio %0.3f for tenant quanta 1 to 8, tolerance 15 percent", ratio));
+      stop_and_empty("case 5");
+
+      // group weights 1 to 2 within one tenant
+      set_owner(0, 24, 92, GROUP_QUANTUM_MIN);
+      set_owner(0, 25, 92, 2 * GROUP_QUANTUM_MIN);
+      for (int i = 0; i < 8; i++) begin
+        set_queue(500 + i, 24, 0, 0);
+        set_queue(520 + i, 25, 0, 0);
+      end
+      settle();
+      for (int i = 0; i < 8; i++) begin
+        load_queue(500 + i, -1, 64, 64);
+        load_queue(520 + i, -1, 64, 64);
+      end
+      wait_cycles(500);
+      stats_clear();
+      wait_cycles(3000);
+      ratio = real'(rec_group[25]) / real'(rec_group[24] > 0 ? rec_group[24] : 1);
+      $display("group weights: service ratio %0.3f for quanta 1 to 2", ratio);
+      if (ratio < 1.7 || ratio > 2.3)
+        fail($sformatf("group service ratio %0.3f for group quanta 1 to 2, tolerance 15 percent", ratio));
+      finish_run("deficits");
+    endtask
+
+    // token buckets at the ports (D6, review cases 1 and 3)
+    localparam int METER_TENANTS = 8;
+    localparam int DEBT_TENANT = 23;
+    localparam int IDLE_QUEUE = 0 * SLICE_QUEUES + 700;
+    localparam int PARKED_QUEUE = 3 * SLICE_QUEUES + 700;
+    localparam int DEPTH_QUEUE = 3 * SLICE_QUEUES + 710;
+
+    bit [6:0] rate_queue_ops[6] = '{7'h00, 7'h00, 7'h00, 7'h00, 7'h11, 7'h21};
+    bit [6:0] rate_queue_bytes[6] = '{7'h71, 7'h35, 7'h18, 7'h0f, 7'h00, 7'h23};
+    int rate_queue_length[6] = '{256, 64, 16, 40, 100, 48};
+
+    bit parked_active;
+
+    task automatic check_parked_queue();
+      longint update_tick;
+      longint admit_tick;
+      longint deadline;
+      longint wait_ticks_needed;
+      longint start;
+      int seen;
+      seen = 0;
+      while (parked_active) begin
+        while (parked_active && q_lengths[PARKED_QUEUE].size() == 0)
+          @(posedge clk_core);
+        if (!parked_active)
+          break;
+        update_tick = q_update_tick[PARKED_QUEUE];
+        wait_ticks_needed = ticks_to_reach(0, 16 * QUEUE_UNIT, 7'h18);
+        admit_tick = q_record_tick[PARKED_QUEUE] + 1 + wait_ticks_needed;
+        if (seen == 0)
+          deadline = update_tick + 2 * PARK_CAP_TICKS + PARK_SLACK_TICKS + 256;
+        else if (update_tick >= admit_tick)
+          deadline = update_tick + 256;
+        else
+          deadline = 2 * admit_tick - update_tick + PARK_SLACK_TICKS + 256;
+        while (parked_active && q_lengths[PARKED_QUEUE].size() != 0 && ticks <= deadline)
+          @(posedge clk_core);
+        if (parked_active && q_lengths[PARKED_QUEUE].size() != 0) begin
+          fail($sformatf("cycle %0d case 3: parked queue %0d not dispatched by tick %0d (update at %0d, refill covers it by %0d)",
+                         cycle, PARKED_QUEUE, deadline, update_tick, admit_tick));
+          while (parked_active && q_lengths[PARKED_QUEUE].size() != 0)
+            @(posedge clk_core);
+          $display("case 3: parked queue %0d dispatched at tick %0d", PARKED_QUEUE, ticks);
+        end
+        seen++;
+      end
+    endtask
+
+    task automatic run_metering();
+      bit [31:0] data;
+      longint bucket_read;
+      longint bucket_tick;
+      longint rate_write_tick;
+      longint burst_units;
+      longint burst_end;
+      longint upper;
+      longint lower;
+      longint target;
+      bit [6:0] code;
+      longint rate;
+      longint write_tick;
+      longint positive_min;
+      longint positive_max;
+      longint return_deadline;
+      longint debt_records;
+      longint return_tick;
+      longint phase_start_cycle;
+      longint phase_start_slice[NUM_SLICES];
+      longint phase_start_tick;
+      longint idle_start;
+      longint stored;
+      longint served;
+      longint needed;
+      longint window_ticks;
+      longint per_command;
+      real slice_rate;
+      watchdog_limit = 400000;
+
+      // background tenants own groups 0 to 7 in every slice
+      for (int t = 1; t <= METER_TENANTS; t++)
+        give_groups(t, t - 1, 4'b1111, 8 * (t - 1), 8, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(DEBT_TENANT, 39, 4'b1111, 800, 8, 0, 0, GROUP_QUANTUM_MIN);
+      for (int i = 0; i < 6; i++) begin
+        set_owner(3, 40 + i, 20, GROUP_QUANTUM_MIN);
+        set_queue(3 * SLICE_QUEUES + 600 + i, 40 + i, rate_queue_ops[i], rate_queue_bytes[i]);
+      end
+      set_owner(3, 36, 20, GROUP_QUANTUM_MIN);
+      set_queue(DEPTH_QUEUE, 36, 7'h00, 7'h7f);
+      set_owner(3, 37, 21, GROUP_QUANTUM_MIN);
+      set_queue(PARKED_QUEUE, 37, 7'h00, 7'h18);
+      set_owner(0, 38, 22, GROUP_QUANTUM_MIN);
+      set_queue(IDLE_QUEUE, 38, 7'h00, 7'h41);
+      for (int i = 0; i < 6; i++)
+        q_urgent[3 * SLICE_QUEUES + 600 + i] = 1'b1;
+      q_urgent[DEPTH_QUEUE] = 1'b1;
+      q_urgent[PARKED_QUEUE] = 1'b1;
+      q_urgent[IDLE_QUEUE] = 1'b1;
+
+      // the idle queue starts its idle time first
+      settle();
+      load_queue(IDLE_QUEUE, 1, 1, 1);
+      wait_dispatched(IDLE_QUEUE, cycles_for_ticks(4000), "D6 first dispatch");
+      idle_start = q_record_tick[IDLE_QUEUE];
+
+      // case 1, a tenant driven deep into debt
+      set_tenant(DEBT_TENANT, 7'h00, 7'h01, TENANT_QUANTUM_MIN);
+      wait_ingress_idle();
+      rate_write_tick = ticks;
+      wait_cycles(300);
+      read(tenant_address(DEBT_TENANT, TENANT_BUCKETS), data);
+      bucket_read = signed_field(longint'(data[19:0]), 20);
+      bucket_tick = ticks;
+      load_groups(4'b1111, 800, 8, -1, MAX_LENGTH, MAX_LENGTH);
+      begin
+        longint start;
+        start = cycle;
+        while (!(rec_tenant[DEBT_TENANT] > 0 && cycle - last_tenant_cycle[DEBT_TENANT] > 1500) && cycle - start < 20000)
+          @(posedge clk_core);
+      end
+      burst_units = rec_tenant_units[DEBT_TENANT];
+      burst_end = ticks;
+      debt_records = rec_tenant[DEBT_TENANT];
+      upper = bucket_read + (burst_end - rate_write_tick + METER_SLACK) - burst_units * TENANT_UNIT;
+      lower = bucket_read - burst_units * TENANT_UNIT;
+      $display("case 1: %0d commands in the burst, byte bucket between %0d and %0d", debt_records, lower, upper);
+      if (debt_records == 0)
+        fail("case 1: the tenant was never dispatched");
+      if (upper >= 0)
+        fail($sformatf("case 1: the tenant stopped at %0d commands with a positive bucket", debt_records));
+      target = upper < 0 ? (-upper + 57999) / 58000 : 1;
+      if (target < 1)
+        target = 1;
+      code = rate_code_at_most(target);
+      rate = rate_per_tick(code);
+      set_tenant(DEBT_TENANT, 7'h00, code, TENANT_QUANTUM_MIN);
+      wait_ingress_idle();
+      write_tick = ticks;
+      upper = upper + (write_tick - burst_end + METER_SLACK);
+      positive_min = write_tick + (upper < 0 ? (-upper) / rate : 0) - 4;
+      positive_max = write_tick + 16 + ((-lower) + rate) / rate;
+      return_deadline = positive_max + ticks_for_cycles(PROFILE_RETURN_CYCLES + 4000);
+      $display("case 1: byte rate code %02h, back in profile between tick %0d and %0d, now %0d", code, positive_min, positive_max,
+               write_tick);
+      $display("case 1: the debt repays in %0d ticks, across %0d wraps of the tenant stamp", positive_max - write_tick,
+               (positive_max - write_tick) / 4096);
+
+      // full load
+      settle();
+      for (int t = 1; t <= METER_TENANTS; t++)
+        load_groups(4'b1111, 8 * (t - 1), 8, -1, 64, MAX_LENGTH);
+      for (int i = 0; i < 6; i++)
+        load_queue(3 * SLICE_QUEUES + 600 + i, -1, rate_queue_length[i], rate_queue_length[i]);
+      load_queue(PARKED_QUEUE, -1, 16, 16);
+      parked_active = 1'b1;
+      fork
+        check_parked_queue();
+      join_none
+      wait_cycles(2000);
+      phase_start_cycle = cycle;
+      phase_start_tick = ticks;
+      for (int s = 0; s < NUM_SLICES; s++)
+        phase_start_slice[s] = rec_slice[s];
+      for (int i = 0; i < 6; i++)
+        rec_queue[3 * SLICE_QUEUES + 600 + i] = 0;
+
+      // the depth queue, full after its idle time
+      trace_queue = DEPTH_QUEUE;
+      trace_ticks.delete();
+      load_queue(DEPTH_QUEUE, 1, 1024, 1024);
+      wait_dispatched(DEPTH_QUEUE, cycles_for_ticks(1500), "depth");
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        read(queue_state_address(DEPTH_QUEUE, 1'b0), data);
+        stored = signed_field(longint'(data[23:0]), 24);
+        upper = QUEUE_BYTE_DEPTH - 1024 * QUEUE_UNIT + rate_per_tick(7'h7f) * (ticks - q_record_tick[DEPTH_QUEUE] + 2);
+        if (stored >= QUEUE_BYTE_DEPTH - 1024 * QUEUE_UNIT && stored <= upper)
+          break;
+        wait_cycles(50);
+      end
+      if (stored < QUEUE_BYTE_DEPTH - 1024 * QUEUE_UNIT || stored > upper)
+        fail($sformatf("depth: byte bucket %0d after one command of 1024 units from a full bucket, expected %0d to %0d", stored,
+                       QUEUE_BYTE_DEPTH - 1024 * QUEUE_UNIT, upper));
+      load_queue(DEPTH_QUEUE, 7, 1024, 1024);
+      wait_cycles(cycles_for_ticks(1500));
+      if (trace_ticks.size() < 5)
+        fail($sformatf("depth: queue %0d dispatched %0d commands of 1024 units in 1500 ticks", DEPTH_QUEUE, trace_ticks.size()));
+      trace_queue = -1;
+
+      // wait for the debt and the idle time
+      return_tick = -1;
+      while (ticks < idle_start + 65600 || (return_tick < 0 && ticks <= return_deadline)) begin
+        @(posedge clk_core);
+        if (return_tick < 0 && rec_tenant[DEBT_TENANT] > debt_records) begin
+          return_tick = ticks;
+          $display("case 1: tenant back at tick %0d", return_tick);
+          if (return_tick < positive_min)
+            fail($sformatf("case 1: tenant %0d dispatched at tick %0d, before its bucket turned positive at %0d", DEBT_TENANT,
+                           return_tick, positive_min));
+        end
+      end
+      if (return_tick < 0)
+        fail($sformatf("case 1: tenant %0d not back in profile by tick %0d (bucket positive by %0d)", DEBT_TENANT, return_deadline,
+                       positive_max));
+
+      // D6, the full load kept the slices at one dispatch per frame
+      for (int s = 0; s < 3; s++) begin
+        slice_rate = real'(rec_slice[s] - phase_start_slice[s]) / real'(cycle - phase_start_cycle);
+        $display("D6: slice %0d gave %0.5f dispatches per cycle over %0d cycles", s, slice_rate, cycle - phase_start_cycle);
+        if (slice_rate < 0.249)
+          fail($sformatf("D6: slice %0d gave %0.5f dispatches per cycle under full load", s, slice_rate));
+      end
+
+      // rate codes kept their floor
+      window_ticks = ticks - phase_start_tick;
+      for (int i = 0; i < 6; i++) begin
+        needed = ticks_to_reach(0, longint'(rate_queue_length[i]) * QUEUE_UNIT, rate_queue_bytes[i]);
+        if (ticks_to_reach(0, QUEUE_UNIT, rate_queue_ops[i]) > needed)
+          needed = ticks_to_reach(0, QUEUE_UNIT, rate_queue_ops[i]);
+        per_command = 2 * needed + PARK_SLACK_TICKS + 128;
+        served = rec_queue[3 * SLICE_QUEUES + 600 + i];
+        $display("rate code queue %0d: %0d commands in %0d ticks, one per %0d ticks allowed at most", i, served, window_ticks,
+                 per_command);
+        if (served < window_ticks / per_command - 2)
+          fail($sformatf("rate codes %02h %02h: %0d commands in %0d ticks, at least %0d expected", rate_queue_ops[i],
+                         rate_queue_bytes[i], served, window_ticks, window_ticks / per_command - 2));
+      end
+
+      // D6, the idle queue comes back with a full bucket
+      parked_active = 1'b0;
+      load_queue(IDLE_QUEUE, 1, 1, 1);
+      wait_dispatched(IDLE_QUEUE, cycles_for_ticks(2 * PARK_CAP_TICKS + PARK_SLACK_TICKS + 300), "D6 after the idle time");
+      $display("D6: queue %0d idle for %0d ticks, dispatched %0d ticks after its update", IDLE_QUEUE,
+               q_record_tick[IDLE_QUEUE] - idle_start, q_record_tick[IDLE_QUEUE] - q_update_tick[IDLE_QUEUE]);
+      read(queue_state_address(IDLE_QUEUE, 1'b0), data);
+      stored = signed_field(longint'(data[23:0]), 24);
+      if (stored < QUEUE_BYTE_DEPTH - QUEUE_UNIT || stored > QUEUE_BYTE_DEPTH)
+        fail($sformatf("D6: byte bucket %0d after an idle time of %0d ticks and one unit, expected %0d", stored,
+                       q_record_tick[IDLE_QUEUE] - idle_start, QUEUE_BYTE_DEPTH - QUEUE_UNIT));
+      finish_run("metering");
+    endtask
+
+    // tenant state under load (D5, D8)
+    task automatic run_tenants();
+      real rate;
+      longint count;
+      longint start_cycle;
+      longint start_tick;
+      longint start_slice;
+      longint floor_units;
+      int owners[4] = '{32, 31, 30, 32};
+      watchdog_limit = 120000;
+
+      // D5, loaded tenants in the lower half with a throttled one among them
+      for (int t = 0; t < 10; t++)
+        give_groups(t, t, 4'b1111, 16 * t, 6, 0, 0, GROUP_QUANTUM_MIN);
+      set_tenant(12, 7'h00, 7'h35, TENANT_QUANTUM_MIN);
+      give_groups(12, 12, 4'b1111, 200, 4, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      for (int t = 0; t < 10; t++)
+        load_groups(4'b1111, 16 * t, 6, -1, 16, 512);
+      load_groups(4'b1111, 200, 4, -1, 256, 256);
+      wait_cycles(1500);
+      stats_clear();
+      start_tick = ticks;
+      measure_rate(8000, rate, count);
+      print_rate("D5 lower half with a throttled tenant", rate);
+      if (rate < 0.98)
+        fail($sformatf("D5: %0.4f dispatches per cycle with all tenants in one half", rate));
+      floor_units = (rate_per_tick(7'h35) * (ticks - start_tick)) / TENANT_UNIT / 2;
+      $display("D5: throttled tenant got %0d units, floor %0d", rec_tenant_units[12], floor_units);
+      if (rec_tenant_units[12] < floor_units)
+        fail($sformatf("D5: throttled tenant 12 got %0d units, at least %0d expected from its rate", rec_tenant_units[12], floor_units));
+
+      // D8, owner writes while the group is popped
+      set_owner(0, 30, 30, GROUP_QUANTUM_MIN);
+      set_owner(0, 31, 31, GROUP_QUANTUM_MIN);
+      for (int i = 0; i < 5; i++) begin
+        set_queue(600 + i, 30, 0, 0);
+        set_queue(610 + i, 31, 0, 0);
+      end
+      settle();
+      for (int i = 0; i < 5; i++) begin
+        load_queue(600 + i, -1, 100, 100);
+        load_queue(610 + i, -1, 100, 100);
+      end
+      wait_cycles(300);
+      start_cycle = cycle;
+      start_slice = rec_slice[0];
+      for (int k = 0; k < 20; k++) begin
+        wait_cycles(100 + $urandom_range(300));
+        repeat ($urandom_range(3))
+          @(negedge clk_core);
+        write(group_config_address(0, 30), group_config_word(owners[k % 4], GROUP_QUANTUM_MIN));
+      end
+      write(group_config_address(0, 30), group_config_word(32, GROUP_QUANTUM_MIN));
+      wait_ingress_idle();
+      wait_cycles(400);
+      stats_clear();
+      wait_cycles(3000);
+      if (rec_tenant[30] != 0 || rec_tenant[32] == 0 || rec_tenant[31] == 0)
+        fail($sformatf("D8: after the owner changes, tenants 30, 31 and 32 got %0d, %0d and %0d dispatches", rec_tenant[30],
+                       rec_tenant[31], rec_tenant[32]));
+      rate = real'(rec_slice[0]) / 3000.0;
+      if (rate < 0.24)
+        fail($sformatf("D8: slice 0 gave %0.4f dispatches per cycle after owner changes", rate));
+      finish_run("tenants");
+    endtask
+
+    // register classes, reset values, clamps, tags and order (D12)
+    task automatic run_config();
+      bit [31:0] data;
+      bit [31:0] previous;
+      longint seqs[$];
+      bit [31:0] expected[$];
+      bit [19:0] address;
+      int tenants[5] = '{0, 1, 127, 128, 255};
+      int sample_queues[4] = '{0, 1, 513, 1023};
+      int sample_groups[3] = '{0, 1, NUM_GROUPS - 1};
+      bit [19:0] empty_addresses[11] = '{20'h00003, 20'h0000f, 20'h20000, 20'h3ffff, 20'h80000, 20'hf0001, 20'h10400, 20'h40400,
+                                         20'h51fff, 20'h62002, 20'h73000};
+      watchdog_limit = 80000;
+
+      // reset values
+      expect_read(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID");
+      expect_read(ADDR_STATUS, 32'hffff_ffff, 32'h3, "STATUS after reset");
+      read(ADDR_NOW, previous);
+      wait_cycles(200);
+      read(ADDR_NOW, data);
+      if (data[31:16] != 0 || data[15:0] == previous[15:0] || 16'(data[15:0] - previous[15:0]) > 16'(ticks_for_cycles(400) + 4))
+        fail($sformatf("NOW read %08h then %08h over 200 cycles", previous, data));
+      foreach (tenants[i]) begin
+        expect_read(tenant_address(tenants[i], TENANT_RATE), 32'hffff_ffff, TENANT_RATE_RESET, "TENANT_RATE reset");
+        expect_read(tenant_address(tenants[i], TENANT_BUCKETS), 32'hffff_ffff, 32'h0, "TENANT_BUCKETS reset");
+        expect_read(tenant_address(tenants[i], TENANT_DEFICIT), 32'hffff_f000, 32'h0, "TENANT_DEFICIT reset");
+        expect_read(tenant_address(tenants[i], TENANT_FLAGS), 32'hffff_ffff, 32'h1, "TENANT_FLAGS reset");
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        foreach (sample_queues[i]) begin
+          int queue;
+          queue = s * SLICE_QUEUES + sample_queues[i];
+          expect_read(queue_param_address(queue), 32'hffff_ffff, 32'h0, "QUEUE_PARAM reset");
+          expect_read(queue_state_address(queue, 1'b0), 32'hff00_0000 | 32'h00ff_ffff, 32'h0, "QUEUE_STATE_LO reset buckets");
+          expect_read(queue_state_address(queue, 1'b1), 32'h0000_003f, 32'h0, "QUEUE_STATE_HI reset operations bucket");
+        end
+        foreach (sample_groups[i]) begin
+          int group;
+          group = sample_groups[i];
+          expect_read(group_config_address(s, group), 32'hffff_ffff, GROUP_CONFIG_RESET, "GROUP_CONFIG reset");
+          expect_read(group_state_address(s, group), 32'hffff_ffff, 32'h0, "GROUP_STATE reset");
+        end
+        expect_read(group_config_address(s, NUM_GROUPS), 32'hffff_ffff, 32'h0, "GROUP_CONFIG beyond NUM_GROUPS");
+        expect_read(slice_control_address(s), 32'hffff_ffff, SLICE_CONTROL_RESET, "SLICE_CONTROL reset");
+        expect_read(slice_status_address(s), 32'hffff_ffff, 32'h1, "SLICE_STATUS reset");
+      end
+
+      // addresses that hold nothing
+      foreach (empty_addresses[i]) begin
+        address = empty_addresses[i];
+        write(address, 32'hdead_beef);
+        wait_ingress_idle();
+        wait_cycles(20);
+        expect_read(address, 32'hffff_ffff, 32'h0, $sformatf("address %05h that holds nothing", address));
+      end
+
+      // read-only registers drop writes
+      write(ADDR_ID, 32'h0);
+      write(ADDR_STATUS, 32'h0);
+      write(tenant_address(9, TENANT_BUCKETS), 32'h1234_5678);
+      write(tenant_address(9, TENANT_DEFICIT), 32'h1234_5678);
+      write(tenant_address(9, TENANT_FLAGS), 32'h6);
+      write(queue_state_address(5, 1'b0), 32'h1234_5678);
+      write(queue_state_address(5, 1'b1), 32'h1234_5678);
+      write(group_state_address(1, 5), 32'h1234_5678);
+      settle();
+      expect_read(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+      expect_read(ADDR_STATUS, 32'hffff_ffff, 32'h3, "STATUS after a write");
+      expect_read(tenant_address(9, TENANT_BUCKETS), 32'hffff_ffff, 32'h0, "TENANT_BUCKETS after a write");
+      expect_read(tenant_address(9, TENANT_DEFICIT), 32'hffff_f000, 32'h0, "TENANT_DEFICIT after a write");
+      expect_read(tenant_address(9, TENANT_FLAGS), 32'hffff_ffff, 32'h1, "TENANT_FLAGS after a write");
+      expect_read(queue_state_address(5, 1'b0), 32'hffff_ffff, 32'h0 | 32'h0, "QUEUE_STATE_LO after a write");
+      expect_read(group_state_address(1, 5), 32'hffff_ffff, 32'h0, "GROUP_STATE after a write");
+
+      // written values and clamps
+      write(tenant_address(9, TENANT_RATE), tenant_rate_word(7'h23, 7'h45, 100));
+      write(tenant_address(10, TENANT_RATE), tenant_rate_word(7'h7f, 7'h01, TENANT_QUANTUM_MAX));
+      write(tenant_address(11, TENANT_RATE), tenant_rate_word(7'h00, 7'h00, TENANT_QUANTUM_MIN - 1));
+      write(tenant_address(12, TENANT_RATE), tenant_rate_word(7'h00, 7'h00, TENANT_QUANTUM_MIN + 1));
+      write(queue_param_address(1024 + 77), 32'hffe0_0000 | queue_param_word(7'h12, 7'h34, 17));
+      write(queue_param_address(3 * 1024 + 1023), queue_param_word(7'h7f, 7'h7f, NUM_GROUPS - 1));
+      write(group_config_address(1, 17), group_config_word(200, 5));
+      write(group_config_address(2, NUM_GROUPS - 1), 32'hfff0_0000 | group_config_word(255, GROUP_QUANTUM_MAX));
+      write(group_config_address(3, 2), group_config_word(7, GROUP_QUANTUM_MIN + 1));
+      write(slice_control_address(2), 32'hffff_fffe);
+      settle();
+      expect_read(tenant_address(9, TENANT_RATE), 32'hffff_ffff, tenant_rate_word(7'h23, 7'h45, TENANT_QUANTUM_MIN), "tenant quantum clamp");
+      expect_read(tenant_address(10, TENANT_RATE), 32'hffff_ffff, tenant_rate_word(7'h7f, 7'h01, TENANT_QUANTUM_MAX), "tenant quantum at most");
+      expect_read(tenant_address(11, TENANT_RATE), 32'hffff_ffff, tenant_rate_word(0, 0, TENANT_QUANTUM_MIN), "tenant quantum one below the minimum");
+      expect_read(tenant_address(12, TENANT_RATE), 32'hffff_ffff, tenant_rate_word(0, 0, TENANT_QUANTUM_MIN + 1), "tenant quantum one above the minimum");
+      expect_read(queue_param_address(1024 + 77), 32'hffff_ffff, queue_param_word(7'h12, 7'h34, 17), "QUEUE_PARAM with head length bits written");
+      expect_read(queue_param_address(3 * 1024 + 1023), 32'hffff_ffff, queue_param_word(7'h7f, 7'h7f, NUM_GROUPS - 1), "QUEUE_PARAM last queue");
+      expect_read(group_config_address(1, 17), 32'hffff_ffff, group_config_word(200, GROUP_QUANTUM_MIN), "group quantum clamp");
+      expect_read(group_config_address(2, NUM_GROUPS - 1), 32'hffff_ffff, group_config_word(255, GROUP_QUANTUM_MAX), "group quantum at most");
+      expect_read(group_config_address(3, 2), 32'hffff_ffff, group_config_word(7, GROUP_QUANTUM_MIN + 1), "group quantum one above the minimum");
+      expect_read(slice_control_address(2), 32'hffff_ffff, 32'h0, "SLICE_CONTROL disabled, reserved bits");
+      write(slice_control_address(2), 32'hffff_ffff);
+      settle();
+      expect_read(slice_control_address(2), 32'hffff_ffff, 32'h1, "SLICE_CONTROL enabled, reserved bits");
+
+      // tenant flags and buckets follow a metered tenant
+      expect_read(tenant_address(10, TENANT_FLAGS), 32'h4, 32'h0, "TENANT_FLAGS with no work");
+      write(tenant_address(9, TENANT_RATE), tenant_rate_word(0, 0, TENANT_QUANTUM_MIN));
+      write(tenant_address(10, TENANT_RATE), tenant_rate_word(0, 0, TENANT_QUANTUM_MIN));
+      write(queue_param_address(1024 + 77), queue_param_word(0, 0, 0));
+      write(queue_param_address(3 * 1024 + 1023), queue_param_word(0, 0, 0));
+
+      // the update sets the head length read back in QUEUE_PARAM
+      write(slice_control_address(1), 32'h0);
+      settle();
+      send_beat(beat_update(1024 + 77, 1234));
+      poll_read(queue_param_address(1024 + 77), 32'hffe0_0000, 32'(1234) << 21, "QUEUE_PARAM head length", 2000);
+      send_beat(beat_update(1024 + 77, 17));
+      poll_read(queue_param_address(1024 + 77), 32'hffe0_0000, 32'(17) << 21, "QUEUE_PARAM head length replaced", 2000);
+      expect_read(group_state_address(1, 0), 32'h07ff_0000, 32'h0001_0000, "GROUP_STATE count of a listed queue");
+      write(slice_control_address(1), 32'h1);
+      wait_dispatched(1024 + 77, 2000, "config");
+
+      // D12, reads while dispatch_ready is low
+      for (int t = 1; t <= 4; t++)
+        give_groups(t, t, 4'b1111, 8 * t, 8, 0, 0, GROUP_QUANTUM_MIN + t);
+      settle();
+      for (int t = 1; t <= 4; t++)
+        load_groups(4'b1111, 8 * t, 8, -1, 1, 64);
+      wait_cycles(300);
+      ready_mode = 2;
+      for (int k = 0; k < 48; k++) begin
+        int slice;
+        int group;
+        slice = k % 4;
+        group = 1 + (k / 4) % 4;
+        if (k % 3 == 0) begin
+          seqs.push_back(read_issue(ADDR_ID));
+          expected.push_back(ID_VALUE);
+        end else begin
+          seqs.push_back(read_issue(group_config_address(slice, group)));
+          expected.push_back(group_config_word(group, GROUP_QUANTUM_MIN + group));
+        end
+      end
+      wait_cycles(600);
+      if (dispatch_valid !== 1'b1)
+        fail("D12: no record waiting while dispatch_ready is low");
+      ready_mode = 0;
+      foreach (seqs[i]) begin
+        read_wait(seqs[i], data);
+        if (data != expected[i])
+          fail($sformatf("D12: read %0d while dispatch_ready was low gave %08h, expected %08h", i, data, expected[i]));
+      end
+      seqs.delete();
+      expected.delete();
+
+      // D12, reads at full load with dispatch_ready toggling
+      ready_mode = 1;
+      ready_percent = 70;
+      for (int k = 0; k < 200; k++) begin
+        int slice;
+        int group;
+        slice = k % 4;
+        group = 1 + (k / 4) % 4;
+        seqs.push_back(read_issue(group_config_address(slice, group)));
+        expected.push_back(group_config_word(group, GROUP_QUANTUM_MIN + group));
+        wait_cycles($urandom_range(6));
+      end
+      foreach (seqs[i]) begin
+        read_wait(seqs[i], data);
+        if (data != expected[i])
+          fail($sformatf("D12: read %0d at full load gave %08h, expected %08h", i, data, expected[i]));
+      end
+      ready_mode = 0;
+      finish_run("config");
+    endtask
+
+    // core reset alone (D14, case 6)
+    task automatic run_core_reset();
+      bit [31:0] data;
+      watchdog_limit = 60000;
+      for (int t = 1; t <= 2; t++)
+        give_groups(t, t, 4'b1111, 8 * t, 8, 0, 0, GROUP_QUANTUM_MIN);
+      set_owner(0, 9, 9, 3000);
+      settle();
+      for (int t = 1; t <= 2; t++)
+        load_groups(4'b1111, 8 * t, 8, -1, 1, 300);
+      wait_cycles(600);
+
+      // mid-traffic, then a beat offered in the first cycle after the reset
+      pulse_core_reset(0.3, CORE_RESET_CYCLES);
+      write(tenant_address(5, TENANT_RATE), tenant_rate_word(7'h11, 7'h22, 40000));
+      wait_init("core reset");
+      expect_read(ADDR_STATUS, 32'h1, 32'h1, "STATUS after a core reset");
+      expect_read(tenant_address(5, TENANT_RATE), 32'hffff_ffff, tenant_rate_word(7'h11, 7'h22, 40000),
+                  "a beat offered in the first cycle after a core reset");
+      expect_read(group_config_address(0, 9), 32'hffff_ffff, GROUP_CONFIG_RESET, "GROUP_CONFIG after a core reset");
+      expect_read(queue_param_address(8), 32'hffff_ffff, 32'h0, "QUEUE_PARAM after a core reset");
+      write(tenant_address(5, TENANT_RATE), tenant_rate_word(0, 0, TENANT_QUANTUM_MIN));
+
+      // a core reset in every cycle of an ingress transfer
+      for (int offset = 0; offset < 8; offset++)
+        for (int half = 0; half < 2; half++) begin
+          wait_ingress_idle();
+          for (int k = 0; k < 4; k++)
+            void'(read_issue(ADDR_ID));
+          @(negedge clk_core);
+          repeat (offset)
+            @(posedge clk_core);
+          #(core_period_ns * (half ? 0.7 : 0.2) * 1ns);
+          core_reset_begin();
+          #(core_period_ns * CORE_RESET_CYCLES * 1ns);
+          core_reset_end();
+          wait_init($sformatf("core reset at offset %0d", offset));
+          expect_read(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID after a core reset in a transfer");
+        end
+
+      // traffic again, one more reset under load, then normal operation
+      for (int t = 1; t <= 2; t++)
+        give_groups(t, t, 4'b1111, 8 * t, 8, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      for (int t = 1; t <= 2; t++)
+        load_groups(4'b1111, 8 * t, 8, -1, 1, 300);
+      ready_mode = 1;
+      ready_percent = 60;
+      wait_cycles(800);
+      pulse_core_reset(0.55, CORE_RESET_CYCLES);
+      ready_mode = 0;
+      wait_init("core reset under load");
+      for (int t = 1; t <= 2; t++)
+        give_groups(t, t, 4'b1111, 8 * t, 8, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      for (int t = 1; t <= 2; t++)
+        load_groups(4'b1111, 8 * t, 8, -1, 1, 300);
+      wait_cycles(1500);
+      if (rec_total == 0)
+        fail("no dispatch after the core resets");
+      finish_run("core_reset");
+    endtask
+
+    // time-base reset alone (D11)
+    longint now_values[$];
+    longint now_issue[$];
+    longint now_done[$];
+    bit now_polling;
+
+    task automatic poll_now();
+      longint seq;
+      bit [31:0] data;
+      longint delta;
+      while (now_polling) begin
+        seq = read_issue(ADDR_NOW);
+        read_wait(seq, data);
+        if (now_values.size() > 0) begin
+          delta = signed_field(longint'(data[15:0]) - now_values[$], 16);
+          if (delta < 0)
+            fail($sformatf("cycle %0d NOW went back from %0d to %0d", cycle, now_values[$], data[15:0]));
+          if (delta > read_done_tick[seq] - now_issue[$] + 2)
+            fail($sformatf("cycle %0d NOW jumped by %0d in %0d ticks", cycle, delta, read_done_tick[seq] - now_issue[$]));
+        end
+        now_values.push_back(longint'(data[15:0]));
+        now_issue.push_back(read_issue_tick[seq]);
+        now_done.push_back(read_done_tick[seq]);
+        wait_cycles(6);
+      end
+    endtask
+
+    task automatic run_ref_reset();
+      longint assert_tick;
+      longint release_tick;
+      longint frozen;
+      bit frozen_seen;
+      bit resumed;
+      longint records_before;
+      longint length_ticks;
+      realtime release_time;
+      bit [31:0] data;
+      watchdog_limit = 60000;
+      for (int t = 1; t <= 2; t++)
+        give_groups(t, t, 4'b1111, 8 * t, 8, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      for (int t = 1; t <= 2; t++)
+        load_groups(4'b1111, 8 * t, 8, -1, 1, 300);
+      wait_cycles(300);
+      now_polling = 1'b1;
+      fork
+        poll_now();
+      join_none
+      wait_cycles(300);
+      for (int phase = 0; phase < 12; phase++) begin
+        length_ticks = (phase < 8) ? REF_RESET_CYCLES : 16;
+        @(posedge clk_ref);
+        #(ref_period_ns * (phase % 8) / 8.0 * 1ns + 0.05ns);
+        now_values.delete();
+        now_issue.delete();
+        now_done.delete();
+        records_before = rec_total;
+        rst_ref_n = 1'b0;
+        assert_tick = ticks;
+        release_time = $realtime + ref_period_ns * length_ticks * 1ns;
+        if (phase >= 8) begin
+          wait_ticks(4);
+          expect_read(ADDR_STATUS, 32'h3, 32'h1, "STATUS during a time-base reset");
+        end
+        if (release_time > $realtime)
+          #(release_time - $realtime);
+        rst_ref_n = 1'b1;
+        release_tick = ticks;
+        @(posedge clk_core);
+        void'(read_issue(ADDR_NOW));
+        wait_ticks(60);
+
+        // standing still inside, running again after
+        frozen_seen = 1'b0;
+        resumed = 1'b0;
+        foreach (now_values[i]) begin
+          if (now_issue[i] >= assert_tick + NOW_STOP_TICKS + 1 && now_done[i] <= release_tick) begin
+            if (frozen_seen && now_values[i] != frozen)
+              fail($sformatf("phase %0d: NOW moved from %0d to %0d during a time-base reset", phase, frozen, now_values[i]));
+            frozen = now_values[i];
+            frozen_seen = 1'b1;
+          end
+          if (frozen_seen && now_issue[i] >= release_tick + 16 && now_values[i] != frozen)
+            resumed = 1'b1;
+        end
+        if (frozen_seen && !resumed)
+          fail($sformatf("phase %0d: NOW did not run again after a time-base reset", phase));
+        if (rec_total == records_before)
+          fail($sformatf("phase %0d: traffic stopped during a time-base reset", phase));
+        if (phase >= 8)
+          expect_read(ADDR_STATUS, 32'h3, 32'h3, "STATUS after a time-base reset");
+      end
+      now_polling = 1'b0;
+      wait_cycles(100);
+      finish_run("ref_reset");
+    endtask
+
+    // both resets together from a random state
+    task automatic random_traffic(int tenants, int queues, longint length);
+      int tenant;
+      int group;
+      int queue;
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int g = 0; g < 8; g++)
+          set_owner(s, g, $urandom_range(tenants - 1), GROUP_QUANTUM_MIN + $urandom_range(2000));
+      for (int i = 0; i < queues; i++) begin
+        queue = $urandom_range(NUM_QUEUES - 1);
+        set_queue(queue, $urandom_range(7), ($urandom_range(3) == 0) ? 7'h7f : 7'h00, 7'h00);
+      end
+      settle();
+      for (int i = 0; i < queues; i++)
+        load_queue($urandom_range(NUM_QUEUES - 1), $urandom_range(20), 1, 1 + $urandom_range(2046));
+      ready_mode = 1;
+      ready_percent = 50 + $urandom_range(45);
+      wait_cycles(length);
+    endtask
+
+    task automatic run_both_resets();
+      longint ref_release_tick;
+      bit [31:0] data;
+      longint group;
+      watchdog_limit = 80000;
+      for (int it = 0; it < 4; it++) begin
+        random_traffic(16, 64, 600 + $urandom_range(600));
+        group = $urandom_range(7);
+        write(group_config_address(1, int'(group)), group_config_word(99, 3333));
+        write(tenant_address(99, TENANT_RATE), tenant_rate_word(7'h33, 7'h44, 50000));
+        wait_cycles(100 + $urandom_range(100));
+        #(core_period_ns * $urandom_range(99) / 100.0 * 1ns);
+        core_reset_begin();
+        rst_ref_n = 1'b0;
+        fork
+          begin
+            #(core_period_ns * CORE_RESET_CYCLES * 1ns);
+            core_reset_end();
+            write(tenant_address(7, TENANT_RATE), tenant_rate_word(7'h05, 7'h06, 40000));
+          end
+          begin
+            #(ref_period_ns * REF_RESET_CYCLES * 1ns);
+            rst_ref_n = 1'b1;
+            ref_release_tick = ticks;
+          end
+        join
+        ready_mode = 0;
+        wait_init($sformatf("both resets, round %0d", it));
+        read(ADDR_NOW, data);
+        if (longint'(data[15:0]) > ticks - ref_release_tick + 2)
+          fail($sformatf("round %0d: NOW read %0d, %0d ticks after both resets ended", it, data[15:0], ticks - ref_release_tick));
+        poll_read(ADDR_STATUS, 32'h3, 32'h3, "STATUS after both resets", 2000);
+        expect_read(tenant_address(7, TENANT_RATE), 32'hffff_ffff, tenant_rate_word(7'h05, 7'h06, 40000),
+                    "a beat offered in the first cycle after both resets");
+        expect_read(group_config_address(1, int'(group)), 32'hffff_ffff, GROUP_CONFIG_RESET, "GROUP_CONFIG after both resets");
+        expect_read(tenant_address(99, TENANT_RATE), 32'hffff_ffff, TENANT_RATE_RESET, "TENANT_RATE after both resets");
+        write(tenant_address(7, TENANT_RATE), tenant_rate_word(0, 0, 40000));
+      end
+
+      // normal operation
+      for (int t = 1; t <= 8; t++)
+        give_groups(t, t, 4'b1111, 8 * t, 8, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      for (int t = 1; t <= 8; t++)
+        load_groups(4'b1111, 8 * t, 8, -1, 1, 512);
+      wait_cycles(500);
+      stats_clear();
+      wait_cycles(1500);
+      if (real'(rec_total) / 1500.0 < 0.9)
+        fail($sformatf("after both resets the loaded rate was %0.4f", real'(rec_total) / 1500.0));
+      finish_run("both_resets");
+    endtask
+
+    // random mixed traffic and configuration
+    task automatic run_random();
+      int tenants[12];
+      int queues[$];
+      int queue;
+      int slice;
+      int group;
+      int tenant;
+      int action;
+      bit [31:0] data;
+      longint end_cycle;
+      watchdog_limit = 120000;
+      foreach (tenants[i])
+        tenants[i] = $urandom_range(255);
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int g = 0; g < 16; g++)
+          set_owner(s, g, tenants[$urandom_range(11)], GROUP_QUANTUM_MIN + $urandom_range(2048));
+      foreach (tenants[i])
+        if ($urandom_range(3) == 0)
+          set_tenant(tenants[i], $urandom_range(1) ? 7'h00 : 7'(7'h50 + $urandom_range(47)),
+                     7'(7'h60 + $urandom_range(31)), TENANT_QUANTUM_MIN + $urandom_range(100000));
+      for (int i = 0; i < 256; i++) begin
+        queue = $urandom_range(NUM_QUEUES - 1);
+        queues.push_back(queue);
+        set_queue(queue, $urandom_range(15), ($urandom_range(4) == 0) ? 7'(7'h30 + $urandom_range(79)) : 7'h00,
+                  ($urandom_range(4) == 0) ? 7'(7'h40 + $urandom_range(63)) : 7'h00);
+      end
+      settle();
+      foreach (queues[i])
+        load_queue(queues[i], $urandom_range(3) == 0 ? -1 : $urandom_range(30), 0, $urandom_range(2047));
+      end_cycle = cycle + 20000;
+      while (cycle < end_cycle) begin
+        wait_cycles(20 + $urandom_range(200));
+        action = $urandom_range(11);
+        case (action)
+          0: begin
+            ready_mode = $urandom_range(1);
+            ready_percent = 40 + $urandom_range(59);
+          end
+          1: ingress_drop_percent = $urandom_range(1) ? 0 : 15;
+          2: begin
+            queue = queues[$urandom_range(queues.size() - 1)];
+            if (q_lengths[queue].size() != 0)
+              send_beat(beat_update(queue, $urandom_range(2047)));
+          end
+          3: set_owner($urandom_range(3), $urandom_range(15), tenants[$urandom_range(11)], GROUP_QUANTUM_MIN + $urandom_range(2048));
+          4: begin
+            queue = queues[$urandom_range(queues.size() - 1)];
+            set_queue(queue, $urandom_range(15), ($urandom_range(2) == 0) ? 7'(7'h40 + $urandom_range(63)) : 7'h00, 7'h00);
+          end
+          5: begin
+            tenant = tenants[$urandom_range(11)];
+            set_tenant(tenant, 7'h00, ($urandom_range(1) == 0) ? 7'(7'h60 + $urandom_range(31)) : 7'h00,
+                       TENANT_QUANTUM_MIN + $urandom_range(100000));
+          end
+          6: begin
+            slice = $urandom_range(3);
+            write(slice_control_address(slice), 32'h0);
+            wait_cycles(50 + $urandom_range(300));
+            write(slice_control_address(slice), 32'h1);
+          end
+          7: begin
+            slice = $urandom_range(3);
+            group = $urandom_range(15);
+            poll_read(group_config_address(slice, group), 32'hffff_ffff,
+                      group_config_word(group_owner(slice, group), group_quantum[slice * NUM_GROUPS + group]), "random GROUP_CONFIG", 4000);
+          end
+          8: begin
+            tenant = tenants[$urandom_range(11)];
+            poll_read(tenant_address(tenant, TENANT_RATE), 32'hffff_ffff, t_rate_word[tenant], "random TENANT_RATE", 4000);
+          end
+          9: begin
+            queue = queues[$urandom_range(queues.size() - 1)];
+            poll_read(queue_param_address(queue), 32'h001f_ffff,
+                      queue_param_word(q_ops_code[queue], q_byte_code[queue], queue_group(queue)), "random QUEUE_PARAM", 4000);
+          end
+          10: begin
+            foreach (queues[i])
+              if (q_lengths[queues[i]].size() == 0 && $urandom_range(3) == 0)
+                load_queue(queues[i], $urandom_range(30), 0, $urandom_range(2047));
+          end
+          default: expect_read(ADDR_ID, 32'hffff_ffff, ID_VALUE, "random ID");
+        endcase
+      end
+      ready_mode = 0;
+      ingress_drop_percent = 0;
+      finish_run("random");
+    endtask
+
+  endclass
+
+  bench_tasks bench = new;
+
+  // port monitor
+  always @(posedge clk_core) begin
+    last_core_edge = $realtime;
+    cycle = cycle + 1;
+    if (dispatch_ready)
+      ready_cycles = ready_cycles + 1;
+    if (core_in_reset)
+      edges_since_core_assert++;
+
+    // ingress
+    if (ingress_valid && ingress_ready) begin
+      beat_taken_flag = 1'b1;
+      beats_done++;
+      if (!core_in_reset)
+        bench.beat_taken(ingress_data);
+    end
+
+    // dispatch
+    if (!core_in_reset && !ignore_records && dispatch_held && !(dispatch_valid === 1'b1 && dispatch_data === dispatch_held_data))
+      bench.fail($sformatf("cycle %0d dispatch record dropped or changed before it was taken", cycle));
+    dispatch_held = dispatch_valid && !dispatch_ready;
+    dispatch_held_data = dispatch_data;
+    if (dispatch_valid && dispatch_ready) begin
+      if (core_in_reset || ignore_records) begin
+        if (edges_since_core_assert > 2 || !core_in_reset)
+          bench.fail($sformatf("cycle %0d dispatch record taken while the core is in reset", cycle));
+      end else
+        bench.record_taken(dispatch_data);
+    end
+  end
+
+  // watchdog
+  always @(posedge clk_core)
+    if (watchdog_limit > 0 && cycle > watchdog_limit) begin
+      bench.fail($sformatf("watchdog at cycle %0d (pending %0d, beats %0d of %0d taken, reads outstanding %0d, ingress_ready %b, dispatch_valid %b)",
+                           cycle, pending_total, beats_done, beats_pushed, read_order.size(), ingress_ready, dispatch_valid));
+      $finish;
+    end
+
+  // ingress_ready moves only at a core clock edge
+  always @(ingress_ready)
+    if (cycle > 2 && $realtime != last_core_edge)
+      bench.fail($sformatf("ingress_ready changed at %0t, away from a clk_core edge", $realtime));
+
+  // core reset rules at the ports
+  always @(negedge clk_core) begin
+    if (core_in_reset && edges_since_core_assert >= 1 && ingress_ready !== 1'b0)
+      bench.fail($sformatf("cycle %0d ingress_ready high after the first edge of a core reset", cycle));
+    if (core_in_reset && edges_since_core_assert >= 2 && dispatch_valid !== 1'b0)
+      bench.fail($sformatf("cycle %0d dispatch_valid high after the second edge of a core reset", cycle));
+    if (init_expected && ingress_ready === 1'b1) begin
+      init_expected = 1'b0;
+      ignore_records = 1'b0;
+    end
+    if (init_expected && dispatch_valid !== 1'b0)
+      bench.fail($sformatf("cycle %0d dispatch_valid high during initialization", cycle));
+    if (init_expected && cycle - core_release_cycle > 2 + INIT_CYCLES + 24) begin
+      bench.fail($sformatf("cycle %0d ingress_ready still low %0d cycles after the core reset ended", cycle, cycle - core_release_cycle));
+      init_expected = 1'b0;
+    end
+  end
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    ticks = 0;
+    ready_cycles = 0;
+    read_next_seq = 0;
+    trace_tenant = -1;
+    trace_queue = -1;
+    manager_on = 1'b1;
+    ready_mode = 0;
+    ready_percent = 100;
+    ingress_drop_percent = 0;
+    ingress_valid = 1'b0;
+    ingress_data = '0;
+    dispatch_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.111;
+    void'($urandom(seed));
+    ref_period_ns = 10.0;
+    if (test_name != "workload" && test_name != "ref_reset" && test_name != "both_resets")
+      ref_period_ns = bench.fast_ref_period();
+    watchdog_limit = 0;
+
+    bench.startup();
+    case (test_name)
+      "workload": bench.run_workload();
+      "single_slice": bench.run_single_slice();
+      "lists": bench.run_lists();
+      "deficits": bench.run_deficits();
+      "metering": bench.run_metering();
+      "tenants": bench.run_tenants();
+      "config": bench.run_config();
+      "core_reset": bench.run_core_reset();
+      "ref_reset": bench.run_ref_reset();
+      "both_resets": bench.run_both_resets();
+      "random": bench.run_random();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
