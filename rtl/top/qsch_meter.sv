@@ -75,6 +75,7 @@ module qsch_meter (
   logic [11:0]       a_elapsed_low;
   logic [18:0]       a_elapsed;
   logic [4:0]        a_forward;
+  logic              a_consume;
   logic              b_change;
   logic              b_charge;
   logic              b_write;
@@ -107,6 +108,7 @@ module qsch_meter (
   logic [20:0]       c_byte_refill;
   logic [12:0]       c_ops_refill;
   logic              d_change;
+  logic              d_consume;
   logic              d_write;
   logic [7:0]        d_tenant;
   logic [19:0]       d_bytes;
@@ -166,6 +168,7 @@ module qsch_meter (
     a_forward[2] = d_change && (d_tenant == a_tenant);
     a_forward[3] = e_change && (e_tenant == a_tenant);
     a_forward[4] = history_change && (history_tenant == a_tenant);
+    a_consume = a_charge && a_pending && !(b_consume && b_tenant == a_tenant) && !(c_consume && c_tenant == a_tenant) && !(d_consume && d_tenant == a_tenant);
     a_elapsed_low = a_now - a_word[43:32];
     if (a_forward != '0) begin
       a_elapsed = '0;
@@ -176,8 +179,11 @@ module qsch_meter (
     end
   end
 
-  assign pending_clear = a_charge && a_pending;
-  assign pending_clear_tenant = a_tenant;
+  // The pending quantum is cleared only when its charge sets the deficit
+  // flag, so the tenant stays eligible in between and no round starts early.
+  // Charges behind it in the pipeline see it as already taken.
+  assign pending_clear = d_consume;
+  assign pending_clear_tenant = d_tenant;
 
   // tenant table reads
   always_comb begin
@@ -206,7 +212,7 @@ module qsch_meter (
     b_rates <= a_rate_word[13:0];
     b_quantum <= a_rate_word[31:14];
     b_length <= charge_length;
-    b_consume <= a_pending;
+    b_consume <= a_consume;
     b_idle <= !work_any[a_tenant];
     b_forward <= a_forward;
   end
@@ -265,8 +271,10 @@ module qsch_meter (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       d_change <= 1'b0;
+      d_consume <= 1'b0;
     end else begin
       d_change <= c_change;
+      d_consume <= c_consume;
     end
     d_write <= c_write;
     d_tenant <= c_tenant;

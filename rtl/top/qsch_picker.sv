@@ -24,7 +24,9 @@ module qsch_picker (
   logic [15:0]     low_greater;
   logic [3:0]      found;
   logic [3:0][7:0] index;
-  logic            new_round;
+  logic [3:0]      round_start;
+  logic [255:0]    round_tenants;
+  logic            slot_round;
 
   // slot's work vector and pointer
   always_comb begin
@@ -78,10 +80,23 @@ module qsch_picker (
     .index  (index[3])
   );
 
-  // a slot with candidates but none eligible starts a new round
+  // A round started in the offered slot also starts one in every other slice
+  // whose tenants are all spent at that moment. Checked only in its own slot,
+  // a slice could always find some shared tenant refilled by the others'
+  // rounds, and its tenants of no other slice would wait for good.
+  assign slot_round = pull_issue && !found[1];
+
+  always_comb begin
+    round_tenants = '0;
+    for (int s = 0; s < 4; s++) begin
+      round_start[s] = |(work[s] & in_profile) && !(|(work[s] & in_profile & (positive_deficit | pending)));
+      round_tenants = round_tenants | (work[s] & in_profile & {256{round_start[s] && slot_round}});
+    end
+  end
+
+  // a slot with candidates but none eligible picks from the new round
   always_comb begin
     pick_valid = found[3];
-    new_round = !found[1];
     if (found[0]) begin
       pick_tenant = index[0];
     end else if (found[1]) begin
@@ -95,7 +110,7 @@ module qsch_picker (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      last_pick <= '0;
+      last_pick <= '1;
     end else if (pull_issue) begin
       for (int s = 0; s < 4; s++) begin
         if (slot[s]) begin
@@ -105,13 +120,14 @@ module qsch_picker (
     end
   end
 
-  // pending quanta, set by a new round and cleared by the charge that adds one
+  // pending quanta, set by a new round and cleared when the charge that adds
+  // one sets the deficit flag
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pending <= '0;
     end else begin
       for (int t = 0; t < 256; t++) begin
-        if (pull_issue && new_round && candidates[t]) begin
+        if (round_tenants[t]) begin
           pending[t] <= 1'b1;
         end else if (clear_valid && clear_tenant == 8'(t)) begin
           pending[t] <= 1'b0;
