@@ -8,6 +8,9 @@ PYTHON ?= python3
 # the router, for the flow's OPENROAD_EXE
 PNR_EXE ?= $(shell command -v laypnr)
 
+# the router's tree builder spends skew on timing unless a limit (ps) bounds it
+PNR_CTS_ARGS ?= -max_skew 30
+
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
              $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
@@ -147,3 +150,9 @@ $(STAMPS)/eqcheck_top_flat.proven: $(STAMPS)/eqcheck_top_flat.stamp $(EQCHECK_TO
 
 eqcheck-top-flat: $(STAMPS)/eqcheck_top_flat.proven
 	@echo "equivalence of $(EQCHECK_TOP_NETLIST) to the RTL:"; cat $<
+
+# four-state simulation of a file list: $(1) list, $(2) top
+SIM_RUN = $(SIMULATOR) sim --timescale 1ns/1ps -f $(1) --top $(2)
+
+# gate level, with the timing of the cell models off
+SIM_GATE_RUN = $(SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads 4 -f $(1) --top $(2)
