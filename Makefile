@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: ci model-test ci-function ci-slice-place ci-slice-views ci-eqcheck ci-early
