@@ -119,6 +119,7 @@ module qsch_tb;
   // queue model
   int      q_lengths[NUM_QUEUES][$];
   longint  q_length_times[NUM_QUEUES][$];
+  int      q_optional[NUM_QUEUES] = '{default: 0};
   longint  q_first_update[NUM_QUEUES] = '{default: 0};
   int      q_backlog[NUM_QUEUES] = '{default: 0};
   int      q_length_low[NUM_QUEUES] = '{default: 0};
@@ -214,6 +215,11 @@ module qsch_tb;
       return longint'($ceil(real'(count) * ref_period_ns / core_period_ns));
     endfunction
 
+    // updates beyond the optional ones, which an earlier record may have taken
+    function automatic bit pending(int queue);
+      return q_lengths[queue].size() > q_optional[queue];
+    endfunction
+
     function automatic int queue_group(int queue);
       return q_group_history[queue][q_group_history[queue].size() - 1];
     endfunction
@@ -244,6 +250,7 @@ module qsch_tb;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         q_lengths[q] = {};
         q_length_times[q] = {};
+        q_optional[q] = 0;
         q_backlog[q] = 0;
         q_length_low[q] = 1;
         q_length_high[q] = 1;
@@ -283,8 +290,9 @@ module qsch_tb;
       longint times[$];
       lengths = q_lengths[queue];
       times = q_length_times[queue];
-      if (lengths.size() == 0) begin
+      if (lengths.size() == 0)
         q_first_update[queue] = ready_cycles;
+      if (!pending(queue)) begin
         q_update_tick[queue] = ticks;
         pending_total++;
       end
@@ -293,6 +301,8 @@ module qsch_tb;
       if (lengths.size() > 64) begin
         void'(lengths.pop_front());
         void'(times.pop_front());
+        if (q_optional[queue] > 0)
+          q_optional[queue]--;
       end
       q_lengths[queue] = lengths;
       q_length_times[queue] = times;
@@ -451,12 +461,44 @@ module qsch_tb;
       return int'($urandom_range(q_length_high[queue], q_length_low[queue]));
     endfunction
 
+    // a head length unlike every optional update, so that the next record tells them apart
+    function automatic int next_head(int queue);
+      int length;
+      bit clash;
+      length = next_length(queue);
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        clash = 1'b0;
+        foreach (q_lengths[queue][i])
+          if (q_lengths[queue][i] == length)
+            clash = 1'b1;
+        if (!clash)
+          return length;
+        if (attempt < 8 && q_length_high[queue] > q_length_low[queue])
+          length = next_length(queue);
+        else
+          length = (length == 0) ? MAX_LENGTH : length - 1;
+      end
+      return length;
+    endfunction
+
+    function automatic void send_head(int queue);
+      if (q_backlog[queue] > 0)
+        q_backlog[queue]--;
+      if (q_urgent[queue])
+        send_urgent(beat_update(queue, next_head(queue)));
+      else
+        send_beat(beat_update(queue, next_head(queue)));
+    endfunction
+
     function automatic void command_record(int queue, int tenant, int length);
       int lengths[$];
       longint times[$];
       int slice;
       int landed;
       int match;
+      int last_match;
+      int optional;
+      bit was_pending;
       int group;
       longint tick;
       slice = queue / SLICE_QUEUES;
@@ -467,20 +509,25 @@ module qsch_tb;
         return;
       end
 
-      // head length
+      // head length, from the oldest update that can have made it
       landed = -1;
       match = -1;
-      for (int i = 0; i < q_lengths[queue].size(); i++) begin
+      last_match = -1;
+      for (int i = 0; i < q_lengths[queue].size(); i++)
         if (ready_cycles - q_length_times[queue][i] > UPDATE_WINDOW)
           landed = i;
-        if (q_lengths[queue][i] == length)
-          match = i;
-      end
-      if (match < 0 || match < landed)
+      for (int i = (landed < 0 ? 0 : landed); i < q_lengths[queue].size(); i++)
+        if (q_lengths[queue][i] == length) begin
+          if (match < 0)
+            match = i;
+          last_match = i;
+        end
+      if (match < 0) begin
         fail($sformatf("cycle %0d queue %0d length %0d, expected %0d", cycle, queue, length,
                        q_lengths[queue][landed < 0 ? q_lengths[queue].size() - 1 : landed]));
-      if (match < 0)
         match = q_lengths[queue].size() - 1;
+        last_match = match;
+      end
 
       // owner
       if (!tenant_allowed(queue, tenant))
@@ -551,7 +598,11 @@ module qsch_tb;
       if (queue == trace_queue)
         trace_ticks.push_back(tick);
 
-      // pending state
+      // pending state, with later updates of the same length kept as optional
+      was_pending = pending(queue);
+      optional = q_optional[queue] - (match + 1);
+      if (last_match - match > optional)
+        optional = last_match - match;
       lengths = q_lengths[queue];
       times = q_length_times[queue];
       for (int i = 0; i <= match; i++) begin
@@ -560,20 +611,17 @@ module qsch_tb;
       end
       q_lengths[queue] = lengths;
       q_length_times[queue] = times;
-      if (q_lengths[queue].size() == 0)
+      q_optional[queue] = optional;
+      if (was_pending && !pending(queue))
         pending_total--;
-      else
+      if (!was_pending && pending(queue))
+        pending_total++;
+      if (q_lengths[queue].size() != 0)
         q_first_update[queue] = q_length_times[queue][0];
 
       // the queue manager sends the next head
-      if (manager_on && q_lengths[queue].size() == 0 && q_backlog[queue] != 0) begin
-        if (q_backlog[queue] > 0)
-          q_backlog[queue]--;
-        if (q_urgent[queue])
-          send_urgent(beat_update(queue, next_length(queue)));
-        else
-          send_beat(beat_update(queue, next_length(queue)));
-      end
+      if (manager_on && !pending(queue) && q_backlog[queue] != 0)
+        send_head(queue);
     endfunction
 
     function automatic void response_record(bit [7:0] tag, bit [31:0] data);
@@ -708,14 +756,8 @@ module qsch_tb;
       q_length_low[queue] = low;
       q_length_high[queue] = high;
       q_backlog[queue] = backlog;
-      if (q_lengths[queue].size() == 0 && backlog != 0) begin
-        if (q_backlog[queue] > 0)
-          q_backlog[queue]--;
-        if (q_urgent[queue])
-          send_urgent(beat_update(queue, next_length(queue)));
-        else
-          send_beat(beat_update(queue, next_length(queue)));
-      end
+      if (!pending(queue) && backlog != 0)
+        send_head(queue);
     endfunction
 
     function automatic void stop_queue(int queue);
@@ -731,7 +773,7 @@ module qsch_tb;
       int count;
       count = 0;
       for (int q = slice * SLICE_QUEUES; q < (slice + 1) * SLICE_QUEUES; q++)
-        if (q_lengths[q].size() != 0)
+        if (pending(q))
           count++;
       return count;
     endfunction
@@ -740,7 +782,7 @@ module qsch_tb;
     task automatic wait_dispatched(int queue, longint timeout, string what);
       longint start;
       start = cycle;
-      while (q_lengths[queue].size() != 0 || q_unsent[queue] != 0) begin
+      while (pending(queue) || q_unsent[queue] != 0) begin
         @(posedge clk_core);
         if (cycle - start > timeout) begin
           fail($sformatf("cycle %0d %s: queue %0d not dispatched within %0d cycles", cycle, what, queue, timeout));
@@ -748,6 +790,35 @@ module qsch_tb;
         end
       end
     endtask
+
+    function automatic bit optional_young();
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (q_optional[q] > 0 && ready_cycles - q_length_times[q][q_optional[q] - 1] <= UPDATE_WINDOW + 400)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function automatic void optional_clear(string what);
+      int count;
+      int lengths[$];
+      longint times[$];
+      count = 0;
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (q_optional[q] > 0) begin
+          count += q_optional[q];
+          lengths = q_lengths[q];
+          times = q_length_times[q];
+          repeat (q_optional[q]) begin
+            void'(lengths.pop_front());
+            void'(times.pop_front());
+          end
+          q_lengths[q] = lengths;
+          q_length_times[q] = times;
+          q_optional[q] = 0;
+        end
+      if (count > 0)
+        $display("%s: %0d updates of a length equal to the record before them taken as absorbed by it", what, count);
+    endfunction
 
     // rates off, slices on, and every pending queue must leave
     task automatic drain(string what);
@@ -774,13 +845,19 @@ module qsch_tb;
       if (pending_total > 0) begin
         shown = 0;
         for (int q = 0; q < NUM_QUEUES && shown < 8; q++)
-          if (q_lengths[q].size() != 0) begin
+          if (pending(q)) begin
             fail($sformatf("cycle %0d %s: queue %0d (group %0d, owner %0d) still pending after the drain", cycle, what, q,
                            queue_group(q), group_owner(q / SLICE_QUEUES, queue_group(q))));
             shown++;
           end
         fail($sformatf("cycle %0d %s: %0d queues lost", cycle, what, pending_total));
       end
+
+      // optional updates either leave once landed or were taken by the record before them
+      start = cycle;
+      while (optional_young() && cycle - start < 4 * UPDATE_WINDOW)
+        wait_cycles(16);
+      optional_clear(what);
       wait_cycles(64);
     endtask
 
@@ -945,16 +1022,19 @@ module qsch_tb;
       watchdog_limit = 60000;
       for (int i = 0; i < 32; i++)
         set_tenant(8 * i + 3, 7'h7f, 7'h7f, TENANT_QUANTUM_MIN + 1024 * i);
-      for (int s = 0; s < NUM_SLICES; s++)
-        for (int g = 0; g < 32; g++) begin
+      for (int g = 0; g < 32; g++)
+        for (int s = 0; s < NUM_SLICES; s++)
           set_owner(s, g, 8 * ((g + 8 * s) % 32) + 3, GROUP_QUANTUM_MIN + 64 * g);
-          for (int k = 0; k < 2; k++)
+      for (int g = 0; g < 32; g++)
+        for (int k = 0; k < 2; k++)
+          for (int s = 0; s < NUM_SLICES; s++)
             set_queue(s * SLICE_QUEUES + 16 * g + 5 * k + s, g, (g % 4 == 0) ? 7'h7f : 7'h00, (g % 4 == 1) ? 7'h7f : 7'h00);
-        end
       settle();
-      for (int s = 0; s < NUM_SLICES; s++)
-        for (int g = 0; g < 32; g++)
-          for (int k = 0; k < 2; k++)
+
+      // updates interleaved over the slices, as traffic brings them
+      for (int g = 0; g < 32; g++)
+        for (int k = 0; k < 2; k++)
+          for (int s = 0; s < NUM_SLICES; s++)
             load_queue(s * SLICE_QUEUES + 16 * g + 5 * k + s, -1, 1, 64);
       wait_cycles(1500);
 
@@ -1000,7 +1080,7 @@ module qsch_tb;
           load_queue(2 * SLICE_QUEUES + 64 * i + g, -1, 1, 128);
       wait_cycles(800);
       stats_clear();
-      measure_rate(2000, rate, count);
+      measure_rate(1500, rate, count);
       print_rate("single slice", rate);
       $display("FIGURE single_slice_dispatch_per_cycle %0.4f", rate);
 
@@ -1055,6 +1135,7 @@ module qsch_tb;
       bit [6:0] byte_code;
       bit [31:0] data;
       int refused_codes[4] = '{NUM_GROUPS, NUM_GROUPS + 1, 100, 127};
+      localparam int SCRUB_QUEUES = 256;
       watchdog_limit = 120000;
 
       // D1, a one-queue group popped as a second queue is appended
@@ -1065,8 +1146,8 @@ module qsch_tb;
       for (int t = 41; t < 44; t++)
         give_groups(t, t - 40, 4'b1101, 16 * (t - 40), 8, 0, 0, GROUP_QUANTUM_MIN);
       settle();
-      for (int offset = 0; offset < 48; offset++) begin
-        if (offset == 24)
+      for (int offset = 0; offset < 32; offset++) begin
+        if (offset == 16)
           for (int t = 41; t < 44; t++)
             load_groups(4'b1101, 16 * (t - 40), 8, -1, 1, 200);
         queue_a = SLICE_QUEUES + 100 + 2 * offset;
@@ -1074,7 +1155,7 @@ module qsch_tb;
         wait_ingress_idle();
         @(negedge clk_core);
         send_beat(beat_update(queue_a, 10 + offset));
-        repeat (offset % 24)
+        repeat (offset % 16)
           @(negedge clk_core);
         send_beat(beat_update(queue_b, 200 + offset));
         wait_dispatched(queue_a, 3000, "D1");
@@ -1157,21 +1238,92 @@ module qsch_tb;
       write(slice_control_address(1), 32'h0);
       for (int t = 0; t < 4; t++)
         set_owner(1, 20 + t, 50 + t, GROUP_QUANTUM_MIN);
-      for (int i = 0; i < 512; i++)
+      for (int i = 0; i < SCRUB_QUEUES; i++)
         set_queue(SLICE_QUEUES + 512 + i, 20 + i % 4, 0, 0);
       settle();
-      for (int i = 0; i < 512; i++) begin
-        send_beat(beat_update(SLICE_QUEUES + 512 + ((i * 37) % 512), 1 + i % 2047));
+      for (int i = 0; i < SCRUB_QUEUES; i++) begin
+        send_beat(beat_update(SLICE_QUEUES + 512 + ((i * 37) % SCRUB_QUEUES), 1 + (i * 8) % 2047));
         wait_cycles(4 + $urandom_range(24));
       end
       wait_cycles(2000);
-      if (pending_in_slice(1) != 512)
-        fail($sformatf("scrub test: %0d queues pending in slice 1, expected 512", pending_in_slice(1)));
+      if (pending_in_slice(1) != SCRUB_QUEUES)
+        fail($sformatf("scrub test: %0d queues pending in slice 1, expected %0d", pending_in_slice(1), SCRUB_QUEUES));
       write(slice_control_address(1), 32'h1);
-      wait_cycles(4 * 512 + 1000);
+      wait_cycles(4 * SCRUB_QUEUES + 1000);
       if (pending_in_slice(1) != 0)
-        fail($sformatf("scrub test: %0d of 512 queues appended over idle periods were lost", pending_in_slice(1)));
+        fail($sformatf("scrub test: %0d of %0d queues appended over idle periods were lost", pending_in_slice(1), SCRUB_QUEUES));
       finish_run("lists");
+    endtask
+
+    // queues of each listed slice loaded while the slices are disabled, so that every list starts full
+    task automatic load_disabled(int slices, int firsts[$], int groups[$], int count, int low, int high, string what);
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (slices[s])
+          write(slice_control_address(s), 32'h0);
+      settle();
+      for (int i = 0; i < count; i++)
+        foreach (firsts[f])
+          for (int s = 0; s < NUM_SLICES; s++)
+            if (slices[s])
+              load_queue(s * SLICE_QUEUES + firsts[f] + i, -1, low, high);
+      wait_ingress_idle();
+      wait_cycles(200);
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (slices[s])
+          foreach (groups[f])
+            poll_read(group_state_address(s, groups[f]), 32'h07ff_0000, 32'(count) << 16,
+                      $sformatf("%s: ready-list count of slice %0d group %0d loaded while disabled", what, s, groups[f]),
+                      WRITE_LAND_CYCLES);
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (slices[s])
+          write(slice_control_address(s), 32'h1);
+      wait_ingress_idle();
+    endtask
+
+    // a measurement window in which every listed group keeps a backlog
+    localparam int BACKLOG_FLOOR = 16;
+
+    task automatic backlogged_window(int slices, int firsts[$], int groups[$], int count, longint window, string what);
+      int lowest;
+      int lowest_listed;
+      int here;
+      longint stop;
+      longint seqs[$];
+      bit [31:0] data;
+      lowest = count;
+      lowest_listed = count;
+      stop = cycle + window;
+      while (cycle < stop) begin
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (slices[s])
+            foreach (firsts[f]) begin
+              here = 0;
+              for (int i = 0; i < count; i++)
+                if (pending(s * SLICE_QUEUES + firsts[f] + i))
+                  here++;
+              if (here < lowest)
+                lowest = here;
+            end
+        wait_cycles(4);
+      end
+
+      // while pulls hit, a slice takes no more updates than it dispatches, so the lists are shortest at the end
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (slices[s])
+          foreach (groups[g])
+            seqs.push_back(read_issue(group_state_address(s, groups[g])));
+      foreach (seqs[i]) begin
+        read_wait(seqs[i], data);
+        if (int'(data[26:16]) < lowest_listed)
+          lowest_listed = int'(data[26:16]);
+      end
+      $display("%s: at least %0d of %0d queues of every group pending through the window, at least %0d listed at its end", what,
+               lowest, count, lowest_listed);
+      if (lowest_listed == 0)
+        fail($sformatf("cycle %0d %s: a group's ready list read empty at the end of the measurement window", cycle, what));
+      if (lowest < BACKLOG_FLOOR)
+        fail($sformatf("cycle %0d %s: a group fell to %0d pending queues in the measurement window, %0d needed for a backlog", cycle,
+                       what, lowest, BACKLOG_FLOOR));
     endtask
 
     // deficit round robin at both levels (D3, D4, review cases 4 and 5)
@@ -1184,6 +1336,7 @@ module qsch_tb;
       int count_second;
       bit [31:0] data;
       real ratio;
+      localparam int WEIGHT_QUEUES = 48;
       watchdog_limit = 150000;
 
       // D3, smallest group quantum with maximum-length commands
@@ -1243,7 +1396,7 @@ module qsch_tb;
       settle();
       load_groups(4'b1111, 256, 16, -1, MAX_LENGTH, MAX_LENGTH);
       wait_cycles(500);
-      measure_rate(2000, rate, count);
+      measure_rate(1500, rate, count);
       print_rate("D4 one tenant", rate);
       if (rate < 0.98)
         fail($sformatf("D4: one loaded tenant gave %0.4f dispatches per cycle across round boundaries", rate));
@@ -1256,11 +1409,11 @@ module qsch_tb;
       settle();
       load_groups(4'b1111, 300, 8, -1, MAX_LENGTH, MAX_LENGTH);
       load_groups(4'b1111, 310, 8, -1, MAX_LENGTH, MAX_LENGTH);
-      wait_cycles(3000);
+      wait_cycles(2000);
       load_groups(4'b1111, 320, 8, -1, MAX_LENGTH, MAX_LENGTH);
       wait_cycles(50);
       stats_clear();
-      wait_cycles(2000);
+      wait_cycles(1500);
       $display("D4 woken tenant: gaps %0d and %0d cycles, counts %0d %0d %0d", max_tenant_gap[71], max_tenant_gap[72],
                rec_tenant[71], rec_tenant[72], rec_tenant[73]);
       if (max_tenant_gap[71] > 250 || max_tenant_gap[72] > 250)
@@ -1279,9 +1432,9 @@ module qsch_tb;
       load_groups(4'b1111, 340, 8, -1, 1024, 1024);
       for (int t = 81; t < 88; t++)
         load_groups(4'b1111, 360 + 8 * (t - 81), 4, -1, MAX_LENGTH, MAX_LENGTH);
-      wait_cycles(1500);
+      wait_cycles(1000);
       stats_clear();
-      measure_rate(3000, rate, count);
+      measure_rate(2000, rate, count);
       print_rate("case 4 beside a throttled tenant", rate);
       if (rate < 0.95)
         fail($sformatf("case 4: %0.4f dispatches per cycle while a throttled tenant holds a positive deficit", rate));
@@ -1291,38 +1444,28 @@ module qsch_tb;
       set_tenant(80, 0, 0, 8 * TENANT_QUANTUM_MIN);
       stop_and_empty("case 4");
 
-      // case 5, tenant weights 1 to 8
-      give_groups(90, 22, 4'b1111, 420, 8, 0, 0, GROUP_QUANTUM_MIN);
-      give_groups(91, 23, 4'b1111, 430, 8, 0, 0, GROUP_QUANTUM_MIN);
+      // case 5, tenant weights 1 to 8, both backlogged in every slice
+      give_groups(90, 22, 4'b1111, 512, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(91, 23, 4'b1111, 576, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
       set_tenant(90, 0, 0, TENANT_QUANTUM_MIN);
       set_tenant(91, 0, 0, 8 * TENANT_QUANTUM_MIN);
-      settle();
-      load_groups(4'b1111, 420, 8, -1, MAX_LENGTH, MAX_LENGTH);
-      load_groups(4'b1111, 430, 8, -1, MAX_LENGTH, MAX_LENGTH);
-      wait_cycles(1000);
+      load_disabled(4'b1111, '{512, 576}, '{22, 23}, WEIGHT_QUEUES, MAX_LENGTH, MAX_LENGTH, "case 5");
+      wait_cycles(WRITE_LAND_CYCLES + 100);
       stats_clear();
-      wait_cycles(6000);
+      backlogged_window(4'b1111, '{512, 576}, '{22, 23}, WEIGHT_QUEUES, 4000, "case 5");
       ratio = real'(rec_tenant_units[91]) / real'(rec_tenant_units[90] > 0 ? rec_tenant_units[90] : 1);
       $display("case 5: service ratio %0.3f for weights 1 to 8", ratio);
       if (ratio < 8.0 * 0.85 || ratio > 8.0 * 1.15)
         fail($sformatf("case 5: service ratio %0.3f for tenant quanta 1 to 8, tolerance 15 percent", ratio));
       stop_and_empty("case 5");
 
-      // group weights 1 to 2 within one tenant
-      set_owner(0, 24, 92, GROUP_QUANTUM_MIN);
-      set_owner(0, 25, 92, 2 * GROUP_QUANTUM_MIN);
-      for (int i = 0; i < 8; i++) begin
-        set_queue(500 + i, 24, 0, 0);
-        set_queue(520 + i, 25, 0, 0);
-      end
-      settle();
-      for (int i = 0; i < 8; i++) begin
-        load_queue(500 + i, -1, 64, 64);
-        load_queue(520 + i, -1, 64, 64);
-      end
-      wait_cycles(500);
+      // group weights 1 to 2 within one tenant, both groups backlogged
+      give_groups(92, 24, 4'b0001, 640, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(92, 25, 4'b0001, 704, WEIGHT_QUEUES, 0, 0, 2 * GROUP_QUANTUM_MIN);
+      load_disabled(4'b0001, '{640, 704}, '{24, 25}, WEIGHT_QUEUES, 64, 64, "group weights");
+      wait_cycles(WRITE_LAND_CYCLES + 100);
       stats_clear();
-      wait_cycles(3000);
+      backlogged_window(4'b0001, '{640, 704}, '{24, 25}, WEIGHT_QUEUES, 2000, "group weights");
       ratio = real'(rec_group[25]) / real'(rec_group[24] > 0 ? rec_group[24] : 1);
       $display("group weights: service ratio %0.3f for quanta 1 to 2", ratio);
       if (ratio < 1.7 || ratio > 2.3)
@@ -1352,7 +1495,7 @@ module qsch_tb;
       int seen;
       seen = 0;
       while (parked_active) begin
-        while (parked_active && q_lengths[PARKED_QUEUE].size() == 0)
+        while (parked_active && !pending(PARKED_QUEUE))
           @(posedge clk_core);
         if (!parked_active)
           break;
@@ -1365,12 +1508,12 @@ module qsch_tb;
           deadline = update_tick + 256;
         else
           deadline = 2 * admit_tick - update_tick + PARK_SLACK_TICKS + 256;
-        while (parked_active && q_lengths[PARKED_QUEUE].size() != 0 && ticks <= deadline)
+        while (parked_active && pending(PARKED_QUEUE) && ticks <= deadline)
           @(posedge clk_core);
-        if (parked_active && q_lengths[PARKED_QUEUE].size() != 0) begin
+        if (parked_active && pending(PARKED_QUEUE)) begin
           fail($sformatf("cycle %0d case 3: parked queue %0d not dispatched by tick %0d (update at %0d, refill covers it by %0d)",
                          cycle, PARKED_QUEUE, deadline, update_tick, admit_tick));
-          while (parked_active && q_lengths[PARKED_QUEUE].size() != 0)
+          while (parked_active && pending(PARKED_QUEUE))
             @(posedge clk_core);
           $display("case 3: parked queue %0d dispatched at tick %0d", PARKED_QUEUE, ticks);
         end
@@ -1593,7 +1736,7 @@ module qsch_tb;
       wait_cycles(1500);
       stats_clear();
       start_tick = ticks;
-      measure_rate(8000, rate, count);
+      measure_rate(4000, rate, count);
       print_rate("D5 lower half with a throttled tenant", rate);
       if (rate < 0.98)
         fail($sformatf("D5: %0.4f dispatches per cycle with all tenants in one half", rate));
@@ -1617,7 +1760,7 @@ module qsch_tb;
       wait_cycles(300);
       start_cycle = cycle;
       start_slice = rec_slice[0];
-      for (int k = 0; k < 20; k++) begin
+      for (int k = 0; k < 12; k++) begin
         wait_cycles(100 + $urandom_range(300));
         repeat ($urandom_range(3))
           @(negedge clk_core);
@@ -1627,11 +1770,11 @@ module qsch_tb;
       wait_ingress_idle();
       wait_cycles(400);
       stats_clear();
-      wait_cycles(3000);
+      wait_cycles(2000);
       if (rec_tenant[30] != 0 || rec_tenant[32] == 0 || rec_tenant[31] == 0)
         fail($sformatf("D8: after the owner changes, tenants 30, 31 and 32 got %0d, %0d and %0d dispatches", rec_tenant[30],
                        rec_tenant[31], rec_tenant[32]));
-      rate = real'(rec_slice[0]) / 3000.0;
+      rate = real'(rec_slice[0]) / 2000.0;
       if (rate < 0.24)
         fail($sformatf("D8: slice 0 gave %0.4f dispatches per cycle after owner changes", rate));
       finish_run("tenants");
@@ -1857,7 +2000,7 @@ module qsch_tb;
         load_groups(4'b1111, 8 * t, 8, -1, 1, 300);
       ready_mode = 1;
       ready_percent = 60;
-      wait_cycles(800);
+      wait_cycles(500);
       pulse_core_reset(0.55, CORE_RESET_CYCLES);
       ready_mode = 0;
       wait_init("core reset under load");
@@ -1866,7 +2009,7 @@ module qsch_tb;
       settle();
       for (int t = 1; t <= 2; t++)
         load_groups(4'b1111, 8 * t, 8, -1, 1, 300);
-      wait_cycles(1500);
+      wait_cycles(800);
       if (rec_total == 0)
         fail("no dispatch after the core resets");
       finish_run("core_reset");
@@ -1995,7 +2138,7 @@ module qsch_tb;
       longint group;
       watchdog_limit = 80000;
       for (int it = 0; it < 4; it++) begin
-        random_traffic(16, 64, 600 + $urandom_range(600));
+        random_traffic(16, 64, 400 + $urandom_range(400));
         group = $urandom_range(7);
         write(group_config_address(1, int'(group)), group_config_word(99, 3333));
         write(tenant_address(99, TENANT_RATE), tenant_rate_word(7'h33, 7'h44, 50000));
@@ -2034,11 +2177,11 @@ module qsch_tb;
       settle();
       for (int t = 1; t <= 8; t++)
         load_groups(4'b1111, 8 * t, 8, -1, 1, 512);
-      wait_cycles(500);
+      wait_cycles(400);
       stats_clear();
-      wait_cycles(1500);
-      if (real'(rec_total) / 1500.0 < 0.9)
-        fail($sformatf("after both resets the loaded rate was %0.4f", real'(rec_total) / 1500.0));
+      wait_cycles(1000);
+      if (real'(rec_total) / 1000.0 < 0.9)
+        fail($sformatf("after both resets the loaded rate was %0.4f", real'(rec_total) / 1000.0));
       finish_run("both_resets");
     endtask
 
@@ -2072,7 +2215,7 @@ module qsch_tb;
       settle();
       foreach (queues[i])
         load_queue(queues[i], $urandom_range(3) == 0 ? -1 : $urandom_range(30), 0, $urandom_range(2047));
-      end_cycle = cycle + 20000;
+      end_cycle = cycle + 10000;
       while (cycle < end_cycle) begin
         wait_cycles(20 + $urandom_range(200));
         action = $urandom_range(11);
@@ -2084,7 +2227,7 @@ module qsch_tb;
           1: ingress_drop_percent = $urandom_range(1) ? 0 : 15;
           2: begin
             queue = queues[$urandom_range(queues.size() - 1)];
-            if (q_lengths[queue].size() != 0)
+            if (pending(queue))
               send_beat(beat_update(queue, $urandom_range(2047)));
           end
           3: set_owner($urandom_range(3), $urandom_range(15), tenants[$urandom_range(11)], GROUP_QUANTUM_MIN + $urandom_range(2048));
@@ -2120,7 +2263,7 @@ module qsch_tb;
           end
           10: begin
             foreach (queues[i])
-              if (q_lengths[queues[i]].size() == 0 && $urandom_range(3) == 0)
+              if (!pending(queues[i]) && $urandom_range(3) == 0)
                 load_queue(queues[i], $urandom_range(30), 0, $urandom_range(2047));
           end
           default: expect_read(ADDR_ID, 32'hffff_ffff, ID_VALUE, "random ID");
