@@ -25,6 +25,7 @@
   "bench": {
     "top": "qsch_tb",
     "files": [
+      "rtl/macros/fakeregfile_128x64.sv",
       "rtl/common/regfile_128x64.sv",
       "rtl/common/reset_sync.sv",
       "rtl/common/sync_bit.sv",
