@@ -48,7 +48,8 @@ $(SLICE_BUILD)/floorplan/floorplan.mk: $(SLICE_NETLIST) $(STAMPS)/slice_floorpla
 	  --out $(SLICE_BUILD)/floorplan | tee $(SLICE_BUILD)/floorplan/floorplan.txt
 
 SLICE_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl check_endpoints.tcl check_macros.tcl \
-  check_supply.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl slice_pdn.tcl slice_pins.tcl)
+  check_supply.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl slice_pdn.tcl slice_pins.tcl \
+  clock_pre.tcl clock_post.tcl corner_table.tcl route_gate.tcl final_corners.tcl)
 
 # the stock flow is told that synthesis is done, so a changed input clears its later stages here
 $(STAMPS)/slice_flow.stamp: FORCE
@@ -62,7 +63,7 @@ $(SLICE_RESULTS)/inputs.stamp: $(SLICE_BUILD)/floorplan/floorplan.mk $(SLICE_NET
 	touch $@
 
 SLICE_INPUTS := $(SLICE_RESULTS)/inputs.stamp
-SLICE_ORFS = $(call orfs,qsch_slice,$(SLICE_ORFS_HOME),SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) SLICE_BUILD=$(SLICE_BUILD) $(1),$(SLICE_RESULTS),$(SLICE_SCRIPTS))
+SLICE_ORFS = $(call orfs,qsch_slice,$(SLICE_ORFS_HOME),SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) SLICE_BUILD=$(SLICE_BUILD) CTS_ARGS='$(PNR_CTS_ARGS)' $(1),$(SLICE_RESULTS),$(SLICE_SCRIPTS))
 
 .PHONY: slice-floorplan slice-place ci-place-slice slice-image slice-clean
 
@@ -100,16 +101,19 @@ slice-image: $(SLICE_BUILD)/placed.def
 
 # abstract of the slice for the top, one corner a session
 SLICE_ABSTRACT ?= $(SLICE_BUILD)/abstract
-SLICE_ABSTRACT_STAGE ?= 3_place
+SLICE_ABSTRACT_STAGE ?= 6_final
 SLICE_SUPPLY_ONLY_LAYERS ?= M6
 SLICE_ABSTRACT_VIEWS := $(SLICE_ABSTRACT)/qsch_slice.lef $(SLICE_ABSTRACT)/qsch_slice_slow.lib $(SLICE_ABSTRACT)/qsch_slice_fast.lib
 
+# the routed block's views read its extracted wires
+SLICE_ABSTRACT_SPEF = $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_RESULTS)/6_final.spef)
+
 .PHONY: slice-abstract slice-abstract-typical
-slice-abstract: $(SLICE_ABSTRACT_VIEWS)
+slice-abstract: $(SLICE_ABSTRACT_VIEWS) $(SLICE_ABSTRACT)/qsch_slice_typical.lib
 
 $(STAMPS)/slice_abstract.stamp: FORCE
 	+@$(STAMP_CMD) $@ $(SLICE_SDC) $(QSCH_ROOT)/flow/scripts/write_abstract.tcl \
-	  --value stage=$(SLICE_ABSTRACT_STAGE) --value "open=$(SLICE_SUPPLY_ONLY_LAYERS)"
+	  --value stage=$(SLICE_ABSTRACT_STAGE) --value "open=$(SLICE_SUPPLY_ONLY_LAYERS)" --value "spef=$(SLICE_ABSTRACT_SPEF)"
 
 # the driving cell of the block's SDC names the slow library and would be counted into every arc
 $(SLICE_ABSTRACT)/views.sdc: $(STAMPS)/slice_abstract.stamp
@@ -119,29 +123,79 @@ $(SLICE_ABSTRACT)/views.sdc: $(STAMPS)/slice_abstract.stamp
 $(SLICE_ABSTRACT)/qsch_slice.lef $(SLICE_ABSTRACT)/qsch_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc
 	$(call SLICE_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_OPEN_LAYERS=$(SLICE_SUPPLY_ONLY_LAYERS) \
-	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
+	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SPEF=$(SLICE_ABSTRACT_SPEF) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
 	test -s $(SLICE_ABSTRACT)/qsch_slice.lef -a -s $(SLICE_ABSTRACT)/qsch_slice_slow.lib
 
 $(SLICE_ABSTRACT)/qsch_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc
 	$(call SLICE_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
 	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 \
-	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
+	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SPEF=$(SLICE_ABSTRACT_SPEF) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
 	test -s $@
 
 slice-abstract-typical: $(SLICE_ABSTRACT)/qsch_slice_typical.lib
 
 slice-clean:
-	rm -rf $(SLICE_ORFS_HOME) $(SLICE_BUILD)/floorplan $(SLICE_BUILD)/*.def
+	rm -rf $(SLICE_ORFS_HOME) $(SLICE_BUILD)/floorplan $(SLICE_BUILD)/*.def $(SLICE_BUILD)/final.gds
+
+# clock tree, routing, fill, final report and GDS
+# The global route is judged before the detailed route starts: overflow and the
+# slow corner's setup, from the router's log and the corner table of the hook.
+SLICE_ROUTE_FLOOR ?= 20
+SLICE_ADJUSTED_OVERFLOW ?= 250
+ROUTE_REPORT := $(PYTHON) $(QSCH_ROOT)/scripts/route_report.py
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLICE_LOGS := $(SLICE_ORFS_HOME)/logs/asap7/qsch_slice/base
+SLICE_REPORTS := $(SLICE_ORFS_HOME)/reports/asap7/qsch_slice/base
+
+SLICE_ROUTED := $(addprefix $(SLICE_RESULTS)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb 6_final.def 6_final.gds 6_final.spef)
+
+$(SLICE_ROUTED) &: $(SLICE_INPUTS)
+	$(call SLICE_ORFS,grt)
+	$(ROUTE_REPORT) gate --log $(SLICE_LOGS)/5_1_grt.log --corners $(SLICE_REPORTS)/grt_corners.rpt \
+	  --floor $(SLICE_ROUTE_FLOOR) --adjusted-limit $(SLICE_ADJUSTED_OVERFLOW)
+	$(call SLICE_ORFS,finish)
+
+$(SLICE_BUILD)/cts.def: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_BUILD)/routed.def: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_BUILD)/final.def: $(SLICE_RESULTS)/6_final.def
+	cp $< $@
+
+$(SLICE_BUILD)/final.gds: $(SLICE_RESULTS)/6_final.gds
+	cp $< $@
+
+$(SLICE_BUILD)/route_summary.txt: $(SLICE_RESULTS)/6_final.odb
+	$(ROUTE_REPORT) summary --logs $(SLICE_LOGS) --reports $(SLICE_REPORTS) --out $@
+
+$(SLICE_BUILD)/qsch_slice_routed.png: $(SLICE_BUILD)/final.gds
+	$(LAYOUT_PYTHON) $(QSCH_ROOT)/flow/layout_picture.py --gds $< --out $@
+
+.PHONY: slice-route
+slice-route: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/cts.def $(SLICE_BUILD)/routed.def \
+  $(SLICE_BUILD)/route_summary.txt $(SLICE_BUILD)/qsch_slice_routed.png
 
 TOP_BUILD ?= $(QSCH_ROOT)/build/qsch_top
 TOP_NETLIST ?= $(TOP_BUILD)/synth/qsch_top.v
 TOP_SDC ?= $(QSCH_ROOT)/constraints/qsch_top_func.sdc
+TOP_VIEWS := $(TOP_BUILD)/views
 TOP_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(ASAP7_LEF)/fakeregfile_128x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef $(SLICE_ABSTRACT)/qsch_slice.lef
+  $(TOP_VIEWS)/fakeregfile_128x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef $(SLICE_ABSTRACT)/qsch_slice.lef
+
+# register file view with room at its pin edge
+# The kit's view puts its M4 supply bars 24 nm and its M4 obstruction 76 nm from
+# the signal pins, so no wire can reach a pin without a short or a spacing fault.
+# The copy starts both 0.176 um (about four M4 tracks) past the pin edge.
+$(STAMPS)/top_views.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/macro_lef.py
+
+$(TOP_VIEWS)/fakeregfile_128x64.lef: $(ASAP7_LEF)/fakeregfile_128x64.lef $(STAMPS)/top_views.stamp
+	mkdir -p $(@D)
+	$(PYTHON) $(QSCH_ROOT)/flow/macro_lef.py --lef $< --out $@ --layer M4 --clearance 0.176
 TOP_ORFS_HOME := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/qsch_top/base
 TOP_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl check_endpoints.tcl check_macros.tcl \
-  check_supply.tcl layer_rc.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl top_floorplan.tcl top_pdn.tcl top_pins.tcl)
+  check_supply.tcl layer_rc.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl top_floorplan.tcl top_pdn.tcl top_pdn_post.tcl \
+  top_pins.tcl clock_pre.tcl clock_post.tcl corner_table.tcl route_gate.tcl final_corners.tcl)
 
 # The top's synthesis reads the slice's slow view, so the view is brought up to
 # date first wherever the slice's layout can make it.
@@ -151,7 +205,7 @@ $(STAMPS)/synth_top.stamp: | $(if $(wildcard $(SLICE_RESULTS)/$(SLICE_ABSTRACT_S
 $(STAMPS)/top_floorplan.stamp: FORCE
 	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/floorplan.py --value "lefs=$(TOP_LEFS)"
 
-$(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(STAMPS)/top_floorplan.stamp
+$(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(TOP_VIEWS)/fakeregfile_128x64.lef $(STAMPS)/top_floorplan.stamp
 	mkdir -p $(TOP_BUILD)/floorplan
 	$(PYTHON) $(QSCH_ROOT)/flow/floorplan.py --level qsch_top --netlist $(TOP_NETLIST) \
 	  --slice-lef $(SLICE_ABSTRACT)/qsch_slice.lef \
@@ -161,7 +215,8 @@ $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(ST
 $(STAMPS)/top_flow.stamp: FORCE
 	+@$(STAMP_CMD) $@ $(TOP_SDC) $(QSCH_ROOT)/flow/qsch_top/config.mk $(TOP_SCRIPTS)
 
-$(TOP_RESULTS)/inputs.stamp: $(TOP_BUILD)/floorplan/floorplan.mk $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(STAMPS)/top_flow.stamp
+$(TOP_RESULTS)/inputs.stamp: $(TOP_BUILD)/floorplan/floorplan.mk $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(TOP_VIEWS)/fakeregfile_128x64.lef \
+  $(STAMPS)/top_flow.stamp
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -169,7 +224,7 @@ $(TOP_RESULTS)/inputs.stamp: $(TOP_BUILD)/floorplan/floorplan.mk $(TOP_NETLIST) 
 	touch $@
 
 TOP_INPUTS := $(TOP_RESULTS)/inputs.stamp
-TOP_ORFS = $(call orfs,qsch_top,$(TOP_ORFS_HOME),SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_BUILD=$(SLICE_BUILD) SLICE_ABSTRACT=$(SLICE_ABSTRACT) TOP_BUILD=$(TOP_BUILD) $(1),$(TOP_RESULTS),$(TOP_SCRIPTS))
+TOP_ORFS = $(call orfs,qsch_top,$(TOP_ORFS_HOME),SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_BUILD=$(SLICE_BUILD) SLICE_ABSTRACT=$(SLICE_ABSTRACT) TOP_BUILD=$(TOP_BUILD) CTS_ARGS='$(PNR_CTS_ARGS)' $(1),$(TOP_RESULTS),$(TOP_SCRIPTS))
 
 .PHONY: top-floorplan-plan top-floorplan top-place top-check top-image top-clean
 
@@ -204,7 +259,70 @@ top-image: $(TOP_BUILD)/placed.def
 	  --out $(TOP_BUILD)/qsch_top_placed.png
 
 top-clean:
-	rm -rf $(TOP_ORFS_HOME) $(TOP_BUILD)/floorplan $(TOP_BUILD)/*.def
+	rm -rf $(TOP_ORFS_HOME) $(TOP_BUILD)/floorplan $(TOP_BUILD)/*.def $(TOP_BUILD)/final.gds
+
+# clock tree, routing, fill, final report and GDS, the slices' GDS merged in
+TOP_ROUTE_FLOOR ?= 20
+TOP_ADJUSTED_OVERFLOW ?= 250
+TOP_LOGS := $(TOP_ORFS_HOME)/logs/asap7/qsch_top/base
+TOP_REPORTS := $(TOP_ORFS_HOME)/reports/asap7/qsch_top/base
+TOP_ROUTED := $(addprefix $(TOP_RESULTS)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb 6_final.def 6_final.gds 6_final.spef)
+
+$(TOP_ROUTED) &: $(TOP_INPUTS) $(SLICE_BUILD)/final.gds
+	$(call TOP_ORFS,grt)
+	$(ROUTE_REPORT) gate --log $(TOP_LOGS)/5_1_grt.log --corners $(TOP_REPORTS)/grt_corners.rpt \
+	  --floor $(TOP_ROUTE_FLOOR) --adjusted-limit $(TOP_ADJUSTED_OVERFLOW)
+	$(call TOP_ORFS,finish)
+
+$(TOP_BUILD)/cts.def: $(TOP_RESULTS)/4_cts.odb
+$(TOP_BUILD)/routed.def: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/6_final.def
+	cp $< $@
+
+$(TOP_BUILD)/final.gds: $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
+$(TOP_BUILD)/route_summary.txt: $(TOP_RESULTS)/6_final.odb
+	$(ROUTE_REPORT) summary --logs $(TOP_LOGS) --reports $(TOP_REPORTS) --out $@
+
+$(TOP_BUILD)/qsch_top_routed.png: $(TOP_BUILD)/final.gds
+	$(LAYOUT_PYTHON) $(QSCH_ROOT)/flow/layout_picture.py --gds $< --out $@
+
+.PHONY: top-route
+top-route: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/cts.def $(TOP_BUILD)/routed.def \
+  $(TOP_BUILD)/route_summary.txt $(TOP_BUILD)/qsch_top_routed.png
+
+.PHONY: gds
+gds: $(SLICE_BUILD)/final.gds $(TOP_BUILD)/final.gds
+
+.PHONY: slice-check
+slice-check: $(SLICE_BUILD)/placed.def
+	$(PYTHON) $(QSCH_ROOT)/scripts/check_floorplan.py --level qsch_slice --legal \
+	  --def $(SLICE_BUILD)/placed.def \
+	  --plan $(SLICE_BUILD)/floorplan/floorplan.json \
+	  --config $(QSCH_ROOT)/flow/qsch_slice/config.mk \
+	  --limits $(QSCH_ROOT)/signoff/qsch_slice.limits.toml \
+	  $(foreach lef,$(SLICE_LEFS),--lef $(lef))
+
+# every level to GDS, then sign-off, slice first, and the floorplan checks
+# Each level is built by a make call of its own, so that the top's synthesis
+# and views see the routed slice. Every check runs, and any failure fails the target.
+SIGNOFF ?= signoff
+SIGNOFF_OUT ?= $(QSCH_ROOT)/build/signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff:
+	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk slice-place slice-route slice-abstract
+	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk top-place top-route
+	mkdir -p $(SIGNOFF_OUT)
+	cd $(QSCH_ROOT) && status=0; \
+	$(SIGNOFF) run signoff/qsch_slice.toml --out $(SIGNOFF_OUT)/qsch_slice -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/qsch_top.toml --out $(SIGNOFF_OUT)/qsch_top -j $(SIGNOFF_JOBS) || status=1; \
+	echo $$status > $(SIGNOFF_OUT)/levels.status
+	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk slice-check top-check
+	exit $$(cat $(SIGNOFF_OUT)/levels.status)
 
 # placed timing by corner, one corner a session
 $(STAMPS)/corner_report.stamp: FORCE

@@ -52,5 +52,20 @@ export POST_GLOBAL_PLACE_TCL = $(QSCH_FLOW)/scripts/check_endpoints.tcl
 export SCAN_GROUPS = 0 4 clk_core *
 export SCAN_NO_TAIL = *stage1*
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
-export HOLD_SLACK_MARGIN = 0.02
+
+# clock tree
+# The stock repair after the tree is skipped, and runs in the post hook once the
+# constraints are read again against the tree. Margins are in ps, the
+# libraries' unit. The hold margin covers the few ps by which the block's hold
+# reads worse in flat timing.
+export PRE_CTS_TCL = $(QSCH_FLOW)/scripts/clock_pre.tcl
+export POST_CTS_TCL = $(QSCH_FLOW)/scripts/clock_post.tcl
+export MACRO_CLOCK_PINS = fakeram*/clk
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(QSCH_FLOW)/scripts/route_gate.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(QSCH_FLOW)/scripts/final_corners.tcl

@@ -13,7 +13,7 @@ export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth/qsch_top.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(QSCH_ROOT)/constraints/qsch_top_func.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+export ADDITIONAL_LEFS = $(TOP_BUILD)/views/fakeregfile_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(SLICE_ABSTRACT)/qsch_slice.lef
 
@@ -30,6 +30,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                         $(SLICE_ABSTRACT)/qsch_slice_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(SLICE_BUILD)/final.gds
 
 # floorplan
 include $(TOP_BUILD)/floorplan/floorplan.mk
@@ -37,7 +38,7 @@ export PRE_FLOORPLAN_TCL = $(QSCH_FLOW)/scripts/check_constraints.tcl
 export POST_FLOORPLAN_TCL = $(QSCH_FLOW)/scripts/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(QSCH_FLOW)/scripts/macro_place.tcl
 export PDN_TCL = $(QSCH_FLOW)/scripts/top_pdn.tcl
-export POST_PDN_TCL = $(QSCH_FLOW)/scripts/check_supply.tcl
+export POST_PDN_TCL = $(QSCH_FLOW)/scripts/top_pdn_post.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -53,8 +54,24 @@ export POST_GLOBAL_PLACE_TCL = $(QSCH_FLOW)/scripts/check_endpoints.tcl
 export SCAN_GROUPS = 19 1 clk_ref * 16 3 clk_core *
 export SCAN_NO_TAIL = *stage1*
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
-export HOLD_SLACK_MARGIN = 0.02
-export SKIP_CTS_REPAIR_TIMING = 1
 
-# reports
+# clock tree
+# The slices stay on the tree, which balances their clock pins against the
+# insertion delay that their views carry. The memories are hung on the register
+# tree after it is built. Margins are in ps.
+export PRE_CTS_TCL = $(QSCH_FLOW)/scripts/clock_pre.tcl
+export POST_CTS_TCL = $(QSCH_FLOW)/scripts/clock_post.tcl
+export MACRO_CLOCK_PINS = fakeregfile*/wclk fakeregfile*/rclk fakeram7*/clk
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# The repairs on the global routes are skipped here. On the first global route
+# they buffered 27,768 nets for wires over the slices (31,424 buffers, 4.3% of
+# area), which left 11% of the die over capacity and stopped the router.
+export POST_GLOBAL_ROUTE_TCL = $(QSCH_FLOW)/scripts/route_gate.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# final report
 export PRE_FINAL_REPORT_TCL = $(QSCH_FLOW)/scripts/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(QSCH_FLOW)/scripts/final_corners.tcl

@@ -4,6 +4,21 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# the core grid's M6 straps stay off the slices
+# A slice's macro grid also joins every M6 strap over the slice to M7, so a core
+# strap there would get two via arrays, 8 nm apart. The slices are closed on M6
+# while the grid is built, and opened again after it (top_pdn_post.tcl), so that
+# the top can route over them.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set ::grid_blockages {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "qsch_slice" } {
+    set box [$inst getBBox]
+    lappend ::grid_blockages [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # core: rails, M5 and M6 under the top's cells, M7 to M9 over the whole L
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -7,9 +7,20 @@ if { [llength $::env(CORNERS)] != 1 || $::env(CORNERS) != $corner } {
 }
 
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
+
+# a routed block is timed on its tree and its extracted wires, a placed one on estimates
+set routed [expr { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) != "" }]
+if { $routed } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # the model carries the block's own latency, so the source latency is cleared
 set_clock_latency -source 0 [all_clocks]
