@@ -29,9 +29,9 @@ ci-eqcheck: $(SLICE_BUILD)/global_place.v
 
 # CI stops the slice at global placement, so the top's early run reads views of that stage
 ci-slice-views: ci-slice-place
-	$(MAKE) slice-abstract slice-abstract-typical SLICE_ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) slice-abstract slice-abstract-typical SLICE_ABSTRACT_STAGE=3_3_place_gp SLICE_ABSTRACT=$(SLICE_BUILD)/abstract_gp
 
 ci-early: ci-slice-views
-	$(MAKE) $(TOP_SYNTH) SLICE_ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) $(TOP_SYNTH) $(TOP_VIEWS)/fakeregfile_128x64.lef SLICE_ABSTRACT_STAGE=3_3_place_gp SLICE_ABSTRACT=$(SLICE_BUILD)/abstract_gp
 	$(SIGNOFF) run signoff/qsch_slice.toml --early $(SLICE_BUILD)/global_place.def --out build/ci/slice_early
-	$(SIGNOFF) run signoff/qsch_top.toml --early $(TOP_SYNTH) --out build/ci/top_early
+	$(SIGNOFF) run signoff/qsch_top.toml --early $(TOP_SYNTH) -D slice_views=build/qsch_slice/abstract_gp --out build/ci/top_early

@@ -1,6 +1,9 @@
 include = "signoff/qsch_top.limits.toml"
 design = "designs/qsch_top.json"
 
+[vars]
+slice_views = "build/qsch_slice/abstract"
+
 [files]
 synth = "build/qsch_top/synth/qsch_top.v"
 def = "build/qsch_top/final.def"
@@ -16,6 +19,7 @@ sdc = ["constraints/qsch_top_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/qsch_top/views/fakeregfile_128x64.lef"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
@@ -26,9 +30,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "qsch_slice"
-lef = "build/qsch_slice/abstract/qsch_slice.lef"
+lef = "$slice_views/qsch_slice.lef"
 gds = "build/qsch_slice/final.gds"
-lib = { slow = "build/qsch_slice/abstract/qsch_slice_slow.lib", typical = "build/qsch_slice/abstract/qsch_slice_typical.lib", fast = "build/qsch_slice/abstract/qsch_slice_fast.lib" }
+lib = { slow = "$slice_views/qsch_slice_slow.lib", typical = "$slice_views/qsch_slice_typical.lib", fast = "$slice_views/qsch_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
