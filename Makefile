@@ -6,17 +6,27 @@ include flow/flow.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci model-test ci-function ci-slice-place ci-slice-views ci-eqcheck ci-early
+.PHONY: ci model-test ci-parallel ci-function-top ci-function-slice ci-layout ci-slice-place ci-slice-views ci-eqcheck ci-early
 
-# checks that CI runs on every landing
-ci: model-test ci-function ci-slice-place ci-eqcheck ci-early
+# checks that CI runs on every landing; the two function checks and the layout run side by side
+ci: model-test
+	$(MAKE) -j3 ci-parallel
+
+ci-parallel: ci-function-top ci-function-slice ci-layout
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -t . -q
 
-ci-function:
-	$(SIGNOFF) run signoff/qsch_top.toml --only lock,design,bench --out build/ci/top_function
-	$(SIGNOFF) run signoff/qsch_slice.toml --only lock,design,bench --out build/ci/slice_function
+ci-function-top:
+	$(SIGNOFF) run signoff/qsch_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/top_function
+
+ci-function-slice:
+	$(SIGNOFF) run signoff/qsch_slice.toml --only lock,design,bench,mutants -j 4 --out build/ci/slice_function
+
+ci-layout:
+	$(MAKE) ci-slice-place
+	$(MAKE) ci-eqcheck
+	$(MAKE) ci-early
 
 ci-slice-place: ci-place-slice
 
