@@ -56,5 +56,25 @@ One row for each run that decided something. Slack figures are the worst over th
      - 0.0998
      - not run
      - die 476.5 x 239.2 um, top region at 59.4%
+   * - slice-route-1
+     - ``qsch_slice``
+     - one clock gate per group
+     - GDS
+     - +45.4
+     - 0
+     - +9.6 (fast)
+     - 57 tracks over adjusted capacity, none over full
+     - 0 (router)
+     - 56% after routing
+   * - top-route-1
+     - ``qsch_top``
+     - update ports every cycle
+     - GDS
+     - +37.2
+     - 0
+     - +8.8 (fast)
+     - 80 tracks over adjusted capacity, none over full
+     - 0 (router)
+     - 67% of the top region after routing
 
-Hold is not timed before the clock tree is built, and no run has reached routing, so there is no DRC count yet.
+Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
