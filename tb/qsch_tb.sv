@@ -1136,7 +1136,50 @@ module qsch_tb;
       bit [31:0] data;
       int refused_codes[4] = '{NUM_GROUPS, NUM_GROUPS + 1, 100, 127};
       localparam int SCRUB_QUEUES = 256;
+      localparam int SWEEP_FIRST = 900;
+      longint seqs[$];
       watchdog_limit = 120000;
+
+      // every group of every slice takes one append, counts it and empties again
+      for (int s = 0; s < NUM_SLICES; s++)
+        write(slice_control_address(s), 32'h0);
+      for (int g = 0; g < NUM_GROUPS; g++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          set_queue(s * SLICE_QUEUES + SWEEP_FIRST + g, g, 0, 0);
+      settle();
+      for (int g = 0; g < NUM_GROUPS; g++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          load_queue(s * SLICE_QUEUES + SWEEP_FIRST + g, 1, 1 + g + 64 * s, 1 + g + 64 * s);
+      wait_ingress_idle();
+      wait_cycles(200);
+      for (int g = 0; g < NUM_GROUPS; g++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          seqs.push_back(read_issue(group_state_address(s, g)));
+      foreach (seqs[i]) begin
+        read_wait(seqs[i], data);
+        if (data != 32'h0001_0000)
+          fail($sformatf("group sweep: slice %0d group %0d state %08h with one queue appended while disabled, expected 00010000",
+                         i % NUM_SLICES, i / NUM_SLICES, data));
+      end
+      seqs.delete();
+      for (int s = 0; s < NUM_SLICES; s++)
+        write(slice_control_address(s), 32'h1);
+      wait_ingress_idle();
+      wait_cycles(ENABLE_WINDOW + 4 * NUM_GROUPS);
+      for (int g = 0; g < NUM_GROUPS; g++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (pending(s * SLICE_QUEUES + SWEEP_FIRST + g) || q_unsent[s * SLICE_QUEUES + SWEEP_FIRST + g] != 0)
+            fail($sformatf("group sweep: queue %0d of slice %0d group %0d not dispatched", s * SLICE_QUEUES + SWEEP_FIRST + g, s, g));
+      for (int g = 0; g < NUM_GROUPS; g++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          seqs.push_back(read_issue(group_state_address(s, g)));
+      foreach (seqs[i]) begin
+        read_wait(seqs[i], data);
+        if (data != 32'h0)
+          fail($sformatf("group sweep: slice %0d group %0d state %08h after its one queue left, expected 0", i % NUM_SLICES,
+                         i / NUM_SLICES, data));
+      end
+      seqs.delete();
 
       // D1, a one-queue group popped as a second queue is appended
       set_tenant(40, 0, 0, TENANT_QUANTUM_MIN);
@@ -1337,6 +1380,7 @@ module qsch_tb;
       bit [31:0] data;
       real ratio;
       localparam int WEIGHT_QUEUES = 48;
+      localparam int WEIGHT_TENANT = 194;
       watchdog_limit = 150000;
 
       // D3, smallest group quantum with maximum-length commands
@@ -1446,37 +1490,40 @@ module qsch_tb;
 
       // case 5, tenant weights 1 to 8, both backlogged in every slice
       give_groups(90, 22, 4'b1111, 512, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
-      give_groups(91, 23, 4'b1111, 576, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(WEIGHT_TENANT, 23, 4'b1111, 576, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
       set_tenant(90, 0, 0, TENANT_QUANTUM_MIN);
-      set_tenant(91, 0, 0, 8 * TENANT_QUANTUM_MIN);
+      set_tenant(WEIGHT_TENANT, 0, 0, 8 * TENANT_QUANTUM_MIN);
       load_disabled(4'b1111, '{512, 576}, '{22, 23}, WEIGHT_QUEUES, MAX_LENGTH, MAX_LENGTH, "case 5");
       wait_cycles(WRITE_LAND_CYCLES + 100);
       stats_clear();
       backlogged_window(4'b1111, '{512, 576}, '{22, 23}, WEIGHT_QUEUES, 4000, "case 5");
-      ratio = real'(rec_tenant_units[91]) / real'(rec_tenant_units[90] > 0 ? rec_tenant_units[90] : 1);
+      ratio = real'(rec_tenant_units[WEIGHT_TENANT]) / real'(rec_tenant_units[90] > 0 ? rec_tenant_units[90] : 1);
       $display("case 5: service ratio %0.3f for weights 1 to 8", ratio);
       if (ratio < 8.0 * 0.85 || ratio > 8.0 * 1.15)
         fail($sformatf("case 5: service ratio %0.3f for tenant quanta 1 to 8, tolerance 15 percent", ratio));
       stop_and_empty("case 5");
 
-      // group weights 1 to 2 within one tenant, both groups backlogged
-      give_groups(92, 24, 4'b0001, 640, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
-      give_groups(92, 25, 4'b0001, 704, WEIGHT_QUEUES, 0, 0, 2 * GROUP_QUANTUM_MIN);
-      load_disabled(4'b0001, '{640, 704}, '{24, 25}, WEIGHT_QUEUES, 64, 64, "group weights");
+      // group weights 1 to 2 within one tenant in every slice, both groups backlogged
+      give_groups(92, 24, 4'b1111, 640, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(92, NUM_GROUPS - 2, 4'b1111, 704, WEIGHT_QUEUES, 0, 0, 2 * GROUP_QUANTUM_MIN);
+      load_disabled(4'b1111, '{640, 704}, '{24, NUM_GROUPS - 2}, WEIGHT_QUEUES, 64, 64, "group weights");
       wait_cycles(WRITE_LAND_CYCLES + 100);
       stats_clear();
-      backlogged_window(4'b0001, '{640, 704}, '{24, 25}, WEIGHT_QUEUES, 2000, "group weights");
-      ratio = real'(rec_group[25]) / real'(rec_group[24] > 0 ? rec_group[24] : 1);
-      $display("group weights: service ratio %0.3f for quanta 1 to 2", ratio);
-      if (ratio < 1.7 || ratio > 2.3)
-        fail($sformatf("group service ratio %0.3f for group quanta 1 to 2, tolerance 15 percent", ratio));
+      backlogged_window(4'b1111, '{640, 704}, '{24, NUM_GROUPS - 2}, WEIGHT_QUEUES, 2000, "group weights");
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        count = rec_group[s * NUM_GROUPS + 24];
+        ratio = real'(rec_group[s * NUM_GROUPS + NUM_GROUPS - 2]) / real'(count > 0 ? count : 1);
+        $display("group weights: slice %0d service ratio %0.3f for quanta 1 to 2", s, ratio);
+        if (ratio < 1.7 || ratio > 2.3)
+          fail($sformatf("slice %0d group service ratio %0.3f for group quanta 1 to 2, tolerance 15 percent", s, ratio));
+      end
       finish_run("deficits");
     endtask
 
     // token buckets at the ports (D6, review cases 1 and 3)
     localparam int METER_TENANTS = 8;
     localparam int DEBT_TENANT = 23;
-    localparam int IDLE_QUEUE = 0 * SLICE_QUEUES + 700;
+    int idle_queues[NUM_SLICES] = '{700, SLICE_QUEUES + 720, 2 * SLICE_QUEUES + 720, 3 * SLICE_QUEUES + 720};
     localparam int PARKED_QUEUE = 3 * SLICE_QUEUES + 700;
     localparam int DEPTH_QUEUE = 3 * SLICE_QUEUES + 710;
 
@@ -1518,6 +1565,103 @@ module qsch_tb;
           $display("case 3: parked queue %0d dispatched at tick %0d", PARKED_QUEUE, ticks);
         end
         seen++;
+      end
+    endtask
+
+    // tenants charged once after more than two stamp wraps, then again soon after
+    localparam int WRAP_TENANTS = 32;
+    localparam int WRAP_FIRST_TENANT = 200;
+    localparam bit [6:0] WRAP_BYTE_CODE = 7'h01;
+    bit wrap_checked;
+
+    function automatic int wrap_queue(int index);
+      return (index % NUM_SLICES) * SLICE_QUEUES + 900 + index / NUM_SLICES;
+    endfunction
+
+    bit [31:0] wrap_first_buckets[WRAP_TENANTS];
+    bit [31:0] wrap_first_deficits[WRAP_TENANTS];
+    longint wrap_first_tick;
+    longint wrap_window_cycles;
+    longint wrap_window_records[NUM_SLICES];
+
+    // one tenant at a time, because a burst of tenant reads slows the picks under full load
+    task automatic read_tenant_words(output bit [31:0] buckets[WRAP_TENANTS], output bit [31:0] deficits[WRAP_TENANTS]);
+      longint seq_buckets;
+      longint seq_deficit;
+      for (int i = 0; i < WRAP_TENANTS; i++) begin
+        seq_buckets = read_issue(tenant_address(WRAP_FIRST_TENANT + i, TENANT_BUCKETS));
+        seq_deficit = read_issue(tenant_address(WRAP_FIRST_TENANT + i, TENANT_DEFICIT));
+        read_wait(seq_buckets, buckets[i]);
+        read_wait(seq_deficit, deficits[i]);
+      end
+    endtask
+
+    task automatic check_wrap_tenants();
+      bit [31:0] first_buckets[WRAP_TENANTS];
+      bit [31:0] first_deficits[WRAP_TENANTS];
+      bit [31:0] last_buckets[WRAP_TENANTS];
+      bit [31:0] last_deficits[WRAP_TENANTS];
+      longint first_tick;
+      longint low;
+      longint elapsed;
+      longint expected;
+      longint start_cycle;
+      longint start_records[NUM_SLICES];
+      first_buckets = wrap_first_buckets;
+      first_deficits = wrap_first_deficits;
+      first_tick = wrap_first_tick;
+      while (ticks < first_tick + 2 * 4096 + 800)
+        @(posedge clk_core);
+      start_cycle = cycle;
+      foreach (start_records[s])
+        start_records[s] = rec_slice[s];
+      for (int i = 0; i < WRAP_TENANTS; i++)
+        load_queue(wrap_queue(i), 1, 8, 8);
+      for (int i = 0; i < WRAP_TENANTS; i++)
+        wait_dispatched(wrap_queue(i), 20000, "wrap tenants, first command");
+      wait_cycles(600);
+      for (int i = 0; i < WRAP_TENANTS; i++)
+        load_queue(wrap_queue(i), 1, 9, 9);
+      for (int i = 0; i < WRAP_TENANTS; i++)
+        wait_dispatched(wrap_queue(i), 20000, "wrap tenants, second command");
+      wait_cycles(100);
+      read_tenant_words(last_buckets, last_deficits);
+      wrap_window_cycles = cycle - start_cycle;
+      foreach (start_records[s])
+        wrap_window_records[s] = rec_slice[s] - start_records[s];
+
+      // refills compose, so the last bucket follows from the first and the stamps
+      for (int i = 0; i < WRAP_TENANTS; i++) begin
+        low = longint'(12'(last_deficits[i][11:0] - first_deficits[i][11:0]));
+        elapsed = low + 4096 * ((ticks - first_tick - low + 2048) / 4096);
+        expected = signed_field(longint'(first_buckets[i][19:0]), 20) + elapsed * rate_per_tick(WRAP_BYTE_CODE) - 17 * TENANT_UNIT;
+        if (signed_field(longint'(last_buckets[i][19:0]), 20) != expected)
+          fail($sformatf("cycle %0d tenant %0d byte bucket %0d after two commands %0d ticks after its stamp, expected %0d",
+                         cycle, WRAP_FIRST_TENANT + i, signed_field(longint'(last_buckets[i][19:0]), 20), elapsed, expected));
+      end
+      wrap_checked = 1'b1;
+    endtask
+
+    // every idle queue's stamp is refreshed at least once in 2^15 ticks
+    task automatic check_scrub_age(longint at_tick);
+      longint now_seq;
+      longint seqs[NUM_SLICES];
+      bit [31:0] now_word;
+      bit [31:0] data;
+      longint age;
+      while (ticks < at_tick)
+        @(posedge clk_core);
+      now_seq = read_issue(ADDR_NOW);
+      foreach (idle_queues[s])
+        seqs[s] = read_issue(queue_state_address(idle_queues[s], 1'b1));
+      read_wait(now_seq, now_word);
+      foreach (idle_queues[s]) begin
+        read_wait(seqs[s], data);
+        age = longint'(16'(now_word[15:0] - data[21:6]));
+        $display("scrub: queue %0d stamp %0d ticks old at tick %0d", idle_queues[s], age, ticks);
+        if (age > SCRUB_TICKS + METER_SLACK && age < 65536 - METER_SLACK)
+          fail($sformatf("cycle %0d scrub: idle queue %0d has a stamp %0d ticks old, at most %0d allowed", cycle, idle_queues[s], age,
+                         SCRUB_TICKS));
       end
     endtask
 
@@ -1563,19 +1707,35 @@ module qsch_tb;
       set_queue(DEPTH_QUEUE, 36, 7'h00, 7'h7f);
       set_owner(3, 37, 21, GROUP_QUANTUM_MIN);
       set_queue(PARKED_QUEUE, 37, 7'h00, 7'h18);
-      set_owner(0, 38, 22, GROUP_QUANTUM_MIN);
-      set_queue(IDLE_QUEUE, 38, 7'h00, 7'h41);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        set_owner(s, 38, 22, GROUP_QUANTUM_MIN);
+        set_queue(idle_queues[s], 38, 7'h00, 7'h41);
+      end
+      for (int i = 0; i < WRAP_TENANTS; i++) begin
+        set_tenant(WRAP_FIRST_TENANT + i, 7'h00, WRAP_BYTE_CODE, TENANT_QUANTUM_MIN);
+        set_owner(i % NUM_SLICES, 8 + i / NUM_SLICES, WRAP_FIRST_TENANT + i, GROUP_QUANTUM_MIN);
+        set_queue(wrap_queue(i), 8 + i / NUM_SLICES, 7'h00, 7'h00);
+      end
       for (int i = 0; i < 6; i++)
         q_urgent[3 * SLICE_QUEUES + 600 + i] = 1'b1;
       q_urgent[DEPTH_QUEUE] = 1'b1;
       q_urgent[PARKED_QUEUE] = 1'b1;
-      q_urgent[IDLE_QUEUE] = 1'b1;
+      foreach (idle_queues[s])
+        q_urgent[idle_queues[s]] = 1'b1;
 
-      // the idle queue starts its idle time first
+      // the idle queues start their idle time first
       settle();
-      load_queue(IDLE_QUEUE, 1, 1, 1);
-      wait_dispatched(IDLE_QUEUE, cycles_for_ticks(4000), "D6 first dispatch");
-      idle_start = q_record_tick[IDLE_QUEUE];
+      foreach (idle_queues[s])
+        load_queue(idle_queues[s], 1, 1, 1);
+      idle_start = 0;
+      foreach (idle_queues[s]) begin
+        wait_dispatched(idle_queues[s], cycles_for_ticks(4000), "D6 first dispatch");
+        if (q_record_tick[idle_queues[s]] > idle_start)
+          idle_start = q_record_tick[idle_queues[s]];
+      end
+      fork
+        check_scrub_age(idle_start + 3 * SCRUB_TICKS / 2);
+      join_none
 
       // case 1, a tenant driven deep into debt
       set_tenant(DEBT_TENANT, 7'h00, 7'h01, TENANT_QUANTUM_MIN);
@@ -1621,14 +1781,18 @@ module qsch_tb;
 
       // full load
       settle();
+      read_tenant_words(wrap_first_buckets, wrap_first_deficits);
+      wrap_first_tick = ticks;
       for (int t = 1; t <= METER_TENANTS; t++)
         load_groups(4'b1111, 8 * (t - 1), 8, -1, 64, MAX_LENGTH);
       for (int i = 0; i < 6; i++)
         load_queue(3 * SLICE_QUEUES + 600 + i, -1, rate_queue_length[i], rate_queue_length[i]);
       load_queue(PARKED_QUEUE, -1, 16, 16);
       parked_active = 1'b1;
+      wrap_checked = 1'b0;
       fork
         check_parked_queue();
+        check_wrap_tenants();
       join_none
       wait_cycles(2000);
       phase_start_cycle = cycle;
@@ -1676,9 +1840,10 @@ module qsch_tb;
         fail($sformatf("case 1: tenant %0d not back in profile by tick %0d (bucket positive by %0d)", DEBT_TENANT, return_deadline,
                        positive_max));
 
-      // D6, the full load kept the slices at one dispatch per frame
+      // D6, the full load kept the slices at one dispatch per frame, outside the wrap tenants' reads
       for (int s = 0; s < 3; s++) begin
-        slice_rate = real'(rec_slice[s] - phase_start_slice[s]) / real'(cycle - phase_start_cycle);
+        slice_rate = real'(rec_slice[s] - phase_start_slice[s] - wrap_window_records[s]) /
+                     real'(cycle - phase_start_cycle - wrap_window_cycles);
         $display("D6: slice %0d gave %0.5f dispatches per cycle over %0d cycles", s, slice_rate, cycle - phase_start_cycle);
         if (slice_rate < 0.249)
           fail($sformatf("D6: slice %0d gave %0.5f dispatches per cycle under full load", s, slice_rate));
@@ -1699,17 +1864,23 @@ module qsch_tb;
                          rate_queue_bytes[i], served, window_ticks, window_ticks / per_command - 2));
       end
 
-      // D6, the idle queue comes back with a full bucket
+      if (!wrap_checked)
+        fail("wrap tenants: the check did not finish within the full load");
+
+      // D6, the idle queues come back with a full bucket
       parked_active = 1'b0;
-      load_queue(IDLE_QUEUE, 1, 1, 1);
-      wait_dispatched(IDLE_QUEUE, cycles_for_ticks(2 * PARK_CAP_TICKS + PARK_SLACK_TICKS + 300), "D6 after the idle time");
-      $display("D6: queue %0d idle for %0d ticks, dispatched %0d ticks after its update", IDLE_QUEUE,
-               q_record_tick[IDLE_QUEUE] - idle_start, q_record_tick[IDLE_QUEUE] - q_update_tick[IDLE_QUEUE]);
-      read(queue_state_address(IDLE_QUEUE, 1'b0), data);
-      stored = signed_field(longint'(data[23:0]), 24);
-      if (stored < QUEUE_BYTE_DEPTH - QUEUE_UNIT || stored > QUEUE_BYTE_DEPTH)
-        fail($sformatf("D6: byte bucket %0d after an idle time of %0d ticks and one unit, expected %0d", stored,
-                       q_record_tick[IDLE_QUEUE] - idle_start, QUEUE_BYTE_DEPTH - QUEUE_UNIT));
+      foreach (idle_queues[s])
+        load_queue(idle_queues[s], 1, 1, 1);
+      foreach (idle_queues[s]) begin
+        wait_dispatched(idle_queues[s], cycles_for_ticks(2 * PARK_CAP_TICKS + PARK_SLACK_TICKS + 300), "D6 after the idle time");
+        $display("D6: queue %0d idle for %0d ticks, dispatched %0d ticks after its update", idle_queues[s],
+                 q_record_tick[idle_queues[s]] - idle_start, q_record_tick[idle_queues[s]] - q_update_tick[idle_queues[s]]);
+        read(queue_state_address(idle_queues[s], 1'b0), data);
+        stored = signed_field(longint'(data[23:0]), 24);
+        if (stored < QUEUE_BYTE_DEPTH - QUEUE_UNIT || stored > QUEUE_BYTE_DEPTH)
+          fail($sformatf("D6: queue %0d byte bucket %0d after an idle time of %0d ticks and one unit, expected %0d", idle_queues[s],
+                         stored, q_record_tick[idle_queues[s]] - idle_start, QUEUE_BYTE_DEPTH - QUEUE_UNIT));
+      end
       finish_run("metering");
     endtask
 
@@ -1722,6 +1893,7 @@ module qsch_tb;
       longint start_slice;
       longint floor_units;
       int owners[4] = '{32, 31, 30, 32};
+      int upper_tenants[6] = '{240, 241, 244, 247, 250, 253};
       watchdog_limit = 120000;
 
       // D5, loaded tenants in the lower half with a throttled one among them
@@ -1744,6 +1916,7 @@ module qsch_tb;
       $display("D5: throttled tenant got %0d units, floor %0d", rec_tenant_units[12], floor_units);
       if (rec_tenant_units[12] < floor_units)
         fail($sformatf("D5: throttled tenant 12 got %0d units, at least %0d expected from its rate", rec_tenant_units[12], floor_units));
+
 
       // D8, owner writes while the group is popped
       set_owner(0, 30, 30, GROUP_QUANTUM_MIN);
@@ -1777,8 +1950,67 @@ module qsch_tb;
       rate = real'(rec_slice[0]) / 2000.0;
       if (rate < 0.24)
         fail($sformatf("D8: slice 0 gave %0.4f dispatches per cycle after owner changes", rate));
+
+      // unmetered tenants are never charged, so their buckets keep the reset value
+      for (int t = 0; t < 10; t++)
+        expect_read(tenant_address(t, TENANT_BUCKETS), 32'hffff_ffff, 32'h0, $sformatf("D5: buckets of unmetered tenant %0d", t));
+      stop_and_empty("D8");
+
+      // loaded tenants at the top of the tenant space, where the pick wraps
+      foreach (upper_tenants[i])
+        give_groups(upper_tenants[i], 40 + i, 4'b1111, 700 + 8 * i, 6, 0, 0, GROUP_QUANTUM_MIN);
+      settle();
+      foreach (upper_tenants[i])
+        load_groups(4'b1111, 700 + 8 * i, 6, -1, 16, 512);
+      wait_cycles(800);
+      stats_clear();
+      measure_rate(1500, rate, count);
+      print_rate("upper half", rate);
+      if (rate < 0.98)
+        fail($sformatf("upper half: %0.4f dispatches per cycle with the tenants at the top of the tenant space", rate));
+      foreach (upper_tenants[i])
+        if (real'(rec_tenant[upper_tenants[i]]) < 0.6 * real'(count) / real'($size(upper_tenants)))
+          fail($sformatf("upper half: tenant %0d got %0d of %0d dispatches", upper_tenants[i], rec_tenant[upper_tenants[i]], count));
+
+      // the top two tenants alone, found only by the wrapping search
+      stats_clear();
+      foreach (upper_tenants[i])
+        if (i >= 2)
+          stop_groups(4'b1111, 700 + 8 * i, 6);
+      wait_cycles(1000);
+      if (rec_tenant[240] == 0 || rec_tenant[241] == 0)
+        fail($sformatf("upper half: tenants 240 and 241 alone got %0d and %0d dispatches", rec_tenant[240], rec_tenant[241]));
       finish_run("tenants");
     endtask
+
+    localparam bit [6:0] STATE_OPS_CODE = 7'h01;
+    localparam bit [6:0] STATE_BYTE_CODE = 7'h35;
+
+    task automatic read_state_word(int queue, output bit [63:0] word);
+      longint low;
+      longint high;
+      bit [31:0] data;
+      low = read_issue(queue_state_address(queue, 1'b0));
+      high = read_issue(queue_state_address(queue, 1'b1));
+      read_wait(low, data);
+      word[31:0] = data;
+      read_wait(high, data);
+      word[63:32] = data;
+    endtask
+
+    // one admission of the given length between two stored words
+    function automatic void check_state_charge(int queue, bit [63:0] earlier, bit [63:0] later, int length);
+      longint elapsed;
+      longint bytes;
+      longint operations;
+      elapsed = longint'(16'(later[53:38] - earlier[53:38]));
+      bytes = refill(signed_field(longint'(earlier[23:0]), 24), elapsed, STATE_BYTE_CODE, QUEUE_BYTE_DEPTH) -
+              longint'(length) * QUEUE_UNIT;
+      operations = refill(signed_field(longint'(earlier[37:24]), 14), elapsed, STATE_OPS_CODE, QUEUE_OPS_DEPTH) - QUEUE_UNIT;
+      if (signed_field(longint'(later[23:0]), 24) != bytes || signed_field(longint'(later[37:24]), 14) != operations)
+        fail($sformatf("cycle %0d queue %0d state %016h after one command of %0d units from %016h, %0d ticks apart: expected buckets %0d and %0d",
+                       cycle, queue, later, length, earlier, elapsed, bytes, operations));
+    endfunction
 
     // register classes, reset values, clamps, tags and order (D12)
     task automatic run_config();
@@ -1949,6 +2181,70 @@ module qsch_tb;
           fail($sformatf("D12: read %0d at full load gave %08h, expected %08h", i, data, expected[i]));
       end
       ready_mode = 0;
+      seqs.delete();
+      expected.delete();
+
+      // reads of each slice between writes to it, beat after beat
+      for (int s = 0; s < NUM_SLICES; s++)
+        set_queue(s * SLICE_QUEUES + 900, 3, 7'h15, 7'h26);
+      settle();
+      for (int k = 0; k < 32; k++) begin
+        int slice;
+        slice = k % 4;
+        case ((k / 4) % 4)
+          0: begin
+            seqs.push_back(read_issue(queue_param_address(slice * SLICE_QUEUES + 900)));
+            expected.push_back(queue_param_word(7'h15, 7'h26, 3));
+          end
+          1: begin
+            seqs.push_back(read_issue(group_config_address(slice, 2)));
+            expected.push_back(group_config_word(2, GROUP_QUANTUM_MIN + 2));
+          end
+          2: begin
+            seqs.push_back(read_issue(slice_control_address(slice)));
+            expected.push_back(32'h1);
+          end
+          default: begin
+            seqs.push_back(read_issue(group_state_address(slice, NUM_GROUPS - 1)));
+            expected.push_back(32'h0);
+          end
+        endcase
+        write(group_config_address(slice, 3), group_config_word(3, GROUP_QUANTUM_MIN + 3));
+        write(queue_param_address(slice * SLICE_QUEUES + 901), queue_param_word(0, 0, 0));
+      end
+      foreach (seqs[i]) begin
+        read_wait(seqs[i], data);
+        if (data != expected[i])
+          fail($sformatf("reads between writes: read %0d of slice %0d gave %08h, expected %08h", i, i % 4, data, expected[i]));
+      end
+      seqs.delete();
+      expected.delete();
+      for (int s = 0; s < NUM_SLICES; s++)
+        set_queue(s * SLICE_QUEUES + 900, 0, 0, 0);
+
+      // the state word after each admission, from the word before it and the stamps
+      stop_and_empty("D12");
+      for (int s = 0; s < NUM_SLICES; s++)
+        set_queue(s * SLICE_QUEUES + 910, 0, STATE_OPS_CODE, STATE_BYTE_CODE);
+      settle();
+      for (int round = 0; round < 5; round++) begin
+        bit [63:0] first_word[NUM_SLICES];
+        bit [63:0] second_word[NUM_SLICES];
+        for (int s = 0; s < NUM_SLICES; s++)
+          read_state_word(s * SLICE_QUEUES + 910, first_word[s]);
+        for (int s = 0; s < NUM_SLICES; s++)
+          send_beat(beat_update(s * SLICE_QUEUES + 910, 20 + 13 * round + s));
+        for (int s = 0; s < NUM_SLICES; s++)
+          wait_dispatched(s * SLICE_QUEUES + 910, 6000, "state word check");
+        wait_cycles(40);
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          read_state_word(s * SLICE_QUEUES + 910, second_word[s]);
+          check_state_charge(s * SLICE_QUEUES + 910, first_word[s], second_word[s], 20 + 13 * round + s);
+        end
+        wait_cycles($urandom_range(150));
+      end
+      for (int s = 0; s < NUM_SLICES; s++)
+        set_queue(s * SLICE_QUEUES + 910, 0, 0, 0);
       finish_run("config");
     endtask
 
