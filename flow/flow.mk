@@ -111,12 +111,16 @@ SLICE_ABSTRACT_SPEF = $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_RES
 .PHONY: slice-abstract slice-abstract-typical
 slice-abstract: $(SLICE_ABSTRACT_VIEWS) $(SLICE_ABSTRACT)/qsch_slice_typical.lib
 
-$(STAMPS)/slice_abstract.stamp: FORCE
+# each abstract folder keeps a stamp of its own, so that the views of another
+# stage (abstract_gp) do not clear the routed slice's
+SLICE_ABSTRACT_STAMP = $(STAMPS)/slice_$(notdir $(SLICE_ABSTRACT)).stamp
+
+$(SLICE_ABSTRACT_STAMP): FORCE
 	+@$(STAMP_CMD) $@ $(SLICE_SDC) $(QSCH_ROOT)/flow/scripts/write_abstract.tcl \
 	  --value stage=$(SLICE_ABSTRACT_STAGE) --value "open=$(SLICE_SUPPLY_ONLY_LAYERS)" --value "spef=$(SLICE_ABSTRACT_SPEF)"
 
 # the driving cell of the block's SDC names the slow library and would be counted into every arc
-$(SLICE_ABSTRACT)/views.sdc: $(STAMPS)/slice_abstract.stamp
+$(SLICE_ABSTRACT)/views.sdc: $(SLICE_ABSTRACT_STAMP)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(SLICE_SDC) > $@
 
@@ -305,7 +309,7 @@ slice-check: $(SLICE_BUILD)/placed.def
 	  --limits $(QSCH_ROOT)/signoff/qsch_slice.limits.toml \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef))
 
-# every level to GDS, then sign-off, slice first, and the floorplan checks
+# every level to GDS, then sign-off, slice first, the floorplan checks and flat timing
 # Each level is built by a make call of its own, so that the top's synthesis
 # and views see the routed slice. Every check runs, and any failure fails the target.
 SIGNOFF ?= signoff
@@ -321,7 +325,7 @@ signoff:
 	$(SIGNOFF) run signoff/qsch_slice.toml --out $(SIGNOFF_OUT)/qsch_slice -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/qsch_top.toml --out $(SIGNOFF_OUT)/qsch_top -j $(SIGNOFF_JOBS) || status=1; \
 	echo $$status > $(SIGNOFF_OUT)/levels.status
-	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk slice-check top-check
+	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk -k slice-check top-check flat-timing || echo 1 > $(SIGNOFF_OUT)/levels.status
 	exit $$(cat $(SIGNOFF_OUT)/levels.status)
 
 # placed timing by corner, one corner a session
@@ -383,3 +387,202 @@ $(TOP_BUILD)/flat_estimate.rpt: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_pl
 	@echo "report: $@"
 
 flat-estimate: $(TOP_BUILD)/flat_estimate.rpt
+
+# abstract of the top, written like the slice's, one corner a session
+# The view gives the straps of the top layer (M9) as supply pins, and M9 is
+# opened. M8 keeps its obstruction, because its straps are not in the view.
+TOP_ABSTRACT ?= $(TOP_BUILD)/abstract
+TOP_SUPPLY_ONLY_LAYERS ?= M9
+TOP_ABSTRACT_VIEWS := $(TOP_ABSTRACT)/qsch_top.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/qsch_top_$(corner).lib)
+
+# the top's configuration names no typical libraries, so the view's session is given them
+TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(ASAP7_NLDM)/fakeregfile_128x64.lib $(ASAP7_NLDM)/fakeram7_256x32.lib \
+  $(SLICE_ABSTRACT)/qsch_slice_typical.lib
+
+# $(1) corner, $(2) 1 to write the LEF too
+TOP_ABSTRACT_RUN = $(call TOP_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) \
+  CORNERS=$(1) ABSTRACT_CORNER=$(1) ABSTRACT_LEF=$(2) ABSTRACT_OPEN_LAYERS='$(TOP_SUPPLY_ONLY_LAYERS)' \
+  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(TOP_ABSTRACT)/views.sdc \
+  ABSTRACT_DIR=$(TOP_ABSTRACT) TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)')
+
+$(STAMPS)/top_abstract.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(TOP_SDC) $(QSCH_ROOT)/flow/scripts/write_abstract.tcl --value "open=$(TOP_SUPPLY_ONLY_LAYERS)"
+
+$(TOP_ABSTRACT)/views.sdc: $(STAMPS)/top_abstract.stamp
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $@
+
+$(TOP_ABSTRACT)/qsch_top.lef $(TOP_ABSTRACT)/qsch_top_slow.lib &: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/views.sdc \
+  $(SLICE_ABSTRACT)/qsch_slice_slow.lib
+	rm -f $(TOP_ABSTRACT)/qsch_top.lef $(TOP_ABSTRACT)/qsch_top_slow.lib
+	$(call TOP_ABSTRACT_RUN,slow,1)
+	test -s $(TOP_ABSTRACT)/qsch_top.lef -a -s $(TOP_ABSTRACT)/qsch_top_slow.lib
+
+$(TOP_ABSTRACT)/qsch_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/views.sdc $(SLICE_ABSTRACT)/qsch_slice_%.lib
+	rm -f $@
+	$(call TOP_ABSTRACT_RUN,$*,0)
+	test -s $@
+
+.PHONY: top-abstract
+top-abstract: $(TOP_ABSTRACT_VIEWS)
+
+# extracted wires of the routed levels, one corner a session
+HANDOFF_CORNERS := slow typical fast
+EXTRACT_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+SLICE_PARASITICS ?= $(SLICE_BUILD)/parasitics
+TOP_PARASITICS ?= $(TOP_BUILD)/parasitics
+
+$(STAMPS)/extract.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/scripts/extract_corner.tcl --value "rules=$(EXTRACT_RULES)"
+
+# $(1) database, $(2) corner, $(3) file
+define extract_corner
+	rm -f $(3)
+	mkdir -p $(dir $(3))
+	LAYOUT_ODB=$(1) EXTRACT_CORNER=$(2) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$(3) \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(QSCH_ROOT)/flow/scripts/extract_corner.tcl \
+	  > $(patsubst %.spef,%.log,$(3)) 2>&1 || (tail -20 $(patsubst %.spef,%.log,$(3)); false)
+	test -s $(3)
+endef
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_PARASITICS)/qsch_slice_$(corner).spef $(TOP_PARASITICS)/qsch_top_$(corner).spef)
+
+$(SLICE_PARASITICS)/qsch_slice_%.spef: $(SLICE_RESULTS)/6_final.odb $(STAMPS)/extract.stamp
+	$(call extract_corner,$<,$*,$@)
+
+$(TOP_PARASITICS)/qsch_top_%.spef: $(TOP_RESULTS)/6_final.odb $(STAMPS)/extract.stamp
+	$(call extract_corner,$<,$*,$@)
+
+# The hand-off and the flat timing take each level's routed database as it
+# stands. Its inputs stamps are marked old, so that a changed source does not
+# start a new layout here (slice-route and top-route do that).
+ROUTED_FILES := $(foreach results,$(SLICE_RESULTS) $(TOP_RESULTS),$(addprefix $(results)/,6_final.odb 6_final.v 6_final.spef)) \
+  $(SLICE_BUILD)/final.gds $(TOP_BUILD)/final.gds
+AS_ROUTED = $(MAKE) -f $(QSCH_ROOT)/flow/flow.mk -o $(SLICE_INPUTS) -o $(TOP_INPUTS)
+
+define routed_present
+	@for file in $(ROUTED_FILES); do \
+	  test -s $$file || { echo "$$file is missing: make slice-route top-route writes it"; exit 1; }; \
+	done
+endef
+
+# hand-off views of each level
+HANDOFF ?= $(QSCH_ROOT)/build/handoff
+HANDOFF_LEVELS := qsch_slice qsch_top
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))) $(HANDOFF_SDCS)
+
+$(STAMPS)/handoff_constraints.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(addprefix $(QSCH_ROOT)/constraints/,$(notdir $(HANDOFF_SDCS)))
+
+$(HANDOFF_SDCS): $(STAMPS)/handoff_constraints.stamp
+	mkdir -p $(@D)
+	cp $(QSCH_ROOT)/constraints/$(notdir $@) $@
+
+define copy_file
+	mkdir -p $(@D)
+	cp $< $@
+endef
+
+$(HANDOFF)/qsch_slice/qsch_slice.gds: $(SLICE_BUILD)/final.gds
+	$(copy_file)
+
+$(HANDOFF)/qsch_slice/qsch_slice.lef: $(SLICE_ABSTRACT)/qsch_slice.lef
+	$(copy_file)
+
+$(HANDOFF)/qsch_slice/qsch_slice.v: $(SLICE_RESULTS)/6_final.v
+	$(copy_file)
+
+$(HANDOFF)/qsch_slice/qsch_slice_%.lib: $(SLICE_ABSTRACT)/qsch_slice_%.lib
+	$(copy_file)
+
+$(HANDOFF)/qsch_slice/qsch_slice_%.spef: $(SLICE_PARASITICS)/qsch_slice_%.spef
+	$(copy_file)
+
+$(HANDOFF)/qsch_top/qsch_top.gds: $(TOP_BUILD)/final.gds
+	$(copy_file)
+
+$(HANDOFF)/qsch_top/qsch_top.lef: $(TOP_ABSTRACT)/qsch_top.lef
+	$(copy_file)
+
+$(HANDOFF)/qsch_top/qsch_top.v: $(TOP_RESULTS)/6_final.v
+	$(copy_file)
+
+$(HANDOFF)/qsch_top/qsch_top_%.lib: $(TOP_ABSTRACT)/qsch_top_%.lib
+	$(copy_file)
+
+$(HANDOFF)/qsch_top/qsch_top_%.spef: $(TOP_PARASITICS)/qsch_top_%.spef
+	$(copy_file)
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > $@
+
+.PHONY: handoff handoff-views
+handoff:
+	$(routed_present)
+	$(AS_ROUTED) handoff-views
+
+handoff-views: $(HANDOFF)/SHA256SUMS
+	@cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
+
+# flat timing of the routed levels, one mode and corner a session
+# The files are named with their dates, because the kit also holds a later
+# SIMPLE_RVT_FF file that the layout does not read, whose delays would win.
+FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_NLDM)/asap7sc7p5t_,AO_$(vt)_FF_nldm_211120.lib.gz \
+  INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib SIMPLE_$(vt)_FF_nldm_211120.lib.gz)) \
+  $(addprefix $(ASAP7_NLDM)/,fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_128x64.lib)
+FLAT_TIMING_BUILD := $(TOP_BUILD)/flat_timing
+FLAT_TIMING_REPORT := $(TOP_BUILD)/flat_timing.rpt
+# loaded drivers allowed without full parasitics
+FLAT_UNANNOTATED_LIMIT ?= 0
+
+FLAT_TIMING_INPUTS := $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v \
+  $(foreach corner,slow fast,$(SLICE_PARASITICS)/qsch_slice_$(corner).spef $(TOP_PARASITICS)/qsch_top_$(corner).spef)
+
+$(STAMPS)/flat_timing.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/constraints/qsch_top_func.sdc $(QSCH_ROOT)/constraints/qsch_top_shift.sdc \
+	  $(QSCH_ROOT)/flow/scripts/flat_timing.tcl --value "limit=$(FLAT_UNANNOTATED_LIMIT)"
+
+# $(1) mode, $(2) corner, $(3) libraries; a failed session is noted and the others still run
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_LEFS="$(FLAT_LEFS)" FLAT_TOP=qsch_top FLAT_BLOCK=qsch_slice \
+  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_BLOCK_NETLIST=$(SLICE_RESULTS)/6_final.v \
+  FLAT_TOP_SPEF=$(TOP_PARASITICS)/qsch_top_$(2).spef FLAT_BLOCK_SPEF=$(SLICE_PARASITICS)/qsch_slice_$(2).spef \
+  FLAT_SDC=$(QSCH_ROOT)/constraints/qsch_top_$(1).sdc FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+  FLAT_REPORT=$(FLAT_TIMING_BUILD)/$(1)_$(2).rpt FLAT_ROWS=$(FLAT_TIMING_BUILD)/$(1)_$(2).rows \
+  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(QSCH_ROOT)/flow/scripts/flat_timing.tcl > $(FLAT_TIMING_BUILD)/$(1)_$(2).log 2>&1 \
+  || { echo "$(1) $(2): $$(grep -h ERROR $(FLAT_TIMING_BUILD)/$(1)_$(2).log | tail -1)" >> $(FLAT_TIMING_BUILD)/failures; status=1; };
+
+$(FLAT_TIMING_BUILD)/flat_timing.passed: $(FLAT_TIMING_INPUTS) $(STAMPS)/flat_timing.stamp
+	rm -rf $(FLAT_TIMING_BUILD) $(FLAT_TIMING_REPORT)
+	mkdir -p $(FLAT_TIMING_BUILD)
+	status=0; \
+	$(call flat_session,func,slow,$(SLOW_LIBS)) \
+	$(call flat_session,func,fast,$(FAST_LIBS)) \
+	$(call flat_session,shift,slow,$(SLOW_LIBS)) \
+	$(call flat_session,shift,fast,$(FAST_LIBS)) \
+	{ echo "Flat timing of qsch_top with its four qsch_slice instances"; \
+	  echo ""; \
+	  echo "Netlists: $(TOP_RESULTS)/6_final.v, $(SLICE_RESULTS)/6_final.v, linked flat"; \
+	  echo "Parasitics: extracted from each level's routed database (qsch_top_CORNER.spef, and qsch_slice_CORNER.spef read under each instance)"; \
+	  echo "Constraints: the top's func and shift SDCs, clocks propagated on the routed trees"; \
+	  echo "Checks: setup at the slow corner, hold at the fast corner; crossing paths pass a slice pin other than the clock"; \
+	  echo "Port budgets: counted from the mean clock arrival over every register of the flat design, the slices' included"; \
+	  echo "Fails on: negative slack, a missing input, more than $(FLAT_UNANNOTATED_LIMIT) loaded drivers without full parasitics"; \
+	  echo ""; \
+	  printf '%-6s %-7s %-6s %-9s %9s %8s %12s\n' mode corner check paths worst/ps failing unannotated; \
+	  cat $(foreach session,func_slow func_fast shift_slow shift_fast,$(FLAT_TIMING_BUILD)/$(session).rows) 2>/dev/null; \
+	  echo ""; \
+	  if [ $$status = 0 ]; then echo "Result: pass"; else echo "Result: FAIL"; cat $(FLAT_TIMING_BUILD)/failures; fi; \
+	  echo ""; \
+	  cat $(foreach session,func_slow func_fast shift_slow shift_fast,$(FLAT_TIMING_BUILD)/$(session).rpt) 2>/dev/null; } > $(FLAT_TIMING_REPORT); \
+	sed -n '/^mode /,/^Result/p' $(FLAT_TIMING_REPORT); \
+	cat $(FLAT_TIMING_BUILD)/failures 2>/dev/null; \
+	echo "report: $(FLAT_TIMING_REPORT)"; \
+	test $$status = 0
+	touch $@
+
+.PHONY: flat-timing
+flat-timing:
+	$(routed_present)
+	$(AS_ROUTED) $(FLAT_TIMING_BUILD)/flat_timing.passed
