@@ -647,3 +647,15 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
 A second bench outside the sign-off set, ``groups_tb``, runs the slice alone at 48 and 96 groups side by side. It checks ``SLICE_STATUS`` after initialization, group registers at codes 0, 47, 48, 95, 96 and 127 (reading 0 at ``NUM_GROUPS`` and above), the refusal of queue group codes at ``NUM_GROUPS`` and above with ``SLICE_STATUS[1]`` and its clear, and pulls of queues in groups 0, 47 and 95 with their work bits. It also checks that responses and read data come 9 cycles after the access.
 
 ``test=workload`` and the first part of ``test=single_slice`` print the loaded and the single-slice dispatch rates but do not fail below their goals, so those two figures are checked only by reading them.
+
+Known limitations
+-----------------
+
+The following were found by the bench, by probes on the RTL or by reasoning, and are not fixed.
+
+- A slice's work vector reaches the tenant picker some cycles after a ready list empties, so a pull can name a tenant whose only list has just emptied, and that pull misses. In ``test=single_slice`` every missed pull is of this kind, and the block gives 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice``, against 1.0 and 0.25.
+- The ingress holds every beat behind an update whose slice's update queue is full. A burst of more than eight updates for one slice therefore stalls the other slices until it drains, and a start that loads the slices one after another takes several thousand cycles to reach full rate.
+- A slice takes one update per frame, which equals its pull rate, so while pulls hit a ready list can only shrink. Deficit round robin shows its weights only while each group holds more queues than the frames of its loop from pop back to append (about 16 frames in the bench), and lists that run dry replenish together and share equally.
+- Rounds start per slot. When a tenant that shares slices with others keeps finding its list briefly empty in one slice, that slice's partial rounds can keep shared tenants eligible, and a tenant with work in that slice alone can wait for several thousand cycles. ``test=tenants`` passes at seed 1 and failed at seeds 2 and 4 of an earlier bench.
+- Configuration reads of a slice, and bursts of tenant-table reads, take pull slots. Under full load eight slice reads took about 100 cycles and stalled the ingress for that time, and a burst of 64 tenant reads delayed a parked queue's return beyond its bound.
+- Under sustained appends whose old tails all lie in one bank, every scrub write of that bank can meet a link read and be dropped, so the bound of 2^15 ticks on a word's refresh is not guaranteed in that case. No run covers it.
