@@ -23,10 +23,11 @@ ci-function-top:
 ci-function-slice:
 	$(SIGNOFF) run signoff/qsch_slice.toml --only lock,design,bench,mutants -j 4 --out build/ci/slice_function
 
+# the stock flow is not safe under a parallel make, so the layout chain runs serially
 ci-layout:
-	$(MAKE) ci-slice-place
-	$(MAKE) ci-eqcheck
-	$(MAKE) ci-early
+	$(MAKE) -j1 ci-slice-place
+	$(MAKE) -j1 ci-eqcheck
+	$(MAKE) -j1 ci-early
 
 ci-slice-place: ci-place-slice
 
