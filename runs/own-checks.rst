@@ -1,0 +1,38 @@
+The project's own checks on bad inputs
+======================================
+
+Every check that the project writes was run once on a deliberately broken copy of its input, kept in the build folder and not committed, and failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Result
+   * - model self-test
+     - expected refill of code 0x35 over 100 ticks changed from 4,000 to 4,001; rate mask narrowed in a copy of the model
+     - ``AssertionError: 4000 != 4001``, exit 1; the largest-mantissa test failed
+   * - CI's flow through global placement
+     - an SDC without output delays on ``work``; ``get_ports`` of a port that does not exist; an overlapping macro; a grid without the SRAM supply connections
+     - each stopped the flow, exit 2 ("256 unconstrained endpoints", the unmatched name, the macro placement, ``check_power_grid``)
+   * - floorplan check
+     - a DEF with a state macro turned to R270; at the top, a macro at R90 and S0 not mirrored
+     - the macros and keep-outs sections fail, exit 1
+   * - targets check
+     - S3 moved 1 um east in the top's DEF; every third RVT cell made SLVT in the slice's DEF
+     - ``channel S2/S3 is 10.984 um`` and ``32.93% of the cells are SLVT``, exit 1
+   * - scan shift
+     - one scan input tied to its flop's own data net; one fed from two flops back
+     - the trace reaches nothing of the chain, and the shifted length and polarity disagree with the netlist, exit 1
+   * - four-state check
+     - the reset of ``dispatch_valid`` removed in a copy of the RTL
+     - ``dispatch_valid is x``, exit 1
+   * - flat timing
+     - a missing slice SPEF; the placement-estimate SPEF in place of the extracted one
+     - stopped with the missing file, and with 9,498 unannotated drivers, exit 2
+   * - equivalence
+     - one AND2 swapped for an OR2 in a copy of the slice netlist
+     - NOT-EQUIVALENT, exit 1
+   * - bench checks added against surviving mutants
+     - each survivor's change applied by hand to a copy of the RTL
+     - seven of nine over all modules and three of seven in control logic fail a named check (commit "Bench: checks that reach every slice instance, group and stamp wrap")
