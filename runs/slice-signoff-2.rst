@@ -15,7 +15,7 @@ The verdict was SIGNOFF FAIL with 25 checks passed. With the committed bench eve
    FAIL  mutants      1 of 3 items passed
            fail all: 80 % (at least 85), 24 of 30 caught
 
-The mutant run also flagged the pending row for the control-logic draw, which this run's bench now passes (16 of 20), so that row was removed. The static drop misses its limit by 0.16 points at the south parameter macros. Both misses are listed as open. The verdict with the current open list is SIGNOFF OPEN for the mutants and the drop.
+The mutant run also flagged the pending row for the control-logic draw, which this run's bench now passes (16 of 20), so that row was removed. The static drop misses its limit by 0.16 points at the south parameter macros. Both misses are now listed as open. No run has been made since with that list, so an OPEN verdict is expected but not shown.
 
 .. list-table::
    :header-rows: 1
