@@ -36,7 +36,7 @@ SLICE_SYNTH ?= $(QSCH_ROOT)/build/qsch_slice/synth/qsch_slice.v
 TOP_SYNTH ?= $(QSCH_ROOT)/build/qsch_top/synth/qsch_top.v
 TOP_SYNTH_FLAT ?= $(QSCH_ROOT)/build/qsch_top/synth_flat/qsch_top.v
 
-.PHONY: synth synth-slice synth-top synth-top-flat eqcheck-slice eqcheck-top-flat
+.PHONY: synth synth-slice synth-top synth-top-flat equivalence-slice equivalence-top-flat
 
 synth: synth-slice synth-top
 synth-slice: $(SLICE_SYNTH)
@@ -83,8 +83,8 @@ $(TOP_SYNTH_FLAT): $(STAMPS)/synth_top_flat.stamp
 # chains. The resets are held for the first four cycles, so states that no reset
 # leads to are not compared. An explicit x of the RTL is taken as a free choice.
 # Only exit 0 passes.
-EQCHECK_SLICE_NETLIST ?= $(SLICE_SYNTH)
-EQCHECK_TOP_NETLIST ?= $(TOP_SYNTH_FLAT)
+EQUIV_SLICE_NETLIST ?= $(SLICE_SYNTH)
+EQUIV_TOP_NETLIST ?= $(TOP_SYNTH_FLAT)
 EQCHECK_WALL_S ?= 3600
 
 comma := ,
@@ -127,29 +127,29 @@ endef
 # change. The marker is written only on exit 0.
 eqcheck_inputs = tools/drop_ports.py $(1) $(dir $(2))sources $(dir $(2))stages --value wall=$(EQCHECK_WALL_S)
 
-$(STAMPS)/eqcheck_slice.stamp: $(EQCHECK_SLICE_NETLIST) $(SLICE_SYNTH) FORCE
-	+@$(STAMP_CMD) $@ $(call eqcheck_inputs,$(EQCHECK_SLICE_NETLIST),$(SLICE_SYNTH))
+$(STAMPS)/eqcheck_slice.stamp: $(EQUIV_SLICE_NETLIST) $(SLICE_SYNTH) FORCE
+	+@$(STAMP_CMD) $@ $(call eqcheck_inputs,$(EQUIV_SLICE_NETLIST),$(SLICE_SYNTH))
 
-$(STAMPS)/eqcheck_slice.proven: $(STAMPS)/eqcheck_slice.stamp $(EQCHECK_SLICE_NETLIST) $(SLICE_SYNTH)
+$(STAMPS)/eqcheck_slice.proven: $(STAMPS)/eqcheck_slice.stamp $(EQUIV_SLICE_NETLIST) $(SLICE_SYNTH)
 	@rm -f $@
-	$(call eqcheck_job,qsch_slice,build/qsch_slice/eqcheck,$(EQCHECK_SLICE_NETLIST),$(dir $(SLICE_SYNTH)),$(SLICE_RTL),clk_core,rst_n: 0,)
+	$(call eqcheck_job,qsch_slice,build/qsch_slice/eqcheck,$(EQUIV_SLICE_NETLIST),$(dir $(SLICE_SYNTH)),$(SLICE_RTL),clk_core,rst_n: 0,)
 	@tail -3 build/qsch_slice/eqcheck/run.log > $@
 
-eqcheck-slice: $(STAMPS)/eqcheck_slice.proven
-	@echo "equivalence of $(EQCHECK_SLICE_NETLIST) to the RTL:"; cat $<
+equivalence-slice: $(STAMPS)/eqcheck_slice.proven
+	@echo "equivalence of $(EQUIV_SLICE_NETLIST) to the RTL:"; cat $<
 
 # With two clocks the control rule is off, so glitches and crossings are left to
 # the sign-off crossing check.
-$(STAMPS)/eqcheck_top_flat.stamp: $(EQCHECK_TOP_NETLIST) $(TOP_SYNTH_FLAT) FORCE
-	+@$(STAMP_CMD) $@ $(call eqcheck_inputs,$(EQCHECK_TOP_NETLIST),$(TOP_SYNTH_FLAT))
+$(STAMPS)/eqcheck_top_flat.stamp: $(EQUIV_TOP_NETLIST) $(TOP_SYNTH_FLAT) FORCE
+	+@$(STAMP_CMD) $@ $(call eqcheck_inputs,$(EQUIV_TOP_NETLIST),$(TOP_SYNTH_FLAT))
 
-$(STAMPS)/eqcheck_top_flat.proven: $(STAMPS)/eqcheck_top_flat.stamp $(EQCHECK_TOP_NETLIST) $(TOP_SYNTH_FLAT)
+$(STAMPS)/eqcheck_top_flat.proven: $(STAMPS)/eqcheck_top_flat.stamp $(EQUIV_TOP_NETLIST) $(TOP_SYNTH_FLAT)
 	@rm -f $@
-	$(call eqcheck_job,qsch_top,build/qsch_top/eqcheck_flat,$(EQCHECK_TOP_NETLIST),$(dir $(TOP_SYNTH_FLAT)),$(TOP_RTL),clk_core$(comma) clk_ref,rst_core_n: 0$(comma) rst_ref_n: 0,"control_rule: off")
+	$(call eqcheck_job,qsch_top,build/qsch_top/eqcheck_flat,$(EQUIV_TOP_NETLIST),$(dir $(TOP_SYNTH_FLAT)),$(TOP_RTL),clk_core$(comma) clk_ref,rst_core_n: 0$(comma) rst_ref_n: 0,"control_rule: off")
 	@tail -3 build/qsch_top/eqcheck_flat/run.log > $@
 
-eqcheck-top-flat: $(STAMPS)/eqcheck_top_flat.proven
-	@echo "equivalence of $(EQCHECK_TOP_NETLIST) to the RTL:"; cat $<
+equivalence-top-flat: $(STAMPS)/eqcheck_top_flat.proven
+	@echo "equivalence of $(EQUIV_TOP_NETLIST) to the RTL:"; cat $<
 
 # four-state simulation of a file list: $(1) list, $(2) top
 SIM_RUN = $(SIMULATOR) sim --timescale 1ns/1ps -f $(1) --top $(2)
