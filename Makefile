@@ -6,7 +6,7 @@ include flow/flow.mk
 include checks/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci model-test ci-parallel ci-function-top ci-function-slice ci-layout ci-slice-place ci-slice-views ci-eqcheck ci-early
+.PHONY: ci model-test ci-parallel ci-function-top ci-function-slice ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early
 
 # checks that CI runs on every landing; the two function checks and the layout run side by side
 ci: model-test
@@ -26,7 +26,7 @@ ci-function-slice:
 # the stock flow is not safe under a parallel make, so the layout chain runs serially
 ci-layout:
 	$(MAKE) -j1 ci-slice-place
-	$(MAKE) -j1 ci-eqcheck
+	$(MAKE) -j1 ci-equivalence
 	$(MAKE) -j1 ci-early
 
 ci-slice-place: ci-place-slice
@@ -35,8 +35,8 @@ ci-slice-place: ci-place-slice
 $(SLICE_BUILD)/global_place.v: $(SLICE_RESULTS)/3_3_place_gp.odb
 	LAYOUT_ODB=$< LAYOUT_NETLIST=$@ $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/write_netlist.tcl
 
-ci-eqcheck: $(SLICE_BUILD)/global_place.v
-	$(MAKE) eqcheck-slice EQCHECK_SLICE_NETLIST=$(SLICE_BUILD)/global_place.v
+ci-equivalence: $(SLICE_BUILD)/global_place.v
+	$(MAKE) equivalence-slice EQUIV_SLICE_NETLIST=$(SLICE_BUILD)/global_place.v
 
 # CI stops the slice at global placement, so the top's early run reads views of that stage
 ci-slice-views: ci-slice-place
