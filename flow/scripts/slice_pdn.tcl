@@ -14,6 +14,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# sram supply pins are M4 bars, reached from the M5 straps that cross them
+# sram supply pins are M4 bars under M5 straps of their own
+# The core's M5 pitch leaves a narrow macro one strap of each net, and a single
+# cut on each bar then carries the macro's whole current (8 mV of drop at the
+# parameter macros). Straps at 2.16 um give each bar about four cuts and four paths up to M6.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
