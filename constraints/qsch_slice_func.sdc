@@ -19,10 +19,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 set_case_analysis 0 [get_ports scan_en]
 
 # boundary drive and load
-# A buffer of the top drives every slice input, and each output sees a short
-# wire and a buffer input at the top (about 10 fF).
+# A buffer of the top drives every slice input. Each output is loaded with
+# 20 fF, the top's wire of up to about 60 um along the channel to its first
+# buffer, because the output buffers stand near their logic, not their pins.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+set_load 20 [all_outputs]
 
 # partition ports
 # Every slice port is registered inside the slice and again at the top, so each

@@ -62,6 +62,11 @@ from = ["rst_core_n", "rst_ref_n"]
 modes = ["shift"]
 reason = "the tester holds both resets inactive through the shift, and the synchronizer stages shift through scan muxes"
 
+[[allow]]
+what = "unread_input"
+names = ["ingress_data[52]", "ingress_data[53]", "ingress_data[54]", "ingress_data[55]", "ingress_data[56]", "ingress_data[57]", "ingress_data[58]", "ingress_data[59]"]
+reason = "bits 59 to 52 of an ingress beat belong to no field of any opcode, and the interface specification has them ignored"
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"

@@ -58,12 +58,14 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 # clock tree
 # The slices stay on the tree, which balances their clock pins against the
 # insertion delay that their views carry. The memories are hung on the register
-# tree after it is built. Margins are in ps.
+# tree after it is built. Margins are in ps. The hold margin covers flat
+# timing, whose port reference is the mean arrival over the slices' registers
+# too, 16 ps earlier than over the top's own.
 export PRE_CTS_TCL = $(QSCH_FLOW)/scripts/clock_pre.tcl
 export POST_CTS_TCL = $(QSCH_FLOW)/scripts/clock_post.tcl
 export MACRO_CLOCK_PINS = fakeregfile*/wclk fakeregfile*/rclk fakeram7*/clk
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
 
 # routing
 # The repairs on the global routes are skipped here. On the first global route
