@@ -624,7 +624,7 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=workload``
      - 32 tenants with fast rates and quanta of 32,752 to 64,496 units, 32 groups in each slice with quanta of 2,047 to 4,031 units and two queues each, loaded with commands of 1 to 64 units. The load is sent slice by slice, 64 updates at a time, so the window 1,500 cycles later still includes the recovery from the blocked ingress described under Ingress decoder. Prints the loaded dispatch rate over 2,000 cycles with ``dispatch_ready`` high (goal 1.0 per cycle) and checks that every tenant gets at least a quarter of its fair share. Then 1,500 cycles with ``dispatch_ready`` high 90% of the time. The printed window gives the activity for power.
    * - ``test=single_slice``
-     - Slice 2 alone, 16 tenants with one group of four queues each. Prints the single-slice rate over 2,000 cycles (goal 0.25 per cycle). Then the unthrottled queues move to maximum commands, eight queues throttled at byte rate code 0x01 and four throttled tenants with their own groups are added, and over 3,000 cycles the unthrottled work must keep 0.24 dispatches per cycle and every unthrottled tenant 60% of its share.
+     - Slice 2 alone, 16 tenants with one group of four queues each. Prints the single-slice rate over 1,500 cycles (goal 0.25 per cycle). Then the unthrottled queues move to maximum commands, eight queues throttled at byte rate code 0x01 and four throttled tenants with their own groups are added, and over 3,000 cycles the unthrottled work must keep 0.24 dispatches per cycle and every unthrottled tenant 60% of its share.
    * - ``test=lists``
      - A one-queue group popped as a second queue is appended, at offsets of 0 to 23 cycles, first alone and then under load in the other slices, and both queues must leave within 3,000 cycles. A ``QUEUE_PARAM`` write and an update of one queue in a disabled slice, 8 cycles before to 8 cycles after each other, after which ``QUEUE_PARAM`` must show both. Group codes ``NUM_GROUPS``, ``NUM_GROUPS + 1``, 100 and 127 refused with ``SLICE_STATUS[1]`` set, a write of 0 that leaves it and a write of 1 that clears it, group registers at codes ``NUM_GROUPS`` and 127 reading 0, and queues of the first and the last group dispatched. 512 updates spread over long idle periods in a disabled slice, against the scrub, which must all leave once it is enabled.
    * - ``test=deficits``
@@ -653,7 +653,7 @@ Known limitations
 
 The following were found by the bench, by probes on the RTL or by reasoning, and are not fixed.
 
-- A slice's work vector reaches the tenant picker some cycles after a ready list empties, so a pull can name a tenant whose only list has just emptied, and that pull misses. In ``test=single_slice`` every missed pull is of this kind, and the block gives 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice``, against 1.0 and 0.25.
+- A pull can name a tenant whose only listed queue was taken by the pull of the frame before, and that pull misses. The block gives 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice``, against 1.0 and 0.25. With a probe on the RTL, every miss in both windows (67 and 13) was picked in the cycle of the pop that took its tenant's last queue, so it is the pull one frame after that pop, and it happens only when that tenant is the slot's only eligible one. No shorter path for the work vector can reach that pick. A one-bit report per slice, telling the top that the pull of the frame takes its tenant's last queue, removed every miss and gave 1.0000 and 0.2500, but the bench's updates then came back at the full pull rate, the ready lists ran dry and tenant rounds shrank to one tenant. ``test=single_slice`` then failed its fairness check (tenant 107 got 27 of 742 dispatches) and ``test=metering`` its slice rate (0.2473 against 0.249), so the change was not made. Meeting both goals without those failures needs an update path faster than the pull rate, such as a slice update port that takes two updates per frame, which is a change of the architecture.
 - The ingress holds every beat behind an update whose slice's update queue is full. A burst of more than eight updates for one slice therefore stalls the other slices until it drains, and a start that loads the slices one after another takes several thousand cycles to reach full rate.
 - A slice takes one update per frame, which equals its pull rate, so while pulls hit a ready list can only shrink. Deficit round robin shows its weights only while each group holds more queues than the frames of its loop from pop back to append (about 16 frames in the bench), and lists that run dry replenish together and share equally.
 - Rounds start per slot. When a tenant that shares slices with others keeps finding its list briefly empty in one slice, that slice's partial rounds can keep shared tenants eligible, and a tenant with work in that slice alone can wait for several thousand cycles. ``test=tenants`` passes at seed 1 and failed at seeds 2 and 4 of an earlier bench.
