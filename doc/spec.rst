@@ -612,7 +612,7 @@ The scoreboard applies to every run:
 - Over any window the bytes and operations of a metered queue stay within its depth plus its rate, and those of a metered tenant within its depth, its rate and 17 of its longest commands. Each bound has 32 ticks of slack and starts 700 cycles after a rate write.
 - Spare record bits are zero, read responses come in the order of their reads with their tags, and a record held by a low ``dispatch_ready`` does not change.
 - ``ingress_ready`` moves only at a ``clk_core`` edge, is low from the first edge of a core reset and rises within 286 cycles of the release. ``dispatch_valid`` is low from the second edge and during initialization.
-- At the end of a run every rate is made unmetered and every slice enabled, and every pending queue must leave, so no queue is lost. Every group used must then read a count of 0 and a deficit between -2,047 and 0.
+- At the end of a run every rate is made unmetered and every slice enabled, and every pending queue must leave, so no queue is lost. Every group used must then read a count of 0 and a deficit of 0.
 
 The landing windows count cycles with ``dispatch_ready`` high. Each run has a watchdog.
 
@@ -626,15 +626,15 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=single_slice``
      - Slice 2 alone, 16 tenants with one group of four queues each. Prints the single-slice rate over 1,500 cycles (goal 0.25 per cycle). Then the unthrottled queues move to maximum commands, eight queues throttled at byte rate code 0x01 and four throttled tenants with their own groups are added, and over 3,000 cycles the unthrottled work must keep 0.24 dispatches per cycle and every unthrottled tenant 60% of its share.
    * - ``test=lists``
-     - A one-queue group popped as a second queue is appended, at offsets of 0 to 23 cycles, first alone and then under load in the other slices, and both queues must leave within 3,000 cycles. A ``QUEUE_PARAM`` write and an update of one queue in a disabled slice, 8 cycles before to 8 cycles after each other, after which ``QUEUE_PARAM`` must show both. Group codes ``NUM_GROUPS``, ``NUM_GROUPS + 1``, 100 and 127 refused with ``SLICE_STATUS[1]`` set, a write of 0 that leaves it and a write of 1 that clears it, group registers at codes ``NUM_GROUPS`` and 127 reading 0, and queues of the first and the last group dispatched. 512 updates spread over long idle periods in a disabled slice, against the scrub, which must all leave once it is enabled.
+     - A one-queue group popped as a second queue is appended, at offsets of 0 to 23 cycles, first alone and then under load in the other slices, and both queues must leave within 3,000 cycles. A ``QUEUE_PARAM`` write and an update of one queue in a disabled slice, 8 cycles before to 8 cycles after each other, after which ``QUEUE_PARAM`` must show both. Group codes ``NUM_GROUPS``, ``NUM_GROUPS + 1``, 100 and 127 refused with ``SLICE_STATUS[1]`` set, a write of 0 that leaves it and a write of 1 that clears it, group registers at codes ``NUM_GROUPS`` and 127 reading 0, and queues of the first and the last group dispatched. 512 updates spread over long idle periods in a disabled slice, against the scrub, which must all leave once it is enabled. All 1,024 queues of each slice are appended to group 0 while the slice is disabled, in rising order in slices 0 and 2 and in falling order in slices 1 and 3. ``GROUP_STATE`` must then read a count of 1,024, and every queue must leave once the slice is enabled. For every group number, two queues of one group are popped in consecutive frames, and ``GROUP_STATE`` must read 0 afterwards, because the first charge comes after the list emptied. Before the group sweep every group gets its own owner and quantum, which ``GROUP_CONFIG`` must read back twice after the sweep's traffic.
    * - ``test=deficits``
-     - Eight tenants of slice 0 with group quanta written as 100 (read back as 2,047) and maximum commands, which must give 0.245 dispatches per cycle, while an empty group of one of them reads a ``GROUP_STATE`` of 0 four times. The empty group then joins, and it may take at most two picks in a row and must stay within four picks of its tenant's other group. One tenant across many round boundaries at 0.98 per cycle. A tenant woken after 3,000 cycles, with neither of the others waiting more than 250 cycles and the woken one getting no more than 64 dispatches above them. A throttled tenant with a positive deficit beside seven loaded tenants, at 0.95 per cycle with each of them over 1/14 of the dispatches. Tenant quanta in the ratio 1 to 8 must give a service ratio within 15% of 8 over 6,000 cycles, and group quanta of 1 to 2 a ratio between 1.7 and 2.3.
+     - Eight tenants of slice 0 with group quanta written as 100 (read back as 2,047) and maximum commands, which must give 0.245 dispatches per cycle, while an empty group of one of them reads a ``GROUP_STATE`` of 0 four times. The empty group then joins, and it may take at most two picks in a row and must stay within four picks of its tenant's other group. One tenant across many round boundaries at 0.98 per cycle. A tenant woken after 3,000 cycles, with neither of the others waiting more than 250 cycles and the woken one getting no more than 64 dispatches above them. A throttled tenant with a positive deficit beside seven loaded tenants, at 0.95 per cycle with each of them over 1/14 of the dispatches. Tenant quanta in the ratio 1 to 8 must give a service ratio within 15% of 8 over 6,000 cycles. Three groups of one tenant (18, 28 and 46) with quanta 1, 1 and 2 must give service ratios between 0.85 and 1.15 and between 1.7 and 2.3 over 3,000 cycles, and eight samples of their ``GROUP_STATE`` under that load must show no deficit above the group's quantum.
    * - ``test=metering``
      - A tenant at byte rate code 0x01 driven into debt by maximum commands, which must stop with a negative bucket, then given a rate that repays it in about 58,000 ticks, across some 14 wraps of the tenant stamp. It must not return before its bucket can be positive, and must return within 4,600 cycles of the latest tick at which the bucket turns positive. Six queues with byte rate codes 0x71, 0x35, 0x18, 0x0f and 0x23 and operations rate codes 0x11 and 0x21 under full load, each served at least as often as the re-append bound allows. A parked queue re-appended under a full update load within the ``2w + 64`` bound. A queue at byte rate code 0x7f, idle until its bucket is full, whose first command of 1,024 units leaves a byte bucket between the depth less 1,024 units and that plus the refill since, and which then takes at least five commands of 1,024 units in 1,500 ticks. Slices 0 to 2 at 0.249 dispatches per cycle under full load, and a queue idle for more than 2^16 ticks that reads a full byte bucket after one unit.
    * - ``test=tenants``
      - Ten tenants numbered 0 to 9 loaded in all slices, with tenant 12 at byte rate code 0x35 among them in the same half of the tenant space, at 0.98 dispatches per cycle over 8,000 cycles, with the throttled tenant getting at least half of its rate. Twenty owner writes of a loaded group at random times, after which the last owner and the other tenant of the slice are served, the first owner is not, and slice 0 keeps 0.24 dispatches per cycle over 3,000 cycles.
    * - ``test=config``
-     - Reset values of ``ID``, ``STATUS``, ``NOW``, the tenant table of tenants 0, 1, 127, 128 and 255 (``TENANT_FLAGS`` reads 1), sample queues and groups of each slice (groups 0, 1 and ``NUM_GROUPS - 1``, and ``NUM_GROUPS`` reading 0), ``SLICE_CONTROL`` and ``SLICE_STATUS``. Eleven addresses that hold nothing read 0 after a write, and read-only registers drop writes. Clamps of both quanta for writes below the minimum, and the values one above the minimum and the largest value, read back unchanged. Read-only head-length bits, reserved ``SLICE_CONTROL`` bits, ``TENANT_FLAGS`` without work. The head length from an update and its replacement read back in ``QUEUE_PARAM``, and the count of a listed queue. 48 reads issued while ``dispatch_ready`` is held low under load, answered in order once it rises, and 200 reads at full load with ``dispatch_ready`` high 70% of the time.
+     - Reset values of ``ID``, ``STATUS``, ``NOW``, the tenant table of tenants 0, 1, 127, 128 and 255 (``TENANT_FLAGS`` reads 1), sample queues of each slice, ``GROUP_CONFIG`` and ``GROUP_STATE`` of every group of every slice (with ``NUM_GROUPS`` reading 0), ``SLICE_CONTROL`` and ``SLICE_STATUS``. Eleven addresses that hold nothing read 0 after a write, and read-only registers drop writes. Clamps of both quanta for writes below the minimum, and the values one above the minimum and the largest value, read back unchanged. Read-only head-length bits, reserved ``SLICE_CONTROL`` bits, ``TENANT_FLAGS`` without work. The head length from an update and its replacement read back in ``QUEUE_PARAM``, and the count of a listed queue. 48 reads issued while ``dispatch_ready`` is held low under load, answered in order once it rises, and 200 reads at full load with ``dispatch_ready`` high 70% of the time.
    * - ``test=core_reset``
      - The core reset alone at 8 cycles in mid-traffic, with a ``TENANT_RATE`` write offered from the first cycle after the release that must land, and configuration back at its reset values. The reset asserted in each of 8 cycles of an ingress transfer, early and late in the period. A reset under load with ``dispatch_ready`` high 60% of the time, then normal traffic.
    * - ``test=ref_reset``
@@ -647,6 +647,8 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
 A second bench outside the sign-off set, ``groups_tb``, runs the slice alone at 48 and 96 groups side by side. It checks ``SLICE_STATUS`` after initialization, group registers at codes 0, 47, 48, 95, 96 and 127 (reading 0 at ``NUM_GROUPS`` and above), the refusal of queue group codes at ``NUM_GROUPS`` and above with ``SLICE_STATUS[1]`` and its clear, and pulls of queues in groups 0, 47 and 95 with their work bits. It also checks that responses and read data come 9 cycles after the access.
 
 ``test=workload`` and the first part of ``test=single_slice`` print the loaded and the single-slice dispatch rates but do not fail below their goals, so those two figures are checked only by reading them.
+
+Three mutants of the slice's sign-off draw survive the bench. Two change nothing that the ports can see. One drops bit 10 of the list count in the test for an empty list at an append, which matters only for an append to a list that already holds all 1,024 queues of the slice, and such a list holds every queue, none of which can then be appended. The other takes the count index of phase 2 from another source, and no count is read in phase 2. The third makes an odd byte shortfall one unit of 1/256 larger, which can move a re-append one timer-wheel slot later. The re-append then still falls within the ``2w + 64`` ticks that the interface specification allows, so no port-level check can tell the two apart.
 
 Known limitations
 -----------------

@@ -735,6 +735,60 @@ module qsch_tb;
       end
     endtask
 
+    // many reads in flight, 64 at a time, each against its own value
+    task automatic expect_reads(bit [19:0] addresses[$], bit [31:0] values[$], string what);
+      longint seqs[$];
+      int first;
+      bit [31:0] data;
+      first = 0;
+      foreach (addresses[i]) begin
+        seqs.push_back(read_issue(addresses[i]));
+        if (seqs.size() == 64 || i == addresses.size() - 1) begin
+          foreach (seqs[k]) begin
+            read_wait(seqs[k], data);
+            if (data != values[first + k])
+              fail($sformatf("cycle %0d %s: read %05h gave %08h, expected %08h", cycle, what, addresses[first + k], data,
+                             values[first + k]));
+          end
+          first += seqs.size();
+          seqs.delete();
+        end
+      end
+    endtask
+
+    // the same, read again until every value shows or the time runs out
+    task automatic poll_reads(bit [19:0] addresses[$], bit [31:0] values[$], string what, longint timeout);
+      longint seqs[$];
+      bit [31:0] data[$];
+      bit [31:0] word;
+      longint start;
+      start = cycle;
+      forever begin
+        foreach (addresses[i])
+          seqs.push_back(read_issue(addresses[i]));
+        data.delete();
+        foreach (seqs[i]) begin
+          read_wait(seqs[i], word);
+          data.push_back(word);
+        end
+        seqs.delete();
+        for (int i = addresses.size() - 1; i >= 0; i--)
+          if (data[i] == values[i]) begin
+            addresses.delete(i);
+            values.delete(i);
+            data.delete(i);
+          end
+        if (addresses.size() == 0)
+          return;
+        if (cycle - start > timeout) begin
+          foreach (addresses[i])
+            fail($sformatf("cycle %0d %s: read %05h gave %08h, expected %08h", cycle, what, addresses[i], data[i], values[i]));
+          return;
+        end
+        wait_cycles(8);
+      end
+    endtask
+
     task automatic write(bit [19:0] address, bit [31:0] data);
       send_beat(beat_write(address, data));
     endtask
@@ -861,35 +915,16 @@ module qsch_tb;
       wait_cycles(64);
     endtask
 
-    // every used group empty, with no banked deficit
+    // every used group empty, and an empty list holds a deficit of zero
     task automatic check_groups_empty(string what);
-      longint seqs[$];
-      int indices[$];
-      bit [31:0] data;
-      longint deficit;
+      bit [19:0] addresses[$];
+      bit [31:0] values[$];
       for (int index = 0; index < NUM_SLICES * NUM_GROUPS; index++)
         if (group_used[index]) begin
-          seqs.push_back(read_issue(group_state_address(index / NUM_GROUPS, index % NUM_GROUPS)));
-          indices.push_back(index);
-          if (seqs.size() >= 64) begin
-            foreach (seqs[i]) begin
-              read_wait(seqs[i], data);
-              deficit = signed_field(longint'(data[15:0]), 16);
-              if (data[26:16] != 0 || deficit > 0 || deficit < -MAX_LENGTH)
-                fail($sformatf("cycle %0d %s: slice %0d group %0d state %08h after the drain (count 0, deficit -2047 to 0 expected)",
-                               cycle, what, indices[i] / NUM_GROUPS, indices[i] % NUM_GROUPS, data));
-            end
-            seqs.delete();
-            indices.delete();
-          end
+          addresses.push_back(group_state_address(index / NUM_GROUPS, index % NUM_GROUPS));
+          values.push_back(32'h0);
         end
-      foreach (seqs[i]) begin
-        read_wait(seqs[i], data);
-        deficit = signed_field(longint'(data[15:0]), 16);
-        if (data[26:16] != 0 || deficit > 0 || deficit < -MAX_LENGTH)
-          fail($sformatf("cycle %0d %s: slice %0d group %0d state %08h after the drain (count 0, deficit -2047 to 0 expected)",
-                         cycle, what, indices[i] / NUM_GROUPS, indices[i] % NUM_GROUPS, data));
-      end
+      expect_reads(addresses, values, $sformatf("%s, GROUP_STATE after the drain", what));
     endtask
 
     task automatic finish_run(string what);
@@ -1125,7 +1160,16 @@ module qsch_tb;
       finish_run("single_slice");
     endtask
 
-    // ready lists: D1, D7, D13 and the scrub against link writes
+    // owner and quantum of each group in the group sweep, none of them a reset value
+    function automatic int sweep_owner(int slice, int group);
+      return (100 + NUM_GROUPS * slice + group) % NUM_TENANTS;
+    endfunction
+
+    function automatic int sweep_quantum(int slice, int group);
+      return GROUP_QUANTUM_MIN + 53 + 41 * group + 13 * slice;
+    endfunction
+
+    // ready lists: a full list, charges after an emptying pop, group registers, D1, D7, D13 and the scrub
     task automatic run_lists();
       int queue_a;
       int queue_b;
@@ -1137,10 +1181,89 @@ module qsch_tb;
       int refused_codes[4] = '{NUM_GROUPS, NUM_GROUPS + 1, 100, 127};
       localparam int SCRUB_QUEUES = 256;
       localparam int SWEEP_FIRST = 900;
+      localparam int PAIR_FIRST = 960;
+      localparam int PAIR_GROUPS = NUM_GROUPS / NUM_SLICES;
       longint seqs[$];
+      bit [19:0] addresses[$];
+      bit [31:0] values[$];
+      bit [31:0] zeros[$];
+      longint start;
       watchdog_limit = 120000;
 
-      // every group of every slice takes one append, counts it and empties again
+      // every queue of each slice in group 0, so that the list counts 1,024. Slices 0 and 2 take the queues in
+      // rising order and slices 1 and 3 in falling order
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        write(slice_control_address(s), 32'h0);
+        addresses.push_back(group_state_address(s, 0));
+        values.push_back(32'(SLICE_QUEUES) << 16);
+        zeros.push_back(32'h0);
+        group_used[s * NUM_GROUPS] = 1'b1;
+      end
+      settle();
+      for (int i = 0; i < SLICE_QUEUES; i++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          send_beat(beat_update(s * SLICE_QUEUES + ((s % 2 == 0) ? i : SLICE_QUEUES - 1 - i), 1 + i % 1000));
+      wait_ingress_idle();
+      poll_reads(addresses, values, "full list: GROUP_STATE with every queue of the slice listed", WRITE_LAND_CYCLES);
+      for (int s = 0; s < NUM_SLICES; s++)
+        write(slice_control_address(s), 32'h1);
+      start = cycle;
+      while (pending_total > 0 && cycle - start < 2 * NUM_QUEUES + ENABLE_WINDOW)
+        @(posedge clk_core);
+      if (pending_total > 0)
+        fail($sformatf("cycle %0d full list: %0d of %0d queues not dispatched", cycle, pending_total, NUM_QUEUES));
+      wait_cycles(32);
+      expect_reads(addresses, zeros, "full list: GROUP_STATE after every queue left");
+      addresses.delete();
+      values.delete();
+      zeros.delete();
+
+      // two queues of one group popped in consecutive frames, so that the charge of the first comes after the second
+      // emptied the list and must be dropped. Each slice takes its own share of the group numbers, one group at a time
+      for (int i = 0; i < PAIR_GROUPS; i++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          for (int k = 0; k < 2; k++)
+            set_queue(s * SLICE_QUEUES + PAIR_FIRST + 2 * i + k, PAIR_GROUPS * s + i, 0, 0);
+      settle();
+      for (int i = 0; i < PAIR_GROUPS; i++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          write(slice_control_address(s), 32'h0);
+          addresses.push_back(slice_control_address(s));
+          values.push_back(32'h0);
+        end
+        poll_reads(addresses, values, "group pairs: SLICE_CONTROL written to 0", WRITE_LAND_CYCLES);
+        addresses.delete();
+        values.delete();
+        for (int k = 0; k < 2; k++)
+          for (int s = 0; s < NUM_SLICES; s++)
+            send_beat(beat_update(s * SLICE_QUEUES + PAIR_FIRST + 2 * i + k, 40 * i + 10 * k + s + 1));
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          addresses.push_back(group_state_address(s, PAIR_GROUPS * s + i));
+          values.push_back(32'h0002_0000);
+          zeros.push_back(32'h0);
+          group_used[s * NUM_GROUPS + PAIR_GROUPS * s + i] = 1'b1;
+        end
+        poll_reads(addresses, values, "group pairs: GROUP_STATE with both queues listed", WRITE_LAND_CYCLES);
+        for (int s = 0; s < NUM_SLICES; s++)
+          write(slice_control_address(s), 32'h1);
+        for (int k = 0; k < 2; k++)
+          for (int s = 0; s < NUM_SLICES; s++)
+            wait_dispatched(s * SLICE_QUEUES + PAIR_FIRST + 2 * i + k, ENABLE_WINDOW, "group pairs");
+        wait_cycles(32);
+        expect_reads(addresses, zeros, "group pairs: GROUP_STATE after both queues left");
+        addresses.delete();
+        values.delete();
+        zeros.delete();
+      end
+
+      // every group of every slice gets an owner and quantum of its own, takes one append, counts it and empties
+      // again, and must then read back its owner and quantum twice
+      for (int g = 0; g < NUM_GROUPS; g++)
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          set_owner(s, g, sweep_owner(s, g), sweep_quantum(s, g));
+          addresses.push_back(group_config_address(s, g));
+          values.push_back(group_config_word(sweep_owner(s, g), sweep_quantum(s, g)));
+        end
       for (int s = 0; s < NUM_SLICES; s++)
         write(slice_control_address(s), 32'h0);
       for (int g = 0; g < NUM_GROUPS; g++)
@@ -1180,6 +1303,10 @@ module qsch_tb;
                          i / NUM_SLICES, data));
       end
       seqs.delete();
+      expect_reads(addresses, values, "group sweep: GROUP_CONFIG after the traffic");
+      expect_reads(addresses, values, "group sweep: GROUP_CONFIG read again");
+      addresses.delete();
+      values.delete();
 
       // D1, a one-queue group popped as a second queue is appended
       set_tenant(40, 0, 0, TENANT_QUANTUM_MIN);
@@ -1369,6 +1496,34 @@ module qsch_tb;
                        what, lowest, BACKLOG_FLOOR));
     endtask
 
+    // a group's deficit grows only when a replenish lifts a deficit that was not positive, so it never exceeds the quantum
+    task automatic sample_deficits(int slices, int groups[$], int samples, string what);
+      bit [19:0] addresses[$];
+      int indices[$];
+      longint seqs[$];
+      bit [31:0] data;
+      longint deficit;
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (slices[s])
+          foreach (groups[g]) begin
+            addresses.push_back(group_state_address(s, groups[g]));
+            indices.push_back(s * NUM_GROUPS + groups[g]);
+          end
+      repeat (samples) begin
+        foreach (addresses[i])
+          seqs.push_back(read_issue(addresses[i]));
+        foreach (seqs[i]) begin
+          read_wait(seqs[i], data);
+          deficit = signed_field(longint'(data[15:0]), 16);
+          if (deficit > group_quantum[indices[i]])
+            fail($sformatf("cycle %0d %s: slice %0d group %0d deficit %0d above its quantum %0d", cycle, what,
+                           indices[i] / NUM_GROUPS, indices[i] % NUM_GROUPS, deficit, group_quantum[indices[i]]));
+        end
+        seqs.delete();
+        wait_cycles(37);
+      end
+    endtask
+
     // deficit round robin at both levels (D3, D4, review cases 4 and 5)
     task automatic run_deficits();
       real rate;
@@ -1381,6 +1536,7 @@ module qsch_tb;
       real ratio;
       localparam int WEIGHT_QUEUES = 48;
       localparam int WEIGHT_TENANT = 194;
+      localparam int WEIGHT_WINDOW = 3000;
       watchdog_limit = 150000;
 
       // D3, smallest group quantum with maximum-length commands
@@ -1503,20 +1659,33 @@ module qsch_tb;
         fail($sformatf("case 5: service ratio %0.3f for tenant quanta 1 to 8, tolerance 15 percent", ratio));
       stop_and_empty("case 5");
 
-      // group weights 1 to 2 within one tenant in every slice, both groups backlogged
-      give_groups(92, 24, 4'b1111, 640, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
-      give_groups(92, NUM_GROUPS - 2, 4'b1111, 704, WEIGHT_QUEUES, 0, 0, 2 * GROUP_QUANTUM_MIN);
-      load_disabled(4'b1111, '{640, 704}, '{24, NUM_GROUPS - 2}, WEIGHT_QUEUES, 64, 64, "group weights");
+      // group weights 1, 1 and 2 within one tenant in every slice, all three groups backlogged
+      give_groups(92, 18, 4'b1111, 640, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(92, 28, 4'b1111, 704, WEIGHT_QUEUES, 0, 0, GROUP_QUANTUM_MIN);
+      give_groups(92, NUM_GROUPS - 2, 4'b1111, 768, WEIGHT_QUEUES, 0, 0, 2 * GROUP_QUANTUM_MIN);
+      load_disabled(4'b1111, '{640, 704, 768}, '{18, 28, NUM_GROUPS - 2}, WEIGHT_QUEUES, 64, 64, "group weights");
       wait_cycles(WRITE_LAND_CYCLES + 100);
       stats_clear();
-      backlogged_window(4'b1111, '{640, 704}, '{24, NUM_GROUPS - 2}, WEIGHT_QUEUES, 2000, "group weights");
+      backlogged_window(4'b1111, '{640, 704, 768}, '{18, 28, NUM_GROUPS - 2}, WEIGHT_QUEUES, WEIGHT_WINDOW, "group weights");
       for (int s = 0; s < NUM_SLICES; s++) begin
-        count = rec_group[s * NUM_GROUPS + 24];
-        ratio = real'(rec_group[s * NUM_GROUPS + NUM_GROUPS - 2]) / real'(count > 0 ? count : 1);
-        $display("group weights: slice %0d service ratio %0.3f for quanta 1 to 2", s, ratio);
+        count_first = int'(rec_group[s * NUM_GROUPS + 18]);
+        count_second = int'(rec_group[s * NUM_GROUPS + 28]);
+        count = rec_group[s * NUM_GROUPS + NUM_GROUPS - 2];
+        $display("group weights: slice %0d dispatches %0d, %0d and %0d for quanta 1, 1 and 2", s, count_first, count_second, count);
+        ratio = real'(count_second) / real'(count_first > 0 ? count_first : 1);
+        if (ratio < 0.85 || ratio > 1.15)
+          fail($sformatf("slice %0d group service ratio %0.3f for group quanta 1 to 1 (groups 28 and 18), tolerance 15 percent", s,
+                         ratio));
+        ratio = real'(count) / real'(count_first > 0 ? count_first : 1);
         if (ratio < 1.7 || ratio > 2.3)
-          fail($sformatf("slice %0d group service ratio %0.3f for group quanta 1 to 2, tolerance 15 percent", s, ratio));
+          fail($sformatf("slice %0d group service ratio %0.3f for group quanta 1 to 2 (groups %0d and 18), tolerance 15 percent", s,
+                         ratio, NUM_GROUPS - 2));
+        ratio = real'(count) / real'(count_second > 0 ? count_second : 1);
+        if (ratio < 1.7 || ratio > 2.3)
+          fail($sformatf("slice %0d group service ratio %0.3f for group quanta 1 to 2 (groups %0d and 28), tolerance 15 percent", s,
+                         ratio, NUM_GROUPS - 2));
       end
+      sample_deficits(4'b1111, '{18, 28, NUM_GROUPS - 2}, 8, "group weights");
       finish_run("deficits");
     endtask
 
@@ -2021,7 +2190,8 @@ module qsch_tb;
       bit [19:0] address;
       int tenants[5] = '{0, 1, 127, 128, 255};
       int sample_queues[4] = '{0, 1, 513, 1023};
-      int sample_groups[3] = '{0, 1, NUM_GROUPS - 1};
+      bit [19:0] addresses[$];
+      bit [31:0] values[$];
       bit [19:0] empty_addresses[11] = '{20'h00003, 20'h0000f, 20'h20000, 20'h3ffff, 20'h80000, 20'hf0001, 20'h10400, 20'h40400,
                                          20'h51fff, 20'h62002, 20'h73000};
       watchdog_limit = 80000;
@@ -2048,16 +2218,22 @@ module qsch_tb;
           expect_read(queue_state_address(queue, 1'b0), 32'hff00_0000 | 32'h00ff_ffff, 32'h0, "QUEUE_STATE_LO reset buckets");
           expect_read(queue_state_address(queue, 1'b1), 32'h0000_003f, 32'h0, "QUEUE_STATE_HI reset operations bucket");
         end
-        foreach (sample_groups[i]) begin
-          int group;
-          group = sample_groups[i];
-          expect_read(group_config_address(s, group), 32'hffff_ffff, GROUP_CONFIG_RESET, "GROUP_CONFIG reset");
-          expect_read(group_state_address(s, group), 32'hffff_ffff, 32'h0, "GROUP_STATE reset");
-        end
         expect_read(group_config_address(s, NUM_GROUPS), 32'hffff_ffff, 32'h0, "GROUP_CONFIG beyond NUM_GROUPS");
         expect_read(slice_control_address(s), 32'hffff_ffff, SLICE_CONTROL_RESET, "SLICE_CONTROL reset");
         expect_read(slice_status_address(s), 32'hffff_ffff, 32'h1, "SLICE_STATUS reset");
       end
+
+      // every group of every slice
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          addresses.push_back(group_config_address(s, g));
+          values.push_back(GROUP_CONFIG_RESET);
+          addresses.push_back(group_state_address(s, g));
+          values.push_back(32'h0);
+        end
+      expect_reads(addresses, values, "GROUP_CONFIG and GROUP_STATE reset");
+      addresses.delete();
+      values.delete();
 
       // addresses that hold nothing
       foreach (empty_addresses[i]) begin
