@@ -3,11 +3,17 @@ design = "designs/qsch_top.json"
 
 [vars]
 slice_views = "build/qsch_slice/abstract"
+top_build = "build/qsch_top"
 
 [files]
-synth = "build/qsch_top/synth/qsch_top.v"
-def = "build/qsch_top/final.def"
-gds = "build/qsch_top/final.gds"
+synth = "$top_build/synth/qsch_top.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
+
+# each slice draws its own run's power through the top's grid (34.8 mW on the
+# slice's workload, run slice-ir); its views carry no power
+[power]
+macro_mw.qsch_slice = 34.8
 
 [[mode]]
 name = "func"
@@ -19,7 +25,7 @@ sdc = ["constraints/qsch_top_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/qsch_top/views/fakeregfile_128x64.lef"
+lef = "$top_build/views/fakeregfile_128x64.lef"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]

@@ -35,8 +35,13 @@ export POST_FLOORPLAN_TCL = $(QSCH_FLOW)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(QSCH_FLOW)/scripts/macro_place.tcl
 export PDN_TCL = $(QSCH_FLOW)/scripts/slice_pdn.tcl
 export POST_PDN_TCL = $(QSCH_FLOW)/scripts/check_supply.tcl
-export M6_STRAP_PITCH = 21.6
-export M6_TRACK_SHARE = 0.05
+# The top's analysis draws the slice's whole current at one point of each M6
+# pin, so a pin's current runs along the strap to the top's nearest M7 strap.
+# A pair every 10.8 um halves that current, and straps of 0.416 um cut the
+# strap's resistance by a third, for 9.5% of the M6 tracks.
+export M6_STRAP_PITCH = 10.8
+export M6_STRAP_WIDTH = 0.416
+export M6_TRACK_SHARE = 0.10
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

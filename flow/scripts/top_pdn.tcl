@@ -20,14 +20,19 @@ foreach inst [$block getInsts] {
 }
 
 # core: rails, M5 and M6 under the top's cells, M7 to M9 over the whole L
+# M8 and M9 carry supply only, and at 0.4 ohm a square a 1.6 um strap drops
+# 5 ohm over 20 um. M6 and M7 have a pair every 10.8 um, so that no cell or
+# memory lies more than about 5 um from their nearest strap of its net, and M8
+# and M9 a pair every 5.4 um. A pair of M7 straps every 5.4 um overflowed the
+# global route in the top region (297 tracks over, against 126).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.0 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -41,6 +46,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells qsch_slice -orient {R0 MY MX R180} -halo {0 0 0 0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# top memories: M4 supply bars under the M5 straps
+# top memories: M4 supply bars under M5 straps of their own
+# A register file draws about 5 mW, so each of its bars needs several vias,
+# as in the slice.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_256x32} -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
