@@ -131,7 +131,7 @@ The spans are those of the floorplan script in run ``top-place-48`` and move wit
 Power
 -----
 
-The block takes its supplies on M8 and M9 at the top level and carries them down to the slices' M6 pins. The chip grid must connect to the block's M8 and M9 straps. The block's static IR drop is at most 3% per rail, shared as 1.0% in a slice and 2.0% at the top, measured from the block's M8 and M9 pins. At full activity the macros draw 1.2 mW per ``fakeram_256x64``, 0.8 mW per ``fakeregfile_128x64`` and 0.7 mW per ``fakeram7_256x32``, 34.3 mW in all.
+The block takes its supplies on M9 at the top level and carries them down to the slices' M6 pins. Its supply pins are M9 straps of 1.2 um, a VDD and VSS pair every 5.4 um over the whole L, and the chip grid must connect to them. The block's static IR drop is at most 3% per rail, shared as 1.0% in a slice and 2.0% at the top, measured from the block's M8 and M9 pins. At full activity the macros draw 1.2 mW per ``fakeram_256x64``, 0.8 mW per ``fakeregfile_128x64`` and 0.7 mW per ``fakeram7_256x32``, 34.3 mW in all.
 
 Revisions
 ---------

@@ -438,7 +438,7 @@ The core length covers the first edge that clears ``ingress_ready``, the edge th
 Partitions and floorplan
 ------------------------
 
-The floorplan script derives both outlines from the synthesized netlists and the LEF sizes. The figures below are those of runs ``slice-place-48`` and ``top-place-48`` at 48 groups. They replace the first estimate of a 145 x 105 um slice in a 470 x 235 um outline. Both runs used the slice RTL with a clock gate for each group field. The slice with one clock gate for each group is larger, and the outline will be derived again from its synthesis when that run is recorded.
+The floorplan script derives both outlines from the synthesized netlists and the LEF sizes. The figures below are those of the frozen RTL (runs ``slice-route-2`` and ``top-route-2``), with one clock gate for each group. They replace the first estimate of a 145 x 105 um slice in a 470 x 235 um outline and the outlines of runs ``slice-place-48`` and ``top-place-48``, whose RTL had a clock gate for each group field.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -456,22 +456,22 @@ Slice outline
      - 1,404.5 um2
      - 4 x 8.36 x 42.0 um
    * - standard cells
-     - 3,948.6 um2
-     - 25,307 cells at their LEF sizes, 6,711 of them flops
+     - 4,446.5 um2
+     - 31,815 cells at their LEF sizes, 6,722 of them flops
    * - scan swap
-     - 489.2 um2
+     - 490.0 um2
      - area of the scan flops over their plain twins
    * - core at 54% utilization
-     - 16,020.9 um2
-     - (4,213.4 + 3,948.6 + 489.2) / 0.54
+     - 16,944.3 um2
+     - (4,213.4 + 4,446.5 + 490.0) / 0.54
    * - core
-     - 149.0 x 108.0 um
-     - width from the 145 : 105 aspect, rounded up to the 0.432 um grid, height rounded up to the 2.16 um grid, 53.7% planned
+     - 153.4 x 112.3 um
+     - width from the 145 : 105 aspect, rounded up to the 0.432 um grid, height rounded up to the 2.16 um grid, 53.1% planned
    * - die
-     - 151.2 x 112.3 um
+     - 155.5 x 116.6 um (18,139.9 um2)
      - 1.08 um margin at the west and east, 2.16 um at the south and north
 
-The slice placed at 55.3% in run ``slice-place-48``.
+The slice placed at 55.9% (routed, run ``slice-route-2``).
 
 The state macros stand in two columns of two on the west and east edges, 87.4 um tall, with their pin edges turned to the center (MY on the west, R0 on the east). The parameter macros stand along the south edge between the columns, in two pairs whose pin edges face each other across a 10 um channel. The floorplan script chose that arrangement over the other candidates by the capacity-weighted bounding-box net cost. The metering pipeline sits in the center, within reach of all eight macros, and the ports, the group picker and the work vector lie along the north edge in the 20.6 um above the columns. Macros keep R0, MY, MX or R180, because their pins are on M4. The slice routes on M1 to M5 and carries its supply up to M6.
 
@@ -493,34 +493,34 @@ The outline is an L, with the northeast part given to the submission-queue manag
      - 9.72 um
      - 10 um rounded down to two 0.27 um rows
    * - core width
-     - 474.3 um
-     - 3 slices of 151.2 um, 2 channels of 9.99 um and 0.432 um of slack for the placement of the slices on tracks, rounded up to the 0.432 um grid
+     - 487.3 um
+     - 3 slices of 155.52 um, 2 channels of 9.99 um and 0.756 um of slack for the placement of the slices on tracks
    * - core height
-     - 234.9 um
-     - 2 slices of 112.32 um, the 9.72 um channel and two rows
+     - 243.5 um
+     - 2 slices of 116.64 um, the 9.72 um channel and two rows
    * - die
-     - 476.5 x 239.2 um
+     - 489.5 x 247.9 um
      - 1.08 um margin at the west and east, 2.16 um at the south and north
    * - top region
-     - 94.1 x 112.9 um
-     - (4,366.8 um2 of cells with scan swap + 1,474.7 um2 of macros) / 0.55, over the height from the channel to the core's north edge
+     - 98.7 x 117.2 um
+     - (4,887.2 um2 of cells with scan swap + 1,474.7 um2 of macros) / 0.55, over the height from the channel to the core's north edge
    * - notch
-     - 229.0 x 115.0 um
+     - 233.1 x 119.3 um
      - east of the top region and north of the channel
    * - area of the L
-     - 87,646 um2
-     - 476.5 x 239.2 um less the notch
+     - 93,502.7 um2
+     - 489.456 x 247.860 um less the 233.064 x 119.340 um notch
 
-The top region placed at 59.4% in run ``top-place-48``. The outline is fixed at RTL freeze.
+The outline was fixed at RTL freeze with these figures, which the floorplan script derives from the frozen netlists.
 
 Channels and tracks
 ~~~~~~~~~~~~~~~~~~~
 
 The ASAP7 technology LEF gives pitches of 0.036 um on M2 and M3, 0.048 um on M4 and M5, and 0.064 um on M6 and M7. The 9.72 um channel between S0 and the southern band therefore holds 270, 202 and 151 horizontal tracks on M2, M4 and M6, 624 in all (623 as whole tracks). The platform's track pattern places seven M2 tracks in each 0.27 um cell row, which leaves 252 on M2 and 605 in all where the router uses that pattern. The 9.99 um channels between S1, S2 and S3 hold 642 vertical tracks on M3, M5 and M7.
 
-The top routes the buses across the slices on M6 and M7 as well. The slices' M6 supply straps take 3.1% of the M6 tracks, so each slice leaves 1,700 of its 1,755 horizontal M6 tracks open. The work vectors of S0 and S1 run east and S2's rise straight into the top region. S3's run west under the notch and turn up at the inner corner. The notch's south edge lies on the north edge of the channel, so the band under the notch is the full channel.
+The top routes the buses across the slices on M6 and M7 as well. The slices' M6 supply straps take 9.9% of the M6 tracks, so each slice leaves about 1,640 of its 1,822 horizontal M6 tracks open. The work vectors of S0 and S1 run east and S2's rise straight into the top region. S3's run west under the notch and turn up at the inner corner. The notch's south edge lies on the north edge of the channel, so the band under the notch is the full channel.
 
-The floorplan script counts the wires crossing each cut against its tracks (run ``top-place-48``).
+The floorplan script counts the wires crossing each cut against its tracks (run ``top-route-2``).
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +533,7 @@ The floorplan script counts the wires crossing each cut against its tracks (run 
    * - S0/S1 channel, east end
      - 828
      - 624
-     - 3,400
+     - 3,285
      - 0.21
    * - S1/S2 channel
      - 60
@@ -546,17 +546,17 @@ The floorplan script counts the wires crossing each cut against its tracks (run 
      - 0
      - 0.01
    * - under the notch, inner corner
-     - 601
+     - 577
      - 624
-     - 1,700
-     - 0.26
+     - 1,642
+     - 0.25
    * - top region, south edge
      - 828
-     - 6,046
+     - 6,341
      - 0
-     - 0.14
+     - 0.13
 
-The S1/S2 channel carries the 50 dispatch pins, ``clk_core`` and the scan pins of S2. The top routes to M7 and carries power on M8 and M9 down to the slices' M6 pins. The wire counts are not yet confirmed by the overflow of a global route.
+The S1/S2 channel carries the 50 dispatch pins, ``clk_core`` and the scan pins of S2. The top routes to M7 and carries power on M8 and M9 down to the slices' M6 pins. The global route of run ``top-route-2`` left 119 tracks over the adjusted capacity on 113 edges and none over the full capacity, and detailed routing ended with no violation.
 
 Budgets
 ~~~~~~~
@@ -596,6 +596,36 @@ Budgets
      - at each level
 
 The slack of the placement runs is an estimate, because the SRAM timing rests on the typical-only views and the top was timed with the slice's abstract. Run ``slice-place-48`` reported +50.8 ps and run ``top-place-48`` +81.7 ps of worst setup slack, with ideal clocks, and neither run timed hold.
+
+
+Power grid
+~~~~~~~~~~
+
+Both grids are built by script. The slice carries its supply up to M6, whose straps are its supply pins, and the top joins them from M7 and carries both rails up to M8 and M9, whose straps are the block's supply pins. The memories' M4 supply bars at both levels have M5 straps of their own every 2.16 um, joined to M6, because a single strap of the core's M5 over a narrow memory left one via on each bar for the memory's whole current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Slice
+     - Top
+   * - M1, M2
+     - rails on every row
+     - rails on every row
+   * - M5
+     - 0.12 um every 5.4 um, and every 2.16 um over the memories
+     - as in the slice
+   * - M6
+     - 0.416 um pairs every 10.8 um, the supply pins
+     - 0.288 um pairs every 10.8 um outside the slices
+   * - M7
+     - none
+     - 0.544 um pairs every 10.8 um
+   * - M8, M9
+     - none
+     - 1.2 um pairs every 5.4 um, M9 the supply pins
+
+The sign-off analysis draws a slice's whole current at the top at one point of each of its M6 pins, on the slice's centre line, so that current runs along the slice's strap to the nearest M7 strap of its net. The slice's M6 pairs stand every 10.8 um and are 0.416 um wide for that reason. M7 pairs every 5.4 um overflowed the top's global route. With the slices drawing 34.8 mW each, the drop at the top is 1.62% on VDD and 1.97% on VSS (run ``top-ir3``), and the slice's own is below 1.0% (run ``slice-signoff-3``).
 
 Verification plan
 -----------------

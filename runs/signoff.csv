@@ -4,15 +4,15 @@ qsch_slice,bench_loaded_dispatch_per_cycle,0.9665
 qsch_slice,bench_power_window_end_ns,9362.4
 qsch_slice,bench_power_window_start_ns,5470.4
 qsch_slice,bench_single_slice_dispatch_per_cycle,0.2413
-qsch_slice,cell_area_um2,5351.37
-qsch_slice,core_area_um2,17176.9
-qsch_slice,die_area_um2,18089.5
+qsch_slice,cell_area_um2,5330.58
+qsch_slice,core_area_um2,17225.4
+qsch_slice,die_area_um2,18139.9
 qsch_slice,excepted_endpoints,0
 qsch_slice,exceptions,2
-qsch_slice,hold_slack_ns,0.008437
+qsch_slice,hold_slack_ns,0.01031
 qsch_slice,period_ns,1.111
-qsch_slice,power_mw,34.7038
-qsch_slice,setup_slack_ns,0.053272
-qsch_slice,synth_cells,31683
+qsch_slice,power_mw,34.701
+qsch_slice,setup_slack_ns,0.051889
+qsch_slice,synth_cells,31815
 qsch_slice,timed_endpoints,28550
-qsch_slice,wire_length_um,279684
+qsch_slice,wire_length_um,281119

@@ -10,10 +10,10 @@ synth = "$top_build/synth/qsch_top.v"
 def = "$top_build/final.def"
 gds = "$top_build/final.gds"
 
-# each slice draws its own run's power through the top's grid (34.8 mW on the
-# slice's workload, run slice-ir); its views carry no power
+# each slice draws its own run's power through the top's grid (34.7 mW on the
+# slice's workload, run slice-signoff-3); its views carry no power
 [power]
-macro_mw.qsch_slice = 34.8
+macro_mw.qsch_slice = 34.7
 
 [[mode]]
 name = "func"
