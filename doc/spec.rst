@@ -438,7 +438,7 @@ The core length covers the first edge that clears ``ingress_ready``, the edge th
 Partitions and floorplan
 ------------------------
 
-The floorplan script derives both outlines from the synthesized netlists and the LEF sizes. The figures below are those of the frozen RTL (runs ``slice-route-2`` and ``top-route-2``), with one clock gate for each group. They replace the first estimate of a 145 x 105 um slice in a 470 x 235 um outline and the outlines of runs ``slice-place-48`` and ``top-place-48``, whose RTL had a clock gate for each group field.
+The floorplan script derives both outlines from the synthesized netlists and the LEF sizes. The RTL is frozen at commit ``4acc83f`` ("Top: pending quantum held until the deficit flag is set, rounds start in every starved slice"), the last to change ``rtl/``. A later RTL change needs a reason from a report, a review or a failing test, and the frozen outlines are a slice die of 155.520 x 116.640 um (18,139.9 um2) and a top die of 489.456 x 247.860 um less a 233.064 x 119.340 um notch (93,502.7 um2). The figures below are those of the frozen RTL (runs ``slice-route-2`` and ``top-route-2``), with one clock gate for each group. They replace the first estimate of a 145 x 105 um slice in a 470 x 235 um outline and the outlines of runs ``slice-place-48`` and ``top-place-48``, whose RTL had a clock gate for each group field.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -625,7 +625,7 @@ Both grids are built by script. The slice carries its supply up to M6, whose str
      - none
      - 1.2 um pairs every 5.4 um, M9 the supply pins
 
-The sign-off analysis draws a slice's whole current at the top at one point of each of its M6 pins, on the slice's centre line, so that current runs along the slice's strap to the nearest M7 strap of its net. The slice's M6 pairs stand every 10.8 um and are 0.416 um wide for that reason. M7 pairs every 5.4 um overflowed the top's global route. With the slices drawing 34.8 mW each, the drop at the top is 1.62% on VDD and 1.97% on VSS (run ``top-ir3``), and the slice's own is below 1.0% (run ``slice-signoff-3``).
+The sign-off analysis draws a slice's whole current at the top at one point of each of its M6 pins, on the slice's centre line, so that current runs along the slice's strap to the nearest M7 strap of its net. The slice's M6 pairs stand every 10.8 um and are 0.416 um wide for that reason. M7 pairs every 5.4 um overflowed the top's global route. With the slices drawing 34.7 mW each, the drop at the top is 1.62% on VDD and 1.97% on VSS (run ``top-signoff-2``), and the slice's own is 0.48% and 0.44% (run ``slice-signoff-3``).
 
 Verification plan
 -----------------

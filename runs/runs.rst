@@ -77,4 +77,37 @@ One row for each run that decided something. Slack figures are the worst over th
      - 0 (router)
      - 67% of the top region after routing
 
+   * - slice-route-2
+     - ``qsch_slice``
+     - frozen RTL, memory M5 straps, M6 pairs every 10.8 um, outputs at 20 fF
+     - GDS
+     - +47.0
+     - 0
+     - +10.7 (fast)
+     - 70 tracks over adjusted capacity, none over full
+     - 0 (router)
+     - 56% after routing
+   * - top-route-2
+     - ``qsch_top``
+     - frozen RTL, dense grid to M9, hold margin 25 ps
+     - GDS
+     - +49.9
+     - 0
+     - +7.4 (fast)
+     - 119 tracks over adjusted capacity, none over full
+     - 0 (router)
+     - 67% of the top region after routing
+   * - top-grid-4
+     - ``qsch_top``
+     - M7 supply pairs every 5.4 um
+     - global route, stopped by the gate
+     - not kept
+     - not kept
+     - not kept
+     - 297 tracks over adjusted capacity
+     - not run
+     - not kept
+
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
+
+Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2`` and ``slice-signoff-3`` (SIGNOFF PASS), ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``throughput-probe`` and ``own-checks``.
