@@ -38,10 +38,10 @@ export POST_PDN_TCL = $(QSCH_FLOW)/scripts/check_supply.tcl
 # The top's analysis draws the slice's whole current at one point of each M6
 # pin, so a pin's current runs along the strap to the top's nearest M7 strap.
 # A pair every 10.8 um halves that current, and straps of 0.416 um cut the
-# strap's resistance by a third, for 9.5% of the M6 tracks.
+# strap's resistance by a third, for about 10% of the M6 tracks.
 export M6_STRAP_PITCH = 10.8
 export M6_STRAP_WIDTH = 0.416
-export M6_TRACK_SHARE = 0.10
+export M6_TRACK_SHARE = 0.11
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
