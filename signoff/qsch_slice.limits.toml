@@ -24,3 +24,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline fixed at RTL freeze: 155.520 x 116.640 um
+[[goal]]
+figure = "die_area_um2"
+max = 18140

@@ -53,3 +53,8 @@ min = 1.0
 [[goal]]
 figure = "bench_single_slice_dispatch_per_cycle"
 min = 0.25
+
+# outline fixed at RTL freeze: the L inside a 489.456 x 247.860 um box, counted as the box
+[[goal]]
+figure = "die_area_um2"
+max = 121317
