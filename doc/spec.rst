@@ -26,7 +26,7 @@ The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). 
      - ingress decoder, time base, slot schedule and tenant picker, dispatch queue, tenant meter and sweep, five macros
      - 24,303 standard cells (floorplan of run ``top-place-48``)
 
-The first estimate was 25,000 cells for each slice and 17,000 at the top. The slices came close to it at 48 groups, while the top is 43% above it.
+The first estimate was 25,000 cells for each slice and 17,000 at the top. With ``NUM_GROUPS`` at 48, the lowest value allowed, synthesis of the frozen RTL with its registers kept and scan ports declared gives 31,815 cells for the slice and 28,434 for the top (runs ``slice-signoff-3`` and ``top-signoff-2``), so the planned sizes are corrected to 31,800 per slice and 28,400 at the top, about 155,600 in all. The sign-off limits carry a ceiling on the planned size of 50,000 cells per slice and 34,000 at the top, and both levels are well inside it. Nothing was added or removed to approach an estimate.
 
 The slices are hardened partitions. Each slice port is registered inside the slice and registered again at the top, so no path runs combinationally through a slice or from one slice to another. The number of namespace groups per slice is the parameter ``NUM_GROUPS``. It is 48, the value nearest the estimated slice size in run ``groups-trial`` (25,315 cells at 48 groups, 28,582 at 64 and 35,872 at 96). Any value from 48 to 96 is legal, and throughput does not depend on it.
 
