@@ -422,7 +422,7 @@ Every port is registered inside the slice, and every output is registered again 
    * - ``upd_valid``, ``upd_ready``, ``upd_queue``, ``upd_length``
      - in, out, in, in
      - 1, 1, 10, 11
-     - queue update, at most one taken per frame
+     - queue update, at most two taken per frame
    * - ``cfg_valid``, ``cfg_ready``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in, out, in, in, in
      - 1, 1, 1, 16, 32
@@ -442,4 +442,4 @@ Every port is registered inside the slice, and every output is registered again 
 
 The slice runs a frame of four cycles. Its phase counter is cleared by ``rst_n`` to ``(4 - slice_id) mod 4`` and counts up by one each cycle. The top keeps a copy of each counter, and ``pull_valid`` and ``cfg_valid`` are high only in phase 0, and never together. A read is always taken. A write is taken when ``cfg_ready`` is high, and otherwise offered again at the next phase 0.
 
-``upd_ready`` comes from a register, and the slice takes at most one update per frame, never in two consecutive cycles. The top sees ``upd_ready`` a cycle late, so it offers an update it has just seen taken once more, and relies on the slice refusing that offer.
+``upd_ready`` comes from a register, and the slice takes at most two updates per frame, never in two consecutive cycles. The top sees ``upd_ready`` a cycle late, so it offers an update it has just seen taken once more, and relies on the slice refusing that offer.

@@ -52,31 +52,33 @@ The four state macros and the four parameter macros are banks selected by ``queu
      - dispatch read of the popped queue, or a configuration read in the frame after a configuration access
      - dispatch read, or a configuration read
    * - 1
-     - link read of the old tail, otherwise the scrub write
-     - update-port write (head length or ``QUEUE_PARAM``)
+     - link read of an old tail by either update lane, otherwise the scrub write
+     - parameter write of either update lane (head length or ``QUEUE_PARAM``)
    * - 2
      - dispatch write, six cycles after its read, otherwise the link read of the due list
-     - update-port read
+     - parameter read of either update lane
    * - 3
-     - link write of the old tail, otherwise the scrub read
+     - link write of an old tail by either update lane, otherwise the scrub read
      - scrub read of the rate codes
+
+The queue-update port has two lanes with the same timing. The items of the two lanes always lie in different parameter banks, and their link accesses in different state banks, so each bank still serves at most one step in each phase.
 
 A pull and a configuration access never share phase 0 of one frame, so the configuration read in phase 0 of the next frame never meets a dispatch read.
 
-Pops commit in phase 3 and appends in phase 0, so the pop of a frame is applied to the group's head, tail and count before the following append. An append to a list that the pop has emptied sets the head and tail and makes no link access.
+Pops commit in phase 3 and the appends of both lanes in phase 0, so the pop of a frame is applied to the group's head, tail and count before the following appends. An append to a list that the pop has emptied sets the head and tail and makes no link access. When both lanes append to one group in the same cycle, the first lane's queue is linked behind the old tail and the second lane's queue behind the first lane's queue, so the second lane's link access goes to the first lane's queue.
 
 No read-modify-write of a state word can read the word between another step's read and write of it, so the state path has no forwarding multiplexer:
 
-- The link write of an old tail lands in phase 3, and the earliest pop of that tail reads it in the next phase 0.
+- The link write of an old tail lands in phase 3, and the earliest pop of that tail reads it in the next phase 0. This holds for both lanes, and for a second lane linking behind the first lane's queue, whose word is free because that queue is neither listed nor popped.
 - A popped queue is written six cycles after its read. It can be popped again only after its verdict, a new update through the update port and a new pick, at least 12 cycles after the read.
 - A refused queue joins the timer wheel one cycle before its write lands, and the due list reads links one phase after that at the earliest.
 
-The scrub is the exception, and it is described below.
+The scrub is the exception. It reserves its bank against link accesses while it holds a word, as described below.
 
 Queue-update port
 ~~~~~~~~~~~~~~~~~
 
-The port makes one read-modify-write of a parameter word per frame. It serves three sources in turn: queue updates, re-appends of parked queues from the due list, and buffered ``QUEUE_PARAM`` writes. After an update the due list goes first, then configuration, so a slice running at full update rate still returns its parked queues. Each refused pull has already saved one update, so the alternation costs no sustained dispatch rate.
+The port makes up to two read-modify-writes of parameter words per frame, one in each of its two lanes. It serves three sources: queue updates from a two-entry update buffer, re-appends of parked queues from the due list, and buffered ``QUEUE_PARAM`` writes. A lane holds one item from its choice to its commit. Each lane takes at most one item per frame, so the port takes up to two updates per frame against one pull, and the ready lists can grow under load.
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +86,13 @@ The port makes one read-modify-write of a parameter word per frame. It serves th
    * - Cycle
      - Step
    * - U.1
-     - source chosen. An update is copied into the engine and its buffer freed, so ``upd_ready`` rises in U.2 and the next update can be taken in the same frame
+     - each free lane chooses an item. An update is copied into the lane and its buffer entry freed
    * - U.2
      - parameter read, which gives the queue's group
    * - U.3
      - parameter word registered
    * - U+1.0
-     - commit. An update of a queue that is popped and not yet judged stays in the engine and commits at a later phase 0, at most two frames later, after reading the parameter word again in phase 2. Otherwise the pending bit is set and the queue is appended to the group named by the word
+     - commit, or hold (see below). On commit the pending bit is set and the queue is appended to the group named by the word, unless it was already pending
    * - U+1.1
      - parameter write, link read of the old tail
    * - U+1.2
@@ -98,9 +100,26 @@ The port makes one read-modify-write of a parameter word per frame. It serves th
    * - U+1.3
      - link write of the old tail
 
-The group is therefore known one frame before the append. The parameter write at U+1.1 takes its data from the engine's length register or from the configuration buffer, which hold until then. Because the update buffer is freed when the engine takes the update, the port takes one update in each frame. A slice whose queues come back by an update after each dispatch therefore keeps one dispatch per frame.
+A lane that holds keeps its item, reads its parameter word again in phase 2 and tries again at the next phase 0. The lane whose item was chosen first is the first lane at the commit, and the other is the second. The choice follows these rules:
 
-The 1,024 pending bits have one registered write port. Sets land in phase 1 and clears of admitted queues in phase 2. The commit reads a bit in phase 0, and an update that commits in the cycle of the verdict (F+2.0 below) is held as in flight, so no commit acts on a bit whose clear is still on its way.
+- The first free lane takes the next source in turn. After an update the due list goes first, then configuration, then the next update, so a slice at full update rate still returns its parked queues. The other free lane then takes another source, updates first.
+- An item may enter a lane only if its parameter bank differs from the bank of the item in the other lane, held or chosen in the same cycle. Two items of one queue therefore never meet in the two lanes, and no lane reads a parameter word that the other lane is about to write.
+- At most one due-list item and one configuration item are in the lanes at a time. The due list gives its next queue only after it has read the link of the current one.
+- The update buffer holds two entries. The second entry can be chosen ahead of the first only when the first is blocked by the bank rule, and then the two lie in different banks, so updates of one queue keep their order.
+
+A lane holds in these cases:
+
+- an update of a queue that is popped and not yet judged (in flight), as before. It commits at a later phase 0, at most two frames later;
+- the second lane, when both lanes need a link access in the same state bank;
+- either lane, when its link access falls in the bank that the scrub has reserved.
+
+The first lane never holds because of the second, and an item that held is the older at the next commit, so it becomes the first lane. An item therefore holds for the other lane at most once in a row.
+
+The group is known one frame before the append. The parameter write at U+1.1 takes its data from the lane's length register or from the configuration buffer, which hold until then. ``upd_ready`` is high when the update buffer will have a free entry after the current edge and no update was taken in the current cycle, so the slice never takes updates in two consecutive cycles and a repeated offer of the top is refused.
+
+The 1,024 pending bits have one registered write port. The first lane's set lands in phase 1, clears of admitted queues in phase 2 and the second lane's set in phase 3. Both commits read their bits in phase 0, and an update that commits in the cycle of the verdict (F+2.0 below) is held as in flight, so no commit acts on a bit whose clear is still on its way.
+
+Sustained rates follow from the rules. With items spread over the banks the port takes two items per frame. With every item and every old tail in one bank it takes one per frame, less the scrub's reservations, which take at most three commits in 32 frames in any one bank. A single lane in flight can hold twice in a row for an update of a queue in flight, at most two frames.
 
 The outcomes of an update that meets another request are given in Requests that meet in the interface specification. A ``QUEUE_PARAM`` write whose group code is ``NUM_GROUPS`` or above is refused whole and sets ``SLICE_STATUS[1]``.
 
@@ -119,7 +138,7 @@ Each group has one clock gate, open when any of its fields is written, and each 
    * - Field
      - Written in phase
    * - count
-     - 3 by the pop, 0 by the append
+     - 3 by the pop, 0 by the appends of both lanes
    * - head
      - 0 by an append to an empty list, 1 with the link of the popped queue
    * - deficit
@@ -157,14 +176,18 @@ With ``w`` the true wait, or 1,024 ticks where the rate never covers the shortfa
 Scrub
 ~~~~~
 
-The scrub refills and restamps idle state words so that the elapsed time ``(now - stamp) mod 2^16`` never wraps. It makes one attempt every 8 frames (32 cycles), rotating over the four banks, with an 8-bit cursor for each bank. It reads the state word and the rate codes in a free phase 3 and writes the refilled word in a free phase 1.
+The scrub refills and restamps idle state words so that the elapsed time ``(now - stamp) mod 2^16`` never wraps. It makes one attempt every 8 frames (32 cycles), rotating over the four banks, with an 8-bit cursor for each bank. It reads the state word and the rate codes in phase 3 of the attempt's frame and writes the refilled word in phase 1 two frames later, after the six stages of the metering pipeline.
 
-The scrub is the only read-modify-write that uses free slots, so it guards itself. It records every dispatch write and link write that hits its word between its read and its write, and then drops its write. It also drops the write when its write slot meets a link read of the same bank. A cursor moves only after a write that lands, and a dropped word is retried at the bank's next turn. Without drops each bank is swept in 32,768 cycles (3,641 ticks at 10 ns), against the 2^15 ticks required, so at 10 ns ticks about eight of nine attempts can be lost before the bound is at risk. Note that the margin rests on the traffic. Under a sustained update load whose appends all have their old tails in one bank, each write slot of that bank can meet a link read, and nothing then bounds the sweep of that bank. No run covers that case.
+The scrub reserves its bank against link accesses for the three commits of its window, in phase 0 of the frame of its read and of the two frames after it. A lane whose link access would fall in that bank holds, so no link read meets the scrub's read or write and no link write reaches the word in between. A dispatch write of the same word can still land between the read and the write. It restamps the word itself, so the scrub then drops its own write and counts the word as refreshed. Every attempt therefore moves its cursor, and each bank is swept in exactly 256 attempts, 32,768 cycles (3,641 ticks at 10 ns), against the 2^15 ticks allowed. The bound does not depend on the traffic.
+
+The reservation costs a lane at most three held commits, and only for an append whose old tail lies in the scrub's bank.
 
 Tenant-work vector
 ~~~~~~~~~~~~~~~~~~
 
-The work vector is a registered 256-bit vector, with its raw bits and its output copy each behind a clock gate. When a group's list turns empty or non-empty, or its owner is written, the bits of the tenants concerned are recomputed by matching every group's owner and list count. Parked and in-flight queues therefore raise no bit, and the vector is zero while ``SLICE_CONTROL[0]`` is low.
+The work vector is a registered 256-bit vector, with its raw bits and its output copy each behind a clock gate. When a group's list turns empty or non-empty, or its owner is written, the bits of the tenants concerned are recomputed by matching every group's owner and list count. Parked and in-flight queues therefore raise no bit, and the vector is zero while ``SLICE_CONTROL[0]`` is low. Each cycle recomputes up to two tenants: the popped tenant in phase 0, the tenants of both lanes' appends in phase 1, and the old and new owners of a written group in phases 2 and 3.
+
+A pull that takes its tenant's last listed queue clears the tenant's bit early. In F.1 the pull's owned mask is known. When it holds exactly one group and that group's count is 1, the pop in F.3 will empty the tenant's last list, so the bit is cleared in both the raw bits and the output copy at the end of F.1. The top registers the cleared bit at the end of F.2 and its pick in F.3, the next pick of the slot, no longer names the tenant. The recompute after the pop gives the same value, and an append that lands before it sets the bit again. A group owner written in the same frame can set the bit again in F.2 or F.3 for one frame, and a pull that meets that bit misses.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -179,9 +202,9 @@ Ingress decoder
 
 The port register takes ``ingress_valid`` and the used fields of the beat, and a four-entry skid buffer follows it. ``ingress_ready`` is a register that is high only when at most two entries will be occupied after the current edge. Beats with an unknown opcode are dropped before the buffer. The head of the buffer goes to one of four update queues of eight entries, chosen by queue bits 11 and 10, or to the configuration hold register. The beat fields are those of Ingress beats in the interface specification. The update queues use plain enables, not clock gates.
 
-An update queue offers its head (``upd_valid`` high) in every cycle in which it holds an entry, except in phase 0 of its slice after an offer in phase 3, and in phase 3 of every other frame. It keeps its own copy of the slice's phase counter for this, apart from the one of the slot schedule. Leaving out phase 3 in every other frame gives each phase of the frame an offer at least once in two frames. ``upd_ready`` is registered at the top, so a take at one edge is seen in the next cycle and the pointer moves at the end of that cycle. The head taken is therefore still offered for one more cycle. This is safe because the slice takes at most one update per frame and an offer never runs from phase 3 into phase 0, so the extra offer always falls in the frame of the take. A slice that took two updates in consecutive cycles across a frame boundary would break this rule.
+An update queue offers its head (``upd_valid`` high) in every cycle in which it holds an entry, except in phase 0 of its slice after an offer in phase 3, and in phase 3 of every other frame. It keeps its own copy of the slice's phase counter for this, apart from the one of the slot schedule. Leaving out phase 3 in every other frame gives each phase of the frame an offer at least once in two frames. ``upd_ready`` is registered at the top, so a take at one edge is seen in the next cycle and the pointer moves at the end of that cycle. The head taken is therefore still offered for one more cycle. This is safe because the slice's ``upd_ready`` is low in the cycle after every take, so the slice refuses the repeated offer. The slice takes up to two updates per frame, and the offer pattern allows two per frame in every frame.
 
-An update that waits for a full update queue holds every beat behind it. A long run of updates for one slice is therefore taken at that slice's update rate while the other slices run dry, and their records, which bring the next updates, stop as well. The eight entries let this state dissolve under steady load, but only after several thousand cycles.
+An update that waits for a full update queue holds every beat behind it. A burst of ``N`` updates for one slice, with nothing else on the ingress, fills the slice's update queue, its skid entries and the slice's two-entry buffer, and the rest is taken at the slice's rate. The slice takes at least 29 updates in any 32 frames (one per frame with every item and old tail in one bank, less the scrub's three reservations), so ``ingress_ready`` is low for at most ``4 * ceil((N - 12) * 32 / 29) + 8`` cycles of the burst, where the last term covers the registered handshakes. With the updates spread over the banks the slice takes two per frame and the burst stalls the ingress for about ``2 * (N - 12)`` cycles.
 
 Time base
 ~~~~~~~~~
@@ -207,6 +230,10 @@ Each cycle one slice holds the pull slot, in the rotation 0, 1, 2, 3. The picker
 If no tenant is eligible but some are candidates, and the pull is issued, every candidate gets a pending quantum at the same edge, which starts a new round for the slot. Tenants that are out of profile take no part, so one throttled tenant with a positive deficit can't hold back the round of the others.
 
 A pull is issued only with a free dispatch credit, no configuration access in the slot, initialization done, and no tenant rate write in flight (see Tenant meter).
+
+The wait of a tenant follows from the rounds of each slot. While tenant ``t`` is eligible in a slot it is picked before any other tenant is picked twice in that slot, so within 255 picks of the slot (1,020 cycles). Once ``t`` has used its deficit it waits for the slot's next round. That round starts when no candidate of the slot is eligible, and each other candidate ``u`` can take at most its quantum plus the overshoot of 15 commands of the tenant pick (Overshoot below) before it stops being eligible. So between the last pick of ``t`` in one round and its first pick in the next, the slot serves at most the sum over the other candidates of ``Q(u) + 15 * 2,047`` units, where ``Q(u)`` is the tenant quantum. A candidate that keeps finding its list empty in one slice leaves the candidates of that slot, which then start their rounds without it. ``test=tenants`` runs at seeds 1, 2 and 4, and checks the waits that it sets up against this bound.
+
+A slice configuration read takes the pull slot of its slice, and only one configuration access is in flight at a time, so under full load each slice read costs its slice exactly one pull and no other slice loses any. A read is in flight from its slot to its response, 11 cycles, plus at most 4 cycles of waiting for the slice's slot, so back-to-back reads of one slice take at most one pull in every 15 cycles, and the ingress waits at most 15 cycles behind each of them.
 
 Dispatch queue
 ~~~~~~~~~~~~~~
@@ -685,9 +712,9 @@ Known limitations
 
 The following were found by the bench, by probes on the RTL or by reasoning, and are not fixed.
 
-- A pull can name a tenant whose only listed queue was taken by the pull of the frame before, and that pull misses. The block gives 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice``, against 1.0 and 0.25. With a probe on the RTL, every miss in both windows (67 and 13) was picked in the cycle of the pop that took its tenant's last queue, so it is the pull one frame after that pop, and it happens only when that tenant is the slot's only eligible one. No shorter path for the work vector can reach that pick. A one-bit report per slice, telling the top that the pull of the frame takes its tenant's last queue, removed every miss and gave 1.0000 and 0.2500, but the bench's updates then came back at the full pull rate, the ready lists ran dry and tenant rounds shrank to one tenant. ``test=single_slice`` then failed its fairness check (tenant 107 got 27 of 742 dispatches) and ``test=metering`` its slice rate (0.2473 against 0.249), so the change was not made. Meeting both goals without those failures needs an update path faster than the pull rate, such as a slice update port that takes two updates per frame, which is a change of the architecture.
-- The ingress holds every beat behind an update whose slice's update queue is full. A burst of more than eight updates for one slice therefore stalls the other slices until it drains, and a start that loads the slices one after another takes several thousand cycles to reach full rate.
-- A slice takes one update per frame, which equals its pull rate, so while pulls hit a ready list can only shrink. Deficit round robin shows its weights only while each group holds more queues than the frames of its loop from pop back to append (about 16 frames in the bench), and lists that run dry replenish together and share equally.
-- Rounds start per slot. When a tenant that shares slices with others keeps finding its list briefly empty in one slice, that slice's partial rounds can keep shared tenants eligible, and a tenant with work in that slice alone can wait for several thousand cycles. ``test=tenants`` passes at seed 1 and failed at seeds 2 and 4 of an earlier bench.
-- Configuration reads of a slice, and bursts of tenant-table reads, take pull slots. Under full load eight slice reads took about 100 cycles and stalled the ingress for that time, and a burst of 64 tenant reads delayed a parked queue's return beyond its bound.
-- Under sustained appends whose old tails all lie in one bank, every scrub write of that bank can meet a link read and be dropped, so the bound of 2^15 ticks on a word's refresh is not guaranteed in that case. No run covers it.
+- A group owner write can set a tenant's work bit again for one frame after the early clear of a pull that took the tenant's last queue, and a pull that meets that bit misses. It happens only in a frame with such a write.
+- The ingress holds every beat behind an update whose slice's update queue is full. A burst of updates for one slice therefore stalls the other slices for the time given under Ingress decoder, and for twice that when all its queues and old tails lie in one bank.
+- Bursts of tenant-table reads take pull slots of every slice. A burst of 64 tenant reads under full load delayed a parked queue's return beyond its bound in an earlier bench.
+- A tenant that has used its deficit waits for its slot's next round, which can take as many units as the other candidates' quanta and overshoots together. With large quanta that is many thousand cycles, as deficit round robin intends.
+
+Before the revision of the update path, the block gave 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice`` (run ``throughput-probe``). Every miss was a pull of a tenant whose last listed queue the pull of the frame before had taken, and a slice took one update per frame, its pull rate, so its ready lists could only shrink under load. The early clear of the work bit and the second update lane are the fixes, and the run records give the figures after them.
