@@ -127,3 +127,83 @@ A second review of the plan found six more cases. The specification adopted each
      - serious
      - ``ingress_ready`` is cleared synchronously from the reset synchronizer at the first edge, and the logic behind it is reset one edge later.
      - ``test=core_reset``
+
+Review of the update-path revision
+----------------------------------
+
+The revision of the update path after the first full pass (two update lanes, the early clear of the work bit, the scrub's reservation and the stated bounds) was reviewed against the requirements and the revised sections alone, before its RTL. R1 to R5 are serious and m1 to m8 minor. Case 2 of the second review (a scrub write restoring an old link) was worked through the new schedule: the scrub now reserves its bank, so no link write can reach its word between its read and its write, and only a dispatch write, which restamps the word, can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The top's update queue skipped phase 0 after an offer in phase 3 and phase 3 of every other frame. In the frame after a phase-3 offer only two adjacent cycles were offered, so a slice could take three updates in eight cycles, not the two per frame claimed.
+     - serious
+     - The update queue offers in every cycle in which it holds an entry. The slice's ``upd_ready`` is low in the cycle after every take, which refuses the repeated offer.
+     - ``test=update_burst``, spread case
+   * - R2
+     - A burst of 100 updates all naming one queue that is pulled in every frame held each lane for the queue in flight, so the slice took one update in two frames and the stated stall bound of about 400 cycles was exceeded by 300.
+     - serious
+     - The bound is stated for distinct queues, and separately for a burst naming one queue under continuous pulls, with the sharing of the slice's rate with due-list and configuration items.
+     - ``test=update_burst``, one-bank case
+   * - R3
+     - With every pull of a slice in bank 0, every phase 2 of bank 0 carried a dispatch write, so the due list never read the link of a parked queue in bank 0 and the rest of its list stayed parked while the load lasted.
+     - serious
+     - The due list also reads in phase 1, and while a read is wanted it reserves its head's bank against the lanes' link accesses at the commit, so the read is made within two frames.
+     - ``test=due_bank``
+   * - R4
+     - A due-list queue handed to a lane before its successor was read, followed by an append behind it, would let the due list read the new ready-list link as its successor, losing a parked queue and listing another twice.
+     - serious
+     - The RTL already hands the due head to a lane only when its successor is known. The text now says so.
+     - ``test=due_bank``
+   * - R5
+     - The commit step read as if a due-list item found pending were not appended, losing a parked queue, and as if a ``QUEUE_PARAM`` item set pending and appended its queue.
+     - serious
+     - The commit step now states the action for each source. The RTL already distinguished them.
+     - ``test=metering``, ``test=config``
+   * - m1
+     - 50 clock gates holds only at 48 groups.
+     - minor
+     - The count is that of the sized design, with ``NUM_GROUPS`` at 48.
+     - none needed
+   * - m2
+     - A charge that lands after the next pick can leave a deficit below zero after one replenishment, against the text.
+     - minor
+     - The text now states that the pick is then made among the tenant's listed groups, so no pull misses.
+     - ``test=deficits``
+   * - m3
+     - The listed miss after an owner write in the frame of a pull cannot occur, and the miss after a ``GROUP_CONFIG`` write that moves a group away was not listed.
+     - minor
+     - The known limitation was corrected.
+     - none
+   * - m4
+     - Both lanes write counts and tails in phase 0, against the rule that no two writers share a phase.
+     - minor
+     - The text states the exception.
+     - ``test=lists``
+   * - m5
+     - The eligible tenant's wait is at most 256 picks, 1,024 cycles, and only with a pull in every slot.
+     - minor
+     - The figure and its conditions were corrected.
+     - ``test=tenants``
+   * - m6
+     - The ingress wait behind a configuration read assumed ``dispatch_ready`` high.
+     - minor
+     - The condition is stated.
+     - ``test=config_reads``
+   * - m7
+     - The due list's earliest read of a newly parked queue was given in the wrong phase.
+     - minor
+     - The text now bounds it by the slot's due time.
+     - ``test=metering``
+   * - m8
+     - A candidate that the round robin reaches before ``t`` in the new round can take one more command than the stated sum allowed.
+     - minor
+     - One maximum command is added for each candidate.
+     - ``test=tenants``

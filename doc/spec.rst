@@ -52,7 +52,7 @@ The four state macros and the four parameter macros are banks selected by ``queu
      - dispatch read of the popped queue, or a configuration read in the frame after a configuration access
      - dispatch read, or a configuration read
    * - 1
-     - link read of an old tail by either update lane, otherwise the scrub write
+     - link read of an old tail by either update lane, otherwise the scrub write, otherwise the link read of the due list
      - parameter write of either update lane (head length or ``QUEUE_PARAM``)
    * - 2
      - dispatch write, six cycles after its read, otherwise the link read of the due list
@@ -71,7 +71,7 @@ No read-modify-write of a state word can read the word between another step's re
 
 - The link write of an old tail lands in phase 3, and the earliest pop of that tail reads it in the next phase 0. This holds for both lanes, and for a second lane linking behind the first lane's queue, whose word is free because that queue is neither listed nor popped.
 - A popped queue is written six cycles after its read. It can be popped again only after its verdict, a new update through the update port and a new pick, at least 12 cycles after the read.
-- A refused queue joins the timer wheel one cycle before its write lands, and the due list reads links one phase after that at the earliest.
+- A refused queue joins the timer wheel one cycle before its write lands, and its slot falls due one tick later at the earliest, so the due list never reads a link that is still being written.
 
 The scrub is the exception. It reserves its bank against link accesses while it holds a word, as described below.
 
@@ -92,7 +92,7 @@ The port makes up to two read-modify-writes of parameter words per frame, one in
    * - U.3
      - parameter word registered
    * - U+1.0
-     - commit, or hold (see below). On commit the pending bit is set and the queue is appended to the group named by the word, unless it was already pending
+     - commit, or hold (see below). An update sets the pending bit and appends the queue to the group named by the word, unless the queue is already pending. A due-list item is appended and its pending bit, still set from its refusal, is left as it is. A ``QUEUE_PARAM`` item appends nothing
    * - U+1.1
      - parameter write, link read of the old tail
    * - U+1.2
@@ -104,14 +104,16 @@ A lane that holds keeps its item, reads its parameter word again in phase 2 and 
 
 - The first free lane takes the next source in turn. After an update the due list goes first, then configuration, then the next update, so a slice at full update rate still returns its parked queues. The other free lane then takes another source, updates first.
 - An item may enter a lane only if its parameter bank differs from the bank of the item in the other lane, held or chosen in the same cycle. Two items of one queue therefore never meet in the two lanes, and no lane reads a parameter word that the other lane is about to write.
-- At most one due-list item and one configuration item are in the lanes at a time. The due list gives its next queue only after it has read the link of the current one.
+- At most one due-list item and one configuration item are in the lanes at a time. The due list hands its head to a lane only after it has read the head's link, so the successor is known before an append can reuse that link field.
 - The update buffer holds two entries. The second entry can be chosen ahead of the first only when the first is blocked by the bank rule, and then the two lie in different banks, so updates of one queue keep their order.
 
 A lane holds in these cases:
 
 - an update of a queue that is popped and not yet judged (in flight), as before. It commits at a later phase 0, at most two frames later;
 - the second lane, when both lanes need a link access in the same state bank;
-- either lane, when its link access falls in the bank that the scrub has reserved.
+- either lane, when its link access falls in a bank that the scrub or the due list has reserved.
+
+The due list reads the link of its head in phase 1 or phase 2 of any frame in which that state bank is free. Phase 2 of a bank can be taken by a dispatch write in every frame, so while a read is wanted the due list also reserves the head's bank against the lanes' link accesses at the commit, as the scrub does, and phase 1 is then free unless the scrub writes there. The read is therefore made within two frames of being wanted.
 
 The first lane never holds because of the second, and an item that held is the older at the next commit, so it becomes the first lane. An item therefore holds for the other lane at most once in a row.
 
@@ -119,7 +121,7 @@ The group is known one frame before the append. The parameter write at U+1.1 tak
 
 The 1,024 pending bits have one registered write port. The first lane's set lands in phase 1, clears of admitted queues in phase 2 and the second lane's set in phase 3. Both commits read their bits in phase 0, and an update that commits in the cycle of the verdict (F+2.0 below) is held as in flight, so no commit acts on a bit whose clear is still on its way.
 
-Sustained rates follow from the rules. With items spread over the banks the port takes two items per frame. With every item and every old tail in one bank it takes one per frame, less the scrub's reservations, which take at most three commits in 32 frames in any one bank. A single lane in flight can hold twice in a row for an update of a queue in flight, at most two frames.
+Sustained rates follow from the rules. With items spread over the banks the port takes two items per frame. With every item and every old tail in one bank it takes one per frame, less the reserved commits of the scrub (three in 32 frames in any one bank) and of the due list (one for each read that found both phases busy). Updates then share that rate with due-list and configuration items, in turn. An update of a queue that is popped and not yet judged holds its lane for up to two frames, so a burst of updates that all name one queue under continuous pulls of that queue is taken at one update in two frames.
 
 The outcomes of an update that meets another request are given in Requests that meet in the interface specification. A ``QUEUE_PARAM`` write whose group code is ``NUM_GROUPS`` or above is refused whole and sets ``SLICE_STATUS[1]``.
 
@@ -128,9 +130,9 @@ Namespace-group picker
 
 The picker is a deficit round robin over ``NUM_GROUPS`` groups with all state in flops. Each group holds its owner tenant (8 bits), quantum (12 bits), signed deficit (16 bits), ready-list head and tail (10 bits each) and count (11 bits), 67 flops in all. On a pull for tenant ``t`` it picks, in round-robin order from the group after the one last picked in the slice, a group owned by ``t`` with a non-empty list and a positive deficit. When ``t`` has such lists but none with a positive deficit, only its non-empty groups are replenished by their quanta, in the same cycle, and the pick is made among them. The pointer resets to group ``NUM_GROUPS - 1``, so the first search after reset starts at group 0.
 
-A group quantum is at least one maximum command (2,047 units), and smaller writes are clamped, so one replenishment always lifts a deficit that was not positive to at least zero. A group's deficit is cleared when its list turns empty, at the pop, and stays zero while the list is empty.
+A group quantum is at least one maximum command (2,047 units), and smaller writes are clamped. A deficit that a replenishment does not lift above zero (possible because a charge lands after the next pick, see below) does not stop the pick, which is then made among the tenant's listed groups, so no pull misses for a deficit. A group's deficit is cleared when its list turns empty, at the pop, and stays zero while the list is empty.
 
-Each group has one clock gate, open when any of its fields is written, and each field (owner and quantum, deficit, count, head, tail) has a plain enable behind it. The slice has 50 clock gates, one for each group and two for the work vector (its raw bits and its output copy). The arithmetic is built once, for the group that changes, on shared reads whose index depends on the phase. Only the replenish adder, a 12-bit add with a carry into the upper four bits, is repeated in each group. No two writers of a field share a phase. A ``GROUP_CONFIG`` write lands at the end of F.1 of its frame, so the pull of the next frame sees the new owner.
+Each group has one clock gate, open when any of its fields is written, and each field (owner and quantum, deficit, count, head, tail) has a plain enable behind it. The slice has 50 clock gates, one for each group and two for the work vector (its raw bits and its output copy). The arithmetic is built once, for the group that changes, on shared reads whose index depends on the phase. The appends of the two lanes in phase 0 each have their own shared reads, and each group takes its new count, head and tail from one lane or, when both append to it, from the pair. Only the replenish adder, a 12-bit add with a carry into the upper four bits, is repeated in each group. Apart from the two appends, no two writers of a field share a phase. A ``GROUP_CONFIG`` write lands at the end of F.1 of its frame, so the pull of the next frame sees the new owner.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +189,7 @@ Tenant-work vector
 
 The work vector is a registered 256-bit vector, with its raw bits and its output copy each behind a clock gate. When a group's list turns empty or non-empty, or its owner is written, the bits of the tenants concerned are recomputed by matching every group's owner and list count. Parked and in-flight queues therefore raise no bit, and the vector is zero while ``SLICE_CONTROL[0]`` is low. Each cycle recomputes up to two tenants: the popped tenant in phase 0, the tenants of both lanes' appends in phase 1, and the old and new owners of a written group in phases 2 and 3.
 
-A pull that takes its tenant's last listed queue clears the tenant's bit early. In F.1 the pull's owned mask is known. When it holds exactly one group and that group's count is 1, the pop in F.3 will empty the tenant's last list, so the bit is cleared in both the raw bits and the output copy at the end of F.1. The top registers the cleared bit at the end of F.2 and its pick in F.3, the next pick of the slot, no longer names the tenant. The recompute after the pop gives the same value, and an append that lands before it sets the bit again. A group owner written in the same frame can set the bit again in F.2 or F.3 for one frame, and a pull that meets that bit misses.
+A pull that takes its tenant's last listed queue clears the tenant's bit early. In F.1 the pull's owned mask is known. When it holds exactly one group and that group's count is 1, the pop in F.3 will empty the tenant's last list, so the bit is cleared in both the raw bits and the output copy at the end of F.1. The top registers the cleared bit at the end of F.2 and its pick in F.3, the next pick of the slot, no longer names the tenant. The recompute after the pop gives the same value, and an append that lands before it sets the bit again.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -202,9 +204,9 @@ Ingress decoder
 
 The port register takes ``ingress_valid`` and the used fields of the beat, and a four-entry skid buffer follows it. ``ingress_ready`` is a register that is high only when at most two entries will be occupied after the current edge. Beats with an unknown opcode are dropped before the buffer. The head of the buffer goes to one of four update queues of eight entries, chosen by queue bits 11 and 10, or to the configuration hold register. The beat fields are those of Ingress beats in the interface specification. The update queues use plain enables, not clock gates.
 
-An update queue offers its head (``upd_valid`` high) in every cycle in which it holds an entry, except in phase 0 of its slice after an offer in phase 3, and in phase 3 of every other frame. It keeps its own copy of the slice's phase counter for this, apart from the one of the slot schedule. Leaving out phase 3 in every other frame gives each phase of the frame an offer at least once in two frames. ``upd_ready`` is registered at the top, so a take at one edge is seen in the next cycle and the pointer moves at the end of that cycle. The head taken is therefore still offered for one more cycle. This is safe because the slice's ``upd_ready`` is low in the cycle after every take, so the slice refuses the repeated offer. The slice takes up to two updates per frame, and the offer pattern allows two per frame in every frame.
+An update queue offers its head (``upd_valid`` high) in every cycle in which it holds an entry. ``upd_ready`` is registered at the top, so a take at one edge is seen in the next cycle and the pointer moves at the end of that cycle. The head taken is therefore still offered for one more cycle. This is safe because the slice's ``upd_ready`` is low in the cycle after every take, so the slice refuses the repeated offer. A take every other cycle, two per frame, is therefore possible in every frame.
 
-An update that waits for a full update queue holds every beat behind it. A burst of ``N`` updates for one slice, with nothing else on the ingress, fills the slice's update queue, its skid entries and the slice's two-entry buffer, and the rest is taken at the slice's rate. The slice takes at least 29 updates in any 32 frames (one per frame with every item and old tail in one bank, less the scrub's three reservations), so ``ingress_ready`` is low for at most ``4 * ceil((N - 12) * 32 / 29) + 8`` cycles of the burst, where the last term covers the registered handshakes. With the updates spread over the banks the slice takes two per frame and the burst stalls the ingress for about ``2 * (N - 12)`` cycles.
+An update that waits for a full update queue holds every beat behind it. A burst of ``N`` updates of distinct queues for one slice, with nothing else on the ingress and no due-list or configuration items in that slice, fills the slice's update queue, its skid entries and the slice's two-entry buffer, and the rest is taken at the slice's rate. The slice then takes at least 29 updates in any 32 frames (one per frame with every queue and old tail in one bank, less the scrub's three reservations), so ``ingress_ready`` is low for at most ``4 * ceil((N - 12) * 32 / 29) + 8`` cycles of the burst, where the last term covers the registered handshakes. With the queues and old tails spread over the banks the slice takes two per frame and the burst stalls the ingress for about ``2 * (N - 12)`` cycles. A burst whose updates all name one queue that is pulled in every frame is taken at one update in two frames, so the bound is then ``8 * (N - 12) + 8`` cycles, and due-list and configuration items in the same bank share the slice's rate in turn.
 
 Time base
 ~~~~~~~~~
@@ -227,13 +229,13 @@ Tenant picker
 
 Each cycle one slice holds the pull slot, in the rotation 0, 1, 2, 3. The picker decides in one cycle from registered state. The candidates are the work vector of the slot's slice, as registered at the top, masked with the in-profile bits. The eligible tenants are the candidates with a positive deficit or a pending quantum. Four 256-bit lowest-set-bit trees run in parallel, over the eligible tenants above the slot's last pick, all eligible tenants, the candidates above the last pick and all candidates. The first tree that finds a tenant gives the pick. Each slot keeps its own last pick, which resets to tenant 255.
 
-If no tenant is eligible but some are candidates, and the pull is issued, every candidate gets a pending quantum at the same edge, which starts a new round for the slot. Tenants that are out of profile take no part, so one throttled tenant with a positive deficit can't hold back the round of the others.
+If no tenant is eligible but some are candidates, and the pull is issued, a new round starts. At the same edge every in-profile tenant with work in any slice and neither a positive deficit nor a pending quantum gets a pending quantum, so the slot picks from the new round at once. Tenants that are out of profile take no part, so one throttled tenant with a positive deficit can't hold back the round of the others. The quantum goes to spent tenants of every slice, not only to those of the slot's slice. Otherwise tenants that share several slices would be refilled by the rounds of the other slots, stay eligible in this slot, and keep it from ever starting a round, while a tenant with work in this slice alone waited for good.
 
 A pull is issued only with a free dispatch credit, no configuration access in the slot, initialization done, and no tenant rate write in flight (see Tenant meter).
 
-The wait of a tenant follows from the rounds of each slot. While tenant ``t`` is eligible in a slot it is picked before any other tenant is picked twice in that slot, so within 255 picks of the slot (1,020 cycles). Once ``t`` has used its deficit it waits for the slot's next round. That round starts when no candidate of the slot is eligible, and each other candidate ``u`` can take at most its quantum plus the overshoot of 15 commands of the tenant pick (Overshoot below) before it stops being eligible. So between the last pick of ``t`` in one round and its first pick in the next, the slot serves at most the sum over the other candidates of ``Q(u) + 15 * 2,047`` units, where ``Q(u)`` is the tenant quantum. A candidate that keeps finding its list empty in one slice leaves the candidates of that slot, which then start their rounds without it. ``test=tenants`` runs at seeds 1, 2 and 4, and checks the waits that it sets up against this bound.
+The wait of a tenant follows from the rounds of each slot. While tenant ``t`` is eligible in a slot it is picked before any other tenant is picked twice in that slot, so at the latest with the 256th pick of the slot, 1,024 cycles when every slot issues a pull. Configuration accesses in the slot, a full dispatch queue and rate writes can each take slots and lengthen that time. Once ``t`` has used its deficit it waits for the next round start in any slot, which gives it a quantum. A slot starts a round when none of its candidates is eligible, and each other tenant ``u`` can take at most its quantum plus the overshoot of 15 commands of the tenant pick (Overshoot below) before it stops being eligible, plus one more command where the round robin of a slot reaches it before ``t``. So between the last pick of ``t`` that spends its deficit and its next quantum, the block serves at most the sum over the other tenants with work of ``Q(u) + 16 * 2,047`` units, where ``Q(u)`` is the tenant quantum. The bound in cycles follows from it with commands of at least one unit. ``test=tenants`` runs at seeds 1, 2 and 4, and checks the waits that it sets up against this bound.
 
-A slice configuration read takes the pull slot of its slice, and only one configuration access is in flight at a time, so under full load each slice read costs its slice exactly one pull and no other slice loses any. A read is in flight from its slot to its response, 11 cycles, plus at most 4 cycles of waiting for the slice's slot, so back-to-back reads of one slice take at most one pull in every 15 cycles, and the ingress waits at most 15 cycles behind each of them.
+A slice configuration read takes the pull slot of its slice, and only one configuration access is in flight at a time, so under full load each slice read costs its slice exactly one pull and no other slice loses any. A read is in flight from its slot to its response, 11 cycles, plus at most 4 cycles of waiting for the slice's slot, so back-to-back reads of one slice take at most one pull in every 15 cycles, and with ``dispatch_ready`` high the ingress waits at most 15 cycles behind each of them. A low ``dispatch_ready`` holds the response, and the wait grows by the cycles it stays low.
 
 Dispatch queue
 ~~~~~~~~~~~~~~
@@ -712,9 +714,9 @@ Known limitations
 
 The following were found by the bench, by probes on the RTL or by reasoning, and are not fixed.
 
-- A group owner write can set a tenant's work bit again for one frame after the early clear of a pull that took the tenant's last queue, and a pull that meets that bit misses. It happens only in a frame with such a write.
+- After a ``GROUP_CONFIG`` write that moves a group away from a tenant in frame G, the recompute of the old owner's bit reaches the top after the slot's pick in G.3, so a pull for the old owner in G+1 can miss. It happens only after such a write.
 - The ingress holds every beat behind an update whose slice's update queue is full. A burst of updates for one slice therefore stalls the other slices for the time given under Ingress decoder, and for twice that when all its queues and old tails lie in one bank.
 - Bursts of tenant-table reads take pull slots of every slice. A burst of 64 tenant reads under full load delayed a parked queue's return beyond its bound in an earlier bench.
-- A tenant that has used its deficit waits for its slot's next round, which can take as many units as the other candidates' quanta and overshoots together. With large quanta that is many thousand cycles, as deficit round robin intends.
+- A tenant that has used its deficit waits for the next round start, which can take as many units as the other tenants' quanta and overshoots together. With large quanta that is many thousand cycles, as deficit round robin intends.
 
 Before the revision of the update path, the block gave 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice`` (run ``throughput-probe``). Every miss was a pull of a tenant whose last listed queue the pull of the frame before had taken, and a slice took one update per frame, its pull rate, so its ready lists could only shrink under load. The early clear of the work bit and the second update lane are the fixes, and the run records give the figures after them.
