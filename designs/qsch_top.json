@@ -10,6 +10,13 @@
     "rtl/slice/qsch_slice.sv",
     "rtl/slice/slice_admit.sv",
     "rtl/slice/slice_group.sv",
+    "rtl/slice/slice_group_picker.sv",
+    "rtl/slice/slice_meter.sv",
+    "rtl/slice/slice_port_schedule.sv",
+    "rtl/slice/slice_queue_picker.sv",
+    "rtl/slice/slice_scrub.sv",
+    "rtl/slice/slice_timer_wheel.sv",
+    "rtl/slice/slice_update_port.sv",
     "rtl/slice/slice_work.sv",
     "rtl/top/qsch_dispatch.sv",
     "rtl/top/qsch_first_set.sv",
