@@ -54,14 +54,15 @@
     "plusargs": [
       "+test=workload",
       "+test=single_slice",
-      "+test=lists",
-      "+test=deficits",
+      "+test=lists,update_burst,scrub_bank",
+      "+test=deficits,early_clear",
       "+test=metering",
       "+test=tenants",
-      "+test=config",
+      "+test=tenants +seed=2",
+      "+test=tenants +seed=4",
+      "+test=config,config_reads",
       "+test=core_reset",
-      "+test=ref_reset",
-      "+test=both_resets",
+      "+test=ref_reset,both_resets",
       "+test=random +seed=1"
     ],
     "instance": "dut.u_slice0",

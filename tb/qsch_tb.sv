@@ -48,6 +48,7 @@ module qsch_tb;
   real ref_period_ns = 0.0;
   int errors = '0;
   longint watchdog_limit = '0;
+  longint watchdog_base = '0;
 
   // run control
   longint cycle = '0;
@@ -186,6 +187,33 @@ module qsch_tb;
   longint  read_issue_tick[longint];
   longint  read_done_tick[longint];
   longint  responses_total = '0;
+  bit      read_take_trace = '0;
+  longint  read_take_waits[$];
+
+  // ingress stalls
+  longint  ingress_low_cycles = '0;
+  longint  ingress_wait_cycles = '0;
+
+  // records of one slice in order
+  int      trace_slice = '0;
+  longint  trace_record_cycles[$];
+  int      trace_record_tenants[$];
+
+  // tenant waits, as units served to other tenants between two records of a watched tenant in one slice
+  int      wait_list[$];
+  int      wait_queues[NUM_SLICES][NUM_TENANTS][$];
+  bit      wait_open[NUM_SLICES][NUM_TENANTS];
+  bit      wait_seen[NUM_SLICES][NUM_TENANTS][NUM_TENANTS];
+  longint  wait_units[NUM_SLICES][NUM_TENANTS];
+  longint  wait_bound[NUM_SLICES][NUM_TENANTS];
+  longint  wait_start[NUM_SLICES][NUM_TENANTS];
+  longint  wait_gaps = '0;
+  real     wait_worst_share = 0.0;
+  longint  wait_worst_units = '0;
+  longint  wait_worst_bound = '0;
+  int      wait_worst_tenant = '0;
+  int      wait_worst_slice = '0;
+  longint  wait_longest_cycles = '0;
 
   // reset bookkeeping
   bit      core_in_reset = '0;
@@ -398,7 +426,11 @@ module qsch_tb;
           model_update(int'(beat[43:32]), int'(beat[10:0]));
         end
         OP_WRITE: model_write(beat[51:32], beat[31:0]);
-        OP_READ: read_order.push_back(read_tag_seq[beat[7:0]]);
+        OP_READ: begin
+          read_order.push_back(read_tag_seq[beat[7:0]]);
+          if (read_take_trace)
+            read_take_waits.push_back(ingress_wait_cycles);
+        end
         default: ;
       endcase
     endfunction
@@ -488,6 +520,93 @@ module qsch_tb;
         send_urgent(beat_update(queue, next_head(queue)));
       else
         send_beat(beat_update(queue, next_head(queue)));
+    endfunction
+
+    // the other tenants of a slot take at most their quantum and the pick's overshoot each before a waiting tenant's turn
+    localparam int WAIT_OVERSHOOT_COMMANDS = 15;
+
+    // a gap counts only while the tenant keeps more queues pending in the slice than the slice can hold in flight
+    localparam int WAIT_PENDING_FLOOR = 4;
+
+    function automatic void wait_watch(int tenant, int slices, int first, int count);
+      bit listed;
+      listed = 1'b0;
+      foreach (wait_list[i])
+        if (wait_list[i] == tenant)
+          listed = 1'b1;
+      if (!listed) begin
+        wait_list.push_back(tenant);
+        for (int s = 0; s < NUM_SLICES; s++)
+          wait_open[s][tenant] = 1'b0;
+      end
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (slices[s])
+          for (int i = 0; i < count; i++)
+            wait_queues[s][tenant].push_back(s * SLICE_QUEUES + first + i);
+    endfunction
+
+    function automatic int wait_pending(int slice, int tenant);
+      int count;
+      count = 0;
+      foreach (wait_queues[slice][tenant][i])
+        if (pending(wait_queues[slice][tenant][i]))
+          count++;
+      return count;
+    endfunction
+
+    function automatic void wait_step(int slice, int tenant, int length);
+      int watched;
+      real share;
+      foreach (wait_list[i]) begin
+        watched = wait_list[i];
+        if (watched == tenant) begin
+          if (wait_open[slice][watched]) begin
+            wait_gaps++;
+            share = real'(wait_units[slice][watched]) / real'(wait_bound[slice][watched] > 0 ? wait_bound[slice][watched] : 1);
+            if (share > wait_worst_share) begin
+              wait_worst_share = share;
+              wait_worst_units = wait_units[slice][watched];
+              wait_worst_bound = wait_bound[slice][watched];
+              wait_worst_tenant = watched;
+              wait_worst_slice = slice;
+            end
+            if (cycle - wait_start[slice][watched] > wait_longest_cycles)
+              wait_longest_cycles = cycle - wait_start[slice][watched];
+            if (wait_units[slice][watched] > wait_bound[slice][watched])
+              fail($sformatf("cycle %0d tenant %0d waited in slice %0d while %0d units went to other tenants, bound %0d", cycle,
+                             watched, slice, wait_units[slice][watched], wait_bound[slice][watched]));
+          end
+          wait_open[slice][watched] = wait_pending(slice, watched) >= WAIT_PENDING_FLOOR;
+          wait_units[slice][watched] = 0;
+          wait_bound[slice][watched] = 0;
+          wait_start[slice][watched] = cycle;
+          for (int u = 0; u < NUM_TENANTS; u++)
+            wait_seen[slice][watched][u] = 1'b0;
+        end else if (wait_open[slice][watched]) begin
+          if (wait_pending(slice, watched) < WAIT_PENDING_FLOOR)
+            wait_open[slice][watched] = 1'b0;
+          else begin
+            wait_units[slice][watched] += length;
+            if (!wait_seen[slice][watched][tenant]) begin
+              wait_seen[slice][watched][tenant] = 1'b1;
+              wait_bound[slice][watched] += longint'(t_rate_word[tenant][31:14]) + WAIT_OVERSHOOT_COMMANDS * MAX_LENGTH;
+            end
+          end
+        end
+      end
+    endfunction
+
+    function automatic void wait_report(string what);
+      $display("%s: %0d tenant waits checked, the longest %0d cycles, the fullest %0d units against a bound of %0d (tenant %0d, slice %0d)",
+               what, wait_gaps, wait_longest_cycles, wait_worst_units, wait_worst_bound, wait_worst_tenant, wait_worst_slice);
+      if (wait_gaps == 0)
+        fail($sformatf("%s: no tenant wait could be checked", what));
+      foreach (wait_list[i])
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          wait_queues[s][wait_list[i]].delete();
+          wait_open[s][wait_list[i]] = 1'b0;
+        end
+      wait_list.delete();
     endfunction
 
     function automatic void command_record(int queue, int tenant, int length);
@@ -597,6 +716,10 @@ module qsch_tb;
         trace_groups.push_back(group);
       if (queue == trace_queue)
         trace_ticks.push_back(tick);
+      if (slice == trace_slice) begin
+        trace_record_cycles.push_back(cycle);
+        trace_record_tenants.push_back(tenant);
+      end
 
       // pending state, with later updates of the same length kept as optional
       was_pending = pending(queue);
@@ -618,6 +741,8 @@ module qsch_tb;
         pending_total++;
       if (q_lengths[queue].size() != 0)
         q_first_update[queue] = q_length_times[queue][0];
+      if (wait_list.size() > 0)
+        wait_step(slice, tenant, length);
 
       // the queue manager sends the next head
       if (manager_on && !pending(queue) && q_backlog[queue] != 0)
@@ -2072,6 +2197,8 @@ module qsch_tb;
       give_groups(12, 12, 4'b1111, 200, 4, 0, 0, GROUP_QUANTUM_MIN);
       settle();
       for (int t = 0; t < 10; t++)
+        wait_watch(t, 4'b1111, 16 * t, 6);
+      for (int t = 0; t < 10; t++)
         load_groups(4'b1111, 16 * t, 6, -1, 16, 512);
       load_groups(4'b1111, 200, 4, -1, 256, 256);
       wait_cycles(1500);
@@ -2095,6 +2222,7 @@ module qsch_tb;
         set_queue(610 + i, 31, 0, 0);
       end
       settle();
+      wait_watch(31, 4'b0001, 610, 5);
       for (int i = 0; i < 5; i++) begin
         load_queue(600 + i, -1, 100, 100);
         load_queue(610 + i, -1, 100, 100);
@@ -2130,6 +2258,8 @@ module qsch_tb;
         give_groups(upper_tenants[i], 40 + i, 4'b1111, 700 + 8 * i, 6, 0, 0, GROUP_QUANTUM_MIN);
       settle();
       foreach (upper_tenants[i])
+        wait_watch(upper_tenants[i], 4'b1111, 700 + 8 * i, 6);
+      foreach (upper_tenants[i])
         load_groups(4'b1111, 700 + 8 * i, 6, -1, 16, 512);
       wait_cycles(800);
       stats_clear();
@@ -2149,6 +2279,7 @@ module qsch_tb;
       wait_cycles(1000);
       if (rec_tenant[240] == 0 || rec_tenant[241] == 0)
         fail($sformatf("upper half: tenants 240 and 241 alone got %0d and %0d dispatches", rec_tenant[240], rec_tenant[241]));
+      wait_report("tenant waits");
       finish_run("tenants");
     endtask
 
@@ -2746,6 +2877,316 @@ module qsch_tb;
       finish_run("random");
     endtask
 
+    // a burst of updates for one disabled slice, alone on the ingress, which must all be listed and then leave once
+    localparam int BURST_UPDATES = 64;
+    localparam int BURST_ABSORBED = 12;
+
+    task automatic update_burst(int slice, int first, int stride, int tenant, longint bound, string what);
+      int queues[$];
+      longint low_start;
+      longint start;
+      longint stall;
+      write(slice_control_address(slice), 32'h0);
+      for (int g = 0; g < 4; g++)
+        set_owner(slice, 10 + g, tenant, GROUP_QUANTUM_MIN);
+      for (int k = 0; k < BURST_UPDATES; k++) begin
+        queues.push_back(slice * SLICE_QUEUES + first + stride * k);
+        set_queue(queues[k], 10 + k % 4, 0, 0);
+      end
+      settle();
+
+      @(negedge clk_core);
+      low_start = ingress_low_cycles;
+      start = cycle;
+      foreach (queues[k])
+        send_beat(beat_update(queues[k], 1 + k));
+      wait_ingress_idle();
+      stall = ingress_low_cycles - low_start;
+      $display("%s: ingress_ready low for %0d cycles of a burst of %0d updates taken in %0d cycles, bound %0d", what, stall,
+               BURST_UPDATES, cycle - start, bound);
+      if (stall > bound)
+        fail($sformatf("%s: ingress_ready low for %0d cycles of a burst of %0d updates for slice %0d, at most %0d allowed", what,
+                       stall, BURST_UPDATES, slice, bound));
+
+      for (int g = 0; g < 4; g++)
+        poll_read(group_state_address(slice, 10 + g), 32'h07ff_0000, 32'(BURST_UPDATES / 4) << 16,
+                  $sformatf("%s: ready-list count of group %0d after the burst", what, 10 + g), WRITE_LAND_CYCLES);
+      write(slice_control_address(slice), 32'h1);
+      foreach (queues[k])
+        wait_dispatched(queues[k], ENABLE_WINDOW + 4 * BURST_UPDATES, what);
+      wait_cycles(100);
+      foreach (queues[k])
+        if (rec_queue[queues[k]] != 1)
+          fail($sformatf("%s: queue %0d dispatched %0d times after one update", what, queues[k], rec_queue[queues[k]]));
+    endtask
+
+    task automatic run_update_burst();
+      longint one_bank;
+      longint spread;
+      watchdog_limit = 20000;
+
+      // one update per frame, less the scrub's three reserved commits in 32 frames
+      one_bank = 4 * (((BURST_UPDATES - BURST_ABSORBED) * 32 + 28) / 29) + 8;
+
+      // two per frame, less one commit in each of the twelve frames in 32 that some bank is reserved by the scrub
+      spread = 4 * (((BURST_UPDATES - BURST_ABSORBED) * 32 + 51) / 52) + 8;
+
+      update_burst(1, 2, 4, 60, one_bank, "update burst in bank 2");
+      update_burst(3, 300, 1, 61, spread, "update burst over the banks");
+      finish_run("update_burst");
+    endtask
+
+    // a pull that takes the last listed queue of the slot's only eligible tenant, then a new round for a waiting tenant
+    localparam int CLEAR_LISTED = 48;
+    localparam int CLEAR_BACKLOG = 16;
+    localparam int CLEAR_WAITING_TENANT = 42;
+
+    task automatic run_early_clear();
+      int slice;
+      int listed_tenant;
+      int last;
+      int missing;
+      longint gap;
+      watchdog_limit = 40000;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        set_owner(s, 31, CLEAR_WAITING_TENANT, GROUP_QUANTUM_MIN);
+        for (int i = 0; i < CLEAR_LISTED; i++)
+          set_queue(s * SLICE_QUEUES + 400 + i, 30, 0, 0);
+        for (int i = 0; i < CLEAR_BACKLOG; i++)
+          set_queue(s * SLICE_QUEUES + 460 + i, 31, 0, 0);
+      end
+
+      // the listed tenant runs its short commands alone once the waiting tenant has used its quantum on maximum ones
+      for (int round = 0; round < 8; round++) begin
+        slice = round % NUM_SLICES;
+        listed_tenant = (round < 4) ? 41 : 43;
+        set_owner(slice, 30, listed_tenant, GROUP_QUANTUM_MIN);
+        write(slice_control_address(slice), 32'h0);
+        settle();
+        for (int i = 0; i < CLEAR_LISTED; i++)
+          load_queue(slice * SLICE_QUEUES + 400 + i, 1, 1, 1);
+        for (int i = 0; i < CLEAR_BACKLOG; i++)
+          load_queue(slice * SLICE_QUEUES + 460 + i, -1, MAX_LENGTH, MAX_LENGTH);
+        wait_ingress_idle();
+        poll_read(group_state_address(slice, 30), 32'h07ff_0000, 32'(CLEAR_LISTED) << 16, "early clear: listed queues",
+                  WRITE_LAND_CYCLES);
+        trace_record_cycles.delete();
+        trace_record_tenants.delete();
+        trace_slice = slice;
+        write(slice_control_address(slice), 32'h1);
+        for (int i = 0; i < CLEAR_LISTED; i++)
+          wait_dispatched(slice * SLICE_QUEUES + 400 + i, 4000, "early clear");
+        wait_cycles(64);
+        trace_slice = -1;
+
+        // every slot of the slice must bring a record, up to the one after the last listed queue
+        last = -1;
+        foreach (trace_record_tenants[i])
+          if (trace_record_tenants[i] == listed_tenant)
+            last = i;
+        missing = 0;
+        for (int i = 1; i < trace_record_cycles.size() && i <= last; i++)
+          missing += int'((trace_record_cycles[i] - trace_record_cycles[i - 1]) / 4) - 1;
+        if (last < 1 || last + 1 >= trace_record_cycles.size() || trace_record_tenants[last - 1] != listed_tenant ||
+            trace_record_tenants[last + 1] != CLEAR_WAITING_TENANT) begin
+          fail($sformatf("early clear: slice %0d round %0d did not end with tenant %0d alone and tenant %0d waiting", slice, round,
+                         listed_tenant, CLEAR_WAITING_TENANT));
+          gap = 0;
+        end else
+          gap = trace_record_cycles[last + 1] - trace_record_cycles[last];
+        $display("early clear: slice %0d tenant %0d, next record %0d cycles after its last, %0d slots without a record before it",
+                 slice, listed_tenant, gap, missing);
+        if (gap > 4)
+          fail($sformatf("early clear: slice %0d lost %0d slots after the pull that took the last listed queue of tenant %0d", slice,
+                         gap / 4 - 1, listed_tenant));
+        if (missing > 0)
+          fail($sformatf("early clear: slice %0d gave no record in %0d of its slots while both tenants had work", slice, missing));
+        for (int i = 0; i < CLEAR_BACKLOG; i++)
+          stop_queue(slice * SLICE_QUEUES + 460 + i);
+        stop_and_empty("early clear");
+      end
+      finish_run("early_clear");
+    endtask
+
+    // back-to-back reads of one slice under full load
+    localparam int READ_SLICE = 2;
+    localparam int READ_COUNT = 24;
+    localparam int READ_WAIT_CYCLES = 15;
+
+    task automatic run_config_reads();
+      int firsts[$];
+      int groups[$];
+      longint seqs[$];
+      longint frames;
+      longint start_records[NUM_SLICES];
+      longint start_responses;
+      longint records;
+      longint responses;
+      longint stall;
+      longint worst;
+      bit [31:0] data;
+      watchdog_limit = 30000;
+      for (int t = 1; t <= 8; t++) begin
+        give_groups(t, t, 4'b1111, 32 * t, 24, 0, 0, GROUP_QUANTUM_MIN + t);
+        firsts.push_back(32 * t);
+        groups.push_back(t);
+      end
+      load_disabled(4'b1111, firsts, groups, 24, 1, 64, "config reads");
+      wait_cycles(600);
+
+      // the same window without reads, for comparison
+      frames = (READ_COUNT * (READ_WAIT_CYCLES + 1) + 128) / 4;
+      @(negedge clk_core);
+      foreach (start_records[s])
+        start_records[s] = rec_slice[s];
+      wait_cycles(4 * frames);
+      @(negedge clk_core);
+      for (int s = 0; s < NUM_SLICES; s++)
+        $display("config reads: slice %0d gave %0d records in %0d frames without reads", s, rec_slice[s] - start_records[s], frames);
+
+      @(negedge clk_core);
+      foreach (start_records[s])
+        start_records[s] = rec_slice[s];
+      start_responses = responses_total;
+      read_take_waits.delete();
+      read_take_trace = 1'b1;
+      for (int k = 0; k < READ_COUNT; k++)
+        seqs.push_back(read_issue(group_config_address(READ_SLICE, 1 + k % 8)));
+      wait_cycles(4 * frames);
+      @(negedge clk_core);
+      read_take_trace = 1'b0;
+      responses = responses_total - start_responses;
+      if (responses != READ_COUNT)
+        fail($sformatf("config reads: %0d of %0d responses within %0d frames", responses, READ_COUNT, frames));
+
+      // each read takes one slot of its slice and no other
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        records = rec_slice[s] - start_records[s];
+        $display("config reads: slice %0d gave %0d records in %0d frames%s", s, records, frames,
+                 s == READ_SLICE ? $sformatf(" beside %0d reads", responses) : "");
+        if (s == READ_SLICE && records + responses != frames)
+          fail($sformatf("config reads: slice %0d gave %0d records beside %0d reads in %0d frames under full load", s, records,
+                         responses, frames));
+        if (s != READ_SLICE && records != frames)
+          fail($sformatf("config reads: slice %0d gave %0d records in %0d frames while slice %0d was read", s, records, frames,
+                         READ_SLICE));
+      end
+
+      // the ingress behind each read. After a stall the skid buffer takes two beats in a row, so the wait before such a
+      // pair stands for both reads, and every run of reads is allowed one read's wait beyond its own count
+      worst = 0;
+      for (int i = 0; i < read_take_waits.size(); i++)
+        for (int k = i + 1; k < read_take_waits.size(); k++) begin
+          stall = read_take_waits[k] - read_take_waits[i] - READ_WAIT_CYCLES * (k - i);
+          if (stall > worst)
+            worst = stall;
+        end
+      $display("config reads: the ingress waited %0d cycles behind %0d reads, at most %0d beyond %0d cycles for each",
+               read_take_waits.size() > 0 ? read_take_waits[$] - read_take_waits[0] : 0, READ_COUNT, worst, READ_WAIT_CYCLES);
+      if (read_take_waits.size() != READ_COUNT)
+        fail($sformatf("config reads: %0d of %0d read beats seen taken", read_take_waits.size(), READ_COUNT));
+      if (worst > READ_WAIT_CYCLES)
+        fail($sformatf("config reads: the ingress waited %0d cycles beyond %0d for each read of slice %0d", worst, READ_WAIT_CYCLES,
+                       READ_SLICE));
+      foreach (seqs[k]) begin
+        read_wait(seqs[k], data);
+        if (data != group_config_word(1 + k % 8, GROUP_QUANTUM_MIN + 1 + k % 8))
+          fail($sformatf("config reads: read %0d gave %08h", k, data));
+      end
+      finish_run("config_reads");
+    endtask
+
+    // the scrub's sweep of a bank into which every append links
+    localparam int SCRUB_SLICE = 2;
+    localparam int SCRUB_BANK = 3;
+    localparam int SCRUB_LOADED = 48;
+    localparam int SCRUB_IDLE_QUEUE = SCRUB_SLICE * SLICE_QUEUES + 4 * 200 + SCRUB_BANK;
+    localparam longint SCRUB_SWEEP_CYCLES = 32768;
+    localparam longint SCRUB_WINDOW_CYCLES = 48 * 1024;
+
+    task automatic run_scrub_bank();
+      int queue;
+      longint idle_start;
+      longint age_bound;
+      longint age;
+      longint oldest;
+      longint now_seq;
+      longint stamp_seq;
+      bit [31:0] now_word;
+      bit [31:0] data;
+      longint stored;
+      longint idle_cycle;
+      bit wrap;
+      wrap = $test$plusargs("scrub_wrap");
+      watchdog_limit = wrap ? 200000 : 70000;
+      set_owner(SCRUB_SLICE, 20, 70, GROUP_QUANTUM_MIN);
+      set_queue(SCRUB_IDLE_QUEUE, 20, 7'h00, 7'h41);
+      q_urgent[SCRUB_IDLE_QUEUE] = 1'b1;
+      for (int g = 0; g < 4; g++)
+        set_owner(SCRUB_SLICE, 21 + g, 71 + g, GROUP_QUANTUM_MIN);
+      for (int k = 0; k < SCRUB_LOADED; k++)
+        set_queue(SCRUB_SLICE * SLICE_QUEUES + 4 * k + SCRUB_BANK, 21 + k % 4, 0, 0);
+      settle();
+      load_queue(SCRUB_IDLE_QUEUE, 1, 1, 1);
+      wait_dispatched(SCRUB_IDLE_QUEUE, 2000, "scrub bank, first dispatch");
+      idle_start = q_record_tick[SCRUB_IDLE_QUEUE];
+      idle_cycle = cycle;
+
+      // every append links behind an old tail in the idle queue's bank
+      for (int k = 0; k < SCRUB_LOADED; k++)
+        load_queue(SCRUB_SLICE * SLICE_QUEUES + 4 * k + SCRUB_BANK, -1, 1, 64);
+
+      // the bank is swept in a fixed number of cycles whatever the traffic. An idle time past 2^16 ticks takes about
+      // 165,000 cycles even at the fast time base, so the sign-off run stops after one and a half sweeps
+      age_bound = ticks_for_cycles(SCRUB_SWEEP_CYCLES + 512) + METER_SLACK;
+      oldest = 0;
+      while (wrap ? ticks < idle_start + 65600 : cycle < idle_cycle + SCRUB_WINDOW_CYCLES) begin
+        wait_cycles(4096);
+        now_seq = read_issue(ADDR_NOW);
+        stamp_seq = read_issue(queue_state_address(SCRUB_IDLE_QUEUE, 1'b1));
+        read_wait(now_seq, now_word);
+        read_wait(stamp_seq, data);
+        age = longint'(16'(now_word[15:0] - data[21:6]));
+        if (age > oldest)
+          oldest = age;
+        if (age > age_bound)
+          fail($sformatf("cycle %0d scrub bank: idle queue %0d has a stamp %0d ticks old under appends into its bank, at most %0d allowed",
+                         cycle, SCRUB_IDLE_QUEUE, age, age_bound));
+      end
+      $display("scrub bank: idle queue %0d stamp at most %0d ticks old, bound %0d, %0d records of slice %0d", SCRUB_IDLE_QUEUE,
+               oldest, age_bound, rec_slice[SCRUB_SLICE], SCRUB_SLICE);
+
+      // a lost refresh would refill from a wrapped elapsed time
+      if (!wrap) begin
+        finish_run("scrub_bank");
+        return;
+      end
+
+      // the load stops first, because a tenant that joins during a round of the others waits for the next one
+      stop_and_empty("scrub bank");
+      load_queue(SCRUB_IDLE_QUEUE, 1, 1, 1);
+      wait_dispatched(SCRUB_IDLE_QUEUE, cycles_for_ticks(2 * PARK_CAP_TICKS + PARK_SLACK_TICKS + 300), "scrub bank after the idle time");
+      read(queue_state_address(SCRUB_IDLE_QUEUE, 1'b0), data);
+      stored = signed_field(longint'(data[23:0]), 24);
+      $display("scrub bank: queue %0d idle for %0d ticks, byte bucket %0d after one unit", SCRUB_IDLE_QUEUE,
+               q_record_tick[SCRUB_IDLE_QUEUE] - idle_start, stored);
+      if (stored < QUEUE_BYTE_DEPTH - QUEUE_UNIT || stored > QUEUE_BYTE_DEPTH)
+        fail($sformatf("scrub bank: queue %0d byte bucket %0d after an idle time of %0d ticks and one unit, expected %0d",
+                       SCRUB_IDLE_QUEUE, stored, q_record_tick[SCRUB_IDLE_QUEUE] - idle_start, QUEUE_BYTE_DEPTH - QUEUE_UNIT));
+      finish_run("scrub_bank");
+    endtask
+
+    // a core reset between the tests of one run, which then starts from the reset state
+    task automatic restart();
+      watchdog_limit = 0;
+      pulse_core_reset(0.3, CORE_RESET_CYCLES);
+      wait_init("restart between tests");
+      foreach (group_used[g])
+        group_used[g] = 1'b0;
+      stats_clear();
+      watchdog_base = cycle;
+    endtask
+
   endclass
 
   bench_tasks bench = new;
@@ -2760,6 +3201,10 @@ module qsch_tb;
       edges_since_core_assert++;
 
     // ingress
+    if (ingress_ready !== 1'b1)
+      ingress_low_cycles++;
+    if (ingress_valid && ingress_ready !== 1'b1)
+      ingress_wait_cycles++;
     if (ingress_valid && ingress_ready) begin
       beat_taken_flag = 1'b1;
       beats_done++;
@@ -2783,7 +3228,7 @@ module qsch_tb;
 
   // watchdog
   always @(posedge clk_core)
-    if (watchdog_limit > 0 && cycle > watchdog_limit) begin
+    if (watchdog_limit > 0 && cycle > watchdog_base + watchdog_limit) begin
       bench.fail($sformatf("watchdog at cycle %0d (pending %0d, beats %0d of %0d taken, reads outstanding %0d, ingress_ready %b, dispatch_valid %b)",
                            cycle, pending_total, beats_done, beats_pushed, read_order.size(), ingress_ready, dispatch_valid));
       $finish;
@@ -2813,6 +3258,8 @@ module qsch_tb;
   end
 
   initial begin
+    string tests[$];
+    int start;
     errors = 0;
     cycle = 0;
     ticks = 0;
@@ -2820,6 +3267,7 @@ module qsch_tb;
     read_next_seq = 0;
     trace_tenant = -1;
     trace_queue = -1;
+    trace_slice = -1;
     manager_on = 1'b1;
     ready_mode = 0;
     ready_percent = 100;
@@ -2836,26 +3284,48 @@ module qsch_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.111;
     void'($urandom(seed));
+
+    // a run may hold several tests, separated by commas, with a core reset between them
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     ref_period_ns = 10.0;
-    if (test_name != "workload" && test_name != "ref_reset" && test_name != "both_resets")
+    if (tests[0] != "workload" && tests[0] != "ref_reset" && tests[0] != "both_resets")
       ref_period_ns = bench.fast_ref_period();
+    foreach (tests[i])
+      if ((tests[i] == "workload" || tests[i] == "ref_reset" || tests[i] == "both_resets") != (ref_period_ns == 10.0))
+        bench.fail($sformatf("test %s needs another clk_ref period than the first test of the run", tests[i]));
     watchdog_limit = 0;
 
     bench.startup();
-    case (test_name)
-      "workload": bench.run_workload();
-      "single_slice": bench.run_single_slice();
-      "lists": bench.run_lists();
-      "deficits": bench.run_deficits();
-      "metering": bench.run_metering();
-      "tenants": bench.run_tenants();
-      "config": bench.run_config();
-      "core_reset": bench.run_core_reset();
-      "ref_reset": bench.run_ref_reset();
-      "both_resets": bench.run_both_resets();
-      "random": bench.run_random();
-      default: bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) begin
+        bench.restart();
+        void'($urandom(seed));
+      end
+      case (test_name)
+        "workload": bench.run_workload();
+        "single_slice": bench.run_single_slice();
+        "lists": bench.run_lists();
+        "deficits": bench.run_deficits();
+        "metering": bench.run_metering();
+        "tenants": bench.run_tenants();
+        "config": bench.run_config();
+        "core_reset": bench.run_core_reset();
+        "ref_reset": bench.run_ref_reset();
+        "both_resets": bench.run_both_resets();
+        "random": bench.run_random();
+        "update_burst": bench.run_update_burst();
+        "early_clear": bench.run_early_clear();
+        "config_reads": bench.run_config_reads();
+        "scrub_bank": bench.run_scrub_bank();
+        default: bench.fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
