@@ -154,7 +154,13 @@ module qsch_slice #(
 
   // unit connections
   logic [10:0]               count_selected;
+  logic [NUM_GROUPS-1:0][10:0] group_count;
   logic [7:0]                owner_selected;
+  logic                      second_set;
+  logic [10:0]               first_count;
+  logic [GW-1:0]             lane1_group;
+  logic                      early_clear;
+  logic [7:0]                early_tenant;
   logic [15:0]               deficit_selected;
   logic [11:0]               quantum_selected;
   logic [NUM_GROUPS-1:0][7:0] group_owner;
@@ -174,16 +180,20 @@ module qsch_slice #(
   logic [9:0]                pop_queue;
   logic [GW-1:0]             pop_group;
   logic                      pop_emptied;
-  logic                      engine_valid;
-  logic [9:0]                engine_queue;
-  logic [GW-1:0]             engine_group;
-  logic                      engine_append;
-  logic                      param_write_valid;
-  logic [31:0]               param_write_data;
-  logic                      link_read_valid;
-  logic [9:0]                link_target;
-  logic                      link_write_valid;
-  logic [63:0]               link_word;
+  logic [1:0]                lane_valid;
+  logic [1:0][9:0]           lane_queue;
+  logic                      first_append;
+  logic [GW-1:0]             first_group;
+  logic [9:0]                first_queue;
+  logic                      second_append;
+  logic [GW-1:0]             second_group;
+  logic [9:0]                second_queue;
+  logic [1:0]                param_write_valid;
+  logic [1:0][31:0]          param_write_data;
+  logic [1:0]                link_read_valid;
+  logic [1:0][9:0]           link_target;
+  logic [1:0]                link_write_valid;
+  logic [1:0][63:0]          link_word;
   logic                      s1_pop;
   logic                      s1_emptied;
   logic [GW-1:0]             s1_group;
@@ -210,6 +220,9 @@ module qsch_slice #(
   logic [9:0]                due_head;
   logic                      due_read;
   logic                      due_advance;
+  logic                      due_wanted;
+  logic                      reserve_valid;
+  logic [1:0]                reserve_bank;
   logic                      scrub_start;
   logic                      scrub_write;
   logic                      scrub_dirty;
@@ -366,6 +379,7 @@ module qsch_slice #(
     .state_rdata       (state_rdata),
     .param_rdata       (param_rdata),
     .group_tail        (group_tail),
+    .group_count       (group_count),
     .count_selected    (count_selected),
     .due_ready         (due_ready),
     .due_head          (due_head),
@@ -376,10 +390,19 @@ module qsch_slice #(
     .s4_queue          (s4_queue),
     .s5_admit          (s5_admit),
     .s5_queue          (s5_queue),
-    .engine_valid      (engine_valid),
-    .engine_queue      (engine_queue),
-    .engine_group      (engine_group),
-    .engine_append     (engine_append),
+    .reserve_valid     (reserve_valid),
+    .reserve_bank      (reserve_bank),
+    .due_wanted        (due_wanted),
+    .lane_valid        (lane_valid),
+    .lane_queue        (lane_queue),
+    .lane1_group       (lane1_group),
+    .first_append      (first_append),
+    .first_group       (first_group),
+    .first_queue       (first_queue),
+    .first_count       (first_count),
+    .second_append     (second_append),
+    .second_group      (second_group),
+    .second_queue      (second_queue),
     .param_write_valid (param_write_valid),
     .param_write_data  (param_write_data),
     .link_read_valid   (link_read_valid),
@@ -402,9 +425,14 @@ module qsch_slice #(
     .group_config_write (group_config_write),
     .cfg_q_wdata        (cfg_q_wdata[19:0]),
     .cfg_group          (cfg_group),
-    .engine_append      (engine_append),
-    .engine_group       (engine_group),
-    .append_queue       (engine_queue),
+    .first_append       (first_append),
+    .first_group        (first_group),
+    .first_queue        (first_queue),
+    .first_count        (first_count),
+    .lane1_group        (lane1_group),
+    .second_append      (second_append),
+    .second_group       (second_group),
+    .second_queue       (second_queue),
     .group_pop          (group_pop),
     .group_head_write   (group_head_write),
     .head_value         (head_value),
@@ -421,8 +449,12 @@ module qsch_slice #(
     .group_head         (group_head),
     .group_tail         (group_tail),
     .group_nonempty     (group_nonempty),
+    .group_count        (group_count),
     .count_selected     (count_selected),
     .owner_selected     (owner_selected),
+    .second_set         (second_set),
+    .early_clear        (early_clear),
+    .early_tenant       (early_tenant),
     .deficit_selected   (deficit_selected),
     .quantum_selected   (quantum_selected),
     .select_valid       (select_valid),
@@ -447,7 +479,6 @@ module qsch_slice #(
     .s1_emptied       (s1_emptied),
     .s1_group         (s1_group),
     .s1_link          (s1_link),
-    .engine_queue     (engine_queue),
     .group_pop        (group_pop),
     .group_head_write (group_head_write),
     .head_value       (head_value),
@@ -521,10 +552,14 @@ module qsch_slice #(
     .s6_scrub          (s6_scrub),
     .s6_queue          (s6_queue),
     .due_advance       (due_advance),
+    .link_read_valid   (link_read_valid),
+    .link_target       (link_target),
+    .scrub_write       (scrub_write),
     .park              (park),
     .park_link         (park_link),
     .due_ready         (due_ready),
     .due_head          (due_head),
+    .due_wanted        (due_wanted),
     .due_read          (due_read)
   );
 
@@ -533,15 +568,14 @@ module qsch_slice #(
     .rst_n            (rst_n),
     .phase            (phase),
     .init_done        (init_done),
-    .link_read_valid  (link_read_valid),
-    .link_write_valid (link_write_valid),
-    .link_target      (link_target),
     .s6_valid         (s6_valid),
     .s6_scrub         (s6_scrub),
     .s6_queue         (s6_queue),
     .scrub_start      (scrub_start),
     .scrub_write      (scrub_write),
     .scrub_dirty      (scrub_dirty),
+    .reserve_valid    (reserve_valid),
+    .reserve_bank     (reserve_bank),
     .scrub_bank       (scrub_bank),
     .scrub_cursor     (scrub_cursor)
   );
@@ -563,8 +597,8 @@ module qsch_slice #(
     .link_word         (link_word),
     .param_write_valid (param_write_valid),
     .param_write_data  (param_write_data),
-    .engine_valid      (engine_valid),
-    .engine_queue      (engine_queue),
+    .lane_valid        (lane_valid),
+    .lane_queue        (lane_queue),
     .s6_valid          (s6_valid),
     .s6_scrub          (s6_scrub),
     .s6_queue          (s6_queue),
@@ -595,8 +629,11 @@ module qsch_slice #(
     .phase              (phase),
     .select_hit         (select_hit),
     .select_tenant      (select_tenant),
-    .engine_append      (engine_append),
+    .first_append       (first_append),
     .owner_selected     (owner_selected),
+    .second_set         (second_set),
+    .early_clear        (early_clear),
+    .early_tenant       (early_tenant),
     .group_config_write (group_config_write),
     .config_owner       (cfg_q_wdata[7:0]),
     .owner              (group_owner),

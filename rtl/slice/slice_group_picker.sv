@@ -12,9 +12,14 @@ module slice_group_picker #(
   input  logic [NUM_GROUPS-1:0]               group_config_write,
   input  logic [19:0]                         cfg_q_wdata,
   input  logic [$clog2(NUM_GROUPS)-1:0]       cfg_group,
-  input  logic                                engine_append,
-  input  logic [$clog2(NUM_GROUPS)-1:0]       engine_group,
-  input  logic [9:0]                          append_queue,
+  input  logic                                first_append,
+  input  logic [$clog2(NUM_GROUPS)-1:0]       first_group,
+  input  logic [9:0]                          first_queue,
+  input  logic [10:0]                         first_count,
+  input  logic [$clog2(NUM_GROUPS)-1:0]       lane1_group,
+  input  logic                                second_append,
+  input  logic [$clog2(NUM_GROUPS)-1:0]       second_group,
+  input  logic [9:0]                          second_queue,
   input  logic [NUM_GROUPS-1:0]               group_pop,
   input  logic [NUM_GROUPS-1:0]               group_head_write,
   input  logic [9:0]                          head_value,
@@ -31,8 +36,12 @@ module slice_group_picker #(
   output logic [NUM_GROUPS-1:0][9:0]          group_head,
   output logic [NUM_GROUPS-1:0][9:0]          group_tail,
   output logic [NUM_GROUPS-1:0]               group_nonempty,
+  output logic [NUM_GROUPS-1:0][10:0]         group_count,
   output logic [10:0]                         count_selected,
   output logic [7:0]                          owner_selected,
+  output logic                                second_set,
+  output logic                                early_clear,
+  output logic [7:0]                          early_tenant,
   output logic [15:0]                         deficit_selected,
   output logic [11:0]                         quantum_selected,
   output logic                                select_valid,
@@ -53,10 +62,11 @@ module slice_group_picker #(
   logic [NUM_GROUPS-1:0]        group_head_load;
   logic [NUM_GROUPS-1:0][11:0]  group_quantum;
   logic [NUM_GROUPS-1:0][15:0]  group_deficit;
-  logic [NUM_GROUPS-1:0][10:0]  group_count;
   logic [NUM_GROUPS-1:0]        group_positive;
   logic [15:0]                  deficit_value;
   logic [10:0]                  count_value;
+  logic [9:0]                   group_head_value;
+  logic [9:0]                   tail_value;
   logic [11:0]                  config_quantum;
 
 
@@ -74,9 +84,9 @@ module slice_group_picker #(
       .count_load     (group_count_load[g]),
       .count_value    (count_value),
       .head_load      (group_head_load[g]),
-      .head_value     (head_value),
+      .head_value     (group_head_value),
       .tail_load      (group_append[g]),
-      .tail_value     (append_queue),
+      .tail_value     (tail_value),
       .owner          (group_owner[g]),
       .quantum        (group_quantum[g]),
       .deficit        (group_deficit[g]),
@@ -95,34 +105,84 @@ module slice_group_picker #(
   logic [GW-1:0] owner_index;
   logic [GW-1:0] deficit_index;
 
+  // the second lane's append is applied in phase 2 of its commit frame
+  logic          second_pending;
+  logic [GW-1:0] second_group_q;
+  logic [9:0]    second_queue_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_pending <= 1'b0;
+    end else if (phase == 2'd0) begin
+      second_pending <= second_append;
+    end else if (phase == 2'd2) begin
+      second_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_append) begin
+      second_group_q <= second_group;
+      second_queue_q <= second_queue;
+    end
+  end
+
   always_comb begin
     case (phase)
       2'd3: count_index = select_index;
-      2'd0: count_index = engine_group;
+      2'd2: count_index = second_group_q;
+      2'd0: count_index = lane1_group;
       default: count_index = cfg_group;
     endcase
   end
 
-  assign owner_index = (phase == 2'd0) ? engine_group : cfg_group;
+  always_comb begin
+    case (phase)
+      2'd0: owner_index = first_group;
+      2'd2: owner_index = second_group_q;
+      default: owner_index = cfg_group;
+    endcase
+  end
   assign deficit_index = (phase == 2'd0) ? s4_group : cfg_group;
   assign count_selected = group_count[count_index];
   assign owner_selected = group_owner[owner_index];
   assign deficit_selected = group_deficit[deficit_index];
   assign quantum_selected = group_quantum[cfg_group];
 
+  // appends: the first lane's in phase 0, the second lane's in phase 2, after
+  // the first lane's and before the pop of phase 3
+  logic first_step;
+  logic second_step;
+
+  assign first_step = first_append && (phase == 2'd0);
+  assign second_step = second_pending && (phase == 2'd2);
+  assign second_set = second_step;
+
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      group_append[g] = engine_append && (engine_group == GW'(g));
+      group_append[g] = (first_step && (first_group == GW'(g))) || (second_step && (second_group_q == GW'(g)));
     end
   end
 
-  // ready-list counts and heads
-  assign count_value = (phase == 2'd3) ? (count_selected - 11'd1) : (count_selected + 11'd1);
+  // ready-list counts, heads and tails
+  always_comb begin
+    case (phase)
+      2'd3: count_value = count_selected - 11'd1;
+      2'd0: count_value = first_count + 11'd1;
+      default: count_value = count_selected + 11'd1;
+    endcase
+    case (phase)
+      2'd1: group_head_value = head_value;
+      2'd0: group_head_value = first_queue;
+      default: group_head_value = second_queue_q;
+    endcase
+    tail_value = (phase == 2'd0) ? first_queue : second_queue_q;
+  end
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       group_count_load[g] = group_pop[g] || group_append[g];
-      group_head_load[g] = group_head_write[g] || (group_append[g] && (count_selected == 11'd0));
+      group_head_load[g] = group_head_write[g] || (group_append[g] && ((phase == 2'd0) ? (first_count == 11'd0) : (count_selected == 11'd0)));
       group_deficit_load[g] = group_charge[g] || (group_pop[g] && (count_selected == 11'd1));
     end
   end
@@ -133,6 +193,7 @@ module slice_group_picker #(
   logic                  pick_valid;
   logic [7:0]            pick_tenant;
   logic [NUM_GROUPS-1:0] pick_owned;
+  logic [NUM_GROUPS-1:0] pull_owned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,14 +211,66 @@ module slice_group_picker #(
     end
   end
 
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      owner_match[g] = (group_owner[g] == pull_q_tenant);
+      pull_owned[g] = group_nonempty[g] && owner_match[g] && slice_enable && init_done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pull_q_valid) begin
       pick_tenant <= pull_q_tenant;
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        pick_owned[g] <= group_nonempty[g] && (group_owner[g] == pull_q_tenant) && slice_enable && init_done;
-      end
+      pick_owned <= pull_owned;
     end
   end
+
+  // early clear of the work bit
+  // A pull whose tenant owns one listed queue in the slice takes it in F.3.
+  // The work vector shows that pop only from the top's pick after next, so
+  // the bit is cleared here, in time for the slot's next pick.
+  logic owned_any;
+  logic owned_twice;
+  logic owned_more;
+  logic [NUM_GROUPS-1:0] owner_match;
+
+  // at most one owned group, as a two-level tree of bunches of eight
+  localparam int BUNCHES = (NUM_GROUPS + 7) / 8;
+
+  logic [BUNCHES-1:0] bunch_any;
+  logic [BUNCHES-1:0] bunch_many;
+
+  always_comb begin
+    for (int b = 0; b < BUNCHES; b++) begin
+      bunch_any[b] = 1'b0;
+      bunch_many[b] = 1'b0;
+      for (int i = 8 * b; i < 8 * b + 8; i++) begin
+        if (i < NUM_GROUPS) begin
+          bunch_any[b] = bunch_any[b] || pull_owned[i];
+          for (int j = i + 1; j < 8 * b + 8; j++) begin
+            if (j < NUM_GROUPS) begin
+              bunch_many[b] = bunch_many[b] || (pull_owned[i] && pull_owned[j]);
+            end
+          end
+        end
+      end
+    end
+    owned_any = |bunch_any;
+    owned_twice = |bunch_many;
+    for (int a = 0; a < BUNCHES; a++) begin
+      for (int b = a + 1; b < BUNCHES; b++) begin
+        owned_twice = owned_twice || (bunch_any[a] && bunch_any[b]);
+      end
+    end
+    owned_more = 1'b0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      owned_more = owned_more || (pull_owned[g] && (group_count[g] != 11'd1));
+    end
+  end
+
+  // a second-lane append still on its way to one of the tenant's groups counts too
+  assign early_clear = pull_q_valid && owned_any && !owned_twice && !owned_more && !(second_pending && owner_match[second_group_q]);
+  assign early_tenant = pull_q_tenant;
 
   // group pick: deficit round robin
   logic [NUM_GROUPS-1:0] pick_positive;

@@ -9,14 +9,14 @@ module slice_port_schedule (
   input  logic             read_memory,
   input  logic             read_state,
   input  logic [9:0]       read_queue,
-  input  logic             link_read_valid,
-  input  logic             link_write_valid,
-  input  logic [9:0]       link_target,
-  input  logic [63:0]      link_word,
-  input  logic             param_write_valid,
-  input  logic [31:0]      param_write_data,
-  input  logic             engine_valid,
-  input  logic [9:0]       engine_queue,
+  input  logic [1:0]       link_read_valid,
+  input  logic [1:0]       link_write_valid,
+  input  logic [1:0][9:0]  link_target,
+  input  logic [1:0][63:0] link_word,
+  input  logic [1:0]       param_write_valid,
+  input  logic [1:0][31:0] param_write_data,
+  input  logic [1:0]       lane_valid,
+  input  logic [1:0][9:0]  lane_queue,
   input  logic             s6_valid,
   input  logic             s6_scrub,
   input  logic [9:0]       s6_queue,
@@ -38,31 +38,32 @@ module slice_port_schedule (
 );
 
   // macro port schedule
-  logic [63:0] state_write_data;
-  logic [31:0] param_write_word;
-
-  always_comb begin
-    if (init_busy) begin
-      state_write_data = {10'd0, now_q, 38'd0};
-    end else if (phase == 2'd3) begin
-      state_write_data = link_word;
-    end else begin
-      state_write_data = s6_word;
-    end
-  end
-
-  assign param_write_word = init_busy ? 32'd0 : param_write_data;
-
+  // The two update lanes never use one bank in the same phase, so each bank
+  // takes its write data from the lane that addresses it.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       state_enable[b] = 1'b0;
       state_write[b] = 1'b0;
       state_address[b] = 8'd0;
-      state_wdata[b] = state_write_data;
       param_enable[b] = 1'b0;
       param_write[b] = 1'b0;
       param_address[b] = 8'd0;
-      param_wdata[b] = param_write_word;
+      if (init_busy) begin
+        state_wdata[b] = {10'd0, now_q, 38'd0};
+      end else if ((phase == 2'd3) && link_write_valid[1] && (link_target[1][1:0] == 2'(b))) begin
+        state_wdata[b] = link_word[1];
+      end else if (phase == 2'd3) begin
+        state_wdata[b] = link_word[0];
+      end else begin
+        state_wdata[b] = s6_word;
+      end
+      if (init_busy) begin
+        param_wdata[b] = 32'd0;
+      end else if (param_write_valid[1] && (lane_queue[1][1:0] == 2'(b))) begin
+        param_wdata[b] = param_write_data[1];
+      end else begin
+        param_wdata[b] = param_write_data[0];
+      end
       if (init_busy) begin
         state_enable[b] = 1'b1;
         state_write[b] = 1'b1;
@@ -86,18 +87,25 @@ module slice_port_schedule (
             end
           end
           2'd1: begin
-            if (link_read_valid && (link_target[1:0] == 2'(b))) begin
-              state_enable[b] = 1'b1;
-              state_address[b] = link_target[9:2];
-            end else if (scrub_write && (s6_queue[1:0] == 2'(b))) begin
+            for (int l = 0; l < 2; l++) begin
+              if (link_read_valid[l] && (link_target[l][1:0] == 2'(b))) begin
+                state_enable[b] = 1'b1;
+                state_address[b] = link_target[l][9:2];
+              end
+              if (param_write_valid[l] && (lane_queue[l][1:0] == 2'(b))) begin
+                param_enable[b] = 1'b1;
+                param_write[b] = 1'b1;
+                param_address[b] = lane_queue[l][9:2];
+              end
+            end
+            if (scrub_write && (s6_queue[1:0] == 2'(b)) && !state_enable[b]) begin
               state_enable[b] = 1'b1;
               state_write[b] = 1'b1;
               state_address[b] = s6_queue[9:2];
             end
-            if (param_write_valid && (engine_queue[1:0] == 2'(b))) begin
-              param_enable[b] = 1'b1;
-              param_write[b] = 1'b1;
-              param_address[b] = engine_queue[9:2];
+            if (due_read && (due_head[1:0] == 2'(b)) && !state_enable[b]) begin
+              state_enable[b] = 1'b1;
+              state_address[b] = due_head[9:2];
             end
           end
           2'd2: begin
@@ -109,17 +117,22 @@ module slice_port_schedule (
               state_enable[b] = 1'b1;
               state_address[b] = due_head[9:2];
             end
-            if (engine_valid && (engine_queue[1:0] == 2'(b))) begin
-              param_enable[b] = 1'b1;
-              param_address[b] = engine_queue[9:2];
+            for (int l = 0; l < 2; l++) begin
+              if (lane_valid[l] && (lane_queue[l][1:0] == 2'(b))) begin
+                param_enable[b] = 1'b1;
+                param_address[b] = lane_queue[l][9:2];
+              end
             end
           end
           default: begin
-            if (link_write_valid && (link_target[1:0] == 2'(b))) begin
-              state_enable[b] = 1'b1;
-              state_write[b] = 1'b1;
-              state_address[b] = link_target[9:2];
-            end else if (scrub_start && (scrub_bank == 2'(b))) begin
+            for (int l = 0; l < 2; l++) begin
+              if (link_write_valid[l] && (link_target[l][1:0] == 2'(b))) begin
+                state_enable[b] = 1'b1;
+                state_write[b] = 1'b1;
+                state_address[b] = link_target[l][9:2];
+              end
+            end
+            if (scrub_start && (scrub_bank == 2'(b)) && !state_enable[b]) begin
               state_enable[b] = 1'b1;
               state_address[b] = scrub_cursor[b];
             end

@@ -13,7 +13,6 @@ module slice_queue_picker #(
   input  logic                                s1_emptied,
   input  logic [$clog2(NUM_GROUPS)-1:0]       s1_group,
   input  logic [9:0]                          s1_link,
-  input  logic [9:0]                          engine_queue,
   output logic [NUM_GROUPS-1:0]               group_pop,
   output logic [NUM_GROUPS-1:0]               group_head_write,
   output logic [9:0]                          head_value,
@@ -61,7 +60,7 @@ module slice_queue_picker #(
   end
 
   // link of the popped queue becomes the group's head
-  assign head_value = s1_pop ? s1_link : engine_queue;
+  assign head_value = s1_link;
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin

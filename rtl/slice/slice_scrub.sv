@@ -3,15 +3,14 @@ module slice_scrub (
   input  logic            rst_n,
   input  logic [1:0]      phase,
   input  logic            init_done,
-  input  logic            link_read_valid,
-  input  logic            link_write_valid,
-  input  logic [9:0]      link_target,
   input  logic            s6_valid,
   input  logic            s6_scrub,
   input  logic [9:0]      s6_queue,
   output logic            scrub_start,
   output logic            scrub_write,
   output logic            scrub_dirty,
+  output logic            reserve_valid,
+  output logic [1:0]      reserve_bank,
   output logic [1:0]      scrub_bank,
   output logic [3:0][7:0] scrub_cursor
 );
@@ -20,13 +19,19 @@ module slice_scrub (
   logic [2:0] scrub_timer;
   logic       scrub_busy;
   logic [9:0] scrub_queue;
-  logic       scrub_written;
+  logic       scrub_done;
 
-  assign scrub_start = init_done && (phase == 2'd3) && !scrub_busy && (scrub_timer == 3'd7) && !(link_write_valid && (link_target[1:0] == scrub_bank));
+  assign scrub_start = init_done && (phase == 2'd3) && !scrub_busy && (scrub_timer == 3'd7);
 
-  // scrub bookkeeping: drop the write when another step wrote the word meanwhile
-  assign scrub_write = s6_valid && s6_scrub && (phase == 2'd1) && !(link_read_valid && (link_target[1:0] == s6_queue[1:0]));
-  assign scrub_written = scrub_write;
+  // the bank is reserved against link accesses from the commit of the read's
+  // frame until the write, so only a dispatch write can reach the word
+  assign reserve_valid = init_done && (scrub_busy || (scrub_timer == 3'd7));
+  assign reserve_bank = scrub_busy ? scrub_queue[1:0] : scrub_bank;
+
+  // a dispatch write in between restamped the word, so the scrub drops its
+  // write and counts the word as refreshed
+  assign scrub_write = s6_valid && s6_scrub && (phase == 2'd1);
+  assign scrub_done = scrub_busy && s6_scrub && (phase == 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -43,14 +48,12 @@ module slice_scrub (
         scrub_busy <= 1'b1;
         scrub_dirty <= 1'b0;
         scrub_bank <= scrub_bank + 2'd1;
-      end else if (scrub_busy && s6_scrub && (phase == 2'd1)) begin
+      end else if (scrub_done) begin
         scrub_busy <= 1'b0;
       end else if (scrub_busy && (phase == 2'd2) && s6_valid && !s6_scrub && (s6_queue == scrub_queue)) begin
         scrub_dirty <= 1'b1;
-      end else if (scrub_busy && (phase == 2'd3) && link_write_valid && (link_target == scrub_queue)) begin
-        scrub_dirty <= 1'b1;
       end
-      if (scrub_written) begin
+      if (scrub_done) begin
         scrub_cursor[s6_queue[1:0]] <= s6_queue[9:2] + 8'd1;
       end
     end

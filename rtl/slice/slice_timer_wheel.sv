@@ -15,10 +15,14 @@ module slice_timer_wheel (
   input  logic             s6_scrub,
   input  logic [9:0]       s6_queue,
   input  logic             due_advance,
+  input  logic [1:0]       link_read_valid,
+  input  logic [1:0][9:0]  link_target,
+  input  logic             scrub_write,
   output logic             park,
   output logic [9:0]       park_link,
   output logic             due_ready,
   output logic [9:0]       due_head,
+  output logic             due_wanted,
   output logic             due_read
 );
 
@@ -106,7 +110,16 @@ module slice_timer_wheel (
     end
   end
 
-  // the due list reads its next link in a slot free of the dispatch write
-  assign due_read = init_done && (phase == 2'd2) && due_valid && !due_next_valid && !due_reading && !due_advance && !(s6_valid && !s6_scrub && (s6_queue[1:0] == due_head[1:0]));
+  // the due list reads its next link in phase 1 or 2 when its bank is free
+  // A bank that every pull writes in phase 2 can stay busy, so the update
+  // lanes keep their link reads off the due head's bank at the commit while
+  // a read is wanted, and phase 1 is then free unless the scrub writes there.
+  logic due_phase1_free;
+  logic due_phase2_free;
+
+  assign due_wanted = init_done && due_valid && !due_next_valid && !due_reading;
+  assign due_phase1_free = !(link_read_valid[0] && (link_target[0][1:0] == due_head[1:0])) && !(link_read_valid[1] && (link_target[1][1:0] == due_head[1:0])) && !(scrub_write && (s6_queue[1:0] == due_head[1:0]));
+  assign due_phase2_free = !(s6_valid && !s6_scrub && (s6_queue[1:0] == due_head[1:0]));
+  assign due_read = due_wanted && (((phase == 2'd1) && due_phase1_free) || ((phase == 2'd2) && due_phase2_free));
 
 endmodule

@@ -8,8 +8,11 @@ module slice_work #(
   input  logic [1:0]                  phase,
   input  logic                        select_hit,
   input  logic [7:0]                  select_tenant,
-  input  logic                        engine_append,
+  input  logic                        first_append,
   input  logic [7:0]                  owner_selected,
+  input  logic                        second_set,
+  input  logic                        early_clear,
+  input  logic [7:0]                  early_tenant,
   input  logic [NUM_GROUPS-1:0]       group_config_write,
   input  logic [7:0]                  config_owner,
   input  logic [NUM_GROUPS-1:0][7:0]  owner,
@@ -38,7 +41,7 @@ module slice_work #(
         work_pop_valid <= select_hit;
       end
       if (phase == 2'd0) begin
-        work_append_valid <= engine_append;
+        work_append_valid <= first_append;
       end
       if (phase == 2'd1) begin
         work_owner_valid <= (group_config_write != '0);
@@ -53,8 +56,27 @@ module slice_work #(
   end
 
   always_ff @(posedge clk) begin
-    if (engine_append) begin
+    if (first_append) begin
       work_append_tenant <= owner_selected;
+    end
+  end
+
+  // the second lane's append, applied in phase 2, only sets its tenant's bit
+  // in phase 3, since the group it appended to is listed and owned by that tenant
+  logic       work_set_valid;
+  logic [7:0] work_set_tenant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      work_set_valid <= 1'b0;
+    end else begin
+      work_set_valid <= second_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_set) begin
+      work_set_tenant <= owner_selected;
     end
   end
 
@@ -102,16 +124,39 @@ module slice_work #(
 
   clock_gate u_raw_gate (
     .clk         (clk),
-    .enable      (!rst_n || recompute),
+    .enable      (!rst_n || recompute || work_set_valid || early_clear),
     .test_enable (scan_en),
     .gated_clk   (raw_clk)
   );
+
+  // second port: the early clear in phase 1 and the set in phase 3. The
+  // recompute wins where both name one tenant.
+  logic         force_valid;
+  logic [7:0]   force_tenant;
+  logic [255:0] force_hit;
+  logic [255:0] clear_mask;
+
+  assign force_valid = early_clear || work_set_valid;
+  assign force_tenant = early_clear ? early_tenant : work_set_tenant;
+
+  always_comb begin
+    for (int t = 0; t < 256; t++) begin
+      force_hit[t] = force_valid && (force_tenant == 8'(t));
+      clear_mask[t] = force_hit[t] && early_clear;
+    end
+  end
 
   always_ff @(posedge raw_clk) begin
     if (!rst_n) begin
       work_raw <= '0;
     end else begin
-      work_raw[recompute_tenant] <= match;
+      for (int t = 0; t < 256; t++) begin
+        if (recompute && (recompute_tenant == 8'(t))) begin
+          work_raw[t] <= match;
+        end else if (force_hit[t]) begin
+          work_raw[t] <= work_set_valid;
+        end
+      end
     end
   end
 
@@ -121,14 +166,14 @@ module slice_work #(
       out_update <= 1'b1;
       enable_seen <= 1'b1;
     end else begin
-      out_update <= recompute || (enable != enable_seen);
+      out_update <= recompute || work_set_valid || (enable != enable_seen);
       enable_seen <= enable;
     end
   end
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (!rst_n || out_update),
+    .enable      (!rst_n || out_update || early_clear),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -137,7 +182,7 @@ module slice_work #(
     if (!rst_n) begin
       work <= '0;
     end else begin
-      work <= enable_seen ? work_raw : '0;
+      work <= (enable_seen ? work_raw : '0) & ~clear_mask;
     end
   end
 

@@ -121,26 +121,11 @@ module qsch_ingress (
     end
   end
 
-  // update ports, with their own copies of the slices' phase counters
-  logic [3:0][1:0] phase;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int s = 0; s < 4; s++) begin
-        phase[s] <= 2'(4 - s);
-      end
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        phase[s] <= phase[s] + 2'd1;
-      end
-    end
-  end
-
+  // update ports
   for (genvar s = 0; s < 4; s++) begin : g_update
     qsch_update_port u_port (
       .clk            (clk),
       .reset_n        (reset_n),
-      .phase          (phase[s]),
       .push           (pop && head_update && head_slice == 2'(s)),
       .push_queue     (head[41:32]),
       .push_length    (head[10:0]),

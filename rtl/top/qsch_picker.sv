@@ -24,7 +24,7 @@ module qsch_picker (
   logic [15:0]     low_greater;
   logic [3:0]      found;
   logic [3:0][7:0] index;
-  logic [3:0]      round_start;
+  logic [255:0]    any_work;
   logic [255:0]    round_tenants;
   logic            slot_round;
 
@@ -80,18 +80,18 @@ module qsch_picker (
     .index  (index[3])
   );
 
-  // A round started in the offered slot also starts one in every other slice
-  // whose tenants are all spent at that moment. Checked only in its own slot,
-  // a slice could always find some shared tenant refilled by the others'
-  // rounds, and its tenants of no other slice would wait for good.
+  // A round started in the offered slot gives a quantum to every tenant with
+  // work in any slice that is spent at that moment. Rounds checked slice by
+  // slice let tenants shared with other slices be refilled by those slices'
+  // rounds, and a tenant of one slice alone could then wait for good.
   assign slot_round = pull_issue && !found[1];
 
   always_comb begin
-    round_tenants = '0;
+    any_work = '0;
     for (int s = 0; s < 4; s++) begin
-      round_start[s] = |(work[s] & in_profile) && !(|(work[s] & in_profile & (positive_deficit | pending)));
-      round_tenants = round_tenants | (work[s] & in_profile & {256{round_start[s] && slot_round}});
+      any_work = any_work | work[s];
     end
+    round_tenants = any_work & in_profile & ~(positive_deficit | pending) & {256{slot_round}};
   end
 
   // a slot with candidates but none eligible picks from the new round
