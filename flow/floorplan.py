@@ -146,6 +146,11 @@ def slice_plan(args, stats, sizes, pins):
     width = snap_up(math.sqrt(core_area / aspect), X_GRID)
     height = snap_up(core_area / width, Y_GRID)
 
+    # the outline frozen at RTL freeze overrides the one derived from the cell area
+    if args.die:
+        width = args.die[0] - 2 * args.margin_x
+        height = args.die[1] - args.margin_y - args.margin_north
+
     state = "fakeram_256x64"
     param = "fakeram7_256x32"
     for master, count in ((state, 4), (param, 4)):
@@ -156,7 +161,7 @@ def slice_plan(args, stats, sizes, pins):
 
     margin_x, margin_y = args.margin_x, args.margin_y
     core = (margin_x, margin_y, margin_x + width, margin_y + height)
-    die = (0.0, 0.0, core[2] + margin_x, core[3] + margin_y)
+    die = (0.0, 0.0, round(core[2] + margin_x, 4), round(core[3] + args.margin_north, 4))
 
     stack_gap = Y_GRID
     state_slots = []
@@ -317,6 +322,8 @@ def top_plan(args, sizes, pins):
     region_x0 = core[0] + slice_w + args.halo
     region_h = core[3] - region_y0
     region_w = snap_up((cell_area + macro_area) / args.top_utilization / region_h, SITE_WIDTH)
+    if args.region_width:
+        region_w = args.region_width
     notch_x = region_x0 + region_w
     if notch_x > core[2] - slice_w / 2:
         sys.exit(f"floorplan: the top region needs {region_w:.1f} um and leaves no notch")
@@ -494,10 +501,15 @@ def main():
     parser.add_argument("--height", type=float, default=105.0)
     parser.add_argument("--margin-x", type=float, default=1.08)
     parser.add_argument("--margin-y", type=float, default=2.16)
+    parser.add_argument("--margin-north", type=float, help="margin of the slice's north edge, default the same as --margin-y")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="the slice's frozen outline")
+    parser.add_argument("--region-width", type=float, help="the top region's frozen width")
     parser.add_argument("--halo", type=float, default=1.08)
     parser.add_argument("--pair-channel", type=float, default=10.0)
     parser.add_argument("--north-band", type=float, default=16.0)
     args = parser.parse_args()
+    if args.margin_north is None:
+        args.margin_north = args.margin_y
 
     sizes, pins = read_lef_sizes(args.lef)
     if args.level == "qsch_top":

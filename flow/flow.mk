@@ -37,13 +37,23 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc $(foreach script,$(5),-o $(script))
 endef
 
+# outlines frozen at RTL freeze
+# The slice keeps 155.520 x 116.640 um and the top's region 98.712 um, so the
+# top's L stays 489.456 x 247.860 um. The slice's north margin was narrowed
+# from 2.16 um to 0.27 um after the update-path revision, giving its core
+# seven more rows inside the same outline.
+SLICE_DIE := 155.520 116.640
+SLICE_MARGIN_NORTH := 0.27
+TOP_REGION_WIDTH := 98.712
+
 # slice floorplan from the measured netlist
 $(STAMPS)/slice_floorplan.stamp: FORCE
-	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/floorplan.py --value "lefs=$(SLICE_LEFS)"
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/floorplan.py --value "lefs=$(SLICE_LEFS)" --value "die=$(SLICE_DIE) $(SLICE_MARGIN_NORTH)"
 
 $(SLICE_BUILD)/floorplan/floorplan.mk: $(SLICE_NETLIST) $(STAMPS)/slice_floorplan.stamp
 	mkdir -p $(SLICE_BUILD)/floorplan
 	$(PYTHON) $(QSCH_ROOT)/flow/floorplan.py --netlist $(SLICE_NETLIST) \
+	  --die $(SLICE_DIE) --margin-north $(SLICE_MARGIN_NORTH) \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef)) \
 	  --out $(SLICE_BUILD)/floorplan | tee $(SLICE_BUILD)/floorplan/floorplan.txt
 
@@ -207,11 +217,11 @@ $(STAMPS)/synth_top.stamp: | $(if $(wildcard $(SLICE_RESULTS)/$(SLICE_ABSTRACT_S
 
 # outline, slots, pin spans and channel table of the top from the slice's view and the top's netlist
 $(STAMPS)/top_floorplan.stamp: FORCE
-	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/floorplan.py --value "lefs=$(TOP_LEFS)"
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/floorplan.py --value "lefs=$(TOP_LEFS)" --value "region=$(TOP_REGION_WIDTH)"
 
 $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(TOP_VIEWS)/fakeregfile_128x64.lef $(STAMPS)/top_floorplan.stamp
 	mkdir -p $(TOP_BUILD)/floorplan
-	$(PYTHON) $(QSCH_ROOT)/flow/floorplan.py --level qsch_top --netlist $(TOP_NETLIST) \
+	$(PYTHON) $(QSCH_ROOT)/flow/floorplan.py --level qsch_top --netlist $(TOP_NETLIST) --region-width $(TOP_REGION_WIDTH) \
 	  --slice-lef $(SLICE_ABSTRACT)/qsch_slice.lef \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
 	  --out $(TOP_BUILD)/floorplan | tee $(TOP_BUILD)/floorplan/floorplan.txt
