@@ -67,12 +67,21 @@ read_sdc -read_dir /opt/signoff $sdc
 # what placement and the clock tree lose.
 set_timing_derate -late -cell_delay 1.10
 
+# A revision made by ECO is built like the run that it changes, from that run's
+# choices file, so that the logic outside the change keeps the cells that the
+# routed database already holds.
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+  set like [list -like $env(SYNTH_LIKE)]
+}
+
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages {*}$like
 
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_cell_usage > $out_dir/cells.txt
 report_self_check > $out_dir/self_check.txt
+report_choices > $out_dir/choices.txt
 write_register_record $out_dir/registers.tsv
 write_netlist $out_dir/$top.v
