@@ -649,12 +649,12 @@ Both grids are built by script. The slice carries its supply up to M6, whose str
      - 0.288 um pairs every 10.8 um outside the slices
    * - M7
      - none
-     - 0.544 um pairs every 10.8 um
+     - 0.544 um pairs every 10.8 um, over each slice with a VDD strap on the slice's centre line
    * - M8, M9
      - none
      - 1.2 um pairs every 5.4 um, M9 the supply pins
 
-The sign-off analysis draws a slice's whole current at the top at one point of each of its M6 pins, on the slice's centre line, so that current runs along the slice's strap to the nearest M7 strap of its net. The slice's M6 pairs stand every 10.8 um and are 0.416 um wide for that reason. M7 pairs every 5.4 um overflowed the top's global route. With the slices drawing 34.7 mW each, the drop at the top is 1.62% on VDD and 1.97% on VSS (run ``top-signoff-2``), and the slice's own is 0.48% and 0.44% (run ``slice-signoff-3``).
+The sign-off analysis draws a slice's whole current at the top at one point of each of its M6 pins, on the slice's centre line for the full-length pins and at the middle of the two short VDD pins above the state macros, so that current runs along the slice's strap to the nearest M7 strap of its net. Over each slice the top's grid therefore lays M7 pairs of its own, at the core's pitch of 10.8 um, placed so that a VDD strap lies on the slice's centre line and a VSS strap 0.672 um beside it. From there the same pitch puts a VDD strap within 0.8 um of the middle of each short pin. Every V6 array of the top has a cut every 0.08 um in both directions, so that cuts stand 48 nm apart against the kit's 45 nm. The slice's M6 pairs stand every 10.8 um and are 0.416 um wide for the same reason. M7 pairs every 5.4 um overflowed the top's global route. With the slices drawing 34.7 mW each, the drop at the top is 1.39% on VDD and 1.15% on VSS, both worst at ``u_tstate2`` (run ``top-drop-2``), and the slice's own is 0.48% and 0.44% (run ``slice-signoff-3``).
 
 Verification plan
 -----------------

@@ -181,8 +181,11 @@ $(SLICE_BUILD)/final.gds: $(SLICE_RESULTS)/6_final.gds
 $(SLICE_BUILD)/route_summary.txt: $(SLICE_RESULTS)/6_final.odb
 	$(ROUTE_REPORT) summary --logs $(SLICE_LOGS) --reports $(SLICE_REPORTS) --out $@
 
-$(SLICE_BUILD)/qsch_slice_routed.png: $(SLICE_BUILD)/final.gds
-	$(LAYOUT_PYTHON) $(QSCH_ROOT)/flow/layout_picture.py --gds $< --out $@
+# floorplan picture: memories, channels and logic areas over dimmed wiring, the M6 straps faint
+$(SLICE_BUILD)/qsch_slice_routed.png: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.def $(QSCH_ROOT)/flow/layout_picture.py
+	$(LAYOUT_PYTHON) $(QSCH_ROOT)/flow/layout_picture.py --gds $< --def $(SLICE_BUILD)/final.def \
+	  $(foreach lef,$(SLICE_LEFS),--lef $(lef)) --supply-layer M6 \
+	  --logic "metering pipeline" --north "ports, group picker, work vector" --out $@
 
 .PHONY: slice-route
 slice-route: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/cts.def $(SLICE_BUILD)/routed.def \
@@ -300,8 +303,10 @@ $(TOP_BUILD)/final.gds: $(TOP_RESULTS)/6_final.gds
 $(TOP_BUILD)/route_summary.txt: $(TOP_RESULTS)/6_final.odb
 	$(ROUTE_REPORT) summary --logs $(TOP_LOGS) --reports $(TOP_REPORTS) --out $@
 
-$(TOP_BUILD)/qsch_top_routed.png: $(TOP_BUILD)/final.gds
-	$(LAYOUT_PYTHON) $(QSCH_ROOT)/flow/layout_picture.py --gds $< --out $@
+$(TOP_BUILD)/qsch_top_routed.png: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(QSCH_ROOT)/flow/layout_picture.py
+	$(LAYOUT_PYTHON) $(QSCH_ROOT)/flow/layout_picture.py --gds $< --def $(TOP_BUILD)/final.def \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) --partition qsch_slice --supply-layer M8 --supply-layer M9 \
+	  --logic "top logic" --blockage "notch, submission-queue manager" --width 1200 --out $@
 
 .PHONY: top-route
 top-route: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/cts.def $(TOP_BUILD)/routed.def \

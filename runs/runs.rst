@@ -107,7 +107,17 @@ One row for each run that decided something. Slack figures are the worst over th
      - 297 tracks over adjusted capacity
      - not run
      - not kept
+   * - top-drop-2
+     - ``qsch_top``
+     - frozen RTL, slice M7 pairs on the centre line, V6 cut every 0.08 um
+     - GDS
+     - +45.7
+     - 0
+     - +13.5 (fast)
+     - 212 tracks over adjusted capacity, none over full
+     - 0 (router)
+     - 67% of the top region after routing
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
-Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2`` and ``slice-signoff-3`` (SIGNOFF PASS), ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``throughput-probe`` and ``own-checks``.
+Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2`` and ``slice-signoff-3`` (SIGNOFF PASS), ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe`` and ``own-checks``.

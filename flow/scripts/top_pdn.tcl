@@ -5,7 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # the core grid's M6 straps stay off the slices
-# A slice's macro grid also joins every M6 strap over the slice to M7, so a core
+# A slice's macro grid joins every M6 strap over the slice to M7, so a core
 # strap there would get two via arrays, 8 nm apart. The slices are closed on M6
 # while the grid is built, and opened again after it (top_pdn_post.tcl), so that
 # the top can route over them.
@@ -38,13 +38,25 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the kit's rules want wider cut spacing than the default via arrays give on V6 and V8
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# A V6 cut every 0.08 um both ways stands 48 nm from the next, against 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# slices: their M6 supply pins meet the M7 straps
+# slices: M7 pairs of their own, with a VDD strap on the slice's centre line
+# Sign-off draws a slice's current at one point of each M6 pin, on the slice's
+# centre line, and from there it ran up to 5 um along the 0.416 um pin to the
+# nearest core M7 strap of its net. The slice grid's straps replace the core's
+# over the slice. From the centre line, the pitch of 10.8 um also brings a VDD
+# strap within 0.8 um of the short VDD pins above the state macros. The offset
+# counts to the first strap's centre.
+set slice_master [[ord::get_db] findMaster qsch_slice]
+set slice_centre [expr { [$slice_master getWidth] / 2.0 / [$block getDbUnitsPerMicron] }]
+set m7_offset [expr { fmod($slice_centre - 0.544 - 0.128, 10.8) }]
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells qsch_slice -orient {R0 MY MX R180} -halo {0 0 0 0}
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset $m7_offset -starts_with GROUND
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid slice -layers {M7 M8}
 
 # top memories: M4 supply bars under M5 straps of their own
 # A register file draws about 5 mW, so each of its bars needs several vias,
