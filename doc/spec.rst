@@ -484,23 +484,29 @@ Slice outline
    * - parameter macros
      - 1,404.5 um2
      - 4 x 8.36 x 42.0 um
-   * - standard cells
+   * - standard cells, at RTL freeze
      - 4,446.5 um2
      - 31,815 cells at their LEF sizes, 6,722 of them flops
-   * - scan swap
+   * - scan swap, at RTL freeze
      - 490.0 um2
      - area of the scan flops over their plain twins
    * - core at 54% utilization
      - 16,944.3 um2
      - (4,213.4 + 4,446.5 + 490.0) / 0.54
-   * - core
+   * - core at RTL freeze
      - 153.4 x 112.3 um
      - width from the 145 : 105 aspect, rounded up to the 0.432 um grid, height rounded up to the 2.16 um grid, 53.1% planned
-   * - die
+   * - die, frozen
      - 155.5 x 116.6 um (18,139.9 um2)
      - 1.08 um margin at the west and east, 2.16 um at the south and north
+   * - standard cells and scan swap, revised RTL
+     - 4,875.8 um2 and 502.9 um2
+     - 35,667 cells, 6,898 of them flops
+   * - core, revised RTL
+     - 153.4 x 114.2 um
+     - the frozen die with its north margin narrowed to 0.27 um (one row), 54.8% planned
 
-The slice placed at 55.9% (routed, run ``slice-route-2``).
+The slice placed at 55.9% at RTL freeze (routed, run ``slice-route-2``). The revision of the update path added about 430 um2 of cells, which would have planned the frozen core at 55.7%, against the target of 54% with its tolerance of one point. The outline, the macro slots and the pins stay frozen, so the core gained the seven rows of its north margin instead, and the pins are placed from the positions that the pin placer chose at RTL freeze.
 
 The state macros stand in two columns of two on the west and east edges, 87.4 um tall, with their pin edges turned to the center (MY on the west, R0 on the east). The parameter macros stand along the south edge between the columns, in two pairs whose pin edges face each other across a 10 um channel. The floorplan script chose that arrangement over the other candidates by the capacity-weighted bounding-box net cost. The metering pipeline sits in the center, within reach of all eight macros, and the ports, the group picker and the work vector lie along the north edge in the 20.6 um above the columns. Macros keep R0, MY, MX or R180, because their pins are on M4. The slice routes on M1 to M5 and carries its supply up to M6.
 

@@ -63,7 +63,7 @@ SLICE_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl ch
 
 # the stock flow is told that synthesis is done, so a changed input clears its later stages here
 $(STAMPS)/slice_flow.stamp: FORCE
-	+@$(STAMP_CMD) $@ $(SLICE_SDC) $(QSCH_ROOT)/flow/qsch_slice/config.mk $(SLICE_SCRIPTS)
+	+@$(STAMP_CMD) $@ $(SLICE_SDC) $(QSCH_ROOT)/flow/qsch_slice/config.mk $(SLICE_SCRIPTS) $(QSCH_ROOT)/flow/qsch_slice/pins_frozen.tcl
 
 $(SLICE_RESULTS)/inputs.stamp: $(SLICE_BUILD)/floorplan/floorplan.mk $(SLICE_NETLIST) $(STAMPS)/slice_flow.stamp
 	mkdir -p $(SLICE_RESULTS)
@@ -230,7 +230,7 @@ $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(TO
 	  --out $(TOP_BUILD)/floorplan | tee $(TOP_BUILD)/floorplan/floorplan.txt
 
 $(STAMPS)/top_flow.stamp: FORCE
-	+@$(STAMP_CMD) $@ $(TOP_SDC) $(QSCH_ROOT)/flow/qsch_top/config.mk $(TOP_SCRIPTS)
+	+@$(STAMP_CMD) $@ $(TOP_SDC) $(QSCH_ROOT)/flow/qsch_top/config.mk $(TOP_SCRIPTS) $(QSCH_ROOT)/flow/qsch_top/pins_frozen.tcl
 
 $(TOP_RESULTS)/inputs.stamp: $(TOP_BUILD)/floorplan/floorplan.mk $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(TOP_VIEWS)/fakeregfile_128x64.lef \
   $(STAMPS)/top_flow.stamp

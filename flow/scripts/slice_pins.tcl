@@ -44,3 +44,8 @@ set_io_pin_constraint -group -order -pin_names $work -region [edge_span top $wid
 # scan on the west edge, near the north corner
 set scan [ports_matching $block {scan_en scan_in* scan_out*}]
 set_io_pin_constraint -group -order -pin_names $scan -region [edge_span left $height 0.75 0.95]
+
+# pins frozen at RTL freeze
+# The placer would move pins within their spans as the netlist changes, so
+# the positions it chose for the frozen RTL are placed and fixed here.
+source [file join [file dirname [info script]] .. qsch_slice pins_frozen.tcl]

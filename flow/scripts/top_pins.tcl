@@ -73,3 +73,6 @@ foreach name $chains {
   lappend west $name
 }
 set_io_pin_constraint -group -order -pin_names $west -region [format "left:%.3f-%.3f" $west_y0 $west_y1]
+
+# pins frozen at RTL freeze, for those that the placer places
+source [file join [file dirname [info script]] .. qsch_top pins_frozen.tcl]
