@@ -65,7 +65,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=single_slice",
+      "+test=single_slice,due_bank",
       "+test=lists,update_burst,scrub_bank",
       "+test=deficits,early_clear",
       "+test=metering",

@@ -151,7 +151,7 @@ The revision of the update path after the first full pass (two update lanes, the
      - A burst of 100 updates all naming one queue that is pulled in every frame held each lane for the queue in flight, so the slice took one update in two frames and the stated stall bound of about 400 cycles was exceeded by 300.
      - serious
      - The bound is stated for distinct queues, and separately for a burst naming one queue under continuous pulls, with the sharing of the slice's rate with due-list and configuration items.
-     - ``test=update_burst``, one-bank case
+     - ``test=update_burst``, one-bank case and one-queue case
    * - R3
      - With every pull of a slice in bank 0, every phase 2 of bank 0 carried a dispatch write, so the due list never read the link of a parked queue in bank 0 and the rest of its list stayed parked while the load lasted.
      - serious

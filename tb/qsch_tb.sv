@@ -167,6 +167,7 @@ module qsch_tb;
   longint  rec_tenant[NUM_TENANTS] = '{default: 0};
   longint  rec_tenant_units[NUM_TENANTS] = '{default: 0};
   longint  rec_queue[NUM_QUEUES] = '{default: 0};
+  int      rec_queue_length[NUM_QUEUES] = '{default: 0};
   longint  rec_group[NUM_SLICES * NUM_GROUPS] = '{default: 0};
   longint  last_tenant_cycle[NUM_TENANTS] = '{default: 0};
   longint  max_tenant_gap[NUM_TENANTS] = '{default: 0};
@@ -178,6 +179,11 @@ module qsch_tb;
   int      trace_groups[$];
   int      trace_queue = '0;
   longint  trace_ticks[$];
+
+  // ready-list order of watched queues, by group
+  int      order_group[NUM_QUEUES] = '{default: -1};
+  int      order_expected[NUM_SLICES * NUM_GROUPS][$];
+  longint  order_checked = '0;
 
   // reads
   longint  read_next_seq = '0;
@@ -423,6 +429,8 @@ module qsch_tb;
         OP_UPDATE: begin
           if (q_unsent[beat[43:32]] > 0)
             q_unsent[beat[43:32]]--;
+          if (order_group[beat[43:32]] >= 0 && !pending(int'(beat[43:32])))
+            order_append(int'(beat[43:32]));
           model_update(int'(beat[43:32]), int'(beat[10:0]));
         end
         OP_WRITE: model_write(beat[51:32], beat[31:0]);
@@ -609,6 +617,50 @@ module qsch_tb;
       wait_list.delete();
     endfunction
 
+    // a group's admitted queues leave in the order in which their updates appended them
+    function automatic void order_watch(int queue, int index);
+      order_group[queue] = index;
+    endfunction
+
+    // a method called on an element of an array of queues was lost in one simulator, so each queue is copied out and back
+    function automatic void order_append(int queue);
+      int expected[$];
+      expected = order_expected[order_group[queue]];
+      expected.push_back(queue);
+      order_expected[order_group[queue]] = expected;
+    endfunction
+
+    function automatic void order_step(int queue);
+      int index;
+      int expected[$];
+      index = order_group[queue];
+      expected = order_expected[index];
+      order_checked++;
+      if (expected.size() == 0) begin
+        fail($sformatf("cycle %0d queue %0d left group %0d of slice %0d, which holds no appended queue", cycle, queue,
+                       index % NUM_GROUPS, index / NUM_GROUPS));
+        return;
+      end
+      if (expected[0] != queue) begin
+        fail($sformatf("cycle %0d queue %0d left group %0d of slice %0d ahead of queue %0d, appended before it", cycle, queue,
+                       index % NUM_GROUPS, index / NUM_GROUPS, expected[0]));
+        foreach (expected[i])
+          if (expected[i] == queue) begin
+            expected.delete(i);
+            break;
+          end
+      end else
+        void'(expected.pop_front());
+      order_expected[index] = expected;
+    endfunction
+
+    function automatic void order_clear();
+      foreach (order_group[q])
+        order_group[q] = -1;
+      foreach (order_expected[g])
+        order_expected[g] = {};
+    endfunction
+
     function automatic void command_record(int queue, int tenant, int length);
       int lengths[$];
       longint times[$];
@@ -703,6 +755,7 @@ module qsch_tb;
       rec_tenant[tenant]++;
       rec_tenant_units[tenant] += length;
       rec_queue[queue]++;
+      rec_queue_length[queue] = length;
       rec_group[slice * NUM_GROUPS + group]++;
       if (cycle - last_tenant_cycle[tenant] > max_tenant_gap[tenant])
         max_tenant_gap[tenant] = cycle - last_tenant_cycle[tenant];
@@ -743,6 +796,8 @@ module qsch_tb;
         q_first_update[queue] = q_length_times[queue][0];
       if (wait_list.size() > 0)
         wait_step(slice, tenant, length);
+      if (order_group[queue] >= 0)
+        order_step(queue);
 
       // the queue manager sends the next head
       if (manager_on && !pending(queue) && q_backlog[queue] != 0)
@@ -2920,9 +2975,50 @@ module qsch_tb;
           fail($sformatf("%s: queue %0d dispatched %0d times after one update", what, queues[k], rec_queue[queues[k]]));
     endtask
 
+    // a burst of updates that all name one queue, which its tenant pulls whenever it is listed (R2)
+    task automatic update_burst_one_queue(int queue, int tenant, longint bound, string what);
+      int slice;
+      longint low_start;
+      longint start;
+      longint stall;
+      longint records;
+      slice = queue / SLICE_QUEUES;
+      set_owner(slice, 14, tenant, GROUP_QUANTUM_MIN);
+      set_queue(queue, 14, 0, 0);
+      settle();
+
+      @(negedge clk_core);
+      low_start = ingress_low_cycles;
+      start = cycle;
+      records = rec_queue[queue];
+      for (int k = 0; k < BURST_UPDATES; k++)
+        send_beat(beat_update(queue, 1 + k));
+      wait_ingress_idle();
+      stall = ingress_low_cycles - low_start;
+      $display("%s: ingress_ready low for %0d cycles of a burst of %0d updates taken in %0d cycles, bound %0d", what, stall,
+               BURST_UPDATES, cycle - start, bound);
+      if (stall > bound)
+        fail($sformatf("%s: ingress_ready low for %0d cycles of a burst of %0d updates of queue %0d, at most %0d allowed", what,
+                       stall, BURST_UPDATES, queue, bound));
+
+      // the last update's length must be the one that leaves last
+      wait_dispatched(queue, UPDATE_WINDOW, what);
+      wait_cycles(100);
+      $display("%s: queue %0d dispatched %0d times during the burst, last length %0d", what, queue, rec_queue[queue] - records,
+               rec_queue_length[queue]);
+      if (rec_queue[queue] == records)
+        fail($sformatf("%s: queue %0d never dispatched during the burst", what, queue));
+      if (rec_queue_length[queue] != BURST_UPDATES)
+        fail($sformatf("%s: queue %0d left last with length %0d, expected %0d from the last update", what, queue,
+                       rec_queue_length[queue], BURST_UPDATES));
+      if (pending(queue))
+        fail($sformatf("%s: queue %0d still pending after its last record", what, queue));
+    endtask
+
     task automatic run_update_burst();
       longint one_bank;
       longint spread;
+      longint one_queue;
       watchdog_limit = 20000;
 
       // one update per frame, less the scrub's three reserved commits in 32 frames
@@ -2931,8 +3027,12 @@ module qsch_tb;
       // two per frame, less one commit in each of the twelve frames in 32 that some bank is reserved by the scrub
       spread = 4 * (((BURST_UPDATES - BURST_ABSORBED) * 32 + 51) / 52) + 8;
 
+      // one update in two frames while the queue is in flight
+      one_queue = 8 * (BURST_UPDATES - BURST_ABSORBED) + 8;
+
       update_burst(1, 2, 4, 60, one_bank, "update burst in bank 2");
       update_burst(3, 300, 1, 61, spread, "update burst over the banks");
+      update_burst_one_queue(201, 62, one_queue, "update burst of one pulled queue");
       finish_run("update_burst");
     endtask
 
@@ -3176,6 +3276,197 @@ module qsch_tb;
       finish_run("scrub_bank");
     endtask
 
+    // parked queues of one bank whose every phase 2 carries a dispatch write (R3, R4)
+    localparam int DUE_SLICE = 1;
+    localparam int DUE_LOAD_TENANT = 90;
+    localparam int DUE_PARK_TENANT = 91;
+    localparam int DUE_LOADED = 200;
+    localparam int DUE_OPEN = 8;
+    localparam int DUE_THROTTLED = 6;
+    localparam int DUE_LENGTH = 64;
+    localparam bit [6:0] DUE_BYTE_CODE = 7'h38;
+    localparam longint DUE_WINDOW_TICKS = 1800;
+    localparam int DUE_MIN_PARKED = 3;
+
+    // a listed queue of the parking tenant has at most thirteen of its tenant's queues ahead of it, which are taken in
+    // turn with the loaded tenant once that has spent at most one quantum and its overshoot in maximum commands
+    localparam int DUE_PICK_PULLS = 60;
+
+    // pulls between the take of an update and its append, with fourteen items ahead of it and due items taken in turn,
+    // and the records of earlier pulls still in the pipeline
+    localparam int DUE_APPEND_PULLS = 36;
+
+    bit     due_active;
+    longint due_checked;
+    longint due_parked[NUM_QUEUES];
+    longint due_margin;
+    longint due_late;
+    longint due_start_tick;
+    longint due_record_ticks[$];
+
+    function automatic int due_queue(int index);
+      return DUE_SLICE * SLICE_QUEUES + 4 * index;
+    endfunction
+
+    // the refill covers a command at most its full wait after any tick, and once parked the queue is appended again
+    // within 2w + 64 ticks of its refusal, which is no earlier than its update
+    task automatic due_watch(int queue);
+      longint update_tick;
+      longint cover_tick;
+      longint deadline;
+      longint slice_records;
+      longint pick_ticks;
+      bit first;
+      first = 1'b1;
+      pick_ticks = ticks_for_cycles(4 * DUE_PICK_PULLS + 4 * SLICE_PULL_LATENCY);
+      while (due_active) begin
+        while (due_active && !pending(queue))
+          @(posedge clk_core);
+        if (!due_active)
+          break;
+        update_tick = q_update_tick[queue];
+        if (update_tick < due_start_tick)
+          update_tick = due_start_tick;
+        slice_records = rec_slice[DUE_SLICE];
+        cover_tick = (first ? update_tick : q_record_tick[queue] + 1) +
+                     ticks_to_reach(0, longint'(DUE_LENGTH) * QUEUE_UNIT, DUE_BYTE_CODE);
+        if (update_tick >= cover_tick)
+          deadline = update_tick + ticks_for_cycles(4 * DUE_APPEND_PULLS) + pick_ticks;
+        else
+          deadline = 2 * cover_tick - update_tick + PARK_SLACK_TICKS + pick_ticks;
+        while (due_active && pending(queue) && ticks <= deadline)
+          @(posedge clk_core);
+        if (pending(queue)) begin
+          if (due_active)
+            fail($sformatf("cycle %0d due bank: parked queue %0d not dispatched by tick %0d (update at %0d, refill covers it by %0d)",
+                           cycle, queue, deadline, update_tick, cover_tick));
+          break;
+        end
+        due_checked++;
+        if (deadline - q_record_tick[queue] < due_margin)
+          due_margin = deadline - q_record_tick[queue];
+        if (q_record_tick[queue] - cover_tick > due_late)
+          due_late = q_record_tick[queue] - cover_tick;
+
+        // more records of the slice than pulls before its pop means that the queue was popped and refused before
+        if (rec_slice[DUE_SLICE] - slice_records > DUE_APPEND_PULLS + DUE_PICK_PULLS) begin
+          due_parked[queue]++;
+          due_record_ticks.push_back(q_record_tick[queue]);
+        end
+        first = 1'b0;
+      end
+    endtask
+
+    task automatic run_due_bank();
+      int listed;
+      longint start_cycle;
+      longint start_records;
+      longint start_parked;
+      longint parked;
+      longint frames;
+      real popped;
+      int together;
+      int count;
+      watchdog_limit = 40000;
+      set_owner(DUE_SLICE, 24, DUE_LOAD_TENANT, GROUP_QUANTUM_MIN);
+      set_owner(DUE_SLICE, 25, DUE_PARK_TENANT, GROUP_QUANTUM_MIN);
+      for (int i = 0; i < DUE_LOADED; i++)
+        set_queue(due_queue(i), 24, 0, 0);
+      for (int i = 0; i < DUE_OPEN; i++)
+        set_queue(due_queue(200 + i), 25, 0, 0);
+      for (int i = 0; i < DUE_THROTTLED; i++)
+        set_queue(due_queue(210 + i), 25, 7'h00, DUE_BYTE_CODE);
+      for (int i = 0; i < DUE_LOADED; i++)
+        order_watch(due_queue(i), DUE_SLICE * NUM_GROUPS + 24);
+      for (int i = 0; i < DUE_OPEN; i++)
+        order_watch(due_queue(200 + i), DUE_SLICE * NUM_GROUPS + 25);
+
+      // the parking tenant's updates pass the loaded tenant's, which the slice takes more slowly than it pulls them
+      for (int i = 0; i < DUE_OPEN; i++)
+        q_urgent[due_queue(200 + i)] = 1'b1;
+      for (int i = 0; i < DUE_THROTTLED; i++)
+        q_urgent[due_queue(210 + i)] = 1'b1;
+
+      // the lists are filled while the slice is disabled, because in one bank a slice takes fewer updates than it pulls
+      write(slice_control_address(DUE_SLICE), 32'h0);
+      settle();
+      for (int i = 0; i < DUE_LOADED; i++)
+        load_queue(due_queue(i), -1, MAX_LENGTH, MAX_LENGTH);
+      for (int i = 0; i < DUE_OPEN; i++)
+        load_queue(due_queue(200 + i), -1, 1, 64);
+      for (int i = 0; i < DUE_THROTTLED; i++)
+        load_queue(due_queue(210 + i), -1, DUE_LENGTH, DUE_LENGTH);
+      wait_ingress_idle();
+      poll_read(group_state_address(DUE_SLICE, 24), 32'h07ff_0000, 32'(DUE_LOADED) << 16, "due bank: loaded list", WRITE_LAND_CYCLES);
+      poll_read(group_state_address(DUE_SLICE, 25), 32'h07ff_0000, 32'(DUE_OPEN + DUE_THROTTLED) << 16, "due bank: parking list",
+                WRITE_LAND_CYCLES);
+
+      // the throttled queues share one refill history from initialization, so each refusal of theirs parks them on one slot
+      due_active = 1'b1;
+      due_checked = 0;
+      due_margin = 64'h3fff_ffff_ffff_ffff;
+      due_late = 0;
+      foreach (due_parked[q])
+        due_parked[q] = 0;
+      due_record_ticks.delete();
+      write(slice_control_address(DUE_SLICE), 32'h1);
+      wait_ingress_idle();
+      due_start_tick = ticks;
+      for (int i = 0; i < DUE_THROTTLED; i++)
+        fork
+          automatic int queue = due_queue(210 + i);
+          due_watch(queue);
+        join_none
+
+      // every pull pops a queue of bank 0, admitted or refused
+      wait_cycles(400);
+      start_cycle = cycle;
+      start_records = rec_slice[DUE_SLICE];
+      start_parked = 0;
+      for (int i = 0; i < DUE_THROTTLED; i++)
+        start_parked += due_parked[due_queue(210 + i)];
+      wait_ticks(DUE_WINDOW_TICKS);
+      frames = (cycle - start_cycle) / 4;
+      parked = -start_parked;
+      for (int i = 0; i < DUE_THROTTLED; i++)
+        parked += due_parked[due_queue(210 + i)];
+      popped = real'(rec_slice[DUE_SLICE] - start_records + parked) / real'(frames);
+      due_active = 1'b0;
+      listed = 0;
+      for (int i = 0; i < DUE_LOADED; i++)
+        if (pending(due_queue(i)))
+          listed++;
+      $display("due bank: %0d records and %0d refusals in %0d frames of slice %0d, %0.4f pops per frame, %0d loaded queues pending at the end",
+               rec_slice[DUE_SLICE] - start_records, parked, frames, DUE_SLICE, popped, listed);
+      $display("due bank: %0d commands of parked queues checked, dispatched at most %0d ticks after the refill covered them, %0d ticks inside the bound at the least",
+               due_checked, due_late, due_margin);
+      if (popped < 0.95)
+        fail($sformatf("due bank: slice %0d popped %0.4f queues per frame, too few to hold phase 2 of bank 0", DUE_SLICE, popped));
+      for (int i = 0; i < DUE_THROTTLED; i++) begin
+        $display("due bank: queue %0d parked %0d times", due_queue(210 + i), due_parked[due_queue(210 + i)]);
+        if (due_parked[due_queue(210 + i)] < DUE_MIN_PARKED)
+          fail($sformatf("due bank: queue %0d parked %0d times, at least %0d expected", due_queue(210 + i),
+                         due_parked[due_queue(210 + i)], DUE_MIN_PARKED));
+      end
+
+      // parked queues that came due together leave close together
+      together = 0;
+      due_record_ticks.sort();
+      foreach (due_record_ticks[i]) begin
+        count = 0;
+        for (int k = i; k < due_record_ticks.size() && due_record_ticks[k] < due_record_ticks[i] + 32; k++)
+          count++;
+        if (count > together)
+          together = count;
+      end
+      $display("due bank: up to %0d parked queues dispatched within 32 ticks of each other", together);
+      if (together < 2)
+        fail("due bank: no two parked queues came due together");
+      $display("due bank: %0d records checked in ready-list order", order_checked);
+      finish_run("due_bank");
+      order_clear();
+    endtask
+
     // a core reset between the tests of one run, which then starts from the reset state
     task automatic restart();
       watchdog_limit = 0;
@@ -3323,6 +3614,7 @@ module qsch_tb;
         "early_clear": bench.run_early_clear();
         "config_reads": bench.run_config_reads();
         "scrub_bank": bench.run_scrub_bank();
+        "due_bank": bench.run_due_bank();
         default: bench.fail($sformatf("unknown test %s", test_name));
       endcase
     end
