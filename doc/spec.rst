@@ -667,7 +667,7 @@ Verification plan
 
 The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each run below is one plusargs entry of the sign-off bench, and ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.53 core periods (2.81 ns).
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear``, ``test=config,config_reads``, ``test=ref_reset,both_resets``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4 and ``test=random`` with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.53 core periods (2.81 ns).
 
 The scoreboard applies to every run:
 
@@ -706,6 +706,16 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
      - ``NOW`` read every few cycles under traffic, which must never go back or jump beyond the ticks between reads. Eight time-base resets of 4 ``clk_ref`` cycles at eight phases of the ``clk_ref`` period, and four of 16 cycles with ``STATUS[1]`` low during and high after. ``NOW`` must stand still from two ticks after the assertion to the release and must have moved in reads issued 16 ticks after the release, and records must keep coming.
    * - ``test=both_resets``
      - Four rounds of random traffic, an owner write and a tenant rate write, then both resets asserted together at a random point of the period, for 8 core cycles and 4 ``clk_ref`` cycles. A ``TENANT_RATE`` write offered in the first cycle after the core release must land, ``NOW`` must be no more than 2 ticks past the time-base release count, ``STATUS`` must read 3, and the written group and tenant must be back at their reset values. Then eight loaded tenants must give 0.9 dispatches per cycle.
+   * - ``test=update_burst``
+     - A burst of 64 updates for one disabled slice with every queue and old tail in one bank, then spread over the banks, then all naming one queue that is pulled in every frame. ``ingress_ready`` may be low for at most the cycles that Ingress decoder gives for each case (240, 136 and 424), and every update must land.
+   * - ``test=scrub_bank``
+     - Slice 2 loaded so that every append links behind an old tail in bank 3, while an idle queue's stamp age is read every 4,096 cycles for 48,000 cycles. The age must stay within one sweep of the scrub at the bench's time base. With ``+scrub_wrap``, outside sign-off, the idle queue stays idle past 2^16 ticks and must then show a full bucket.
+   * - ``test=due_bank``
+     - Slice 1 loaded with queues of bank 0 alone, so every pull's dispatch write takes phase 2 of bank 0, and six throttled queues of bank 0 parked on one wheel slot, so that they come due as a list. Each parked command must be dispatched within the re-append bound plus the pick, each queue must be parked at least three times, the slice must pop at least 0.95 queues per frame, and records of watched groups must leave in the order of their appends.
+   * - ``test=early_clear``
+     - In each slice a tenant's last listed queue is taken while it is the only eligible tenant. The slice's next record must follow four cycles after its last, and no slot may go without a record.
+   * - ``test=config_reads``
+     - 24 back-to-back ``GROUP_CONFIG`` reads of slice 2 under full load. Slice 2 must give one record less for each read and the other slices one record in every frame, and the ingress may wait at most 15 cycles behind each read.
    * - ``test=random``
      - Twelve random tenants, 16 groups in each slice and 256 queues with random rates, then 20,000 cycles of random actions: ``dispatch_ready`` patterns, gaps in ``ingress_valid``, head-length replacements, owner, queue rate and tenant rate writes, slices disabled for 50 to 350 cycles, reloads, and reads of ``GROUP_CONFIG``, ``TENANT_RATE`` and ``QUEUE_PARAM`` that must show the written value within 4,000 cycles.
 
