@@ -15,7 +15,7 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-if {$top eq "qsch_top" && $variant eq "block" && [info exists env(SLICE_LIB)] && [file exists $env(SLICE_LIB)]} {
+if {$top eq "qsch_top" && $variant in {block units} && [info exists env(SLICE_LIB)] && [file exists $env(SLICE_LIB)]} {
   read_liberty $env(SLICE_LIB)
 }
 
@@ -55,8 +55,21 @@ if {$top eq "qsch_slice"} {
 
 set_thread_count 4
 
+# units
+# The units variant keeps each unit as a module of its own, built in place with
+# the timing of the whole level, so that its cells can be counted by unit. The
+# time base stays flat because the constraints name its registers by flat names,
+# and would drop the crossing's max delay if it were kept.
+if {$variant eq "units"} {
+  if {$top eq "qsch_slice"} {
+    set_keep_hierarchy -in_place {slice_update_port slice_group_picker slice_queue_picker slice_meter slice_admit slice_work slice_timer_wheel slice_scrub slice_port_schedule}
+  } else {
+    set_keep_hierarchy -in_place {reset_sync qsch_ingress qsch_picker qsch_issue qsch_meter qsch_dispatch}
+  }
+}
+
 # the top as block keeps the slices as macros
-if {$top eq "qsch_top" && $variant eq "block"} {
+if {$top eq "qsch_top" && $variant in {block units}} {
   read_rtl -top $top -blackbox qsch_slice $sources
 } else {
   read_rtl -top $top $sources

@@ -83,6 +83,39 @@ $(TOP_SYNTH): $(STAMPS)/synth_top.stamp
 $(TOP_SYNTH_FLAT): $(STAMPS)/synth_top_flat.stamp
 	$(call synth_run,qsch_top,flat,$@,constraints/qsch_top_func.sdc,$(TOP_RTL))
 
+# cells and area by unit
+# The units runs keep the units as modules, and logic is not optimized across
+# their borders, so their totals come out above those of the normal netlists,
+# which stay as they are. Macro areas are read from the LEF, the slice's from
+# its abstract.
+UNITS ?= $(QSCH_ROOT)/build/units
+UNIT_AREAS = $(PYTHON) $(QSCH_ROOT)/scripts/unit_areas.py
+UNIT_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(ASAP7_DIR)/lef/$(macro).lef)
+UNIT_SLICE_LEF ?= $(SLICE_ABSTRACT)/qsch_slice.lef
+
+.PHONY: unit-areas unit-areas-slice unit-areas-top
+
+unit-areas: unit-areas-slice unit-areas-top
+
+$(UNITS)/qsch_slice/qsch_slice.v: $(STAMPS)/synth_slice.stamp
+	$(call synth_run,qsch_slice,units,$@,constraints/qsch_slice_func.sdc,$(SLICE_RTL))
+
+$(UNITS)/qsch_top/qsch_top.v: $(STAMPS)/synth_top.stamp
+	$(call synth_run,qsch_top,units,$@,constraints/qsch_top_func.sdc,$(TOP_RTL))
+
+$(UNITS)/qsch_slice.txt: $(UNITS)/qsch_slice/qsch_slice.v
+	cp $(UNITS)/qsch_slice/cells.txt $@
+
+$(UNITS)/qsch_top.txt: $(UNITS)/qsch_top/qsch_top.v
+	cp $(UNITS)/qsch_top/cells.txt $@
+
+unit-areas-slice: $(UNITS)/qsch_slice.txt
+	@$(UNIT_AREAS) --top qsch_slice --netlist $(UNITS)/qsch_slice/qsch_slice.v $(addprefix --lef ,$(UNIT_LEFS)) $<
+
+unit-areas-top: $(UNITS)/qsch_top.txt
+	@$(UNIT_AREAS) --top qsch_top --netlist $(UNITS)/qsch_top/qsch_top.v $(addprefix --lef ,$(UNIT_LEFS) $(UNIT_SLICE_LEF)) $<
+
 # equivalence
 # eqcheck refuses paths through links and inputs in its working folder, so each
 # job runs in the real build folder with its inputs in in/. Scan outputs are
