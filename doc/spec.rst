@@ -26,7 +26,128 @@ The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). 
      - ingress decoder, time base, slot schedule and tenant picker, dispatch queue, tenant meter and sweep, five macros
      - 24,303 standard cells (floorplan of run ``top-place-48``)
 
-The first estimate was 25,000 cells for each slice and 17,000 at the top. With ``NUM_GROUPS`` at 48, the lowest value allowed, synthesis of the frozen RTL with its registers kept and scan ports declared gives 31,815 cells for the slice and 28,434 for the top (runs ``slice-signoff-3`` and ``top-signoff-2``), so the planned sizes are corrected to 31,800 per slice and 28,400 at the top, about 155,600 in all. The sign-off limits carry a ceiling on the planned size of 50,000 cells per slice and 34,000 at the top, and both levels are well inside it. Nothing was added or removed to approach an estimate.
+The first estimate was 25,000 cells for each slice and 17,000 at the top. With ``NUM_GROUPS`` at 48, the lowest value allowed, synthesis of the frozen RTL with its registers kept and scan ports declared gives 31,815 cells for the slice and 28,434 for the top (runs ``slice-signoff-3`` and ``top-signoff-2``), so the planned sizes are corrected to 31,800 per slice and 28,400 at the top, about 155,600 in all. The sign-off limits carry a ceiling on the planned size of 50,000 cells per slice and 34,000 at the top, and both levels are well inside it. Nothing was added or removed to approach an estimate. The revision of the update path then raised the slice to 35,675 cells, and the top's synthesis gives 25,561, both with the revised RTL.
+
+Cells and area by unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tables are written by ``make unit-areas`` (``scripts/unit_areas.py``), from a synthesis of the revised RTL that keeps each unit as a module of its own. Logic is not optimized across those borders, so the totals are 2.6% above the slice's normal synthesis (35,675 cells) and 13.6% above the top's (25,561). A unit's row counts its own cells, so ``u_meter`` leaves out ``u_meter.u_admit``. The time base is counted in the top's glue logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Share of standard-cell area
+   * - ``u_group_picker``
+     - 15,787
+     - 2,206.2
+     - 44.6%
+   * - ``u_update_port``
+     - 8,286
+     - 1,122.4
+     - 22.7%
+   * - ``u_work``
+     - 4,325
+     - 495.3
+     - 10.0%
+   * - ``u_timer_wheel``
+     - 3,322
+     - 469.3
+     - 9.5%
+   * - ``u_meter``
+     - 2,287
+     - 334.2
+     - 6.8%
+   * - ``u_meter.u_admit``
+     - 189
+     - 17.5
+     - 0.4%
+   * - ``u_port_schedule``
+     - 913
+     - 100.6
+     - 2.0%
+   * - ``u_queue_picker``
+     - 427
+     - 52.3
+     - 1.1%
+   * - ``u_scrub``
+     - 227
+     - 30.8
+     - 0.6%
+   * - glue logic in ``qsch_slice``
+     - 833
+     - 113.2
+     - 2.3%
+   * - standard cells
+     - 36,596
+     - 4,941.8
+     - 100.0%
+   * - ``u_state0`` to ``u_state3`` (fakeram_256x64)
+     - 4
+     - 2,809.0
+     -
+   * - ``u_param0`` to ``u_param3`` (fakeram7_256x32)
+     - 4
+     - 1,404.5
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Share of standard-cell area
+   * - ``u_meter``
+     - 14,751
+     - 2,257.7
+     - 51.7%
+   * - ``u_picker``
+     - 5,771
+     - 589.9
+     - 13.5%
+   * - ``u_ingress``
+     - 3,373
+     - 546.4
+     - 12.5%
+   * - ``u_dispatch``
+     - 1,409
+     - 303.1
+     - 6.9%
+   * - ``u_issue``
+     - 751
+     - 111.8
+     - 2.6%
+   * - ``u_ref_reset``
+     - 5
+     - 0.9
+     - 0.0%
+   * - ``u_core_reset``
+     - 5
+     - 0.9
+     - 0.0%
+   * - glue logic in ``qsch_top``
+     - 3,955
+     - 558.3
+     - 12.8%
+   * - standard cells
+     - 30,020
+     - 4,368.8
+     - 100.0%
+   * - ``u_slice0`` to ``u_slice3`` (qsch_slice)
+     - 4
+     - 72,559.4
+     -
+   * - ``u_trate`` (fakeram7_256x32)
+     - 1
+     - 351.1
+     -
+   * - ``u_tstate0`` to ``u_tstate3`` (fakeregfile_128x64)
+     - 4
+     - 1,123.6
+     -
 
 The slices are hardened partitions. Each slice port is registered inside the slice and registered again at the top, so no path runs combinationally through a slice or from one slice to another. The number of namespace groups per slice is the parameter ``NUM_GROUPS``. It is 48, the value nearest the estimated slice size in run ``groups-trial`` (25,315 cells at 48 groups, 28,582 at 64 and 35,872 at 96). Any value from 48 to 96 is legal, and throughput does not depend on it.
 
