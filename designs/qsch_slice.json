@@ -53,15 +53,15 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=single_slice,due_bank",
+      "+test=single_slice,due_bank,double_update",
       "+test=lists,update_burst,scrub_bank",
-      "+test=deficits,early_clear",
+      "+test=deficits,early_clear,early_clear_tenants",
       "+test=metering",
       "+test=tenants",
       "+test=tenants +seed=2",
       "+test=tenants +seed=4",
       "+test=config,config_reads",
-      "+test=core_reset",
+      "+test=core_reset,group_order",
       "+test=ref_reset,both_resets",
       "+test=random +seed=1"
     ],

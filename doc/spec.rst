@@ -839,12 +839,22 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
      - 24 back-to-back ``GROUP_CONFIG`` reads of slice 2 under full load. Slice 2 must give one record less for each read and the other slices one record in every frame, and the ingress may wait at most 15 cycles behind each read.
    * - ``test=random``
      - Twelve random tenants, 16 groups in each slice and 256 queues with random rates, then 20,000 cycles of random actions: ``dispatch_ready`` patterns, gaps in ``ingress_valid``, head-length replacements, owner, queue rate and tenant rate writes, slices disabled for 50 to 350 cycles, reloads, and reads of ``GROUP_CONFIG``, ``TENANT_RATE`` and ``QUEUE_PARAM`` that must show the written value within 4,000 cycles.
+   * - ``test=group_order``
+     - Slice 0 alone. One tenant with groups 10, 11 and 12 and commands of one unit, whose 90 records must take the groups in turn, each the next listed group after the last pick. Then 24 tenants, each owning an even group of quantum 2,047 and the odd group above it at 4,094, all backlogged with maximum commands, and over 6,000 cycles every odd group must get 1.6 to 2.4 times the dispatches of its even group, which must get at least 10.
+   * - ``test=double_update``
+     - Every queue of slice 0 gets two updates of different lengths while the slice is disabled. ``GROUP_STATE`` of group 0 must read a count of 1,024, and once the slice is enabled every queue must leave exactly once, with the second length.
+   * - ``test=early_clear_tenants``
+     - For each of the 256 tenants in turn, 24 queues of one unit in slice 0 beside a waiting tenant with maximum commands (tenant 42, or 43 while tenant 42 is tested). The slice's next record after the tenant's last must come in the next slot.
 
 A second bench outside the sign-off set, ``groups_tb``, runs the slice alone at 48 and 96 groups side by side. It checks ``SLICE_STATUS`` after initialization, group registers at codes 0, 47, 48, 95, 96 and 127 (reading 0 at ``NUM_GROUPS`` and above), the refusal of queue group codes at ``NUM_GROUPS`` and above with ``SLICE_STATUS[1]`` and its clear, and pulls of queues in groups 0, 47 and 95 with their work bits. It also checks that responses and read data come 9 cycles after the access.
 
 ``test=workload`` and the first part of ``test=single_slice`` print the loaded and the single-slice dispatch rates but do not fail below their goals, so those two figures are checked only by reading them.
 
-Three mutants of the slice's sign-off draw survive the bench. Two change nothing that the ports can see. One drops bit 10 of the list count in the test for an empty list at an append, which matters only for an append to a list that already holds all 1,024 queues of the slice, and such a list holds every queue, none of which can then be appended. The other takes the count index of phase 2 from another source, and no count is read in phase 2. The third makes an odd byte shortfall one unit of 1/256 larger, which can move a re-append one timer-wheel slot later. The re-append then still falls within the ``2w + 64`` ticks that the interface specification allows, so no port-level check can tell the two apart.
+Three mutants of the slice's sign-off draw survive the bench, and no port-level check can tell them apart from the design.
+
+- The recompute of the work bit in phase 1 is made in every frame, for the tenant of the last first-lane append. A recompute copies the groups' owners and counts into the bit, which the bit already shows, except in F.1 of a pull whose early clear names the same tenant. The recompute then keeps the raw bit set, so the output copy shows the bit again from F.3 until the recompute after the pop clears it at the end of F+1.1. The slot's picks read the copy of F.2 and F+1.2, which are cleared in both. The copy's extra two cycles can reach only the tenant meter's test for a tenant with no work, and the interface specification does not fix the cycle at which a charge or a round start samples the work bits.
+- The recompute of the popped tenant in phase 0 is skipped after every pop and made in every frame without one. A pop that empties a tenant's last list is always announced by the early clear in F.1 of its frame, which has already cleared both copies, and a pop that leaves the tenant listed does not change its bit. The extra recomputes give the value that the bit already holds, so the vector is the same in every cycle.
+- The reset value of the pull valid at the first metering stage is taken from the pop valid instead of zero. The pop valid is itself a register reset to zero, and ``rst_n`` is low for at least 8 cycles, so the stage holds zero at the release either way.
 
 Known limitations
 -----------------

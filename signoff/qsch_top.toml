@@ -13,7 +13,7 @@ gds = "$top_build/final.gds"
 # each slice draws its own run's power through the top's grid (34.7 mW on the
 # slice's workload, run slice-signoff-3); its views carry no power
 [power]
-macro_mw.qsch_slice = 34.7
+macro_mw.qsch_slice = 35.3
 
 [[mode]]
 name = "func"

@@ -3467,6 +3467,158 @@ module qsch_tb;
       order_clear();
     endtask
 
+    // group round robin from the group after the last pick, then group quanta 1 to 2 for every group of slice 0
+    localparam int ORDER_TENANT = 120;
+    localparam int ORDER_QUEUES = 8;
+    localparam int SHARE_FIRST_TENANT = 128;
+    localparam int SHARE_QUEUES = 4;
+    localparam int SHARE_WINDOW = 6000;
+
+    task automatic run_group_order();
+      int order[3] = '{10, 11, 12};
+      int expected;
+      int wrong;
+      int light;
+      int heavy;
+      int firsts[$];
+      int groups[$];
+      longint start;
+      real ratio;
+      watchdog_limit = 60000;
+
+      // one tenant alone with three adjacent groups and short commands, so every deficit stays positive
+      foreach (order[k]) begin
+        set_owner(0, order[k], ORDER_TENANT, GROUP_QUANTUM_MAX);
+        for (int i = 0; i < ORDER_QUEUES; i++)
+          set_queue(100 + ORDER_QUEUES * k + i, order[k], 0, 0);
+      end
+      trace_tenant = ORDER_TENANT;
+      trace_groups.delete();
+      load_disabled(4'b0001, '{100, 100 + ORDER_QUEUES, 100 + 2 * ORDER_QUEUES}, '{10, 11, 12}, ORDER_QUEUES, 1, 1, "group order");
+      start = cycle;
+      while (trace_groups.size() < 90 && cycle - start < 4000)
+        @(posedge clk_core);
+      trace_tenant = -1;
+      wrong = 0;
+      for (int i = 1; i < trace_groups.size(); i++) begin
+        expected = (trace_groups[i - 1] == order[2]) ? order[0] : trace_groups[i - 1] + 1;
+        if (trace_groups[i] != expected)
+          wrong++;
+      end
+      $display("group order: %0d records of tenant %0d, %0d out of group order", trace_groups.size(), ORDER_TENANT, wrong);
+      if (trace_groups.size() < 90 || wrong > 0)
+        fail($sformatf("group order: %0d of %0d picks did not take the next listed group after the last pick", wrong,
+                       trace_groups.size()));
+      stop_and_empty("group order");
+
+      // 24 tenants, each with an even group of quantum 2,047 and the odd group above it at 4,094
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        set_owner(0, g, SHARE_FIRST_TENANT + g / 2, (g % 2 == 0) ? GROUP_QUANTUM_MIN : 2 * GROUP_QUANTUM_MIN);
+        for (int i = 0; i < SHARE_QUEUES; i++)
+          set_queue(200 + SHARE_QUEUES * g + i, g, 0, 0);
+        firsts.push_back(200 + SHARE_QUEUES * g);
+        groups.push_back(g);
+      end
+      load_disabled(4'b0001, firsts, groups, SHARE_QUEUES, MAX_LENGTH, MAX_LENGTH, "group quanta");
+      wait_cycles(400);
+      stats_clear();
+      wait_cycles(SHARE_WINDOW);
+      for (int g = 0; g < NUM_GROUPS; g += 2) begin
+        light = int'(rec_group[g]);
+        heavy = int'(rec_group[g + 1]);
+        ratio = real'(heavy) / real'(light > 0 ? light : 1);
+        if (light < 10 || ratio < 1.6 || ratio > 2.4)
+          fail($sformatf("group quanta: slice 0 groups %0d and %0d of tenant %0d gave %0d and %0d dispatches for quanta 1 to 2", g,
+                         g + 1, SHARE_FIRST_TENANT + g / 2, light, heavy));
+      end
+      $display("group quanta: groups 0 and 1 gave %0d and %0d dispatches, groups 46 and 47 gave %0d and %0d", rec_group[0],
+               rec_group[1], rec_group[NUM_GROUPS - 2], rec_group[NUM_GROUPS - 1]);
+      finish_run("group_order");
+    endtask
+
+    // two updates of every queue of slice 0 before its dispatch, each queue listed and dispatched once
+    task automatic run_double_update();
+      longint start;
+      watchdog_limit = 40000;
+      write(slice_control_address(0), 32'h0);
+      group_used[0] = 1'b1;
+      settle();
+      for (int round = 0; round < 2; round++)
+        for (int q = 0; q < SLICE_QUEUES; q++)
+          send_beat(beat_update(q, 1 + round + 2 * (q % 500)));
+      wait_ingress_idle();
+      wait_cycles(UPDATE_WINDOW);
+      expect_read(group_state_address(0, 0), 32'h07ff_0000, 32'(SLICE_QUEUES) << 16,
+                  "double update: list count after two updates of every queue");
+      write(slice_control_address(0), 32'h1);
+      start = cycle;
+      while (pending_total > 0 && cycle - start < 4 * SLICE_QUEUES + ENABLE_WINDOW)
+        @(posedge clk_core);
+      if (pending_total > 0)
+        fail($sformatf("cycle %0d double update: %0d of %0d queues not dispatched", cycle, pending_total, SLICE_QUEUES));
+      wait_cycles(64);
+      finish_run("double_update");
+    endtask
+
+    // the early clear for every tenant of slice 0: its last listed queue taken while the waiting tenant has used its quantum
+    localparam int SWEEP_LISTED = 24;
+
+    task automatic run_early_clear_tenants();
+      int waiting;
+      int last;
+      int late;
+      longint gap;
+      watchdog_limit = 150000;
+      for (int i = 0; i < SWEEP_LISTED; i++)
+        set_queue(400 + i, 30, 0, 0);
+      for (int i = 0; i < CLEAR_BACKLOG; i++)
+        set_queue(460 + i, 31, 0, 0);
+      waiting = -1;
+      late = 0;
+      for (int tenant = 0; tenant < NUM_TENANTS; tenant++) begin
+        if (waiting != ((tenant == CLEAR_WAITING_TENANT) ? CLEAR_WAITING_TENANT + 1 : CLEAR_WAITING_TENANT)) begin
+          for (int i = 0; i < CLEAR_BACKLOG; i++)
+            stop_queue(460 + i);
+          stop_and_empty("early clear of every tenant");
+          waiting = (tenant == CLEAR_WAITING_TENANT) ? CLEAR_WAITING_TENANT + 1 : CLEAR_WAITING_TENANT;
+          set_owner(0, 31, waiting, GROUP_QUANTUM_MIN);
+          settle();
+          for (int i = 0; i < CLEAR_BACKLOG; i++)
+            load_queue(460 + i, -1, MAX_LENGTH, MAX_LENGTH);
+          wait_cycles(200);
+        end
+        set_owner(0, 30, tenant, GROUP_QUANTUM_MIN);
+        poll_read(group_config_address(0, 30), 32'hff, tenant, "early clear of every tenant: owner", WRITE_LAND_CYCLES);
+        trace_record_cycles.delete();
+        trace_record_tenants.delete();
+        trace_slice = 0;
+        for (int i = 0; i < SWEEP_LISTED; i++)
+          load_queue(400 + i, 1, 1, 1);
+        for (int i = 0; i < SWEEP_LISTED; i++)
+          wait_dispatched(400 + i, 4000, "early clear of every tenant");
+        wait_cycles(16);
+        trace_slice = -1;
+        last = -1;
+        foreach (trace_record_tenants[i])
+          if (trace_record_tenants[i] == tenant)
+            last = i;
+        if (last < 0 || last + 1 >= trace_record_cycles.size())
+          fail($sformatf("early clear of every tenant: no record of slice 0 after the last of tenant %0d", tenant));
+        else begin
+          gap = trace_record_cycles[last + 1] - trace_record_cycles[last];
+          if (gap > 4) begin
+            late++;
+            fail($sformatf("early clear of every tenant: slice 0 lost %0d slots after the pull that took the last listed queue of tenant %0d",
+                           gap / 4 - 1, tenant));
+          end
+        end
+      end
+      $display("early clear of every tenant: %0d tenants of slice 0, %0d with a lost slot", NUM_TENANTS, late);
+      for (int i = 0; i < CLEAR_BACKLOG; i++)
+        stop_queue(460 + i);
+      finish_run("early_clear_tenants");
+    endtask
+
     // a core reset between the tests of one run, which then starts from the reset state
     task automatic restart();
       watchdog_limit = 0;
@@ -3615,6 +3767,9 @@ module qsch_tb;
         "config_reads": bench.run_config_reads();
         "scrub_bank": bench.run_scrub_bank();
         "due_bank": bench.run_due_bank();
+        "group_order": bench.run_group_order();
+        "double_update": bench.run_double_update();
+        "early_clear_tenants": bench.run_early_clear_tenants();
         default: bench.fail($sformatf("unknown test %s", test_name));
       endcase
     end
