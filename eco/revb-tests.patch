@@ -1,5 +1,5 @@
 diff --git a/designs/qsch_slice.json b/designs/qsch_slice.json
-index ee38f44..56549bf 100644
+index 324f36b..6e31a85 100644
 --- a/designs/qsch_slice.json
 +++ b/designs/qsch_slice.json
 @@ -50,7 +50,9 @@
@@ -12,13 +12,13 @@ index ee38f44..56549bf 100644
 +    ],
      "plusargs": [
        "+test=workload",
-       "+test=single_slice,due_bank",
+       "+test=single_slice,due_bank,double_update",
 @@ -61,7 +63,7 @@
        "+test=tenants +seed=2",
        "+test=tenants +seed=4",
        "+test=config,config_reads",
--      "+test=core_reset",
-+      "+test=debt,core_reset +sequence=tests/cases/revb_bit_clear_sequence.txt",
+-      "+test=core_reset,group_order",
++      "+test=debt,core_reset,group_order +sequence=tests/cases/revb_bit_clear_sequence.txt",
        "+test=ref_reset,both_resets",
        "+test=random +seed=1"
      ],
@@ -143,7 +143,7 @@ index 3de501d..b94a41e 100644
  if __name__ == "__main__":
      unittest.main()
 diff --git a/tb/qsch_tb.sv b/tb/qsch_tb.sv
-index 3166a94..ed91d51 100644
+index 10d0c26..f61d97c 100644
 --- a/tb/qsch_tb.sv
 +++ b/tb/qsch_tb.sv
 @@ -148,6 +148,8 @@ module qsch_tb;
@@ -226,7 +226,7 @@ index 3166a94..ed91d51 100644
  
        // tenant flags and buckets follow a metered tenant
        expect_read(tenant_address(10, TENANT_FLAGS), 32'h4, 32'h0, "TENANT_FLAGS with no work");
-@@ -3478,6 +3501,425 @@ module qsch_tb;
+@@ -3630,6 +3653,425 @@ module qsch_tb;
        watchdog_base = cycle;
      endtask
  
@@ -652,10 +652,10 @@ index 3166a94..ed91d51 100644
    endclass
  
    bench_tasks bench = new;
-@@ -3615,6 +4057,11 @@ module qsch_tb;
-         "config_reads": bench.run_config_reads();
-         "scrub_bank": bench.run_scrub_bank();
-         "due_bank": bench.run_due_bank();
+@@ -3770,6 +4212,11 @@ module qsch_tb;
+         "group_order": bench.run_group_order();
+         "double_update": bench.run_double_update();
+         "early_clear_tenants": bench.run_early_clear_tenants();
 +        "debt": begin
 +          if (i > 0)
 +            bench.fail("debt must open its run, because the recorded sequence depends on the clock phases from power-up");
