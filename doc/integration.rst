@@ -153,6 +153,15 @@ Two revisions are delivered, with the same outline, pins, macros, clock tree and
 
 The ECO revision behaves as the base revision until software sets ``SLICE_CONTROL[1]`` in each slice (addresses ``0x42000`` to ``0x72000``). The byte bucket is signed in both revisions.
 
+Both revisions have the same ports, outline, pins, macros, clock tree and top. The ECO revision differs from the base in ``slice_admit``, one flop of ``SLICE_CONTROL`` in each slice and the enable's path from that flop through ``slice_meter``. After reset it behaves as the base revision, and its bench's ``test=debt`` shows the same dispatch sequence as the base revision with the bit clear. Chip integration qualifies the revision in this order:
+
+1. Read ``SLICE_CONTROL`` of each slice after reset (1), write 3 and read it back. The ECO revision returns 3, the base revision 1.
+2. Run the storage workload with the bit clear and compare throughput and per-queue rates with the base revision. They must match.
+3. Set the bit in each slice that carries large-block traffic, with traffic running if needed. Queues already parked return by their earlier wait. Check that every queue's byte rate stays within its configured rate plus one maximum command over any window, and that large-block queues sharing a tenant with small I/O now reach their configured byte rate.
+4. Check that a core reset clears the bit (reads 1) and a time-base reset keeps it. Software that rewrites ``SLICE_CONTROL`` after a core reset must write 3 again.
+
+The tenant buckets at the top are unchanged, so a tenant's overshoot bound is the same in both revisions. Clearing the bit leaves queues in debt until their refills repay it, which takes at most ``ceil(524,032 / r)`` ticks for a queue of byte rate ``r``.
+
 Hand-off views
 --------------
 

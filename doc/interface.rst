@@ -182,6 +182,8 @@ Ready lists and parking
 
 An update of a queue that is not pending appends it to the tail of its group's list. The pull pops the head. A refused queue leaves its list and its tenant's work, and is parked until the tick at which its refill covers its shortfall. With ``w`` the wait, or 1,024 ticks where the wait is longer or the rate never covers the shortfall, the queue is appended again between ``w`` and ``2w + 64`` ticks after the refusal. The upper bound holds while no more queues fall due within 32 ticks than the update port can take in that time (about 36 when updates arrive every frame). When due re-appends and updates both wait at a slice, they are taken in turn.
 
+The shortfall of a refused queue's byte bucket is ``length * 256 - bucket`` under the base rule and ``min(length * 256, 1) - bucket`` with ``SLICE_CONTROL[1]`` set, so under the new rule the wait ``w`` is the time for the refill to make the bucket positive, not to cover the head length. The operations bucket's shortfall is the same under both rules. The queue's wait is the larger of the two, and the bounds above apply to it under either rule.
+
 Work vector
 ~~~~~~~~~~~
 
@@ -213,6 +215,12 @@ A rate code ``c`` has 7 bits. Code 0 means unmetered: the bucket is neither refi
 A refill at tick ``now`` computes the elapsed ticks ``e = (now - stamp) mod 2^16`` for a queue. For a tenant, ``e`` is the wrap count times 4,096 plus ``(now - stamp) mod 4,096``, at most 2^19 - 1. Each bucket becomes ``min(bucket + e * rate, depth)``, unless it already exceeds ``depth``, and the stamp becomes ``now``. A dispatch write and a scrub write of a queue's state word refill and restamp it. A write of the link alone keeps the buckets and stamp, because refills compose exactly. The slice refreshes every idle queue at least once in 2^15 ticks, so ``e`` never wraps. The tenant wrap count is kept by the tenant sweep, which visits every tenant at least once in 2,048 ticks, and is cleared by a charge.
 
 A queue is admitted when its operations bucket holds at least one operation and its byte bucket holds at least its head length. An admitted queue is charged one operation and its length in units. The charge is seen by the next access to the same state word, however soon it follows.
+
+In the ECO revision, with ``SLICE_CONTROL[1]`` set, a queue's byte bucket passes the check when it holds at least ``min(length * 256, 1)`` LSBs, that is, when it is positive, or when it is at least zero for a head length of 0. The operations bucket, the charge and the tenant buckets keep the base rule, so an admitted queue is charged its full length and its byte bucket can go negative. A later refill repays the debt at the queue's rate, with no saturation below the depth, before the bucket is positive again. With the bit clear the ECO revision admits, charges and parks exactly as the base revision.
+
+A queue's byte bucket never falls below ``1 - 2,047 * 256 = -524,031`` LSBs, just above minus one maximum command. The bit set admits a charge only from a bucket of at least one LSB (a head length of 0 charges nothing), the charge is at most one maximum command, refills only raise the bucket and a refusal writes back the refilled value. When the bit is cleared the debt stays, and the base rule then charges only a bucket that holds the whole length, which leaves it at zero or above. The 24-bit signed field reaches -8,388,608, so the debt never wraps it.
+
+Over any window of ``T`` ticks, the bytes charged to a metered queue are at most its depth plus ``T`` times its rate in the base revision, and one maximum command more in the ECO revision.
 
 Configuration
 -------------
@@ -322,11 +330,13 @@ Slice addresses are 16 bits. ``q`` is the queue number within the slice and ``g`
    * - ``0x2000``
      - ``SLICE_CONTROL``
      - RW
-     - ``[0]`` enable (reset 1). Bits 31 to 1 are reserved and read as 0 in the base revision. The ECO revision adds ``[1]``, admit while the byte bucket is positive (reset 0)
+     - ``[0]`` enable (reset 1), ``[1]`` byte debt (reset 0, ECO revision only). Bits 31 to 2 are reserved and read as 0. In the base revision bit 1 is reserved too
    * - ``0x2001``
      - ``SLICE_STATUS``
      - RO, W1C
      - ``[0]`` initialization done (RO), ``[1]`` group code refused (write 1 to clear)
+
+The block addresses of ``SLICE_CONTROL`` are ``0x42000``, ``0x52000``, ``0x62000`` and ``0x72000`` for slices 0 to 3. A write sets both bits, so software keeps bit 0 when it sets bit 1 (``0x3`` enables a slice with byte debt). Bit 1 reads back as written in the ECO revision and as 0 in the base revision, which tells software the revision.
 
 The state word holds ``[23:0]`` byte bucket, ``[37:24]`` operations bucket, ``[53:38]`` stamp and ``[63:54]`` ready-list link. It reads as stored, without a refill.
 
@@ -362,6 +372,12 @@ Requests that meet
      - returns the word before or after a concurrent write
    * - configuration write of tenant rates during a charge of that tenant
      - the charge uses the old or the new rates, in either order
+   * - ``SLICE_CONTROL[1]`` set while queues are parked under the base rule
+     - each parked queue keeps the wait computed at its refusal and is appended again when it falls due, then judged under the new rule. No parked queue is judged again at the write
+   * - ``SLICE_CONTROL[1]`` cleared while queues are parked or carry debt
+     - each parked queue keeps its shorter wait and is judged under the base rule when appended again, so it is parked again, with the base shortfall, while its bucket is below its head length. Debt stays and is repaid by refills
+   * - ``SLICE_CONTROL`` write and the verdict of a pull of the same slice
+     - the verdict uses the old or the new rule, in either order, as for any configuration write within its landing time. At the slice's ports the order is fixed, as Metering pipeline in the specification states
 
 Resets
 ------
@@ -380,6 +396,8 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - ``rst_ref_n``
      - 4 cycles of ``clk_ref``
      - Stops and clears the time-base counter. ``now`` stands still from at most two ticks after the assertion until the counter runs again, and never jumps or goes back. Traffic goes on.
+
+A core reset clears ``SLICE_CONTROL[1]`` with the rest of the configuration, and every byte bucket becomes 0, so no debt survives it. A time-base reset alone keeps the bit and every bucket. Because ``now`` stands still during it, no debt is repaid and no parked queue falls due until the time base runs again.
 
 With both asserted together, the core reset's effect applies and ``now`` restarts at 0 when the time base runs again.
 

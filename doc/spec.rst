@@ -285,7 +285,11 @@ A refused queue leaves its ready list and its tenant's work bit and is parked in
 
 Every dispatch write and scrub write of a state word refills and restamps it. A link write keeps the buckets and stamp, because refills compose exactly. A parameter write does not touch the state word, so the refill that follows a rate change uses the new rate for the whole time since the word's last restamp, which the scrub keeps below 2^15 ticks.
 
-The admission compare and charge are one small module (``slice_admit``) beside the state macros. The ECO revision changes only that module and adds bit 1 of ``SLICE_CONTROL``, which resets to 0. With the bit set, a queue is also admitted while its byte bucket is positive, and the charge carries the debt into later refills. The debt is bounded by one maximum command below zero because the bucket was positive before the charge. The operations bucket keeps the base rule.
+The admission compare and charge are one small module (``slice_admit``) inside the metering pipeline (``slice_meter``), beside the state macros. The ECO revision changes only the compare of that module and adds one flop, bit 1 of ``SLICE_CONTROL``, which resets to 0 and reaches ``slice_admit`` as its enable through a port of ``slice_meter``. With the enable set, the byte compare is made against ``min(length * 256, 1)`` instead of ``length * 256`` and the shortfall is taken to that same target. The charge subtracts the full length in both cases. The operations bucket keeps the base rule, and with the enable clear the module computes exactly what the base revision's does.
+
+A ``SLICE_CONTROL`` write taken at the slice's configuration port in F.0 is registered at the end of F.0, decoded in F.1 and lands at the end of F.1. The verdict of a pull is made in the pull's frame plus two, phase 0, so the write applies to every verdict from F+1.0 on. That is the pull of frame F-1 and every later pull, since a pull and a configuration access never share phase 0 of one frame. The pull of frame F-2 and every earlier one is judged under the old value. At the block's ports the write lands within the general 600 cycles of its beat.
+
+The shortfall field has 20 bits. Its largest value, 1,048,063 LSBs, is a maximum command against a bucket at the debt floor of -524,031 LSBs, after the enable has been cleared.
 
 Timer wheel
 ~~~~~~~~~~~
@@ -293,6 +297,8 @@ Timer wheel
 The wheel has 64 slots of 32 ticks each. A slot is a list chained through the link field of the state words. The slot head registers have plain enables on the ungated clock. A list ends at a queue linked to itself.
 
 For each metered bucket the wait of a refused queue is ``(shortfall >> (floor(log2(c[3:0])) + c[6:4])) + 1`` ticks, where ``c`` is the bucket's rate code. This is at least the true wait and less than twice it plus one. The queue takes the larger wait of its two buckets, capped at 1,024 ticks, and is placed in slot ``((now + wait) >> 5) + 1``. It falls due more than ``wait`` and at most 32 ticks after that. A drain pointer follows ``now[10:5]`` and moves one due slot at a time to the due list, which re-appends through the update port.
+
+The shortfall is that of the rule in force at the verdict: ``length * 256 - bucket`` under the base rule and ``min(length * 256, 1) - bucket`` with ``SLICE_CONTROL[1]`` set. Under the new rule the bucket at a refusal is at most 0 and at least -524,031 LSBs, so the byte wait is at most ``(524,032 >> shift) + 1`` ticks. A queue keeps the slot it was given at its refusal when the enable changes, because the wheel holds no rule, and is judged under the rule in force when it is pulled again.
 
 With ``w`` the true wait, or 1,024 ticks where the rate never covers the shortfall or the wait is longer, the re-append falls between ``w`` and ``2w + 64`` ticks after the refusal. The wheel itself takes less than ``2w + 33`` ticks of that, and the rest is left to the due list and the update port, as Ready lists and parking in the interface specification states.
 
@@ -855,6 +861,32 @@ Three mutants of the slice's sign-off draw survive the bench, and no port-level 
 - The recompute of the work bit in phase 1 is made in every frame, for the tenant of the last first-lane append. A recompute copies the groups' owners and counts into the bit, which the bit already shows, except in F.1 of a pull whose early clear names the same tenant. The recompute then keeps the raw bit set, so the output copy shows the bit again from F.3 until the recompute after the pop clears it at the end of F+1.1. The slot's picks read the copy of F.2 and F+1.2, which are cleared in both. The copy's extra two cycles can reach only the tenant meter's test for a tenant with no work, and the interface specification does not fix the cycle at which a charge or a round start samples the work bits.
 - The recompute of the popped tenant in phase 0 is skipped after every pop and made in every frame without one. A pop that empties a tenant's last list is always announced by the early clear in F.1 of its frame, which has already cleared both copies, and a pop that leaves the tenant listed does not change its bit. The extra recomputes give the value that the bit already holds, so the vector is the same in every cycle.
 - The reset value of the pull valid at the first metering stage is taken from the pop valid instead of zero. The pop valid is itself a register reset to zero, and ``rst_n`` is low for at least 8 cycles, so the stage holds zero at the release either way.
+
+ECO revision bench
+~~~~~~~~~~~~~~~~~~
+
+The ECO revision's bench is the base bench with its patch applied (``eco/revb-tests.patch``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=debt,core_reset,group_order``
+     - ECO revision only. ``test=debt`` opens the run, and ``core_reset`` follows it after a core reset. First, with ``SLICE_CONTROL[1]`` written to 1 and back to 0 in slice 1, a large-block queue (maximum commands, byte rate code 0x7f) among seven queues of 4 units in one group of tenant 40 takes 10 commands. Every command record (cycle offset, queue, tenant, length) is folded into a 64-bit FNV-1a digest, which must equal the recording of the same part on the base revision in ``tests/cases``, and the byte bucket read every 32 cycles must never be negative. Second, with the bit set in slice 1 alone (``SLICE_CONTROL`` reading 3 there and 1 elsewhere), the same queue takes 24 maximum commands. Its byte bucket, read every 32 cycles, must go negative and never below -524,031 LSBs, the bytes charged between its first and last record must be within the tolerance of Byte rate under debt, and its stored word after the last command must equal the word after the first command plus the refill over the stamps less the 24 charges, exactly. Third, in slice 2, four large-block queues are parked under the base rule. The bit is set while at least one has 100 ticks of its wheel wait left, and each such queue must be dispatched no earlier than the wheel slot that the base rule gave it (the write does not judge it again) and no later than ``2w + 64`` ticks plus 36 ticks of list wait and latency after its refusal. Every large queue must then carry debt, the bit is cleared, and from 700 cycles on no bucket may fall while negative, and every queue must be dispatched within 2,048 ticks. Fourth, with the bit set in every slice and the large queue in debt, a core reset alone of 8 cycles, with a ``SLICE_CONTROL`` write of 3 to slice 1 offered in the first cycle after the release, which must land while the other slices read 1 and the queue reads its reset parameter and a byte bucket of 0. After debt again, a time-base reset alone of 4 ``clk_ref`` cycles, with a ``SLICE_CONTROL`` write to slice 0 offered in the first cycle after the release, which must land, slice 1 still reading 3 and records still coming.
+
+``test=debt`` must be the first test of its run, because the recorded sequence depends on the phases of both clocks from power-up, and the bench fails it elsewhere. The run passes the recording as ``+sequence=tests/cases/revb_bit_clear_sequence.txt``. ``test=config`` of the ECO revision's bench expects ``SLICE_CONTROL`` to read 2 and 3 after the writes of ``0xfffffffe`` and ``0xffffffff``, and writes 1 afterwards. The scoreboard's byte window of a queue allows one maximum command more while its slice's bit is set, and the windows of a slice start again 700 cycles after the bit is cleared. The model's ``DebtRevision`` tests check the same rules on the reference model: the base sequence with the bit clear, the floor and the byte rate, exact repayment, the waits of both rules, a zero length, a parked queue that keeps its wait at the write, and the bit across each reset.
+
+The recording of the bit-clear part is written by ``scripts/record_base_sequence.py``, which applies the bench patch alone to the committed base tree, builds the bench in Verilator and runs ``test=debt +record``. It holds 1,374 records with digest ``07679f6ff5af477d``, and the ECO revision gives the same with the bit clear. The digest includes cycle offsets, so it depends on how the simulator rounds the bench's clock half periods to the 1 ps precision (Verilator runs the core clock at 1.112 ns). In the simulator the bit-clear part gave 1,352 records with digest ``929dd466890c1b37`` on both revisions, so ``test=debt`` fails its comparison there. With a recording of those figures the rest of ``test=debt,core_reset,group_order`` passed in the simulator on the ECO revision. The committed recording holds the Verilator figures, in which sign-off runs the bench.
+
+Byte rate under debt
+^^^^^^^^^^^^^^^^^^^^
+
+A queue that stays backlogged under the new rule is charged, over any window from one of its admissions to a later one, ``C = r * T + b0 - b1``, where ``r`` is its byte rate per tick, ``T`` the window in ticks and ``b0`` and ``b1`` its byte bucket just after the first and the last charge, provided that no refill reaches the depth. Just after a charge the bucket is at least ``1 - L``, with ``L`` the length in LSBs (at most 524,032). A refused queue has a bucket ``b_r`` of at most 0 and is appended again within ``2w + 64`` ticks, with ``w = ceil((1 - b_r) / r)``, so it then holds less than ``2 - b_r + 66 * r``, which is at most ``L + 1 + 66 * r``. It then waits at most ``tau`` ticks in its ready list before the pull. Hence ``b0`` and ``b1`` lie between ``1 - L`` and ``1 + r * (66 + tau)`` and
+
+``|C - r * T| <= L + r * (66 + tau)``
+
+The largest bucket at an admission, ``L + 1 + r * (66 + tau)``, stays below the depth of 1,048,576 LSBs while ``tau`` is below 207 ticks at the fastest code (0x7f, 1,920 LSBs per tick), so the refill never saturates and the long-run byte rate equals ``r``. The bench takes ``tau`` as 32 ticks for a group of eight queues and adds 4 ticks for the spread of record latencies at the two ends, so its tolerance is ``2,047 * 256 + 102 * r``. For the run below, with ``r`` = 1,920 and 24 maximum commands, that is 6.17% of the refill over the 6,081 ticks from the first record to the last (run ``revb-function-2``).
 
 Known limitations
 -----------------
