@@ -75,7 +75,7 @@
       "+test=config,config_reads",
       "+test=core_reset,group_order",
       "+test=ref_reset,both_resets",
-      "+test=random +seed=1"
+      "+test=random,owner_moves,owned_pair +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

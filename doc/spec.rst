@@ -794,7 +794,7 @@ Verification plan
 
 The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear``, ``test=config,config_reads``, ``test=ref_reset,both_resets``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4 and ``test=random`` with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.53 core periods (2.81 ns).
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear``, ``test=config,config_reads``, ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4 and ``test=random`` with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.53 core periods (2.81 ns).
 
 The scoreboard applies to every run:
 
@@ -830,7 +830,7 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=core_reset``
      - The core reset alone at 8 cycles in mid-traffic, with a ``TENANT_RATE`` write offered from the first cycle after the release that must land, and configuration back at its reset values. The reset asserted in each of 8 cycles of an ingress transfer, early and late in the period. A reset under load with ``dispatch_ready`` high 60% of the time, then normal traffic.
    * - ``test=ref_reset``
-     - ``NOW`` read every few cycles under traffic, which must never go back or jump beyond the ticks between reads. Eight time-base resets of 4 ``clk_ref`` cycles at eight phases of the ``clk_ref`` period, and four of 16 cycles with ``STATUS[1]`` low during and high after. ``NOW`` must stand still from two ticks after the assertion to the release and must have moved in reads issued 16 ticks after the release, and records must keep coming.
+     - ``NOW`` read every few cycles under traffic, which must never go back or jump beyond the ticks between reads. Eight time-base resets of 4 ``clk_ref`` cycles at eight phases of the ``clk_ref`` period, and four of 16 cycles with ``STATUS[1]`` low during and high after. ``NOW`` must stand still from two ticks after the assertion to the release and must have moved in reads issued 16 ticks after the release, and records must keep coming. Eight more resets of 4 cycles follow with no traffic. After every release ``NOW`` may have moved by at most the ``clk_ref`` edges since the release less three, because the first count comes at the fourth edge (two synchronizer stages and the counting flag).
    * - ``test=both_resets``
      - Four rounds of random traffic, an owner write and a tenant rate write, then both resets asserted together at a random point of the period, for 8 core cycles and 4 ``clk_ref`` cycles. A ``TENANT_RATE`` write offered in the first cycle after the core release must land, ``NOW`` must be no more than 2 ticks past the time-base release count, ``STATUS`` must read 3, and the written group and tenant must be back at their reset values. Then eight loaded tenants must give 0.9 dispatches per cycle.
    * - ``test=update_burst``
@@ -848,9 +848,13 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=group_order``
      - Slice 0 alone. One tenant with groups 10, 11 and 12 and commands of one unit, whose 90 records must take the groups in turn, each the next listed group after the last pick. Then 24 tenants, each owning an even group of quantum 2,047 and the odd group above it at 4,094, all backlogged with maximum commands, and over 6,000 cycles every odd group must get 1.6 to 2.4 times the dispatches of its even group, which must get at least 10.
    * - ``test=double_update``
-     - Every queue of slice 0 gets two updates of different lengths while the slice is disabled. ``GROUP_STATE`` of group 0 must read a count of 1,024, and once the slice is enabled every queue must leave exactly once, with the second length.
+     - Every queue of every slice gets two updates of different lengths while the slices are disabled, with the slices taken in turn. ``GROUP_STATE`` of group 0 must read a count of 1,024 in each slice, and once the slices are enabled every queue must leave exactly once, with the second length.
    * - ``test=early_clear_tenants``
      - For each of the 256 tenants in turn, 24 queues of one unit in slice 0 beside a waiting tenant with maximum commands (tenant 42, or 43 while tenant 42 is tested). The slice's next record after the tenant's last must come in the next slot.
+   * - ``test=owner_moves``
+     - Group 5 of slice 2, with eight queues listed while the slice is disabled, moves from tenant 50 to tenant 51, and owner writes of groups 6 to 13 follow it back to back. Once the slice is enabled every queue of group 5 must leave within the enable window.
+   * - ``test=owned_pair``
+     - Tenant 44 owns groups 18 and 21 of slice 2, one bunch of eight in the picker, with one queue listed in each. In four rounds the slice is enabled, and the second record must follow the first in the next slot, because the first pull leaves the tenant listed.
 
 A second bench outside the sign-off set, ``groups_tb``, runs the slice alone at 48 and 96 groups side by side. It checks ``SLICE_STATUS`` after initialization, group registers at codes 0, 47, 48, 95, 96 and 127 (reading 0 at ``NUM_GROUPS`` and above), the refusal of queue group codes at ``NUM_GROUPS`` and above with ``SLICE_STATUS[1]`` and its clear, and pulls of queues in groups 0, 47 and 95 with their work bits. It also checks that responses and read data come 9 cycles after the access.
 
@@ -861,6 +865,11 @@ Three mutants of the slice's sign-off draw survive the bench, and no port-level 
 - The recompute of the work bit in phase 1 is made in every frame, for the tenant of the last first-lane append. A recompute copies the groups' owners and counts into the bit, which the bit already shows, except in F.1 of a pull whose early clear names the same tenant. The recompute then keeps the raw bit set, so the output copy shows the bit again from F.3 until the recompute after the pop clears it at the end of F+1.1. The slot's picks read the copy of F.2 and F+1.2, which are cleared in both. The copy's extra two cycles can reach only the tenant meter's test for a tenant with no work, and the interface specification does not fix the cycle at which a charge or a round start samples the work bits.
 - The recompute of the popped tenant in phase 0 is skipped after every pop and made in every frame without one. A pop that empties a tenant's last list is always announced by the early clear in F.1 of its frame, which has already cleared both copies, and a pop that leaves the tenant listed does not change its bit. The extra recomputes give the value that the bit already holds, so the vector is the same in every cycle.
 - The reset value of the pull valid at the first metering stage is taken from the pop valid instead of zero. The pop valid is itself a register reset to zero, and ``rst_n`` is low for at least 8 cycles, so the stage holds zero at the release either way.
+
+The top's draw (the top and its four slices) first caught 24 of 30. Four of its survivors now have tests, which were each seen to fail in the simulator on a copy of the RTL with the change made by hand and to pass on the design: a pending bit of slice 3 stuck at 0 (``test=double_update``), owner recomputes of slice 2 made only in frames without an owner write (``test=owner_moves``), the pair of groups 18 and 21 missing from the early clear's bunch test in slice 2 (``test=owned_pair``), and the first stage of the time-base reset synchronizer stuck at 1, which starts the counter one ``clk_ref`` cycle early (``test=ref_reset``). The mutants check has not been run again with these tests. Two survivors can't be seen at the ports.
+
+- A bit of the value that the response merge takes when no slice's phase copy selects the response slot. The top's four phase copies reset to distinct values and count together, so exactly one of them selects the slot in every cycle after reset, and that value is never used.
+- Bit 0 of the tenant of the slice 2 pop, which names the tenant whose bit the recompute in phase 0 refreshes. A pop that empties a tenant's last list is always preceded by the early clear in F.1 of its frame, and no owner write or append can change that tenant's lists between F.1 and the pop, so the recompute gives the value that the bit already holds. The recompute of the neighbouring tenant instead also gives the value that its bit holds, because raw bits differ from the groups' state only in phases 1 to 3. The vector is therefore the same in every cycle.
 
 ECO revision bench
 ~~~~~~~~~~~~~~~~~~

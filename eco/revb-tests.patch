@@ -1,5 +1,5 @@
 diff --git a/designs/qsch_slice.json b/designs/qsch_slice.json
-index 324f36b..6e31a85 100644
+index 4c8d8cc..7100f83 100644
 --- a/designs/qsch_slice.json
 +++ b/designs/qsch_slice.json
 @@ -50,7 +50,9 @@
@@ -20,7 +20,7 @@ index 324f36b..6e31a85 100644
 -      "+test=core_reset,group_order",
 +      "+test=debt,core_reset,group_order +sequence=tests/cases/revb_bit_clear_sequence.txt",
        "+test=ref_reset,both_resets",
-       "+test=random +seed=1"
+       "+test=random,owner_moves,owned_pair +seed=1"
      ],
 diff --git a/model/test_model.py b/model/test_model.py
 index 3de501d..b94a41e 100644
@@ -143,7 +143,7 @@ index 3de501d..b94a41e 100644
  if __name__ == "__main__":
      unittest.main()
 diff --git a/tb/qsch_tb.sv b/tb/qsch_tb.sv
-index 10d0c26..f61d97c 100644
+index ed69bad..9233b7d 100644
 --- a/tb/qsch_tb.sv
 +++ b/tb/qsch_tb.sv
 @@ -148,6 +148,8 @@ module qsch_tb;
@@ -226,7 +226,7 @@ index 10d0c26..f61d97c 100644
  
        // tenant flags and buckets follow a metered tenant
        expect_read(tenant_address(10, TENANT_FLAGS), 32'h4, 32'h0, "TENANT_FLAGS with no work");
-@@ -3630,6 +3653,425 @@ module qsch_tb;
+@@ -3737,6 +3760,425 @@ module qsch_tb;
        watchdog_base = cycle;
      endtask
  
@@ -652,9 +652,9 @@ index 10d0c26..f61d97c 100644
    endclass
  
    bench_tasks bench = new;
-@@ -3770,6 +4212,11 @@ module qsch_tb;
-         "group_order": bench.run_group_order();
-         "double_update": bench.run_double_update();
+@@ -3879,6 +4321,11 @@ module qsch_tb;
+         "owner_moves": bench.run_owner_moves();
+         "owned_pair": bench.run_owned_pair();
          "early_clear_tenants": bench.run_early_clear_tenants();
 +        "debt": begin
 +          if (i > 0)

@@ -2700,6 +2700,8 @@ module qsch_tb;
       end
     endtask
 
+    localparam longint REF_FIRST_COUNT_EDGE = 4;
+
     task automatic run_ref_reset();
       longint assert_tick;
       longint release_tick;
@@ -2722,8 +2724,20 @@ module qsch_tb;
         poll_now();
       join_none
       wait_cycles(300);
-      for (int phase = 0; phase < 12; phase++) begin
-        length_ticks = (phase < 8) ? REF_RESET_CYCLES : 16;
+      for (int phase = 0; phase < 20; phase++) begin
+        length_ticks = (phase < 8 || phase >= 12) ? REF_RESET_CYCLES : 16;
+
+        // the last eight resets without traffic, so that each NOW read answers within a tick
+        if (phase == 12) begin
+          now_polling = 1'b0;
+          stop_and_empty("time-base reset without traffic");
+          wait_cycles(64);
+          now_polling = 1'b1;
+          fork
+            poll_now();
+          join_none
+          wait_cycles(100);
+        end
         @(posedge clk_ref);
         #(ref_period_ns * (phase % 8) / 8.0 * 1ns + 0.05ns);
         now_values.delete();
@@ -2757,10 +2771,16 @@ module qsch_tb;
           end
           if (frozen_seen && now_issue[i] >= release_tick + 16 && now_values[i] != frozen)
             resumed = 1'b1;
+
+          // two synchronizer stages and the counting flag come before the first count, at the fourth edge after the release
+          if (frozen_seen && now_issue[i] >= release_tick &&
+              signed_field(now_values[i] - frozen, 16) > now_done[i] - release_tick - REF_FIRST_COUNT_EDGE + 1)
+            fail($sformatf("phase %0d: NOW ran %0d ticks past the release, read %0d ticks after it", phase,
+                           signed_field(now_values[i] - frozen, 16), now_done[i] - release_tick));
         end
         if (frozen_seen && !resumed)
           fail($sformatf("phase %0d: NOW did not run again after a time-base reset", phase));
-        if (rec_total == records_before)
+        if (phase < 12 && rec_total == records_before)
           fail($sformatf("phase %0d: traffic stopped during a time-base reset", phase));
         if (phase >= 8)
           expect_read(ADDR_STATUS, 32'h3, 32'h3, "STATUS after a time-base reset");
@@ -3539,25 +3559,112 @@ module qsch_tb;
     // two updates of every queue of slice 0 before its dispatch, each queue listed and dispatched once
     task automatic run_double_update();
       longint start;
-      watchdog_limit = 40000;
-      write(slice_control_address(0), 32'h0);
-      group_used[0] = 1'b1;
+      watchdog_limit = 60000;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        write(slice_control_address(s), 32'h0);
+        group_used[s * NUM_GROUPS] = 1'b1;
+      end
       settle();
+
+      // slices interleaved, so that no update queue blocks the ingress for long
       for (int round = 0; round < 2; round++)
         for (int q = 0; q < SLICE_QUEUES; q++)
-          send_beat(beat_update(q, 1 + round + 2 * (q % 500)));
+          for (int s = 0; s < NUM_SLICES; s++)
+            send_beat(beat_update(s * SLICE_QUEUES + q, 1 + round + 2 * (q % 500)));
       wait_ingress_idle();
       wait_cycles(UPDATE_WINDOW);
-      expect_read(group_state_address(0, 0), 32'h07ff_0000, 32'(SLICE_QUEUES) << 16,
-                  "double update: list count after two updates of every queue");
-      write(slice_control_address(0), 32'h1);
+      for (int s = 0; s < NUM_SLICES; s++)
+        expect_read(group_state_address(s, 0), 32'h07ff_0000, 32'(SLICE_QUEUES) << 16,
+                    $sformatf("double update: list count of slice %0d after two updates of every queue", s));
+      for (int s = 0; s < NUM_SLICES; s++)
+        write(slice_control_address(s), 32'h1);
       start = cycle;
       while (pending_total > 0 && cycle - start < 4 * SLICE_QUEUES + ENABLE_WINDOW)
         @(posedge clk_core);
       if (pending_total > 0)
-        fail($sformatf("cycle %0d double update: %0d of %0d queues not dispatched", cycle, pending_total, SLICE_QUEUES));
+        fail($sformatf("cycle %0d double update: %0d of %0d queues not dispatched", cycle, pending_total, NUM_QUEUES));
       wait_cycles(64);
       finish_run("double_update");
+    endtask
+
+    // owner writes of slice 2 in consecutive frames
+    localparam int MOVE_SLICE = 2;
+    localparam int MOVE_GROUP = 5;
+    localparam int MOVE_QUEUES = 8;
+    localparam int MOVE_FIRST = MOVE_SLICE * SLICE_QUEUES + 600;
+    localparam int MOVE_OLD_TENANT = 50;
+    localparam int MOVE_NEW_TENANT = 51;
+    localparam int MOVE_OTHER_TENANT = 52;
+
+    task automatic run_owner_moves();
+      watchdog_limit = 20000;
+      set_owner(MOVE_SLICE, MOVE_GROUP, MOVE_OLD_TENANT, GROUP_QUANTUM_MIN);
+      for (int i = 0; i < MOVE_QUEUES; i++)
+        set_queue(MOVE_FIRST + i, MOVE_GROUP, 0, 0);
+      write(slice_control_address(MOVE_SLICE), 32'h0);
+      settle();
+      for (int i = 0; i < MOVE_QUEUES; i++)
+        load_queue(MOVE_FIRST + i, 1, 1, 1);
+      wait_ingress_idle();
+      poll_read(group_state_address(MOVE_SLICE, MOVE_GROUP), 32'h07ff_0000, 32'(MOVE_QUEUES) << 16, "owner moves: listed queues",
+                WRITE_LAND_CYCLES);
+
+      // the move, then writes of empty groups right behind it
+      set_owner(MOVE_SLICE, MOVE_GROUP, MOVE_NEW_TENANT, GROUP_QUANTUM_MIN);
+      for (int g = MOVE_GROUP + 1; g < MOVE_GROUP + 9; g++)
+        set_owner(MOVE_SLICE, g, MOVE_OTHER_TENANT, GROUP_QUANTUM_MIN);
+      settle();
+      write(slice_control_address(MOVE_SLICE), 32'h1);
+      for (int i = 0; i < MOVE_QUEUES; i++)
+        wait_dispatched(MOVE_FIRST + i, ENABLE_WINDOW + 200, "owner moves: queues of the moved group");
+      finish_run("owner_moves");
+    endtask
+
+    // A tenant of slice 2 owns groups 18 and 21, in one bunch of eight, with one queue listed in each. The pull that takes
+    // the first of them leaves the tenant listed, so the slot's next pick must take the second.
+    localparam int PAIR_SLICE = 2;
+    localparam int PAIR_TENANT = 44;
+    localparam int PAIR_GROUPS[2] = '{18, 21};
+    localparam int PAIR_FIRST_QUEUE = PAIR_SLICE * SLICE_QUEUES + 700;
+    localparam int PAIR_ROUNDS = 4;
+
+    task automatic run_owned_pair();
+      longint gap;
+      watchdog_limit = 20000;
+      for (int k = 0; k < 2; k++) begin
+        set_owner(PAIR_SLICE, PAIR_GROUPS[k], PAIR_TENANT, GROUP_QUANTUM_MIN);
+        set_queue(PAIR_FIRST_QUEUE + k, PAIR_GROUPS[k], 0, 0);
+      end
+
+      for (int round = 0; round < PAIR_ROUNDS; round++) begin
+        write(slice_control_address(PAIR_SLICE), 32'h0);
+        settle();
+        for (int k = 0; k < 2; k++)
+          load_queue(PAIR_FIRST_QUEUE + k, 1, 1 + round, 1 + round);
+        wait_ingress_idle();
+        for (int k = 0; k < 2; k++)
+          poll_read(group_state_address(PAIR_SLICE, PAIR_GROUPS[k]), 32'h07ff_0000, 32'h1 << 16, "owned pair: listed queue",
+                    WRITE_LAND_CYCLES);
+        trace_record_cycles.delete();
+        trace_record_tenants.delete();
+        trace_slice = PAIR_SLICE;
+        write(slice_control_address(PAIR_SLICE), 32'h1);
+        for (int k = 0; k < 2; k++)
+          wait_dispatched(PAIR_FIRST_QUEUE + k, ENABLE_WINDOW + 200, "owned pair");
+        wait_cycles(16);
+        trace_slice = -1;
+        if (trace_record_cycles.size() != 2) begin
+          fail($sformatf("owned pair: round %0d gave %0d records of slice %0d, expected 2", round, trace_record_cycles.size(),
+                         PAIR_SLICE));
+          continue;
+        end
+        gap = trace_record_cycles[1] - trace_record_cycles[0];
+        $display("owned pair: round %0d, second record %0d cycles after the first", round, gap);
+        if (gap != 4)
+          fail($sformatf("owned pair: slice %0d lost %0d slots after the first of the two listed queues of tenant %0d", PAIR_SLICE,
+                         gap / 4 - 1, PAIR_TENANT));
+      end
+      finish_run("owned_pair");
     endtask
 
     // the early clear for every tenant of slice 0: its last listed queue taken while the waiting tenant has used its quantum
@@ -3769,6 +3876,8 @@ module qsch_tb;
         "due_bank": bench.run_due_bank();
         "group_order": bench.run_group_order();
         "double_update": bench.run_double_update();
+        "owner_moves": bench.run_owner_moves();
+        "owned_pair": bench.run_owned_pair();
         "early_clear_tenants": bench.run_early_clear_tenants();
         default: bench.fail($sformatf("unknown test %s", test_name));
       endcase
