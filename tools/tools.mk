@@ -163,6 +163,10 @@ define eqcheck_job
 	@cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
 
+# the step's names for the makefiles outside tools/
+equivalence_job = $(call eqcheck_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
+equivalence_inputs = $(call eqcheck_inputs,$(1),$(2))
+
 # A proof is kept until the netlist, the reference sources or the job's inputs
 # change. The marker is written only on exit 0.
 eqcheck_inputs = tools/drop_ports.py $(1) $(dir $(2))sources $(dir $(2))stages --value wall=$(EQCHECK_WALL_S)
