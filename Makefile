@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: ci model-test ci-parallel ci-function-top ci-function-slice ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early

@@ -117,7 +117,17 @@ One row for each run that decided something. Slack figures are the worst over th
      - 212 tracks over adjusted capacity, none over full
      - 0 (router)
      - 67% of the top region after routing
+   * - eco-revb-flat
+     - ``qsch_slice``
+     - revision B by ECO on the routed base slice
+     - GDS
+     - +25.2 (sign-off)
+     - 0
+     - +10.1 (fast, sign-off)
+     - incremental, not recorded
+     - 0 (router)
+     - 5,801.6 um2 of cells, 320 added and 206 removed
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
-Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2`` and ``slice-signoff-3`` (SIGNOFF PASS), ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe`` and ``own-checks``.
+Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2`` and ``slice-signoff-3`` (SIGNOFF PASS), ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks`` and ``eco-revb-flat`` (revision B's ECO).
