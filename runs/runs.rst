@@ -117,6 +117,26 @@ One row for each run that decided something. Slack figures are the worst over th
      - 212 tracks over adjusted capacity, none over full
      - 0 (router)
      - 67% of the top region after routing
+   * - slice-route-3
+     - ``qsch_slice``
+     - revised update path, pins and outline frozen
+     - GDS
+     - +29.0
+     - 0
+     - +11.5 (fast)
+     - not over the gate
+     - 0 (router)
+     - planned 54.8%, placed 57.6%
+   * - top-route-3
+     - ``qsch_top``
+     - revised update path, pins and outline frozen
+     - GDS
+     - +43.5
+     - 0
+     - +18.3 (fast)
+     - 259 tracks over adjusted capacity, none over full
+     - 0 (router)
+     - 67% of the top region after routing
    * - eco-revb-flat
      - ``qsch_slice``
      - revision B by ECO on the routed base slice
@@ -130,4 +150,4 @@ One row for each run that decided something. Slack figures are the worst over th
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
-Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2`` and ``slice-signoff-3`` (SIGNOFF PASS), ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks`` and ``eco-revb-flat`` (revision B's ECO).
+Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2``, ``slice-signoff-3`` and ``slice-signoff-4`` (SIGNOFF PASS), ``top-signoff-3``, ``slice-split``, ``update-path`` (with ``update-path-bench``, ``slice-route-3`` and ``top-route-3``), ``revb-function-2``, ``eco-revb``, ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks`` and ``eco-revb-flat`` (revision B's ECO).
