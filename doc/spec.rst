@@ -907,4 +907,11 @@ The following were found by the bench, by probes on the RTL or by reasoning, and
 - Bursts of tenant-table reads take pull slots of every slice. A burst of 64 tenant reads under full load delayed a parked queue's return beyond its bound in an earlier bench.
 - A tenant that has used its deficit waits for the next round start, which can take as many units as the other tenants' quanta and overshoots together. With large quanta that is many thousand cycles, as deficit round robin intends.
 
+The bench and the checks have these weaknesses, found while writing them:
+
+- ``test=due_bank`` does not catch, at its sign-off length, a fault that hands the due list's head out before its successor is read (review R4). A run five times longer does. The scrub and due-list reservations make the hazard need a scrub write and a dispatch write in one frame.
+- ``test=debt`` of revision B compares a recording of the dispatch sequence taken in Verilator, where sign-off runs the bench. The simulator rounds the bench's clock half periods differently and gives another sequence, so the test fails there.
+- The catch of the time-base reset check in ``test=ref_reset`` depends on where its reads fall against ``clk_ref`` edges. It was seen to catch the stuck synchronizer stage in the simulator only.
+- The bench runs take about 55 s in Verilator in all, above the 40 s after which sign-off's gate-level simulation and mutants run slowly.
+
 Before the revision of the update path, the block gave 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice`` (run ``throughput-probe``). Every miss was a pull of a tenant whose last listed queue the pull of the frame before had taken, and a slice took one update per frame, its pull rate, so its ready lists could only shrink under load. The early clear of the work bit and the second update lane are the fixes, and the run records give the figures after them.
