@@ -186,3 +186,13 @@ Each revision is delivered with the following views.
      - the block's constraints for the functional and scan shift modes
 
 The Makefile builds every view from the repository and the installed tools. The SRAM figures in the Liberty views rest on the macros' typical-only models and are estimates.
+
+``make handoff`` writes the base revision's views to ``build/handoff/qsch_slice`` and ``build/handoff/qsch_top``, and the ECO revision's to ``build/handoff/revb``, each set with a ``SHA256SUMS`` file. The routed databases stay beside them in each level's flow folder (``6_final.odb``), and the sign-off reports of each level and revision in ``build/signoff``. ``make signoff`` builds every level of both revisions from the repository, runs sign-off and the project's own checks on each, and ``make release`` does the same with sign-off's release bars and then writes the views. The ECO revision's top is the base's top layout with the ECO revision's slice in its GDS, so its LEF, netlist and SPEF equal the base's, and only its GDS and Liberty views differ.
+
+Known limitations
+-----------------
+
+- The SRAM figures in every Liberty view rest on the macros' typical-only timing models, and the paths through the SRAMs are estimates at the slow and fast corners.
+- The top's Liberty view times the slices by their own views, so paths inside a slice are not in it. Flat timing across the hierarchy, with every slice's netlist and parasitics, is the project's own check and passes in both modes at both corners for both revisions.
+- A ``GROUP_CONFIG`` write that moves a group away from a tenant can make one pull of the old owner miss in the next frame. A burst of updates to one slice stalls the ingress for the time that the specification gives under Ingress decoder, and a burst of tenant-table reads takes pull slots of every slice.
+- The specification's section Known limitations lists these and the testbench's weaknesses in full.

@@ -173,7 +173,7 @@ REVB_TOP_RTL = $(call design_files,$(REVB_TREE)/designs/qsch_top.json)
 REVB_XCHECK_SOURCES = $(addprefix $(REVB_TREE)/,$(REVB_TOP_RTL)) $(wildcard $(REVB_TREE)/rtl/macros/*.sv) \
   $(wildcard $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v) $(REVB_TREE)/tb/qsch_tb_pkg.sv $(REVB_TREE)/tb/xcheck_tb.sv
 
-.PHONY: revb-scan-check revb-xcheck revb-clock-check
+.PHONY: revb-scan-check revb-scan-check-top revb-xcheck revb-clock-check revb-flat-timing
 
 revb-scan-check: revb-eco
 	$(REVB_MAKE) scan-check-slice CHECKS_BUILD=$(REVB_CHECKS) CHECK_SLICE_ODB=$(REVB_RESULTS)/6_final.odb \
@@ -194,7 +194,20 @@ $(REVB_CHECKS)/xcheck.passed: $(REVB_TREE)/applied
 revb-clock-check: revb-eco
 	$(PYTHON) $(QSCH_ROOT)/scripts/check_eco_clock.py --start $(SLICE_BUILD)/final.def --final $(REVB_SLICE)/final.def
 
-revb-checks: revb-scan-check revb-xcheck revb-clock-check
+# the top's chains through four changed slices
+revb-scan-check-top: revb-eco
+	$(REVB_MAKE) scan-check-top CHECKS_BUILD=$(REVB_CHECKS) CHECK_SLICE_ODB=$(REVB_RESULTS)/6_final.odb
+
+# flat timing of the top with four changed slices
+# The base's session runs on the changed slice's netlist and wires.
+REVB_FLAT_TIMING := $(REVB_BUILD)/flat_timing
+
+revb-flat-timing: revb-slice
+	$(REVB_MAKE) -o $(SLICE_INPUTS) -o $(TOP_INPUTS) FLAT_SLICE_NETLIST=$(REVB_RESULTS)/6_final.v \
+	  FLAT_SLICE_PARASITICS=$(REVB_PARASITICS) FLAT_TIMING_BUILD=$(REVB_FLAT_TIMING) \
+	  FLAT_TIMING_REPORT=$(REVB_BUILD)/flat_timing.rpt $(REVB_FLAT_TIMING)/flat_timing.passed
+
+revb-checks: revb-scan-check revb-scan-check-top revb-xcheck revb-clock-check revb-flat-timing
 
 # the top with revision-B slices
 # The top's own layout stays as it is, and only its GDS is merged again, with

@@ -328,24 +328,70 @@ slice-check: $(SLICE_BUILD)/placed.def
 	  --limits $(QSCH_ROOT)/signoff/qsch_slice.limits.toml \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef))
 
-# every level to GDS, then sign-off, slice first, the floorplan checks and flat timing
+# every level of both revisions to GDS, then sign-off and the own checks
 # Each level is built by a make call of its own, so that the top's synthesis
-# and views see the routed slice. Every check runs, and any failure fails the target.
+# and views see the routed slice, and revision B's ECO starts from the routed
+# base slice. Sign-off runs each revision's slice, then its top, whose levels
+# check reads the slice's run; the two revisions go side by side, each run in
+# a folder of its own, and the project's own checks run beside them. Every run
+# and check goes on when another fails; the target fails unless every level
+# says SIGNOFF PASS and every check passes. summary.txt gives each verdict and
+# check. SIGNOFF_FLAGS=--release makes each run a release run (make release).
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(QSCH_ROOT)/build/signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_MAKE = $(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory
+SIGNOFF_LEVELS := qsch_slice qsch_top qsch_slice_revb qsch_top_revb
 
-.PHONY: signoff
+# the top of revision B: the base's top layout with the changed slice
+SIGNOFF_REVB_TOP_VARS := -D top_name=qsch_top_revb -D design_dir=build/revb/designs \
+  -D slice_views=build/revb/qsch_slice/abstract -D slice_gds=build/revb/qsch_slice/final.gds \
+  -D slice_report=$(patsubst $(QSCH_ROOT)/%,%,$(SIGNOFF_OUT))/qsch_slice_revb/report.json \
+  -D top_gds=build/revb/qsch_top/final.gds
+
+# $(1) level, $(2) configuration and variables; the verdict is the log's last line
+define signoff_level
+$(SIGNOFF) run $(2) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+echo "$(1): $$(tail -1 $(SIGNOFF_OUT)/$(1).log)" > $(SIGNOFF_OUT)/$(1).verdict
+endef
+
+# own checks: name and make targets
+SIGNOFF_CHECKS := base-checks:checks base-floorplan:slice-check,top-check base-flat-timing:flat-timing \
+  revb-checks:revb-checks revb-equivalence:revb-equivalence
+
+.PHONY: signoff signoff-runs release
 signoff:
 	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk slice-place slice-route slice-abstract
-	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk top-place top-route
+	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk top-place top-route top-abstract
+	$(SIGNOFF_MAKE) revb-top
+	$(SIGNOFF_MAKE) signoff-runs
+	@cat $(SIGNOFF_OUT)/summary.txt
+	@test $$(grep -c ': SIGNOFF PASS$$' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS)) \
+	  -a $$(grep -c ': pass$$' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_CHECKS)) \
+	  -a $$(wc -l < $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)) \
+	  || { echo "not signed off: see $(SIGNOFF_OUT)/summary.txt"; exit 1; }
+
+signoff-runs:
+	rm -rf $(SIGNOFF_OUT)
 	mkdir -p $(SIGNOFF_OUT)
-	cd $(QSCH_ROOT) && status=0; \
-	$(SIGNOFF) run signoff/qsch_slice.toml --out $(SIGNOFF_OUT)/qsch_slice -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/qsch_top.toml --out $(SIGNOFF_OUT)/qsch_top -j $(SIGNOFF_JOBS) || status=1; \
-	echo $$status > $(SIGNOFF_OUT)/levels.status
-	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk -k slice-check top-check flat-timing || echo 1 > $(SIGNOFF_OUT)/levels.status
-	exit $$(cat $(SIGNOFF_OUT)/levels.status)
+	cd $(QSCH_ROOT) && \
+	{ $(call signoff_level,qsch_slice,signoff/qsch_slice.toml); \
+	  $(call signoff_level,qsch_top,signoff/qsch_top.toml); } & \
+	{ $(call signoff_level,qsch_slice_revb,signoff/qsch_slice_revb.toml); \
+	  $(call signoff_level,qsch_top_revb,signoff/qsch_top.toml $(SIGNOFF_REVB_TOP_VARS)); } & \
+	for check in $(SIGNOFF_CHECKS); do \
+	  name=$${check%%:*}; targets=$$(echo $${check#*:} | tr , ' '); \
+	  if $(SIGNOFF_MAKE) $$targets > $(SIGNOFF_OUT)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$name: $$result" > $(SIGNOFF_OUT)/$$name.check; \
+	done; \
+	wait
+	cat $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).verdict) \
+	  $(foreach check,$(SIGNOFF_CHECKS),$(SIGNOFF_OUT)/$(firstword $(subst :, ,$(check))).check) > $(SIGNOFF_OUT)/summary.txt
+
+release:
+	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk signoff SIGNOFF_FLAGS=--release
+	$(SIGNOFF_MAKE) handoff
 
 # placed timing by corner, one corner a session
 $(STAMPS)/corner_report.stamp: FORCE
@@ -556,8 +602,12 @@ FLAT_TIMING_REPORT := $(TOP_BUILD)/flat_timing.rpt
 # loaded drivers allowed without full parasitics
 FLAT_UNANNOTATED_LIMIT ?= 0
 
-FLAT_TIMING_INPUTS := $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v \
-  $(foreach corner,slow fast,$(SLICE_PARASITICS)/qsch_slice_$(corner).spef $(TOP_PARASITICS)/qsch_top_$(corner).spef)
+# the slice's netlist and wires, the base's unless revision B's are given
+FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+FLAT_SLICE_PARASITICS ?= $(SLICE_PARASITICS)
+
+FLAT_TIMING_INPUTS := $(FLAT_SLICE_NETLIST) $(TOP_RESULTS)/6_final.v \
+  $(foreach corner,slow fast,$(FLAT_SLICE_PARASITICS)/qsch_slice_$(corner).spef $(TOP_PARASITICS)/qsch_top_$(corner).spef)
 
 $(STAMPS)/flat_timing.stamp: FORCE
 	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/constraints/qsch_top_func.sdc $(QSCH_ROOT)/constraints/qsch_top_shift.sdc \
@@ -565,8 +615,8 @@ $(STAMPS)/flat_timing.stamp: FORCE
 
 # $(1) mode, $(2) corner, $(3) libraries; a failed session is noted and the others still run
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_LEFS="$(FLAT_LEFS)" FLAT_TOP=qsch_top FLAT_BLOCK=qsch_slice \
-  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_BLOCK_NETLIST=$(SLICE_RESULTS)/6_final.v \
-  FLAT_TOP_SPEF=$(TOP_PARASITICS)/qsch_top_$(2).spef FLAT_BLOCK_SPEF=$(SLICE_PARASITICS)/qsch_slice_$(2).spef \
+  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_BLOCK_NETLIST=$(FLAT_SLICE_NETLIST) \
+  FLAT_TOP_SPEF=$(TOP_PARASITICS)/qsch_top_$(2).spef FLAT_BLOCK_SPEF=$(FLAT_SLICE_PARASITICS)/qsch_slice_$(2).spef \
   FLAT_SDC=$(QSCH_ROOT)/constraints/qsch_top_$(1).sdc FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
   FLAT_REPORT=$(FLAT_TIMING_BUILD)/$(1)_$(2).rpt FLAT_ROWS=$(FLAT_TIMING_BUILD)/$(1)_$(2).rows \
   $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(QSCH_ROOT)/flow/scripts/flat_timing.tcl > $(FLAT_TIMING_BUILD)/$(1)_$(2).log 2>&1 \
@@ -582,7 +632,7 @@ $(FLAT_TIMING_BUILD)/flat_timing.passed: $(FLAT_TIMING_INPUTS) $(STAMPS)/flat_ti
 	$(call flat_session,shift,fast,$(FAST_LIBS)) \
 	{ echo "Flat timing of qsch_top with its four qsch_slice instances"; \
 	  echo ""; \
-	  echo "Netlists: $(TOP_RESULTS)/6_final.v, $(SLICE_RESULTS)/6_final.v, linked flat"; \
+	  echo "Netlists: $(TOP_RESULTS)/6_final.v, $(FLAT_SLICE_NETLIST), linked flat"; \
 	  echo "Parasitics: extracted from each level's routed database (qsch_top_CORNER.spef, and qsch_slice_CORNER.spef read under each instance)"; \
 	  echo "Constraints: the top's func and shift SDCs, clocks propagated on the routed trees"; \
 	  echo "Checks: setup at the slow corner, hold at the fast corner; crossing paths pass a slice pin other than the clock"; \

@@ -1,14 +1,25 @@
 include = "signoff/qsch_top.limits.toml"
-design = "designs/qsch_top.json"
+name = "$top_name"
+design = "$design_dir/qsch_top.json"
 
+# The base revision by default. Revision B's top is the same layout with the
+# changed slice, and make signoff runs it under its own name with
+#   -D top_name=qsch_top_revb -D design_dir=build/revb/designs
+#   -D slice_views=build/revb/qsch_slice/abstract -D slice_gds=build/revb/qsch_slice/final.gds
+#   -D slice_report=build/signoff/qsch_slice_revb/report.json -D top_gds=build/revb/qsch_top/final.gds
 [vars]
+top_name = "qsch_top"
+design_dir = "designs"
 slice_views = "build/qsch_slice/abstract"
+slice_gds = "build/qsch_slice/final.gds"
+slice_report = "build/signoff/qsch_slice/report.json"
 top_build = "build/qsch_top"
+top_gds = "build/qsch_top/final.gds"
 
 [files]
 synth = "$top_build/synth/qsch_top.v"
 def = "$top_build/final.def"
-gds = "$top_build/final.gds"
+gds = "$top_gds"
 
 # each slice draws its own run's power through the top's grid (34.7 mW on the
 # slice's workload, run slice-signoff-3); its views carry no power
@@ -37,7 +48,8 @@ name = "fakeram_256x64"
 [[macro]]
 name = "qsch_slice"
 lef = "$slice_views/qsch_slice.lef"
-gds = "build/qsch_slice/final.gds"
+gds = "$slice_gds"
+report = "$slice_report"
 lib = { slow = "$slice_views/qsch_slice_slow.lib", typical = "$slice_views/qsch_slice_typical.lib", fast = "$slice_views/qsch_slice_fast.lib" }
 
 [[inserted]]
