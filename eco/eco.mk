@@ -76,10 +76,14 @@ ECO_INSERTED ?= scan_out*
 # setup margin of the new logic's repair, in ps, over the estimate's error on the admission paths
 ECO_SETUP_MARGIN ?= 50
 
+# setup margin of the second repair, on the extracted wires, in ps
+ECO_ROUTED_SETUP_MARGIN ?= 15
+
 $(STAMPS)/revb_eco.stamp: $(SLICE_RESULTS)/6_final.odb $(REVB_SYNTH) FORCE
 	+@$(STAMP_CMD) $@ $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.sdc \
 	  $(SLICE_NETLIST) $(REVB_SYNTH) $(ECO_SCRIPTS) --value prefix=$(ECO_PREFIX) \
-	  --value 'inserted=$(ECO_INSERTED)' --value margin=$(ECO_SETUP_MARGIN)
+	  --value 'inserted=$(ECO_INSERTED)' --value margin=$(ECO_SETUP_MARGIN) \
+	  --value routed_margin=$(ECO_ROUTED_SETUP_MARGIN) --value rules=$(EXTRACT_RULES)
 
 $(REVB_RESULTS)/6_1_fill.odb: $(STAMPS)/revb_eco.stamp
 	rm -rf $(REVB_RESULTS) $(REVB_LOGS) $(REVB_REPORTS)
@@ -91,7 +95,8 @@ $(REVB_RESULTS)/6_1_fill.odb: $(STAMPS)/revb_eco.stamp
 	  status=$$?; cat $(REVB_REPORTS)/eco_patch.txt; exit $$status
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_SDC=$(SLICE_RESULTS)/6_final.sdc ECO_PATCH=$(REVB_RESULTS)/eco_patch.tcl \
-	  ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPORT=$(REVB_REPORTS)/eco.rpt ECO_OUT=$(REVB_RESULTS)/6_1_fill.odb)
+	  ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_RCX_RULES=$(EXTRACT_RULES) ECO_REPORT=$(REVB_REPORTS)/eco.rpt ECO_OUT=$(REVB_RESULTS)/6_1_fill.odb)
 	cp $(SLICE_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	test -s $@
 

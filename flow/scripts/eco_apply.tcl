@@ -571,6 +571,101 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
 }
 detailed_route {*}$route_args
 
+# second round on the extracted wires
+# The estimates above read the new admission paths about 45 ps better than the
+# extracted wires, and the block's timing views are written from extraction.
+# The new logic is therefore repaired once more on the routed wires, with the
+# start's cells and every net without a new cell held as before, and only the
+# cells that this round adds or resizes are placed and routed again.
+set routed_spef [file join $::env(RESULTS_DIR) eco_routed.spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $routed_spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $routed_spef
+}
+global_route -start_incremental
+
+set round_masters {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_places [$inst getName]] } {
+    dict set round_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+set round_nets {}
+foreach inst [$block getInsts] {
+  if { [dict exists $round_masters [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" } {
+        dict set round_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![dict exists $round_nets [$net getName]] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_places $name] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif { ![dict exists $round_masters $name] || [dict get $round_masters $name] != [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+puts $report "second round: [llength $changed] cells added or resized on the extracted wires"
+
+set round_rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    if { ![dict exists $touched [$net getName]] } {
+      dict set touched [$net getName] 1
+      incr rerouted
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr round_rerouted
+    }
+  }
+}
+puts $report "second round: $round_rerouted nets routed again"
+global_route -end_incremental
+detailed_route {*}$route_args
+
 set taken {}
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
