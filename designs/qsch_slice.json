@@ -57,7 +57,7 @@
       "+test=lists,update_burst,scrub_bank",
       "+test=deficits,early_clear,early_clear_tenants",
       "+test=metering",
-      "+test=tenants",
+      "+test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch",
       "+test=tenants +seed=2",
       "+test=tenants +seed=4",
       "+test=config,config_reads",

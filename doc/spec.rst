@@ -305,7 +305,7 @@ With ``w`` the true wait, or 1,024 ticks where the rate never covers the shortfa
 Scrub
 ~~~~~
 
-The scrub refills and restamps idle state words so that the elapsed time ``(now - stamp) mod 2^16`` never wraps. It makes one attempt every 8 frames (32 cycles), rotating over the four banks, with an 8-bit cursor for each bank. It reads the state word and the rate codes in phase 3 of the attempt's frame and writes the refilled word in phase 1 two frames later, after the six stages of the metering pipeline.
+The scrub refills and restamps idle state words so that the elapsed time ``(now - stamp) mod 2^16`` never wraps. It makes one attempt every 8 frames (32 cycles), rotating over the four banks, with an 8-bit cursor for each bank. It reads the state word and the rate codes in phase 3 of the attempt's frame and writes the refilled word in phase 1 two frames later, after the six stages of the metering pipeline. The cursors and the bank of the next attempt reset to 0, so after a core reset the scrub visits queue ``k`` of a slice about ``32 * (k + 1)`` cycles after initialization ends.
 
 The scrub reserves its bank against link accesses for the three commits of its window, in phase 0 of the frame of its read and of the two frames after it. A lane whose link access would fall in that bank holds, so no link read meets the scrub's read or write and no link write reaches the word in between. A dispatch write of the same word can still land between the read and the write. It restamps the word itself, so the scrub then drops its own write and counts the word as refreshed. Every attempt therefore moves its cursor, and each bank is swept in exactly 256 attempts, 32,768 cycles (3,641 ticks at 10 ns), against the 2^15 ticks allowed. The bound does not depend on the traffic.
 
@@ -794,7 +794,7 @@ Verification plan
 
 The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear``, ``test=config,config_reads``, ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4 and ``test=random`` with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.53 core periods (2.81 ns).
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear,early_clear_tenants``, ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch``, ``test=config,config_reads``, ``test=core_reset,group_order``, ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.53 core periods (2.81 ns).
 
 The scoreboard applies to every run:
 
@@ -855,6 +855,18 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
      - Group 5 of slice 2, with eight queues listed while the slice is disabled, moves from tenant 50 to tenant 51, and owner writes of groups 6 to 13 follow it back to back. Once the slice is enabled every queue of group 5 must leave within the enable window.
    * - ``test=owned_pair``
      - Tenant 44 owns groups 18 and 21 of slice 2, one bunch of eight in the picker, with one queue listed in each. In four rounds the slice is enabled, and the second record must follow the first in the next slot, because the first pull leaves the tenant listed.
+   * - ``test=second_append_tenants``
+     - Every tenant, 128 at a time, owns a group of its own in a disabled slice and gets one queue in it. The update of that queue follows an update of a listed queue of another tenant, in another bank, so that the slice takes the two in one frame and appends the tenant's queue in its second lane. A tenant's queue shares its bank with the listed queue's next update, so a pair that falls out of step is taken alone and the next one is in step again. Once the slices are enabled every tenant's queue must leave.
+   * - ``test=single_group``
+     - Tenant 0, the reset owner of every group, gets four queues in one group of each disabled slice and has no other work. Once the slices are enabled each of them must give a record in every slot up to the last of the four, because the tenant keeps a listed queue after every pull but the last. Each slice takes every fourth group number, so all 48 are tried in 12 rounds.
+   * - ``test=in_flight_update``
+     - A queue of slice 2 is updated, and a second update follows 0 to 31 cycles later, right behind an update of another tenant's queue in the next bank, so that the slice can take it in its second lane. At every offset the queue's last record must carry the second update's length within the landing window, because an update of a queue in flight waits for the verdict and then lists the queue again.
+   * - ``test=paired_appends``
+     - Five queues of consecutive banks in each group, every fourth group number in each slice, are updated back to back while the slices are disabled, so that both lanes append to one group in one frame. Whichever updates a slice pairs, every group takes at least one second-lane append to a list that holds a queue. Once the slices are enabled every queue must leave, those of each group in the order of their updates.
+   * - ``test=reset_listed_work``
+     - Tenant 60 has eight queues listed in group 7 of slice 0 while the slice is disabled, and a core reset follows with the slice idle. Tenant 60 then has no work, so its ``TENANT_FLAGS`` must read 1 after initialization and again under load, and tenant 61 with 16 backlogged queues in group 8 must get 0.24 dispatches per cycle from slice 0.
+   * - ``test=scrub_dispatch``
+     - Slice 0 is disabled and given one list of 168 queues in group 0, in which 24 consecutive queues, metered at byte rate code 0x2f with commands of 64 units, stand seven places apart among unmetered queues of one unit. The slice is enabled 1,700 cycles after the core reset, and the first watched queue is the one that the scrub visits shortly before (see Scrub). With one pull in every frame each watched queue is taken one frame nearer to the scrub's visit than the one before, so one of them is pulled in the frame before the scrub reads its word. The byte bucket of each watched queue was 0 at tick 0 or later, so its stored value must be at most the rate times its stamp less the 64 units charged, and its operations bucket must read 0.
 
 A second bench outside the sign-off set, ``groups_tb``, runs the slice alone at 48 and 96 groups side by side. It checks ``SLICE_STATUS`` after initialization, group registers at codes 0, 47, 48, 95, 96 and 127 (reading 0 at ``NUM_GROUPS`` and above), the refusal of queue group codes at ``NUM_GROUPS`` and above with ``SLICE_STATUS[1]`` and its clear, and pulls of queues in groups 0, 47 and 95 with their work bits. It also checks that responses and read data come 9 cycles after the access.
 
@@ -866,10 +878,28 @@ Three mutants of the slice's sign-off draw survive the bench, and no port-level 
 - The recompute of the popped tenant in phase 0 is skipped after every pop and made in every frame without one. A pop that empties a tenant's last list is always announced by the early clear in F.1 of its frame, which has already cleared both copies, and a pop that leaves the tenant listed does not change its bit. The extra recomputes give the value that the bit already holds, so the vector is the same in every cycle.
 - The reset value of the pull valid at the first metering stage is taken from the pop valid instead of zero. The pop valid is itself a register reset to zero, and ``rst_n`` is low for at least 8 cycles, so the stage holds zero at the release either way.
 
-The top's draw (the top and its four slices) first caught 24 of 30. Four of its survivors now have tests, which were each seen to fail in the simulator on a copy of the RTL with the change made by hand and to pass on the design: a pending bit of slice 3 stuck at 0 (``test=double_update``), owner recomputes of slice 2 made only in frames without an owner write (``test=owner_moves``), the pair of groups 18 and 21 missing from the early clear's bunch test in slice 2 (``test=owned_pair``), and the first stage of the time-base reset synchronizer stuck at 1, which starts the counter one ``clk_ref`` cycle early (``test=ref_reset``). The mutants check has not been run again with these tests. Two survivors can't be seen at the ports.
+The control-logic draw of run ``slice-signoff-4`` caught 16 of 20. Each of its four survivors changes the slice at one tenant, group or lane, and each now has a test that covers every tenant, group or offset in turn. Each test was seen to fail in the simulator on a copy of the RTL with the change applied and to pass on the design:
+
+- the second lane's set of the work bit of tenant 169 stuck off, so that the tenant's bit stays clear when its first listed queue is appended by the second lane (``test=second_append_tenants``);
+- the list count of group 27 left out of the early clear's test for a tenant with more than one listed queue, so that a tenant whose only listed group is group 27 loses its bit at every pull (``test=single_group``);
+- the second lane's test for an update of a queue in flight inverted, so that such an update commits at once, finds the queue pending and is lost with the verdict (``test=in_flight_update``);
+- the head of group 27 loaded by every second-lane append, not only by one to an empty list, so that the queues listed before it are lost (``test=paired_appends``).
+
+The mutants check of the slice was run again with these tests, outside a recorded sign-off run. It caught 27 of 30 in the whole draw, with the three survivors above, and 20 of 20 in the control-logic draw. In its Verilator runs the head fault of group 27 was first caught by ``test=single_group``, whose four updates to one group also make second-lane appends to a list that holds a queue.
+
+The top's draw (the top and its four slices) first caught 24 of 30. Four of its survivors now have tests, which were each seen to fail in the simulator on a copy of the RTL with the change made by hand and to pass on the design: a pending bit of slice 3 stuck at 0 (``test=double_update``), owner recomputes of slice 2 made only in frames without an owner write (``test=owner_moves``), the pair of groups 18 and 21 missing from the early clear's bunch test in slice 2 (``test=owned_pair``), and the first stage of the time-base reset synchronizer stuck at 1, which starts the counter one ``clk_ref`` cycle early (``test=ref_reset``). Run ``top-signoff-3``, with these tests, caught 28 of 30. Two survivors of that draw can't be seen at the ports.
 
 - A bit of the value that the response merge takes when no slice's phase copy selects the response slot. The top's four phase copies reset to distinct values and count together, so exactly one of them selects the slot in every cycle after reset, and that value is never used.
 - Bit 0 of the tenant of the slice 2 pop, which names the tenant whose bit the recompute in phase 0 refreshes. A pop that empties a tenant's last list is always preceded by the early clear in F.1 of its frame, and no owner write or append can change that tenant's lists between F.1 and the pop, so the recompute gives the value that the bit already holds. The recompute of the neighbouring tenant instead also gives the value that its bit holds, because raw bits differ from the groups' state only in phases 1 to 3. The vector is therefore the same in every cycle.
+
+The top's control-logic draw of the same run caught 15 of 20. Two of its five survivors now have tests, which were each seen to fail in the simulator on a copy of the RTL with the change made by hand in the one slice instance and to pass on the design:
+
+- The reset term of the clock gate of slice 0's raw work bits stuck at 0. A core reset that finds no recompute due leaves the raw bits as they were, and the output copy shows them again from the release, so the top gives a tenant with no work a quantum and pulls for it in slot 0 for good (``test=reset_listed_work``).
+- The check of slice 0's scrub for a dispatch write of its word stuck at 0. The scrub then writes its older word over the dispatch write, and the charge is lost (``test=scrub_dispatch``).
+
+With these tests and those for the slice's survivors, sign-off's mutants check of the top, run outside a recorded sign-off run, caught 28 of 30 and 17 of 20 in control logic. The force of slice 2's raw bits stuck at 0 and the count check of slice 0's early clear inverted still survive, although ``test=second_append_tenants`` and ``test=single_group`` catch faults of the same kinds in the slice's draw. The third control survivor can't be seen at the ports:
+
+- The load condition of slice 2's ``read_memory`` flag inverted, so that the flag is loaded in every cycle except the one in which a read is captured. The flag tells a read to take its answer from a macro, and is used only in F+1.0 and F+1.1 of a read that is at the ports in F.0, where it addresses the macro and loads ``cfg_rdata``. In those two cycles the mutant holds the value computed in F.3 and F+1.0 instead of F.1, from the same configuration address and ``init_done``. The address register is loaded only at the end of a cycle with ``cfg_valid`` high, which the top drives in phase 0 alone, so it holds the read's address from F.1 to the end of F+1.0. ``init_done`` rises 256 cycles after the release of ``rst_n``, and the top issues its first slice access only after its own initialization, 260 cycles after the same release, so it is high in all three cycles. In a core reset the read's delay line is cleared at the first edge, and until then the flag holds a value computed before the reset. The flag therefore has the same value in every cycle in which it is used.
 
 ECO revision bench
 ~~~~~~~~~~~~~~~~~~
@@ -912,6 +942,8 @@ The bench and the checks have these weaknesses, found while writing them:
 - ``test=due_bank`` does not catch, at its sign-off length, a fault that hands the due list's head out before its successor is read (review R4). A run five times longer does. The scrub and due-list reservations make the hazard need a scrub write and a dispatch write in one frame.
 - ``test=debt`` of revision B compares a recording of the dispatch sequence taken in Verilator, where sign-off runs the bench. The simulator rounds the bench's clock half periods differently and gives another sequence, so the test fails there.
 - The catch of the time-base reset check in ``test=ref_reset`` depends on where its reads fall against ``clk_ref`` edges. It was seen to catch the stuck synchronizer stage in the simulator only.
-- The bench runs take about 55 s in Verilator in all, above the 40 s after which sign-off's gate-level simulation and mutants run slowly.
+- ``test=second_append_tenants``, ``test=in_flight_update`` and ``test=paired_appends`` reach their cases only when a slice takes two updates in one frame, which can't be seen at the ports. In the simulator, copies of the RTL with the faults at every tenant and at every group showed that each tenant and each group takes the second-lane append that its test needs, and a probe of the lanes showed the second update of ``test=in_flight_update`` held in the second lane for its queue in flight at four of the 32 offsets. Three queues for each group, the first choice for ``test=paired_appends``, left two groups without such an append, because an append that held put the pairs out of step, so the test uses five. A change of the ingress or update-port timing can move these cases.
+- ``test=scrub_dispatch`` places its watched queues by the scrub's timing from the core reset. If a change moved the scrub's visits more than 14 frames later or 9 frames earlier against the list, no watched queue would meet the scrub, and the test would pass without checking the hazard.
+- The bench runs take 51 to 56 s in Verilator in all, above the 40 s after which sign-off's gate-level simulation and mutants run slowly. The six tests for the control-logic survivors add about 2.5 s of that (26,900 cycles).
 
 Before the revision of the update path, the block gave 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice`` (run ``throughput-probe``). Every miss was a pull of a tenant whose last listed queue the pull of the frame before had taken, and a slice took one update per frame, its pull rate, so its ready lists could only shrink under load. The early clear of the work bit and the second update lane are the fixes, and the run records give the figures after them.

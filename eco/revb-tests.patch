@@ -1,5 +1,5 @@
 diff --git a/designs/qsch_slice.json b/designs/qsch_slice.json
-index 4c8d8cc..7100f83 100644
+index d586ca4..c4ab8e2 100644
 --- a/designs/qsch_slice.json
 +++ b/designs/qsch_slice.json
 @@ -50,7 +50,9 @@
@@ -143,7 +143,7 @@ index 3de501d..b94a41e 100644
  if __name__ == "__main__":
      unittest.main()
 diff --git a/tb/qsch_tb.sv b/tb/qsch_tb.sv
-index ed69bad..9233b7d 100644
+index c6dc39a..3d6cb2f 100644
 --- a/tb/qsch_tb.sv
 +++ b/tb/qsch_tb.sv
 @@ -148,6 +148,8 @@ module qsch_tb;
@@ -226,8 +226,8 @@ index ed69bad..9233b7d 100644
  
        // tenant flags and buckets follow a metered tenant
        expect_read(tenant_address(10, TENANT_FLAGS), 32'h4, 32'h0, "TENANT_FLAGS with no work");
-@@ -3737,6 +3760,425 @@ module qsch_tb;
-       watchdog_base = cycle;
+@@ -3856,6 +3879,425 @@ module qsch_tb;
+       finish_run("scrub_dispatch");
      endtask
  
 +    // byte debt of the ECO revision
@@ -652,10 +652,10 @@ index ed69bad..9233b7d 100644
    endclass
  
    bench_tasks bench = new;
-@@ -3879,6 +4321,11 @@ module qsch_tb;
-         "owner_moves": bench.run_owner_moves();
-         "owned_pair": bench.run_owned_pair();
+@@ -4000,6 +4442,11 @@ module qsch_tb;
          "early_clear_tenants": bench.run_early_clear_tenants();
+         "reset_listed_work": bench.run_reset_listed_work();
+         "scrub_dispatch": bench.run_scrub_dispatch();
 +        "debt": begin
 +          if (i > 0)
 +            bench.fail("debt must open its run, because the recorded sequence depends on the clock phases from power-up");

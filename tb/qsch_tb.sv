@@ -3726,6 +3726,266 @@ module qsch_tb;
       finish_run("early_clear_tenants");
     endtask
 
+    // Every tenant gets one queue in a group of its own, appended by the second update lane beside an update that only
+    // replaces the head length of a listed queue. Each tenant's work bit must rise, so that its queue leaves.
+    localparam int SECOND_TENANTS = 32;
+    localparam int SECOND_LISTED_GROUP = NUM_GROUPS - 1;
+    localparam int SECOND_LISTED_QUEUE = 800;
+    localparam int SECOND_FIRST_QUEUE = 804;
+
+    function automatic int second_listed(int slice, int index);
+      return slice * SLICE_QUEUES + SECOND_LISTED_QUEUE + index % 2;
+    endfunction
+
+    function automatic int second_queue(int slice, int index);
+      return slice * SLICE_QUEUES + SECOND_FIRST_QUEUE + 4 * index + (index + 1) % 2;
+    endfunction
+
+    task automatic run_second_append_tenants();
+      int listed_owner;
+      int tenant;
+      int missing;
+      longint start;
+      bit [19:0] addresses[$];
+      bit [31:0] values[$];
+      watchdog_limit = 20000;
+      for (int i = 0; i < SECOND_TENANTS; i++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          set_queue(second_queue(s, i), i, 0, 0);
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int k = 0; k < 2; k++)
+          set_queue(second_listed(s, k), SECOND_LISTED_GROUP, 0, 0);
+
+      // tenants 0 to 127 and then 128 to 255, with the listed queue's owner outside each half
+      for (int half = 0; half < 2; half++) begin
+        listed_owner = (half == 0) ? NUM_TENANTS - 1 : 0;
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          write(slice_control_address(s), 32'h0);
+          set_owner(s, SECOND_LISTED_GROUP, listed_owner, GROUP_QUANTUM_MIN);
+        end
+        for (int i = 0; i < SECOND_TENANTS; i++)
+          for (int s = 0; s < NUM_SLICES; s++)
+            set_owner(s, i, 128 * half + SECOND_TENANTS * s + i, GROUP_QUANTUM_MIN);
+        settle();
+
+        // One slice after the other, so that each takes two updates in every frame. A tenant's queue shares its bank with
+        // the listed update after it, so a pair that falls out of step is taken alone and the next pair is in step again.
+        // Two listed updates go first, so that the first pair is in step whichever of them the slice pairs.
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          send_beat(beat_update(second_listed(s, 1), 1 + 64 * half + SECOND_TENANTS));
+          send_beat(beat_update(second_listed(s, 0), 2 + 64 * half + SECOND_TENANTS));
+          for (int i = 0; i < SECOND_TENANTS; i++) begin
+            send_beat(beat_update(second_listed(s, i), 1 + 64 * half + i));
+            send_beat(beat_update(second_queue(s, i), 1));
+          end
+        end
+        wait_ingress_idle();
+        addresses.delete();
+        values.delete();
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          addresses.push_back(group_state_address(s, SECOND_TENANTS - 1));
+          values.push_back(32'h1 << 16);
+        end
+        poll_reads(addresses, values, "second append: last queue of each slice listed", WRITE_LAND_CYCLES);
+
+        for (int s = 0; s < NUM_SLICES; s++)
+          write(slice_control_address(s), 32'h1);
+        start = cycle;
+        while (pending_total > 0 && cycle - start < ENABLE_WINDOW + 4 * NUM_SLICES * SECOND_TENANTS)
+          @(posedge clk_core);
+        missing = 0;
+        for (int s = 0; s < NUM_SLICES; s++)
+          for (int i = 0; i < SECOND_TENANTS; i++)
+            if (pending(second_queue(s, i))) begin
+              tenant = 128 * half + SECOND_TENANTS * s + i;
+              missing++;
+              fail($sformatf("cycle %0d second append: queue %0d of tenant %0d, listed alone in group %0d of slice %0d, never left",
+                             cycle, second_queue(s, i), tenant, i, s));
+            end
+        $display("second append: tenants %0d to %0d, %0d queues never dispatched", 128 * half, 128 * half + 127, missing);
+      end
+      finish_run("second_append_tenants");
+    endtask
+
+    // A tenant whose only listed group holds several queues keeps its work bit through every pull but the last, so a slice
+    // with no other work gives a record in each of its slots. Each slice takes every fourth group number.
+    localparam int SINGLE_QUEUES = 4;
+    localparam int SINGLE_FIRST_QUEUE = 300;
+    localparam int SINGLE_ROUNDS = NUM_GROUPS / NUM_SLICES;
+
+    function automatic int single_queue(int slice, int round, int index);
+      return slice * SLICE_QUEUES + SINGLE_FIRST_QUEUE + SINGLE_QUEUES * round + index;
+    endfunction
+
+    task automatic run_single_group();
+      int lost;
+      longint start;
+      longint seen[NUM_SLICES];
+      longint last[NUM_SLICES];
+      bit waiting;
+      bit [19:0] addresses[$];
+      bit [31:0] values[$];
+      watchdog_limit = 20000;
+
+      // every group keeps its reset owner, tenant 0, and only the round's group of each slice is listed
+      for (int r = 0; r < SINGLE_ROUNDS; r++)
+        for (int i = 0; i < SINGLE_QUEUES; i++)
+          for (int s = 0; s < NUM_SLICES; s++) begin
+            set_queue(single_queue(s, r, i), NUM_SLICES * r + s, 0, 0);
+            group_used[s * NUM_GROUPS + NUM_SLICES * r + s] = 1'b1;
+          end
+      lost = 0;
+      for (int r = 0; r < SINGLE_ROUNDS; r++) begin
+        for (int s = 0; s < NUM_SLICES; s++)
+          write(slice_control_address(s), 32'h0);
+        if (r == 0)
+          settle();
+        addresses.delete();
+        values.delete();
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          addresses.push_back(slice_control_address(s));
+          values.push_back(32'h0);
+        end
+        poll_reads(addresses, values, "single group: slice disabled", WRITE_LAND_CYCLES);
+
+        for (int s = 0; s < NUM_SLICES; s++)
+          for (int i = 0; i < SINGLE_QUEUES; i++)
+            send_beat(beat_update(single_queue(s, r, i), 1 + i));
+        wait_ingress_idle();
+        addresses.delete();
+        values.delete();
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          addresses.push_back(group_state_address(s, NUM_SLICES * r + s));
+          values.push_back(32'(SINGLE_QUEUES) << 16);
+        end
+        poll_reads(addresses, values, "single group: queues listed", WRITE_LAND_CYCLES);
+
+        // records are counted at the falling edge, after the monitor has taken them
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          seen[s] = rec_slice[s];
+          last[s] = -1;
+          write(slice_control_address(s), 32'h1);
+        end
+        start = cycle;
+        do begin
+          @(negedge clk_core);
+          waiting = 1'b0;
+          for (int s = 0; s < NUM_SLICES; s++) begin
+            if (rec_slice[s] != seen[s]) begin
+              if (last[s] >= 0 && cycle - last[s] > 4) begin
+                lost++;
+                fail($sformatf("cycle %0d single group: slice %0d gave no record in %0d slots while group %0d still listed a queue of its only tenant",
+                               cycle, s, (cycle - last[s]) / 4 - 1, NUM_SLICES * r + s));
+              end
+              seen[s] = rec_slice[s];
+              last[s] = cycle;
+            end
+            for (int i = 0; i < SINGLE_QUEUES; i++)
+              if (pending(single_queue(s, r, i)))
+                waiting = 1'b1;
+          end
+        end while (waiting && cycle - start < ENABLE_WINDOW + 200);
+        if (waiting)
+          fail($sformatf("cycle %0d single group: round %0d left queues pending", cycle, r));
+      end
+      $display("single group: %0d groups in %0d slices, %0d gaps between records of one tenant", NUM_GROUPS, NUM_SLICES, lost);
+      finish_run("single_group");
+    endtask
+
+    // An update of a queue in flight must list it again after the verdict. It follows an update of a queue in the next
+    // bank, so that the slice can take it in its second lane, and its offset from the first update moves across the pull.
+    localparam int FLIGHT_SLICE = 2;
+    localparam int FLIGHT_QUEUE = FLIGHT_SLICE * SLICE_QUEUES + 520;
+    localparam int FLIGHT_OTHER = FLIGHT_QUEUE + 1;
+    localparam int FLIGHT_OFFSETS = 32;
+
+    task automatic run_in_flight_update();
+      longint start;
+      int lost;
+      watchdog_limit = 20000;
+      set_owner(FLIGHT_SLICE, 20, 70, GROUP_QUANTUM_MIN);
+      set_owner(FLIGHT_SLICE, 21, 71, GROUP_QUANTUM_MIN);
+      set_queue(FLIGHT_QUEUE, 20, 0, 0);
+      set_queue(FLIGHT_OTHER, 21, 0, 0);
+      settle();
+      lost = 0;
+      for (int offset = 0; offset < FLIGHT_OFFSETS; offset++) begin
+        wait_ingress_idle();
+        @(negedge clk_core);
+        send_beat(beat_update(FLIGHT_QUEUE, 10 + offset));
+        repeat (offset)
+          @(negedge clk_core);
+        send_beat(beat_update(FLIGHT_OTHER, 100 + offset));
+        send_beat(beat_update(FLIGHT_QUEUE, 200 + offset));
+        wait_dispatched(FLIGHT_OTHER, UPDATE_WINDOW, "in flight update");
+        start = cycle;
+        while ((pending(FLIGHT_QUEUE) || q_unsent[FLIGHT_QUEUE] != 0) && cycle - start < UPDATE_WINDOW)
+          @(posedge clk_core);
+        if (pending(FLIGHT_QUEUE)) begin
+          lost++;
+          fail($sformatf("cycle %0d in flight update: offset %0d, queue %0d left with length %0d and its later update of length %0d never followed",
+                         cycle, offset, FLIGHT_QUEUE, rec_queue_length[FLIGHT_QUEUE], 200 + offset));
+        end
+      end
+      $display("in flight update: %0d offsets, %0d later updates lost", FLIGHT_OFFSETS, lost);
+      finish_run("in_flight_update");
+    endtask
+
+    // Five queues of consecutive banks in each group, sent back to back to a disabled slice, must leave in the order of
+    // their updates. Whichever updates the slice pairs, every group takes two second-lane appends to a list that is not
+    // empty, and still one when a held append puts the pairs out of step. Each slice takes every fourth group number.
+    localparam int PAIRED_QUEUES = 5;
+    localparam int PAIRED_FIRST_QUEUE = 100;
+
+    function automatic int paired_queue(int slice, int group, int index);
+      return slice * SLICE_QUEUES + PAIRED_FIRST_QUEUE + PAIRED_QUEUES * (group / NUM_SLICES) + index;
+    endfunction
+
+    task automatic run_paired_appends();
+      longint start;
+      longint checked;
+      bit [19:0] addresses[$];
+      bit [31:0] values[$];
+      watchdog_limit = 20000;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        write(slice_control_address(s), 32'h0);
+        for (int g = s; g < NUM_GROUPS; g += NUM_SLICES)
+          group_used[s * NUM_GROUPS + g] = 1'b1;
+      end
+      for (int g = 0; g < NUM_GROUPS; g += NUM_SLICES)
+        for (int i = 0; i < PAIRED_QUEUES; i++)
+          for (int s = 0; s < NUM_SLICES; s++) begin
+            set_queue(paired_queue(s, g + s, i), g + s, 0, 0);
+            order_watch(paired_queue(s, g + s, i), s * NUM_GROUPS + g + s);
+          end
+      settle();
+
+      // one slice after the other, so that each slice takes two updates in every frame
+      checked = order_checked;
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int g = s; g < NUM_GROUPS; g += NUM_SLICES)
+          for (int i = 0; i < PAIRED_QUEUES; i++)
+            send_beat(beat_update(paired_queue(s, g, i), 1 + i));
+      wait_ingress_idle();
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int g = s; g < NUM_GROUPS; g += NUM_SLICES) begin
+          addresses.push_back(group_state_address(s, g));
+          values.push_back(32'(PAIRED_QUEUES) << 16);
+        end
+      poll_reads(addresses, values, "paired appends: ready-list counts", WRITE_LAND_CYCLES);
+
+      for (int s = 0; s < NUM_SLICES; s++)
+        write(slice_control_address(s), 32'h1);
+      start = cycle;
+      while (pending_total > 0 && cycle - start < ENABLE_WINDOW + 4 * PAIRED_QUEUES * NUM_GROUPS)
+        @(posedge clk_core);
+      if (pending_total > 0)
+        fail($sformatf("cycle %0d paired appends: %0d of %0d queues not dispatched", cycle, pending_total, PAIRED_QUEUES * NUM_GROUPS));
+      $display("paired appends: %0d records checked against the order of their appends", order_checked - checked);
+      order_clear();
+      finish_run("paired_appends");
+    endtask
+
     // a core reset between the tests of one run, which then starts from the reset state
     task automatic restart();
       watchdog_limit = 0;
@@ -3735,6 +3995,125 @@ module qsch_tb;
         group_used[g] = 1'b0;
       stats_clear();
       watchdog_base = cycle;
+    endtask
+
+    // directed tests of the scrub, the raw-bit gate and the read path
+
+    // A core reset while a disabled slice holds listed queues. Their tenant has no work after the reset, so no slot may
+    // give it a quantum or pull for it, and a loaded tenant of the same slice keeps the slice's full rate.
+    localparam int CLEARED_SLICE = 0;
+    localparam int CLEARED_TENANT = 60;
+    localparam int CLEARED_GROUP = 7;
+    localparam int CLEARED_FIRST = 200;
+    localparam int CLEARED_QUEUES = 8;
+    localparam int CLEARED_LOAD_TENANT = 61;
+    localparam int CLEARED_LOAD_GROUP = 8;
+    localparam int CLEARED_LOAD_FIRST = 300;
+    localparam int CLEARED_LOAD_QUEUES = 16;
+
+    task automatic run_reset_listed_work();
+      real rate;
+      longint count;
+      watchdog_limit = 20000;
+      set_owner(CLEARED_SLICE, CLEARED_GROUP, CLEARED_TENANT, GROUP_QUANTUM_MIN);
+      for (int i = 0; i < CLEARED_QUEUES; i++)
+        set_queue(CLEARED_SLICE * SLICE_QUEUES + CLEARED_FIRST + i, CLEARED_GROUP, 0, 0);
+      write(slice_control_address(CLEARED_SLICE), 32'h0);
+      settle();
+      for (int i = 0; i < CLEARED_QUEUES; i++)
+        load_queue(CLEARED_SLICE * SLICE_QUEUES + CLEARED_FIRST + i, 1, 1, 1);
+      wait_ingress_idle();
+      poll_read(group_state_address(CLEARED_SLICE, CLEARED_GROUP), 32'h07ff_0000, 32'(CLEARED_QUEUES) << 16,
+                "listed work at a reset: queues listed in the disabled slice", WRITE_LAND_CYCLES);
+
+      // the slice is idle at the reset, with no list or owner change on its way
+      pulse_core_reset(0.3, CORE_RESET_CYCLES);
+      wait_init("listed work at a reset");
+      expect_read(tenant_address(CLEARED_TENANT, TENANT_FLAGS), 32'h7, 32'h1,
+                  "listed work at a reset: TENANT_FLAGS of the tenant whose lists the reset cleared");
+
+      set_owner(CLEARED_SLICE, CLEARED_LOAD_GROUP, CLEARED_LOAD_TENANT, GROUP_QUANTUM_MIN);
+      for (int i = 0; i < CLEARED_LOAD_QUEUES; i++)
+        set_queue(CLEARED_SLICE * SLICE_QUEUES + CLEARED_LOAD_FIRST + i, CLEARED_LOAD_GROUP, 0, 0);
+      settle();
+      for (int i = 0; i < CLEARED_LOAD_QUEUES; i++)
+        load_queue(CLEARED_SLICE * SLICE_QUEUES + CLEARED_LOAD_FIRST + i, -1, 1, 64);
+      wait_cycles(400);
+      stats_clear();
+      measure_rate(1000, rate, count);
+      print_rate("listed work at a reset, the loaded tenant", rate);
+      if (rate < 0.24)
+        fail($sformatf("listed work at a reset: slice %0d gave %0.4f dispatches per cycle to its one loaded tenant, expected one per four cycles",
+                       CLEARED_SLICE, rate));
+      expect_read(tenant_address(CLEARED_TENANT, TENANT_FLAGS), 32'h7, 32'h1,
+                  "listed work at a reset: TENANT_FLAGS of the tenant with no work, under load");
+      finish_run("reset_listed_work");
+    endtask
+
+    // The scrub reads a state word in phase 3 and writes it back two frames later, and a dispatch write of the same
+    // word lands in between when its pull came in the frame before the scrub's read. The scrub visits queue k of a
+    // slice about 32 (k + 1) cycles after initialization. Watched queues k0, k0 + 1 and so on stand seven places apart
+    // in one list, so that with a pull in every frame each is taken one frame nearer to the scrub's visit than the one
+    // before, and one of them meets it. Each must then hold its charge.
+    localparam int MEET_SLICE = 0;
+    localparam int MEET_WATCHED = 24;
+    localparam int MEET_SPACING = 7;
+    localparam int MEET_FILLER_FIRST = 512;
+    localparam int MEET_LENGTH = 64;
+    localparam bit [6:0] MEET_BYTE_CODE = 7'h2f;
+    localparam longint MEET_ENABLE_CYCLE = 1700;
+    localparam longint MEET_VISIT_CYCLES = 32;
+
+    task automatic run_scrub_dispatch();
+      int first;
+      int queue;
+      int filler;
+      longint rate;
+      bit [63:0] word;
+      longint stored;
+      longint stamp;
+      watchdog_limit = 20000;
+      rate = rate_per_tick(MEET_BYTE_CODE);
+
+      // the watched queues start where the scrub will be a few visits before the slice is enabled
+      first = int'((MEET_ENABLE_CYCLE - INIT_CYCLES) / MEET_VISIT_CYCLES) - 2;
+      for (int i = 0; i < MEET_WATCHED; i++)
+        set_queue(MEET_SLICE * SLICE_QUEUES + first + i, 0, 7'h00, MEET_BYTE_CODE);
+      write(slice_control_address(MEET_SLICE), 32'h0);
+      settle();
+      filler = MEET_FILLER_FIRST;
+      for (int i = 0; i < MEET_WATCHED; i++) begin
+        load_queue(MEET_SLICE * SLICE_QUEUES + first + i, 1, MEET_LENGTH, MEET_LENGTH);
+        for (int k = 1; k < MEET_SPACING; k++) begin
+          load_queue(MEET_SLICE * SLICE_QUEUES + filler, 1, 1, 1);
+          filler++;
+        end
+      end
+      wait_ingress_idle();
+      poll_read(group_state_address(MEET_SLICE, 0), 32'h07ff_0000, 32'(MEET_WATCHED * MEET_SPACING) << 16,
+                "scrub and dispatch: queues listed in the disabled slice", WRITE_LAND_CYCLES);
+      group_used[MEET_SLICE * NUM_GROUPS] = 1'b1;
+      if (cycle > core_release_cycle + MEET_ENABLE_CYCLE)
+        fail($sformatf("scrub and dispatch: the list was loaded only %0d cycles after the reset, planned %0d", cycle - core_release_cycle,
+                       MEET_ENABLE_CYCLE));
+      while (cycle < core_release_cycle + MEET_ENABLE_CYCLE)
+        @(posedge clk_core);
+      write(slice_control_address(MEET_SLICE), 32'h1);
+      for (int i = 0; i < MEET_WATCHED; i++)
+        wait_dispatched(MEET_SLICE * SLICE_QUEUES + first + i, ENABLE_WINDOW + 4 * MEET_WATCHED * MEET_SPACING, "scrub and dispatch");
+
+      // every bucket was zero at tick 0 or later after the reset and refills by at most the rate per tick, so at its
+      // stamp it holds at most that refill less the one charge
+      for (int i = 0; i < MEET_WATCHED; i++) begin
+        queue = MEET_SLICE * SLICE_QUEUES + first + i;
+        read_state_word(queue, word);
+        stored = signed_field(longint'(word[23:0]), 24);
+        stamp = longint'(word[53:38]);
+        if (stored > rate * stamp - longint'(MEET_LENGTH) * QUEUE_UNIT || word[37:24] != 0)
+          fail($sformatf("cycle %0d scrub and dispatch: queue %0d state %016h after one command of %0d units at byte rate code %02h, at most %0d LSBs allowed at stamp %0d",
+                         cycle, queue, word, MEET_LENGTH, MEET_BYTE_CODE, rate * stamp - longint'(MEET_LENGTH) * QUEUE_UNIT, stamp));
+      end
+      finish_run("scrub_dispatch");
     endtask
 
   endclass
@@ -3876,9 +4255,15 @@ module qsch_tb;
         "due_bank": bench.run_due_bank();
         "group_order": bench.run_group_order();
         "double_update": bench.run_double_update();
+        "second_append_tenants": bench.run_second_append_tenants();
+        "single_group": bench.run_single_group();
+        "in_flight_update": bench.run_in_flight_update();
+        "paired_appends": bench.run_paired_appends();
         "owner_moves": bench.run_owner_moves();
         "owned_pair": bench.run_owned_pair();
         "early_clear_tenants": bench.run_early_clear_tenants();
+        "reset_listed_work": bench.run_reset_listed_work();
+        "scrub_dispatch": bench.run_scrub_dispatch();
         default: bench.fail($sformatf("unknown test %s", test_name));
       endcase
     end
