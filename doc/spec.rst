@@ -856,9 +856,9 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=owned_pair``
      - Tenant 44 owns groups 18 and 21 of slice 2, one bunch of eight in the picker, with one queue listed in each. In four rounds the slice is enabled, and the second record must follow the first in the next slot, because the first pull leaves the tenant listed.
    * - ``test=second_append_tenants``
-     - Every tenant, 128 at a time, owns a group of its own in a disabled slice and gets one queue in it. The update of that queue follows an update of a listed queue of another tenant, in another bank, so that the slice takes the two in one frame and appends the tenant's queue in its second lane. A tenant's queue shares its bank with the listed queue's next update, so a pair that falls out of step is taken alone and the next one is in step again. Once the slices are enabled every tenant's queue must leave.
+     - Every tenant, 128 at a time, owns a group of its own in a disabled slice and gets one queue in it. The update of that queue follows an update of a listed queue of another tenant, in another bank, so that the slice takes the two in one frame and appends the tenant's queue in its second lane. A tenant's queue shares its bank with the listed queue's next update, so a pair that falls out of step is taken alone and the next one is in step again. Once the slices are enabled every tenant's queue must leave. In these two passes each slice sees 64 tenants, so six more passes of 32 tenants give slice 2 alone the other 192, and slice 2 sees every tenant number. Those passes wait for the owner writes by reading them back, and send four listed updates ahead of the pairs instead of two.
    * - ``test=single_group``
-     - Tenant 0, the reset owner of every group, gets four queues in one group of each disabled slice and has no other work. Once the slices are enabled each of them must give a record in every slot up to the last of the four, because the tenant keeps a listed queue after every pull but the last. Each slice takes every fourth group number, so all 48 are tried in 12 rounds.
+     - Tenant 0, the reset owner of every group, gets four queues in one group of each disabled slice and has no other work. Once the slices are enabled each of them must give a record in every slot up to the last of the four, because the tenant keeps a listed queue after every pull but the last. In 48 rounds every slice takes every group. In the first 12 each slice takes every fourth group number, and each later set of 12 moves them up by one. A queue moves to its group of 12 rounds later only after its round has drained, because a configuration write takes its slice's pull slot.
    * - ``test=in_flight_update``
      - A queue of slice 2 is updated, and a second update follows 0 to 31 cycles later, right behind an update of another tenant's queue in the next bank, so that the slice can take it in its second lane. At every offset the queue's last record must carry the second update's length within the landing window, because an update of a queue in flight waits for the verdict and then lists the queue again.
    * - ``test=paired_appends``
@@ -897,7 +897,14 @@ The top's control-logic draw of the same run caught 15 of 20. Two of its five su
 - The reset term of the clock gate of slice 0's raw work bits stuck at 0. A core reset that finds no recompute due leaves the raw bits as they were, and the output copy shows them again from the release, so the top gives a tenant with no work a quantum and pulls for it in slot 0 for good (``test=reset_listed_work``).
 - The check of slice 0's scrub for a dispatch write of its word stuck at 0. The scrub then writes its older word over the dispatch write, and the charge is lost (``test=scrub_dispatch``).
 
-With these tests and those for the slice's survivors, sign-off's mutants check of the top, run outside a recorded sign-off run, caught 28 of 30 and 17 of 20 in control logic. The force of slice 2's raw bits stuck at 0 and the count check of slice 0's early clear inverted still survive, although ``test=second_append_tenants`` and ``test=single_group`` catch faults of the same kinds in the slice's draw. The third control survivor can't be seen at the ports:
+With these tests and those for the slice's survivors, sign-off's mutants check of the top, run outside a recorded sign-off run, caught 28 of 30 and 17 of 20 in control logic. Two of the three control survivors change one slice instance at one index that the tests did not reach, and both tests were then extended to every index:
+
+- The force of slice 2's raw work bits stuck at 0 for one tenant, so that neither the second lane's set nor the early clear reaches that tenant's bit. ``test=second_append_tenants`` gave each slice only 64 tenants and now gives slice 2 all 256.
+- The count check of slice 0's early clear inverted for one group, so that a tenant whose only listed group holds several queues loses its bit at every pull. ``test=single_group`` gave each slice every fourth group and now gives every slice every group.
+
+Each extended test was seen to fail in Verilator on copies of the RTL with the change made by hand in that one slice instance, at each of the 256 tenants and at each of the 48 groups in turn, and to pass on the design. Two of those copies (tenant 97 and group 47) and the design were also run in the simulator, with the same results. The mutants check of the top has not been run again with the extended tests.
+
+The third control survivor can't be seen at the ports:
 
 - The load condition of slice 2's ``read_memory`` flag inverted, so that the flag is loaded in every cycle except the one in which a read is captured. The flag tells a read to take its answer from a macro, and is used only in F+1.0 and F+1.1 of a read that is at the ports in F.0, where it addresses the macro and loads ``cfg_rdata``. In those two cycles the mutant holds the value computed in F.3 and F+1.0 instead of F.1, from the same configuration address and ``init_done``. The address register is loaded only at the end of a cycle with ``cfg_valid`` high, which the top drives in phase 0 alone, so it holds the read's address from F.1 to the end of F+1.0. ``init_done`` rises 256 cycles after the release of ``rst_n``, and the top issues its first slice access only after its own initialization, 260 cycles after the same release, so it is high in all three cycles. In a core reset the read's delay line is cleared at the first edge, and until then the flag holds a value computed before the reset. The flag therefore has the same value in every cycle in which it is used.
 
@@ -942,8 +949,8 @@ The bench and the checks have these weaknesses, found while writing them:
 - ``test=due_bank`` does not catch, at its sign-off length, a fault that hands the due list's head out before its successor is read (review R4). A run five times longer does. The scrub and due-list reservations make the hazard need a scrub write and a dispatch write in one frame.
 - ``test=debt`` of revision B compares a recording of the dispatch sequence taken in Verilator, where sign-off runs the bench. The simulator rounds the bench's clock half periods differently and gives another sequence, so the test fails there.
 - The catch of the time-base reset check in ``test=ref_reset`` depends on where its reads fall against ``clk_ref`` edges. It was seen to catch the stuck synchronizer stage in the simulator only.
-- ``test=second_append_tenants``, ``test=in_flight_update`` and ``test=paired_appends`` reach their cases only when a slice takes two updates in one frame, which can't be seen at the ports. In the simulator, copies of the RTL with the faults at every tenant and at every group showed that each tenant and each group takes the second-lane append that its test needs, and a probe of the lanes showed the second update of ``test=in_flight_update`` held in the second lane for its queue in flight at four of the 32 offsets. Three queues for each group, the first choice for ``test=paired_appends``, left two groups without such an append, because an append that held put the pairs out of step, so the test uses five. A change of the ingress or update-port timing can move these cases.
+- ``test=second_append_tenants``, ``test=in_flight_update`` and ``test=paired_appends`` reach their cases only when a slice takes two updates in one frame, which can't be seen at the ports. In the simulator, copies of the RTL with the faults at every tenant and at every group showed that each tenant and each group takes the second-lane append that its test needs, and a probe of the lanes showed the second update of ``test=in_flight_update`` held in the second lane for its queue in flight at four of the 32 offsets. Three queues for each group, the first choice for ``test=paired_appends``, left two groups without such an append, because an append that held put the pairs out of step, so the test uses five. In the passes of slice 2 alone two listed updates ahead of the pairs left the queue of the pass's second tenant in the first lane in four of the six passes, as copies of the RTL with the fault at every tenant of slice 2 showed in Verilator, so those passes send four. A change of the ingress or update-port timing can move these cases.
 - ``test=scrub_dispatch`` places its watched queues by the scrub's timing from the core reset. If a change moved the scrub's visits more than 14 frames later or 9 frames earlier against the list, no watched queue would meet the scrub, and the test would pass without checking the hazard.
-- The bench runs take 51 to 56 s in Verilator in all, above the 40 s after which sign-off's gate-level simulation and mutants run slowly. The six tests for the control-logic survivors add about 2.5 s of that (26,900 cycles).
+- The bench runs take 51 to 58 s in Verilator in all, above the 40 s after which sign-off's gate-level simulation and mutants run slowly. The six tests for the control-logic survivors add about 2.5 s of that (26,900 cycles). Extending ``test=second_append_tenants`` to every tenant of slice 2 and ``test=single_group`` to every group of every slice added 18,796 cycles to their run. In sign-off's bench check of the slice, outside a recorded sign-off run, that run took 5.0 s against 3.9 s before, and the whole bench 58 s against 51 s, with a spread of a few seconds between repeats.
 
 Before the revision of the update path, the block gave 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice`` (run ``throughput-probe``). Every miss was a pull of a tenant whose last listed queue the pull of the frame before had taken, and a slice took one update per frame, its pull rate, so its ready lists could only shrink under load. The early clear of the work bit and the second update lane are the fixes, and the run records give the figures after them.

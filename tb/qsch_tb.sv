@@ -3741,13 +3741,93 @@ module qsch_tb;
       return slice * SLICE_QUEUES + SECOND_FIRST_QUEUE + 4 * index + (index + 1) % 2;
     endfunction
 
-    task automatic run_second_append_tenants();
+    // One pass gives groups 0 to 31 of each slice in it to the 32 tenants from first[slice] on. A slice with first[slice]
+    // negative sits the pass out.
+    task automatic second_append_pass(int pass, int first[NUM_SLICES], bit wait_params);
       int listed_owner;
-      int tenant;
+      int lead;
       int missing;
       longint start;
       bit [19:0] addresses[$];
       bit [31:0] values[$];
+
+      // the listed queue's owner is outside the pass's tenants
+      listed_owner = NUM_TENANTS - 1;
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (first[s] + SECOND_TENANTS >= NUM_TENANTS)
+          listed_owner = 0;
+
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (first[s] >= 0) begin
+          write(slice_control_address(s), 32'h0);
+          set_owner(s, SECOND_LISTED_GROUP, listed_owner, GROUP_QUANTUM_MIN);
+        end
+      for (int i = 0; i < SECOND_TENANTS; i++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (first[s] >= 0)
+            set_owner(s, i, first[s] + i, GROUP_QUANTUM_MIN);
+      if (wait_params)
+        settle();
+      else begin
+        wait_ingress_idle();
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (first[s] >= 0) begin
+            addresses.push_back(slice_control_address(s));
+            values.push_back(32'h0);
+            addresses.push_back(group_config_address(s, SECOND_LISTED_GROUP));
+            values.push_back(group_config_word(listed_owner, GROUP_QUANTUM_MIN));
+            for (int i = 0; i < SECOND_TENANTS; i++) begin
+              addresses.push_back(group_config_address(s, i));
+              values.push_back(group_config_word(first[s] + i, GROUP_QUANTUM_MIN));
+            end
+          end
+        poll_reads(addresses, values, "second append: owners written", WRITE_LAND_CYCLES);
+      end
+
+      // One slice after the other, so that each takes two updates in every frame. A tenant's queue shares its bank with
+      // the listed update after it, so a pair that falls out of step is taken alone and the next pair is in step again.
+      // Two listed updates go first, so that the first pair is in step whichever of them the slice pairs. A slice alone
+      // meets an idle ingress, where two left its second tenant's queue in the first lane, so it gets four.
+      lead = (pass < 2) ? 2 : 4;
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (first[s] >= 0) begin
+          for (int k = 0; k < lead; k++)
+            send_beat(beat_update(second_listed(s, (lead - 1 - k) % 2), 1 + k + 64 * pass + SECOND_TENANTS));
+          for (int i = 0; i < SECOND_TENANTS; i++) begin
+            send_beat(beat_update(second_listed(s, i), 1 + 64 * pass + i));
+            send_beat(beat_update(second_queue(s, i), 1));
+          end
+        end
+      wait_ingress_idle();
+      addresses.delete();
+      values.delete();
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (first[s] >= 0) begin
+          addresses.push_back(group_state_address(s, SECOND_TENANTS - 1));
+          values.push_back(32'h1 << 16);
+        end
+      poll_reads(addresses, values, "second append: last queue of each slice listed", WRITE_LAND_CYCLES);
+
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (first[s] >= 0)
+          write(slice_control_address(s), 32'h1);
+      start = cycle;
+      while (pending_total > 0 && cycle - start < ENABLE_WINDOW + 4 * NUM_SLICES * SECOND_TENANTS)
+        @(posedge clk_core);
+      missing = 0;
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int i = 0; i < SECOND_TENANTS; i++)
+          if (first[s] >= 0 && pending(second_queue(s, i))) begin
+            missing++;
+            fail($sformatf("cycle %0d second append: queue %0d of tenant %0d, listed alone in group %0d of slice %0d, never left",
+                           cycle, second_queue(s, i), first[s] + i, i, s));
+          end
+      $display("second append: pass %0d, %0d queues never dispatched", pass, missing);
+    endtask
+
+    task automatic run_second_append_tenants();
+      int first[NUM_SLICES];
+      int block;
       watchdog_limit = 20000;
       for (int i = 0; i < SECOND_TENANTS; i++)
         for (int s = 0; s < NUM_SLICES; s++)
@@ -3756,65 +3836,40 @@ module qsch_tb;
         for (int k = 0; k < 2; k++)
           set_queue(second_listed(s, k), SECOND_LISTED_GROUP, 0, 0);
 
-      // tenants 0 to 127 and then 128 to 255, with the listed queue's owner outside each half
+      // tenants 0 to 127 and then 128 to 255, 32 in each slice
       for (int half = 0; half < 2; half++) begin
-        listed_owner = (half == 0) ? NUM_TENANTS - 1 : 0;
-        for (int s = 0; s < NUM_SLICES; s++) begin
-          write(slice_control_address(s), 32'h0);
-          set_owner(s, SECOND_LISTED_GROUP, listed_owner, GROUP_QUANTUM_MIN);
-        end
-        for (int i = 0; i < SECOND_TENANTS; i++)
-          for (int s = 0; s < NUM_SLICES; s++)
-            set_owner(s, i, 128 * half + SECOND_TENANTS * s + i, GROUP_QUANTUM_MIN);
-        settle();
-
-        // One slice after the other, so that each takes two updates in every frame. A tenant's queue shares its bank with
-        // the listed update after it, so a pair that falls out of step is taken alone and the next pair is in step again.
-        // Two listed updates go first, so that the first pair is in step whichever of them the slice pairs.
-        for (int s = 0; s < NUM_SLICES; s++) begin
-          send_beat(beat_update(second_listed(s, 1), 1 + 64 * half + SECOND_TENANTS));
-          send_beat(beat_update(second_listed(s, 0), 2 + 64 * half + SECOND_TENANTS));
-          for (int i = 0; i < SECOND_TENANTS; i++) begin
-            send_beat(beat_update(second_listed(s, i), 1 + 64 * half + i));
-            send_beat(beat_update(second_queue(s, i), 1));
-          end
-        end
-        wait_ingress_idle();
-        addresses.delete();
-        values.delete();
-        for (int s = 0; s < NUM_SLICES; s++) begin
-          addresses.push_back(group_state_address(s, SECOND_TENANTS - 1));
-          values.push_back(32'h1 << 16);
-        end
-        poll_reads(addresses, values, "second append: last queue of each slice listed", WRITE_LAND_CYCLES);
-
         for (int s = 0; s < NUM_SLICES; s++)
-          write(slice_control_address(s), 32'h1);
-        start = cycle;
-        while (pending_total > 0 && cycle - start < ENABLE_WINDOW + 4 * NUM_SLICES * SECOND_TENANTS)
-          @(posedge clk_core);
-        missing = 0;
+          first[s] = 128 * half + SECOND_TENANTS * s;
+        second_append_pass(half, first, 1'b1);
+      end
+
+      // slice 2 alone then takes the other six blocks of 32 tenants, so that one slice sees every tenant number
+      block = 0;
+      for (int pass = 2; pass < 8; pass++) begin
+        if (block == 2 || block == 6)
+          block++;
         for (int s = 0; s < NUM_SLICES; s++)
-          for (int i = 0; i < SECOND_TENANTS; i++)
-            if (pending(second_queue(s, i))) begin
-              tenant = 128 * half + SECOND_TENANTS * s + i;
-              missing++;
-              fail($sformatf("cycle %0d second append: queue %0d of tenant %0d, listed alone in group %0d of slice %0d, never left",
-                             cycle, second_queue(s, i), tenant, i, s));
-            end
-        $display("second append: tenants %0d to %0d, %0d queues never dispatched", 128 * half, 128 * half + 127, missing);
+          first[s] = (s == 2) ? SECOND_TENANTS * block : -1;
+        second_append_pass(pass, first, 1'b0);
+        block++;
       end
       finish_run("second_append_tenants");
     endtask
 
     // A tenant whose only listed group holds several queues keeps its work bit through every pull but the last, so a slice
-    // with no other work gives a record in each of its slots. Each slice takes every fourth group number.
+    // with no other work gives a record in each of its slots. The first twelve rounds give each slice every fourth group
+    // number, and each later set of twelve moves that by one, so that every slice takes every group.
     localparam int SINGLE_QUEUES = 4;
     localparam int SINGLE_FIRST_QUEUE = 300;
-    localparam int SINGLE_ROUNDS = NUM_GROUPS / NUM_SLICES;
+    localparam int SINGLE_SETS = NUM_GROUPS / NUM_SLICES;
+    localparam int SINGLE_ROUNDS = NUM_GROUPS;
 
     function automatic int single_queue(int slice, int round, int index);
-      return slice * SLICE_QUEUES + SINGLE_FIRST_QUEUE + SINGLE_QUEUES * round + index;
+      return slice * SLICE_QUEUES + SINGLE_FIRST_QUEUE + SINGLE_QUEUES * (round % SINGLE_SETS) + index;
+    endfunction
+
+    function automatic int single_group_number(int slice, int round);
+      return (NUM_SLICES * round + slice + round / SINGLE_SETS) % NUM_GROUPS;
     endfunction
 
     task automatic run_single_group();
@@ -3822,18 +3877,20 @@ module qsch_tb;
       longint start;
       longint seen[NUM_SLICES];
       longint last[NUM_SLICES];
+      longint moved[SINGLE_SETS];
       bit waiting;
       bit [19:0] addresses[$];
       bit [31:0] values[$];
       watchdog_limit = 20000;
 
       // every group keeps its reset owner, tenant 0, and only the round's group of each slice is listed
-      for (int r = 0; r < SINGLE_ROUNDS; r++)
+      for (int r = 0; r < SINGLE_SETS; r++)
         for (int i = 0; i < SINGLE_QUEUES; i++)
-          for (int s = 0; s < NUM_SLICES; s++) begin
-            set_queue(single_queue(s, r, i), NUM_SLICES * r + s, 0, 0);
-            group_used[s * NUM_GROUPS + NUM_SLICES * r + s] = 1'b1;
-          end
+          for (int s = 0; s < NUM_SLICES; s++)
+            set_queue(single_queue(s, r, i), single_group_number(s, r), 0, 0);
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int g = 0; g < NUM_GROUPS; g++)
+          group_used[s * NUM_GROUPS + g] = 1'b1;
       lost = 0;
       for (int r = 0; r < SINGLE_ROUNDS; r++) begin
         for (int s = 0; s < NUM_SLICES; s++)
@@ -3848,6 +3905,11 @@ module qsch_tb;
         end
         poll_reads(addresses, values, "single group: slice disabled", WRITE_LAND_CYCLES);
 
+        // a queue's move to the group of its later round must have landed
+        if (r >= SINGLE_SETS)
+          while (cycle - moved[r % SINGLE_SETS] < WRITE_LAND_CYCLES)
+            @(posedge clk_core);
+
         for (int s = 0; s < NUM_SLICES; s++)
           for (int i = 0; i < SINGLE_QUEUES; i++)
             send_beat(beat_update(single_queue(s, r, i), 1 + i));
@@ -3855,7 +3917,7 @@ module qsch_tb;
         addresses.delete();
         values.delete();
         for (int s = 0; s < NUM_SLICES; s++) begin
-          addresses.push_back(group_state_address(s, NUM_SLICES * r + s));
+          addresses.push_back(group_state_address(s, single_group_number(s, r)));
           values.push_back(32'(SINGLE_QUEUES) << 16);
         end
         poll_reads(addresses, values, "single group: queues listed", WRITE_LAND_CYCLES);
@@ -3866,6 +3928,7 @@ module qsch_tb;
           last[s] = -1;
           write(slice_control_address(s), 32'h1);
         end
+
         start = cycle;
         do begin
           @(negedge clk_core);
@@ -3875,7 +3938,7 @@ module qsch_tb;
               if (last[s] >= 0 && cycle - last[s] > 4) begin
                 lost++;
                 fail($sformatf("cycle %0d single group: slice %0d gave no record in %0d slots while group %0d still listed a queue of its only tenant",
-                               cycle, s, (cycle - last[s]) / 4 - 1, NUM_SLICES * r + s));
+                               cycle, s, (cycle - last[s]) / 4 - 1, single_group_number(s, r)));
               end
               seen[s] = rec_slice[s];
               last[s] = cycle;
@@ -3887,6 +3950,15 @@ module qsch_tb;
         end while (waiting && cycle - start < ENABLE_WINDOW + 200);
         if (waiting)
           fail($sformatf("cycle %0d single group: round %0d left queues pending", cycle, r));
+
+        // A configuration write takes its slice's pull slot, so the round's queues move to their later group after the drain.
+        if (r + SINGLE_SETS < SINGLE_ROUNDS) begin
+          for (int i = 0; i < SINGLE_QUEUES; i++)
+            for (int s = 0; s < NUM_SLICES; s++)
+              set_queue(single_queue(s, r, i), single_group_number(s, r + SINGLE_SETS), 0, 0);
+          wait_ingress_idle();
+          moved[r % SINGLE_SETS] = cycle;
+        end
       end
       $display("single group: %0d groups in %0d slices, %0d gaps between records of one tenant", NUM_GROUPS, NUM_SLICES, lost);
       finish_run("single_group");
