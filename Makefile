@@ -19,10 +19,10 @@ model-test:
 	$(PYTHON) -m unittest discover -s model -t . -q
 
 ci-function-top:
-	$(SIGNOFF) run signoff/qsch_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_function
+	$(SIGNOFF) run signoff/qsch_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/top_function
 
 ci-function-slice:
-	$(SIGNOFF) run signoff/qsch_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/slice_function
+	$(SIGNOFF) run signoff/qsch_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/slice_function
 
 # the stock flow is not safe under a parallel make, so the layout chain runs serially
 ci-layout:
