@@ -902,7 +902,7 @@ With these tests and those for the slice's survivors, sign-off's mutants check o
 - The force of slice 2's raw work bits stuck at 0 for one tenant, so that neither the second lane's set nor the early clear reaches that tenant's bit. ``test=second_append_tenants`` gave each slice only 64 tenants and now gives slice 2 all 256.
 - The count check of slice 0's early clear inverted for one group, so that a tenant whose only listed group holds several queues loses its bit at every pull. ``test=single_group`` gave each slice every fourth group and now gives every slice every group.
 
-Each extended test was seen to fail in Verilator on copies of the RTL with the change made by hand in that one slice instance, at each of the 256 tenants and at each of the 48 groups in turn, and to pass on the design. Two of those copies (tenant 97 and group 47) and the design were also run in the simulator, with the same results. The mutants check of the top has not been run again with the extended tests.
+Each extended test was seen to fail in Verilator on copies of the RTL with the change made by hand in that one slice instance, at each of the 256 tenants and at each of the 48 groups in turn, and to pass on the design. Two of those copies (tenant 97 and group 47) and the design were also run in the simulator, with the same results. With the extended tests the mutants check of the top, again outside a recorded sign-off run, caught 28 of 30 and 19 of 20 in control logic, and its three survivors are the ones argued here.
 
 The third control survivor can't be seen at the ports:
 
