@@ -360,14 +360,18 @@ endef
 SIGNOFF_CHECKS := base-checks:checks base-floorplan:slice-check,top-check base-flat-timing:flat-timing \
   revb-checks:revb-checks revb-equivalence:revb-equivalence
 
-.PHONY: signoff signoff-runs release
+.PHONY: signoff signoff-runs signoff-verdict release
 signoff:
 	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk slice-place slice-route slice-abstract
 	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk top-place top-route top-abstract
 	$(SIGNOFF_MAKE) revb-top
 	$(SIGNOFF_MAKE) signoff-runs
+	$(SIGNOFF_MAKE) signoff-verdict
+
+# every level's verdict line and every check's result, read from the summary
+signoff-verdict:
 	@cat $(SIGNOFF_OUT)/summary.txt
-	@test $$(grep -c ': SIGNOFF PASS$$' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS)) \
+	@test $$(grep -c -E '^[a-z_]+: SIGNOFF PASS( |$$)' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS)) \
 	  -a $$(grep -c ': pass$$' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_CHECKS)) \
 	  -a $$(wc -l < $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)) \
 	  || { echo "not signed off: see $(SIGNOFF_OUT)/summary.txt"; exit 1; }
