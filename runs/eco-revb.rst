@@ -86,3 +86,5 @@ Not run or not met
 - No whole sign-off run was made on revision B, so the bench, coverage, mutants, gate-level simulation, crossings, power, drop, antenna, DRC and LVS of the changed slice are unjudged.
 - ``make revb-top`` and the revision-B hand-off were not run on this base.
 - Equal patterns are no proof. A reused net that differs on some rare input would show only in the equivalence proof and sign-off's equiv check, which passed here.
+
+Revision B's whole sign-off runs, its top and its hand-off views followed in runs ``signoff-revb-1``, ``eco-revb-2`` and ``release-1.0``.
