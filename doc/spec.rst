@@ -826,7 +826,7 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=tenants``
      - Ten tenants numbered 0 to 9 loaded in all slices, with tenant 12 at byte rate code 0x35 among them in the same half of the tenant space, at 0.98 dispatches per cycle over 8,000 cycles, with the throttled tenant getting at least half of its rate. Twenty owner writes of a loaded group at random times, after which the last owner and the other tenant of the slice are served, the first owner is not, and slice 0 keeps 0.24 dispatches per cycle over 3,000 cycles.
    * - ``test=config``
-     - Reset values of ``ID``, ``STATUS``, ``NOW``, the tenant table of tenants 0, 1, 127, 128 and 255 (``TENANT_FLAGS`` reads 1), sample queues of each slice, ``GROUP_CONFIG`` and ``GROUP_STATE`` of every group of every slice (with ``NUM_GROUPS`` reading 0), ``SLICE_CONTROL`` and ``SLICE_STATUS``. Eleven addresses that hold nothing read 0 after a write, and read-only registers drop writes. Clamps of both quanta for writes below the minimum, and the values one above the minimum and the largest value, read back unchanged. Read-only head-length bits, reserved ``SLICE_CONTROL`` bits, ``TENANT_FLAGS`` without work. The head length from an update and its replacement read back in ``QUEUE_PARAM``, and the count of a listed queue. 48 reads issued while ``dispatch_ready`` is held low under load, answered in order once it rises, and 200 reads at full load with ``dispatch_ready`` high 70% of the time.
+     - Reset values of ``ID``, ``STATUS``, ``NOW``, the tenant table of tenants 0, 1, 127, 128 and 255 (``TENANT_FLAGS`` reads 1), sample queues of each slice, ``GROUP_CONFIG`` and ``GROUP_STATE`` of every group of every slice (with ``NUM_GROUPS`` reading 0), ``SLICE_CONTROL`` and ``SLICE_STATUS``. Eleven addresses that hold nothing read 0 after a write, and read-only registers drop writes. Clamps of both quanta for writes below the minimum, and the values one above the minimum and the largest value, read back unchanged. Read-only head-length bits, reserved ``SLICE_CONTROL`` bits, ``TENANT_FLAGS`` without work. The head length from an update and its replacement read back in ``QUEUE_PARAM``, and the count of a listed queue. 48 reads issued while ``dispatch_ready`` is held low under load, answered in order once it rises, and 200 reads at full load with ``dispatch_ready`` high 70% of the time. Queue 910 of each slice, at byte rate code 0x0d and operations rate code 0x01, takes five commands of 20 to 75 units and then commands of one unit, up to 16 in all, until its stored byte bucket has shown every bit of its low byte at both values. After each command the stored word must equal the word read before it, refilled over the two stamps and charged, exactly, and the refilled byte bucket must stay below the depth. The rate's exponent is 0 so that refills reach every bit of the low byte, because a write back that drops a low bit can otherwise match the expected word.
    * - ``test=core_reset``
      - The core reset alone at 8 cycles in mid-traffic, with a ``TENANT_RATE`` write offered from the first cycle after the release that must land, and configuration back at its reset values. The reset asserted in each of 8 cycles of an ingress transfer, early and late in the period. A reset under load with ``dispatch_ready`` high 60% of the time, then normal traffic.
    * - ``test=ref_reset``
@@ -907,6 +907,8 @@ Each extended test was seen to fail in Verilator on copies of the RTL with the c
 The third control survivor can't be seen at the ports:
 
 - The load condition of slice 2's ``read_memory`` flag inverted, so that the flag is loaded in every cycle except the one in which a read is captured. The flag tells a read to take its answer from a macro, and is used only in F+1.0 and F+1.1 of a read that is at the ports in F.0, where it addresses the macro and loads ``cfg_rdata``. In those two cycles the mutant holds the value computed in F.3 and F+1.0 instead of F.1, from the same configuration address and ``init_done``. The address register is loaded only at the end of a cycle with ``cfg_valid`` high, which the top drives in phase 0 alone, so it holds the read's address from F.1 to the end of F+1.0. ``init_done`` rises 256 cycles after the release of ``rst_n``, and the top issues its first slice access only after its own initialization, 260 cycles after the same release, so it is high in all three cycles. In a core reset the read's delay line is cleared at the first edge, and until then the flag holds a value computed before the reset. The flag therefore has the same value in every cycle in which it is used.
+
+The whole draw of revision B's top in run ``release-1.0`` caught 27 of 30. Besides the two survivors argued above, it left bit 3 of the byte bucket that slice 0's metering stage 5 writes back stuck at 0. ``test=config`` then compared queue 910's stored word exactly at byte rate code 0x35, whose refills are multiples of 40 LSBs, and in slice 0 every gap between two of its writes was an even number of ticks, so bit 3 never changed. The test now uses byte rate code 0x0d and adds one-unit commands until every bit of the low byte has been seen at both values. It was seen to fail on copies of the base and revision-B RTL with that bit stuck in slice 0 alone and to pass on both designs. The mutants check was not run again with it.
 
 ECO revision bench
 ~~~~~~~~~~~~~~~~~~

@@ -2339,7 +2339,9 @@ module qsch_tb;
     endtask
 
     localparam bit [6:0] STATE_OPS_CODE = 7'h01;
-    localparam bit [6:0] STATE_BYTE_CODE = 7'h35;
+    localparam bit [6:0] STATE_BYTE_CODE = 7'h0d;
+    localparam int STATE_ROUNDS = 5;
+    localparam int STATE_ROUNDS_MAX = 16;
 
     task automatic read_state_word(int queue, output bit [63:0] word);
       longint low;
@@ -2380,6 +2382,11 @@ module qsch_tb;
       bit [31:0] values[$];
       bit [19:0] empty_addresses[11] = '{20'h00003, 20'h0000f, 20'h20000, 20'h3ffff, 20'h80000, 20'hf0001, 20'h10400, 20'h40400,
                                          20'h51fff, 20'h62002, 20'h73000};
+      bit [7:0] low_ones[NUM_SLICES];
+      bit [7:0] low_zeros[NUM_SLICES];
+      bit low_seen;
+      int length;
+      int rounds;
       watchdog_limit = 80000;
 
       // reset values
@@ -2589,22 +2596,45 @@ module qsch_tb;
       for (int s = 0; s < NUM_SLICES; s++)
         set_queue(s * SLICE_QUEUES + 910, 0, STATE_OPS_CODE, STATE_BYTE_CODE);
       settle();
-      for (int round = 0; round < 5; round++) begin
+
+      // The byte rate has its exponent at 0, so that refills reach every bit of the bucket's low byte. Rounds of one
+      // unit follow until every slice has shown each of those bits at both values, because a write back that drops
+      // one can otherwise pass the compare
+      low_ones = '{default: 8'h00};
+      low_zeros = '{default: 8'h00};
+      low_seen = 1'b0;
+      rounds = 0;
+      for (int round = 0; round < STATE_ROUNDS_MAX && !(round >= STATE_ROUNDS && low_seen); round++) begin
         bit [63:0] first_word[NUM_SLICES];
         bit [63:0] second_word[NUM_SLICES];
         for (int s = 0; s < NUM_SLICES; s++)
           read_state_word(s * SLICE_QUEUES + 910, first_word[s]);
         for (int s = 0; s < NUM_SLICES; s++)
-          send_beat(beat_update(s * SLICE_QUEUES + 910, 20 + 13 * round + s));
+          send_beat(beat_update(s * SLICE_QUEUES + 910, (round < STATE_ROUNDS) ? 20 + 13 * round + s : 1));
         for (int s = 0; s < NUM_SLICES; s++)
           wait_dispatched(s * SLICE_QUEUES + 910, 6000, "state word check");
         wait_cycles(40);
+        low_seen = 1'b1;
         for (int s = 0; s < NUM_SLICES; s++) begin
+          length = (round < STATE_ROUNDS) ? 20 + 13 * round + s : 1;
           read_state_word(s * SLICE_QUEUES + 910, second_word[s]);
-          check_state_charge(s * SLICE_QUEUES + 910, first_word[s], second_word[s], 20 + 13 * round + s);
+          check_state_charge(s * SLICE_QUEUES + 910, first_word[s], second_word[s], length);
+          if (signed_field(longint'(second_word[s][23:0]), 24) + longint'(length) * QUEUE_UNIT >= QUEUE_BYTE_DEPTH)
+            fail($sformatf("state word check: queue %0d reached the byte depth in round %0d, where the refill is not judged exactly",
+                           s * SLICE_QUEUES + 910, round));
+          low_ones[s] |= second_word[s][7:0];
+          low_zeros[s] |= ~second_word[s][7:0];
+          if (low_ones[s] != 8'hff || low_zeros[s] != 8'hff)
+            low_seen = 1'b0;
         end
+        rounds++;
         wait_cycles($urandom_range(150));
       end
+      $display("state word check: %0d rounds", rounds);
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (low_ones[s] != 8'hff || low_zeros[s] != 8'hff)
+          fail($sformatf("state word check: in %0d rounds the byte bucket of queue %0d showed low bits %02h only at 1 and %02h only at 0",
+                         rounds, s * SLICE_QUEUES + 910, low_ones[s] & ~low_zeros[s], low_zeros[s] & ~low_ones[s]));
       for (int s = 0; s < NUM_SLICES; s++)
         set_queue(s * SLICE_QUEUES + 910, 0, 0, 0);
       finish_run("config");
