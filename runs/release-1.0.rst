@@ -15,7 +15,7 @@ Every level said SIGNOFF PASS with the release bars, and every own check passed:
    revb-checks: pass
    revb-equivalence: pass
 
-The target itself then failed, because its last step read the summary wrongly: it wanted each verdict line to end at ``SIGNOFF PASS``, where sign-off's verdict line goes on with the count of checks. ``make release`` therefore stopped before its hand-off step. The reading was fixed in commit ``1f92322`` (target ``signoff-verdict``), which passes on this summary and fails on copies with one failed verdict, one failed check or a missing line. ``make handoff`` was then run in the same checkout, from 01:59, and wrote the views of both levels of both revisions (22 files and their checksums for each revision). A second ``make release`` on commit ``1f92322``, from a new clean checkout, was started at 01:59 as run ``release-1.0b``.
+The target itself then failed, because its last step read the summary wrongly: it wanted each verdict line to end at ``SIGNOFF PASS``, where sign-off's verdict line goes on with the count of checks. ``make release`` therefore stopped before its hand-off step. The reading was fixed in commit ``1f92322`` (target ``signoff-verdict``), which passes on this summary and fails on copies with one failed verdict, one failed check or a missing line. ``make handoff`` was then run in the same checkout, from 01:59, and wrote the views of both levels of both revisions (22 files and their checksums for each revision). A second ``make release`` on commit ``1f92322``, which also holds the two bench tests extended for the top's survivors, ran from a new clean checkout from 01:59 to 03:23 UTC as run ``release-1.0b``, with CI runs beside it for part of the time. Its four levels said SIGNOFF PASS with the release bars, its five own checks passed, ``signoff-verdict`` passed, the views of both revisions were written, and the target ended with exit status 0. Its figures equal those of the first run but for the tops' control-logic mutants, 19 of 20 at both revisions against 17 of 20, and the time of the bench runs. Its views equal the first run's byte for byte, except the four GDS files, whose bytes differ and which were not compared further.
 
 Figures
 -------
@@ -79,7 +79,7 @@ The record check compared every main figure with ``runs/signoff.csv`` and passed
 Survivors
 ---------
 
-The slice's draws left the three survivors that the specification argues. The top's control-logic draw left three: the force of slice 2's raw work bits for one tenant, the count check of slice 0's early clear for one group, and the read-path flag of slice 2 that the specification argues. The first two got extended tests after this run (commit ``0e5cc5b``), with which the top's mutants check caught 19 of 20. Revision B's top draw also left ``u_slice0.u_meter.s5_byte[3]`` stuck at 0, a bit of the byte bucket written back by slice 0's metering stage 5, which no test of this run could see.
+The slice's draws left the three survivors that the specification argues. The top's control-logic draw left three: the force of slice 2's raw work bits for one tenant, the count check of slice 0's early clear for one group, and the read-path flag of slice 2 that the specification argues. The first two got extended tests after this run (commit ``0e5cc5b``), and run ``release-1.0b`` caught 19 of 20 at both tops. Revision B's top draw also left ``u_slice0.u_meter.s5_byte[3]`` stuck at 0, a bit of the byte bucket written back by slice 0's metering stage 5, which no test of either run could see. ``test=config`` was made exact down to that bit later (commit ``b0d45e8``).
 
 Not run
 -------
