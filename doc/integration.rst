@@ -105,33 +105,16 @@ Chain lengths are set at scan insertion and reported with the netlist.
 Outline and pins
 ----------------
 
-The outline is an L of 476.5 by 239.2 um with a notch of 229.0 by 115.0 um at its northeast corner for the submission-queue manager (run ``top-place-48``). The outline is fixed at RTL freeze. Coordinates below are from the southwest corner of the outline.
+The outline is an L, fixed at RTL freeze, whose northeast notch is left to the submission-queue manager. ``make outline-table`` writes the tables below from the routed top's DEF.
 
-.. list-table::
-   :header-rows: 1
+.. include:: outline.rst
 
-   * - Pins
-     - Edge
-     - Span
-   * - ``ingress_valid``, ``ingress_ready``, ``ingress_data[63:0]``
-     - the notch's west-facing edge, at x = 247.5 um
-     - y = 216.5 to 236.0 um
-   * - ``dispatch_valid``, ``dispatch_ready``, ``dispatch_data[47:0]``
-     - south, at the S1/S2 channel
-     - x = 152.8 to 161.8 um
-   * - ``clk_core``
-     - south, at the S1/S2 channel
-     - x = 157.3 um
-   * - ``clk_ref``, ``rst_core_n``, ``rst_ref_n``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - west
-     - y = 86.4 to 152.3 um
-
-The spans are those of the floorplan script in run ``top-place-48`` and move with the outline until it is frozen.
+The ingress pins stand back from the notch's west-facing edge by the distance in the table, so the neighbor's wires must reach into the L to meet them. The notch's south edge is a cell-row boundary of the block. The M1 and M2 rails of the row below are centered on it, so half of their width lies in the notch, as at any row boundary, and a row of cells placed against that edge must put the same supply on the shared rail.
 
 Power
 -----
 
-The block takes its supplies on M9 at the top level and carries them down to the slices' M6 pins. Its supply pins are M9 straps of 1.2 um, a VDD and VSS pair every 5.4 um over the whole L, and the chip grid must connect to them. The block's static IR drop is at most 3% per rail, shared as 1.0% in a slice and 2.0% at the top, measured from the block's M8 and M9 pins. At full activity the macros draw 1.2 mW per ``fakeram_256x64``, 0.8 mW per ``fakeregfile_128x64`` and 0.7 mW per ``fakeram7_256x32``, 34.3 mW in all.
+The block takes its supplies on M9 at the top level and carries them down to the slices' M6 pins. Its supply pins are the M9 straps of the pin table, VDD and VSS in turn over the whole L, and the chip grid must connect to them. The block's static IR drop is at most 3% per rail, shared as 1.0% in a slice and 2.0% at the top, measured from the block's M8 and M9 pins. At full activity the macros draw 1.2 mW per ``fakeram_256x64``, 0.8 mW per ``fakeregfile_128x64`` and 0.7 mW per ``fakeram7_256x32``, 34.3 mW in all.
 
 Revisions
 ---------
@@ -175,7 +158,7 @@ Each revision is delivered with the following views.
    * - GDS
      - the routed block with its slices merged
    * - LEF
-     - abstract with the L outline, pins and M8/M9 supply straps
+     - abstract of the L: its outline as an OVERLAP shape, obstructions over the L only, signal pins and the M9 supply straps
    * - Liberty
      - timing model of the block, one for each sign-off corner
    * - netlist
@@ -187,6 +170,8 @@ Each revision is delivered with the following views.
 
 The Makefile builds every view from the repository and the installed tools. The SRAM figures in the Liberty views rest on the macros' typical-only models and are estimates.
 
+The LEF view gives the L as two rectangles on the OVERLAP layer, the band under the notch and the part west of it, and obstructs M1 to M8 and the implant layers over those rectangles alone, so the notch is free on every layer. M9 holds only the supply pins. A tool reads the OVERLAP shape only where the technology LEF declares a layer of that type, and the ASAP7 kit's technology LEF has its OVERLAP layer commented out, so the chip's technology LEF must declare it (``LAYER OVERLAP``, ``TYPE OVERLAP``). The OVERLAP shape stands last in the view's obstructions, because a reader without that layer drops the rest of the section after it. Such a reader warns and keeps the obstructions, which still leave the notch free, but places cells as if the block filled its box. The floorplan check (``make top-check``) holds the written view to the frozen outline.
+
 ``make handoff`` writes the base revision's views to ``build/handoff/qsch_slice`` and ``build/handoff/qsch_top``, and the ECO revision's to ``build/handoff/revb``, each set with a ``SHA256SUMS`` file. The routed databases stay beside them in each level's flow folder (``6_final.odb``), and the sign-off reports of each level and revision in ``build/signoff``. ``make signoff`` builds every level of both revisions from the repository, runs sign-off and the project's own checks on each, and ``make release`` does the same with sign-off's release bars and then writes the views. The ECO revision's top is the base's top layout with the ECO revision's slice in its GDS, so its LEF, netlist and SPEF equal the base's, and only its GDS and Liberty views differ.
 
 Known limitations
@@ -196,3 +181,5 @@ Known limitations
 - The top's Liberty view times the slices by their own views, so paths inside a slice are not in it. Flat timing across the hierarchy, with every slice's netlist and parasitics, is the project's own check and passes in both modes at both corners for both revisions.
 - A ``GROUP_CONFIG`` write that moves a group away from a tenant can make one pull of the old owner miss in the next frame. A burst of updates to one slice stalls the ingress for the time that the specification gives under Ingress decoder, and a burst of tenant-table reads takes pull slots of every slice.
 - The specification's section Known limitations lists these and the testbench's weaknesses in full.
+- The view's M4 obstruction covers the ingress pins and the gap in front of them, because the layout tool's abstract writer obstructs each layer over the whole block. A router that takes no access to a pin under an obstruction can't reach them from the notch, and OpenROAD's detailed router reports no access point for them.
+- OpenROAD's placement check (``check_placement``) still tests the padding of the block against its whole box and reports a standard cell placed in the notch, although its detailed placer takes the OVERLAP outline and places cells there.

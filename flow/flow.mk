@@ -262,6 +262,7 @@ top-check: $(TOP_BUILD)/placed.def
 	  --plan $(TOP_BUILD)/floorplan/floorplan.json \
 	  --config $(QSCH_ROOT)/flow/qsch_top/config.mk \
 	  --limits $(QSCH_ROOT)/signoff/qsch_top.limits.toml \
+	  --view $(TOP_ABSTRACT)/qsch_top.lef --outline $(TOP_OUTLINE) \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 $(TOP_BUILD)/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
@@ -460,6 +461,9 @@ flat-estimate: $(TOP_BUILD)/flat_estimate.rpt
 # abstract of the top, written like the slice's, one corner a session
 # The view gives the straps of the top layer (M9) as supply pins, and M9 is
 # opened. M8 keeps its obstruction, because its straps are not in the view.
+# The top's frozen outline, a box less its northeast notch (width and height
+# of each), is what top-check holds the view to.
+TOP_OUTLINE := 489.456 247.860 233.064 119.340
 TOP_ABSTRACT ?= $(TOP_BUILD)/abstract
 TOP_SUPPLY_ONLY_LAYERS ?= M9
 TOP_ABSTRACT_VIEWS := $(TOP_ABSTRACT)/qsch_top.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/qsch_top_$(corner).lib)
@@ -481,11 +485,23 @@ $(TOP_ABSTRACT)/views.sdc: $(STAMPS)/top_abstract.stamp
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
-$(TOP_ABSTRACT)/qsch_top.lef $(TOP_ABSTRACT)/qsch_top_slow.lib &: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/views.sdc \
+# the writer obstructs the whole box, notch included, so its view is kept as
+# qsch_top_box.lef and cut to the routed layout's L below
+$(TOP_ABSTRACT)/qsch_top_box.lef $(TOP_ABSTRACT)/qsch_top_slow.lib &: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/views.sdc \
   $(SLICE_ABSTRACT)/qsch_slice_slow.lib
-	rm -f $(TOP_ABSTRACT)/qsch_top.lef $(TOP_ABSTRACT)/qsch_top_slow.lib
+	rm -f $(TOP_ABSTRACT)/qsch_top.lef $(TOP_ABSTRACT)/qsch_top_box.lef $(TOP_ABSTRACT)/qsch_top_slow.lib
 	$(call TOP_ABSTRACT_RUN,slow,1)
-	test -s $(TOP_ABSTRACT)/qsch_top.lef -a -s $(TOP_ABSTRACT)/qsch_top_slow.lib
+	mv $(TOP_ABSTRACT)/qsch_top.lef $(TOP_ABSTRACT)/qsch_top_box.lef
+	test -s $(TOP_ABSTRACT)/qsch_top_box.lef -a -s $(TOP_ABSTRACT)/qsch_top_slow.lib
+
+$(STAMPS)/top_outline_view.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/outline_lef.py
+
+$(TOP_ABSTRACT)/qsch_top.lef: $(TOP_ABSTRACT)/qsch_top_box.lef $(TOP_RESULTS)/6_final.def $(STAMPS)/top_outline_view.stamp
+	$(PYTHON) $(QSCH_ROOT)/flow/outline_lef.py --lef $< --def $(TOP_RESULTS)/6_final.def --out $@
+
+# the floorplan check also holds the view to the frozen outline
+top-check: $(TOP_ABSTRACT)/qsch_top.lef
 
 $(TOP_ABSTRACT)/qsch_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/views.sdc $(SLICE_ABSTRACT)/qsch_slice_%.lib
 	rm -f $@
@@ -534,6 +550,16 @@ define routed_present
 	  test -s $$file || { echo "$$file is missing: make slice-route top-route writes it"; exit 1; }; \
 	done
 endef
+
+# outline and pin tables of the integration notes, from the routed top
+# OUTLINE_RUN names the run whose layout the build folder holds.
+OUTLINE_RUN ?= release-1.0b
+
+.PHONY: outline-table
+outline-table:
+	@test -s $(TOP_RESULTS)/6_final.def || { echo "$(TOP_RESULTS)/6_final.def is missing: make top-route writes it"; exit 1; }
+	$(PYTHON) $(QSCH_ROOT)/scripts/outline_table.py --def $(TOP_RESULTS)/6_final.def --run $(OUTLINE_RUN) \
+	  --command "make outline-table OUTLINE_RUN=$(OUTLINE_RUN)" --out $(QSCH_ROOT)/doc/outline.rst
 
 # hand-off views of each level
 HANDOFF ?= $(QSCH_ROOT)/build/handoff

@@ -505,6 +505,87 @@ def trace_chains(components, pins, nets, masters, expected, no_tail, faults, clo
         faults.add("chains", f"{len(plain)} flops were not replaced by scan flops")
 
 
+def read_view(path):
+    """Name, size, pin shapes and obstructions by layer of the macro in an abstract LEF."""
+    view = {"name": None, "size": None, "pins": [], "obs": defaultdict(list), "unread": []}
+    section = layer = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            view["name"] = words[1]
+        elif words[0] == "SIZE":
+            view["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            section = words[1]
+        elif words[0] == "OBS":
+            section = "OBS"
+        elif words[0] == "LAYER" and section:
+            layer = words[1]
+        elif words[0] == "RECT" and section:
+            values = words[3:7] if words[1] == "MASK" else words[1:5]
+            rect = tuple(float(value) for value in values)
+            if section == "OBS":
+                view["obs"][layer].append(rect)
+            else:
+                view["pins"].append((section, layer, rect))
+        elif words[0] in ("POLYGON", "PATH", "VIA") and section:
+            view["unread"].append(f"line {number}: {words[0]} in {section}")
+    return view
+
+
+def overlap_area(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def check_view(args, limits, plan, faults):
+    width, height, notch_width, notch_height = args.outline
+    notch = (width - notch_width, height - notch_height, width, height)
+    outline = [(0.0, 0.0, width, notch[1]), (0.0, notch[1], notch[0], height)]
+    outline_area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in outline)
+    view = read_view(args.view)
+    print(f"view {args.view}: {view['name']}, {len(view['pins'])} pin shapes, obstructions on "
+          f"{len(view['obs'])} layers, held to the {width:.3f} x {height:.3f} um box less its "
+          f"{notch_width:.3f} x {notch_height:.3f} um northeast notch")
+
+    for text in view["unread"]:
+        faults.add("view", f"{text} is not read")
+    if view["name"] != args.level:
+        faults.add("view", f"the view holds {view['name']}, not {args.level}")
+    if view["size"] is None or abs(view["size"][0] - width) > 5e-4 or abs(view["size"][1] - height) > 5e-4:
+        faults.add("view", f"SIZE is {view['size']}, the frozen box is {width:.3f} x {height:.3f} um")
+    frozen_die = (0.0, 0.0, width, height)
+    if any(abs(a - b) > 5e-4 for a, b in zip(plan["die"] + plan["notch"], frozen_die + notch)):
+        faults.add("view", f"the floorplan's die {plan['die']} and notch {plan['notch']} are not the frozen outline")
+
+    # every shape inside the L, so that the notch is free on every layer
+    shapes = [(f"pin {name}", layer, rect) for name, layer, rect in view["pins"]]
+    shapes += [("obstruction", layer, rect) for layer, rects in view["obs"].items() for rect in rects]
+    for what, layer, rect in shapes:
+        area = (rect[2] - rect[0]) * (rect[3] - rect[1])
+        if overlap_area(rect, notch) > 1e-6:
+            faults.add("view", f"{what} on {layer} at {rect} reaches into the notch")
+        elif abs(sum(overlap_area(rect, part) for part in outline) - area) > 1e-6:
+            faults.add("view", f"{what} on {layer} at {rect} lies outside the box")
+
+    # the OVERLAP shapes tile the L exactly
+    overlap = view["obs"].get("OVERLAP", [])
+    inside = sum(overlap_area(rect, part) for rect in overlap for part in outline)
+    shared = sum(overlap_area(a, b) for index, a in enumerate(overlap) for b in overlap[index + 1:])
+    if not overlap:
+        faults.add("view", "no OVERLAP shape gives the outline")
+    elif abs(inside - outline_area) > 1e-3 or shared > 1e-6:
+        faults.add("view", f"the OVERLAP shapes cover {inside:.1f} um2 of the {outline_area:.1f} um2 L "
+                           f"and overlap on {shared:.1f} um2")
+
+    supply = limits["routing"]["top_supply_layer"]
+    for layer in LAYER_ORDER[:LAYER_ORDER.index(supply)]:
+        if not view["obs"].get(layer):
+            faults.add("view", f"{layer} has no obstruction, though only {supply} is open above the block")
+    return "view"
+
+
 def check_layers(config, limits, pins, shapes, die, faults):
     top = limits["routing"]["top_layer"]
     supply = limits["routing"]["top_supply_layer"]
@@ -538,7 +619,12 @@ def main():
     parser.add_argument("--legal", action="store_true", help="the DEF is legalized: cells may not touch keep-outs")
     parser.add_argument("--utilization", type=float, default=0.54)
     parser.add_argument("--max-utilization", type=float, default=0.60)
+    parser.add_argument("--view", help="the top's abstract LEF, held to the outline")
+    parser.add_argument("--outline", type=float, nargs=4, metavar=("WIDTH", "HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT"),
+                        help="the frozen box and its northeast notch, in um")
     args = parser.parse_args()
+    if args.view and (args.level != "qsch_top" or not args.outline):
+        parser.error("--view holds the top's view and needs --outline")
 
     masters = read_lef(args.lef)
     plan = json.loads(Path(args.plan).read_text())
@@ -575,6 +661,8 @@ def main():
     trace_chains(components, pins, nets, masters, expected, config.get("SCAN_NO_TAIL", "").split(), faults,
                  clocks, args.level)
     check_layers(config, limits, pins, shapes, die, faults)
+    if args.view:
+        groups_checked.append(check_view(args, limits, plan, faults))
 
     passed = faults.report(groups_checked)
     print("floorplan check: " + ("PASS" if passed else "FAIL"))
