@@ -789,6 +789,78 @@ Both grids are built by script. The slice carries its supply up to M6, whose str
 
 The sign-off analysis draws a slice's whole current at the top at one point of each of its M6 pins, on the slice's centre line for the full-length pins and at the middle of the two short VDD pins above the state macros, so that current runs along the slice's strap to the nearest M7 strap of its net. Over each slice the top's grid therefore lays M7 pairs of its own, at the core's pitch of 10.8 um, placed so that a VDD strap lies on the slice's centre line and a VSS strap 0.672 um beside it. From there the same pitch puts a VDD strap within 0.8 um of the middle of each short pin. Every V6 array of the top has a cut every 0.08 um in both directions, so that cuts stand 48 nm apart against the kit's 45 nm. The slice's M6 pairs stand every 10.8 um and are 0.416 um wide for the same reason. M7 pairs every 5.4 um overflowed the top's global route. With the slices drawing 34.7 mW each, the drop at the top is 1.39% on VDD and 1.15% on VSS, both worst at ``u_tstate2`` (run ``top-drop-2``), and the slice's own is 0.48% and 0.44% (run ``slice-signoff-3``).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fix after tapeout can be made in the metal layers alone. The fixes they serve are those of small logic faults: a wrong or missing term in a compare or a select, an inverted condition, a value taken one cycle late, or a second source for a register. Such a fix needs a few two-input gates, an inverter or buffer, a complex gate for a select, an XOR for a compare, a two-way mux and now and then a flop. An island holds one set of these, and islands are spread so that a fix anywhere finds every type nearby.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of an island
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small term, an enable or a clear
+   * - ``INVx1``
+     - 2
+     - an inverted condition, the select of a mux
+   * - ``BUFx2``
+     - 1
+     - a split load or a hold delay
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-way select or a compare term in one cell
+   * - ``XOR2x1``
+     - 1
+     - an equality or parity term
+   * - ``AO22x1``
+     - 1
+     - a two-way mux with one of the inverters (the kit has no mux cell)
+   * - ``DFFHQNx1``
+     - 1
+     - a register stage
+   * - ``TIELOx1``
+     - 1
+     - holds every spare input of the island low
+
+The cells are RVT at drive x1 (x2 for the buffer), the smallest that the flow may use, because the kit's xp sizes are excluded from the layout. An island of 12 cells takes 1.4 um2. Islands stand on a square grid, one in each pitch square that rows fill to at least 30%, at the row point nearest the square's center. Strips of rows that fill less (the top's channels, ends of rows) are then covered, farthest point first, until every row point lies within the reach of an island. Beside the units in which the known limitations lie, the registers' positions after global placement give a zone (the middle 60% of the unit's registers in each direction), in which every row point lies within half the reach. These are the admission compare and charge (registers of metering stages 4 and 5), the queue-update port and the namespace-group picker in the slice, and the tenant picker and the tenant meter's charge pipeline at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``qsch_slice``
+     - ``qsch_top``
+   * - pitch
+     - 26 um
+     - 40 um
+   * - reach, in every row
+     - 22 um (20.3 um reached)
+     - 32 um (30.0 um reached)
+   * - reach in a zone
+     - 11 um (at most 9.0 um reached)
+     - 16 um (at most 14.4 um reached)
+   * - islands
+     - 51: 27 on the grid, 4 at admission and charge, 10 at the update port, 9 at the group picker, 1 for the reach
+     - 34: 7 on the grid, 2 at the tenant picker, 6 at the charge pipeline, 19 for the reach
+   * - spare cells
+     - 612 of 71.4 um2, 1.60% of the 38,267 other cells after placement
+     - 408 of 47.6 um2, 1.33% of the 30,613 other cells after placement
+   * - tie cells
+     - 51
+     - 34
+
+The top's pitch is the larger because its rows are mostly the channels between the slices, whose logic is repeaters, and the top region, which is a third of a slice's area. The slice's cells, taps and macros fill 56.8% of its core after placement with the spares, against the 54% at which the outline was planned (run ``spares-1``).
+
+A stage of the flow inserts the spares after global placement, before the resizer, and writes the plan that the floorplan check reads. The gates and the tie cells are held from repair and sizing. The flops are not held, because the tree builder stops on a held flop. Their clock pins join the level's ``clk_core`` root before the clock tree is built, so the tree gives them a leaf like any register, and a fix that uses one connects only its data pin and output. Their outputs are open, and their data pins are tied low.
+
+Spare flops join no scan chain. Their inputs are tied, so in a chain they would only lengthen the shift, and a fix that uses one then changes no chain, so the release's scan patterns still apply. The flop that a fix takes into use is not scan tested, and the fix's record must say so.
+
+The floorplan check (``scripts/check_floorplan.py``) holds the spares of each level to the plan. Every planned island must hold the full mix within 5 um of its site, its inputs on its own tie net and its flop's clock on ``clk_core``, the spares must come to between 1% and 2% of the level's other cells, and every sampled row point must lie within the reach (half of it in a zone). CI runs it on the slice after global placement, and ``make signoff`` on both levels after placement. On a copy of the slice's placement with island 7 removed it failed, naming the island and the update-port zone's point that then lay 11.2 um from an island.
+
+
 Verification plan
 -----------------
 

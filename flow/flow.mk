@@ -58,7 +58,7 @@ $(SLICE_BUILD)/floorplan/floorplan.mk: $(SLICE_NETLIST) $(STAMPS)/slice_floorpla
 	  --out $(SLICE_BUILD)/floorplan | tee $(SLICE_BUILD)/floorplan/floorplan.txt
 
 SLICE_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl check_endpoints.tcl check_macros.tcl \
-  check_supply.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl slice_pdn.tcl slice_pins.tcl \
+  check_supply.tcl global_place_post.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl slice_pdn.tcl slice_pins.tcl spare_cells.tcl \
   clock_pre.tcl clock_post.tcl corner_table.tcl route_gate.tcl final_corners.tcl)
 
 # the stock flow is told that synthesis is done, so a changed input clears its later stages here
@@ -94,7 +94,7 @@ ci-place-slice: $(SLICE_INPUTS)
 	  --def $(SLICE_BUILD)/global_place.def \
 	  --plan $(SLICE_BUILD)/floorplan/floorplan.json \
 	  --config $(QSCH_ROOT)/flow/qsch_slice/config.mk \
-	  --limits $(QSCH_ROOT)/signoff/qsch_slice.limits.toml \
+	  --limits $(QSCH_ROOT)/signoff/qsch_slice.limits.toml --spares $(SLICE_RESULTS)/spare_plan.json \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef))
 
 $(SLICE_BUILD)/floorplan.def: $(SLICE_RESULTS)/2_floorplan.odb
@@ -211,7 +211,7 @@ $(TOP_VIEWS)/fakeregfile_128x64.lef: $(ASAP7_LEF)/fakeregfile_128x64.lef $(STAMP
 TOP_ORFS_HOME := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/qsch_top/base
 TOP_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl check_endpoints.tcl check_macros.tcl \
-  check_supply.tcl layer_rc.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl top_floorplan.tcl top_pdn.tcl top_pdn_post.tcl \
+  check_supply.tcl global_place_post.tcl layer_rc.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl spare_cells.tcl top_floorplan.tcl top_pdn.tcl top_pdn_post.tcl \
   top_pins.tcl clock_pre.tcl clock_post.tcl corner_table.tcl route_gate.tcl final_corners.tcl)
 
 # The top's synthesis reads the slice's slow view, so the view is brought up to
@@ -261,7 +261,7 @@ top-check: $(TOP_BUILD)/placed.def
 	  --def $(TOP_BUILD)/placed.def \
 	  --plan $(TOP_BUILD)/floorplan/floorplan.json \
 	  --config $(QSCH_ROOT)/flow/qsch_top/config.mk \
-	  --limits $(QSCH_ROOT)/signoff/qsch_top.limits.toml \
+	  --limits $(QSCH_ROOT)/signoff/qsch_top.limits.toml --spares $(TOP_RESULTS)/spare_plan.json \
 	  --view $(TOP_ABSTRACT)/qsch_top.lef --outline $(TOP_OUTLINE) \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
@@ -326,7 +326,7 @@ slice-check: $(SLICE_BUILD)/placed.def
 	  --def $(SLICE_BUILD)/placed.def \
 	  --plan $(SLICE_BUILD)/floorplan/floorplan.json \
 	  --config $(QSCH_ROOT)/flow/qsch_slice/config.mk \
-	  --limits $(QSCH_ROOT)/signoff/qsch_slice.limits.toml \
+	  --limits $(QSCH_ROOT)/signoff/qsch_slice.limits.toml --spares $(SLICE_RESULTS)/spare_plan.json \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef))
 
 # every level of both revisions to GDS, then sign-off and the own checks

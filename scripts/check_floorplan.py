@@ -18,6 +18,7 @@ BUFFERS_PER_INPUT = 5
 HOLD_ZONE = 5.0
 SCAN_FLOP = re.compile(r"^SDFH")
 TAP_CELL = re.compile(r"^TAPCELL")
+SPARE = re.compile(r"^spare_(\d+)_")
 
 
 class Faults:
@@ -500,11 +501,96 @@ def trace_chains(components, pins, nets, masters, expected, no_tail, faults, clo
     missing = scan_flops - visited
     if missing:
         faults.add("chains", f"{len(missing)} scan flops are on no chain")
-    plain = [name for name, comp in components.items() if re.match(r"^DFFHQN", comp["master"])]
+    plain = [name for name, comp in components.items() if re.match(r"^DFFHQN", comp["master"]) and not SPARE.match(name)]
     if plain:
         faults.add("chains", f"{len(plain)} flops were not replaced by scan flops")
 
 
+def row_samples(rows):
+    """Points of the rows, every fourth row and every micron, as the spare stage samples them."""
+    points = []
+    by_y = sorted({y for _, y, _ in rows})
+    kept = set(by_y[0::4])
+    for x, y, length in rows:
+        if y not in kept:
+            continue
+        position = x + 0.5
+        while position < x + length:
+            points.append((position, y + 0.135))
+            position += 1.0
+    return points
+
+
+def check_spares(plan, config, components, nets, rows, faults):
+    island = config["SPARE_ISLAND"].split()
+    mix = {cell: int(count) for cell, count in zip(island[0::2], island[1::2])}
+    tie_cell = config["SPARE_TIE"].split()[0]
+    clock = config["SPARE_CLOCK"]
+    reach = plan["reach"]
+    members = defaultdict(list)
+    for name, comp in components.items():
+        match = SPARE.match(name)
+        if match:
+            members[int(match.group(1))].append((name, comp))
+    terms_of = defaultdict(list)
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            if SPARE.match(inst):
+                terms_of[inst].append((pin, net))
+
+    centres = []
+    for entry in plan["islands"]:
+        cells = members.pop(entry["index"], [])
+        found = defaultdict(int)
+        for name, comp in cells:
+            found[re.sub(r"_ASAP7_75t_\w+$", "", comp["master"])] += 1
+        wanted = dict(mix, **{tie_cell: 1})
+        if dict(found) != wanted:
+            missing = {cell: count - found.get(cell, 0) for cell, count in wanted.items() if found.get(cell, 0) != count}
+            faults.add("spares", f"island {entry['index']} at ({entry['x']:.1f}, {entry['y']:.1f}) lacks {missing}")
+            continue
+        x = sum(comp["x"] for _, comp in cells) / len(cells)
+        y = sum(comp["y"] for _, comp in cells) / len(cells)
+        if abs(x - entry["x"]) > 5.0 or abs(y - entry["y"]) > 5.0:
+            faults.add("spares", f"island {entry['index']} lies at ({x:.1f}, {y:.1f}), planned at ({entry['x']:.1f}, {entry['y']:.1f})")
+        tie_net = f"spare_{entry['index']}_tie"
+        for name, comp in cells:
+            for pin, net in terms_of[name]:
+                if comp["master"].startswith(tie_cell):
+                    good = net == tie_net
+                elif pin == "CLK":
+                    good = net == clock
+                else:
+                    good = net == tie_net and pin not in ("Y", "QN", "Q")
+                if not good:
+                    faults.add("spares", f"{name}/{pin} is on {net}")
+        centres.append((x, y))
+    for index in members:
+        faults.add("spares", f"island {index} is not in the plan")
+
+    spares = sum(1 for name in components if SPARE.match(name) and not components[name]["master"].startswith(tie_cell))
+    logic = sum(1 for name, comp in components.items() if not SPARE.match(name)
+                and not TAP_CELL.match(comp["master"]) and not comp["master"].startswith(("FILLER", "DECAP", "TIE"))
+                and comp["master"] not in ("qsch_slice",) and not comp["master"].startswith("fake"))
+    share = spares / logic
+    print(f"spare cells: {len(plan['islands'])} islands, {spares} cells, {100 * share:.2f}% of the {logic} other cells")
+    if not 0.01 <= share <= 0.02:
+        faults.add("spares", f"{spares} spare cells are {100 * share:.2f}% of the {logic} other cells, not 1 to 2%")
+
+    samples = row_samples(rows)
+    worst = max((min(((px - x) ** 2 + (py - y) ** 2) ** 0.5 for x, y in centres) if centres else float("inf"), px, py)
+                for px, py in samples)
+    print(f"spare reach: every row point within {worst[0]:.1f} um of an island, {reach} um allowed")
+    if worst[0] > reach:
+        faults.add("spares", f"the row point ({worst[1]:.1f}, {worst[2]:.1f}) is {worst[0]:.1f} um from the nearest island, "
+                             f"more than {reach} um")
+    for zone, box in plan["zones"].items():
+        inside = [(px, py) for px, py in samples if box[0] <= px <= box[2] and box[1] <= py <= box[3]]
+        far = max((min(((px - x) ** 2 + (py - y) ** 2) ** 0.5 for x, y in centres) if centres else float("inf")
+                   for px, py in inside), default=float("inf"))
+        print(f"spare zone {zone}: every row point within {far:.1f} um of an island, {reach / 2} um allowed")
+        if far > reach / 2:
+            faults.add("spares", f"zone {zone} has a row point {far:.1f} um from the nearest island, more than {reach / 2} um")
 def read_view(path):
     """Name, size, pin shapes and obstructions by layer of the macro in an abstract LEF."""
     view = {"name": None, "size": None, "pins": [], "obs": defaultdict(list), "unread": []}
@@ -619,6 +705,7 @@ def main():
     parser.add_argument("--legal", action="store_true", help="the DEF is legalized: cells may not touch keep-outs")
     parser.add_argument("--utilization", type=float, default=0.54)
     parser.add_argument("--max-utilization", type=float, default=0.60)
+    parser.add_argument("--spares", help="the spare stage's plan, held against the DEF")
     parser.add_argument("--view", help="the top's abstract LEF, held to the outline")
     parser.add_argument("--outline", type=float, nargs=4, metavar=("WIDTH", "HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT"),
                         help="the frozen box and its northeast notch, in um")
@@ -661,6 +748,9 @@ def main():
     trace_chains(components, pins, nets, masters, expected, config.get("SCAN_NO_TAIL", "").split(), faults,
                  clocks, args.level)
     check_layers(config, limits, pins, shapes, die, faults)
+    if args.spares:
+        check_spares(json.loads(Path(args.spares).read_text()), config, components, nets, rows, faults)
+        groups_checked.append("spares")
     if args.view:
         groups_checked.append(check_view(args, limits, plan, faults))
 

@@ -50,10 +50,20 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(QSCH_FLOW)/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QSCH_FLOW)/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(QSCH_FLOW)/scripts/check_endpoints.tcl
+export POST_GLOBAL_PLACE_TCL = $(QSCH_FLOW)/scripts/global_place_post.tcl
 export SCAN_GROUPS = 19 1 clk_ref * 16 3 clk_core *
 export SCAN_NO_TAIL = *stage1*
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
+
+# spare cells
+export SPARE_ISLAND = NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 AOI22x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 DFFHQNx1 1
+export SPARE_PITCH = 40
+export SPARE_REACH = 32
+export SPARE_ROW_SHARE = 0.3
+export SPARE_ZONES = tenant_picker u_picker.* charge u_meter.*
+export SPARE_TIE = TIELOx1 L
+export SPARE_CLOCK = clk_core
+export SPARE_PLAN = $(RESULTS_DIR)/spare_plan.json
 
 # clock tree
 # The slices stay on the tree, which balances their clock pins against the

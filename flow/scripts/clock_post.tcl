@@ -12,6 +12,7 @@ proc driver_of { net } {
 
 # leaf nets of the tree below a root net, each with its inversion count
 # Only buffers and inverters are followed, so a gated branch is never chosen.
+# The builder may pair clock inverters (CKINVDC) as well as buffers.
 proc tree_leaves { root } {
   set leaves {}
   set queue [list [list $root 0]]
@@ -25,10 +26,10 @@ proc tree_leaves { root } {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { [regexp {^(BUF|INV|CLKBUF|HB)} $master kind] } {
+      if { [regexp {^(BUF|INV|CLKBUF|HB|CKINV)} $master kind] } {
         foreach out [$inst getITerms] {
           if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
-            lappend queue [list [$out getNet] [expr { $kind == "INV" ? !$parity : $parity }]]
+            lappend queue [list [$out getNet] [expr { $kind in {INV CKINV} ? !$parity : $parity }]]
           }
         }
       } elseif { ![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] == "CLK" } {
