@@ -521,7 +521,7 @@ def row_samples(rows):
     return points
 
 
-def check_spares(plan, config, components, nets, rows, faults):
+def check_spares(plan, config, components, masters, nets, rows, faults):
     island = config["SPARE_ISLAND"].split()
     mix = {cell: int(count) for cell, count in zip(island[0::2], island[1::2])}
     tie_cell = config["SPARE_TIE"].split()[0]
@@ -555,6 +555,11 @@ def check_spares(plan, config, components, nets, rows, faults):
             faults.add("spares", f"island {entry['index']} lies at ({x:.1f}, {y:.1f}), planned at ({entry['x']:.1f}, {entry['y']:.1f})")
         tie_net = f"spare_{entry['index']}_tie"
         for name, comp in cells:
+            lib_pins = masters[comp["master"]]["pins"]
+            connected = {pin for pin, _ in terms_of[name]}
+            for pin, info in lib_pins.items():
+                if info["direction"] == "INPUT" and info["use"] in ("SIGNAL", "CLOCK") and pin not in connected:
+                    faults.add("spares", f"{name}/{pin} is open")
             for pin, net in terms_of[name]:
                 if comp["master"].startswith(tie_cell):
                     good = net == tie_net
@@ -749,7 +754,7 @@ def main():
                  clocks, args.level)
     check_layers(config, limits, pins, shapes, die, faults)
     if args.spares:
-        check_spares(json.loads(Path(args.spares).read_text()), config, components, nets, rows, faults)
+        check_spares(json.loads(Path(args.spares).read_text()), config, components, masters, nets, rows, faults)
         groups_checked.append("spares")
     if args.view:
         groups_checked.append(check_view(args, limits, plan, faults))

@@ -174,10 +174,10 @@ foreach site $sites {
       set base [regsub {_ASAP7_75t_.*$} [$master getName] {}]
       set inst [odb::dbInst_create $block $master "${prefix}_${base}_$copy"]
       foreach mterm [$master getMTerms] {
-        if { [$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT" } {
+        if { [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] != "INPUT" } {
           continue
         }
-        if { [regexp {^DFF} [$master getName]] && [$mterm getName] == "CLK" } {
+        if { [$mterm getSigType] == "CLOCK" || [$mterm getName] == "CLK" } {
           [$inst findITerm CLK] connect $clock_net
         } else {
           [$inst findITerm [$mterm getName]] connect $net
