@@ -62,7 +62,7 @@ REVB_RESULTS := $(REVB_ORFS_HOME)/results/asap7/qsch_slice/revb
 REVB_LOGS := $(REVB_ORFS_HOME)/logs/asap7/qsch_slice/revb
 REVB_REPORTS := $(REVB_ORFS_HOME)/reports/asap7/qsch_slice/revb
 REVB_ORFS = $(call orfs,qsch_slice,$(REVB_ORFS_HOME),SYNTH_NETLIST_FILES=$(REVB_SYNTH) SDC_FILE=$(SLICE_SDC) SLICE_BUILD=$(SLICE_BUILD) FLOW_VARIANT=revb $(1),$(REVB_RESULTS),$(SLICE_SCRIPTS))
-ECO_SCRIPTS := $(QSCH_ROOT)/scripts/eco_patch.py $(QSCH_ROOT)/flow/scripts/eco_apply.tcl
+ECO_SCRIPTS := $(QSCH_ROOT)/scripts/eco_patch.py $(QSCH_ROOT)/flow/scripts/eco_apply.tcl $(QSCH_ROOT)/flow/scripts/extract_corner.tcl
 
 # new cells and nets are named after the revision
 ECO_PREFIX ?= eco_revb_
@@ -81,9 +81,9 @@ ECO_ROUTED_SETUP_MARGIN ?= 15
 
 $(STAMPS)/revb_eco.stamp: $(SLICE_RESULTS)/6_final.odb $(REVB_SYNTH) FORCE
 	+@$(STAMP_CMD) $@ $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.sdc \
-	  $(SLICE_NETLIST) $(REVB_SYNTH) $(ECO_SCRIPTS) --value prefix=$(ECO_PREFIX) \
+	  $(SLICE_NETLIST) $(REVB_SYNTH) $(ECO_SCRIPTS) $(EXTRACT_RC) --value prefix=$(ECO_PREFIX) \
 	  --value 'inserted=$(ECO_INSERTED)' --value margin=$(ECO_SETUP_MARGIN) \
-	  --value routed_margin=$(ECO_ROUTED_SETUP_MARGIN) --value rules=$(EXTRACT_RULES)
+	  --value routed_margin=$(ECO_ROUTED_SETUP_MARGIN) --value rules=$(EXTRACT_RULES) --value extractor=$(EXTRACT_EXE)
 
 $(REVB_RESULTS)/6_1_fill.odb: $(STAMPS)/revb_eco.stamp
 	rm -rf $(REVB_RESULTS) $(REVB_LOGS) $(REVB_REPORTS)
@@ -96,7 +96,9 @@ $(REVB_RESULTS)/6_1_fill.odb: $(STAMPS)/revb_eco.stamp
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_SDC=$(SLICE_RESULTS)/6_final.sdc ECO_PATCH=$(REVB_RESULTS)/eco_patch.tcl \
 	  ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_RCX_RULES=$(EXTRACT_RULES) ECO_REPORT=$(REVB_REPORTS)/eco.rpt ECO_OUT=$(REVB_RESULTS)/6_1_fill.odb)
+	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_RCX_RULES=$(EXTRACT_RULES) ECO_EXTRACT_EXE=$(EXTRACT_EXE) \
+	  ECO_EXTRACT_SCRIPT=$(QSCH_ROOT)/flow/scripts/extract_corner.tcl ECO_EXTRACT_RC=$(EXTRACT_RC) ECO_EXTRACT_LEFS='$(SLICE_EXTRACT_LEFS)' \
+	  ECO_REPORT=$(REVB_REPORTS)/eco.rpt ECO_OUT=$(REVB_RESULTS)/6_1_fill.odb)
 	cp $(SLICE_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	test -s $@
 
@@ -127,24 +129,25 @@ revb-eco: revb-synth
 REVB_ABSTRACT := $(REVB_SLICE)/abstract
 REVB_PARASITICS := $(REVB_SLICE)/parasitics
 
+$(REVB_PARASITICS)/qsch_slice_%.spef: $(REVB_RESULTS)/6_final.def $(STAMPS)/extract.stamp
+	$(call extract_corner,$<,$*,$@,$(SLICE_EXTRACT_LEFS))
+
 $(REVB_ABSTRACT)/views.sdc: $(SLICE_ABSTRACT)/views.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(REVB_ABSTRACT)/qsch_slice.lef $(REVB_ABSTRACT)/qsch_slice_slow.lib &: $(REVB_RESULTS)/6_final.odb $(REVB_ABSTRACT)/views.sdc
+$(REVB_ABSTRACT)/qsch_slice.lef $(REVB_ABSTRACT)/qsch_slice_slow.lib &: $(REVB_RESULTS)/6_final.odb $(REVB_ABSTRACT)/views.sdc \
+  $(REVB_PARASITICS)/qsch_slice_slow.spef
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_OPEN_LAYERS=$(SLICE_SUPPLY_ONLY_LAYERS) \
-	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(REVB_RESULTS)/6_final.spef ABSTRACT_SDC=$(REVB_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_ABSTRACT))
+	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(REVB_PARASITICS)/qsch_slice_slow.spef ABSTRACT_SDC=$(REVB_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_ABSTRACT))
 	test -s $(REVB_ABSTRACT)/qsch_slice.lef -a -s $(REVB_ABSTRACT)/qsch_slice_slow.lib
 
-$(REVB_ABSTRACT)/qsch_slice_%.lib: $(REVB_RESULTS)/6_final.odb $(REVB_ABSTRACT)/views.sdc
+$(REVB_ABSTRACT)/qsch_slice_%.lib: $(REVB_RESULTS)/6_final.odb $(REVB_ABSTRACT)/views.sdc $(REVB_PARASITICS)/qsch_slice_%.spef
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
 	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 \
-	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(REVB_RESULTS)/6_final.spef ABSTRACT_SDC=$(REVB_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_ABSTRACT))
+	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(REVB_PARASITICS)/qsch_slice_$*.spef ABSTRACT_SDC=$(REVB_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_ABSTRACT))
 	test -s $@
-
-$(REVB_PARASITICS)/qsch_slice_%.spef: $(REVB_RESULTS)/6_final.odb $(STAMPS)/extract.stamp
-	$(call extract_corner,$<,$*,$@)
 
 REVB_SLICE_VIEWS := $(REVB_ABSTRACT)/qsch_slice.lef $(foreach corner,slow typical fast,$(REVB_ABSTRACT)/qsch_slice_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),$(REVB_PARASITICS)/qsch_slice_$(corner).spef)
@@ -251,12 +254,13 @@ $(REVB_TOP_VIEWS_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 $(REVB_TOP_ABSTRACT)/views.sdc: $(TOP_ABSTRACT)/views.sdc
 	$(copy_file)
 
-$(REVB_TOP_ABSTRACT)/qsch_top_%.lib: $(REVB_TOP_VIEWS_RESULTS)/6_final.odb $(REVB_TOP_ABSTRACT)/views.sdc $(REVB_ABSTRACT)/qsch_slice_%.lib
+$(REVB_TOP_ABSTRACT)/qsch_top_%.lib: $(REVB_TOP_VIEWS_RESULTS)/6_final.odb $(REVB_TOP_ABSTRACT)/views.sdc $(REVB_ABSTRACT)/qsch_slice_%.lib \
+  $(TOP_PARASITICS)/qsch_top_%.spef
 	rm -f $@
 	$(call orfs,qsch_top,$(REVB_ORFS_HOME),SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_BUILD=$(SLICE_BUILD) \
 	  SLICE_ABSTRACT=$(REVB_ABSTRACT) TOP_BUILD=$(TOP_BUILD) FLOW_VARIANT=revb_views \
 	  run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
-	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(TOP_PARASITICS)/qsch_top_$*.spef \
 	  ABSTRACT_SDC=$(REVB_TOP_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_TOP_ABSTRACT) TYPICAL_LIB_FILES='$(REVB_TOP_TYPICAL_LIBS)',$(REVB_TOP_VIEWS_RESULTS),$(TOP_SCRIPTS))
 	test -s $@
 

@@ -109,14 +109,44 @@ slice-image: $(SLICE_BUILD)/placed.def
 	$(PYTHON) $(QSCH_ROOT)/flow/placement_picture.py --def $< $(foreach lef,$(SLICE_LEFS),--lef $(lef)) \
 	  --out $(SLICE_BUILD)/qsch_slice_placed.png
 
+# extracted wires of the routed levels, one corner a session
+# Each level's routed DEF is extracted by OpenROAD's extractor, as sign-off
+# extracts it. The router's own extraction read about 9% more capacitance from
+# the same rules, on every net of revision B's slice (run eco-correlation).
+HANDOFF_CORNERS := slow typical fast
+EXTRACT_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+EXTRACT_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+EXTRACT_EXE ?= openroad
+SLICE_PARASITICS ?= $(SLICE_BUILD)/parasitics
+SLICE_EXTRACT_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(SLICE_LEFS)
+
+$(STAMPS)/extract.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/scripts/extract_corner.tcl $(EXTRACT_RC) \
+	  --value "rules=$(EXTRACT_RULES)" --value "extractor=$(EXTRACT_EXE)"
+
+# $(1) routed DEF, $(2) corner, $(3) file, $(4) LEF files
+define extract_corner
+	rm -f $(3)
+	mkdir -p $(dir $(3))
+	LAYOUT_DEF=$(1) EXTRACT_LEFS="$(4)" EXTRACT_RC=$(EXTRACT_RC) EXTRACT_CORNER=$(2) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$(3) \
+	  $(EXTRACT_EXE) -no_splash -no_init -exit -threads $(LAYOUT_THREADS) $(QSCH_ROOT)/flow/scripts/extract_corner.tcl \
+	  > $(patsubst %.spef,%.log,$(3)) 2>&1 || (tail -20 $(patsubst %.spef,%.log,$(3)); false)
+	test -s $(3)
+endef
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_PARASITICS)/qsch_slice_$(corner).spef)
+
+$(SLICE_PARASITICS)/qsch_slice_%.spef: $(SLICE_RESULTS)/6_final.def $(STAMPS)/extract.stamp
+	$(call extract_corner,$<,$*,$@,$(SLICE_EXTRACT_LEFS))
+
 # abstract of the slice for the top, one corner a session
 SLICE_ABSTRACT ?= $(SLICE_BUILD)/abstract
 SLICE_ABSTRACT_STAGE ?= 6_final
 SLICE_SUPPLY_ONLY_LAYERS ?= M6
 SLICE_ABSTRACT_VIEWS := $(SLICE_ABSTRACT)/qsch_slice.lef $(SLICE_ABSTRACT)/qsch_slice_slow.lib $(SLICE_ABSTRACT)/qsch_slice_fast.lib
 
-# the routed block's views read its extracted wires
-SLICE_ABSTRACT_SPEF = $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_RESULTS)/6_final.spef)
+# the routed block's views read its extracted wires, $(1) corner
+slice_abstract_spef = $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_PARASITICS)/qsch_slice_$(1).spef)
 
 .PHONY: slice-abstract slice-abstract-typical
 slice-abstract: $(SLICE_ABSTRACT_VIEWS) $(SLICE_ABSTRACT)/qsch_slice_typical.lib
@@ -127,23 +157,25 @@ SLICE_ABSTRACT_STAMP = $(STAMPS)/slice_$(notdir $(SLICE_ABSTRACT)).stamp
 
 $(SLICE_ABSTRACT_STAMP): FORCE
 	+@$(STAMP_CMD) $@ $(SLICE_SDC) $(QSCH_ROOT)/flow/scripts/write_abstract.tcl \
-	  --value stage=$(SLICE_ABSTRACT_STAGE) --value "open=$(SLICE_SUPPLY_ONLY_LAYERS)" --value "spef=$(SLICE_ABSTRACT_SPEF)"
+	  --value stage=$(SLICE_ABSTRACT_STAGE) --value "open=$(SLICE_SUPPLY_ONLY_LAYERS)" --value "spef=$(call slice_abstract_spef,CORNER)"
 
 # the driving cell of the block's SDC names the slow library and would be counted into every arc
 $(SLICE_ABSTRACT)/views.sdc: $(SLICE_ABSTRACT_STAMP)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $(SLICE_SDC) > $@
 
-$(SLICE_ABSTRACT)/qsch_slice.lef $(SLICE_ABSTRACT)/qsch_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc
+$(SLICE_ABSTRACT)/qsch_slice.lef $(SLICE_ABSTRACT)/qsch_slice_slow.lib &: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc \
+  $(call slice_abstract_spef,slow)
 	$(call SLICE_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_OPEN_LAYERS=$(SLICE_SUPPLY_ONLY_LAYERS) \
-	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SPEF=$(SLICE_ABSTRACT_SPEF) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
+	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SPEF=$(call slice_abstract_spef,slow) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
 	test -s $(SLICE_ABSTRACT)/qsch_slice.lef -a -s $(SLICE_ABSTRACT)/qsch_slice_slow.lib
 
-$(SLICE_ABSTRACT)/qsch_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc
+$(SLICE_ABSTRACT)/qsch_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb $(SLICE_ABSTRACT)/views.sdc \
+  $(call slice_abstract_spef,%)
 	$(call SLICE_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
 	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 \
-	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SPEF=$(SLICE_ABSTRACT_SPEF) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
+	  ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) ABSTRACT_SPEF=$(call slice_abstract_spef,$*) ABSTRACT_SDC=$(SLICE_ABSTRACT)/views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT))
 	test -s $@
 
 slice-abstract-typical: $(SLICE_ABSTRACT)/qsch_slice_typical.lib
@@ -458,6 +490,15 @@ $(TOP_BUILD)/flat_estimate.rpt: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_pl
 
 flat-estimate: $(TOP_BUILD)/flat_estimate.rpt
 
+# extracted wires of the top, as the slice's
+TOP_PARASITICS ?= $(TOP_BUILD)/parasitics
+TOP_EXTRACT_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(TOP_LEFS)
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_PARASITICS)/qsch_top_$(corner).spef)
+
+$(TOP_PARASITICS)/qsch_top_%.spef: $(TOP_RESULTS)/6_final.def $(STAMPS)/extract.stamp
+	$(call extract_corner,$<,$*,$@,$(TOP_EXTRACT_LEFS))
+
 # abstract of the top, written like the slice's, one corner a session
 # The view gives the straps of the top layer (M9) as supply pins, and M9 is
 # opened. M8 keeps its obstruction, because its straps are not in the view.
@@ -475,7 +516,7 @@ TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(ASAP7_NLDM)/fakeregfile_128x64.lib $(
 # $(1) corner, $(2) 1 to write the LEF too
 TOP_ABSTRACT_RUN = $(call TOP_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) \
   CORNERS=$(1) ABSTRACT_CORNER=$(1) ABSTRACT_LEF=$(2) ABSTRACT_OPEN_LAYERS='$(TOP_SUPPLY_ONLY_LAYERS)' \
-  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(TOP_ABSTRACT)/views.sdc \
+  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(TOP_PARASITICS)/qsch_top_$(1).spef ABSTRACT_SDC=$(TOP_ABSTRACT)/views.sdc \
   ABSTRACT_DIR=$(TOP_ABSTRACT) TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)')
 
 $(STAMPS)/top_abstract.stamp: FORCE
@@ -488,7 +529,7 @@ $(TOP_ABSTRACT)/views.sdc: $(STAMPS)/top_abstract.stamp
 # the writer obstructs the whole box, notch included, so its view is kept as
 # qsch_top_box.lef and cut to the routed layout's L below
 $(TOP_ABSTRACT)/qsch_top_box.lef $(TOP_ABSTRACT)/qsch_top_slow.lib &: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/views.sdc \
-  $(SLICE_ABSTRACT)/qsch_slice_slow.lib
+  $(SLICE_ABSTRACT)/qsch_slice_slow.lib $(TOP_PARASITICS)/qsch_top_slow.spef
 	rm -f $(TOP_ABSTRACT)/qsch_top.lef $(TOP_ABSTRACT)/qsch_top_box.lef $(TOP_ABSTRACT)/qsch_top_slow.lib
 	$(call TOP_ABSTRACT_RUN,slow,1)
 	mv $(TOP_ABSTRACT)/qsch_top.lef $(TOP_ABSTRACT)/qsch_top_box.lef
@@ -503,40 +544,14 @@ $(TOP_ABSTRACT)/qsch_top.lef: $(TOP_ABSTRACT)/qsch_top_box.lef $(TOP_RESULTS)/6_
 # the floorplan check also holds the view to the frozen outline
 top-check: $(TOP_ABSTRACT)/qsch_top.lef
 
-$(TOP_ABSTRACT)/qsch_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/views.sdc $(SLICE_ABSTRACT)/qsch_slice_%.lib
+$(TOP_ABSTRACT)/qsch_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/views.sdc $(SLICE_ABSTRACT)/qsch_slice_%.lib \
+  $(TOP_PARASITICS)/qsch_top_%.spef
 	rm -f $@
 	$(call TOP_ABSTRACT_RUN,$*,0)
 	test -s $@
 
 .PHONY: top-abstract
 top-abstract: $(TOP_ABSTRACT_VIEWS)
-
-# extracted wires of the routed levels, one corner a session
-HANDOFF_CORNERS := slow typical fast
-EXTRACT_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-SLICE_PARASITICS ?= $(SLICE_BUILD)/parasitics
-TOP_PARASITICS ?= $(TOP_BUILD)/parasitics
-
-$(STAMPS)/extract.stamp: FORCE
-	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/scripts/extract_corner.tcl --value "rules=$(EXTRACT_RULES)"
-
-# $(1) database, $(2) corner, $(3) file
-define extract_corner
-	rm -f $(3)
-	mkdir -p $(dir $(3))
-	LAYOUT_ODB=$(1) EXTRACT_CORNER=$(2) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$(3) \
-	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(QSCH_ROOT)/flow/scripts/extract_corner.tcl \
-	  > $(patsubst %.spef,%.log,$(3)) 2>&1 || (tail -20 $(patsubst %.spef,%.log,$(3)); false)
-	test -s $(3)
-endef
-
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_PARASITICS)/qsch_slice_$(corner).spef $(TOP_PARASITICS)/qsch_top_$(corner).spef)
-
-$(SLICE_PARASITICS)/qsch_slice_%.spef: $(SLICE_RESULTS)/6_final.odb $(STAMPS)/extract.stamp
-	$(call extract_corner,$<,$*,$@)
-
-$(TOP_PARASITICS)/qsch_top_%.spef: $(TOP_RESULTS)/6_final.odb $(STAMPS)/extract.stamp
-	$(call extract_corner,$<,$*,$@)
 
 # The hand-off and the flat timing take each level's routed database as it
 # stands. Its inputs stamps are marked old, so that a changed source does not

@@ -45,4 +45,4 @@ The ECO script now repairs the new logic a second time after its detailed route.
 
 The second round added or resized 7 cells and routed 18 nets again, with no router violation left. The slice's figures are from ``signoff run signoff/qsch_slice_revb.toml --only rtl,equiv,frozen,goals,slack,clocks,electrical,placement,routing`` and the top's from ``--only slack,electrical`` with revision B's variables, both passing. ``make revb-checks`` and ``make revb-equivalence`` pass on the new slice: the ECO netlist is equivalent to the patched RTL, the scan shift passes through all 4 chains of the slice and all 20 of the top, and the new flop stays on an existing leaf net.
 
-The gap between the flow's extraction and sign-off's, about 7 ps on the base slice's worst path, was about 30 ps on the ECO's new paths. It was not traced further.
+The gap between the flow's extraction and sign-off's, about 7 ps on the base slice's worst path, was about 30 ps on the ECO's new paths. Run ``eco-correlation`` traced it to the router's own extraction, which reads about 9% more capacitance than sign-off's, and the second round now extracts as sign-off does.

@@ -475,9 +475,9 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-# Estimates read about 45 ps better than extraction on the new admission
-# paths, so setup is repaired to a margin of its own. The scan hop of a new
-# flop is stitched already, so that hold repair sees it.
+# Estimates read about 45 ps better than the router's extraction on the new
+# admission paths, so setup is repaired to a margin of its own. The scan hop of
+# a new flop is stitched already, so that hold repair sees it.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach inst $held_insts {
@@ -572,15 +572,28 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
 detailed_route {*}$route_args
 
 # second round on the extracted wires
-# The estimates above read the new admission paths about 45 ps better than the
-# extracted wires, and the block's timing views are written from extraction.
-# The new logic is therefore repaired once more on the routed wires, with the
-# start's cells and every net without a new cell held as before, and only the
-# cells that this round adds or resizes are placed and routed again.
+# The estimates above read the new admission paths better than extraction, and
+# the block's timing views are written from extraction. The new logic is
+# therefore repaired once more on the routed wires, with the start's cells and
+# every net without a new cell held as before, and only the cells that this
+# round adds or resizes are placed and routed again. The wires come from the
+# open extractor, run on a DEF of this state as for the views, because the
+# router's own extraction reads about 9% more capacitance than sign-off's.
+set routed_def [file join $::env(RESULTS_DIR) eco_routed.def]
 set routed_spef [file join $::env(RESULTS_DIR) eco_routed.spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-write_spef $routed_spef
+set extract_log [file join $::env(LOG_DIR) 5_eco_extract.log]
+write_def $routed_def
+file delete $routed_spef
+set ::env(LAYOUT_DEF) $routed_def
+set ::env(EXTRACT_LEFS) $::env(ECO_EXTRACT_LEFS)
+set ::env(EXTRACT_RC) $::env(ECO_EXTRACT_RC)
+set ::env(EXTRACT_CORNER) X
+set ::env(EXTRACT_RULES) $::env(ECO_RCX_RULES)
+set ::env(EXTRACT_SPEF) $routed_spef
+if { [catch { exec $::env(ECO_EXTRACT_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) \
+       $::env(ECO_EXTRACT_SCRIPT) >& $extract_log }] || ![file exists $routed_spef] || [file size $routed_spef] == 0 } {
+  utl::error FLW 912 "extraction of the routed ECO failed, see $extract_log"
+}
 foreach corner [sta::corners] {
   read_spef -corner [$corner name] $routed_spef
 }
@@ -644,7 +657,9 @@ foreach inst $locked {
 check_placement
 puts $report "second round: [llength $changed] cells added or resized on the extracted wires"
 
-set round_rerouted 0
+# Repair may have taken the wires of a net that it changed already, so every
+# net of a changed cell is counted, with or without wires left to remove.
+set round_rerouted {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -658,11 +673,11 @@ foreach inst $changed {
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
-      incr round_rerouted
     }
+    dict set round_rerouted [$net getName] 1
   }
 }
-puts $report "second round: $round_rerouted nets routed again"
+puts $report "second round: [dict size $round_rerouted] nets routed again"
 global_route -end_incremental
 detailed_route {*}$route_args
 
