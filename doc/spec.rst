@@ -866,7 +866,7 @@ Verification plan
 
 The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear,early_clear_tenants``, ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch``, ``test=config,config_reads``, ``test=core_reset,group_order``, ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.53 core periods (2.81 ns).
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear,early_clear_tenants``, ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch``, ``test=config,config_reads``, ``test=core_reset,group_order``, ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
 
 The scoreboard applies to every run:
 
@@ -894,7 +894,7 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=deficits``
      - Eight tenants of slice 0 with group quanta written as 100 (read back as 2,047) and maximum commands, which must give 0.245 dispatches per cycle, while an empty group of one of them reads a ``GROUP_STATE`` of 0 four times. The empty group then joins, and it may take at most two picks in a row and must stay within four picks of its tenant's other group. One tenant across many round boundaries at 0.98 per cycle. A tenant woken after 3,000 cycles, with neither of the others waiting more than 250 cycles and the woken one getting no more than 64 dispatches above them. A throttled tenant with a positive deficit beside seven loaded tenants, at 0.95 per cycle with each of them over 1/14 of the dispatches. Tenant quanta in the ratio 1 to 8 must give a service ratio within 15% of 8 over 6,000 cycles. Three groups of one tenant (18, 28 and 46) with quanta 1, 1 and 2 must give service ratios between 0.85 and 1.15 and between 1.7 and 2.3 over 3,000 cycles, and eight samples of their ``GROUP_STATE`` under that load must show no deficit above the group's quantum.
    * - ``test=metering``
-     - A tenant at byte rate code 0x01 driven into debt by maximum commands, which must stop with a negative bucket, then given a rate that repays it in about 58,000 ticks, across some 14 wraps of the tenant stamp. It must not return before its bucket can be positive, and must return within 4,600 cycles of the latest tick at which the bucket turns positive. Six queues with byte rate codes 0x71, 0x35, 0x18, 0x0f and 0x23 and operations rate codes 0x11 and 0x21 under full load, each served at least as often as the re-append bound allows. A parked queue re-appended under a full update load within the ``2w + 64`` bound. A queue at byte rate code 0x7f, idle until its bucket is full, whose first command of 1,024 units leaves a byte bucket between the depth less 1,024 units and that plus the refill since, and which then takes at least five commands of 1,024 units in 1,500 ticks. Slices 0 to 2 at 0.249 dispatches per cycle under full load, and a queue idle for more than 2^16 ticks that reads a full byte bucket after one unit.
+     - A tenant at byte rate code 0x01 driven into debt by maximum commands, which must stop with a negative bucket, then given a rate that repays it in about 58,000 ticks, across some 14 wraps of the tenant stamp. It must not return before its bucket can be positive, and must return within 4,600 cycles of the latest tick at which the bucket turns positive. Six queues with byte rate codes 0x71, 0x35, 0x18, 0x0f and 0x23 and operations rate codes 0x11 and 0x21 under full load, each served at least as often as the re-append bound allows. A parked queue re-appended under a full update load within the ``2w + 64`` bound, with one frame added for each read that is answered after its wait began (see the tenant-table reads under Known limitations). The tenant words of the wrap check are read as one burst of 64 reads under full load, which overlaps a wait of the parked queue. A queue at byte rate code 0x7f, idle until its bucket is full, whose first command of 1,024 units leaves a byte bucket between the depth less 1,024 units and that plus the refill since, and which then takes at least five commands of 1,024 units in 1,500 ticks. Slices 0 to 2 at 0.249 dispatches per cycle under full load, and a queue idle for more than 2^16 ticks that reads a full byte bucket after one unit.
    * - ``test=tenants``
      - Ten tenants numbered 0 to 9 loaded in all slices, with tenant 12 at byte rate code 0x35 among them in the same half of the tenant space, at 0.98 dispatches per cycle over 8,000 cycles, with the throttled tenant getting at least half of its rate. Twenty owner writes of a loaded group at random times, after which the last owner and the other tenant of the slice are served, the first owner is not, and slice 0 keeps 0.24 dispatches per cycle over 3,000 cycles.
    * - ``test=config``
@@ -902,7 +902,7 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=core_reset``
      - The core reset alone at 8 cycles in mid-traffic, with a ``TENANT_RATE`` write offered from the first cycle after the release that must land, and configuration back at its reset values. The reset asserted in each of 8 cycles of an ingress transfer, early and late in the period. A reset under load with ``dispatch_ready`` high 60% of the time, then normal traffic.
    * - ``test=ref_reset``
-     - ``NOW`` read every few cycles under traffic, which must never go back or jump beyond the ticks between reads. Eight time-base resets of 4 ``clk_ref`` cycles at eight phases of the ``clk_ref`` period, and four of 16 cycles with ``STATUS[1]`` low during and high after. ``NOW`` must stand still from two ticks after the assertion to the release and must have moved in reads issued 16 ticks after the release, and records must keep coming. Eight more resets of 4 cycles follow with no traffic. After every release ``NOW`` may have moved by at most the ``clk_ref`` edges since the release less three, because the first count comes at the fourth edge (two synchronizer stages and the counting flag).
+     - ``NOW`` read every few cycles under traffic, which must never go back or jump beyond the ticks between reads. Eight time-base resets of 4 ``clk_ref`` cycles at eight phases of the ``clk_ref`` period, and four of 16 cycles with ``STATUS[1]`` low during and high after. ``NOW`` must stand still from two ticks after the assertion to the release and must have moved in reads issued 16 ticks after the release, and records must keep coming. Eight more resets of 4 cycles follow with no traffic. After every release ``NOW`` may have moved by at most the ``clk_ref`` edges since the release less three, because the first count comes at the fourth edge (two synchronizer stages and the counting flag). In the eight resets without traffic ``NOW`` is read once inside the reset and then 24 times back to back from the release. Each answer may count only the edges from the fourth on that came at least three core cycles before it (two synchronizer stages and the registered dispatch output), counted in core cycles from the bench's own ``clk_ref`` edges. The answers come 13 cycles apart, no multiple of the 9 cycles of a tick, so two answers in a row can't both miss the cycles in which a count one edge early would show, whatever the phase of the clocks.
    * - ``test=both_resets``
      - Four rounds of random traffic, an owner write and a tenant rate write, then both resets asserted together at a random point of the period, for 8 core cycles and 4 ``clk_ref`` cycles. A ``TENANT_RATE`` write offered in the first cycle after the core release must land, ``NOW`` must be no more than 2 ticks past the time-base release count, ``STATUS`` must read 3, and the written group and tenant must be back at their reset values. Then eight loaded tenants must give 0.9 dispatches per cycle.
    * - ``test=update_burst``
@@ -910,7 +910,7 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=scrub_bank``
      - Slice 2 loaded so that every append links behind an old tail in bank 3, while an idle queue's stamp age is read every 4,096 cycles for 48,000 cycles. The age must stay within one sweep of the scrub at the bench's time base. With ``+scrub_wrap``, outside sign-off, the idle queue stays idle past 2^16 ticks and must then show a full bucket.
    * - ``test=due_bank``
-     - Slice 1 loaded with queues of bank 0 alone, so every pull's dispatch write takes phase 2 of bank 0, and six throttled queues of bank 0 parked on one wheel slot, so that they come due as a list. Each parked command must be dispatched within the re-append bound plus the pick, each queue must be parked at least three times, the slice must pop at least 0.95 queues per frame, and records of watched groups must leave in the order of their appends.
+     - Slice 1 loaded with queues of bank 0 alone, so every pull's dispatch write takes phase 2 of bank 0, and six throttled queues of bank 0 parked on one wheel slot, so that they come due as a list. Each parked command must be dispatched within the re-append bound plus the pick, each queue must be parked at least three times, the slice must pop at least 0.95 queues per frame, and records of watched groups must leave in the order of their appends. After a core reset, 36 throttled queues of bank 0 in slice 1, each alone in a group of tenant 92, are refused at their first pull with nothing else listed. Their byte rate is one unit per tick and their length is chosen from their initialization stamps, so every wheel wait is exact and all of them fall due on one slot. Tenant 93 then gets 120 queues of bank 0 listed while the slice is disabled, and the slice is enabled 8 ticks before the slot falls due. The due list then hands out its queues back to back, with a dispatch write of bank 0 in every frame and no update waiting, for more than the 32 frames between two scrub writes of bank 0, so that a link read of the due head meets a frame with both of its phases taken (review R4). Every parked queue must leave, each within 978 cycles of the one before it (three wheel slots, the 64 ticks of slack and four frames for each queue), and the filling list must outlast them.
    * - ``test=early_clear``
      - In each slice a tenant's last listed queue is taken while it is the only eligible tenant. The slice's next record must follow four cycles after its last, and no slot may go without a record.
    * - ``test=config_reads``
@@ -938,7 +938,7 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=reset_listed_work``
      - Tenant 60 has eight queues listed in group 7 of slice 0 while the slice is disabled, and a core reset follows with the slice idle. Tenant 60 then has no work, so its ``TENANT_FLAGS`` must read 1 after initialization and again under load, and tenant 61 with 16 backlogged queues in group 8 must get 0.24 dispatches per cycle from slice 0.
    * - ``test=scrub_dispatch``
-     - Slice 0 is disabled and given one list of 168 queues in group 0, in which 24 consecutive queues, metered at byte rate code 0x2f with commands of 64 units, stand seven places apart among unmetered queues of one unit. The slice is enabled 1,700 cycles after the core reset, and the first watched queue is the one that the scrub visits shortly before (see Scrub). With one pull in every frame each watched queue is taken one frame nearer to the scrub's visit than the one before, so one of them is pulled in the frame before the scrub reads its word. The byte bucket of each watched queue was 0 at tick 0 or later, so its stored value must be at most the rate times its stamp less the 64 units charged, and its operations bucket must read 0.
+     - Slice 0 is disabled and given one list of 168 queues in group 0, in which 24 consecutive queues, metered at byte rate code 0x2f with commands of 64 units, stand seven places apart among unmetered queues of one unit. The slice is enabled 1,700 cycles after the core reset, and the first watched queue is the one that the scrub visits shortly before (see Scrub). With one pull in every frame each watched queue is taken one frame nearer to the scrub's visit than the one before, so one of them is pulled in the frame before the scrub reads its word. The byte bucket of each watched queue was 0 at tick 0 or later, so its stored value must be at most the rate times its stamp less the 64 units charged, and its operations bucket must read 0. The meetings are counted from the stamps, and there must be at least one. A word that the dispatch wrote last is stamped at its dispatch read, a fixed number of cycles before its record, and one that the scrub wrote last at least seven cycles later. Counted in core cycles from the ``clk_ref`` edge of its stamp to its record, the first kind lies at most three below the largest value of the watched queues and the second at least six below it. A watched queue that the dispatch wrote last, after another such queue and followed 28 cycles later by one that the scrub wrote last, was pulled in the frame of the scrub's read, because the scrub's visits are 32 cycles apart.
 
 A second bench outside the sign-off set, ``groups_tb``, runs the slice alone at 48 and 96 groups side by side. It checks ``SLICE_STATUS`` after initialization, group registers at codes 0, 47, 48, 95, 96 and 127 (reading 0 at ``NUM_GROUPS`` and above), the refusal of queue group codes at ``NUM_GROUPS`` and above with ``SLICE_STATUS[1]`` and its clear, and pulls of queues in groups 0, 47 and 95 with their work bits. It also checks that responses and read data come 9 cycles after the access.
 
@@ -997,7 +997,7 @@ The ECO revision's bench is the base bench with its patch applied (``eco/revb-te
 
 ``test=debt`` must be the first test of its run, because the recorded sequence depends on the phases of both clocks from power-up, and the bench fails it elsewhere. The run passes the recording as ``+sequence=tests/cases/revb_bit_clear_sequence.txt``. ``test=config`` of the ECO revision's bench expects ``SLICE_CONTROL`` to read 2 and 3 after the writes of ``0xfffffffe`` and ``0xffffffff``, and writes 1 afterwards. The scoreboard's byte window of a queue allows one maximum command more while its slice's bit is set, and the windows of a slice start again 700 cycles after the bit is cleared. The model's ``DebtRevision`` tests check the same rules on the reference model: the base sequence with the bit clear, the floor and the byte rate, exact repayment, the waits of both rules, a zero length, a parked queue that keeps its wait at the write, and the bit across each reset.
 
-The recording of the bit-clear part is written by ``scripts/record_base_sequence.py``, which applies the bench patch alone to the committed base tree, builds the bench in Verilator and runs ``test=debt +record``. It holds 1,374 records with digest ``07679f6ff5af477d``, and the ECO revision gives the same with the bit clear. The digest includes cycle offsets, so it depends on how the simulator rounds the bench's clock half periods to the 1 ps precision (Verilator runs the core clock at 1.112 ns). In the simulator the bit-clear part gave 1,352 records with digest ``929dd466890c1b37`` on both revisions, so ``test=debt`` fails its comparison there. With a recording of those figures the rest of ``test=debt,core_reset,group_order`` passed in the simulator on the ECO revision. The committed recording holds the Verilator figures, in which sign-off runs the bench.
+The recording of the bit-clear part is written by ``scripts/record_base_sequence.py``, which takes the base RTL from the committed tree and the bench from the checkout, applies the bench patch, builds the bench in Verilator and runs ``test=debt +record``. It holds 1,374 records with digest ``07679f6ff5af477d``, and the ECO revision gives the same with the bit clear. The digest includes cycle offsets, so it depends on the times of both clocks' edges. The bench sets its own time unit and precision of 1 ps and places every edge on a whole picosecond (see Verification plan), so Verilator and the simulator run the same sequence whatever precision they are given. In run ``bench-1.1`` the bit-clear part gave 1,374 records with digest ``07679f6ff5af477d`` in both, on the ECO revision and in the recording run on the base, and ``test=debt,core_reset,group_order`` passed in both with 70,081 cycles. The recording was written again with the new bench and came out unchanged, because Verilator already rounded the core half period to 556 ps.
 
 Byte rate under debt
 ^^^^^^^^^^^^^^^^^^^^
@@ -1015,16 +1015,15 @@ The following were found by the bench, by probes on the RTL or by reasoning, and
 
 - After a ``GROUP_CONFIG`` write that moves a group away from a tenant in frame G, the recompute of the old owner's bit reaches the top after the slot's pick in G.3, so a pull for the old owner in G+1 can miss. It happens only after such a write.
 - The ingress holds every beat behind an update whose slice's update queue is full. A burst of updates for one slice therefore stalls the other slices for the time given under Ingress decoder, and for twice that when all its queues and old tails lie in one bank.
-- Bursts of tenant-table reads take pull slots of every slice. A burst of 64 tenant reads under full load delayed a parked queue's return beyond its bound in an earlier bench.
+- Configuration reads take pull slots (see Slot schedule), and a read of the tenant table takes whichever slot comes next, so a burst of them takes slots of every slice. Each slot taken delays the later pulls of its slice by one frame. A parked queue is therefore dispatched within its re-append bound of ``2w + 64`` ticks, plus the wait of its tenant in the slot of its slice (see Tenant picker), plus ``4 * B`` cycles for the ``B`` reads answered while it waits. At 10 ns ticks that adds ``ceil(4 * B * 1.111 / 10)`` ticks, 29 ticks for a burst of 64 reads. ``test=metering`` reads its 64 tenant words as one burst under full load, over a wait of its parked queue, and holds the queue to that bound. In run ``bench-1.1`` the queue was dispatched at least 565 ticks of the bench (2.788 ns each) inside it, with 64 reads in flight during one wait.
 - A tenant that has used its deficit waits for the next round start, which can take as many units as the other tenants' quanta and overshoots together. With large quanta that is many thousand cycles, as deficit round robin intends.
 
 The bench and the checks have these weaknesses, found while writing them:
 
-- ``test=due_bank`` does not catch, at its sign-off length, a fault that hands the due list's head out before its successor is read (review R4). A run five times longer does. The scrub and due-list reservations make the hazard need a scrub write and a dispatch write in one frame.
-- ``test=debt`` of revision B compares a recording of the dispatch sequence taken in Verilator, where sign-off runs the bench. The simulator rounds the bench's clock half periods differently and gives another sequence, so the test fails there.
-- The catch of the time-base reset check in ``test=ref_reset`` depends on where its reads fall against ``clk_ref`` edges. It was seen to catch the stuck synchronizer stage in the simulator only.
+- The scrub and due-list reservations make the hazard of review R4 need a scrub write and a dispatch write of the due head's bank in one frame. The due-list part of ``test=due_bank`` reaches it because its due list hands out queues for more than the 32 frames between two scrub writes of bank 0. A change of the scrub's rate, of the update port's turn order or of the wheel's slot arithmetic can move that case. The first part of ``test=due_bank`` reaches it only by the alignment of its run.
+- The burst check of ``test=ref_reset`` relies on the answers to back-to-back reads of ``NOW`` coming 13 cycles apart. If a change made them come a whole number of ticks apart, its catch would depend on the phase of the clocks again.
 - ``test=second_append_tenants``, ``test=in_flight_update`` and ``test=paired_appends`` reach their cases only when a slice takes two updates in one frame, which can't be seen at the ports. In the simulator, copies of the RTL with the faults at every tenant and at every group showed that each tenant and each group takes the second-lane append that its test needs, and a probe of the lanes showed the second update of ``test=in_flight_update`` held in the second lane for its queue in flight at four of the 32 offsets. Three queues for each group, the first choice for ``test=paired_appends``, left two groups without such an append, because an append that held put the pairs out of step, so the test uses five. In the passes of slice 2 alone two listed updates ahead of the pairs left the queue of the pass's second tenant in the first lane in four of the six passes, as copies of the RTL with the fault at every tenant of slice 2 showed in Verilator, so those passes send four. A change of the ingress or update-port timing can move these cases.
-- ``test=scrub_dispatch`` places its watched queues by the scrub's timing from the core reset. If a change moved the scrub's visits more than 14 frames later or 9 frames earlier against the list, no watched queue would meet the scrub, and the test would pass without checking the hazard.
-- The bench runs take 51 to 58 s in Verilator in all, above the 40 s after which sign-off's gate-level simulation and mutants run slowly. The six tests for the control-logic survivors add about 2.5 s of that (26,900 cycles). Extending ``test=second_append_tenants`` to every tenant of slice 2 and ``test=single_group`` to every group of every slice added 18,796 cycles to their run. In sign-off's bench check of the slice, outside a recorded sign-off run, that run took 5.0 s against 3.9 s before, and the whole bench 58 s against 51 s, with a spread of a few seconds between repeats.
+- ``test=scrub_dispatch`` places its watched queues by the scrub's timing from the core reset. If a change moved the scrub's visits more than 14 frames later or 9 frames earlier against the list, no watched queue would meet the scrub, and the test now fails for that reason. Its count of meetings rests on the stamps, a dispatch write stamped at its read and a scrub write at least seven cycles later, so a change of the metering stages can also make it fail without a fault. The test must then be placed again.
+- The bench runs take 53 to 71 s in all in sign-off's bench check (runs ``bench-speed-1`` to ``bench-speed-3``, on a machine shared with other jobs), and took 44 s on a quieter machine (run ``bench-speed-0``, before the changes of run ``bench-1.1``). That is above the 40 s after which sign-off's gate-level simulation and mutants run slowly. The runs make 714,434 cycles together. ``test=metering`` makes 172,293 of them, because a queue must stay idle past 2^16 ticks at 2.51 core cycles a tick, and the set-ups make about 133,500: about 11,000 configuration writes, which pass the top's single configuration access at about 11 cycles each, and the 650 cycles that each set-up waits after its last write. Shorter ticks are no remedy, because at 1.51 core cycles a tick ``test=metering`` failed its check of the wrap tenants' buckets. The due-list part of ``test=due_bank`` added 4,299 cycles.
 
 Before the revision of the update path, the block gave 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice`` (run ``throughput-probe``). Every miss was a pull of a tenant whose last listed queue the pull of the frame before had taken, and a slice took one update per frame, its pull rate, so its ready lists could only shrink under load. The early clear of the work bit and the second update lane are the fixes, and the run records give the figures after them.

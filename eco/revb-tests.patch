@@ -1,5 +1,5 @@
 diff --git a/designs/qsch_slice.json b/designs/qsch_slice.json
-index d586ca4..c4ab8e2 100644
+index 96a75f6..b840f51 100644
 --- a/designs/qsch_slice.json
 +++ b/designs/qsch_slice.json
 @@ -50,7 +50,9 @@
@@ -143,10 +143,10 @@ index 3de501d..b94a41e 100644
  if __name__ == "__main__":
      unittest.main()
 diff --git a/tb/qsch_tb.sv b/tb/qsch_tb.sv
-index c6dc39a..3d6cb2f 100644
+index 8ed51aa..5125506 100644
 --- a/tb/qsch_tb.sv
 +++ b/tb/qsch_tb.sv
-@@ -148,6 +148,8 @@ module qsch_tb;
+@@ -165,6 +165,8 @@ module qsch_tb;
    bit      slice_enabled[NUM_SLICES] = '{default: 0};
    longint  slice_enable_time[NUM_SLICES] = '{default: 0};
    bit      slice_refused[NUM_SLICES] = '{default: 0};
@@ -155,7 +155,7 @@ index c6dc39a..3d6cb2f 100644
  
    // tenant model
    bit [6:0] t_ops_code[NUM_TENANTS] = '{default: 0};
-@@ -221,6 +223,12 @@ module qsch_tb;
+@@ -239,6 +241,12 @@ module qsch_tb;
    int      wait_worst_slice = '0;
    longint  wait_longest_cycles = '0;
  
@@ -168,7 +168,7 @@ index c6dc39a..3d6cb2f 100644
    // reset bookkeeping
    bit      core_in_reset = '0;
    int      edges_since_core_assert = '0;
-@@ -305,6 +313,8 @@ module qsch_tb;
+@@ -323,6 +331,8 @@ module qsch_tb;
          slice_enabled[s] = 1'b1;
          slice_enable_time[s] = ready_cycles;
          slice_refused[s] = 1'b0;
@@ -177,7 +177,7 @@ index c6dc39a..3d6cb2f 100644
        end
        for (int t = 0; t < NUM_TENANTS; t++) begin
          t_ops_code[t] = 0;
-@@ -417,6 +427,15 @@ module qsch_tb;
+@@ -435,6 +445,15 @@ module qsch_tb;
          if (slice_enabled[slice] != data[0])
            slice_enable_time[slice] = ready_cycles;
          slice_enabled[slice] = data[0];
@@ -193,7 +193,7 @@ index c6dc39a..3d6cb2f 100644
        end else if (offset == 16'h2001) begin
          if (data[1])
            slice_refused[slice] = 1'b0;
-@@ -720,7 +739,8 @@ module qsch_tb;
+@@ -738,7 +757,8 @@ module qsch_tb;
            q_ops_start[queue] = 64'h3fff_ffff_ffff_ffff;
          end
          if (q_byte_code[queue] != 0 && window_step(q_byte_sum[queue], q_byte_start[queue], longint'(length) * QUEUE_UNIT,
@@ -203,7 +203,7 @@ index c6dc39a..3d6cb2f 100644
            fail($sformatf("cycle %0d queue %0d exceeds byte rate code %02h", cycle, queue, q_byte_code[queue]));
          if (q_ops_code[queue] != 0 && window_step(q_ops_sum[queue], q_ops_start[queue], QUEUE_UNIT,
                                                   rate_per_tick(q_ops_code[queue]), QUEUE_OPS_DEPTH, 0, tick))
-@@ -769,6 +789,8 @@ module qsch_tb;
+@@ -788,6 +808,8 @@ module qsch_tb;
          trace_groups.push_back(group);
        if (queue == trace_queue)
          trace_ticks.push_back(tick);
@@ -212,7 +212,7 @@ index c6dc39a..3d6cb2f 100644
        if (slice == trace_slice) begin
          trace_record_cycles.push_back(cycle);
          trace_record_tenants.push_back(tenant);
-@@ -2469,10 +2491,11 @@ module qsch_tb;
+@@ -2518,10 +2540,11 @@ module qsch_tb;
        expect_read(group_config_address(1, 17), 32'hffff_ffff, group_config_word(200, GROUP_QUANTUM_MIN), "group quantum clamp");
        expect_read(group_config_address(2, NUM_GROUPS - 1), 32'hffff_ffff, group_config_word(255, GROUP_QUANTUM_MAX), "group quantum at most");
        expect_read(group_config_address(3, 2), 32'hffff_ffff, group_config_word(7, GROUP_QUANTUM_MIN + 1), "group quantum one above the minimum");
@@ -226,7 +226,7 @@ index c6dc39a..3d6cb2f 100644
  
        // tenant flags and buckets follow a metered tenant
        expect_read(tenant_address(10, TENANT_FLAGS), 32'h4, 32'h0, "TENANT_FLAGS with no work");
-@@ -3856,6 +3879,425 @@ module qsch_tb;
+@@ -4447,6 +4470,425 @@ module qsch_tb;
        finish_run("scrub_dispatch");
      endtask
  
@@ -621,9 +621,9 @@ index c6dc39a..3d6cb2f 100644
 +      records_before = rec_total;
 +      $display("resets: time-base reset at tick %0d, lowest byte bucket read %0d", ticks, debt_lowest[DEBT_LARGE]);
 +      @(posedge clk_ref);
-+      #(ref_period_ns * 0.3 * 1ns);
++      #(even_ps(ref_period_ns * 0.3));
 +      rst_ref_n = 1'b0;
-+      #(ref_period_ns * REF_RESET_CYCLES * 1ns);
++      #(even_ps(ref_period_ns * REF_RESET_CYCLES));
 +      rst_ref_n = 1'b1;
 +      write(slice_control_address(0), 32'h1);
 +      expect_read(slice_control_address(0), 32'hffff_ffff, 32'h1, "a beat offered in the first cycle after a time-base reset");
@@ -652,7 +652,7 @@ index c6dc39a..3d6cb2f 100644
    endclass
  
    bench_tasks bench = new;
-@@ -4000,6 +4442,11 @@ module qsch_tb;
+@@ -4595,6 +5037,11 @@ module qsch_tb;
          "early_clear_tenants": bench.run_early_clear_tenants();
          "reset_listed_work": bench.run_reset_listed_work();
          "scrub_dispatch": bench.run_scrub_dispatch();

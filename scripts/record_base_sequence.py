@@ -33,9 +33,12 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     copy.mkdir(parents=True)
 
-    # the committed tree carries the base RTL, whatever the checkout holds
+    # the committed tree carries the base RTL, whatever the checkout holds, and the bench comes from the checkout
     archive = subprocess.run(["git", "-C", str(ROOT), "archive", "HEAD"], stdout=subprocess.PIPE, check=True).stdout
     subprocess.run(["tar", "-x", "-C", str(copy)], input=archive, check=True)
+    for folder in ["tb", "designs", "model"]:
+        shutil.rmtree(copy / folder)
+        shutil.copytree(ROOT / folder, copy / folder)
 
     patch = (ROOT / arguments.patch).read_text()
     touched = re.findall(r"^\+\+\+ b/(\S+)", patch, re.MULTILINE)

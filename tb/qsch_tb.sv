@@ -1,5 +1,8 @@
 module qsch_tb;
 
+  timeunit 1ps;
+  timeprecision 1ps;
+
   import qsch_tb_pkg::*;
 
   logic        clk_core = '0;
@@ -57,26 +60,39 @@ module qsch_tb;
   realtime last_core_edge = 0.0;
 
   // clocks
+  // Every delay is a whole number of picoseconds, so that every simulator puts the edges at the same times. Core
+  // edges fall on even and time-base edges on odd picoseconds, so the two clocks never share a time step.
+  function automatic longint even_ps(real ns);
+    return 2 * longint'(ns * 500.0);
+  endfunction
+
   initial begin
     clk_core = 1'b0;
-    #(1ns);
+    #1000;
     forever begin
-      #(core_period_ns * 0.5 * 1ns);
+      #(even_ps(core_period_ns * 0.5));
       clk_core = ~clk_core;
     end
   end
 
   initial begin
     clk_ref = 1'b0;
-    #(0.37ns);
+    #371;
     forever begin
-      #(ref_period_ns * 0.5 * 1ns);
+      #(even_ps(ref_period_ns * 0.5));
       clk_ref = ~clk_ref;
     end
   end
 
-  always @(posedge clk_ref)
+  // core cycle of each clk_ref edge since the last time-base release
+  bit      ref_edges_on = '0;
+  longint  ref_edge_cycles[$];
+
+  always @(posedge clk_ref) begin
     ticks = ticks + 1;
+    if (ref_edges_on)
+      ref_edge_cycles.push_back(cycle);
+  end
 
   // ingress driver
   logic [63:0] beat_fifo[$];
@@ -131,6 +147,7 @@ module qsch_tb;
   longint  q_group_times[NUM_QUEUES][$];
   longint  q_update_tick[NUM_QUEUES] = '{default: 0};
   longint  q_record_tick[NUM_QUEUES] = '{default: 0};
+  longint  q_record_cycle[NUM_QUEUES] = '{default: 0};
   bit      q_window[NUM_QUEUES] = '{default: 0};
   longint  q_window_after[NUM_QUEUES] = '{default: 0};
   longint  q_byte_sum[NUM_QUEUES] = '{default: 0};
@@ -192,6 +209,7 @@ module qsch_tb;
   bit [31:0] read_data[longint];
   longint  read_issue_tick[longint];
   longint  read_done_tick[longint];
+  longint  read_done_cycle[longint];
   longint  responses_total = '0;
   bit      read_take_trace = '0;
   longint  read_take_waits[$];
@@ -765,6 +783,7 @@ module qsch_tb;
       last_record_group = group;
       last_record_cycle = cycle;
       q_record_tick[queue] = tick;
+      q_record_cycle[queue] = cycle;
       if (tenant == trace_tenant)
         trace_groups.push_back(group);
       if (queue == trace_queue)
@@ -818,6 +837,7 @@ module qsch_tb;
       end
       read_data[seq] = data;
       read_done_tick[seq] = ticks;
+      read_done_cycle[seq] = cycle;
     endfunction
 
     function automatic void record_taken(logic [47:0] record);
@@ -1148,9 +1168,9 @@ module qsch_tb;
     // a core reset of the given length in core periods, asserted away from an edge
     task automatic pulse_core_reset(real offset_fraction, int length);
       @(posedge clk_core);
-      #(core_period_ns * offset_fraction * 1ns);
+      #(even_ps(core_period_ns * offset_fraction));
       core_reset_begin();
-      #(core_period_ns * length * 1ns);
+      #(even_ps(core_period_ns * length));
       core_reset_end();
     endtask
 
@@ -1160,15 +1180,15 @@ module qsch_tb;
       stats_clear();
 
       // assert after time zero, so that the reset flops see a falling edge
-      #(0.2ns);
+      #200;
       rst_core_n = 1'b0;
       rst_ref_n = 1'b0;
       core_in_reset = 1'b1;
       ignore_records = 1'b1;
       edges_since_core_assert = 0;
-      #(ref_period_ns * (REF_RESET_CYCLES + 1) * 1ns);
+      #(even_ps(ref_period_ns * (REF_RESET_CYCLES + 1)));
       rst_ref_n = 1'b1;
-      #(core_period_ns * (CORE_RESET_CYCLES + 2) * 1ns);
+      #(even_ps(core_period_ns * (CORE_RESET_CYCLES + 2)));
       core_reset_end();
       wait_init("startup");
     endtask
@@ -1881,15 +1901,23 @@ module qsch_tb;
     int rate_queue_length[6] = '{256, 64, 16, 40, 100, 48};
 
     bit parked_active;
+    longint parked_margin;
+    longint parked_reads;
 
+    // Every read that is answered after the wait began can take one slot of the queue's slice, a pull that the queue
+    // may have needed, so the bound grows by one frame for each.
     task automatic check_parked_queue();
       longint update_tick;
       longint admit_tick;
       longint deadline;
       longint wait_ticks_needed;
       longint start;
+      longint answered;
+      longint slots;
       int seen;
       seen = 0;
+      parked_margin = 64'h3fff_ffff_ffff_ffff;
+      parked_reads = 0;
       while (parked_active) begin
         while (parked_active && !pending(PARKED_QUEUE))
           @(posedge clk_core);
@@ -1904,11 +1932,21 @@ module qsch_tb;
           deadline = update_tick + 256;
         else
           deadline = 2 * admit_tick - update_tick + PARK_SLACK_TICKS + 256;
-        while (parked_active && pending(PARKED_QUEUE) && ticks <= deadline)
+        answered = responses_total;
+        slots = 0;
+        while (parked_active && pending(PARKED_QUEUE) && ticks <= deadline + ticks_for_cycles(4 * slots)) begin
           @(posedge clk_core);
+          slots = read_next_seq - answered;
+        end
+        if (!pending(PARKED_QUEUE)) begin
+          if (deadline + ticks_for_cycles(4 * slots) - q_record_tick[PARKED_QUEUE] < parked_margin)
+            parked_margin = deadline + ticks_for_cycles(4 * slots) - q_record_tick[PARKED_QUEUE];
+          if (slots > parked_reads)
+            parked_reads = slots;
+        end
         if (parked_active && pending(PARKED_QUEUE)) begin
-          fail($sformatf("cycle %0d case 3: parked queue %0d not dispatched by tick %0d (update at %0d, refill covers it by %0d)",
-                         cycle, PARKED_QUEUE, deadline, update_tick, admit_tick));
+          fail($sformatf("cycle %0d case 3: parked queue %0d not dispatched by tick %0d (update at %0d, refill covers it by %0d, %0d reads in flight)",
+                         cycle, PARKED_QUEUE, deadline + ticks_for_cycles(4 * slots), update_tick, admit_tick, slots));
           while (parked_active && pending(PARKED_QUEUE))
             @(posedge clk_core);
           $display("case 3: parked queue %0d dispatched at tick %0d", PARKED_QUEUE, ticks);
@@ -1933,15 +1971,17 @@ module qsch_tb;
     longint wrap_window_cycles;
     longint wrap_window_records[NUM_SLICES];
 
-    // one tenant at a time, because a burst of tenant reads slows the picks under full load
+    // one burst of 64 reads, which under full load delays the parked queue's pulls
     task automatic read_tenant_words(output bit [31:0] buckets[WRAP_TENANTS], output bit [31:0] deficits[WRAP_TENANTS]);
-      longint seq_buckets;
-      longint seq_deficit;
+      longint seq_buckets[WRAP_TENANTS];
+      longint seq_deficit[WRAP_TENANTS];
       for (int i = 0; i < WRAP_TENANTS; i++) begin
-        seq_buckets = read_issue(tenant_address(WRAP_FIRST_TENANT + i, TENANT_BUCKETS));
-        seq_deficit = read_issue(tenant_address(WRAP_FIRST_TENANT + i, TENANT_DEFICIT));
-        read_wait(seq_buckets, buckets[i]);
-        read_wait(seq_deficit, deficits[i]);
+        seq_buckets[i] = read_issue(tenant_address(WRAP_FIRST_TENANT + i, TENANT_BUCKETS));
+        seq_deficit[i] = read_issue(tenant_address(WRAP_FIRST_TENANT + i, TENANT_DEFICIT));
+      end
+      for (int i = 0; i < WRAP_TENANTS; i++) begin
+        read_wait(seq_buckets[i], buckets[i]);
+        read_wait(seq_deficit[i], deficits[i]);
       end
     endtask
 
@@ -2218,6 +2258,8 @@ module qsch_tb;
 
       // D6, the idle queues come back with a full bucket
       parked_active = 1'b0;
+      $display("case 3: parked queue %0d dispatched at least %0d ticks inside its bound, with up to %0d reads in flight in one wait",
+               PARKED_QUEUE, parked_margin, parked_reads);
       foreach (idle_queues[s])
         load_queue(idle_queues[s], 1, 1, 1);
       foreach (idle_queues[s]) begin
@@ -2672,9 +2714,9 @@ module qsch_tb;
           @(negedge clk_core);
           repeat (offset)
             @(posedge clk_core);
-          #(core_period_ns * (half ? 0.7 : 0.2) * 1ns);
+          #(even_ps(core_period_ns * (half ? 0.7 : 0.2)));
           core_reset_begin();
-          #(core_period_ns * CORE_RESET_CYCLES * 1ns);
+          #(even_ps(core_period_ns * CORE_RESET_CYCLES));
           core_reset_end();
           wait_init($sformatf("core reset at offset %0d", offset));
           expect_read(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID after a core reset in a transfer");
@@ -2732,6 +2774,10 @@ module qsch_tb;
 
     localparam longint REF_FIRST_COUNT_EDGE = 4;
 
+    // two synchronizer stages and the registered dispatch output lie between a clk_ref edge and a response
+    localparam longint REF_VISIBLE_CYCLES = 3;
+    localparam int REF_BURST_READS = 24;
+
     task automatic run_ref_reset();
       longint assert_tick;
       longint release_tick;
@@ -2742,6 +2788,11 @@ module qsch_tb;
       longint length_ticks;
       realtime release_time;
       bit [31:0] data;
+      longint burst[$];
+      longint allowed;
+      longint moved;
+      longint stopped_seq;
+      longint stopped;
       watchdog_limit = 60000;
       for (int t = 1; t <= 2; t++)
         give_groups(t, t, 4'b1111, 8 * t, 8, 0, 0, GROUP_QUANTUM_MIN);
@@ -2769,25 +2820,41 @@ module qsch_tb;
           wait_cycles(100);
         end
         @(posedge clk_ref);
-        #(ref_period_ns * (phase % 8) / 8.0 * 1ns + 0.05ns);
+        #(even_ps(ref_period_ns * (phase % 8) / 8.0 + 0.05));
         now_values.delete();
         now_issue.delete();
         now_done.delete();
         records_before = rec_total;
         rst_ref_n = 1'b0;
         assert_tick = ticks;
-        release_time = $realtime + ref_period_ns * length_ticks * 1ns;
+        release_time = $realtime + even_ps(ref_period_ns * length_ticks);
         if (phase >= 8) begin
-          wait_ticks(4);
+          wait_ticks(NOW_STOP_TICKS + 1);
+          if (phase >= 12)
+            stopped_seq = read_issue(ADDR_NOW);
+          wait_ticks(REF_RESET_CYCLES - NOW_STOP_TICKS - 1);
           expect_read(ADDR_STATUS, 32'h3, 32'h1, "STATUS during a time-base reset");
         end
         if (release_time > $realtime)
           #(release_time - $realtime);
         rst_ref_n = 1'b1;
         release_tick = ticks;
+        ref_edge_cycles.delete();
+        ref_edges_on = 1'b1;
         @(posedge clk_core);
         void'(read_issue(ADDR_NOW));
+
+        // Without traffic, NOW reads back to back from the release. The design answers them 13 cycles apart, no
+        // multiple of the 9 cycles of a tick, so whatever the phase of the clocks two answers in a row can't both miss
+        // the cycles in which a count one edge early would show.
+        burst.delete();
+        if (phase >= 12)
+          for (int i = 0; i < REF_BURST_READS; i++)
+            burst.push_back(read_issue(ADDR_NOW));
         wait_ticks(60);
+        while (burst.size() > 0 && !read_data.exists(burst[$]))
+          @(posedge clk_core);
+        ref_edges_on = 1'b0;
 
         // standing still inside, running again after
         frozen_seen = 1'b0;
@@ -2803,13 +2870,33 @@ module qsch_tb;
             resumed = 1'b1;
 
           // two synchronizer stages and the counting flag come before the first count, at the fourth edge after the release
-          if (frozen_seen && now_issue[i] >= release_tick &&
+          if (frozen_seen && now_issue[i] >= release_tick && signed_field(now_values[i] - frozen, 16) > 0 &&
               signed_field(now_values[i] - frozen, 16) > now_done[i] - release_tick - REF_FIRST_COUNT_EDGE + 1)
             fail($sformatf("phase %0d: NOW ran %0d ticks past the release, read %0d ticks after it", phase,
                            signed_field(now_values[i] - frozen, 16), now_done[i] - release_tick));
         end
         if (frozen_seen && !resumed)
           fail($sformatf("phase %0d: NOW did not run again after a time-base reset", phase));
+
+        // every burst response may count only the edges from the fourth on that came early enough to reach it
+        if (burst.size() > 0 && (!read_data.exists(stopped_seq) || ref_edge_cycles.size() < REF_FIRST_COUNT_EDGE ||
+                                 read_done_cycle[stopped_seq] >= ref_edge_cycles[REF_FIRST_COUNT_EDGE - 2] + REF_VISIBLE_CYCLES))
+          fail($sformatf("phase %0d: the NOW read inside the time-base reset was not answered before the third edge could show", phase));
+        else if (burst.size() > 0) begin
+          read_wait(stopped_seq, data);
+          stopped = longint'(data[15:0]);
+        end
+        foreach (burst[i]) begin
+          read_wait(burst[i], data);
+          allowed = 0;
+          foreach (ref_edge_cycles[k])
+            if (k + 1 >= REF_FIRST_COUNT_EDGE && ref_edge_cycles[k] + REF_VISIBLE_CYCLES <= read_done_cycle[burst[i]])
+              allowed++;
+          moved = signed_field(longint'(data[15:0]) - stopped, 16);
+          if (moved > allowed)
+            fail($sformatf("phase %0d: NOW ran %0d ticks past the release in a response %0d cycles after the first edge, %0d allowed",
+                           phase, moved, read_done_cycle[burst[i]] - ref_edge_cycles[0], allowed));
+        end
         if (phase < 12 && rec_total == records_before)
           fail($sformatf("phase %0d: traffic stopped during a time-base reset", phase));
         if (phase >= 8)
@@ -2851,17 +2938,17 @@ module qsch_tb;
         write(group_config_address(1, int'(group)), group_config_word(99, 3333));
         write(tenant_address(99, TENANT_RATE), tenant_rate_word(7'h33, 7'h44, 50000));
         wait_cycles(100 + $urandom_range(100));
-        #(core_period_ns * $urandom_range(99) / 100.0 * 1ns);
+        #(even_ps(core_period_ns * $urandom_range(99) / 100.0));
         core_reset_begin();
         rst_ref_n = 1'b0;
         fork
           begin
-            #(core_period_ns * CORE_RESET_CYCLES * 1ns);
+            #(even_ps(core_period_ns * CORE_RESET_CYCLES));
             core_reset_end();
             write(tenant_address(7, TENANT_RATE), tenant_rate_word(7'h05, 7'h06, 40000));
           end
           begin
-            #(ref_period_ns * REF_RESET_CYCLES * 1ns);
+            #(even_ps(ref_period_ns * REF_RESET_CYCLES));
             rst_ref_n = 1'b1;
             ref_release_tick = ticks;
           end
@@ -3515,6 +3602,94 @@ module qsch_tb;
       $display("due bank: %0d records checked in ready-list order", order_checked);
       finish_run("due_bank");
       order_clear();
+      due_list_part();
+    endtask
+
+    // Parked queues that each return to an empty group of their own, so that their appends make no link access and
+    // nothing holds them while the due list reads its next link. All of them fall due on one slot while a pre-listed
+    // tenant gives a pull of bank 0 in every frame and no update waits, so the due list hands out its queues back to
+    // back for more frames than lie between two scrub writes of bank 0. In the frame of that write the link read of the
+    // due head finds phase 1 and phase 2 busy and waits for the next frame (R4).
+    localparam int DUE_LIST_QUEUES = 36;
+    localparam int DUE_LIST_FIRST = 220;
+    localparam int DUE_LIST_GROUP = 8;
+    localparam int DUE_LIST_TENANT = 92;
+    localparam int DUE_FILL_TENANT = 93;
+    localparam int DUE_FILL_QUEUES = 120;
+    localparam bit [6:0] DUE_LIST_BYTE_CODE = 7'h58;
+    localparam longint DUE_LIST_AHEAD_TICKS = 400;
+    localparam longint DUE_LIST_LEAD_TICKS = 8;
+
+    task automatic due_list_part();
+      bit [63:0] word;
+      bit [31:0] now_word;
+      longint now_seq;
+      longint now_offset;
+      longint first_stamp;
+      longint last_stamp;
+      longint slot;
+      longint length;
+      longint start_records;
+      restart();
+      watchdog_limit = 40000;
+      set_owner(DUE_SLICE, 0, DUE_FILL_TENANT, GROUP_QUANTUM_MIN);
+      set_tenant(DUE_LIST_TENANT, 7'h00, 7'h00, TENANT_QUANTUM_MAX);
+      for (int i = 0; i < DUE_LIST_QUEUES; i++) begin
+        set_owner(DUE_SLICE, DUE_LIST_GROUP + i, DUE_LIST_TENANT, GROUP_QUANTUM_MIN);
+        set_queue(due_queue(DUE_LIST_FIRST + i), DUE_LIST_GROUP + i, 7'h00, DUE_LIST_BYTE_CODE);
+      end
+      settle();
+
+      // Every bucket refills from 0 at its initialization stamp, the stored stamp less the refill since. The rate is one
+      // unit per tick, a power of two, so each wheel wait is exact and ends at the length plus that stamp, and the length
+      // puts all of them in one slot.
+      read_state_word(due_queue(DUE_LIST_FIRST), word);
+      first_stamp = longint'(word[53:38]) - signed_field(longint'(word[23:0]), 24) / QUEUE_UNIT;
+      read_state_word(due_queue(DUE_LIST_FIRST + DUE_LIST_QUEUES - 1), word);
+      last_stamp = longint'(word[53:38]) - signed_field(longint'(word[23:0]), 24) / QUEUE_UNIT;
+      now_seq = read_issue(ADDR_NOW);
+      read_wait(now_seq, now_word);
+      now_offset = read_done_tick[now_seq] - longint'(now_word[15:0]);
+      slot = (longint'(now_word[15:0]) + DUE_LIST_AHEAD_TICKS) / 32 + 1;
+      length = 32 * (slot - 1) - first_stamp - 1;
+      if (last_stamp - first_stamp >= 32 || length > MAX_LENGTH || rate_per_tick(DUE_LIST_BYTE_CODE) != QUEUE_UNIT)
+        fail($sformatf("due list: initialization stamps %0d to %0d and a length of %0d units can't put the queues in one slot", first_stamp,
+                       last_stamp, length));
+
+      // the first pulls, with nothing else listed in the slice
+      for (int i = 0; i < DUE_LIST_QUEUES; i++)
+        load_queue(due_queue(DUE_LIST_FIRST + i), 1, int'(length), int'(length));
+      wait_ingress_idle();
+      start_records = rec_tenant[DUE_LIST_TENANT];
+      wait_cycles(4 * DUE_LIST_QUEUES + 64);
+      write(slice_control_address(DUE_SLICE), 32'h0);
+      wait_ingress_idle();
+      if (rec_tenant[DUE_LIST_TENANT] != start_records)
+        fail($sformatf("due list: %0d of the parked queues were admitted at their first pull", rec_tenant[DUE_LIST_TENANT] - start_records));
+
+      // the pulls of the filling tenant come from a list written while the slice is disabled
+      for (int i = 0; i < DUE_FILL_QUEUES; i++)
+        load_queue(due_queue(i), 1, 1, 1);
+      wait_ingress_idle();
+      poll_read(group_state_address(DUE_SLICE, 0), 32'h07ff_0000, 32'(DUE_FILL_QUEUES) << 16, "due list: filling list",
+                4 * DUE_FILL_QUEUES + WRITE_LAND_CYCLES);
+      group_used[DUE_SLICE * NUM_GROUPS] = 1'b1;
+
+      // the slice runs again just before the slot falls due
+      $display("due list: %0d queues of %0d units parked on the slot due at tick %0d, filling list ready at tick %0d", DUE_LIST_QUEUES,
+               length, now_offset + 32 * slot, ticks);
+      if (ticks > now_offset + 32 * slot - DUE_LIST_LEAD_TICKS)
+        fail("due list: the filling list was written only after the slot fell due");
+      while (ticks < now_offset + 32 * slot - DUE_LIST_LEAD_TICKS)
+        @(posedge clk_core);
+      write(slice_control_address(DUE_SLICE), 32'h1);
+      for (int i = 0; i < DUE_LIST_QUEUES; i++)
+        wait_dispatched(due_queue(DUE_LIST_FIRST + i), cycles_for_ticks(3 * 32 + PARK_SLACK_TICKS) + 4 * 4 * DUE_LIST_QUEUES, "due list");
+      $display("due list: the parked queues were dispatched by tick %0d with %0d queues of the filling list left", ticks,
+               pending_in_slice(DUE_SLICE));
+      if (pending_in_slice(DUE_SLICE) == 0)
+        fail("due list: the filling list ran out before the parked queues were dispatched");
+      finish_run("due list");
     endtask
 
     // group round robin from the group after the last pick, then group quanta 1 to 2 for every group of slice 0
@@ -4157,6 +4332,13 @@ module qsch_tb;
     // slice about 32 (k + 1) cycles after initialization. Watched queues k0, k0 + 1 and so on stand seven places apart
     // in one list, so that with a pull in every frame each is taken one frame nearer to the scrub's visit than the one
     // before, and one of them meets it. Each must then hold its charge.
+    //
+    // The meeting is counted from the stamps. A word that the dispatch wrote last carries the time of its dispatch
+    // read, a fixed number of cycles before its record, and a word that the scrub wrote last is stamped at least seven
+    // cycles later than that. Measured in cycles from the clk_ref edge of its stamp to its record, the first kind lies
+    // at most three cycles below the largest value and the second at least six below it. The pull of a watched queue
+    // that the dispatch wrote last, after one that the dispatch also wrote last and followed 28 cycles later by one that
+    // the scrub wrote last, shared its frame with the scrub's read, because the scrub's visits are 32 cycles apart.
     localparam int MEET_SLICE = 0;
     localparam int MEET_WATCHED = 24;
     localparam int MEET_SPACING = 7;
@@ -4165,6 +4347,7 @@ module qsch_tb;
     localparam bit [6:0] MEET_BYTE_CODE = 7'h2f;
     localparam longint MEET_ENABLE_CYCLE = 1700;
     localparam longint MEET_VISIT_CYCLES = 32;
+    localparam longint MEET_PULL_CYCLES = 4 * MEET_SPACING;
 
     task automatic run_scrub_dispatch();
       int first;
@@ -4174,8 +4357,22 @@ module qsch_tb;
       bit [63:0] word;
       longint stored;
       longint stamp;
+      longint first_tick;
+      longint now_offset;
+      longint edge_index;
+      bit [31:0] now_word;
+      longint now_seq;
+      longint distance[MEET_WATCHED];
+      bit dispatch_last[MEET_WATCHED];
+      bit scrub_last[MEET_WATCHED];
+      longint largest;
+      int meetings;
+      string distances;
       watchdog_limit = 20000;
       rate = rate_per_tick(MEET_BYTE_CODE);
+      ref_edge_cycles.delete();
+      first_tick = ticks;
+      ref_edges_on = 1'b1;
 
       // the watched queues start where the scrub will be a few visits before the slice is enabled
       first = int'((MEET_ENABLE_CYCLE - INIT_CYCLES) / MEET_VISIT_CYCLES) - 2;
@@ -4206,6 +4403,10 @@ module qsch_tb;
 
       // every bucket was zero at tick 0 or later after the reset and refills by at most the rate per tick, so at its
       // stamp it holds at most that refill less the one charge
+      now_seq = read_issue(ADDR_NOW);
+      read_wait(now_seq, now_word);
+      now_offset = read_done_tick[now_seq] - longint'(now_word[15:0]);
+      largest = -(64'sd1 <<< 40);
       for (int i = 0; i < MEET_WATCHED; i++) begin
         queue = MEET_SLICE * SLICE_QUEUES + first + i;
         read_state_word(queue, word);
@@ -4214,7 +4415,35 @@ module qsch_tb;
         if (stored > rate * stamp - longint'(MEET_LENGTH) * QUEUE_UNIT || word[37:24] != 0)
           fail($sformatf("cycle %0d scrub and dispatch: queue %0d state %016h after one command of %0d units at byte rate code %02h, at most %0d LSBs allowed at stamp %0d",
                          cycle, queue, word, MEET_LENGTH, MEET_BYTE_CODE, rate * stamp - longint'(MEET_LENGTH) * QUEUE_UNIT, stamp));
+        edge_index = stamp + now_offset - first_tick - 1;
+        if (edge_index < 0 || edge_index >= ref_edge_cycles.size()) begin
+          fail($sformatf("scrub and dispatch: queue %0d stamp %0d lies outside the test", queue, stamp));
+          distance[i] = 0;
+        end else
+          distance[i] = q_record_cycle[queue] - ref_edge_cycles[edge_index];
+        if (distance[i] > largest)
+          largest = distance[i];
       end
+      ref_edges_on = 1'b0;
+
+      // the cases reached, which must be at least one
+      distances = "";
+      foreach (distance[i])
+        distances = {distances, $sformatf(" %0d", distance[i])};
+      $display("scrub and dispatch: cycles from the stamp's edge to the record:%s", distances);
+      meetings = 0;
+      foreach (distance[i]) begin
+        dispatch_last[i] = distance[i] >= largest - 3;
+        scrub_last[i] = distance[i] <= largest - 6;
+      end
+      for (int i = 1; i + 1 < MEET_WATCHED; i++)
+        if (dispatch_last[i - 1] && dispatch_last[i] && scrub_last[i + 1] &&
+            q_record_cycle[MEET_SLICE * SLICE_QUEUES + first + i + 1] - q_record_cycle[MEET_SLICE * SLICE_QUEUES + first + i] == MEET_PULL_CYCLES) begin
+          meetings++;
+          $display("scrub and dispatch: queue %0d was pulled in the frame of the scrub's read", MEET_SLICE * SLICE_QUEUES + first + i);
+        end
+      if (meetings == 0)
+        fail("scrub and dispatch: no watched queue was pulled in the frame of the scrub's read");
       finish_run("scrub_dispatch");
     endtask
 
