@@ -244,7 +244,7 @@ TOP_ORFS_HOME := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/qsch_top/base
 TOP_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl check_endpoints.tcl check_macros.tcl \
   check_supply.tcl global_place_post.tcl layer_rc.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl spare_cells.tcl top_floorplan.tcl top_pdn.tcl top_pdn_post.tcl \
-  top_pins.tcl clock_pre.tcl clock_post.tcl corner_table.tcl route_gate.tcl final_corners.tcl)
+  top_pins.tcl clock_pre.tcl clock_post.tcl corner_table.tcl route_gate.tcl route_hold.tcl final_corners.tcl)
 
 # The top's synthesis reads the slice's slow view, so the view is brought up to
 # date first wherever the slice's layout can make it.

@@ -80,8 +80,12 @@ export HOLD_SLACK_MARGIN = 25
 # routing
 # The repairs on the global routes are skipped here. On the first global route
 # they buffered 27,768 nets for wires over the slices (31,424 buffers, 4.3% of
-# area), which left 11% of the die over capacity and stopped the router.
-export POST_GLOBAL_ROUTE_TCL = $(QSCH_FLOW)/scripts/route_gate.tcl
+# area), which left 11% of the die over capacity and stopped the router. Hold
+# alone is repaired there again, because dispatch_ready's path to its register
+# kept +6.8 ps in sign-off after routing and missed flat timing by 0.4 ps, whose
+# port reference is stricter (run spares-1).
+export POST_GLOBAL_ROUTE_TCL = $(QSCH_FLOW)/scripts/route_hold.tcl
+export ROUTE_HOLD_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
