@@ -217,7 +217,7 @@ $(SLICE_BUILD)/route_summary.txt: $(SLICE_RESULTS)/6_final.odb
 $(SLICE_BUILD)/qsch_slice_routed.png: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.def $(QSCH_ROOT)/flow/layout_picture.py
 	$(LAYOUT_PYTHON) $(QSCH_ROOT)/flow/layout_picture.py --gds $< --def $(SLICE_BUILD)/final.def \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef)) --supply-layer M6 \
-	  --logic "metering pipeline" --north "ports, group picker, work vector" --out $@
+	  --logic "metering pipeline" --north "ports, group picker, work vector" --mark '^spare_(\d+)_' --out $@
 
 .PHONY: slice-route
 slice-route: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/cts.def $(SLICE_BUILD)/routed.def \
@@ -343,7 +343,7 @@ $(TOP_BUILD)/route_summary.txt: $(TOP_RESULTS)/6_final.odb
 $(TOP_BUILD)/qsch_top_routed.png: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(QSCH_ROOT)/flow/layout_picture.py
 	$(LAYOUT_PYTHON) $(QSCH_ROOT)/flow/layout_picture.py --gds $< --def $(TOP_BUILD)/final.def \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) --partition qsch_slice --supply-layer M8 --supply-layer M9 \
-	  --logic "top logic" --blockage "notch, submission-queue manager" --width 1200 --out $@
+	  --logic "top logic" --blockage "notch, submission-queue manager" --mark '^spare_(\d+)_' --width 1200 --out $@
 
 .PHONY: top-route
 top-route: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/cts.def $(TOP_BUILD)/routed.def \

@@ -20,6 +20,7 @@ PARTITION_COLOUR = 0x40e0ff
 MACRO_COLOUR = 0xffd040
 CHANNEL_COLOUR = 0xff50ff
 AREA_COLOUR = 0x80ff80
+MARK_COLOUR = 0xff3030
 TEXT_COLOUR = 0xffffff
 
 OUTLINE_LAYER = 1000
@@ -27,6 +28,7 @@ MACRO_LAYER = 1001
 CHANNEL_LAYER = 1002
 AREA_LAYER = 1003
 TEXT_LAYER = 1004
+MARK_LAYER = 1005
 
 
 def read_sizes(paths):
@@ -88,6 +90,28 @@ def read_floorplan(def_path, sizes):
     return blocks, rows, blockages
 
 
+def marked_groups(def_path, pattern):
+    """Centres of the groups of placed cells whose names match pattern, grouped by its first field."""
+    cells = {}
+    units = 1000
+    section = False
+    with open(def_path) as text:
+        for line in text:
+            if line.startswith("UNITS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                section = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif section:
+                found = re.match(r"\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                group = found and re.match(pattern, found.group(1))
+                if group:
+                    cells.setdefault(group.group(1), []).append((int(found.group(2)) / units, int(found.group(3)) / units))
+    return [db.DPoint(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            for points in cells.values()]
+
+
 def channels(boxes, widest):
     """Gaps of at most widest um between two boxes that face each other with nothing between."""
     found = []
@@ -142,6 +166,7 @@ def main():
     parser.add_argument("--logic", default="", help="name of the largest open area of the rows")
     parser.add_argument("--north", default="", help="name of the band above the macros")
     parser.add_argument("--blockage", default="", help="name of the hard placement blockages")
+    parser.add_argument("--mark", default="", help="pattern of cell names, grouped by its first field, drawn as dots")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -212,13 +237,20 @@ def main():
             layer(AREA_LAYER).insert(box)
             label(args.blockage, box, 16)
 
+    # marked groups of cells (the spare islands) as small squares
+    if args.mark:
+        half = 4 / scale
+        for centre in marked_groups(args.def_file, args.mark):
+            layer(MARK_LAYER).insert(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+
     view.add_missing_layers()
     view.load_layer_props(args.layers, True)
     view.max_hier()
     supply = {WIRING[name][0] for name in args.supply_layer}
     wiring = {number: colour for number, colour in WIRING.values()}
     overlay = {OUTLINE_LAYER: (PARTITION_COLOUR, 1, 3), MACRO_LAYER: (MACRO_COLOUR, 1, 2),
-               CHANNEL_LAYER: (CHANNEL_COLOUR, 5, 1), AREA_LAYER: (AREA_COLOUR, 1, 1), TEXT_LAYER: (TEXT_COLOUR, 1, 1)}
+               CHANNEL_LAYER: (CHANNEL_COLOUR, 5, 1), AREA_LAYER: (AREA_COLOUR, 1, 1), TEXT_LAYER: (TEXT_COLOUR, 1, 1),
+               MARK_LAYER: (MARK_COLOUR, 0, 1)}
     layers = view.begin_layers()
     while not layers.at_end():
         properties = layers.current()
