@@ -553,7 +553,7 @@ def check_spares(plan, config, components, masters, nets, rows, faults):
         y = sum(comp["y"] for _, comp in cells) / len(cells)
         if abs(x - entry["x"]) > 5.0 or abs(y - entry["y"]) > 5.0:
             faults.add("spares", f"island {entry['index']} lies at ({x:.1f}, {y:.1f}), planned at ({entry['x']:.1f}, {entry['y']:.1f})")
-        tie_net = f"spare_{entry['index']}_tie"
+        tie_net = f"spare_{entry['index']}_low"
         for name, comp in cells:
             lib_pins = masters[comp["master"]]["pins"]
             connected = {pin for pin, _ in terms_of[name]}

@@ -162,7 +162,7 @@ set index 0
 foreach site $sites {
   lassign $site site_x site_y zone
   set prefix "spare_${index}"
-  set net [odb::dbNet_create $block "${prefix}_tie"]
+  set net [odb::dbNet_create $block "${prefix}_low"]
   set tie_inst [odb::dbInst_create $block $tie "${prefix}_tie"]
   [$tie_inst findITerm $tie_pin] connect $net
   set x $site_x
