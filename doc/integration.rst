@@ -145,6 +145,8 @@ Both revisions have the same ports, outline, pins, macros, clock tree and top. T
 
 The tenant buckets at the top are unchanged, so a tenant's overshoot bound is the same in both revisions. Clearing the bit leaves queues in debt until their refills repay it, which takes at most ``ceil(524,032 / r)`` ticks for a queue of byte rate ``r``.
 
+Both levels of both revisions carry spare cells, islands of two-input gates, complex gates, an XOR, a mux pair and a flop with their inputs tied low, so that a later fix can be made in the metal layers alone. The specification's section Spare cells gives their mix, spread and count. The ECO revision's change was made with cells of its own and leaves every spare in place.
+
 Hand-off views
 --------------
 

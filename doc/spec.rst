@@ -838,23 +838,25 @@ The cells are RVT at drive x1 (x2 for the buffer), the smallest that the flow ma
      - 40 um
    * - reach, in every row
      - 22 um (20.3 um reached)
-     - 32 um (30.0 um reached)
+     - 32 um (30.1 um reached)
    * - reach in a zone
-     - 11 um (at most 9.0 um reached)
-     - 16 um (at most 14.4 um reached)
+     - 11 um (at most 9.5 um reached)
+     - 16 um (at most 13.9 um reached)
    * - islands
      - 51: 27 on the grid, 4 at admission and charge, 10 at the update port, 9 at the group picker, 1 for the reach
      - 34: 7 on the grid, 2 at the tenant picker, 6 at the charge pipeline, 19 for the reach
    * - spare cells
      - 612 of 71.4 um2, 1.60% of the 38,267 other cells after placement
-     - 408 of 47.6 um2, 1.33% of the 30,613 other cells after placement
+     - 408 of 47.6 um2, 1.38% of the 29,461 other cells after placement
    * - tie cells
      - 51
      - 34
 
-The top's pitch is the larger because its rows are mostly the channels between the slices, whose logic is repeaters, and the top region, which is a third of a slice's area. The slice's cells, taps and macros fill 56.8% of its core after placement with the spares, against the 54% at which the outline was planned (run ``spares-1``).
+The top's pitch is the larger because most of its rows lie in the channels between the slices, whose cells are repeaters, and its dense zones cover the units of its known limitations. The slice's cells, taps and macros fill 56.8% of its core after placement with the spares, against 56.4% without them and the 54% at which the outline was planned. The figures are those of runs ``spares-1`` (the slice) and ``spares-4`` (the top).
 
 A stage of the flow inserts the spares after global placement, before the resizer, and writes the plan that the floorplan check reads. The gates and the tie cells are held from repair and sizing. The flops are not held, because the tree builder stops on a held flop. Their clock pins join the level's ``clk_core`` root before the clock tree is built, so the tree gives them a leaf like any register, and a fix that uses one connects only its data pin and output. Their outputs are open, and their data pins are tied low.
+
+Revision B's ECO, a change of function made on the routed base slice, adds cells of its own as before (342 added and none moved, run ``spares-4``) and leaves the spares in place for a later fix.
 
 Spare flops join no scan chain. Their inputs are tied, so in a chain they would only lengthen the shift, and a fix that uses one then changes no chain, so the release's scan patterns still apply. The flop that a fix takes into use is not scan tested, and the fix's record must say so.
 
