@@ -868,7 +868,7 @@ Verification plan
 
 The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear,early_clear_tenants``, ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch``, ``test=config,config_reads``, ``test=core_reset,group_order``, ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear,early_clear_tenants``, ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch``, ``test=config,config_reads``, ``test=core_reset,group_order``, ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns), and ``test=metering``, which waits past 2^16 ticks, at 1.51 (1.676 ns). Both rates keep to the rules that the design's time base and refreshes rest on: Gray steps more than one core period apart (see Time base), a scrub sweep of 32,768 cycles within 2^15 ticks (21,700 ticks at 1.51 core periods) and a tenant sweep of 256 cycles within 2,048 ticks. Bounds of ``test=metering`` that mix ticks and cycles convert with the run's own rate, so the faster rate changes no bound. The one check whose margin follows the rate is the scrub's refresh of the idle queues, which comes nearer its bound at the faster rate (stamps up to 14,715 ticks old against 2^15 allowed, where 2.51 core periods gave 2,988, run ``bench-speed-4``). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
 
 The scoreboard applies to every run:
 
@@ -896,7 +896,7 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=deficits``
      - Eight tenants of slice 0 with group quanta written as 100 (read back as 2,047) and maximum commands, which must give 0.245 dispatches per cycle, while an empty group of one of them reads a ``GROUP_STATE`` of 0 four times. The empty group then joins, and it may take at most two picks in a row and must stay within four picks of its tenant's other group. One tenant across many round boundaries at 0.98 per cycle. A tenant woken after 3,000 cycles, with neither of the others waiting more than 250 cycles and the woken one getting no more than 64 dispatches above them. A throttled tenant with a positive deficit beside seven loaded tenants, at 0.95 per cycle with each of them over 1/14 of the dispatches. Tenant quanta in the ratio 1 to 8 must give a service ratio within 15% of 8 over 6,000 cycles. Three groups of one tenant (18, 28 and 46) with quanta 1, 1 and 2 must give service ratios between 0.85 and 1.15 and between 1.7 and 2.3 over 3,000 cycles, and eight samples of their ``GROUP_STATE`` under that load must show no deficit above the group's quantum.
    * - ``test=metering``
-     - A tenant at byte rate code 0x01 driven into debt by maximum commands, which must stop with a negative bucket, then given a rate that repays it in about 58,000 ticks, across some 14 wraps of the tenant stamp. It must not return before its bucket can be positive, and must return within 4,600 cycles of the latest tick at which the bucket turns positive. Six queues with byte rate codes 0x71, 0x35, 0x18, 0x0f and 0x23 and operations rate codes 0x11 and 0x21 under full load, each served at least as often as the re-append bound allows. A parked queue re-appended under a full update load within the ``2w + 64`` bound, with one frame added for each read that is answered after its wait began (see the tenant-table reads under Known limitations). The tenant words of the wrap check are read as one burst of 64 reads under full load, which overlaps a wait of the parked queue. A queue at byte rate code 0x7f, idle until its bucket is full, whose first command of 1,024 units leaves a byte bucket between the depth less 1,024 units and that plus the refill since, and which then takes at least five commands of 1,024 units in 1,500 ticks. Slices 0 to 2 at 0.249 dispatches per cycle under full load, and a queue idle for more than 2^16 ticks that reads a full byte bucket after one unit.
+     - A tenant at byte rate code 0x01 driven into debt by maximum commands, which must stop with a negative bucket, then given a rate that repays it in about 58,000 ticks, across some 14 wraps of the tenant stamp. It must not return before its bucket can be positive, and must return within 4,600 cycles of the latest tick at which the bucket turns positive. Six queues with byte rate codes 0x71, 0x35, 0x18, 0x0f and 0x23 and operations rate codes 0x11 and 0x21 under full load, each served at least as often as the re-append bound allows. A parked queue re-appended under a full update load within the ``2w + 64`` bound, with one frame added for each read that is answered after its wait began (see the tenant-table reads under Known limitations). Thirty-two tenants at byte rate code 0x01 have their words read, stay idle for two wraps of their stamps and 800 ticks more, and then take two commands of 8 and 9 units. Each stored byte bucket must then equal the one read first, refilled over the stamps and charged 17 units, exactly. The bench counts the wraps between the stamps from the tick of the tenant's rate write, which restamps it, to the record of its second command. The tenant words of this check are read as one burst of 64 reads under full load, which overlaps a wait of the parked queue. A queue at byte rate code 0x7f, idle until its bucket is full, whose first command of 1,024 units leaves a byte bucket between the depth less 1,024 units and that plus the refill since, and which then takes at least five commands of 1,024 units in 1,500 ticks. Slices 0 to 2 at 0.249 dispatches per cycle under full load, and a queue idle for more than 2^16 ticks that reads a full byte bucket after one unit.
    * - ``test=tenants``
      - Ten tenants numbered 0 to 9 loaded in all slices, with tenant 12 at byte rate code 0x35 among them in the same half of the tenant space, at 0.98 dispatches per cycle over 8,000 cycles, with the throttled tenant getting at least half of its rate. Twenty owner writes of a loaded group at random times, after which the last owner and the other tenant of the slice are served, the first owner is not, and slice 0 keeps 0.24 dispatches per cycle over 3,000 cycles.
    * - ``test=config``
@@ -999,7 +999,7 @@ The ECO revision's bench is the base bench with its patch applied (``eco/revb-te
 
 ``test=debt`` must be the first test of its run, because the recorded sequence depends on the phases of both clocks from power-up, and the bench fails it elsewhere. The run passes the recording as ``+sequence=tests/cases/revb_bit_clear_sequence.txt``. ``test=config`` of the ECO revision's bench expects ``SLICE_CONTROL`` to read 2 and 3 after the writes of ``0xfffffffe`` and ``0xffffffff``, and writes 1 afterwards. The scoreboard's byte window of a queue allows one maximum command more while its slice's bit is set, and the windows of a slice start again 700 cycles after the bit is cleared. The model's ``DebtRevision`` tests check the same rules on the reference model: the base sequence with the bit clear, the floor and the byte rate, exact repayment, the waits of both rules, a zero length, a parked queue that keeps its wait at the write, and the bit across each reset.
 
-The recording of the bit-clear part is written by ``scripts/record_base_sequence.py``, which takes the base RTL from the committed tree and the bench from the checkout, applies the bench patch, builds the bench in Verilator and runs ``test=debt +record``. It holds 1,374 records with digest ``07679f6ff5af477d``, and the ECO revision gives the same with the bit clear. The digest includes cycle offsets, so it depends on the times of both clocks' edges. The bench sets its own time unit and precision of 1 ps and places every edge on a whole picosecond (see Verification plan), so Verilator and the simulator run the same sequence whatever precision they are given. In run ``bench-1.1`` the bit-clear part gave 1,374 records with digest ``07679f6ff5af477d`` in both, on the ECO revision and in the recording run on the base, and ``test=debt,core_reset,group_order`` passed in both with 70,081 cycles. The recording was written again with the new bench and came out unchanged, because Verilator already rounded the core half period to 556 ps.
+The recording of the bit-clear part is written by ``scripts/record_base_sequence.py``, which takes the base RTL from the committed tree and the bench from the checkout, applies the bench patch, builds the bench in Verilator and runs ``test=debt +record``. It holds 1,374 records with digest ``07679f6ff5af477d``, and the ECO revision gives the same with the bit clear. The digest includes cycle offsets, so it depends on the times of both clocks' edges. The bench sets its own time unit and precision of 1 ps and places every edge on a whole picosecond (see Verification plan), so Verilator and the simulator run the same sequence whatever precision they are given. In run ``bench-1.1`` the bit-clear part gave 1,374 records with digest ``07679f6ff5af477d`` in both, on the ECO revision and in the recording run on the base, and ``test=debt,core_reset,group_order`` passed in both with 70,081 cycles. With the bench of run ``bench-speed-5``, whose set-up writes rotate over the slices, it takes 69,013 cycles and gives the same sequence in both. The recording was written again with the new bench and came out unchanged, because Verilator already rounded the core half period to 556 ps.
 
 Byte rate under debt
 ^^^^^^^^^^^^^^^^^^^^
@@ -1017,7 +1017,7 @@ The following were found by the bench, by probes on the RTL or by reasoning, and
 
 - After a ``GROUP_CONFIG`` write that moves a group away from a tenant in frame G, the recompute of the old owner's bit reaches the top after the slot's pick in G.3, so a pull for the old owner in G+1 can miss. It happens only after such a write.
 - The ingress holds every beat behind an update whose slice's update queue is full. A burst of updates for one slice therefore stalls the other slices for the time given under Ingress decoder, and for twice that when all its queues and old tails lie in one bank.
-- Configuration reads take pull slots (see Slot schedule), and a read of the tenant table takes whichever slot comes next, so a burst of them takes slots of every slice. Each slot taken delays the later pulls of its slice by one frame. A parked queue is therefore dispatched within its re-append bound of ``2w + 64`` ticks, plus the wait of its tenant in the slot of its slice (see Tenant picker), plus ``4 * B`` cycles for the ``B`` reads answered while it waits. At 10 ns ticks that adds ``ceil(4 * B * 1.111 / 10)`` ticks, 29 ticks for a burst of 64 reads. ``test=metering`` reads its 64 tenant words as one burst under full load, over a wait of its parked queue, and holds the queue to that bound. In run ``bench-1.1`` the queue was dispatched at least 565 ticks of the bench (2.788 ns each) inside it, with 64 reads in flight during one wait.
+- Configuration reads take pull slots (see Slot schedule), and a read of the tenant table takes whichever slot comes next, so a burst of them takes slots of every slice. Each slot taken delays the later pulls of its slice by one frame. A parked queue is therefore dispatched within its re-append bound of ``2w + 64`` ticks, plus the wait of its tenant in the slot of its slice (see Tenant picker), plus ``4 * B`` cycles for the ``B`` reads answered while it waits. At 10 ns ticks that adds ``ceil(4 * B * 1.111 / 10)`` ticks, 29 ticks for a burst of 64 reads. ``test=metering`` reads its 64 tenant words as one burst under full load, over a wait of its parked queue, and holds the queue to that bound. In run ``bench-1.1`` the queue was dispatched at least 565 ticks of the bench (2.788 ns each) inside it, with 64 reads in flight during one wait, and in run ``bench-speed-4`` at least 544 ticks of 1.676 ns.
 - A tenant that has used its deficit waits for the next round start, which can take as many units as the other tenants' quanta and overshoots together. With large quanta that is many thousand cycles, as deficit round robin intends.
 
 The bench and the checks have these weaknesses, found while writing them:
@@ -1026,6 +1026,6 @@ The bench and the checks have these weaknesses, found while writing them:
 - The burst check of ``test=ref_reset`` relies on the answers to back-to-back reads of ``NOW`` coming 13 cycles apart. If a change made them come a whole number of ticks apart, its catch would depend on the phase of the clocks again.
 - ``test=second_append_tenants``, ``test=in_flight_update`` and ``test=paired_appends`` reach their cases only when a slice takes two updates in one frame, which can't be seen at the ports. In the simulator, copies of the RTL with the faults at every tenant and at every group showed that each tenant and each group takes the second-lane append that its test needs, and a probe of the lanes showed the second update of ``test=in_flight_update`` held in the second lane for its queue in flight at four of the 32 offsets. Three queues for each group, the first choice for ``test=paired_appends``, left two groups without such an append, because an append that held put the pairs out of step, so the test uses five. In the passes of slice 2 alone two listed updates ahead of the pairs left the queue of the pass's second tenant in the first lane in four of the six passes, as copies of the RTL with the fault at every tenant of slice 2 showed in Verilator, so those passes send four. A change of the ingress or update-port timing can move these cases.
 - ``test=scrub_dispatch`` places its watched queues by the scrub's timing from the core reset. If a change moved the scrub's visits more than 14 frames later or 9 frames earlier against the list, no watched queue would meet the scrub, and the test now fails for that reason. Its count of meetings rests on the stamps, a dispatch write stamped at its read and a scrub write at least seven cycles later, so a change of the metering stages can also make it fail without a fault. The test must then be placed again.
-- The bench runs take 53 to 71 s in all in sign-off's bench check (runs ``bench-speed-1`` to ``bench-speed-3``, on a machine shared with other jobs), and took 44 s on a quieter machine (run ``bench-speed-0``, before the changes of run ``bench-1.1``). That is above the 40 s after which sign-off's gate-level simulation and mutants run slowly. The runs make 714,434 cycles together. ``test=metering`` makes 172,293 of them, because a queue must stay idle past 2^16 ticks at 2.51 core cycles a tick, and the set-ups make about 133,500: about 11,000 configuration writes, which pass the top's single configuration access at about 11 cycles each, and the 650 cycles that each set-up waits after its last write. Shorter ticks are no remedy, because at 1.51 core cycles a tick ``test=metering`` failed its check of the wrap tenants' buckets. The due-list part of ``test=due_bank`` added 4,299 cycles.
+- The bench runs are still near or above the 40 s after which sign-off's gate-level simulation and mutants run slowly. In sign-off's bench check on an otherwise quiet machine they took 41 s in all at the slice level and less than 40 s at the top, where sign-off printed no note of the time (run ``bench-speed-4``, load average 3.0 to 4.6, the check's own six runs included). The bench of run ``bench-1.1``, checked alternately with them, took 46 s and 48 s. Under other jobs (load average 14 to 21 on 15 cores) the same pairs took 57 s and 51 s against 65 s and 57 s. The runs make 618,080 cycles together, against 714,528. Nearly all of the time goes to the model of the design, so it follows the cycles. In a profile of ``test=workload`` the bench's own tasks took 0.4% of about 340,000 instructions a cycle. The longest runs are now ``test=deficits,early_clear,early_clear_tenants`` (117,068 cycles), ``test=lists,update_burst,scrub_bank`` (113,122) and ``test=metering`` (104,900), and their length comes from the checks: the early clear of each of the 256 tenants in turn (about 230 cycles each), one and a half scrub sweeps of 32,768 cycles, and some 60,000 ticks of debt repayment and idle time. Each of the 79 set-ups still waits 650 cycles after its last write (51,350 cycles in all), because a write may land up to 600 cycles after it is taken, and the writes to a single slice still take about 11 cycles each.
 
 Before the revision of the update path, the block gave 0.9665 dispatches per cycle in ``test=workload`` and 0.2413 in ``test=single_slice`` (run ``throughput-probe``). Every miss was a pull of a tenant whose last listed queue the pull of the frame before had taken, and a slice took one update per frame, its pull rate, so its ready lists could only shrink under load. The early clear of the work bit and the second update lane are the fixes, and the run records give the figures after them.

@@ -143,7 +143,7 @@ index 3de501d..b94a41e 100644
  if __name__ == "__main__":
      unittest.main()
 diff --git a/tb/qsch_tb.sv b/tb/qsch_tb.sv
-index 8ed51aa..5125506 100644
+index 25cb254..30a7440 100644
 --- a/tb/qsch_tb.sv
 +++ b/tb/qsch_tb.sv
 @@ -165,6 +165,8 @@ module qsch_tb;
@@ -155,7 +155,7 @@ index 8ed51aa..5125506 100644
  
    // tenant model
    bit [6:0] t_ops_code[NUM_TENANTS] = '{default: 0};
-@@ -239,6 +241,12 @@ module qsch_tb;
+@@ -240,6 +242,12 @@ module qsch_tb;
    int      wait_worst_slice = '0;
    longint  wait_longest_cycles = '0;
  
@@ -168,7 +168,7 @@ index 8ed51aa..5125506 100644
    // reset bookkeeping
    bit      core_in_reset = '0;
    int      edges_since_core_assert = '0;
-@@ -323,6 +331,8 @@ module qsch_tb;
+@@ -331,6 +339,8 @@ module qsch_tb;
          slice_enabled[s] = 1'b1;
          slice_enable_time[s] = ready_cycles;
          slice_refused[s] = 1'b0;
@@ -177,7 +177,7 @@ index 8ed51aa..5125506 100644
        end
        for (int t = 0; t < NUM_TENANTS; t++) begin
          t_ops_code[t] = 0;
-@@ -435,6 +445,15 @@ module qsch_tb;
+@@ -444,6 +454,15 @@ module qsch_tb;
          if (slice_enabled[slice] != data[0])
            slice_enable_time[slice] = ready_cycles;
          slice_enabled[slice] = data[0];
@@ -193,7 +193,7 @@ index 8ed51aa..5125506 100644
        end else if (offset == 16'h2001) begin
          if (data[1])
            slice_refused[slice] = 1'b0;
-@@ -738,7 +757,8 @@ module qsch_tb;
+@@ -747,7 +766,8 @@ module qsch_tb;
            q_ops_start[queue] = 64'h3fff_ffff_ffff_ffff;
          end
          if (q_byte_code[queue] != 0 && window_step(q_byte_sum[queue], q_byte_start[queue], longint'(length) * QUEUE_UNIT,
@@ -203,7 +203,7 @@ index 8ed51aa..5125506 100644
            fail($sformatf("cycle %0d queue %0d exceeds byte rate code %02h", cycle, queue, q_byte_code[queue]));
          if (q_ops_code[queue] != 0 && window_step(q_ops_sum[queue], q_ops_start[queue], QUEUE_UNIT,
                                                   rate_per_tick(q_ops_code[queue]), QUEUE_OPS_DEPTH, 0, tick))
-@@ -788,6 +808,8 @@ module qsch_tb;
+@@ -797,6 +817,8 @@ module qsch_tb;
          trace_groups.push_back(group);
        if (queue == trace_queue)
          trace_ticks.push_back(tick);
@@ -212,7 +212,7 @@ index 8ed51aa..5125506 100644
        if (slice == trace_slice) begin
          trace_record_cycles.push_back(cycle);
          trace_record_tenants.push_back(tenant);
-@@ -2518,10 +2540,11 @@ module qsch_tb;
+@@ -2558,10 +2580,11 @@ module qsch_tb;
        expect_read(group_config_address(1, 17), 32'hffff_ffff, group_config_word(200, GROUP_QUANTUM_MIN), "group quantum clamp");
        expect_read(group_config_address(2, NUM_GROUPS - 1), 32'hffff_ffff, group_config_word(255, GROUP_QUANTUM_MAX), "group quantum at most");
        expect_read(group_config_address(3, 2), 32'hffff_ffff, group_config_word(7, GROUP_QUANTUM_MIN + 1), "group quantum one above the minimum");
@@ -226,7 +226,7 @@ index 8ed51aa..5125506 100644
  
        // tenant flags and buckets follow a metered tenant
        expect_read(tenant_address(10, TENANT_FLAGS), 32'h4, 32'h0, "TENANT_FLAGS with no work");
-@@ -4447,6 +4470,425 @@ module qsch_tb;
+@@ -4487,6 +4510,425 @@ module qsch_tb;
        finish_run("scrub_dispatch");
      endtask
  
@@ -652,7 +652,7 @@ index 8ed51aa..5125506 100644
    endclass
  
    bench_tasks bench = new;
-@@ -4595,6 +5037,11 @@ module qsch_tb;
+@@ -4633,6 +5075,11 @@ module qsch_tb;
          "early_clear_tenants": bench.run_early_clear_tenants();
          "reset_listed_work": bench.run_reset_listed_work();
          "scrub_dispatch": bench.run_scrub_dispatch();

@@ -177,6 +177,7 @@ module qsch_tb;
   longint  t_byte_start[NUM_TENANTS] = '{default: 0};
   longint  t_ops_sum[NUM_TENANTS] = '{default: 0};
   longint  t_ops_start[NUM_TENANTS] = '{default: 0};
+  longint  t_rate_tick[NUM_TENANTS] = '{default: 0};
 
   // statistics
   longint  rec_total = '0;
@@ -255,7 +256,14 @@ module qsch_tb;
       $error("BENCH FAIL %s %s", test_name, what);
     endfunction
 
-    function automatic real fast_ref_period();
+    // Runs that don't measure the time base shorten ticks to 2.51 core periods, and test=metering, which waits past
+    // 2^16 ticks, to 1.51. That still puts Gray steps more than a core period apart and a scrub sweep (32,768 cycles)
+    // within 2^15 ticks.
+    function automatic real ref_period_for(string name);
+      if (name == "workload" || name == "ref_reset" || name == "both_resets")
+        return 10.0;
+      if (name == "metering")
+        return core_period_ns * 1.51;
       return core_period_ns * 2.51;
     endfunction
 
@@ -404,6 +412,7 @@ module qsch_tb;
           t_byte_code[tenant] = data[13:7];
           t_window[tenant] = 1'b0;
           t_window_after[tenant] = ready_cycles + RATE_WINDOW;
+          t_rate_tick[tenant] = ticks;
         end
         return;
       end
@@ -868,9 +877,39 @@ module qsch_tb;
         @(posedge clk_core);
     endtask
 
+    // A slice takes about one configuration write in three frames, so queued writes are sent in turn over the slices
+    // and the top, which takes about 5 cycles a write instead of 11. Writes to one target keep their order.
+    function automatic void rotate_writes();
+      logic [63:0] beats[$];
+      int rank[$];
+      int count[16];
+      int rounds;
+      int lane;
+      foreach (beat_fifo[i])
+        if (beat_fifo[i][63:60] != OP_WRITE)
+          return;
+      foreach (count[k])
+        count[k] = 0;
+      rounds = 0;
+      foreach (beat_fifo[i]) begin
+        lane = int'(beat_fifo[i][51:48]);
+        rank.push_back(count[lane]);
+        count[lane]++;
+        if (count[lane] > rounds)
+          rounds = count[lane];
+      end
+      beats = beat_fifo;
+      beat_fifo.delete();
+      for (int round = 0; round < rounds; round++)
+        foreach (beats[i])
+          if (rank[i] == round)
+            beat_fifo.push_back(beats[i]);
+    endfunction
+
     // wait until every beat pushed so far is taken
     task automatic wait_ingress_idle();
       longint target;
+      rotate_writes();
       target = beats_pushed;
       while (beats_done < target)
         @(posedge clk_core);
@@ -2019,10 +2058,11 @@ module qsch_tb;
       foreach (start_records[s])
         wrap_window_records[s] = rec_slice[s] - start_records[s];
 
-      // refills compose, so the last bucket follows from the first and the stamps
+      // Refills compose, so the last bucket follows from the first and the stamps. The first stamp is the rate write's
+      // and the last the second command's, each known to the bench within a few hundred ticks, which fixes the wraps.
       for (int i = 0; i < WRAP_TENANTS; i++) begin
         low = longint'(12'(last_deficits[i][11:0] - first_deficits[i][11:0]));
-        elapsed = low + 4096 * ((ticks - first_tick - low + 2048) / 4096);
+        elapsed = low + 4096 * ((q_record_tick[wrap_queue(i)] - t_rate_tick[WRAP_FIRST_TENANT + i] - low + 2048) / 4096);
         expected = signed_field(longint'(first_buckets[i][19:0]), 20) + elapsed * rate_per_tick(WRAP_BYTE_CODE) - 17 * TENANT_UNIT;
         if (signed_field(longint'(last_buckets[i][19:0]), 20) != expected)
           fail($sformatf("cycle %0d tenant %0d byte bucket %0d after two commands %0d ticks after its stamp, expected %0d",
@@ -4552,11 +4592,9 @@ module qsch_tb;
         tests.push_back(test_name.substr(start, i - 1));
         start = i + 1;
       end
-    ref_period_ns = 10.0;
-    if (tests[0] != "workload" && tests[0] != "ref_reset" && tests[0] != "both_resets")
-      ref_period_ns = bench.fast_ref_period();
+    ref_period_ns = bench.ref_period_for(tests[0]);
     foreach (tests[i])
-      if ((tests[i] == "workload" || tests[i] == "ref_reset" || tests[i] == "both_resets") != (ref_period_ns == 10.0))
+      if (bench.ref_period_for(tests[i]) != ref_period_ns)
         bench.fail($sformatf("test %s needs another clk_ref period than the first test of the run", tests[i]));
     watchdog_limit = 0;
 
