@@ -8,7 +8,7 @@ Measured figures name the run that produced them, and the runs are listed in the
 Block overview
 --------------
 
-The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). It holds 37 SRAM macros and, after synthesis, 167,908 standard cells (run ``release-1.0b``).
+The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). It holds 37 SRAM macros and, after synthesis, 168,175 standard cells (run ``release-1.1``).
 
 .. list-table::
    :header-rows: 1
@@ -20,18 +20,18 @@ The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). 
    * - ``qsch_slice``
      - ``u_slice0`` to ``u_slice3``
      - queue-update port, namespace-group picker, queue picker, metering pipeline, timer wheel, scrub, tenant-work vector, eight macros
-     - 35,667 standard cells each at 48 groups (run ``release-1.0b``)
+     - 35,667 standard cells each at 48 groups (run ``release-1.1``)
    * - ``qsch_top``
      - one
      - ingress decoder, time base, slot schedule and tenant picker, dispatch queue, tenant meter and sweep, five macros
-     - 25,240 standard cells (run ``release-1.0b``)
+     - 25,507 standard cells (run ``release-1.1``)
 
-The first estimate was 25,000 cells for each slice and 17,000 at the top. With ``NUM_GROUPS`` at 48, the lowest value allowed, synthesis of the frozen RTL with its registers kept and scan ports declared gave 31,815 cells for the slice and 28,434 for the top (runs ``slice-signoff-3`` and ``top-signoff-2``), and the outlines were derived from those netlists. The revision of the update path changed both levels, so the planned sizes are corrected to its synthesis: about 35,700 cells per slice and 25,200 at the top. The table gives the release's synthesis of the revised RTL, and the total above is 4 x 35,667 + 25,240. The sign-off limits carry a ceiling on the planned size of 50,000 cells per slice and 34,000 at the top, and both levels are well inside it. Nothing was added or removed to approach an estimate.
+The first estimate was 25,000 cells for each slice and 17,000 at the top. With ``NUM_GROUPS`` at 48, the lowest value allowed, synthesis of the frozen RTL with its registers kept and scan ports declared gave 31,815 cells for the slice and 28,434 for the top (runs ``slice-signoff-3`` and ``top-signoff-2``), and the outlines were derived from those netlists. The revision of the update path changed both levels, so the planned sizes are corrected to its synthesis: about 35,700 cells per slice and 25,200 at the top. The table gives the release's synthesis of the revised RTL, and the total above is 4 x 35,667 + 25,507. The top's synthesis reads the slice's timing view, so its count moves with the slice's layout (25,240 cells in run ``release-1.0b``). The sign-off limits carry a ceiling on the planned size of 50,000 cells per slice and 34,000 at the top, and both levels are well inside it. Nothing was added or removed to approach an estimate.
 
 Cells and area by unit
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tables are written by ``make unit-areas`` (``scripts/unit_areas.py``), from a synthesis of the revised RTL that keeps each unit as a module of its own. Logic is not optimized across those borders, so the totals are 2.6% above the cells of the slice's normal synthesis and 18.9% above the top's (run ``release-1.0b``). A unit's row counts its own cells, so ``u_meter`` leaves out ``u_meter.u_admit``. The time base is counted in the top's glue logic.
+The tables are written by ``make unit-areas`` (``scripts/unit_areas.py``), from a synthesis of the revised RTL that keeps each unit as a module of its own. Logic is not optimized across those borders, so the totals are 2.6% above the cells of the slice's normal synthesis and 17.7% above the top's (run ``release-1.1``). A unit's row counts its own cells, so ``u_meter`` leaves out ``u_meter.u_admit``. The time base is counted in the top's glue logic.
 
 .. list-table::
    :header-rows: 1
@@ -757,7 +757,7 @@ Budgets
      - at most 28% of cells
      - at each level
 
-The slack of the placement runs is an estimate, because the SRAM timing rests on the typical-only views and the top was timed with the slice's abstract. Run ``slice-place-48`` reported +50.8 ps and run ``top-place-48`` +81.7 ps of worst setup slack, with ideal clocks, and neither run timed hold.
+Sign-off times the routed levels with their extracted parasitics, 5% OCV and the SRAMs' typical-only views derated by 10%, so its slack rests on those views and is an estimate where an SRAM's path binds. In run ``release-1.1`` the slice's worst setup slack is +43.2 ps and its worst hold slack +10.2 ps, and the top's +74.2 ps and +20.5 ps, with each slice timed by its views. Flat timing of the top with its four slices gives +40.7 ps and +10.2 ps.
 
 
 Power grid

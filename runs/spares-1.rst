@@ -56,8 +56,8 @@ Figures
      - 56.8%
      - as ``spares-1``
      - as ``spares-1``
-   * - top: cells of its synthesis
-     - 25,240
+   * - top: cells of its synthesis, by the synthesis log
+     - 25,249
      - 25,652
      - 25,516
      - 25,516
