@@ -568,7 +568,7 @@ endef
 
 # outline and pin tables of the integration notes, from the routed top
 # OUTLINE_RUN names the run whose layout the build folder holds.
-OUTLINE_RUN ?= release-1.0b
+OUTLINE_RUN ?= release-1.1
 
 .PHONY: outline-table
 outline-table:
