@@ -167,7 +167,37 @@ One row for each run that decided something. Slack figures are the worst over th
      - incremental, not recorded
      - 0 (router)
      - 5,801.8 um2 of cells, 322 added and 206 removed
+   * - spares-1
+     - ``qsch_slice``, ``qsch_top``
+     - release 1.0's, spare cells added
+     - GDS
+     - +43.2 and +21.0 (sign-off)
+     - 0
+     - +10.2 and +8.0 (sign-off)
+     - 229 and 254 tracks (global route)
+     - 0 (router)
+     - 612 and 408 spare cells, 71.4 and 47.6 um2
+   * - spares-4
+     - ``qsch_top``
+     - as spares-1, views from OpenROAD's extraction, hold repaired on the global routes
+     - GDS
+     - +74.2 (sign-off)
+     - 0
+     - +20.5 (sign-off), +10.2 flat
+     - 212 tracks (global route)
+     - 0 (router)
+     - 25,507 cells synthesized, 870 hold buffers on the global routes
+   * - release-1.1
+     - all four levels
+     - release 1.0's, with spare cells
+     - sign-off with the release bars, SIGNOFF PASS at every level
+     - +43.2, +74.2, +40.7, +74.2 (sign-off)
+     - 0
+     - +10.2, +20.5, +10.2, +20.5 (sign-off)
+     - 229 and 212 tracks (global route)
+     - 0 (router and sign-off)
+     - ECO 342 added, 0 moved
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
-Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2``, ``slice-signoff-3`` and ``slice-signoff-4`` (SIGNOFF PASS), ``top-signoff-3``, ``slice-split``, ``update-path`` (with ``update-path-bench``, ``slice-route-3`` and ``top-route-3``), ``revb-function-2``, ``eco-revb``, ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks``, ``eco-revb-flat`` (revision B's ECO), ``eco-revb-2`` (its second repair, with the four-level run ``signoff-revb-1`` that called for it), ``eco-correlation`` (the flow's extraction against sign-off's), ``release-1.0`` (the release runs of both revisions, ``release-1.0`` and ``release-1.0b``), ``bench-1.1`` (bench changes after the release, with the timing runs ``bench-speed-0`` to ``bench-speed-3``), ``bench-speed`` (the bench's time, with runs ``bench-speed-4`` and ``bench-speed-5``) and ``spares-1`` (spare cells at both levels, against ``spares-before``).
+Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2``, ``slice-signoff-3`` and ``slice-signoff-4`` (SIGNOFF PASS), ``top-signoff-3``, ``slice-split``, ``update-path`` (with ``update-path-bench``, ``slice-route-3`` and ``top-route-3``), ``revb-function-2``, ``eco-revb``, ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks``, ``eco-revb-flat`` (revision B's ECO), ``eco-revb-2`` (its second repair, with the four-level run ``signoff-revb-1`` that called for it), ``eco-correlation`` (the flow's extraction against sign-off's), ``release-1.0`` (the release runs of both revisions, ``release-1.0`` and ``release-1.0b``), ``bench-1.1`` (bench changes after the release, with the timing runs ``bench-speed-0`` to ``bench-speed-3``), ``bench-speed`` (the bench's time, with runs ``bench-speed-4`` and ``bench-speed-5``), ``spares-1`` (spare cells at both levels, against ``spares-before``, with ``spares-2`` to ``spares-4``) and ``release-1.1`` (the release run of both revisions, with the whole runs ``signoff-1.1a`` and ``signoff-1.1b`` before it).
