@@ -365,7 +365,7 @@ Requests that meet
    * - back-to-back charges of one queue or one tenant
      - each sees the one before it
    * - ``GROUP_CONFIG`` owner write under traffic
-     - a pull issued before the write lands can still take the group's queue, charged to the old owner. Both tenants' work bits are recomputed
+     - a pull issued before the write lands can still take the group's queue, charged to the old owner. Both tenants' work bits are recomputed. From revision A1, once the write has landed no pull is issued for the old owner on a work bit that the write has made stale: the old owner is left out of the next pull slot of its slice, and is picked again from the slot after where it still owns a listed group. The base revision can issue one such pull, which misses
    * - pull for a tenant whose work has gone
      - misses, and changes nothing
    * - configuration read of a state word during traffic

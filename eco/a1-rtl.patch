@@ -1,6 +1,19 @@
 --- a/rtl/slice/slice_group_picker.sv
 +++ b/rtl/slice/slice_group_picker.sv
-@@ -269,8 +269,17 @@
+@@ -145,7 +145,11 @@
+   end
+   assign deficit_index = (phase == 2'd0) ? s4_group : cfg_group;
+   assign count_selected = group_count[count_index];
+-  assign owner_selected = group_owner[owner_index];
++  // An index above the last group, which no write can make, reads the owner
++  // 16 groups below it, as the base's netlist does, so that a new synthesis
++  // and the base's frozen layout agree there too.
++  assign owner_selected = (32'(owner_index) < NUM_GROUPS) ? group_owner[owner_index] :
++                          group_owner[owner_index - GW'((1 << GW) - NUM_GROUPS)];
+   assign deficit_selected = group_deficit[deficit_index];
+   assign quantum_selected = group_quantum[cfg_group];
+ 
+@@ -269,8 +273,17 @@
    end
  
    // a second-lane append still on its way to one of the tenant's groups counts too
