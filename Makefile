@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/a1.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := ci

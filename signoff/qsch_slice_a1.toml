@@ -1,0 +1,75 @@
+include = "signoff/qsch_slice.limits.toml"
+design = "build/a1/designs/qsch_slice.json"
+
+[files]
+synth = "build/a1/synth/qsch_slice.v"
+def = "build/a1/qsch_slice/final.def"
+gds = "build/a1/qsch_slice/final.gds"
+
+# Revision A1 joins spare cells in the metal and via layers alone, so every
+# cell, place, pin and clock sink of the base's routed slice stays. The netlist
+# and logic keeps are left out because the spares' connections change.
+[frozen]
+start = "build/qsch_slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qsch_slice_func.sdc", "constraints/qsch_slice_a1.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qsch_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the spare cells that the fix joins are not on a chain"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no slice register is wider than 21 bits, so the top bits of a configuration write are not stored; the port keeps the full word of the interface"
+
+# the metal-only fix's own goals
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
