@@ -2,12 +2,12 @@ QSCH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # revision B
 # The frozen project builds the base revision. Revision B is the same project
-# with every patch of eco/ applied to a copy, and its slice is the base's routed
-# slice changed in place by the ECO script.
+# with every patch of eco/ applied to a copy, revision A1's first, and its slice
+# is A1's routed slice changed in place by the ECO script.
 REVB_BUILD ?= $(QSCH_ROOT)/build/revb
 REVB_TREE := $(REVB_BUILD)/tree
 REVB_PATCHES := $(sort $(wildcard $(QSCH_ROOT)/eco/*.patch))
-REVB_FOLDERS := rtl tb model designs constraints flow scripts tests doc
+REVB_FOLDERS := rtl tb model designs constraints flow scripts tests doc checks
 
 $(STAMPS)/revb_tree.stamp: FORCE
 	+@$(STAMP_CMD) $@ $(addprefix $(QSCH_ROOT)/,$(REVB_FOLDERS)) $(REVB_PATCHES)
@@ -53,9 +53,10 @@ $(REVB_SYNTH): $(STAMPS)/revb_synth.stamp
 	$(call synth_run,qsch_slice,block,$@,$(REVB_SYNTH_SDC),$(REVB_SLICE_RTL),$(REVB_TREE),$(REVB_LIKE))
 
 # the ECO on the routed slice
-# The stage starts from the base's routed database every time that database,
-# the netlists or the scripts change. The patch is found by comparing the two
-# synthesized netlists and is written into a copy of the routed database.
+# The stage starts from A1's routed database every time that database, the
+# netlists or the scripts change. The patch is found by comparing A1's and
+# revision B's synthesized netlists and is written into a copy of the routed
+# database.
 REVB_ORFS_HOME := $(REVB_BUILD)/orfs
 REVB_SLICE := $(REVB_BUILD)/qsch_slice
 REVB_RESULTS := $(REVB_ORFS_HOME)/results/asap7/qsch_slice/revb
@@ -79,27 +80,27 @@ ECO_SETUP_MARGIN ?= 50
 # setup margin of the second repair, on the extracted wires, in ps
 ECO_ROUTED_SETUP_MARGIN ?= 15
 
-$(STAMPS)/revb_eco.stamp: $(SLICE_RESULTS)/6_final.odb $(REVB_SYNTH) FORCE
-	+@$(STAMP_CMD) $@ $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.sdc \
-	  $(SLICE_NETLIST) $(REVB_SYNTH) $(ECO_SCRIPTS) $(EXTRACT_RC) --value prefix=$(ECO_PREFIX) \
+$(STAMPS)/revb_eco.stamp: $(A1_RESULTS)/6_final.odb $(A1_SYNTH) $(REVB_SYNTH) FORCE
+	+@$(STAMP_CMD) $@ $(A1_RESULTS)/6_final.odb $(A1_RESULTS)/6_final.v $(A1_RESULTS)/6_1_fill.sdc \
+	  $(A1_SYNTH) $(REVB_SYNTH) $(ECO_SCRIPTS) $(EXTRACT_RC) --value prefix=$(ECO_PREFIX) \
 	  --value 'inserted=$(ECO_INSERTED)' --value margin=$(ECO_SETUP_MARGIN) \
 	  --value routed_margin=$(ECO_ROUTED_SETUP_MARGIN) --value rules=$(EXTRACT_RULES) --value extractor=$(EXTRACT_EXE)
 
 $(REVB_RESULTS)/6_1_fill.odb: $(STAMPS)/revb_eco.stamp
 	rm -rf $(REVB_RESULTS) $(REVB_LOGS) $(REVB_REPORTS)
 	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS)
-	$(PYTHON) $(QSCH_ROOT)/scripts/eco_patch.py --routed $(SLICE_RESULTS)/6_final.v --base $(SLICE_NETLIST) \
+	$(PYTHON) $(QSCH_ROOT)/scripts/eco_patch.py --routed $(A1_RESULTS)/6_final.v --base $(A1_SYNTH) \
 	  --revised $(REVB_SYNTH) --top qsch_slice $(addprefix --lef ,$(SLICE_LEFS)) --prefix $(ECO_PREFIX) \
 	  $(addprefix --liberty ,$(SLOW_LIBS)) $(foreach port,$(ECO_INSERTED),--inserted '$(port)') \
 	  --patch $(REVB_RESULTS)/eco_patch.tcl > $(REVB_REPORTS)/eco_patch.txt; \
 	  status=$$?; cat $(REVB_REPORTS)/eco_patch.txt; exit $$status
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_SDC=$(SLICE_RESULTS)/6_final.sdc ECO_PATCH=$(REVB_RESULTS)/eco_patch.tcl \
+	  ECO_START=$(A1_RESULTS)/6_final.odb ECO_SDC=$(A1_RESULTS)/6_1_fill.sdc ECO_PATCH=$(REVB_RESULTS)/eco_patch.tcl \
 	  ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_RCX_RULES=$(EXTRACT_RULES) ECO_EXTRACT_EXE=$(EXTRACT_EXE) \
 	  ECO_EXTRACT_SCRIPT=$(QSCH_ROOT)/flow/scripts/extract_corner.tcl ECO_EXTRACT_RC=$(EXTRACT_RC) ECO_EXTRACT_LEFS='$(SLICE_EXTRACT_LEFS)' \
 	  ECO_REPORT=$(REVB_REPORTS)/eco.rpt ECO_OUT=$(REVB_RESULTS)/6_1_fill.odb)
-	cp $(SLICE_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
+	cp $(A1_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	test -s $@
 
 # final report, extraction, netlist and GDS of the changed slice, by the stock flow's last steps
@@ -121,7 +122,7 @@ $(REVB_SLICE)/final.v: $(REVB_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-revb-eco: revb-synth
+revb-eco: revb-synth a1-eco
 	$(REVB_MAKE) $(REVB_SLICE)/final.def $(REVB_SLICE)/final.gds $(REVB_SLICE)/final.v
 	@cat $(REVB_REPORTS)/eco.rpt
 
@@ -200,7 +201,7 @@ $(REVB_CHECKS)/xcheck.passed: $(REVB_TREE)/applied
 	touch $@
 
 revb-clock-check: revb-eco
-	$(PYTHON) $(QSCH_ROOT)/scripts/check_eco_clock.py --start $(SLICE_BUILD)/final.def --final $(REVB_SLICE)/final.def
+	$(PYTHON) $(QSCH_ROOT)/scripts/check_eco_clock.py --start $(A1_SLICE)/final.def --final $(REVB_SLICE)/final.def
 
 # the top's chains through four changed slices
 revb-scan-check-top: revb-eco

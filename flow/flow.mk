@@ -647,12 +647,16 @@ FLAT_TIMING_REPORT := $(TOP_BUILD)/flat_timing.rpt
 # loaded drivers allowed without full parasitics
 FLAT_UNANNOTATED_LIMIT ?= 0
 
-# the slice's netlist and wires, the base's unless revision B's are given
+# each level's netlist and wires, the base's unless a revision's are given, and
+# the exceptions of the slice's own layout, read under each instance
 FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 FLAT_SLICE_PARASITICS ?= $(SLICE_PARASITICS)
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_PARASITICS ?= $(TOP_PARASITICS)
+FLAT_BLOCK_SDC ?=
 
-FLAT_TIMING_INPUTS := $(FLAT_SLICE_NETLIST) $(TOP_RESULTS)/6_final.v \
-  $(foreach corner,slow fast,$(FLAT_SLICE_PARASITICS)/qsch_slice_$(corner).spef $(TOP_PARASITICS)/qsch_top_$(corner).spef)
+FLAT_TIMING_INPUTS := $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_SDC) \
+  $(foreach corner,slow fast,$(FLAT_SLICE_PARASITICS)/qsch_slice_$(corner).spef $(FLAT_TOP_PARASITICS)/qsch_top_$(corner).spef)
 
 $(STAMPS)/flat_timing.stamp: FORCE
 	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/constraints/qsch_top_func.sdc $(QSCH_ROOT)/constraints/qsch_top_shift.sdc \
@@ -660,8 +664,8 @@ $(STAMPS)/flat_timing.stamp: FORCE
 
 # $(1) mode, $(2) corner, $(3) libraries; a failed session is noted and the others still run
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_LEFS="$(FLAT_LEFS)" FLAT_TOP=qsch_top FLAT_BLOCK=qsch_slice \
-  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_BLOCK_NETLIST=$(FLAT_SLICE_NETLIST) \
-  FLAT_TOP_SPEF=$(TOP_PARASITICS)/qsch_top_$(2).spef FLAT_BLOCK_SPEF=$(FLAT_SLICE_PARASITICS)/qsch_slice_$(2).spef \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_BLOCK_SDC="$(FLAT_BLOCK_SDC)" \
+  FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/qsch_top_$(2).spef FLAT_BLOCK_SPEF=$(FLAT_SLICE_PARASITICS)/qsch_slice_$(2).spef \
   FLAT_SDC=$(QSCH_ROOT)/constraints/qsch_top_$(1).sdc FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
   FLAT_REPORT=$(FLAT_TIMING_BUILD)/$(1)_$(2).rpt FLAT_ROWS=$(FLAT_TIMING_BUILD)/$(1)_$(2).rows \
   $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(QSCH_ROOT)/flow/scripts/flat_timing.tcl > $(FLAT_TIMING_BUILD)/$(1)_$(2).log 2>&1 \
@@ -677,9 +681,9 @@ $(FLAT_TIMING_BUILD)/flat_timing.passed: $(FLAT_TIMING_INPUTS) $(STAMPS)/flat_ti
 	$(call flat_session,shift,fast,$(FAST_LIBS)) \
 	{ echo "Flat timing of qsch_top with its four qsch_slice instances"; \
 	  echo ""; \
-	  echo "Netlists: $(TOP_RESULTS)/6_final.v, $(FLAT_SLICE_NETLIST), linked flat"; \
+	  echo "Netlists: $(FLAT_TOP_NETLIST), $(FLAT_SLICE_NETLIST), linked flat"; \
 	  echo "Parasitics: extracted from each level's routed database (qsch_top_CORNER.spef, and qsch_slice_CORNER.spef read under each instance)"; \
-	  echo "Constraints: the top's func and shift SDCs, clocks propagated on the routed trees"; \
+	  echo "Constraints: the top's func and shift SDCs$(if $(FLAT_BLOCK_SDC), and $(notdir $(FLAT_BLOCK_SDC)) under each slice), clocks propagated on the routed trees"; \
 	  echo "Checks: setup at the slow corner, hold at the fast corner; crossing paths pass a slice pin other than the clock"; \
 	  echo "Port budgets: counted from the mean clock arrival over every register of the flat design, the slices' included"; \
 	  echo "Fails on: negative slack, a missing input, more than $(FLAT_UNANNOTATED_LIMIT) loaded drivers without full parasitics"; \

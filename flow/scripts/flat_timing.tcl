@@ -50,6 +50,13 @@ read_wires
 # constraints of the mode on the built trees
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_BLOCK_SDC) {
+  foreach name $::slice_names {
+    current_instance $name
+    read_sdc $sdc
+  }
+  current_instance
+}
 set_propagated_clock [all_clocks]
 
 # The top's constraints derate the memories that the top instantiates. The
