@@ -105,11 +105,13 @@ Chain lengths are set at scan insertion and reported with the netlist.
 Outline and pins
 ----------------
 
-The outline is an L, fixed at RTL freeze, whose northeast notch is left to the submission-queue manager. ``make outline-table`` writes the tables below from the routed top's DEF.
+The outline is an L, fixed at RTL freeze, whose northeast notch is left to the submission-queue manager. ``make outline-table`` writes the tables below from the routed top of revision A1 and its LEF view.
 
 .. include:: outline.rst
 
-The ingress pins stand back from the notch's west-facing edge by the distance in the table, so the neighbor's wires must reach into the L to meet them. The notch's south edge is a cell-row boundary of the block. The M1 and M2 rails of the row below are centered on it, so half of their width lies in the notch, as at any row boundary, and a row of cells placed against that edge must put the same supply on the shared rail.
+Every signal pin touches its edge of the L, so a wire of the chip meets it at that edge, and a neighbor that abuts the notch can meet the ingress pins pin to pin. The LEF view leaves the pin's layer open over each pin and for 0.072 um around it, which is the spacing that an M4 or M5 wire keeps from a wider shape, as an obstruction counts in this kit. A router therefore reaches every pin from outside the edge on the pin's own layer. Where a wire of another net of the block lies within that opening, the view obstructs that wire at its own width, so a wire to the pin needs only the layer's least spacing of 0.024 um from it. The table counts these shapes.
+
+Revision A0, delivered in release 1.1, has its ingress pins 0.100 um back from the notch's edge. Revision A1 runs each of them on along its own track to the edge, with the wire of its net drawn in metal to the same end, and keeps the order and track of every pin. The notch's south edge is a cell-row boundary of the block. The M1 and M2 rails of the row below are centered on it, so half of their width lies in the notch, as at any row boundary, and a row of cells placed against that edge must put the same supply on the shared rail.
 
 Power
 -----
@@ -160,7 +162,7 @@ Each revision is delivered with the following views.
    * - GDS
      - the routed block with its slices merged
    * - LEF
-     - abstract of the L: its outline as an OVERLAP shape, obstructions over the L only, signal pins and the M9 supply straps
+     - abstract of the L: its outline as an OVERLAP shape, obstructions over the L only and open at every signal pin, signal pins and the M9 supply straps
    * - Liberty
      - timing model of the block, one for each sign-off corner
    * - netlist
@@ -172,7 +174,7 @@ Each revision is delivered with the following views.
 
 The Makefile builds every view from the repository and the installed tools. The SRAM figures in the Liberty views rest on the macros' typical-only models and are estimates.
 
-The LEF view gives the L as two rectangles on the OVERLAP layer, the band under the notch and the part west of it, and obstructs M1 to M8 and the implant layers over those rectangles alone, so the notch is free on every layer. M9 holds only the supply pins. A tool reads the OVERLAP shape only where the technology LEF declares a layer of that type, and the ASAP7 kit's technology LEF has its OVERLAP layer commented out, so the chip's technology LEF must declare it (``LAYER OVERLAP``, ``TYPE OVERLAP``). The OVERLAP shape stands last in the view's obstructions, because a reader without that layer drops the rest of the section after it. Such a reader warns and keeps the obstructions, which still leave the notch free, but places cells as if the block filled its box. The floorplan check (``make top-check``) holds the written view to the frozen outline.
+The LEF view gives the L as two rectangles on the OVERLAP layer, the band under the notch and the part west of it, and obstructs M1 to M8 and the implant layers over those rectangles alone, so the notch is free on every layer. The M4 and M5 obstructions are open at the signal pins as the section Outline and pins describes. M9 holds only the supply pins. A tool reads the OVERLAP shape only where the technology LEF declares a layer of that type, and the ASAP7 kit's technology LEF has its OVERLAP layer commented out, so the chip's technology LEF must declare it (``LAYER OVERLAP``, ``TYPE OVERLAP``). The OVERLAP shape stands last in the view's obstructions, because a reader without that layer drops the rest of the section after it. Such a reader warns and keeps the obstructions, which still leave the notch free, but places cells as if the block filled its box. The floorplan check (``make top-check``, and ``make a1-top-check`` on revision A1's view) holds the written view to the frozen outline, and holds every signal pin to its edge with no obstruction of its layer between the pin and the edge, nor nearer to them than the spacing that the obstruction keeps. ``make a1-pin-trial`` routes a small floorplan of the view with a block in the notch whose pins face the ingress pins, and with ports facing the west and south pins. With revision A1's view, OpenROAD's detailed router and the project's router each reach all 161 signal pins with no violation (run ``pins-a1``).
 
 ``make handoff`` writes the base revision's views to ``build/handoff/qsch_slice`` and ``build/handoff/qsch_top``, and the ECO revision's to ``build/handoff/revb``, each set with a ``SHA256SUMS`` file. The routed databases stay beside them in each level's flow folder (``6_final.odb``), and the sign-off reports of each level and revision in ``build/signoff``. ``make signoff`` builds every level of both revisions from the repository, runs sign-off and the project's own checks on each, and ``make release`` does the same with sign-off's release bars and then writes the views. The ECO revision's top is the base's top layout with the ECO revision's slice in its GDS, so its LEF, netlist and SPEF equal the base's, and only its GDS and Liberty views differ.
 
@@ -183,5 +185,5 @@ Known limitations
 - The top's Liberty view times the slices by their own views, so paths inside a slice are not in it. Flat timing across the hierarchy, with every slice's netlist and parasitics, is the project's own check and passes in both modes at both corners for both revisions.
 - A ``GROUP_CONFIG`` write that moves a group away from a tenant can make one pull of the old owner miss in the next frame. A burst of updates to one slice stalls the ingress for the time that the specification gives under Ingress decoder, and a burst of tenant-table reads takes pull slots of every slice.
 - The specification's section Known limitations lists these and the testbench's weaknesses in full.
-- The view's M4 obstruction covers the ingress pins and the gap in front of them, because the layout tool's abstract writer obstructs each layer over the whole block. A router that takes no access to a pin under an obstruction can't reach them from the notch, and OpenROAD's detailed router reports no access point for them.
+- Release 1.1's view of revision A0 is delivered as it was. Its ingress pins stand 0.100 um back from the notch's edge, and its M4 and M5 obstructions cover every signal pin, because the layout tool's abstract writer obstructs each layer over the whole block. OpenROAD's detailed router reports no access point for ``ingress_data[0]`` in that view, and the floorplan check fails on it. Revision A1's view replaces it.
 - OpenROAD's placement check (``check_placement``) still tests the padding of the block against its whole box and reports a standard cell placed in the notch, although its detailed placer takes the OVERLAP outline and places cells there.

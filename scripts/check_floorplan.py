@@ -598,7 +598,7 @@ def check_spares(plan, config, components, masters, nets, rows, faults):
             faults.add("spares", f"zone {zone} has a row point {far:.1f} um from the nearest island, more than {reach / 2} um")
 def read_view(path):
     """Name, size, pin shapes and obstructions by layer of the macro in an abstract LEF."""
-    view = {"name": None, "size": None, "pins": [], "obs": defaultdict(list), "unread": []}
+    view = {"name": None, "size": None, "pins": [], "use": {}, "obs": defaultdict(list), "unread": []}
     section = layer = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.replace(";", " ").split()
@@ -610,6 +610,9 @@ def read_view(path):
             view["size"] = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             section = words[1]
+            view["use"][section] = "SIGNAL"
+        elif words[0] == "USE" and section and section != "OBS":
+            view["use"][section] = words[1]
         elif words[0] == "OBS":
             section = "OBS"
         elif words[0] == "LAYER" and section:
@@ -624,6 +627,96 @@ def read_view(path):
         elif words[0] in ("POLYGON", "PATH", "VIA") and section:
             view["unread"].append(f"line {number}: {words[0]} in {section}")
     return view
+
+
+def read_spacing(path):
+    """Spacing by layer as rows of (least width, spacing), from the technology LEF's SPACING and SPACINGTABLE."""
+    rows = defaultdict(list)
+    layer = None
+    in_table = in_definitions = False
+    for line in Path(path).read_text().splitlines():
+        line = line.split("#")[0]
+        words = line.replace(";", " ").split()
+        if words[:1] == ["PROPERTYDEFINITIONS"] or in_definitions:
+            in_definitions = words != ["END", "PROPERTYDEFINITIONS"]
+            continue
+        if not words:
+            continue
+        if words[0] == "LAYER" and layer is None and len(words) == 2:
+            layer = words[1]
+        elif words[0] == "END" and words[1:] == [layer]:
+            layer, in_table = None, False
+        elif layer and words[0] == "SPACINGTABLE":
+            in_table = True
+        elif layer and in_table and words[0] == "WIDTH":
+            rows[layer].append((float(words[1]), max(float(value) for value in words[2:])))
+        elif layer and words[0] == "SPACING" and len(words) == 2:
+            rows[layer].append((0.0, float(words[1])))
+        if in_table and ";" in line:
+            in_table = False
+    return {name: sorted(values) for name, values in rows.items()}
+
+
+def spacing_to(rows, width):
+    """The spacing that a shape of this width keeps, the largest of the rows that apply."""
+    return max(value for least, value in rows if width >= least)
+
+
+def rect_distance(a, b):
+    dx = max(0.0, b[0] - a[2], a[0] - b[2])
+    dy = max(0.0, b[1] - a[3], a[1] - b[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def check_reach(view, spacing, width, height, notch, faults):
+    """Every signal pin touches an edge of the L, and no obstruction of its layer comes nearer to the pin or
+    its way to that edge than the spacing that the obstruction's width asks for."""
+    edges = [
+        ("west", "x", 0.0, 0.0, height), ("south", "y", 0.0, 0.0, width),
+        ("east", "x", width, 0.0, notch[1]), ("north", "y", height, 0.0, notch[0]),
+        ("notch's west-facing", "x", notch[0], notch[1], height), ("notch's south", "y", notch[1], notch[0], width),
+    ]
+    reached = 0
+    back, covered = [], []
+    for name, layer, rect in sorted(view["pins"]):
+        if view["use"].get(name) != "SIGNAL":
+            continue
+        nearest = None
+        for label, axis, line, low, high in edges:
+            across, along = ((rect[0], rect[2]), (rect[1], rect[3])) if axis == "x" else ((rect[1], rect[3]), (rect[0], rect[2]))
+            if along[0] < low - 5e-4 or along[1] > high + 5e-4:
+                continue
+            distance = min(abs(across[0] - line), abs(across[1] - line))
+            if nearest is None or distance < nearest[0]:
+                channel = ((min(rect[0], line), rect[1], max(rect[2], line), rect[3]) if axis == "x"
+                           else (rect[0], min(rect[1], line), rect[2], max(rect[3], line)))
+                nearest = (distance, label, channel)
+        if nearest is None:
+            back.append(f"pin {name} on {layer} at {rect} faces no edge of the L")
+            continue
+        distance, label, channel = nearest
+        if distance > 5e-4:
+            back.append(f"pin {name} on {layer} stands {distance:.3f} um back from the {label} edge")
+        if layer not in spacing:
+            covered.append(f"the technology LEF gives no spacing for {layer}, the layer of pin {name}")
+            continue
+        blocked = False
+        for obstruction in view["obs"].get(layer, []):
+            keep = spacing_to(spacing[layer], min(obstruction[2] - obstruction[0], obstruction[3] - obstruction[1]))
+            gap = rect_distance(channel, obstruction)
+            if gap < keep - 5e-4:
+                covered.append(f"pin {name}: {layer} obstruction at {obstruction} is {gap:.3f} um from the pin "
+                               f"or its way to the {label} edge, {keep:.3f} um needed")
+                blocked = True
+                break
+        if distance <= 5e-4 and not blocked:
+            reached += 1
+    for text in back + covered:
+        faults.add("reach", text)
+    signals = sum(1 for name, _, _ in view["pins"] if view["use"].get(name) == "SIGNAL")
+    print(f"view pins: {reached} of {signals} signal pins touch their edge with their layer open to it, "
+          f"{len(back)} stand back from their edge, {len(covered)} have an obstruction of their layer in the way")
+    return "reach"
 
 
 def overlap_area(a, b):
@@ -714,9 +807,10 @@ def main():
     parser.add_argument("--view", help="the top's abstract LEF, held to the outline")
     parser.add_argument("--outline", type=float, nargs=4, metavar=("WIDTH", "HEIGHT", "NOTCH_WIDTH", "NOTCH_HEIGHT"),
                         help="the frozen box and its northeast notch, in um")
+    parser.add_argument("--tech-lef", help="technology LEF, for the spacing that the view's pins keep from its obstructions")
     args = parser.parse_args()
-    if args.view and (args.level != "qsch_top" or not args.outline):
-        parser.error("--view holds the top's view and needs --outline")
+    if args.view and (args.level != "qsch_top" or not args.outline or not args.tech_lef):
+        parser.error("--view holds the top's view and needs --outline and --tech-lef")
 
     masters = read_lef(args.lef)
     plan = json.loads(Path(args.plan).read_text())
@@ -758,6 +852,9 @@ def main():
         groups_checked.append("spares")
     if args.view:
         groups_checked.append(check_view(args, limits, plan, faults))
+        width, height, notch_width, notch_height = args.outline
+        groups_checked.append(check_reach(read_view(args.view), read_spacing(args.tech_lef), width, height,
+                                          (width - notch_width, height - notch_height, width, height), faults))
 
     passed = faults.report(groups_checked)
     print("floorplan check: " + ("PASS" if passed else "FAIL"))

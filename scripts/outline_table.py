@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the outline and pin tables of the integration notes from the routed top's DEF."""
+"""Write the outline and pin tables of the integration notes from the routed top's DEF and its abstract view."""
 
 import argparse
 import re
@@ -68,15 +68,52 @@ def read_layout(path):
     return units, die, notches[0], pins, rails
 
 
+def read_view(path):
+    """Pin shapes and obstructions by layer of the abstract view, in microns."""
+    pins, obstructions = {}, {}
+    section = layer = None
+    for line in Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["PIN"]:
+            section = words[1]
+        elif words[:1] == ["OBS"]:
+            section = "OBS"
+        elif words[:1] == ["LAYER"] and section:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and section:
+            values = words[3:7] if words[1] == "MASK" else words[1:5]
+            rect = tuple(float(value) for value in values)
+            if section == "OBS":
+                obstructions.setdefault(layer, []).append(rect)
+            else:
+                pins.setdefault(section, []).append((layer, rect))
+        elif words[:1] in (["POLYGON"], ["PATH"], ["VIA"]) and section:
+            fail(f"{path}: {words[0]} in {section} is not read")
+    return pins, obstructions
+
+
+def distance(a, b):
+    dx = max(0.0, b[0] - a[2], a[0] - b[2])
+    dy = max(0.0, b[1] - a[3], a[1] - b[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--view", required=True, help="the abstract view written from that layout")
     parser.add_argument("--run", required=True, help="the run whose layout the DEF is")
     parser.add_argument("--command", required=True, help="the command that writes the file, for its first lines")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     units, die, notch, pins, rails = read_layout(args.def_file)
+    view_pins, obstructions = read_view(args.view)
+    for name, shapes in pins.items():
+        in_layout = sorted((layer, tuple(round(v / units, 3) for v in rect)) for layer, *rect in shapes)
+        in_view = sorted((layer, tuple(round(v, 3) for v in rect)) for layer, rect in view_pins.get(name, []))
+        if in_layout != in_view:
+            fail(f"pin {name} is {in_view} in the view and {in_layout} in the layout")
 
     def um(value):
         return f"{value / units:.3f}"
@@ -121,7 +158,7 @@ def main():
             pitch = min(b - a for a, b in zip(starts, starts[1:]))
             rows.append([label, f"over the L, {len(shapes)} straps {'/'.join(um(w) for w in widths)} um wide",
                          ", ".join(layers), f"x = {um(box[0])} to {um(box[2])}, y = {um(box[1])} to {um(box[3])}",
-                         um(pitch), "-"])
+                         um(pitch), "-", "-", "-"])
             continue
 
         def distance_to(edge):
@@ -131,23 +168,38 @@ def main():
                 return None
             return min(abs(across[0] - line), abs(across[1] - line))
 
-        distance, edge = min((distance_to(e), e[0]) for e in edges if distance_to(e) is not None)
+        distance_to_edge, edge = min((distance_to(e), e[0]) for e in edges if distance_to(e) is not None)
         centers = sorted(((s[1] + s[3]) / 2, (s[2] + s[4]) / 2) for s in shapes)
         axis = next(e[1] for e in edges if e[0] == edge)
         along = sorted(c[1] if axis == "x" else c[0] for c in centers)
         pitch = um(min(b - a for a, b in zip(along, along[1:]))) if len(along) > 1 else "-"
+        # the view's opening: its clearance to the wide obstruction, and the wires of other nets kept
+        # obstructed at their own width inside it
+        wide, narrow = None, []
+        for name in names:
+            for layer, rect in view_pins[name]:
+                pin_width = min(rect[2] - rect[0], rect[3] - rect[1])
+                for obstruction in obstructions.get(layer, []):
+                    gap = distance(rect, obstruction)
+                    if min(obstruction[2] - obstruction[0], obstruction[3] - obstruction[1]) > pin_width + 1e-6:
+                        wide = gap if wide is None else min(wide, gap)
+                    else:
+                        narrow.append((gap, layer, obstruction))
+        inside = {(layer, shape) for gap, layer, shape in narrow if wide is not None and gap < wide - 1e-6}
         rows.append([label, edge, ", ".join(layers),
-                     f"x = {um(box[0])} to {um(box[2])}, y = {um(box[1])} to {um(box[3])}", pitch, um(distance)])
+                     f"x = {um(box[0])} to {um(box[2])}, y = {um(box[1])} to {um(box[3])}", pitch, um(distance_to_edge),
+                     "-" if wide is None else f"{wide:.3f}", str(len(inside))])
     stray = sorted(set(pins) - grouped)
     if stray:
         fail(f"pins in no group: {' '.join(stray)}")
 
     lines = [
-        f".. Generated by scripts/outline_table.py ({args.command}) from the DEF of the routed top.",
+        f".. Generated by scripts/outline_table.py ({args.command}) from the DEF and the abstract view of the routed top.",
         ".. Edit the script, not this file.",
         "",
-        f"The outline and pins below are read from the routed top of run ``{args.run}``. They are frozen, "
-        "so every later layout keeps them. Coordinates are in um from the southwest corner of the box.",
+        f"The outline and pins below are read from the routed top of run ``{args.run}`` and its abstract view. The "
+        "outline and the order and tracks of the pins are frozen, so every later layout keeps them. Coordinates are "
+        "in um from the southwest corner of the box.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -173,6 +225,8 @@ def main():
         "     - Bounding box of the pin shapes",
         "     - Least pitch (um)",
         "     - Back from the edge (um)",
+        "     - Opening of the pin layer (um)",
+        "     - Shapes of other nets in the opening",
     ]
     for row in rows:
         lines.append(f"   * - {row[0]}")
