@@ -176,6 +176,72 @@ $(A1_SLICE)/fix_paths.rpt: $(A1_RESULTS)/6_final.v $(A1_PARASITICS)/qsch_slice_s
 a1-paths: a1-eco
 	$(A1_MAKE) $(A1_SLICE)/fix_paths.rpt
 
+# A1's top: the base's routed top with its pins drawn to the edges, merged
+# with A1's slice, and its views
+A1_SLICE_GDS := $(A1_SLICE)/final.gds
+A1_SLICE_ABSTRACT := $(A1_ABSTRACT)
+include $(QSCH_ROOT)/eco/a1_top.mk
+
+.PHONY: a1-top a1-handoff
+a1-top: a1-slice
+	$(A1_MAKE) a1-top-gds a1-top-abstract
+
+# hand-off views of A1, beside the base's
+A1_HANDOFF ?= $(QSCH_ROOT)/build/handoff/a1
+A1_HANDOFF_FILES := $(foreach level,qsch_slice qsch_top,$(addprefix $(A1_HANDOFF)/$(level)/$(level),.gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,func shift,_$(mode).sdc)))
+
+$(A1_HANDOFF)/qsch_slice/qsch_slice.gds: $(A1_SLICE)/final.gds
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_slice/qsch_slice.lef: $(A1_ABSTRACT)/qsch_slice.lef
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_slice/qsch_slice.v: $(A1_RESULTS)/6_final.v
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_slice/qsch_slice_%.lib: $(A1_ABSTRACT)/qsch_slice_%.lib
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_slice/qsch_slice_%.spef: $(A1_PARASITICS)/qsch_slice_%.spef
+	$(copy_file)
+
+# the slice's functional constraints carry the fix's exception
+$(A1_HANDOFF)/qsch_slice/qsch_slice_func.sdc: $(A1_TREE)/constraints/qsch_slice_func.sdc $(A1_SLICE_SDC)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(A1_HANDOFF)/qsch_slice/qsch_slice_shift.sdc: $(A1_TREE)/constraints/qsch_slice_shift.sdc
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_top/qsch_top.gds: $(A1_TOP)/final.gds
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_top/qsch_top.lef: $(A1_TOP_ABSTRACT)/qsch_top.lef
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_top/qsch_top.v: $(A1_TOP_RESULTS)/6_final.v
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_top/qsch_top_%.lib: $(A1_TOP_ABSTRACT)/qsch_top_%.lib
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_top/qsch_top_%.spef: $(A1_TOP_PARASITICS)/qsch_top_%.spef
+	$(copy_file)
+
+$(A1_HANDOFF)/qsch_top/qsch_top_%.sdc: $(A1_TREE)/constraints/qsch_top_%.sdc
+	$(copy_file)
+
+$(A1_HANDOFF)/SHA256SUMS: $(A1_HANDOFF_FILES)
+	cd $(A1_HANDOFF) && sha256sum $(patsubst $(A1_HANDOFF)/%,%,$(A1_HANDOFF_FILES)) > $@
+
+# The base's layouts are taken as they stand, as the base's hand-off does.
+a1-handoff: a1-top
+	$(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory -o $(SLICE_INPUTS) -o $(TOP_INPUTS) $(A1_HANDOFF)/SHA256SUMS
+	@cd $(A1_HANDOFF) && ls -l $(patsubst $(A1_HANDOFF)/%,%,$(A1_HANDOFF_FILES))
+
+handoff: a1-handoff
+
 # checks of revision A1
 # The scan chains and clock tree are the base's, so the scan shift runs on A1's
 # netlist against the base's stitching report, and the clock check compares the
@@ -207,7 +273,7 @@ $(A1_CHECKS)/xcheck.passed: $(A1_TREE)/applied
 	touch $@
 
 a1-clock-check: a1-eco
-	$(PYTHON) $(QSCH_ROOT)/scripts/check_eco_clock.py --start $(SLICE_BUILD)/final.def --final $(A1_SLICE)/final.def
+	$(PYTHON) $(QSCH_ROOT)/scripts/check_eco_clock.py --start $(SLICE_BUILD)/final.def --final $(A1_SLICE)/final.def --flops 0
 
 A1_FLAT_TIMING := $(A1_BUILD)/flat_timing
 

@@ -204,64 +204,66 @@ revb-clock-check: revb-eco
 	$(PYTHON) $(QSCH_ROOT)/scripts/check_eco_clock.py --start $(A1_SLICE)/final.def --final $(REVB_SLICE)/final.def
 
 # the top's chains through four changed slices
-revb-scan-check-top: revb-eco
-	$(REVB_MAKE) scan-check-top CHECKS_BUILD=$(REVB_CHECKS) CHECK_SLICE_ODB=$(REVB_RESULTS)/6_final.odb
+revb-scan-check-top: revb-eco a1-top
+	$(REVB_MAKE) scan-check-top CHECKS_BUILD=$(REVB_CHECKS) CHECK_SLICE_ODB=$(REVB_RESULTS)/6_final.odb \
+	  CHECK_TOP_ODB=$(A1_TOP_RESULTS)/6_final.odb
 
-# flat timing of the top with four changed slices
-# The base's session runs on the changed slice's netlist and wires.
+# flat timing of A1's top with four changed slices
+# The base's session runs on the changed slice's netlist, wires and exceptions.
 REVB_FLAT_TIMING := $(REVB_BUILD)/flat_timing
 
-revb-flat-timing: revb-slice
+revb-flat-timing: revb-slice a1-top-abstract
 	$(REVB_MAKE) -o $(SLICE_INPUTS) -o $(TOP_INPUTS) FLAT_SLICE_NETLIST=$(REVB_RESULTS)/6_final.v \
-	  FLAT_SLICE_PARASITICS=$(REVB_PARASITICS) FLAT_TIMING_BUILD=$(REVB_FLAT_TIMING) \
+	  FLAT_SLICE_PARASITICS=$(REVB_PARASITICS) FLAT_BLOCK_SDC=$(A1_SLICE_SDC) \
+	  FLAT_TOP_NETLIST=$(A1_TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(A1_TOP_PARASITICS) FLAT_TIMING_BUILD=$(REVB_FLAT_TIMING) \
 	  FLAT_TIMING_REPORT=$(REVB_BUILD)/flat_timing.rpt $(REVB_FLAT_TIMING)/flat_timing.passed
 
 revb-checks: revb-scan-check revb-scan-check-top revb-xcheck revb-clock-check revb-flat-timing
 
 # the top with revision-B slices
-# The top's own layout stays as it is, and only its GDS is merged again, with
-# the changed slice's GDS in place of the base's.
+# A1's top layout stays as it is, and only its GDS is merged again, with the
+# changed slice's GDS in place of A1's.
 REVB_TOP := $(REVB_BUILD)/qsch_top
 REVB_TOP_RESULTS := $(REVB_ORFS_HOME)/results/asap7/qsch_top/revb
 REVB_TOP_ORFS = $(call orfs,qsch_top,$(REVB_ORFS_HOME),SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
   SLICE_BUILD=$(SLICE_BUILD) SLICE_ABSTRACT=$(SLICE_ABSTRACT) TOP_BUILD=$(TOP_BUILD) FLOW_VARIANT=revb \
   ADDITIONAL_GDS=$(REVB_SLICE)/final.gds $(1),$(REVB_TOP_RESULTS),$(TOP_SCRIPTS))
 
-$(REVB_TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(REVB_SLICE)/final.gds
+$(REVB_TOP_RESULTS)/6_final.gds: $(A1_TOP_RESULTS)/6_final.def $(REVB_SLICE)/final.gds
 	rm -rf $(REVB_TOP_RESULTS)
 	mkdir -p $(REVB_TOP_RESULTS) $(REVB_ORFS_HOME)/logs/asap7/qsch_top/revb
-	cp $(TOP_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.def
+	cp $(A1_TOP_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.def
 	$(call REVB_TOP_ORFS,do-gds)
 	test -s $@
 
 $(REVB_TOP)/final.gds: $(REVB_TOP_RESULTS)/6_final.gds
 	$(copy_file)
 
-revb-top: revb-slice
+revb-top: revb-slice a1-top
 	$(REVB_MAKE) $(REVB_TOP)/final.gds
 
 # timing views of the top with revision-B slices, one corner a session
-# The top's layout is the base's, so its database and wires are taken as they
-# stand, and only the slices' views change.
+# The top's layout is A1's, so its database and wires are taken as they stand,
+# and only the slices' views change.
 REVB_TOP_ABSTRACT := $(REVB_TOP)/abstract
 REVB_TOP_VIEWS_RESULTS := $(REVB_ORFS_HOME)/results/asap7/qsch_top/revb_views
 REVB_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(ASAP7_NLDM)/fakeregfile_128x64.lib $(ASAP7_NLDM)/fakeram7_256x32.lib \
   $(REVB_ABSTRACT)/qsch_slice_typical.lib
 
-$(REVB_TOP_VIEWS_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb
+$(REVB_TOP_VIEWS_RESULTS)/6_final.odb: $(A1_TOP_RESULTS)/6_final.odb
 	mkdir -p $(@D) $(REVB_ORFS_HOME)/logs/asap7/qsch_top/revb_views
 	cp $< $@
 
-$(REVB_TOP_ABSTRACT)/views.sdc: $(TOP_ABSTRACT)/views.sdc
+$(REVB_TOP_ABSTRACT)/views.sdc: $(A1_TOP_ABSTRACT)/views.sdc
 	$(copy_file)
 
 $(REVB_TOP_ABSTRACT)/qsch_top_%.lib: $(REVB_TOP_VIEWS_RESULTS)/6_final.odb $(REVB_TOP_ABSTRACT)/views.sdc $(REVB_ABSTRACT)/qsch_slice_%.lib \
-  $(TOP_PARASITICS)/qsch_top_%.spef
+  $(A1_TOP_PARASITICS)/qsch_top_%.spef
 	rm -f $@
 	$(call orfs,qsch_top,$(REVB_ORFS_HOME),SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_BUILD=$(SLICE_BUILD) \
 	  SLICE_ABSTRACT=$(REVB_ABSTRACT) TOP_BUILD=$(TOP_BUILD) FLOW_VARIANT=revb_views \
 	  run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
-	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(TOP_PARASITICS)/qsch_top_$*.spef \
+	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(A1_TOP_PARASITICS)/qsch_top_$*.spef \
 	  ABSTRACT_SDC=$(REVB_TOP_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_TOP_ABSTRACT) TYPICAL_LIB_FILES='$(REVB_TOP_TYPICAL_LIBS)',$(REVB_TOP_VIEWS_RESULTS),$(TOP_SCRIPTS))
 	test -s $@
 
@@ -291,16 +293,16 @@ $(REVB_HANDOFF)/qsch_slice/qsch_slice_%.sdc: $(REVB_TREE)/constraints/qsch_slice
 $(REVB_HANDOFF)/qsch_top/qsch_top.gds: $(REVB_TOP)/final.gds
 	$(copy_file)
 
-$(REVB_HANDOFF)/qsch_top/qsch_top.lef: $(TOP_ABSTRACT)/qsch_top.lef
+$(REVB_HANDOFF)/qsch_top/qsch_top.lef: $(A1_TOP_ABSTRACT)/qsch_top.lef
 	$(copy_file)
 
-$(REVB_HANDOFF)/qsch_top/qsch_top.v: $(TOP_RESULTS)/6_final.v
+$(REVB_HANDOFF)/qsch_top/qsch_top.v: $(A1_TOP_RESULTS)/6_final.v
 	$(copy_file)
 
 $(REVB_HANDOFF)/qsch_top/qsch_top_%.lib: $(REVB_TOP_ABSTRACT)/qsch_top_%.lib
 	$(copy_file)
 
-$(REVB_HANDOFF)/qsch_top/qsch_top_%.spef: $(TOP_PARASITICS)/qsch_top_%.spef
+$(REVB_HANDOFF)/qsch_top/qsch_top_%.spef: $(A1_TOP_PARASITICS)/qsch_top_%.spef
 	$(copy_file)
 
 $(REVB_HANDOFF)/qsch_top/qsch_top_%.sdc: $(REVB_TREE)/constraints/qsch_top_%.sdc
@@ -309,7 +311,7 @@ $(REVB_HANDOFF)/qsch_top/qsch_top_%.sdc: $(REVB_TREE)/constraints/qsch_top_%.sdc
 $(REVB_HANDOFF)/SHA256SUMS: $(REVB_HANDOFF_FILES)
 	cd $(REVB_HANDOFF) && sha256sum $(patsubst $(REVB_HANDOFF)/%,%,$(REVB_HANDOFF_FILES)) > $@
 
-# The base's layouts are taken as they stand, as the base's hand-off does.
+# The base's and A1's layouts are taken as they stand, as the base's hand-off does.
 revb-handoff: revb-top
 	$(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory -o $(SLICE_INPUTS) -o $(TOP_INPUTS) $(REVB_HANDOFF)/SHA256SUMS
 	@cd $(REVB_HANDOFF) && ls -l $(patsubst $(REVB_HANDOFF)/%,%,$(REVB_HANDOFF_FILES))

@@ -294,7 +294,7 @@ top-check: $(TOP_BUILD)/placed.def
 	  --plan $(TOP_BUILD)/floorplan/floorplan.json \
 	  --config $(QSCH_ROOT)/flow/qsch_top/config.mk \
 	  --limits $(QSCH_ROOT)/signoff/qsch_top.limits.toml --spares $(TOP_RESULTS)/spare_plan.json \
-	  --view $(TOP_ABSTRACT)/qsch_top.lef --outline $(TOP_OUTLINE) \
+	  --view $(TOP_ABSTRACT)/qsch_top.lef --outline $(TOP_OUTLINE) --tech-lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 $(TOP_BUILD)/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
@@ -361,27 +361,30 @@ slice-check: $(SLICE_BUILD)/placed.def
 	  --limits $(QSCH_ROOT)/signoff/qsch_slice.limits.toml --spares $(SLICE_RESULTS)/spare_plan.json \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef))
 
-# every level of both revisions to GDS, then sign-off and the own checks
-# Each level is built by a make call of its own, so that the top's synthesis
-# and views see the routed slice, and revision B's ECO starts from the routed
-# base slice. Sign-off runs each revision's slice, then its top, whose levels
-# check reads the slice's run; the two revisions go side by side, each run in
-# a folder of its own, and the project's own checks run beside them. Every run
-# and check goes on when another fails; the target fails unless every level
-# says SIGNOFF PASS and every check passes. summary.txt gives each verdict and
-# check. SIGNOFF_FLAGS=--release makes each run a release run (make release).
+# every level of revisions A1 and B to GDS, then sign-off and the own checks
+# The base (A0) is built first, because both revisions start from its routed
+# layouts, and its own sign-off is release 1.1's. Each level is built by a make
+# call of its own, so that the top's synthesis and views see the routed slice,
+# A1's fix starts from the routed base and revision B's ECO from A1's slice.
+# Sign-off runs each revision's slice, then its top, whose levels check reads
+# the slice's run; the two revisions go side by side, each run in a folder of
+# its own, and the project's own checks run beside them. Every run and check
+# goes on when another fails; the target fails unless every level says SIGNOFF
+# PASS and every check passes. summary.txt gives each verdict and check.
+# SIGNOFF_FLAGS=--release makes each run a release run (make release).
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(QSCH_ROOT)/build/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory
-SIGNOFF_LEVELS := qsch_slice qsch_top qsch_slice_revb qsch_top_revb
+SIGNOFF_LEVELS := qsch_slice_a1 qsch_top_a1 qsch_slice_revb qsch_top_revb
 
-# the top of revision B: the base's top layout with the changed slice
+# the top of revision B: A1's top layout with the changed slice
 SIGNOFF_REVB_TOP_VARS := -D top_name=qsch_top_revb -D design_dir=build/revb/designs \
   -D slice_views=build/revb/qsch_slice/abstract -D slice_gds=build/revb/qsch_slice/final.gds \
   -D slice_report=$(patsubst $(QSCH_ROOT)/%,%,$(SIGNOFF_OUT))/qsch_slice_revb/report.json \
   -D top_gds=build/revb/qsch_top/final.gds
+SIGNOFF_A1_TOP_VARS := -D slice_report=$(patsubst $(QSCH_ROOT)/%,%,$(SIGNOFF_OUT))/qsch_slice_a1/report.json
 
 # $(1) level, $(2) configuration and variables; the verdict is the log's last line
 define signoff_level
@@ -390,13 +393,14 @@ echo "$(1): $$(tail -1 $(SIGNOFF_OUT)/$(1).log)" > $(SIGNOFF_OUT)/$(1).verdict
 endef
 
 # own checks: name and make targets
-SIGNOFF_CHECKS := base-checks:checks base-floorplan:slice-check,top-check base-flat-timing:flat-timing \
+SIGNOFF_CHECKS := a1-checks:a1-checks a1-equivalence:a1-equivalence \
   revb-checks:revb-checks revb-equivalence:revb-equivalence
 
 .PHONY: signoff signoff-runs signoff-verdict release
 signoff:
 	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk slice-place slice-route slice-abstract
 	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk top-place top-route top-abstract
+	$(SIGNOFF_MAKE) a1-top
 	$(SIGNOFF_MAKE) revb-top
 	$(SIGNOFF_MAKE) signoff-runs
 	$(SIGNOFF_MAKE) signoff-verdict
@@ -404,7 +408,7 @@ signoff:
 # every level's verdict line and every check's result, read from the summary
 signoff-verdict:
 	@cat $(SIGNOFF_OUT)/summary.txt
-	@test $$(grep -c -E '^[a-z_]+: SIGNOFF PASS( |$$)' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS)) \
+	@test $$(grep -c -E '^[a-z0-9_]+: SIGNOFF PASS( |$$)' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS)) \
 	  -a $$(grep -c ': pass$$' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_CHECKS)) \
 	  -a $$(wc -l < $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)) \
 	  || { echo "not signed off: see $(SIGNOFF_OUT)/summary.txt"; exit 1; }
@@ -413,10 +417,10 @@ signoff-runs:
 	rm -rf $(SIGNOFF_OUT)
 	mkdir -p $(SIGNOFF_OUT)
 	cd $(QSCH_ROOT) && \
-	{ $(call signoff_level,qsch_slice,signoff/qsch_slice.toml); \
-	  $(call signoff_level,qsch_top,signoff/qsch_top.toml); } & \
+	{ $(call signoff_level,qsch_slice_a1,signoff/qsch_slice_a1.toml); \
+	  $(call signoff_level,qsch_top_a1,signoff/qsch_top_a1.toml $(SIGNOFF_A1_TOP_VARS)); } & \
 	{ $(call signoff_level,qsch_slice_revb,signoff/qsch_slice_revb.toml); \
-	  $(call signoff_level,qsch_top_revb,signoff/qsch_top.toml $(SIGNOFF_REVB_TOP_VARS)); } & \
+	  $(call signoff_level,qsch_top_revb,signoff/qsch_top_a1.toml $(SIGNOFF_REVB_TOP_VARS)); } & \
 	for check in $(SIGNOFF_CHECKS); do \
 	  name=$${check%%:*}; targets=$$(echo $${check#*:} | tr , ' '); \
 	  if $(SIGNOFF_MAKE) $$targets > $(SIGNOFF_OUT)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
@@ -566,14 +570,19 @@ define routed_present
 	done
 endef
 
-# outline and pin tables of the integration notes, from the routed top
-# OUTLINE_RUN names the run whose layout the build folder holds.
+# outline and pin tables of the integration notes, from the routed top and its view
+# OUTLINE_RUN names the run whose layout the build folder holds. A later
+# revision's makefile may point the tables at its own top.
 OUTLINE_RUN ?= release-1.1
+OUTLINE_DEF ?= $(TOP_RESULTS)/6_final.def
+OUTLINE_VIEW ?= $(TOP_ABSTRACT)/qsch_top.lef
 
 .PHONY: outline-table
 outline-table:
-	@test -s $(TOP_RESULTS)/6_final.def || { echo "$(TOP_RESULTS)/6_final.def is missing: make top-route writes it"; exit 1; }
-	$(PYTHON) $(QSCH_ROOT)/scripts/outline_table.py --def $(TOP_RESULTS)/6_final.def --run $(OUTLINE_RUN) \
+	@for file in $(OUTLINE_DEF) $(OUTLINE_VIEW); do \
+	  test -s $$file || { echo "$$file is missing: the routed top and its view write it"; exit 1; }; \
+	done
+	$(PYTHON) $(QSCH_ROOT)/scripts/outline_table.py --def $(OUTLINE_DEF) --view $(OUTLINE_VIEW) --run $(OUTLINE_RUN) \
 	  --command "make outline-table OUTLINE_RUN=$(OUTLINE_RUN)" --out $(QSCH_ROOT)/doc/outline.rst
 
 # hand-off views of each level

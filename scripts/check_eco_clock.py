@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the database the ECO started from")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--flops", type=int, default=1, help="flops that the ECO must add")
     args = parser.parse_args()
 
     start_components, start_nets, start_pins = read_def(args.start)
@@ -128,12 +129,12 @@ def main():
 
     print(f"clock tree of {args.clock}: {len(start_cells)} cells and {len(start_leaves)} leaf nets at the start, "
           f"{len(final_cells)} and {len(final_leaves)} after; {len(new_flops)} new flops")
+    if len(new_flops) != args.flops:
+        faults.append(f"the ECO added {len(new_flops)} flops, not {args.flops}")
     for fault in faults:
         print(f"FAIL: {fault}")
-    print("eco clock check: " + ("FAIL" if faults or not new_flops else "PASS"))
-    if not new_flops:
-        print("FAIL: the ECO added no flop")
-    sys.exit(1 if faults or not new_flops else 0)
+    print("eco clock check: " + ("FAIL" if faults else "PASS"))
+    sys.exit(1 if faults else 0)
 
 
 if __name__ == "__main__":

@@ -7,14 +7,14 @@ def = "build/revb/qsch_slice/final.def"
 gds = "build/revb/qsch_slice/final.gds"
 
 [frozen]
-start = "build/qsch_slice/final.def"
+start = "build/a1/qsch_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["debt_enable*"]
-reason = "revision B adds the debt enable flop as a new sink of an existing leaf of the clock tree; placement is held by the goal on moved cells, since the cells of the old admission logic are removed"
+reason = "revision B, made on revision A1's routed slice, adds the debt enable flop as a new sink of an existing leaf of the clock tree; placement is held by the goal on moved cells, since the cells of the old admission logic are removed"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/qsch_slice_func.sdc"]
+sdc = ["constraints/qsch_slice_func.sdc", "constraints/qsch_slice_a1.sdc"]
 
 [[mode]]
 name = "shift"

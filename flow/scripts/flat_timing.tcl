@@ -50,12 +50,26 @@ read_wires
 # constraints of the mode on the built trees
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+# each object list of the slice's own constraints is named under every instance
 foreach sdc $::env(FLAT_BLOCK_SDC) {
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
   foreach name $::slice_names {
-    current_instance $name
-    read_sdc $sdc
+    set scoped $text
+    foreach kind {cells pins} {
+      while { [regexp "\\\[get_$kind \\{(\[^\}\]*)\\}\\\]" $scoped whole names] } {
+        set prefixed [join [lmap object $names { string cat $name / $object }]]
+        set scoped [string map [list $whole "\[get_${kind}_scoped \{$prefixed\}\]"] $scoped]
+      }
+    }
+    set scoped [string map {get_cells_scoped get_cells get_pins_scoped get_pins} $scoped]
+    set scoped_sdc [file join [file dirname $::env(FLAT_REPORT)] [file tail $sdc].$name.sdc]
+    set stream [open $scoped_sdc w]
+    puts -nonewline $stream $scoped
+    close $stream
+    read_sdc $scoped_sdc
   }
-  current_instance
 }
 set_propagated_clock [all_clocks]
 
