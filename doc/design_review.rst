@@ -207,3 +207,130 @@ The revision of the update path after the first full pass (two update lanes, the
      - minor
      - One maximum command is added for each candidate.
      - ``test=tenants``
+
+Review of revision A1
+---------------------
+
+Revision A1 removes the first known limitation with a metal-only change of the group picker. A ``GROUP_CONFIG`` write drives the early-clear port of the work vector in G.1, the phase at whose end it lands, with the written group's old owner as the tenant. The old owner's bit is cleared in the raw bits and the output copy at the end of G.1, the recompute of G.2 sets it again where the owner keeps a listed group, and the new owner's recompute follows in G.3. The change was worked through the frame of the write against every other writer of the work bit in ``slice_work``, ``slice_group_picker`` and ``qsch_slice``, and against the tenant picker and the top's register of the four work vectors. The top picks for a slice only in the slice's phase 3, from the vector registered at the end of phase 2, and it reads the OR of all four vectors in every cycle, for a round start and for the idle test of a charge. Where reasoning was not enough, copies of the RTL with the patch applied were run in Verilator (run ``a1-review-probe``).
+
+The top's registered bit from the write to the slot's second pick after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Old owner whose only listed group moves, base revision
+     - The same, A1
+     - Old owner that keeps a listed group, A1
+     - Old owner whose only listed group moves, with a first-lane append to it in G.0, A1
+     - New owner, both revisions
+   * - G.1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+   * - G.2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+   * - G.3, pick
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - G+1.0
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+   * - G+1.1
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+   * - G+1.2
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+   * - G+1.3, pick
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+
+In the base revision the pick of G.3 names an old owner that has lost its last listed group, and its pull in G+1 misses. In A1 no pick after the write lands sees that owner. An old owner that keeps a listed group is absent for two cycles and is back for the pick of G+1.3. The new owner can first be picked in G+1.3 in both revisions.
+
+Each other writer of the work bit was worked through the same frame. None lets a stale bit reach a pick of the slice, and none leaves a bit clear beyond the recompute of G.2 or G.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Writer
+     - Outcome
+   * - Early clear of a pull
+     - Never in the frame of a write, because the top gives a slot either a pull or a configuration access (see A1-3). If both came, the write would win the port and the pull's clear would be lost, so the pulled tenant's stale bit would reach the pick of G.3, as a directed probe showed.
+   * - Set of the second lane
+     - A second-lane append in G.2 reads its owner after the write has landed, so an append to the moved group sets the new owner in G.3. An append to another group of the old owner lands after that owner's recompute in G.2, and the set in G.3 restores the raw bit, so the top sees the owner again from G+1.1.
+   * - Recompute after a pop
+     - A frame with a write has no pull, so no pop falls in G.3. The pop of the pull of G-1 is recomputed in G.0, before the write lands, and where it took the old owner's last queue both clears agree.
+   * - Recompute after an append
+     - A first-lane append in G.0 to a group of the old owner is recomputed in G.1 with the owners before the write, and that recompute wins the raw bit over the clear. The output copy is still cleared at the end of G.1. It takes the stale raw bit at the end of G.2 and the corrected one at the end of G.3, so the top sees the stale bit in G+1.0 alone, when no pick of the slice is made. An append in G+1.0 reads the new owner.
+   * - ``SLICE_CONTROL[0]``
+     - The output copy is zero while the slice is disabled. A write in that state clears and recomputes the raw bits alone, and the enable later loads them into the output copy. A control write takes its own frame, so it falls in G-1 or G+1 at the nearest, before or after both recomputes.
+   * - Core reset
+     - A reset between the clear and the recomputes clears the group state and both copies of the vector together.
+   * - Owner writes in consecutive frames
+     - The registers of the old and new owner are loaded again at the end of G+1.1, after the recomputes of G.2 and G.3. A second write that moves a group of the first write's new owner clears that owner one cycle after its bit reached the output, so no pick sees it.
+   * - Quantum-only write, and a write naming the present owner
+     - The owner is cleared and set again, and the pick of G.3 skips it without cause (A1-1).
+   * - Write of an empty group
+     - The old owner's bit does not depend on the group, and the pick of G.3 skips it without cause (A1-1).
+
+A write to ``GROUP_STATE`` or to a group code at ``NUM_GROUPS`` or above asserts no group write, so it clears nothing. The findings follow. A1-4 is serious and the others are minor. A1-3 to A1-5 are closed, and A1-1 and A1-2 are accepted as costs of a fix made from spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1-1
+     - A quantum-only write, a write that names the present owner, or a write of an empty group clears the owner's bit although no bit changes. Where that owner is the slot's only candidate, the slot of G+1 carries no pull, which the base revision never lost. In the directed probe a quantum-only write and a write of an empty group, each with one listed tenant in the slice, left the slot of G+1 without a pull in A1 and in no base run. Under random writes and traffic A1 cleared a still-listed tenant at 1,160 to 1,197 of about 1,330 writes.
+     - minor
+     - Accepted, and listed under Known limitations of the specification. Gating the clear in G.1 by ``owner_selected != cfg_q_wdata[7:0]`` and ``count_selected != 0``, both read at the written group in phase 1, removes these cases and still clears every bit that the write makes stale. With the gate the probe's clears of a listed tenant fell to 561 to 596, the slots without a pull after a write from 15, 5 and 3 to 6, 3 and 2 at the three seeds, no pull missed, and all twelve bench runs passed. By estimate it needs about 26 spare cells, eight of them XOR2 from eight islands. The gate was not built: its compare needs the owner multiplexer's output, which reaches the early clear's root 50 ps after the 90 ps budget of that path allows (run ``eco-a1``), and about 26 spare cells, 8 of them XOR2, one to an island.
+     - run ``a1-review-probe`` only
+   * - A1-2
+     - An old owner that keeps a listed group, and has no bit in another slice, is missing from the OR of the vectors in G.3 and G+1.0. A round started in either cycle (the written slice's slot in G.3, the next slice's in G+1.0) gives it no pending quantum, so it waits for the next round. A charge of it whose first meter stage falls in either cycle sets its deficit to zero, although the rule gives that only to a tenant that no slice reports. The charges of the written slice's own pulls reach that stage in its phase 2 and can't meet these cycles. Those of pulls in the next two slices of the rotation can.
+     - minor
+     - Accepted, and listed under Known limitations of the specification. In G.1 the slice can't tell whether the old owner keeps another listed group without a second match over all owners, which spares can't build. The interface specification should state the outcome (A1-5).
+     - reasoning only. The bench reached it at no round start and at no charge that the base revision did not also zero
+   * - A1-3
+     - The fix relies on ``owner_write`` being high only in phase 1 and never together with ``pull_q_valid``. Both follow from the RTL, because ``cfg_q_valid`` and ``pull_q_valid`` are registered from phase 0 alone and the top's issue stage gives a slot's slice either a pull or a configuration access. No check holds it, so a change of the issue rules could let a write take the port from a pull that takes its tenant's last queue, and bring back the base revision's miss with no failing test.
+     - minor
+     - Closed. Both facts are proved on A1's slice RTL by the make target ``a1-phase-proof``, which was seen to fail on a copy that registers a configuration access in another phase.
+     - run ``a1-review-probe`` only
+   * - A1-4
+     - The bench passes on the base revision and on A1 alike. In its twelve runs the base revision made two pulls that missed after an owner write (``test=tenants`` at seed 4) and no check failed. A mutant that drops the new clear, or leaves the pull's tenant on the port, would survive.
+     - serious
+     - Closed by ``test=owner_write_clear`` (see Verification plan), which fails on the base revision and passes on A1 (run ``a1-function``).
+     - ``test=owner_write_clear``
+   * - A1-5
+     - The documents give the base revision's behavior. The specification's Tenant-work vector section and first known limitation, and the interface specification's Work vector rule and its row for an owner write under traffic, don't say that a write clears the old owner until the recompute of G.2, that the owner is absent from the slot's next pick, or what A1-2 states.
+     - minor
+     - Closed. The specification's Tenant-work vector and Known limitations and the interface specification's row for an owner write under traffic state the rule, the skipped pick and A1-2.
+     - none needed
+
+The timing of the new paths, from the configuration address register through the owner multiplexer and the early-tenant multiplexer into the decode of the raw bits, the output copy and both clock-gate enables, was not checked in this review, and neither was the spare-cell change against the patch. Both are covered by sign-off's slack and equivalence checks of A1's slice (runs ``eco-a1`` and ``release-1.2``).

@@ -865,6 +865,20 @@ Spare flops join no scan chain. Their inputs are tied, so in a chain they would 
 The floorplan check (``scripts/check_floorplan.py``) holds the spares of each level to the plan. Every planned island must hold the full mix within 5 um of its site, its inputs on its own tie net and its flop's clock on ``clk_core``, the spares must come to between 1% and 2% of the level's other cells, and every sampled row point must lie within the reach (half of it in a zone). CI runs it on the slice after global placement, and ``make signoff`` on both levels after placement. On a copy of the slice's placement with island 7 removed it failed, naming the island and the update-port zone's point that then lay 11.2 um from an island.
 
 
+Revision A1
+~~~~~~~~~~~
+
+Revision A1 is a metal revision of the base (A0), whose layers below the metal are taken as taped out. Its RTL is the base's with ``eco/a1-rtl.patch``, which adds the clear of a written group's old owner (see Tenant-work vector), and its layouts are the base's routed slice and top changed in the metal and via layers alone, by scripted stages (``make a1-top``). No cell is added, removed, moved or resized, and sign-off holds each level's placement and base layers to the base's.
+
+In the slice the fix is built from 18 spare cells on seven islands (run ``eco-a1``): two BUFx2 that repeat the group configuration write and its inverse, eight multiplexers that put the old owner on the early-tenant inputs of the work vector's force multiplexers while the write is valid, and an OR of the write into the early clear. Each multiplexer is an AO22 or a gate and an inverter of one island. The spares are found by the stage, nearest first to the pins of each function's timing path, from the list in ``eco/a1-spares.txt``. The spare table above gives the base's spares, and A1 leaves 594 in the slice, with its islands 18, 19, 41, 42, 43, 44 and 48 partly used. No spare flop is taken, so the scan chains are the base's.
+
+The budget of the fix was taken from the base's routed slice before any layout. The owner multiplexer's output arrives up to 1,043 ps after the clock edge, from the owner index of phases 0 and 2, where the force multiplexers need it by 997 to 1,011 ps. The fix reads that output only during a group configuration write, which is valid in phase 1 alone, where the index is ``cfg_group``. Paths from the indexes of phases 0 and 2 through the force multiplexers' early-tenant inputs are therefore false, and ``constraints/qsch_slice_a1.sdc`` gives the exception, which A1 and revision B carry. ``make a1-phase-proof`` proves on A1's RTL that a group write is valid only in phase 1 and never with a pull. The remaining path, from the phase register through the index select, left about 95 ps for the spares and their wires, and the fix closed with +1.1 ps at the slow corner, the slice's worst path (run ``eco-a1-5``).
+
+The base RTL leaves the owner of a group index above the last group open. The base's netlist reads the owner 16 groups below it there, and the patch names that value, so that A1's synthesis, the reference of sign-off's equivalence check, agrees with the frozen layout in that unreachable case too.
+
+At the top, A1 draws each ingress pin on to the notch's edge and its view leaves every signal pin open to its edge on its own layer (run ``pins-a1``, see the integration notes).
+
+
 Verification plan
 -----------------
 
@@ -1020,6 +1034,8 @@ Known limitations
 The following were found by the bench, by probes on the RTL or by reasoning, and are not fixed.
 
 - In the base revision (A0), after a ``GROUP_CONFIG`` write that moves a group away from a tenant in frame G, the recompute of the old owner's bit reaches the top after the slot's pick in G.3, so a pull for the old owner in G+1 can miss and its slot is lost. It happens only after such a write. Revision A1 and revision B clear the old owner's bit at the write (see Tenant-work vector).
+- In revision A1 every ``GROUP_CONFIG`` write clears its group's owner for the slot's next pick, a write that keeps the owner or names an empty group too. Where that owner is the slot's only candidate, the slot after the write carries no pull, which the base revision would not lose. A gate on an owner change and a listed group was not built: its compare needs the owner multiplexer's output, which comes too late for the early clear, and about 26 spare cells (see the review of revision A1 in the design review record).
+- In revision A1 an old owner that keeps a listed group, and has no work bit in another slice, is missing from the top's vectors for two cycles after the write. A round started in those cycles gives it no pending quantum, so it waits for the next round, one more than the wait under Tenant picker counts. This is found by reasoning and was not reached by the bench.
 - The ingress holds every beat behind an update whose slice's update queue is full. A burst of updates for one slice therefore stalls the other slices for the time given under Ingress decoder, and for twice that when all its queues and old tails lie in one bank.
 - Configuration reads take pull slots (see Slot schedule), and a read of the tenant table takes whichever slot comes next, so a burst of them takes slots of every slice. Each slot taken delays the later pulls of its slice by one frame. A parked queue is therefore dispatched within its re-append bound of ``2w + 64`` ticks, plus the wait of its tenant in the slot of its slice (see Tenant picker), plus ``4 * B`` cycles for the ``B`` reads answered while it waits. At 10 ns ticks that adds ``ceil(4 * B * 1.111 / 10)`` ticks, 29 ticks for a burst of 64 reads. ``test=metering`` reads its 64 tenant words as one burst under full load, over a wait of its parked queue, and holds the queue to that bound. In run ``bench-1.1`` the queue was dispatched at least 565 ticks of the bench (2.788 ns each) inside it, with 64 reads in flight during one wait, and in run ``bench-speed-4`` at least 544 ticks of 1.676 ns.
 - A tenant that has used its deficit waits for the next round start, which can take as many units as the other tenants' quanta and overshoots together. With large quanta that is many thousand cycles, as deficit round robin intends.

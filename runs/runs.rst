@@ -197,7 +197,57 @@ One row for each run that decided something. Slack figures are the worst over th
      - 229 and 212 tracks (global route)
      - 0 (router and sign-off)
      - ECO 342 added, 0 moved
+   * - eco-a1-1
+     - ``qsch_slice``
+     - revision A1, spares nearest to the fix's timing paths, selects unbuffered
+     - GDS, metal only
+     - -24.8 (slow, sign-off's extraction)
+     - -673.0
+     - not timed
+     - no new route
+     - 0 (router)
+     - 0 cells changed
+   * - eco-a1-2
+     - ``qsch_slice``
+     - as eco-a1-1, selects buffered by spare BUFx2
+     - GDS, metal only
+     - -2.1 (slow, sign-off's extraction)
+     - -7.7
+     - not timed
+     - no new route
+     - 0 (router)
+     - 0 cells changed
+   * - eco-a1-3
+     - ``qsch_slice``
+     - as eco-a1-2, two-cell forms counted 15 um longer
+     - GDS, metal only
+     - -3.7 (slow, sign-off's extraction)
+     - -12.7
+     - not timed
+     - no new route
+     - 0 (router)
+     - 0 cells changed
+   * - eco-a1-5
+     - ``qsch_slice``
+     - revision A1's fix as released
+     - GDS, metal only
+     - +1.1 (sign-off)
+     - 0
+     - +10.2 (fast, as A0)
+     - no new route
+     - 0 (router)
+     - 18 spare cells joined, 44 nets rerouted, 0 cells changed
+   * - pins-a1
+     - ``qsch_top``
+     - A0's, revision A1's pins and view
+     - GDS and views, metal only
+     - +59.4 (flow's corner table, as A0)
+     - 0
+     - +20.1 (fast, flow's corner table, as A0)
+     - no new route
+     - 0 (router's rule check, before and after)
+     - 0 cells changed, 66 pins and their wires 0.100 um longer
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
-Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2``, ``slice-signoff-3`` and ``slice-signoff-4`` (SIGNOFF PASS), ``top-signoff-3``, ``slice-split``, ``update-path`` (with ``update-path-bench``, ``slice-route-3`` and ``top-route-3``), ``revb-function-2``, ``eco-revb``, ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks``, ``eco-revb-flat`` (revision B's ECO), ``eco-revb-2`` (its second repair, with the four-level run ``signoff-revb-1`` that called for it), ``eco-correlation`` (the flow's extraction against sign-off's), ``release-1.0`` (the release runs of both revisions, ``release-1.0`` and ``release-1.0b``), ``bench-1.1`` (bench changes after the release, with the timing runs ``bench-speed-0`` to ``bench-speed-3``), ``bench-speed`` (the bench's time, with runs ``bench-speed-4`` and ``bench-speed-5``), ``spares-1`` (spare cells at both levels, against ``spares-before``, with ``spares-2`` to ``spares-4``) and ``release-1.1`` (the release run of both revisions, with the whole runs ``signoff-1.1a`` and ``signoff-1.1b`` before it).
+Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2``, ``slice-signoff-3`` and ``slice-signoff-4`` (SIGNOFF PASS), ``top-signoff-3``, ``slice-split``, ``update-path`` (with ``update-path-bench``, ``slice-route-3`` and ``top-route-3``), ``revb-function-2``, ``eco-revb``, ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks``, ``eco-revb-flat`` (revision B's ECO), ``eco-revb-2`` (its second repair, with the four-level run ``signoff-revb-1`` that called for it), ``eco-correlation`` (the flow's extraction against sign-off's), ``release-1.0`` (the release runs of both revisions, ``release-1.0`` and ``release-1.0b``), ``bench-1.1`` (bench changes after the release, with the timing runs ``bench-speed-0`` to ``bench-speed-3``), ``bench-speed`` (the bench's time, with runs ``bench-speed-4`` and ``bench-speed-5``), ``spares-1`` (spare cells at both levels, against ``spares-before``, with ``spares-2`` to ``spares-4``), ``release-1.1`` (the release run of both revisions, with the whole runs ``signoff-1.1a`` and ``signoff-1.1b`` before it), ``pins-a1`` (revision A1's top pins and view, with the pin trial), ``eco-a1`` (revision A1's metal-only fix of the slice, with the budget ``eco-a1-0`` and the attempts ``eco-a1-1`` to ``eco-a1-5``), ``a1-function`` (the new test on the base revision and on A1) and ``a1-review-probe`` (probes of revision A1's RTL change).
