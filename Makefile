@@ -8,13 +8,13 @@ include eco/a1.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci model-test ci-parallel ci-function-top ci-function-slice ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early
+.PHONY: ci model-test ci-parallel ci-function-top ci-function-slice ci-function-a1 ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early
 
 # checks that CI runs on every landing; the two function checks and the layout run side by side
 ci: model-test
-	$(MAKE) -j3 ci-parallel
+	$(MAKE) -j4 ci-parallel
 
-ci-parallel: ci-function-top ci-function-slice ci-layout
+ci-parallel: ci-function-top ci-function-slice ci-function-a1 ci-layout
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -t . -q
@@ -24,6 +24,12 @@ ci-function-top:
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/qsch_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/slice_function
+
+# revision A1's patched copy: its bench, with the owner-write test, and the proof of the write's phase
+ci-function-a1:
+	$(MAKE) a1-tree
+	$(SIGNOFF) run signoff/qsch_slice_a1.toml --only lock,design,bench -j 4 --out build/ci/a1_function
+	$(MAKE) a1-phase-proof
 
 # the stock flow is not safe under a parallel make, so the layout chain runs serially
 ci-layout:

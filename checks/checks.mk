@@ -74,3 +74,45 @@ targets-check: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 	$(PYTHON) $(QSCH_ROOT)/scripts/check_targets.py --level qsch_top --def $(CHECK_TOP_DEF) \
 	  --plan $(TOP_BUILD)/floorplan/floorplan.json $(addprefix --lef ,$(TOP_LEFS)) || status=1; \
 	exit $$status
+
+# revision A1's owner write lands in phase 1 and never beside a pull, proved by
+# k-induction on a patched copy of the RTL
+# An unknown result, a time-out or a missing task status fails like a
+# counterexample.
+SBY ?= sby
+A1_PHASE_BUILD := $(CHECKS_BUILD)/a1_phase
+A1_PHASE_PATCHES ?= $(sort $(wildcard $(QSCH_ROOT)/eco/a1-*.patch))
+A1_PHASE_TASKS := slice issue
+
+.PHONY: a1-phase-proof
+a1-phase-proof:
+	$(if $(A1_PHASE_PATCHES),,$(error no eco/a1-*.patch to apply))
+	rm -rf $(A1_PHASE_BUILD)
+	mkdir -p $(A1_PHASE_BUILD)/tree
+	cp -r $(addprefix $(QSCH_ROOT)/,$(REVB_FOLDERS)) $(A1_PHASE_BUILD)/tree
+	for patch in $(A1_PHASE_PATCHES); do \
+	  patch -d $(A1_PHASE_BUILD)/tree -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(QSCH_ROOT) && A1_PHASE_TREE=$(A1_PHASE_BUILD)/tree \
+	  $(SBY) -f -j 2 --prefix $(A1_PHASE_BUILD)/proof checks/a1_phase.sby > $(A1_PHASE_BUILD)/sby.log 2>&1; \
+	  status=$$?; \
+	  grep -E "summary: (engine|successful)|DONE|Assert failed|ERROR" $(A1_PHASE_BUILD)/sby.log; \
+	  for task in $(A1_PHASE_TASKS); do \
+	    result=$$(cut -d' ' -f1 $(A1_PHASE_BUILD)/proof_$$task/status 2>/dev/null); \
+	    echo "a1-phase-proof $$task: $${result:-no status}"; \
+	    [ "$$result" = PASS ] || status=1; \
+	  done; \
+	  exit $$status
+
+# layer by layer comparison of two GDS files, by default A0's slice against A1's
+# Every layer below M1 is frozen unless GDS_FROZEN names others.
+GDS_FROM ?= $(SLICE_BUILD)/final.gds
+GDS_TO ?= $(QSCH_ROOT)/build/a1/qsch_slice/final.gds
+GDS_REPORT ?= $(CHECKS_BUILD)/gds_layers.rpt
+GDS_FROZEN ?=
+GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+.PHONY: gds-layers
+gds-layers:
+	$(LAYOUT_PYTHON) $(QSCH_ROOT)/scripts/gds_layers.py $(GDS_FROM) $(GDS_TO) --layers $(GDS_LAYER_MAP) \
+	  --report $(GDS_REPORT) $(if $(GDS_FROZEN),--frozen '$(GDS_FROZEN)')

@@ -320,7 +320,7 @@ A write to ``GROUP_STATE`` or to a group code at ``NUM_GROUPS`` or above asserts
    * - A1-3
      - The fix relies on ``owner_write`` being high only in phase 1 and never together with ``pull_q_valid``. Both follow from the RTL, because ``cfg_q_valid`` and ``pull_q_valid`` are registered from phase 0 alone and the top's issue stage gives a slot's slice either a pull or a configuration access. No check holds it, so a change of the issue rules could let a write take the port from a pull that takes its tenant's last queue, and bring back the base revision's miss with no failing test.
      - minor
-     - Closed. Both facts are proved on A1's slice RTL by the make target ``a1-phase-proof``, which was seen to fail on a copy that registers a configuration access in another phase.
+     - Closed. ``make a1-phase-proof`` proves both facts by k-induction on A1's slice RTL, given that the top never drives a pull and a configuration access to one slice in the same cycle, and proves that on the top's issue stage. It failed on a copy of the slice that takes a configuration access in another phase and on a copy of the issue stage that lets a pull beside an access (see the own-checks record).
      - run ``a1-review-probe`` only
    * - A1-4
      - The bench passes on the base revision and on A1 alike. In its twelve runs the base revision made two pulls that missed after an owner write (``test=tenants`` at seed 4) and no check failed. A mutant that drops the new clear, or leaves the pull's tenant on the port, would survive.

@@ -121,7 +121,7 @@ The block takes its supplies on M9 at the top level and carries them down to the
 Revisions
 ---------
 
-Two revisions are delivered, with the same outline, pins, macros, clock tree and top.
+Release 1.2 delivers revision A1, a metal revision of the base revision (A0, release 1.1), and the ECO revision (revision B) made on A1. All three have the same outline, pin order, macros and clock tree, and A1 and the ECO revision share their top.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ Two revisions are delivered, with the same outline, pins, macros, clock tree and
    * - Revision
      - Admission of a queue
      - ``SLICE_CONTROL[1]``
-   * - base
+   * - base (A0) and A1
      - when its operations bucket holds one operation and its byte bucket holds its head length
      - reserved, reads 0
    * - ECO
@@ -147,7 +147,24 @@ Both revisions have the same ports, outline, pins, macros, clock tree and top. T
 
 The tenant buckets at the top are unchanged, so a tenant's overshoot bound is the same in both revisions. Clearing the bit leaves queues in debt until their refills repay it, which takes at most ``ceil(524,032 / r)`` ticks for a queue of byte rate ``r``.
 
-Both levels of both revisions carry spare cells, islands of two-input gates, complex gates, an XOR, a mux pair and a flop with their inputs tied low, so that a later fix can be made in the metal layers alone. The specification's section Spare cells gives their mix, spread and count. The ECO revision's change was made with cells of its own and leaves every spare in place.
+Revision A1 changes the metal and via layers of A0 alone. In each slice 18 spare cells are joined so that a ``GROUP_CONFIG`` write clears its group's old owner from the slot's next pick (see the interface specification's row for an owner write under traffic), and at the top each ingress pin and its wire run on to the notch's edge. No cell is added, moved or resized, and no layer below M1 changes. ``make a1-layers`` compares the GDS files of A0 and A1 layer by layer with ``scripts/gds_layers.py``, which fails if a layer below M1 differs. These layers differ (run ``pins-a1`` for the top and ``eco-a1-5`` for the slice, compared in run ``release-1.2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers whose masks change
+     - Changed area, um2
+   * - ``qsch_slice``
+     - M2, V1, V2, M3, V3, M4, V4, M5
+     - 6.56, 0.12, 0.59, 9.39, 0.44, 11.17, 0.49, 15.51
+   * - ``qsch_top``, with its slices
+     - M2, V1, V2, M3, V3, M4 (drawing, pin and label), V4, M5
+     - 26.25, 0.48, 2.36, 37.57, 1.76, 44.87 (pin 0.16, 132 labels), 1.95, 62.03
+
+The pins that moved are the 66 ingress pins of the top, each 0.100 um longer on M4 towards the notch's edge, with its track and order kept. Every other pin is as in A0.
+
+Both levels of every revision carry spare cells, islands of two-input gates, complex gates, an XOR, a mux pair and a flop with their inputs tied low, so that a later fix can be made in the metal layers alone. The specification's section Spare cells gives their mix, spread and count. The ECO revision's change was made with cells of its own and leaves the spares that A1 did not take in place.
 
 Hand-off views
 --------------
@@ -176,14 +193,14 @@ The Makefile builds every view from the repository and the installed tools. The 
 
 The LEF view gives the L as two rectangles on the OVERLAP layer, the band under the notch and the part west of it, and obstructs M1 to M8 and the implant layers over those rectangles alone, so the notch is free on every layer. The M4 and M5 obstructions are open at the signal pins as the section Outline and pins describes. M9 holds only the supply pins. A tool reads the OVERLAP shape only where the technology LEF declares a layer of that type, and the ASAP7 kit's technology LEF has its OVERLAP layer commented out, so the chip's technology LEF must declare it (``LAYER OVERLAP``, ``TYPE OVERLAP``). The OVERLAP shape stands last in the view's obstructions, because a reader without that layer drops the rest of the section after it. Such a reader warns and keeps the obstructions, which still leave the notch free, but places cells as if the block filled its box. The floorplan check (``make top-check``, and ``make a1-top-check`` on revision A1's view) holds the written view to the frozen outline, and holds every signal pin to its edge with no obstruction of its layer between the pin and the edge, nor nearer to them than the spacing that the obstruction keeps. ``make a1-pin-trial`` routes a small floorplan of the view with a block in the notch whose pins face the ingress pins, and with ports facing the west and south pins. With revision A1's view, OpenROAD's detailed router and the project's router each reach all 161 signal pins with no violation (run ``pins-a1``).
 
-``make handoff`` writes the base revision's views to ``build/handoff/qsch_slice`` and ``build/handoff/qsch_top``, and the ECO revision's to ``build/handoff/revb``, each set with a ``SHA256SUMS`` file. The routed databases stay beside them in each level's flow folder (``6_final.odb``), and the sign-off reports of each level and revision in ``build/signoff``. ``make signoff`` builds every level of both revisions from the repository, runs sign-off and the project's own checks on each, and ``make release`` does the same with sign-off's release bars and then writes the views. The ECO revision's top is the base's top layout with the ECO revision's slice in its GDS, so its LEF, netlist and SPEF equal the base's, and only its GDS and Liberty views differ.
+``make handoff`` writes revision A0's views to ``build/handoff/qsch_slice`` and ``build/handoff/qsch_top``, revision A1's to ``build/handoff/a1`` and the ECO revision's to ``build/handoff/revb``, each set with a ``SHA256SUMS`` file. The routed databases stay beside them in each level's flow folder (``6_final.odb``), and the sign-off reports of each level and revision in ``build/signoff``. ``make signoff`` builds A0 from the repository as the start, then every level of A1 and the ECO revision, runs sign-off and the project's own checks on those four levels, and ``make release`` does the same with sign-off's release bars and then writes the views. A0's sign-off is release 1.1's. The ECO revision's top is A1's top layout with the ECO revision's slice in its GDS, so its LEF, netlist and SPEF equal A1's, and only its GDS and Liberty views differ. A1's slice SDC for the functional mode carries the fix's exception (``constraints/qsch_slice_a1.sdc``) after the slice's own constraints.
 
 Known limitations
 -----------------
 
 - The SRAM figures in every Liberty view rest on the macros' typical-only timing models, and the paths through the SRAMs are estimates at the slow and fast corners.
 - The top's Liberty view times the slices by their own views, so paths inside a slice are not in it. Flat timing across the hierarchy, with every slice's netlist and parasitics, is the project's own check and passes in both modes at both corners for both revisions.
-- A ``GROUP_CONFIG`` write that moves a group away from a tenant can make one pull of the old owner miss in the next frame. A burst of updates to one slice stalls the ingress for the time that the specification gives under Ingress decoder, and a burst of tenant-table reads takes pull slots of every slice.
+- In revision A0, a ``GROUP_CONFIG`` write that moves a group away from a tenant can make one pull of the old owner miss in the next frame. In A1 and the ECO revision every ``GROUP_CONFIG`` write leaves its group's owner out of the slot's next pick instead, so where that owner is the slot's only candidate one slot carries no pull. A burst of updates to one slice stalls the ingress for the time that the specification gives under Ingress decoder, and a burst of tenant-table reads takes pull slots of every slice.
 - The specification's section Known limitations lists these and the testbench's weaknesses in full.
 - Release 1.1's view of revision A0 is delivered as it was. Its ingress pins stand 0.100 um back from the notch's edge, and its M4 and M5 obstructions cover every signal pin, because the layout tool's abstract writer obstructs each layer over the whole block. OpenROAD's detailed router reports no access point for ``ingress_data[0]`` in that view, and the floorplan check fails on it. Revision A1's view replaces it.
 - OpenROAD's placement check (``check_placement``) still tests the padding of the block against its whole box and reports a standard cell placed in the notch, although its detailed placer takes the OVERLAP outline and places cells there.

@@ -1045,6 +1045,7 @@ The bench and the checks have these weaknesses, found while writing them:
 - The scrub and due-list reservations make the hazard of review R4 need a scrub write and a dispatch write of the due head's bank in one frame. The due-list part of ``test=due_bank`` reaches it because its due list hands out queues for more than the 32 frames between two scrub writes of bank 0. A change of the scrub's rate, of the update port's turn order or of the wheel's slot arithmetic can move that case. The first part of ``test=due_bank`` reaches it only by the alignment of its run.
 - The burst check of ``test=ref_reset`` relies on the answers to back-to-back reads of ``NOW`` coming 13 cycles apart. If a change made them come a whole number of ticks apart, its catch would depend on the phase of the clocks again.
 - ``test=second_append_tenants``, ``test=in_flight_update`` and ``test=paired_appends`` reach their cases only when a slice takes two updates in one frame, which can't be seen at the ports. In the simulator, copies of the RTL with the faults at every tenant and at every group showed that each tenant and each group takes the second-lane append that its test needs, and a probe of the lanes showed the second update of ``test=in_flight_update`` held in the second lane for its queue in flight at four of the 32 offsets. Three queues for each group, the first choice for ``test=paired_appends``, left two groups without such an append, because an append that held put the pairs out of step, so the test uses five. In the passes of slice 2 alone two listed updates ahead of the pairs left the queue of the pass's second tenant in the first lane in four of the six passes, as copies of the RTL with the fault at every tenant of slice 2 showed in Verilator, so those passes send four. A change of the ingress or update-port timing can move these cases.
+- ``test=second_append_tenants`` misses copies of the RTL with slice 2's force of the raw work bit, or its second-lane set, stuck at tenant 193, with the committed bench, alone and in its sign-off run (run ``bench-setup``), so the statement above that each tenant takes the second-lane append its test needs no longer holds for that tenant of slice 2.
 - ``test=scrub_dispatch`` places its watched queues by the scrub's timing from the core reset. If a change moved the scrub's visits more than 14 frames later or 9 frames earlier against the list, no watched queue would meet the scrub, and the test now fails for that reason. Its count of meetings rests on the stamps, a dispatch write stamped at its read and a scrub write at least seven cycles later, so a change of the metering stages can also make it fail without a fault. The test must then be placed again.
 - The bench runs are near the 40 s after which sign-off's gate-level simulation and mutants run slowly, so a busier machine or a longer test can take them over it again. In the release run ``release-1.1`` sign-off's bench checks measured 36.0 s (slice), 36.9 s (top), 39.2 s (revision B's slice) and 39.4 s (revision B's top) of simulation, with the other runs of the release beside them, and in run ``signoff-1.1b`` 37.9 s to 44.8 s. Before these changes they took 62 to 65 s (run ``release-1.0b``). In sign-off's bench check on an otherwise quiet machine they took 41 s in all at the slice level and less than 40 s at the top, where sign-off printed no note of the time (run ``bench-speed-4``, load average 3.0 to 4.6, the check's own six runs included). The bench of run ``bench-1.1``, checked alternately with them, took 46 s and 48 s. Under other jobs (load average 14 to 21 on 15 cores) the same pairs took 57 s and 51 s against 65 s and 57 s. The runs make 618,080 cycles together, against 714,528. Nearly all of the time goes to the model of the design, so it follows the cycles. In a profile of ``test=workload`` the bench's own tasks took 0.4% of about 340,000 instructions a cycle. The longest runs are now ``test=deficits,early_clear,early_clear_tenants`` (117,068 cycles), ``test=lists,update_burst,scrub_bank`` (113,122) and ``test=metering`` (104,900), and their length comes from the checks: the early clear of each of the 256 tenants in turn (about 230 cycles each), one and a half scrub sweeps of 32,768 cycles, and some 60,000 ticks of debt repayment and idle time. Each of the 79 set-ups still waits 650 cycles after its last write (51,350 cycles in all), because a write may land up to 600 cycles after it is taken, and the writes to a single slice still take about 11 cycles each.
 

@@ -283,4 +283,11 @@ a1-flat-timing: a1-slice a1-top-abstract
 	  FLAT_TOP_NETLIST=$(A1_TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(A1_TOP_PARASITICS) \
 	  FLAT_TIMING_BUILD=$(A1_FLAT_TIMING) FLAT_TIMING_REPORT=$(A1_BUILD)/flat_timing.rpt $(A1_FLAT_TIMING)/flat_timing.passed
 
-a1-checks: a1-scan-check a1-scan-check-top a1-xcheck a1-clock-check a1-flat-timing a1-phase-proof a1-top-check a1-paths
+# the masks that A1 changes, layer by layer against the base's GDS; a change
+# below the first metal fails
+.PHONY: a1-layers
+a1-layers: a1-top
+	$(A1_MAKE) gds-layers GDS_FROM=$(SLICE_BUILD)/final.gds GDS_TO=$(A1_SLICE)/final.gds GDS_REPORT=$(A1_BUILD)/layers_slice.rpt
+	$(A1_MAKE) gds-layers GDS_FROM=$(TOP_BUILD)/final.gds GDS_TO=$(A1_TOP)/final.gds GDS_REPORT=$(A1_BUILD)/layers_top.rpt
+
+a1-checks: a1-scan-check a1-scan-check-top a1-xcheck a1-clock-check a1-flat-timing a1-phase-proof a1-top-check a1-paths a1-layers

@@ -36,3 +36,9 @@ Every check that the project writes was run once on a deliberately broken copy o
    * - bench checks added against surviving mutants
      - each survivor's change applied by hand to a copy of the RTL
      - seven of nine over all modules and three of seven in control logic fail a named check (commit "Bench: checks that reach every slice instance, group and stamp wrap")
+   * - owner write proof of revision A1 (``make a1-phase-proof``)
+     - the A1 copy with ``cfg_q_valid`` also taken after phase 2 (``cfg_valid && !phase[0]``); the A1 copy with a pull no longer held back by a configuration access in ``qsch_issue``
+     - ``Assert failed in a1_phase_slice: owner_write_phase`` in the induction step, ``DONE (UNKNOWN, rc=4)``, because no configuration write is taken within the base case's four cycles while the memories initialize; ``Assert failed in a1_phase_issue: pull_or_access`` in the base case, ``DONE (FAIL, rc=2)``; make exit 2 each
+   * - GDS layer comparison (``make gds-layers``)
+     - A0's slice GDS with a 2 by 0.018 um box added on M2 and a 0.5 by 0.5 um box on Nselect in the top cell
+     - ``FAIL frozen layers differ: 12/0 Nselect drawing`` with 0.135 um2 on 12/0 and 0.036 um2 on 20/0, exit 1 (make exit 2); the copy with the M2 box alone passes and lists 20/0 as changed
