@@ -291,3 +291,16 @@ a1-layers: a1-top
 	$(A1_MAKE) gds-layers GDS_FROM=$(TOP_BUILD)/final.gds GDS_TO=$(A1_TOP)/final.gds GDS_REPORT=$(A1_BUILD)/layers_top.rpt
 
 a1-checks: a1-scan-check a1-scan-check-top a1-xcheck a1-clock-check a1-flat-timing a1-phase-proof a1-top-check a1-paths a1-layers
+
+# picture of A1's routed slice, with the islands whose spares the fix takes
+A1_USED_ISLANDS ?= 18 19 41 42 43 44 48
+
+$(A1_SLICE)/qsch_slice_a1_routed.png: $(A1_SLICE)/final.gds $(A1_SLICE)/final.def $(QSCH_ROOT)/flow/layout_picture.py
+	$(LAYOUT_PYTHON) $(QSCH_ROOT)/flow/layout_picture.py --gds $< --def $(A1_SLICE)/final.def \
+	  $(foreach lef,$(SLICE_LEFS),--lef $(lef)) --supply-layer M6 \
+	  --logic "metering pipeline" --north "ports, group picker, work vector" \
+	  --mark '^spare_($(subst $(space),|,$(strip $(A1_USED_ISLANDS))))_' --out $@
+
+.PHONY: a1-picture
+a1-picture: a1-eco
+	$(A1_MAKE) $(A1_SLICE)/qsch_slice_a1_routed.png
