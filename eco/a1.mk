@@ -184,7 +184,7 @@ include $(QSCH_ROOT)/eco/a1_top.mk
 
 .PHONY: a1-top a1-handoff
 a1-top: a1-slice
-	$(A1_MAKE) a1-top-gds a1-top-abstract
+	$(A1_MAKE) a1-top-pins a1-top-gds a1-top-abstract
 
 # hand-off views of A1, beside the base's
 A1_HANDOFF ?= $(QSCH_ROOT)/build/handoff/a1

@@ -131,7 +131,7 @@ The fix of ``eco-a1-5``
    cells resized 0
    nets rerouted 44
 
-The 44 nets are the eleven outputs and seven inner nets of the fix, the six tie nets of the islands used, the write and its inverse, the eight owner outputs, the eight early-tenant inputs that now feed the multiplexers, and the early clear. Detailed routing reported no violation.
+The 44 nets are the eleven outputs and seven inner nets of the fix, the six tie nets of the islands used, the write and its inverse, the eight owner outputs, the eight early-tenant inputs that now feed the multiplexers, and the early clear. Detailed routing reported no violation. Sign-off's ``frozen`` check counts 271 nets whose wires differ from the base's, because the router also moved wires of neighbouring nets while it fitted the new ones in (run ``signoff-1.2``).
 
 Setup (slow corner) and hold (fast corner) through the fix's pins, from ``make a1-paths``, in ps:
 
