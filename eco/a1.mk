@@ -114,17 +114,35 @@ $(A1_ABSTRACT)/views.sdc: $(SLICE_ABSTRACT)/views.sdc
 	$(copy_file)
 
 $(A1_ABSTRACT)/qsch_slice.lef $(A1_ABSTRACT)/qsch_slice_slow.lib &: $(A1_RESULTS)/6_final.odb $(A1_ABSTRACT)/views.sdc \
-  $(A1_PARASITICS)/qsch_slice_slow.spef
+  $(A1_PARASITICS)/qsch_slice_slow.spef $(A1_SLICE_SDC) $(QSCH_ROOT)/flow/scripts/view_period.tcl $(QSCH_ROOT)/scripts/view_period.py
 	$(call A1_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_OPEN_LAYERS=$(SLICE_SUPPLY_ONLY_LAYERS) \
 	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(A1_PARASITICS)/qsch_slice_slow.spef ABSTRACT_SDC=$(A1_ABSTRACT)/views.sdc ABSTRACT_DIR=$(A1_ABSTRACT))
 	test -s $(A1_ABSTRACT)/qsch_slice.lef -a -s $(A1_ABSTRACT)/qsch_slice_slow.lib
+	$(call view_period,$(A1_ABSTRACT)/qsch_slice_slow.lib,slow,$(A1_RESULTS)/6_final.def,$(A1_PARASITICS)/qsch_slice_slow.spef,$(A1_ABSTRACT)/views.sdc $(A1_SLICE_SDC))
 
-$(A1_ABSTRACT)/qsch_slice_%.lib: $(A1_RESULTS)/6_final.odb $(A1_ABSTRACT)/views.sdc $(A1_PARASITICS)/qsch_slice_%.spef
+$(A1_ABSTRACT)/qsch_slice_%.lib: $(A1_RESULTS)/6_final.odb $(A1_ABSTRACT)/views.sdc $(A1_PARASITICS)/qsch_slice_%.spef \
+  $(A1_SLICE_SDC) $(QSCH_ROOT)/flow/scripts/view_period.tcl $(QSCH_ROOT)/scripts/view_period.py
 	$(call A1_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
 	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 \
 	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(A1_PARASITICS)/qsch_slice_$*.spef ABSTRACT_SDC=$(A1_ABSTRACT)/views.sdc ABSTRACT_DIR=$(A1_ABSTRACT))
 	test -s $@
+	$(call view_period,$@,$*,$(A1_RESULTS)/6_final.def,$(A1_PARASITICS)/qsch_slice_$*.spef,$(A1_ABSTRACT)/views.sdc $(A1_SLICE_SDC))
+
+# The view writer leaves out the fix's exception, whose form needs -through,
+# and so writes the minimum period of the false paths. Each view's minimum
+# period is timed again by OpenSTA with the block's exceptions and written in.
+VIEW_TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))) \
+  $(addprefix $(ASAP7_NLDM)/,fakeram_256x64.lib fakeram7_256x32.lib)
+view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(VIEW_TYPICAL_LIBS)))
+
+# $(1) view, $(2) corner, $(3) routed DEF, $(4) extracted wires, $(5) the block's SDC files
+define view_period
+	VIEW_LEFS="$(SLICE_EXTRACT_LEFS)" VIEW_LIBS="$(call view_libs,$(2))" VIEW_DEF=$(3) VIEW_SDC="$(5)" VIEW_SPEF=$(4) \
+	  VIEW_OUT=$(1).period openroad -no_splash -no_init -exit $(QSCH_ROOT)/flow/scripts/view_period.tcl > $(1).period.log 2>&1 \
+	  || (tail -5 $(1).period.log; false)
+	$(PYTHON) $(QSCH_ROOT)/scripts/view_period.py --lib $(1) --slack $(1).period --period 1111
+endef
 
 A1_SLICE_VIEWS := $(A1_ABSTRACT)/qsch_slice.lef $(foreach corner,slow typical fast,$(A1_ABSTRACT)/qsch_slice_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),$(A1_PARASITICS)/qsch_slice_$(corner).spef)

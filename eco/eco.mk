@@ -138,17 +138,20 @@ $(REVB_ABSTRACT)/views.sdc: $(SLICE_ABSTRACT)/views.sdc
 	cp $< $@
 
 $(REVB_ABSTRACT)/qsch_slice.lef $(REVB_ABSTRACT)/qsch_slice_slow.lib &: $(REVB_RESULTS)/6_final.odb $(REVB_ABSTRACT)/views.sdc \
-  $(REVB_PARASITICS)/qsch_slice_slow.spef
+  $(REVB_PARASITICS)/qsch_slice_slow.spef $(A1_SLICE_SDC) $(QSCH_ROOT)/flow/scripts/view_period.tcl $(QSCH_ROOT)/scripts/view_period.py
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_OPEN_LAYERS=$(SLICE_SUPPLY_ONLY_LAYERS) \
 	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(REVB_PARASITICS)/qsch_slice_slow.spef ABSTRACT_SDC=$(REVB_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_ABSTRACT))
 	test -s $(REVB_ABSTRACT)/qsch_slice.lef -a -s $(REVB_ABSTRACT)/qsch_slice_slow.lib
+	$(call view_period,$(REVB_ABSTRACT)/qsch_slice_slow.lib,slow,$(REVB_RESULTS)/6_final.def,$(REVB_PARASITICS)/qsch_slice_slow.spef,$(REVB_ABSTRACT)/views.sdc $(A1_SLICE_SDC))
 
-$(REVB_ABSTRACT)/qsch_slice_%.lib: $(REVB_RESULTS)/6_final.odb $(REVB_ABSTRACT)/views.sdc $(REVB_PARASITICS)/qsch_slice_%.spef
+$(REVB_ABSTRACT)/qsch_slice_%.lib: $(REVB_RESULTS)/6_final.odb $(REVB_ABSTRACT)/views.sdc $(REVB_PARASITICS)/qsch_slice_%.spef \
+  $(A1_SLICE_SDC) $(QSCH_ROOT)/flow/scripts/view_period.tcl $(QSCH_ROOT)/scripts/view_period.py
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
 	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 \
 	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(REVB_PARASITICS)/qsch_slice_$*.spef ABSTRACT_SDC=$(REVB_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_ABSTRACT))
 	test -s $@
+	$(call view_period,$@,$*,$(REVB_RESULTS)/6_final.def,$(REVB_PARASITICS)/qsch_slice_$*.spef,$(REVB_ABSTRACT)/views.sdc $(A1_SLICE_SDC))
 
 REVB_SLICE_VIEWS := $(REVB_ABSTRACT)/qsch_slice.lef $(foreach corner,slow typical fast,$(REVB_ABSTRACT)/qsch_slice_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),$(REVB_PARASITICS)/qsch_slice_$(corner).spef)
