@@ -872,7 +872,7 @@ Revision A1 is a metal revision of the base (A0), whose layers below the metal a
 
 In the slice the fix is built from 18 spare cells on seven islands (run ``eco-a1``): two BUFx2 that repeat the group configuration write and its inverse, eight multiplexers that put the old owner on the early-tenant inputs of the work vector's force multiplexers while the write is valid, and an OR of the write into the early clear. Each multiplexer is an AO22 or a gate and an inverter of one island. The spares are found by the stage, nearest first to the pins of each function's timing path, from the list in ``eco/a1-spares.txt``. The spare table above gives the base's spares, and A1 leaves 594 in the slice, with its islands 18, 19, 41, 42, 43, 44 and 48 partly used. No spare flop is taken, so the scan chains are the base's.
 
-The budget of the fix was taken from the base's routed slice before any layout. The owner multiplexer's output arrives up to 1,043 ps after the clock edge, from the owner index of phases 0 and 2, where the force multiplexers need it by 997 to 1,011 ps. The fix reads that output only during a group configuration write, which is valid in phase 1 alone, where the index is ``cfg_group``. Paths from the indexes of phases 0 and 2 through the force multiplexers' early-tenant inputs are therefore false, and ``constraints/qsch_slice_a1.sdc`` gives the exception, which A1 and revision B carry. ``make a1-phase-proof`` proves on A1's RTL that a group write is valid only in phase 1 and never with a pull. The remaining path, from the phase register through the index select, left about 95 ps for the spares and their wires, and the fix closed with +1.1 ps at the slow corner, the slice's worst path (run ``eco-a1-5``).
+The budget of the fix was taken from the base's routed slice before any layout. The owner multiplexer's output arrives up to 1,043 ps after the clock edge, from the owner index of phases 0 and 2, where the force multiplexers need it by 997 to 1,011 ps. The fix reads that output only during a group configuration write, which is valid in phase 1 alone, where the index is ``cfg_group``. Paths from the indexes of phases 0 and 2 through the force multiplexers' early-tenant inputs are therefore false, and ``constraints/qsch_slice_a1.sdc`` gives the exception, which A1 and revision B carry. ``make a1-phase-proof`` proves on A1's RTL that a group write is valid only in phase 1 and never with a pull. The remaining path, from the phase register through the index select, left about 95 ps for the spares and their wires, and the fix closed with +1.1 ps at the slow corner, the slice's worst path (run ``eco-a1-5``). The slice's timing views carry a minimum period that is timed with this exception, because the view writer leaves such exceptions out (run ``eco-a1``).
 
 The base RTL leaves the owner of a group index above the last group open. The base's netlist reads the owner 16 groups below it there, and the patch names that value, so that A1's synthesis, the reference of sign-off's equivalence check, agrees with the frozen layout in that unreachable case too.
 

@@ -149,3 +149,10 @@ Setup (slow corner) and hold (fast corner) through the fix's pins, from ``make a
 The "before" column of the owner outputs includes the paths from the lane indexes, which the exception removes. The slice's worst setup is now the fix's bit 5 at +1.1 ps, against +43.2 ps for the base. Sign-off's slack check passed on this layout, 36 of 36 items, and its ``frozen`` check held ports, pins, pin order, outline, clock tree, placement and base layers (7 of 7). Its ``equiv`` check first failed on 544 registers: the base RTL leaves the owner of a group index above the last group open, the base's netlist reads the owner 16 groups below, and A1's synthesis read another. The RTL patch now names the base's value for that unreachable case, and ``equiv`` passed.
 
 Not checked here: the margin of +1.1 ps rests on the extraction of this routing, which a later change of the start would move. The scan chains were not changed and are checked by the scan shift on A1's netlist.
+
+The first whole run of release 1.2's levels (run ``signoff-1.2``) passed both slices and failed both tops on one item of the slack check::
+
+   FAIL  slack        41 of 42 items passed, 273 s
+           fail min_period/func/SS: -0.10136 ns (at least 0), u_slice0/clk_core; 4 of 4 endpoints miss, by 0.4054 ns in all
+
+The slice's slow view gave a minimum period of 1,212.2 ps, against 1,071.3 ps for A0's. The view writer leaves out exceptions written with ``-through``, and so timed the false paths of the fix (-101.2 ps). The flow now times each view's slice again with its own constraints and the fix's exception (``flow/scripts/view_period.tcl``), and where the written minimum period lies above the clock's, ``scripts/view_period.py`` writes the timed one in: 1,109.9 ps for A1 (the slice's worst path between registers, +1.1 ps) and 1,109.7 ps for revision B. Periods at or below the clock's, as at the typical and fast corners, are kept. The tops' slack check then passed, 42 of 42 items.
