@@ -16,28 +16,49 @@ qsch_slice,setup_slack_ns,0.043204
 qsch_slice,synth_cells,35667
 qsch_slice,timed_endpoints,29254
 qsch_slice,wire_length_um,317936
+qsch_slice_a1,bench_cycles,12577
+qsch_slice_a1,bench_loaded_dispatch_per_cycle,1
+qsch_slice_a1,bench_power_window_end_ns,9326.8
+qsch_slice_a1,bench_power_window_start_ns,5434.8
+qsch_slice_a1,bench_single_slice_dispatch_per_cycle,0.25
+qsch_slice_a1,cell_area_um2,5887.84
+qsch_slice_a1,core_area_um2,17515.2
+qsch_slice_a1,die_area_um2,18139.9
+qsch_slice_a1,eco_cells_added_moved,0
+qsch_slice_a1,eco_cells_removed,0
+qsch_slice_a1,eco_cells_resized,0
+qsch_slice_a1,eco_nets_rerouted,271
+qsch_slice_a1,excepted_endpoints,512
+qsch_slice_a1,exceptions,3
+qsch_slice_a1,hold_slack_ns,0.010178
+qsch_slice_a1,period_ns,1.111
+qsch_slice_a1,power_mw,35.3831
+qsch_slice_a1,setup_slack_ns,0.00109
+qsch_slice_a1,synth_cells,35829
+qsch_slice_a1,timed_endpoints,29254
+qsch_slice_a1,wire_length_um,318392
 qsch_slice_revb,bench_cycles,12577
 qsch_slice_revb,bench_loaded_dispatch_per_cycle,1
 qsch_slice_revb,bench_power_window_end_ns,9326.8
 qsch_slice_revb,bench_power_window_start_ns,5434.8
 qsch_slice_revb,bench_single_slice_dispatch_per_cycle,0.25
-qsch_slice_revb,cell_area_um2,5901.6
+qsch_slice_revb,cell_area_um2,5898.43
 qsch_slice_revb,core_area_um2,17515.2
 qsch_slice_revb,die_area_um2,18139.9
-qsch_slice_revb,eco_cells_added_moved,342
+qsch_slice_revb,eco_cells_added_moved,310
 qsch_slice_revb,eco_cells_moved,0
-qsch_slice_revb,eco_cells_removed,206
+qsch_slice_revb,eco_cells_removed,205
 qsch_slice_revb,eco_cells_resized,0
-qsch_slice_revb,eco_nets_rerouted,1092
-qsch_slice_revb,excepted_endpoints,0
-qsch_slice_revb,exceptions,2
-qsch_slice_revb,hold_slack_ns,0.010172
+qsch_slice_revb,eco_nets_rerouted,1061
+qsch_slice_revb,excepted_endpoints,512
+qsch_slice_revb,exceptions,3
+qsch_slice_revb,hold_slack_ns,0.008129
 qsch_slice_revb,period_ns,1.111
-qsch_slice_revb,power_mw,35.4145
-qsch_slice_revb,setup_slack_ns,0.040678
-qsch_slice_revb,synth_cells,35986
+qsch_slice_revb,power_mw,35.4151
+qsch_slice_revb,setup_slack_ns,0.001302
+qsch_slice_revb,synth_cells,36006
 qsch_slice_revb,timed_endpoints,29258
-qsch_slice_revb,wire_length_um,319973
+qsch_slice_revb,wire_length_um,320579
 qsch_top,bench_cycles,12577
 qsch_top,bench_loaded_dispatch_per_cycle,1
 qsch_top,bench_power_window_end_ns,9326.8
@@ -56,6 +77,24 @@ qsch_top,setup_slack_ns,0.074205
 qsch_top,synth_cells,25507
 qsch_top,timed_endpoints,31988
 qsch_top,wire_length_um,447033
+qsch_top_a1,bench_cycles,12577
+qsch_top_a1,bench_loaded_dispatch_per_cycle,1
+qsch_top_a1,bench_power_window_end_ns,9326.8
+qsch_top_a1,bench_power_window_start_ns,5434.8
+qsch_top_a1,bench_single_slice_dispatch_per_cycle,0.25
+qsch_top_a1,cell_area_um2,5473.01
+qsch_top_a1,core_area_um2,118676
+qsch_top_a1,die_area_um2,121317
+qsch_top_a1,excepted_endpoints,36
+qsch_top_a1,exceptions,10
+qsch_top_a1,hold_slack_ns,0.020547
+qsch_top_a1,max_delays_ns,1.111
+qsch_top_a1,period_ns,1.111
+qsch_top_a1,power_mw,180.868
+qsch_top_a1,setup_slack_ns,0.074205
+qsch_top_a1,synth_cells,25507
+qsch_top_a1,timed_endpoints,31988
+qsch_top_a1,wire_length_um,447041
 qsch_top_revb,bench_cycles,12577
 qsch_top_revb,bench_loaded_dispatch_per_cycle,1
 qsch_top_revb,bench_power_window_end_ns,9326.8
@@ -66,11 +105,11 @@ qsch_top_revb,core_area_um2,118676
 qsch_top_revb,die_area_um2,121317
 qsch_top_revb,excepted_endpoints,36
 qsch_top_revb,exceptions,10
-qsch_top_revb,hold_slack_ns,0.020535
+qsch_top_revb,hold_slack_ns,0.020547
 qsch_top_revb,max_delays_ns,1.111
 qsch_top_revb,period_ns,1.111
 qsch_top_revb,power_mw,180.868
 qsch_top_revb,setup_slack_ns,0.074205
 qsch_top_revb,synth_cells,25507
 qsch_top_revb,timed_endpoints,31988
-qsch_top_revb,wire_length_um,447033
+qsch_top_revb,wire_length_um,447041
