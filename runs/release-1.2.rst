@@ -1,6 +1,19 @@
 release-1.2: revision A1 and revision B from a clean checkout
 =============================================================
 
+Run ``release-1.2b``: the same target in a new clean checkout of commit ``649f197``, from 21:20 to 23:07 UTC (106 minutes) on 15 cores. Every level said SIGNOFF PASS with the release bars, and every own check passed::
+
+   qsch_slice_a1: SIGNOFF PASS qsch_slice_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   qsch_top_a1: SIGNOFF PASS qsch_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
+   qsch_slice_revb: SIGNOFF PASS qsch_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   qsch_top_revb: SIGNOFF PASS qsch_top_revb: 31 passed; not applicable: antenna, rebuilt, faults
+   a1-checks: pass
+   a1-equivalence: pass
+   revb-checks: pass
+   revb-equivalence: pass
+
+The target ended with exit status 0 after ``signoff-verdict`` and ``make handoff``, which wrote the views of A0, A1 and revision B. Its figures equal those below. The first run, ``release-1.2``, follows.
+
 Run ``release-1.2``: ``make release SIGNOFF_JOBS=5 LAYOUT_THREADS=8`` in a clean checkout of commit ``649f197``, with an empty build folder, from 20:26 UTC on 15 cores, with a CI run beside it for its first 12 minutes (724 s, passed). The target built A0's slice and top to GDS as the start, then A1's metal-only stages on both, revision B's ECO on A1's routed slice and revision B's top, and 37 minutes after its start ran sign-off's whole runs with the release bars on the four levels of A1 and revision B and the project's own checks beside them. Its summary::
 
    qsch_slice_a1: SIGNOFF PASS qsch_slice_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -52,10 +65,10 @@ Figures
      - 28 of 30, 19 of 20
    * - simulation time of sign-off's bench check
      - 39.5 s
-     - 39.2 s (run ``signoff-1.2``)
+     - 64.0 s (39.2 s in run ``signoff-1.2``)
      - 42.1 s
-     - 38.4 s (run ``signoff-1.2``)
+     - 58.2 s (38.4 s in run ``signoff-1.2``)
 
 Own checks: scan shift 4 of 4 chains in each slice and 20 of 20 at each top, no unknown sample in 871 cycles of the four-state check, the clock check (no new flop in A1, one in revision B on a leaf of the start's tree), flat timing (A1 setup +0.5 ps and hold +10.2 ps, revision B +0.8 ps and +8.2 ps), A1's floorplan check (161 of 161 pins on their edges), the fix's paths, the proof of the owner write's phase, the layer comparison (no layer below M1 differs), and the equivalence of both ECO netlists to their patched RTL.
 
-The bench checks of the slices took 39.5 s and 42.1 s, so the bench time stays listed. Not checked in this run: the pin trial (``make a1-pin-trial``, run ``pins-a1``), which is outside ``make release``.
+In run ``release-1.2b`` the bench checks took 39.5 s and 42.1 s at the slices and 64.0 s and 58.2 s at the tops, with the four sign-offs side by side, so the bench time stays listed. Not checked in this run: the pin trial (``make a1-pin-trial``, run ``pins-a1``), which is outside ``make release``.

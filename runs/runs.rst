@@ -267,6 +267,16 @@ One row for each run that decided something. Slack figures are the worst over th
      - no new route
      - 0 (router and sign-off)
      - as signoff-1.2
+   * - release-1.2b
+     - A1 and revision B, all four levels
+     - A1's and B's patches
+     - release bars, SIGNOFF PASS at every level, views written
+     - +1.1, +74.2, +1.3, +74.2 (sign-off)
+     - 0
+     - +10.2, +20.5, +8.1, +20.5 (sign-off)
+     - no new route
+     - 0 (router and sign-off)
+     - A1 0 cells changed; B 310 added, 0 moved
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
