@@ -126,6 +126,9 @@ unit-areas-top: $(UNITS)/qsch_top.txt
 EQUIV_SLICE_NETLIST ?= $(SLICE_SYNTH)
 EQUIV_TOP_NETLIST ?= $(TOP_SYNTH_FLAT)
 EQCHECK_WALL_S ?= 3600
+# job folders beside each level's synthesis
+EQUIV_SLICE_JOB ?= $(patsubst %/synth/,%/eqcheck,$(dir $(SLICE_SYNTH)))
+EQUIV_TOP_JOB ?= $(patsubst %/synth_flat/,%/eqcheck_flat,$(dir $(TOP_SYNTH_FLAT)))
 
 comma := ,
 space := $() $()
@@ -163,8 +166,46 @@ define eqcheck_job
 	@cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
 
+# a revision's netlist against another revision's RTL, register by register,
+# with each library clock gate of the netlist read as the enable of the
+# registers behind it; the netlist is proved against its own RTL elsewhere,
+# and the stages of its own synthesis serve as hints
+# $(1) top, $(2) job folder, $(3) netlist, $(4) golden sources (from the
+# project's root), $(5) clocks, $(6) resets, $(7) extra job lines
+define eqcheck_gated_job
+	@rm -rf $(2)
+	@mkdir -p $(2)/in
+	@echo "golden reference and netlist for $(1) in $(2)"
+	@$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(4) > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; false)
+	@$(PYTHON) tools/drop_ports.py --top $(1) --port scan_out $(3) $(2)/in/netlist.v
+	@cp -r $(dir $(3))stages $(2)/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(eqcheck_libs)]" \
+	  "mode: replace" \
+	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt && echo dont_care || echo free)" \
+	  "coarse_cells: true" \
+	  "clock_gates: as_enables" \
+	  "hints: [in/stages]" \
+	  "clock: [$(5)]" \
+	  "constants: {scan_en: 0}" \
+	  "reset: {$(6)}" \
+	  "reset_cycles: 4" \
+	  "threads: 4" \
+	  "budget_wall_s: $(EQCHECK_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" \
+	  $(7) > $(2)/job.yaml
+	@cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+endef
+
 # the step's names for the makefiles outside tools/
 equivalence_job = $(call eqcheck_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
+gated_equivalence_job = $(call eqcheck_gated_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
 equivalence_inputs = $(call eqcheck_inputs,$(1),$(2))
 
 # A proof is kept until the netlist, the reference sources or the job's inputs
@@ -176,8 +217,8 @@ $(STAMPS)/eqcheck_slice.stamp: $(EQUIV_SLICE_NETLIST) $(SLICE_SYNTH) FORCE
 
 $(STAMPS)/eqcheck_slice.proven: $(STAMPS)/eqcheck_slice.stamp $(EQUIV_SLICE_NETLIST) $(SLICE_SYNTH)
 	@rm -f $@
-	$(call eqcheck_job,qsch_slice,build/qsch_slice/eqcheck,$(EQUIV_SLICE_NETLIST),$(dir $(SLICE_SYNTH)),$(SLICE_RTL),clk_core,rst_n: 0,)
-	@tail -3 build/qsch_slice/eqcheck/run.log > $@
+	$(call eqcheck_job,qsch_slice,$(EQUIV_SLICE_JOB),$(EQUIV_SLICE_NETLIST),$(dir $(SLICE_SYNTH)),$(SLICE_RTL),clk_core,rst_n: 0,)
+	@tail -3 $(EQUIV_SLICE_JOB)/run.log > $@
 
 equivalence-slice: $(STAMPS)/eqcheck_slice.proven
 	@echo "equivalence of $(EQUIV_SLICE_NETLIST) to the RTL:"; cat $<
@@ -189,8 +230,8 @@ $(STAMPS)/eqcheck_top_flat.stamp: $(EQUIV_TOP_NETLIST) $(TOP_SYNTH_FLAT) FORCE
 
 $(STAMPS)/eqcheck_top_flat.proven: $(STAMPS)/eqcheck_top_flat.stamp $(EQUIV_TOP_NETLIST) $(TOP_SYNTH_FLAT)
 	@rm -f $@
-	$(call eqcheck_job,qsch_top,build/qsch_top/eqcheck_flat,$(EQUIV_TOP_NETLIST),$(dir $(TOP_SYNTH_FLAT)),$(TOP_RTL),clk_core$(comma) clk_ref,rst_core_n: 0$(comma) rst_ref_n: 0,"control_rule: off")
-	@tail -3 build/qsch_top/eqcheck_flat/run.log > $@
+	$(call eqcheck_job,qsch_top,$(EQUIV_TOP_JOB),$(EQUIV_TOP_NETLIST),$(dir $(TOP_SYNTH_FLAT)),$(TOP_RTL),clk_core$(comma) clk_ref,rst_core_n: 0$(comma) rst_ref_n: 0,"control_rule: off")
+	@tail -3 $(EQUIV_TOP_JOB)/run.log > $@
 
 equivalence-top-flat: $(STAMPS)/eqcheck_top_flat.proven
 	@echo "equivalence of $(EQUIV_TOP_NETLIST) to the RTL:"; cat $<
