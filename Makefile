@@ -5,31 +5,36 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include eco/a1.mk
+include eco/c.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci model-test ci-parallel ci-function-top ci-function-slice ci-function-a1 ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early
+.PHONY: ci model-test ci-parallel ci-function-c-top ci-function-c-slice ci-layout-c ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early
 
-# checks that CI runs on every landing; the two function checks and the layout run side by side
+# checks that CI runs on every landing, on revision C: its bench at both
+# levels beside its slice's flow through global placement, the equivalence
+# proofs and the early sign-off of both levels
 ci: model-test
-	$(MAKE) -j4 ci-parallel
+	$(MAKE) c-tree a1-tree
+	$(MAKE) -j3 ci-parallel
 
-ci-parallel: ci-function-top ci-function-slice ci-function-a1 ci-layout
+ci-parallel: ci-function-c-top ci-function-c-slice ci-layout-c
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -t . -q
 
-ci-function-top:
-	$(SIGNOFF) run signoff/qsch_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/top_function
+ci-function-c-top:
+	$(SIGNOFF) run signoff/qsch_top_c.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/c_top_function
 
-ci-function-slice:
-	$(SIGNOFF) run signoff/qsch_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/slice_function
+ci-function-c-slice:
+	$(SIGNOFF) run signoff/qsch_slice_c.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/c_slice_function
 
-# revision A1's patched copy: its bench, with the owner-write test, and the proof of the write's phase
-ci-function-a1:
-	$(MAKE) a1-tree
-	$(SIGNOFF) run signoff/qsch_slice_a1.toml --only lock,design,bench -j 4 --out build/ci/a1_function
-	$(MAKE) a1-phase-proof
+# the layout chain runs serially, since the stock flow is not safe under a parallel make
+ci-layout-c:
+	$(MAKE) -j1 c-slice-place
+	$(MAKE) -j1 c-equivalence
+	$(MAKE) -j1 c-a1-equivalence
+	$(MAKE) -j1 c-early
 
 # the stock flow is not safe under a parallel make, so the layout chain runs serially
 ci-layout:

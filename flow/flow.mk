@@ -540,10 +540,14 @@ $(TOP_ABSTRACT)/qsch_top_box.lef $(TOP_ABSTRACT)/qsch_top_slow.lib &: $(TOP_RESU
 	test -s $(TOP_ABSTRACT)/qsch_top_box.lef -a -s $(TOP_ABSTRACT)/qsch_top_slow.lib
 
 $(STAMPS)/top_outline_view.stamp: FORCE
-	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/outline_lef.py
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/outline_lef.py --value "open_pins=$(TOP_VIEW_OPEN_PINS)"
 
+# TOP_VIEW_OPEN_PINS = 1 also opens each signal pin's layer over the pin and its
+# channel to the edge, as A1's view does
+TOP_VIEW_OPEN_PINS ?= 0
 $(TOP_ABSTRACT)/qsch_top.lef: $(TOP_ABSTRACT)/qsch_top_box.lef $(TOP_RESULTS)/6_final.def $(STAMPS)/top_outline_view.stamp
-	$(PYTHON) $(QSCH_ROOT)/flow/outline_lef.py --lef $< --def $(TOP_RESULTS)/6_final.def --out $@
+	$(PYTHON) $(QSCH_ROOT)/flow/outline_lef.py --lef $< --def $(TOP_RESULTS)/6_final.def \
+	  $(if $(filter 1,$(TOP_VIEW_OPEN_PINS)),--open-pins --tech-lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef) --out $@
 
 # the floorplan check also holds the view to the frozen outline
 top-check: $(TOP_ABSTRACT)/qsch_top.lef

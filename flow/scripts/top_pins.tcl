@@ -26,8 +26,11 @@ set m4_pitch 0.048
 set m4_offset 0.012
 set step [expr { floor(($ingress_y1 - $ingress_y0) / [llength $ingress] / $m4_pitch) * $m4_pitch }]
 set y [expr { floor(($ingress_y1 - $m4_offset) / $m4_pitch) * $m4_pitch + $m4_offset }]
+# INGRESS_PIN_EDGE = 1 draws each pin on to the notch edge, as revision A1's pins run
+set pin_length [expr { [info exists ::env(INGRESS_PIN_EDGE)] && $::env(INGRESS_PIN_EDGE) ? 0.3 : 0.2 }]
+set pin_x [expr { $pin_length == 0.3 ? $notch_x - 0.15 : $notch_x - 0.2 }]
 foreach name $ingress {
-  place_pin -pin_name $name -layer M4 -location [list [expr { $notch_x - 0.2 }] $y] -pin_size {0.2 0.024}
+  place_pin -pin_name $name -layer M4 -location [list $pin_x $y] -pin_size [list $pin_length 0.024]
   set y [expr { $y - $step }]
 }
 

@@ -1,0 +1,100 @@
+QSCH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# revision C
+# An all-layer revision of A1 for power and hold buffers: A1's function, A1's
+# outline, pins and memories. Its RTL is the frozen RTL with A1's patches and
+# then C's (eco/c-*.patch) applied to a copy, its bench is A1's, and every
+# level is built from its own synthesis by the same flow as the base, in a
+# make of its own whose build folder is build/c. C's flow settings are the
+# variables below; the base keeps the defaults.
+C_BUILD ?= $(QSCH_ROOT)/build/c
+C_TREE := $(C_BUILD)/tree
+C_PATCHES := $(A1_PATCHES) $(sort $(wildcard $(QSCH_ROOT)/eco/c-*.patch))
+
+$(STAMPS)/c_tree.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(addprefix $(QSCH_ROOT)/,$(REVISION_FOLDERS)) $(C_PATCHES)
+
+$(C_TREE)/applied: $(STAMPS)/c_tree.stamp
+	$(call revision_tree,$(C_TREE),$(C_PATCHES),$(C_BUILD))
+
+C_SLICE_RTL = $(call design_files,$(C_BUILD)/designs/qsch_slice.json)
+C_TOP_RTL = $(call design_files,$(C_BUILD)/designs/qsch_top.json)
+
+# flow settings of C
+# SCAN_STITCH_STAGE and HOLD_MARGIN_SCOPE: see the slice's and top's config.mk.
+# INGRESS_PIN_EDGE: the ingress pins are drawn on to the notch edge.
+C_FLOW_VARS ?= INGRESS_PIN_EDGE=1
+
+# every A0 target of the flow, checks and hand-off, run on C's build folder
+C_MAKE = $(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory \
+  STAMPS=$(C_BUILD)/stamps \
+  SLICE_BUILD=$(C_BUILD)/qsch_slice SLICE_SYNTH=$(C_BUILD)/qsch_slice/synth/qsch_slice.v \
+  SLICE_LIB=$(C_BUILD)/qsch_slice/abstract/qsch_slice_slow.lib \
+  TOP_BUILD=$(C_BUILD)/qsch_top TOP_SYNTH=$(C_BUILD)/qsch_top/synth/qsch_top.v \
+  TOP_SYNTH_FLAT=$(C_BUILD)/qsch_top/synth_flat/qsch_top.v \
+  SLICE_RTL='$(C_SLICE_RTL)' TOP_RTL='$(C_TOP_RTL)' \
+  CHECKS_BUILD=$(C_BUILD)/checks UNITS=$(C_BUILD)/units HANDOFF=$(C_BUILD)/handoff \
+  $(C_FLOW_VARS)
+
+.PHONY: c-tree c-synth c-slice-place c-slice c-top c-equivalence c-early c-checks c-handoff
+
+c-tree: $(C_TREE)/applied
+
+c-synth: c-tree
+	$(C_MAKE) synth-slice
+
+# through global placement, with the floorplan check
+c-slice-place: c-tree
+	$(C_MAKE) ci-place-slice
+
+c-slice: c-tree
+	$(C_MAKE) slice-place slice-route slice-abstract
+
+c-top: c-slice
+	$(C_MAKE) top-place top-route top-abstract
+
+# C's netlist at global placement or routed, against C's RTL
+C_EQUIV_STAGE ?= global_place
+
+c-equivalence: c-tree
+	$(if $(filter global_place,$(C_EQUIV_STAGE)),$(C_MAKE) $(C_BUILD)/qsch_slice/global_place.v)
+	$(C_MAKE) equivalence-slice \
+	  EQUIV_SLICE_NETLIST=$(if $(filter global_place,$(C_EQUIV_STAGE)),$(C_BUILD)/qsch_slice/global_place.v,$(C_BUILD)/qsch_slice/orfs/results/asap7/qsch_slice/base/6_final.v)
+
+# C's synthesized netlists against A1's RTL, register by register, each clock
+# gate read as the enable of the registers behind it; sign-off proves each
+# netlist equal to C's own RTL
+C_A1_EQUIV := $(C_BUILD)/equivalence_a1
+C_SLICE_SYNTH := $(C_BUILD)/qsch_slice/synth/qsch_slice.v
+C_TOP_SYNTH_FLAT := $(C_BUILD)/qsch_top/synth_flat/qsch_top.v
+C_NETLIST_slice := $(C_SLICE_SYNTH)
+C_NETLIST_top := $(C_TOP_SYNTH_FLAT)
+
+$(STAMPS)/c_a1_equivalence_%.stamp: $(A1_TREE)/applied FORCE
+	+@$(STAMP_CMD) $@ $(A1_TREE)/rtl tools/tools.mk $(call equivalence_inputs,$(C_NETLIST_$*),$(C_NETLIST_$*))
+
+$(STAMPS)/c_a1_equivalence_slice.proven: $(STAMPS)/c_a1_equivalence_slice.stamp
+	@rm -f $@
+	$(call gated_equivalence_job,qsch_slice,$(C_A1_EQUIV)/qsch_slice,$(C_SLICE_SYNTH),$(call design_files,$(A1_BUILD)/designs/qsch_slice.json),clk_core,rst_n: 0,)
+	@tail -3 $(C_A1_EQUIV)/qsch_slice/run.log > $@
+
+$(STAMPS)/c_a1_equivalence_top.proven: $(STAMPS)/c_a1_equivalence_top.stamp
+	@rm -f $@
+	$(call gated_equivalence_job,qsch_top,$(C_A1_EQUIV)/qsch_top,$(C_TOP_SYNTH_FLAT),$(call design_files,$(A1_BUILD)/designs/qsch_top.json),clk_core$(comma) clk_ref,rst_core_n: 0$(comma) rst_ref_n: 0,"control_rule: off")
+	@tail -3 $(C_A1_EQUIV)/qsch_top/run.log > $@
+
+.PHONY: c-a1-equivalence
+c-a1-equivalence: c-tree a1-tree
+	$(C_MAKE) $(C_SLICE_SYNTH) $(C_TOP_SYNTH_FLAT)
+	$(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory $(STAMPS)/c_a1_equivalence_slice.proven $(STAMPS)/c_a1_equivalence_top.proven
+	@echo "C's netlists against A1's RTL:"; cat $(STAMPS)/c_a1_equivalence_slice.proven $(STAMPS)/c_a1_equivalence_top.proven
+
+# early sign-off of both levels: the slice at global placement, the top from
+# its synthesis with the slice's views of that stage
+c-early: c-slice-place
+	$(C_MAKE) ci-slice-views
+	$(C_MAKE) $(C_BUILD)/qsch_top/synth/qsch_top.v $(C_BUILD)/qsch_top/views/fakeregfile_128x64.lef \
+	  SLICE_ABSTRACT_STAGE=3_3_place_gp SLICE_ABSTRACT=$(C_BUILD)/qsch_slice/abstract_gp
+	$(SIGNOFF) run signoff/qsch_slice_c.toml --early $(C_BUILD)/qsch_slice/global_place.def --out build/ci/c_slice_early
+	$(SIGNOFF) run signoff/qsch_top_c.toml --early $(C_BUILD)/qsch_top/synth/qsch_top.v \
+	  -D slice_views=build/c/qsch_slice/abstract_gp --out build/ci/c_top_early
