@@ -33,7 +33,7 @@ C_MAKE = $(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory \
   TOP_BUILD=$(C_BUILD)/qsch_top TOP_SYNTH=$(C_BUILD)/qsch_top/synth/qsch_top.v \
   TOP_SYNTH_FLAT=$(C_BUILD)/qsch_top/synth_flat/qsch_top.v \
   SLICE_RTL='$(C_SLICE_RTL)' TOP_RTL='$(C_TOP_RTL)' \
-  CHECKS_BUILD=$(C_BUILD)/checks UNITS=$(C_BUILD)/units HANDOFF=$(C_BUILD)/handoff \
+  CHECKS_BUILD=$(C_BUILD)/checks UNITS=$(C_BUILD)/units HANDOFF=$(QSCH_ROOT)/build/handoff/c \
   $(C_FLOW_VARS)
 
 .PHONY: c-tree c-synth c-slice-place c-slice c-top c-equivalence c-early c-checks c-handoff
@@ -98,3 +98,79 @@ c-early: c-slice-place
 	$(SIGNOFF) run signoff/qsch_slice_c.toml --early $(C_BUILD)/qsch_slice/global_place.def --out build/ci/c_slice_early
 	$(SIGNOFF) run signoff/qsch_top_c.toml --early $(C_BUILD)/qsch_top/synth/qsch_top.v \
 	  -D slice_views=build/c/qsch_slice/abstract_gp --out build/ci/c_top_early
+
+# C's own checks
+# Scan shift through every chain of both levels on the routed netlists, the
+# four-state reset check on C's RTL, the floorplan check on the top's view
+# with its pins held to their edges, flat timing of the top with four C
+# slices, and the hold buffers of both levels against C's goals.
+C_HOLD_BUFFERS_SLICE ?= 500
+C_HOLD_BUFFERS_TOP ?= 1500
+
+.PHONY: c-scan-check c-xcheck c-top-check c-flat-timing c-hold-buffers c-targets-check
+
+c-scan-check: c-top
+	$(C_MAKE) scan-check
+
+c-xcheck: c-tree
+	$(C_MAKE) xcheck
+
+c-top-check: c-top
+	$(C_MAKE) top-check
+
+c-flat-timing: c-top
+	$(C_MAKE) flat-timing
+
+c-targets-check: c-top
+	$(C_MAKE) targets-check
+
+c-hold-buffers: c-top
+	$(PYTHON) $(QSCH_ROOT)/scripts/hold_buffers.py --def $(C_BUILD)/qsch_slice/final.def --max $(C_HOLD_BUFFERS_SLICE) --level qsch_slice
+	$(PYTHON) $(QSCH_ROOT)/scripts/hold_buffers.py --def $(C_BUILD)/qsch_top/final.def --max $(C_HOLD_BUFFERS_TOP) --level qsch_top
+
+c-checks: c-scan-check c-xcheck c-top-check c-flat-timing c-targets-check c-hold-buffers c-a1-equivalence
+
+c-equivalence-routed: c-slice
+	$(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory c-equivalence C_EQUIV_STAGE=routed
+
+c-handoff: c-top
+	$(C_MAKE) -o $(C_BUILD)/qsch_slice/orfs/results/asap7/qsch_slice/base/inputs.stamp \
+	  -o $(C_BUILD)/qsch_top/orfs/results/asap7/qsch_top/base/inputs.stamp handoff-views
+
+# pictures of C's routed levels
+c-pictures: c-top
+	$(C_MAKE) $(C_BUILD)/qsch_slice/qsch_slice_routed.png $(C_BUILD)/qsch_top/qsch_top_routed.png
+
+# revision D: revision B's debt rule brought onto C
+# Revision B's patches apply after A1's and C's, and B's ECO runs on C's
+# routed slice; D's top is C's top with D's slices. The targets are B's, run in
+# a make of their own on build/revd.
+D_BUILD ?= $(QSCH_ROOT)/build/revd
+D_PATCHES = $(C_PATCHES) $(sort $(wildcard $(QSCH_ROOT)/eco/revb-*.patch))
+C_SLICE_RESULTS := $(C_BUILD)/qsch_slice/orfs/results/asap7/qsch_slice/base
+C_TOP_RESULTS := $(C_BUILD)/qsch_top/orfs/results/asap7/qsch_top/base
+
+D_MAKE = $(C_MAKE) -o $(C_SLICE_RESULTS)/inputs.stamp -o $(C_TOP_RESULTS)/inputs.stamp \
+  REVB_BUILD=$(D_BUILD) REVB_PATCHES='$(D_PATCHES)' ECO_PREFIX=eco_revd_ \
+  REVB_START_RESULTS=$(C_SLICE_RESULTS) REVB_START_SDC=$(C_SLICE_RESULTS)/6_final.sdc \
+  REVB_START_SYNTH=$(C_BUILD)/qsch_slice/synth/qsch_slice.v REVB_START_SLICE=$(C_BUILD)/qsch_slice REVB_BLOCK_SDC= \
+  REVB_START_TARGET= REVB_TOP_START_TARGET= REVB_TOP_ABSTRACT_TARGET= \
+  REVB_TOP_START_RESULTS=$(C_TOP_RESULTS) REVB_TOP_START_PARASITICS=$(C_BUILD)/qsch_top/parasitics \
+  REVB_TOP_START_ABSTRACT=$(C_BUILD)/qsch_top/abstract REVB_HANDOFF=$(QSCH_ROOT)/build/handoff/revd
+
+.PHONY: d-slice d-top d-equivalence d-checks d-handoff
+
+d-slice: c-top
+	$(D_MAKE) revb-slice
+
+d-top: d-slice
+	$(D_MAKE) revb-top
+
+d-equivalence: d-slice
+	$(D_MAKE) revb-equivalence
+
+d-checks: d-top
+	$(D_MAKE) revb-checks
+
+d-handoff: d-top
+	$(D_MAKE) revb-handoff

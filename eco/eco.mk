@@ -6,7 +6,22 @@ QSCH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # is A1's routed slice changed in place by the ECO script.
 REVB_BUILD ?= $(QSCH_ROOT)/build/revb
 REVB_TREE := $(REVB_BUILD)/tree
-REVB_PATCHES := $(sort $(wildcard $(QSCH_ROOT)/eco/*.patch))
+REVB_PATCHES ?= $(sort $(wildcard $(QSCH_ROOT)/eco/a1-*.patch)) $(sort $(wildcard $(QSCH_ROOT)/eco/revb-*.patch))
+
+# the revision that the ECO starts from, A1 by default: its routed slice, its
+# synthesis, its exceptions and its top, and the targets that build them
+# Revision D, the same ECO on revision C, sets these in C's make file.
+REVB_START_RESULTS ?= $(A1_RESULTS)
+REVB_START_SDC ?= $(A1_RESULTS)/6_1_fill.sdc
+REVB_START_SYNTH ?= $(A1_SYNTH)
+REVB_START_SLICE ?= $(A1_SLICE)
+REVB_BLOCK_SDC ?= $(A1_SLICE_SDC)
+REVB_START_TARGET ?= a1-eco
+REVB_TOP_START_TARGET ?= a1-top
+REVB_TOP_ABSTRACT_TARGET ?= a1-top-abstract
+REVB_TOP_START_RESULTS ?= $(A1_TOP_RESULTS)
+REVB_TOP_START_PARASITICS ?= $(A1_TOP_PARASITICS)
+REVB_TOP_START_ABSTRACT ?= $(A1_TOP_ABSTRACT)
 REVB_FOLDERS := rtl tb model designs constraints flow scripts tests doc checks
 
 $(STAMPS)/revb_tree.stamp: FORCE
@@ -80,27 +95,27 @@ ECO_SETUP_MARGIN ?= 50
 # setup margin of the second repair, on the extracted wires, in ps
 ECO_ROUTED_SETUP_MARGIN ?= 15
 
-$(STAMPS)/revb_eco.stamp: $(A1_RESULTS)/6_final.odb $(A1_SYNTH) $(REVB_SYNTH) FORCE
-	+@$(STAMP_CMD) $@ $(A1_RESULTS)/6_final.odb $(A1_RESULTS)/6_final.v $(A1_RESULTS)/6_1_fill.sdc \
-	  $(A1_SYNTH) $(REVB_SYNTH) $(ECO_SCRIPTS) $(EXTRACT_RC) --value prefix=$(ECO_PREFIX) \
+$(STAMPS)/revb_eco.stamp: $(REVB_START_RESULTS)/6_final.odb $(REVB_START_SYNTH) $(REVB_SYNTH) FORCE
+	+@$(STAMP_CMD) $@ $(REVB_START_RESULTS)/6_final.odb $(REVB_START_RESULTS)/6_final.v $(REVB_START_SDC) \
+	  $(REVB_START_SYNTH) $(REVB_SYNTH) $(ECO_SCRIPTS) $(EXTRACT_RC) --value prefix=$(ECO_PREFIX) \
 	  --value 'inserted=$(ECO_INSERTED)' --value margin=$(ECO_SETUP_MARGIN) \
 	  --value routed_margin=$(ECO_ROUTED_SETUP_MARGIN) --value rules=$(EXTRACT_RULES) --value extractor=$(EXTRACT_EXE)
 
 $(REVB_RESULTS)/6_1_fill.odb: $(STAMPS)/revb_eco.stamp
 	rm -rf $(REVB_RESULTS) $(REVB_LOGS) $(REVB_REPORTS)
 	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS)
-	$(PYTHON) $(QSCH_ROOT)/scripts/eco_patch.py --routed $(A1_RESULTS)/6_final.v --base $(A1_SYNTH) \
+	$(PYTHON) $(QSCH_ROOT)/scripts/eco_patch.py --routed $(REVB_START_RESULTS)/6_final.v --base $(REVB_START_SYNTH) \
 	  --revised $(REVB_SYNTH) --top qsch_slice $(addprefix --lef ,$(SLICE_LEFS)) --prefix $(ECO_PREFIX) \
 	  $(addprefix --liberty ,$(SLOW_LIBS)) $(foreach port,$(ECO_INSERTED),--inserted '$(port)') \
 	  --patch $(REVB_RESULTS)/eco_patch.tcl > $(REVB_REPORTS)/eco_patch.txt; \
 	  status=$$?; cat $(REVB_REPORTS)/eco_patch.txt; exit $$status
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_START=$(A1_RESULTS)/6_final.odb ECO_SDC=$(A1_RESULTS)/6_1_fill.sdc ECO_PATCH=$(REVB_RESULTS)/eco_patch.tcl \
+	  ECO_START=$(REVB_START_RESULTS)/6_final.odb ECO_SDC=$(REVB_START_SDC) ECO_PATCH=$(REVB_RESULTS)/eco_patch.tcl \
 	  ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_RCX_RULES=$(EXTRACT_RULES) ECO_EXTRACT_EXE=$(EXTRACT_EXE) \
 	  ECO_EXTRACT_SCRIPT=$(QSCH_ROOT)/flow/scripts/extract_corner.tcl ECO_EXTRACT_RC=$(EXTRACT_RC) ECO_EXTRACT_LEFS='$(SLICE_EXTRACT_LEFS)' \
 	  ECO_REPORT=$(REVB_REPORTS)/eco.rpt ECO_OUT=$(REVB_RESULTS)/6_1_fill.odb)
-	cp $(A1_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_1_fill.sdc
+	cp $(REVB_START_SDC) $(REVB_RESULTS)/6_1_fill.sdc
 	test -s $@
 
 # final report, extraction, netlist and GDS of the changed slice, by the stock flow's last steps
@@ -122,7 +137,7 @@ $(REVB_SLICE)/final.v: $(REVB_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-revb-eco: revb-synth a1-eco
+revb-eco: revb-synth $(REVB_START_TARGET)
 	$(REVB_MAKE) $(REVB_SLICE)/final.def $(REVB_SLICE)/final.gds $(REVB_SLICE)/final.v
 	@cat $(REVB_REPORTS)/eco.rpt
 
@@ -138,20 +153,20 @@ $(REVB_ABSTRACT)/views.sdc: $(SLICE_ABSTRACT)/views.sdc
 	cp $< $@
 
 $(REVB_ABSTRACT)/qsch_slice.lef $(REVB_ABSTRACT)/qsch_slice_slow.lib &: $(REVB_RESULTS)/6_final.odb $(REVB_ABSTRACT)/views.sdc \
-  $(REVB_PARASITICS)/qsch_slice_slow.spef $(A1_SLICE_SDC) $(QSCH_ROOT)/flow/scripts/view_period.tcl $(QSCH_ROOT)/scripts/view_period.py
+  $(REVB_PARASITICS)/qsch_slice_slow.spef $(REVB_BLOCK_SDC) $(QSCH_ROOT)/flow/scripts/view_period.tcl $(QSCH_ROOT)/scripts/view_period.py
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_OPEN_LAYERS=$(SLICE_SUPPLY_ONLY_LAYERS) \
 	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(REVB_PARASITICS)/qsch_slice_slow.spef ABSTRACT_SDC=$(REVB_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_ABSTRACT))
 	test -s $(REVB_ABSTRACT)/qsch_slice.lef -a -s $(REVB_ABSTRACT)/qsch_slice_slow.lib
-	$(call view_period,$(REVB_ABSTRACT)/qsch_slice_slow.lib,slow,$(REVB_RESULTS)/6_final.def,$(REVB_PARASITICS)/qsch_slice_slow.spef,$(REVB_ABSTRACT)/views.sdc $(A1_SLICE_SDC))
+	$(call view_period,$(REVB_ABSTRACT)/qsch_slice_slow.lib,slow,$(REVB_RESULTS)/6_final.def,$(REVB_PARASITICS)/qsch_slice_slow.spef,$(REVB_ABSTRACT)/views.sdc $(REVB_BLOCK_SDC))
 
 $(REVB_ABSTRACT)/qsch_slice_%.lib: $(REVB_RESULTS)/6_final.odb $(REVB_ABSTRACT)/views.sdc $(REVB_PARASITICS)/qsch_slice_%.spef \
-  $(A1_SLICE_SDC) $(QSCH_ROOT)/flow/scripts/view_period.tcl $(QSCH_ROOT)/scripts/view_period.py
+  $(REVB_BLOCK_SDC) $(QSCH_ROOT)/flow/scripts/view_period.tcl $(QSCH_ROOT)/scripts/view_period.py
 	$(call REVB_ORFS,run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
 	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 \
 	  ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(REVB_PARASITICS)/qsch_slice_$*.spef ABSTRACT_SDC=$(REVB_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_ABSTRACT))
 	test -s $@
-	$(call view_period,$@,$*,$(REVB_RESULTS)/6_final.def,$(REVB_PARASITICS)/qsch_slice_$*.spef,$(REVB_ABSTRACT)/views.sdc $(A1_SLICE_SDC))
+	$(call view_period,$@,$*,$(REVB_RESULTS)/6_final.def,$(REVB_PARASITICS)/qsch_slice_$*.spef,$(REVB_ABSTRACT)/views.sdc $(REVB_BLOCK_SDC))
 
 REVB_SLICE_VIEWS := $(REVB_ABSTRACT)/qsch_slice.lef $(foreach corner,slow typical fast,$(REVB_ABSTRACT)/qsch_slice_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),$(REVB_PARASITICS)/qsch_slice_$(corner).spef)
@@ -204,21 +219,21 @@ $(REVB_CHECKS)/xcheck.passed: $(REVB_TREE)/applied
 	touch $@
 
 revb-clock-check: revb-eco
-	$(PYTHON) $(QSCH_ROOT)/scripts/check_eco_clock.py --start $(A1_SLICE)/final.def --final $(REVB_SLICE)/final.def
+	$(PYTHON) $(QSCH_ROOT)/scripts/check_eco_clock.py --start $(REVB_START_SLICE)/final.def --final $(REVB_SLICE)/final.def
 
 # the top's chains through four changed slices
-revb-scan-check-top: revb-eco a1-top
+revb-scan-check-top: revb-eco $(REVB_TOP_START_TARGET)
 	$(REVB_MAKE) scan-check-top CHECKS_BUILD=$(REVB_CHECKS) CHECK_SLICE_ODB=$(REVB_RESULTS)/6_final.odb \
-	  CHECK_TOP_ODB=$(A1_TOP_RESULTS)/6_final.odb
+	  CHECK_TOP_ODB=$(REVB_TOP_START_RESULTS)/6_final.odb
 
 # flat timing of A1's top with four changed slices
 # The base's session runs on the changed slice's netlist, wires and exceptions.
 REVB_FLAT_TIMING := $(REVB_BUILD)/flat_timing
 
-revb-flat-timing: revb-slice a1-top-abstract
+revb-flat-timing: revb-slice $(REVB_TOP_ABSTRACT_TARGET)
 	$(REVB_MAKE) -o $(SLICE_INPUTS) -o $(TOP_INPUTS) FLAT_SLICE_NETLIST=$(REVB_RESULTS)/6_final.v \
-	  FLAT_SLICE_PARASITICS=$(REVB_PARASITICS) FLAT_BLOCK_SDC=$(A1_SLICE_SDC) \
-	  FLAT_TOP_NETLIST=$(A1_TOP_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(A1_TOP_PARASITICS) FLAT_TIMING_BUILD=$(REVB_FLAT_TIMING) \
+	  FLAT_SLICE_PARASITICS=$(REVB_PARASITICS) FLAT_BLOCK_SDC=$(REVB_BLOCK_SDC) \
+	  FLAT_TOP_NETLIST=$(REVB_TOP_START_RESULTS)/6_final.v FLAT_TOP_PARASITICS=$(REVB_TOP_START_PARASITICS) FLAT_TIMING_BUILD=$(REVB_FLAT_TIMING) \
 	  FLAT_TIMING_REPORT=$(REVB_BUILD)/flat_timing.rpt $(REVB_FLAT_TIMING)/flat_timing.passed
 
 revb-checks: revb-scan-check revb-scan-check-top revb-xcheck revb-clock-check revb-flat-timing
@@ -232,17 +247,17 @@ REVB_TOP_ORFS = $(call orfs,qsch_top,$(REVB_ORFS_HOME),SYNTH_NETLIST_FILES=$(TOP
   SLICE_BUILD=$(SLICE_BUILD) SLICE_ABSTRACT=$(SLICE_ABSTRACT) TOP_BUILD=$(TOP_BUILD) FLOW_VARIANT=revb \
   ADDITIONAL_GDS=$(REVB_SLICE)/final.gds $(1),$(REVB_TOP_RESULTS),$(TOP_SCRIPTS))
 
-$(REVB_TOP_RESULTS)/6_final.gds: $(A1_TOP_RESULTS)/6_final.def $(REVB_SLICE)/final.gds
+$(REVB_TOP_RESULTS)/6_final.gds: $(REVB_TOP_START_RESULTS)/6_final.def $(REVB_SLICE)/final.gds
 	rm -rf $(REVB_TOP_RESULTS)
 	mkdir -p $(REVB_TOP_RESULTS) $(REVB_ORFS_HOME)/logs/asap7/qsch_top/revb
-	cp $(A1_TOP_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.def
+	cp $(REVB_TOP_START_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.def
 	$(call REVB_TOP_ORFS,do-gds)
 	test -s $@
 
 $(REVB_TOP)/final.gds: $(REVB_TOP_RESULTS)/6_final.gds
 	$(copy_file)
 
-revb-top: revb-slice a1-top
+revb-top: revb-slice $(REVB_TOP_START_TARGET)
 	$(REVB_MAKE) $(REVB_TOP)/final.gds
 
 # timing views of the top with revision-B slices, one corner a session
@@ -253,20 +268,20 @@ REVB_TOP_VIEWS_RESULTS := $(REVB_ORFS_HOME)/results/asap7/qsch_top/revb_views
 REVB_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(ASAP7_NLDM)/fakeregfile_128x64.lib $(ASAP7_NLDM)/fakeram7_256x32.lib \
   $(REVB_ABSTRACT)/qsch_slice_typical.lib
 
-$(REVB_TOP_VIEWS_RESULTS)/6_final.odb: $(A1_TOP_RESULTS)/6_final.odb
+$(REVB_TOP_VIEWS_RESULTS)/6_final.odb: $(REVB_TOP_START_RESULTS)/6_final.odb
 	mkdir -p $(@D) $(REVB_ORFS_HOME)/logs/asap7/qsch_top/revb_views
 	cp $< $@
 
-$(REVB_TOP_ABSTRACT)/views.sdc: $(A1_TOP_ABSTRACT)/views.sdc
+$(REVB_TOP_ABSTRACT)/views.sdc: $(REVB_TOP_START_ABSTRACT)/views.sdc
 	$(copy_file)
 
 $(REVB_TOP_ABSTRACT)/qsch_top_%.lib: $(REVB_TOP_VIEWS_RESULTS)/6_final.odb $(REVB_TOP_ABSTRACT)/views.sdc $(REVB_ABSTRACT)/qsch_slice_%.lib \
-  $(A1_TOP_PARASITICS)/qsch_top_%.spef
+  $(REVB_TOP_START_PARASITICS)/qsch_top_%.spef
 	rm -f $@
 	$(call orfs,qsch_top,$(REVB_ORFS_HOME),SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_BUILD=$(SLICE_BUILD) \
 	  SLICE_ABSTRACT=$(REVB_ABSTRACT) TOP_BUILD=$(TOP_BUILD) FLOW_VARIANT=revb_views \
 	  run RUN_SCRIPT=$(QSCH_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
-	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(A1_TOP_PARASITICS)/qsch_top_$*.spef \
+	  CORNERS=$* ABSTRACT_CORNER=$* ABSTRACT_LEF=0 ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(REVB_TOP_START_PARASITICS)/qsch_top_$*.spef \
 	  ABSTRACT_SDC=$(REVB_TOP_ABSTRACT)/views.sdc ABSTRACT_DIR=$(REVB_TOP_ABSTRACT) TYPICAL_LIB_FILES='$(REVB_TOP_TYPICAL_LIBS)',$(REVB_TOP_VIEWS_RESULTS),$(TOP_SCRIPTS))
 	test -s $@
 
@@ -296,16 +311,16 @@ $(REVB_HANDOFF)/qsch_slice/qsch_slice_%.sdc: $(REVB_TREE)/constraints/qsch_slice
 $(REVB_HANDOFF)/qsch_top/qsch_top.gds: $(REVB_TOP)/final.gds
 	$(copy_file)
 
-$(REVB_HANDOFF)/qsch_top/qsch_top.lef: $(A1_TOP_ABSTRACT)/qsch_top.lef
+$(REVB_HANDOFF)/qsch_top/qsch_top.lef: $(REVB_TOP_START_ABSTRACT)/qsch_top.lef
 	$(copy_file)
 
-$(REVB_HANDOFF)/qsch_top/qsch_top.v: $(A1_TOP_RESULTS)/6_final.v
+$(REVB_HANDOFF)/qsch_top/qsch_top.v: $(REVB_TOP_START_RESULTS)/6_final.v
 	$(copy_file)
 
 $(REVB_HANDOFF)/qsch_top/qsch_top_%.lib: $(REVB_TOP_ABSTRACT)/qsch_top_%.lib
 	$(copy_file)
 
-$(REVB_HANDOFF)/qsch_top/qsch_top_%.spef: $(A1_TOP_PARASITICS)/qsch_top_%.spef
+$(REVB_HANDOFF)/qsch_top/qsch_top_%.spef: $(REVB_TOP_START_PARASITICS)/qsch_top_%.spef
 	$(copy_file)
 
 $(REVB_HANDOFF)/qsch_top/qsch_top_%.sdc: $(REVB_TREE)/constraints/qsch_top_%.sdc

@@ -361,30 +361,32 @@ slice-check: $(SLICE_BUILD)/placed.def
 	  --limits $(QSCH_ROOT)/signoff/qsch_slice.limits.toml --spares $(SLICE_RESULTS)/spare_plan.json \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef))
 
-# every level of revisions A1 and B to GDS, then sign-off and the own checks
-# The base (A0) is built first, because both revisions start from its routed
-# layouts, and its own sign-off is release 1.1's. Each level is built by a make
-# call of its own, so that the top's synthesis and views see the routed slice,
-# A1's fix starts from the routed base and revision B's ECO from A1's slice.
-# Sign-off runs each revision's slice, then its top, whose levels check reads
-# the slice's run; the two revisions go side by side, each run in a folder of
-# its own, and the project's own checks run beside them. Every run and check
-# goes on when another fails; the target fails unless every level says SIGNOFF
-# PASS and every check passes. summary.txt gives each verdict and check.
+# every level of revisions C and D to GDS, then sign-off and the own checks
+# Release 1.3 builds revision C from its own synthesis and revision D by the
+# debt ECO on C's routed slice; A0, A1 and revision B are release 1.2's and its
+# commit builds them. Each level is built by a make call of its own, so that
+# the top's synthesis and views see the routed slice and D's ECO starts from
+# C's slice. Sign-off runs each revision's slice, then its top, whose levels
+# check reads the slice's run; the two revisions go side by side, each run in a
+# folder of its own, and the project's own checks run beside them, so that two
+# sign-offs of SIGNOFF_JOBS and one check of LAYOUT_THREADS share the machine.
+# Every run and check goes on when another fails; the target fails unless every
+# level says SIGNOFF PASS and every check passes. summary.txt gives each
+# verdict and check, and bench.txt the bench's run times from each run's notes.
 # SIGNOFF_FLAGS=--release makes each run a release run (make release).
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(QSCH_ROOT)/build/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory
-SIGNOFF_LEVELS := qsch_slice_a1 qsch_top_a1 qsch_slice_revb qsch_top_revb
+SIGNOFF_LEVELS := qsch_slice_c qsch_top_c qsch_slice_revd qsch_top_revd
 
-# the top of revision B: A1's top layout with the changed slice
-SIGNOFF_REVB_TOP_VARS := -D top_name=qsch_top_revb -D design_dir=build/revb/designs \
-  -D slice_views=build/revb/qsch_slice/abstract -D slice_gds=build/revb/qsch_slice/final.gds \
-  -D slice_report=$(patsubst $(QSCH_ROOT)/%,%,$(SIGNOFF_OUT))/qsch_slice_revb/report.json \
-  -D top_gds=build/revb/qsch_top/final.gds
-SIGNOFF_A1_TOP_VARS := -D slice_report=$(patsubst $(QSCH_ROOT)/%,%,$(SIGNOFF_OUT))/qsch_slice_a1/report.json
+# the top of revision D: C's top layout with D's slices
+SIGNOFF_REVD_TOP_VARS := -D top_name=qsch_top_revd -D design_dir=build/revd/designs \
+  -D slice_views=build/revd/qsch_slice/abstract -D slice_gds=build/revd/qsch_slice/final.gds \
+  -D slice_report=$(patsubst $(QSCH_ROOT)/%,%,$(SIGNOFF_OUT))/qsch_slice_revd/report.json \
+  -D top_gds=build/revd/qsch_top/final.gds
+SIGNOFF_C_TOP_VARS := -D slice_report=$(patsubst $(QSCH_ROOT)/%,%,$(SIGNOFF_OUT))/qsch_slice_c/report.json
 
 # $(1) level, $(2) configuration and variables; the verdict is the log's last line
 define signoff_level
@@ -393,21 +395,20 @@ echo "$(1): $$(tail -1 $(SIGNOFF_OUT)/$(1).log)" > $(SIGNOFF_OUT)/$(1).verdict
 endef
 
 # own checks: name and make targets
-SIGNOFF_CHECKS := a1-checks:a1-checks a1-equivalence:a1-equivalence \
-  revb-checks:revb-checks revb-equivalence:revb-equivalence
+SIGNOFF_CHECKS := c-checks:c-checks c-equivalence:c-equivalence-routed \
+  revd-checks:d-checks revd-equivalence:d-equivalence
 
 .PHONY: signoff signoff-runs signoff-verdict release
 signoff:
-	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk slice-place slice-route slice-abstract
-	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk top-place top-route top-abstract
-	$(SIGNOFF_MAKE) a1-top
-	$(SIGNOFF_MAKE) revb-top
+	$(SIGNOFF_MAKE) c-top c-pictures
+	$(SIGNOFF_MAKE) d-top
 	$(SIGNOFF_MAKE) signoff-runs
 	$(SIGNOFF_MAKE) signoff-verdict
 
 # every level's verdict line and every check's result, read from the summary
 signoff-verdict:
 	@cat $(SIGNOFF_OUT)/summary.txt
+	@cat $(SIGNOFF_OUT)/bench.txt
 	@test $$(grep -c -E '^[a-z0-9_]+: SIGNOFF PASS( |$$)' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS)) \
 	  -a $$(grep -c ': pass$$' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_CHECKS)) \
 	  -a $$(wc -l < $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)) \
@@ -417,10 +418,10 @@ signoff-runs:
 	rm -rf $(SIGNOFF_OUT)
 	mkdir -p $(SIGNOFF_OUT)
 	cd $(QSCH_ROOT) && \
-	{ $(call signoff_level,qsch_slice_a1,signoff/qsch_slice_a1.toml); \
-	  $(call signoff_level,qsch_top_a1,signoff/qsch_top_a1.toml $(SIGNOFF_A1_TOP_VARS)); } & \
-	{ $(call signoff_level,qsch_slice_revb,signoff/qsch_slice_revb.toml); \
-	  $(call signoff_level,qsch_top_revb,signoff/qsch_top_a1.toml $(SIGNOFF_REVB_TOP_VARS)); } & \
+	{ $(call signoff_level,qsch_slice_c,signoff/qsch_slice_c.toml); \
+	  $(call signoff_level,qsch_top_c,signoff/qsch_top_c.toml $(SIGNOFF_C_TOP_VARS)); } & \
+	{ $(call signoff_level,qsch_slice_revd,signoff/qsch_slice_revd.toml); \
+	  $(call signoff_level,qsch_top_revd,signoff/qsch_top_c.toml $(SIGNOFF_REVD_TOP_VARS)); } & \
 	for check in $(SIGNOFF_CHECKS); do \
 	  name=$${check%%:*}; targets=$$(echo $${check#*:} | tr , ' '); \
 	  if $(SIGNOFF_MAKE) $$targets > $(SIGNOFF_OUT)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
@@ -429,10 +430,12 @@ signoff-runs:
 	wait
 	cat $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).verdict) \
 	  $(foreach check,$(SIGNOFF_CHECKS),$(SIGNOFF_OUT)/$(firstword $(subst :, ,$(check))).check) > $(SIGNOFF_OUT)/summary.txt
+	$(PYTHON) $(QSCH_ROOT)/scripts/bench_times.py $(foreach level,$(SIGNOFF_LEVELS),--run $(level)=$(SIGNOFF_OUT)/$(level)/report.json) \
+	  > $(SIGNOFF_OUT)/bench.txt || echo "bench times: a report could not be read" >> $(SIGNOFF_OUT)/bench.txt
 
 release:
 	$(MAKE) -f $(QSCH_ROOT)/flow/flow.mk signoff SIGNOFF_FLAGS=--release
-	$(SIGNOFF_MAKE) handoff
+	$(SIGNOFF_MAKE) c-handoff d-handoff
 
 # placed timing by corner, one corner a session
 $(STAMPS)/corner_report.stamp: FORCE
