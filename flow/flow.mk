@@ -57,13 +57,19 @@ $(SLICE_BUILD)/floorplan/floorplan.mk: $(SLICE_NETLIST) $(STAMPS)/slice_floorpla
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef)) \
 	  --out $(SLICE_BUILD)/floorplan | tee $(SLICE_BUILD)/floorplan/floorplan.txt
 
+# Scan order and hold margins have their defaults in each level's config.mk,
+# which keep the base layout. Settings given to make or in the environment
+# also clear the levels' layouts.
+HOLD_SETTINGS = $(SCAN_STITCH_STAGE) $(HOLD_MARGIN_SCOPE) $(HOLD_SHIFT_MARGIN) $(HOLD_CORE_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_HOLD_BOUNDARY_CELLS)
+
 SLICE_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl check_endpoints.tcl check_macros.tcl \
   check_supply.tcl global_place_post.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl slice_pdn.tcl slice_pins.tcl spare_cells.tcl \
-  clock_pre.tcl clock_post.tcl corner_table.tcl route_gate.tcl final_corners.tcl)
+  clock_pre.tcl clock_post.tcl scan_restitch.tcl hold_repair.tcl corner_table.tcl route_gate.tcl final_corners.tcl)
 
 # the stock flow is told that synthesis is done, so a changed input clears its later stages here
 $(STAMPS)/slice_flow.stamp: FORCE
-	+@$(STAMP_CMD) $@ $(SLICE_SDC) $(QSCH_ROOT)/flow/qsch_slice/config.mk $(SLICE_SCRIPTS) $(QSCH_ROOT)/flow/qsch_slice/pins_frozen.tcl
+	+@$(STAMP_CMD) $@ $(SLICE_SDC) $(QSCH_ROOT)/flow/qsch_slice/config.mk $(SLICE_SCRIPTS) $(QSCH_ROOT)/flow/qsch_slice/pins_frozen.tcl \
+	  --value "hold=$(HOLD_SETTINGS)"
 
 $(SLICE_RESULTS)/inputs.stamp: $(SLICE_BUILD)/floorplan/floorplan.mk $(SLICE_NETLIST) $(STAMPS)/slice_flow.stamp
 	mkdir -p $(SLICE_RESULTS)
@@ -244,7 +250,8 @@ TOP_ORFS_HOME := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/qsch_top/base
 TOP_SCRIPTS := $(addprefix $(QSCH_ROOT)/flow/scripts/,check_constraints.tcl check_endpoints.tcl check_macros.tcl \
   check_supply.tcl global_place_post.tcl layer_rc.tcl macro_place.tcl scan_stitch.tcl scan_swap.tcl spare_cells.tcl top_floorplan.tcl top_pdn.tcl top_pdn_post.tcl \
-  top_pins.tcl clock_pre.tcl clock_post.tcl corner_table.tcl route_gate.tcl route_hold.tcl final_corners.tcl)
+  top_pins.tcl clock_pre.tcl clock_post.tcl scan_restitch.tcl hold_repair.tcl corner_table.tcl route_gate.tcl route_hold.tcl \
+  final_corners.tcl)
 
 # The top's synthesis reads the slice's slow view, so the view is brought up to
 # date first wherever the slice's layout can make it.
@@ -262,7 +269,8 @@ $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(TO
 	  --out $(TOP_BUILD)/floorplan | tee $(TOP_BUILD)/floorplan/floorplan.txt
 
 $(STAMPS)/top_flow.stamp: FORCE
-	+@$(STAMP_CMD) $@ $(TOP_SDC) $(QSCH_ROOT)/flow/qsch_top/config.mk $(TOP_SCRIPTS) $(QSCH_ROOT)/flow/qsch_top/pins_frozen.tcl
+	+@$(STAMP_CMD) $@ $(TOP_SDC) $(QSCH_ROOT)/flow/qsch_top/config.mk $(TOP_SCRIPTS) $(QSCH_ROOT)/flow/qsch_top/pins_frozen.tcl \
+	  --value "hold=$(HOLD_SETTINGS)"
 
 $(TOP_RESULTS)/inputs.stamp: $(TOP_BUILD)/floorplan/floorplan.mk $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(TOP_VIEWS)/fakeregfile_128x64.lef \
   $(STAMPS)/top_flow.stamp
@@ -351,6 +359,26 @@ top-route: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/cts.def $(
 
 .PHONY: gds
 gds: $(SLICE_BUILD)/final.gds $(TOP_BUILD)/final.gds
+
+# each level through its clock tree and repair, and the hold buffers by class
+# at each stage that the build folder holds
+.PHONY: slice-tree top-tree hold-report
+slice-tree: $(SLICE_INPUTS)
+	$(call SLICE_ORFS,cts)
+
+top-tree: $(TOP_INPUTS)
+	$(call TOP_ORFS,cts)
+
+HOLD_REPORT_ODBS = $(wildcard $(foreach results,$(SLICE_RESULTS) $(TOP_RESULTS),$(addprefix $(results)/,4_cts.odb 5_1_grt.odb 6_final.odb)))
+
+hold-report:
+	@test -n "$(HOLD_REPORT_ODBS)" || { echo "no layout after the clock tree in $(SLICE_RESULTS) or $(TOP_RESULTS)"; exit 1; }
+	@for odb in $(HOLD_REPORT_ODBS); do \
+	  report=$$(dirname $$odb | sed 's|/orfs/results/.*||')/hold_$$(basename $$odb .odb).rpt; \
+	  LAYOUT_ODB=$$odb HOLD_REPORT=$$report $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) \
+	    $(QSCH_ROOT)/flow/scripts/hold_report.tcl > $$report.log 2>&1 || { tail -5 $$report.log; exit 1; }; \
+	  echo "$$odb:"; cat $$report; \
+	done
 
 .PHONY: slice-check
 slice-check: $(SLICE_BUILD)/placed.def

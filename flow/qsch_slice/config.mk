@@ -79,6 +79,21 @@ export MACRO_CLOCK_PINS = fakeram*/clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# scan order and hold margin by path
+# SCAN_STITCH_STAGE = tree orders each chain again once the tree is built, leaf
+# by leaf in tree order, with its flops and ports kept, so that a shift path
+# starts and ends on one leaf buffer wherever it can. HOLD_MARGIN_SCOPE = ports
+# keeps the margin above for the paths from and to the ports, and repairs the
+# other paths to HOLD_CORE_MARGIN and the scan inputs to HOLD_SHIFT_MARGIN. The
+# defaults build the base layout. Both margins stay at 10 ps here, the margin
+# that the base signed off with (+10.2 ps of hold at the fast corner), because
+# the chains in tree order need no less: they leave 33 hold buffers on scan
+# inputs after global route, against 886 (runs flow-hold-tree and flow-hold-base).
+export SCAN_STITCH_STAGE ?= place
+export HOLD_MARGIN_SCOPE ?= all
+export HOLD_CORE_MARGIN ?= 10
+export HOLD_SHIFT_MARGIN ?= 10
+
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(QSCH_FLOW)/scripts/route_gate.tcl
 

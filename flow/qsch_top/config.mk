@@ -77,6 +77,21 @@ export MACRO_CLOCK_PINS = fakeregfile*/wclk fakeregfile*/rclk fakeram7*/clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 25
 
+# scan order and hold margin by path, switched as in the slice's configuration
+# With HOLD_MARGIN_SCOPE = ports the 25 ps above is kept for the paths that start
+# or end at a port or at a slice pin (HOLD_BOUNDARY_CELLS), which flat timing
+# reads worse than the top alone. The top's own register and memory paths are
+# timed alike both ways and take the slice's 10 ps. Shift paths take 10 ps too:
+# in tree order their launch and capture flops share a leaf buffer at all but
+# 364 of 7,597 hops, and at 25 ps the same-leaf hops alone took 2,154 hold
+# buffers (run flow-hold-restitch), while flat timing's worst hold of the top
+# stays the slice's +10.2 ps (run flow-hold-tree).
+export SCAN_STITCH_STAGE ?= place
+export HOLD_MARGIN_SCOPE ?= all
+export HOLD_CORE_MARGIN ?= 10
+export HOLD_SHIFT_MARGIN ?= 10
+export HOLD_BOUNDARY_CELLS = qsch_slice
+
 # routing
 # The repairs on the global routes are skipped here. On the first global route
 # they buffered 27,768 nets for wires over the slices (31,424 buffers, 4.3% of
@@ -85,7 +100,12 @@ export HOLD_SLACK_MARGIN = 25
 # kept +6.8 ps in sign-off after routing and missed flat timing by 0.4 ps, whose
 # port reference is stricter (run spares-1).
 export POST_GLOBAL_ROUTE_TCL = $(QSCH_FLOW)/scripts/route_hold.tcl
+# With HOLD_MARGIN_SCOPE = ports that 20 ps goes to the port paths, for which it
+# was set, and the other paths are repaired to the core margin again.
+# ROUTE_HOLD_BOUNDARY_CELLS = qsch_slice gives it to the slice pins' paths too,
+# at 998 more hold buffers (run flow-hold-treepins).
 export ROUTE_HOLD_MARGIN = 20
+export ROUTE_HOLD_BOUNDARY_CELLS ?=
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report

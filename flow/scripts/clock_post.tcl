@@ -93,6 +93,11 @@ foreach entry $::detached_clock_pins {
   incr index
 }
 global_connect
+
+# scan chains in tree order
+if { $::env(SCAN_STITCH_STAGE) == "tree" } {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
 detailed_placement
 
 # constraints again, now against the built tree
@@ -107,7 +112,20 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
-repair_timing_helper
+if { $::env(SCAN_STITCH_STAGE) == "tree" } {
+  # the chains' new wires have had no slew, load or length repair yet
+  repair_design_helper
+  detailed_placement
+  estimate_parasitics -placement
+}
+if { $::env(HOLD_MARGIN_SCOPE) == "ports" } {
+  repair_timing_helper -setup
+  source [file join [file dirname [info script]] hold_repair.tcl]
+  set partition_cells [expr { [info exists ::env(HOLD_BOUNDARY_CELLS)] ? $::env(HOLD_BOUNDARY_CELLS) : {} }]
+  repair_hold_scoped $::env(HOLD_SHIFT_MARGIN) $::env(HOLD_CORE_MARGIN) $::env(HOLD_SLACK_MARGIN) $partition_cells
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,7 +5,12 @@
 # are routed again before the gate reads the timing.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+if { $::env(HOLD_MARGIN_SCOPE) == "ports" } {
+  source [file join [file dirname [info script]] hold_repair.tcl]
+  repair_hold_scoped $::env(HOLD_SHIFT_MARGIN) $::env(HOLD_CORE_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_HOLD_BOUNDARY_CELLS)
+} else {
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
