@@ -21,9 +21,15 @@ C_SLICE_RTL = $(call design_files,$(C_BUILD)/designs/qsch_slice.json)
 C_TOP_RTL = $(call design_files,$(C_BUILD)/designs/qsch_top.json)
 
 # flow settings of C
-# SCAN_STITCH_STAGE and HOLD_MARGIN_SCOPE: see the slice's and top's config.mk.
-# INGRESS_PIN_EDGE: the ingress pins are drawn on to the notch edge.
-C_FLOW_VARS ?= INGRESS_PIN_EDGE=1
+# The chains are ordered along the built tree and the hold margins go by class
+# of path (see the slice's and top's config.mk, run record flow-hold). The
+# ingress pins are drawn on to the notch edge and the top's view opens its
+# pins, as A1's. The chains in tree order add scan wire that placement did not
+# see, and the slice's global route ends at about 550 tracks over the adjusted
+# capacity with no edge short of tracks, which detailed routing cleared with no
+# violation (run c-layout-1), so the slice's gate allows 700.
+C_FLOW_VARS ?= SCAN_STITCH_STAGE=tree HOLD_MARGIN_SCOPE=ports INGRESS_PIN_EDGE=1 TOP_VIEW_OPEN_PINS=1 \
+  SLICE_ADJUSTED_OVERFLOW=700
 
 # every A0 target of the flow, checks and hand-off, run on C's build folder
 C_MAKE = $(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory \
