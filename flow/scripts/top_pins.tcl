@@ -29,9 +29,52 @@ set y [expr { floor(($ingress_y1 - $m4_offset) / $m4_pitch) * $m4_pitch + $m4_of
 # INGRESS_PIN_EDGE = 1 draws each pin on to the notch edge, as revision A1's pins run
 set pin_length [expr { [info exists ::env(INGRESS_PIN_EDGE)] && $::env(INGRESS_PIN_EDGE) ? 0.3 : 0.2 }]
 set pin_x [expr { $pin_length == 0.3 ? $notch_x - 0.15 : $notch_x - 0.2 }]
+set edge_pins {}
 foreach name $ingress {
   place_pin -pin_name $name -layer M4 -location [list $pin_x $y] -pin_size [list $pin_length 0.024]
+  lappend edge_pins [list [expr { $y - 0.012 }] [expr { $y + 0.012 }]]
   set y [expr { $y - $step }]
+}
+
+# Pins drawn to the edge touch the notch's M4 obstruction, which stands for the
+# neighbor. In front of each pin it is opened by the spacing that the layer
+# keeps to a wide shape, as A1's pin stage opened it, so that the router keeps
+# its wires clear of the neighbor and its rule check sees what the GDS holds.
+if { $pin_length == 0.3 } {
+  set dbu [$block getDbUnitsPerMicron]
+  set edge [expr { round($notch_x * $dbu) }]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set opened 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] != $m4 || [$box xMin] != $edge } {
+      continue
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set pockets {}
+    foreach pin $edge_pins {
+      lassign [lmap value $pin { expr { round($value * $dbu) } }] low high
+      set keepout [$m4 getSpacing [expr { $y1 - $y0 }] [expr { $high - $low }]]
+      lappend pockets [list [expr { $low - $keepout }] [expr { $high + $keepout }] $keepout]
+    }
+    odb::dbObstruction_destroy $obstruction
+    set y $y0
+    foreach pocket [lsort -integer -index 0 $pockets] {
+      lassign $pocket low high keepout
+      if { $low < $y } {
+        utl::error FLW 712 "pockets in the notch's M4 obstruction overlap at y $low"
+      }
+      odb::dbObstruction_create $block $m4 $x0 $y $x1 $low
+      odb::dbObstruction_create $block $m4 [expr { $x0 + $keepout }] $low $x1 $high
+      set y $high
+      incr opened
+    }
+    odb::dbObstruction_create $block $m4 $x0 $y $x1 $y1
+  }
+  if { $opened != [llength $edge_pins] } {
+    utl::error FLW 713 "$opened pockets opened in the notch's M4 obstruction for [llength $edge_pins] pins"
+  }
+  puts "ingress pins: $opened pins drawn to the notch edge, the M4 obstruction opened in front of each"
 }
 
 # clk_core in the middle of the S1/S2 channel mouth, dispatch on M5 tracks to either side
