@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-TREE_CELL = re.compile(r"^(BUF|INV|CLKBUF|HB)")
+TREE_CELL = re.compile(r"^(BUF|INV|CLKBUF|HB|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 FLOP = re.compile(r"^(SDF|DFF)")
 OUTPUTS = {"Y", "GCLK"}

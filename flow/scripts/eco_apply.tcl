@@ -305,10 +305,10 @@ proc tree_leaves { root } {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { [regexp {^(BUF|INV|CLKBUF|HB)} $master kind] } {
+      if { [regexp {^(BUF|INV|CLKBUF|HB|CKINV)} $master kind] } {
         foreach out [$inst getITerms] {
           if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
-            lappend queue [list [$out getNet] [expr { $kind == "INV" ? !$parity : $parity }]]
+            lappend queue [list [$out getNet] [expr { $kind in {INV CKINV} ? !$parity : $parity }]]
           }
         }
       } elseif { ![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] == "CLK" } {
@@ -378,7 +378,7 @@ proc scan_next { net } {
     set master [[$inst getMaster] getName]
     if { [string match SDFH* $master] && [[$iterm getMTerm] getName] == "SI" } {
       lappend found [list $iterm 1 $iterm]
-    } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+    } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
       set out_net [[$inst findITerm Y] getNet]
       if { $out_net == "NULL" } {
         continue
