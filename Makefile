@@ -12,8 +12,8 @@ include eco/eco.mk
 .PHONY: ci model-test ci-parallel ci-function-c-top ci-function-c-slice ci-layout-c ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early
 
 # checks that CI runs on every landing, on revision C: its bench at both
-# levels beside its slice's flow through global placement, the equivalence
-# proofs and the early sign-off of both levels
+# levels beside its slice's flow through global placement, the proof of that
+# netlist against C's RTL and the early sign-off of both levels
 ci: model-test
 	$(MAKE) c-tree a1-tree
 	$(MAKE) -j3 ci-parallel
@@ -33,7 +33,6 @@ ci-function-c-slice:
 ci-layout-c:
 	$(MAKE) -j1 c-slice-place
 	$(MAKE) -j1 c-equivalence
-	$(MAKE) -j1 c-a1-equivalence
 	$(MAKE) -j1 c-early
 
 # the stock flow is not safe under a parallel make, so the layout chain runs serially

@@ -134,7 +134,24 @@ c-hold-buffers: c-top
 	$(PYTHON) $(QSCH_ROOT)/scripts/hold_buffers.py --def $(C_BUILD)/qsch_slice/final.def --max $(C_HOLD_BUFFERS_SLICE) --level qsch_slice
 	$(PYTHON) $(QSCH_ROOT)/scripts/hold_buffers.py --def $(C_BUILD)/qsch_top/final.def --max $(C_HOLD_BUFFERS_TOP) --level qsch_top
 
-c-checks: c-scan-check c-xcheck c-top-check c-flat-timing c-targets-check c-hold-buffers c-a1-equivalence
+# C's pins against A1's: the outline and pin tables of C's routed top and view,
+# written as the integration notes' tables (A1's, run pins-a1), must equal
+# them but for the count of other nets' shapes in each pin opening, which
+# follows the routing
+c-pins-check: c-top
+	$(PYTHON) $(QSCH_ROOT)/scripts/outline_table.py --def $(C_BUILD)/qsch_top/final.def \
+	  --view $(C_BUILD)/qsch_top/abstract/qsch_top.lef --run pins-a1 --command "make outline-table OUTLINE_RUN=pins-a1" \
+	  --out $(C_BUILD)/outline.rst
+	$(PYTHON) $(QSCH_ROOT)/scripts/pin_compare.py $(QSCH_ROOT)/doc/outline.rst $(C_BUILD)/outline.rst \
+	  --ignore "Shapes of other nets in the opening"
+
+# the pin trial of A1's view, on C's
+c-pin-trial: c-top
+	$(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory a1-pin-trial \
+	  A1_PIN_TRIAL_VIEW=$(C_BUILD)/qsch_top/abstract/qsch_top.lef A1_PIN_TRIAL=$(C_BUILD)/pin_trial
+
+.PHONY: c-pins-check c-pin-trial
+c-checks: c-scan-check c-xcheck c-top-check c-pins-check c-pin-trial c-flat-timing c-targets-check c-hold-buffers
 
 c-equivalence-routed: c-slice
 	$(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory c-equivalence C_EQUIV_STAGE=routed
