@@ -27,9 +27,11 @@ C_TOP_RTL = $(call design_files,$(C_BUILD)/designs/qsch_top.json)
 # pins, as A1's. The chains in tree order add scan wire that placement did not
 # see, and the slice's global route ends at about 550 tracks over the adjusted
 # capacity with no edge short of tracks, which detailed routing cleared with no
-# violation (run c-layout-1), so the slice's gate allows 700.
+# violation (run c-layout-1), so the slice's gate allows 700. The gates of the
+# top's copies of the work vectors are taken two levels up the tree (see the
+# top's config.mk).
 C_FLOW_VARS ?= SCAN_STITCH_STAGE=tree HOLD_MARGIN_SCOPE=ports INGRESS_PIN_EDGE=1 TOP_VIEW_OPEN_PINS=1 \
-  SLICE_ADJUSTED_OVERFLOW=700
+  SLICE_ADJUSTED_OVERFLOW=700 TOP_CLOCK_GATE_ADVANCE='g_work* 2'
 
 # every A0 target of the flow, checks and hand-off, run on C's build folder
 C_MAKE = $(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory \

@@ -91,6 +91,15 @@ export HOLD_MARGIN_SCOPE ?= all
 export HOLD_CORE_MARGIN ?= 10
 export HOLD_SHIFT_MARGIN ?= 10
 export HOLD_BOUNDARY_CELLS = qsch_slice
+# clock gates taken up the tree (clock_post.tcl), none in the base
+# Revision C gates the top's copies of the four work vectors, which capture the
+# slices' outputs. The slices launch them from their earliest leaves, and behind
+# a gate and its buffer the copies were clocked about 50 ps after the top's own
+# leaves, so repair put 5,150 hold buffers on their D pins (run c-layout-1).
+# Two levels up the tree (TOP_CLOCK_GATE_ADVANCE = "g_work* 2") left 1,458, and
+# three levels 2,752, where the upper nets' new loads moved the tree (runs
+# c-layout-2 and c-layout-3).
+export CLOCK_GATE_ADVANCE = $(TOP_CLOCK_GATE_ADVANCE)
 
 # routing
 # The repairs on the global routes are skipped here. On the first global route

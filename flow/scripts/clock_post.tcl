@@ -94,6 +94,37 @@ foreach entry $::detached_clock_pins {
 }
 global_connect
 
+# clock gates taken up the tree
+# CLOCK_GATE_ADVANCE = "PATTERN LEVELS" moves the clock pin of each clock gate
+# whose instance matches PATTERN up LEVELS buffers of the tree, so that the
+# registers behind it are clocked as early as the level's own leaves. See the
+# top's config.mk for the gates that take it and why.
+if { [info exists ::env(CLOCK_GATE_ADVANCE)] && [llength $::env(CLOCK_GATE_ADVANCE)] == 2 } {
+  lassign $::env(CLOCK_GATE_ADVANCE) pattern levels
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [driver_of $net]
+      if { $driver == {} || ![regexp {^(BUF|CLKBUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+        utl::error FLW 803 "clock gate [$inst getName]: no tree buffer $level levels above its clock pin"
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr moved
+  }
+  if { $moved == 0 } {
+    utl::error FLW 804 "no clock gate matches $pattern"
+  }
+  puts "clock tree: $moved clock gates matching $pattern taken $levels levels up the tree"
+}
+
 # scan chains in tree order
 if { $::env(SCAN_STITCH_STAGE) == "tree" } {
   source [file join [file dirname [info script]] scan_restitch.tcl]
