@@ -334,3 +334,95 @@ A write to ``GROUP_STATE`` or to a group code at ``NUM_GROUPS`` or above asserts
      - none needed
 
 The timing of the new paths, from the configuration address register through the owner multiplexer and the early-tenant multiplexer into the decode of the raw bits, the output copy and both clock-gate enables, was not checked in this review, and neither was the spare-cell change against the patch. Both are covered by sign-off's slack and equivalence checks of A1's slice (runs ``eco-a1`` and ``release-1.2``).
+
+
+Review of revision C
+--------------------
+
+Revision C keeps A1's function and adds 35 clock gates in the slice and 98 at the top, each through the ``clock_gate`` wrapper with ``scan_en`` as its test enable. Its layout flow is to order the scan chains along the built tree and to give hold margins by class of path. The change was reviewed from A1's RTL, the two RTL patches of C, the gating records of both levels (runs ``c-gating-slice`` and ``c-gating-top``), the power analysis of A1 and the flow-hold record, and worked through as below. Where reasoning was not enough, copies of A1 and C were run in Verilator side by side and C's first slice layout and A1's routed levels were timed in OpenROAD (run ``c-review-probe``).
+
+Equal function. Every new enable was set against the A1 condition under which its registers load. The gates of 13 slice groups and those of the top's FIFO entries, request fields and initialization count open on exactly that condition and drop the ``if``. The others open on a wider condition and keep it: the flags on ``s3_valid``, which ``sweep_profile`` contains, the pending quanta on ``slot_round``, which every ``round_tenants`` bit contains, and the lane items on the choice window. ``link_target`` opens on ``lane_try``, which contains both lanes' appends, and ``work_seen`` opens whenever the slice's bits differ from the copy, the only cycles in which A1 changes it. The initialization count may drop ``if (!init_done)``, because its gate opens on exactly that term or the reset. No enable is narrower than A1's condition. In the twelve bench runs the value of every gated group changed in the same cycles and to the same values in A1 and in C. The 3.2 million changes covered every group, 1,187 of them in the wheel heads.
+
+Reset and initialization. The pending bits, wheel flags and pointer, scrub cursors, flags, pending quanta, ``work_seen`` and the initialization count reset synchronously, and each of their gates opens on the reset. The wheel gate also opens through the slice's initialization pass, and the top's initialization count through its own. The other gated groups have no reset, as in A1. The bench does not check the new reset terms at the top (C-1).
+
+Scan. Every new gate passes the clock while ``scan_en`` is high, so every gated flop shifts. In capture a gated group loads only when its functional enable is true, as the group state already does. No finding was made beyond C-7.
+
+Memories and forwarding. No memory clock is gated at either level. ``link_data`` and ``cfg_rdata`` capture memory outputs on gated clocks, and ``link_target``, ``link_value``, ``link_data``, ``lane_param`` and the parameter buffer drive memory inputs from gated clocks. In C's first slice layout these paths keep +358.9 ps (``link_data``) and +288.8 ps (``cfg_rdata``) of setup at the slow corner, and +23.2 ps of hold at the memory inputs at the fast corner, where the worst input is ``wd_in[59]`` of ``u_state1`` from ``link_value[15]``. No stage of the top meter, its ``history`` or ``e_word``, and no data stage of the slice meter is gated. The word forwarded to a charge that reads before the last write lands is therefore A1's, and the lockstep runs agree.
+
+Enable timing. The gates sit ahead of the leaf buffers. At the slow corner the gate clocks of C's first slice arrive at 143 to 243 ps, against a mean of 296 ps at the flops, which is also the reference of the ports' input delay. The reset port, with its 555 ps budget, is now the slice's tightest enable source:
+
+.. list-table:: Worst enable setup slack at the slow corner, routed slices (ps)
+   :header-rows: 1
+
+   * - Gate
+     - A1
+     - C, first layout
+   * - worst of A1's 50 gates
+     - +52.0 (``u_work.u_out_gate``)
+     - +39.9 (group 43, from ``rst_n``)
+   * - median of A1's 50 gates
+     - +85.0
+     - +68.8
+   * - ``u_timer_wheel.u_wheel_gate``, from ``rst_n``
+     -
+     - +103.2
+   * - ``u_update_port.g_pending_gate``, worst of 16, from ``rst_n``
+     -
+     - +128.3
+   * - ``u_scrub.u_cursor_gate``
+     -
+     - +141.6
+   * - other new gates
+     -
+     - +278.2 and more
+
+No layout of C's top exists. In A1's top the clocks of the existing gates arrive at 370 to 400 ps and those of ``u_picker.pending`` at about 500 ps, and its D pins keep +198.6 ps behind the picker's reductions. A gate fed by ``slot_round`` therefore keeps about 60 to 100 ps by estimate (C-5).
+
+Hold margins. The margins of the flow-hold record were checked class by class against the paths that C adds or moves (C-2 to C-4). The findings follow. C-1 and C-2 are serious, C-3 to C-5 minor, and C-6 and C-7 notes. None changes the RTL of C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - A gate of ``u_picker.pending`` or of the flags that lost its reset term would leave a tenant's pending quantum, positive deficit or out-of-profile flag set across a core reset. The tenant would then be picked ahead of those waiting for a round, or would stay out of profile until its sweep visit. Copies with ``!reset_n`` removed from ``u_picker.g_pending_gate`` or ``u_meter.g_flag_gate`` passed all twelve bench runs, although both differed from A1 after the core resets of ``test=core_reset`` and ``test=both_resets``. The top's gating record (Functional checks) reports the first case as a surviving mutant and add no test.
+     - serious
+     - Add to C's bench patch a check that every tenant whose pending quantum, deficit flag or profile flag was set before a core reset reads its reset value at the first access after it (the tenant status word), in ``test=core_reset`` and ``test=both_resets``. The test must fail on both copies.
+     - run ``c-review-probe`` (copies 3 and 6) until the test exists, then the bench and the mutant run of C's top
+   * - C-2
+     - At the top the slice pins keep 25 ps after the tree and only 10 ps after global route, although flat timing reads them about 16 ps worse than the top alone. The only flat timing with the new margins used A0's slices. The one top built on new slice views (run ``flow-hold``) failed at global route and had 966 hold buffers on slice outputs into ``work_seen``. In C each ``work_seen`` flop is now clocked through one of 32 new gates, so the capture branch has a gate of its own below the common point, under 5% derate.
+     - serious
+     - Build C's top only on C's own routed slice views, set ``ROUTE_HOLD_BOUNDARY_CELLS=qsch_slice`` for C so that the slice pins keep 20 ps after global route, and accept the top only after flat timing with four C slices.
+     - flat timing of C (``make c-flat-timing``), not yet run
+   * - C-3
+     - C's make file sets only ``INGRESS_PIN_EDGE=1``, so C is built with the chains stitched at placement and one margin for all paths, against the flow-hold record. C's first slice layout has 1,889 hold buffers (A1: 1,300), against C's goal of 500 for the slice.
+     - minor
+     - Add ``SCAN_STITCH_STAGE=tree HOLD_MARGIN_SCOPE=ports`` to C's flow settings.
+     - ``make c-hold-buffers``
+   * - C-4
+     - The memory models have typical views only, which sign-off also reads at the fast corner. The margin is therefore the only allowance for their fast-corner hold. With margins by class the top's memory pins drop from 25 ps (20 ps after global route) to the core margin of 10 ps. In A1's top, 28 of the 148 buffered memory pins would fall more than 8 ps short without their chains. The record gives no reason for the cut.
+     - minor
+     - Keep the memory pins out of the hidden paths of the third pass, so that they keep the level's margin, or state the reason for 10 ps.
+     - sign-off hold of C's top
+   * - C-5
+     - The top's 98 enables were never timed on a layout. The ``u_picker.g_pending_gate`` enables come from ``slot_round``, behind the picker's reductions and ``pull_issue``, and are estimated at about 60 to 100 ps in place of the 198.6 ps of the D pins, because the gate's clock arrives about 100 ps early and its setup is 20 to 40 ps longer.
+     - minor
+     - Report the worst enable of each new gate at the top's first layout, and open the pending gates on ``pull_issue`` if any falls below 20 ps. That condition is wider and keeps the ``if``.
+     - C's top layout (``make c-top``)
+   * - C-6
+     - The reset port feeds 18 more enables in the slice, and in C's first layout it sets the worst enable of the slice (+39.9 ps, A1 +52.0 ps). Nothing fails.
+     - note
+     - None. The enables stay in the slice's setup report and sign-off.
+     - run ``c-review-probe``, sign-off of C's slice
+   * - C-7
+     - ``scan_en`` is held at a constant in both modes, so its transitions to the SE pins of the flops and of the now 85 gates in the slice and 119 at the top are timed in neither mode. This is as in A1, with 133 more gate pins. The scan shift check of C's routed levels has not run.
+     - note
+     - None for C. The scan shift check must pass on both of C's routed levels.
+     - ``make c-scan-check``
+
+The redundant reset terms were tried as well. Without its reset term the wheel gate still opens through the initialization pass, and a ``work_seen`` gate opens because the cleared slice bits differ from the copy. Both copies differed from A1 only in the cycles of the reset. The scan shift, the equivalence proofs of C's netlists against A1, and any timing or power of C's top were not run in this review.

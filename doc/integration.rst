@@ -121,20 +121,49 @@ The block takes its supplies on M9 at the top level and carries them down to the
 Revisions
 ---------
 
-Release 1.2 delivers revision A1, a metal revision of the base revision (A0, release 1.1), and the ECO revision (revision B) made on A1. All three have the same outline, pin order, macros and clock tree, and A1 and the ECO revision share their top.
+Release 1.2 delivers revision A1, a metal revision of the base revision (A0, release 1.1), and the ECO revision (revision B) made on A1. All three have the same outline, pin order, macros and clock tree, and A1 and the ECO revision share their top. Release 1.3 delivers revision C, an all-layer revision of A1 with A1's function, outline, pins and macros, built for lower power with clock gates on its rarely loaded registers, and revision D, the debt ECO made on C. A0, A1 and B stay as release 1.2 delivered them.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
+     - Name
+     - Release
+     - Made as
      - Admission of a queue
      - ``SLICE_CONTROL[1]``
-   * - base (A0) and A1
+   * - A0
+     - base
+     - 1.1
+     - from the frozen RTL
      - when its operations bucket holds one operation and its byte bucket holds its head length
      - reserved, reads 0
-   * - ECO
-     - as the base revision, or, with ``SLICE_CONTROL[1]`` set, also while its byte bucket is positive, carrying the debt of at most one maximum command into later refills
+   * - A1
+     - owner-move fix
+     - 1.2
+     - metal and vias of A0
+     - as A0
+     - reserved, reads 0
+   * - B
+     - debt ECO on A1
+     - 1.2
+     - ECO on A1's routed slice
+     - as A0, or, with ``SLICE_CONTROL[1]`` set, also while its byte bucket is positive, carrying the debt of at most one maximum command into later refills
      - enable of the new rule, resets to 0
+   * - C
+     - low-power A1
+     - 1.3
+     - every layer, from A1's function with clock gates
+     - as A0
+     - reserved, reads 0
+   * - D
+     - debt ECO on C
+     - 1.3
+     - B's ECO on C's routed slice
+     - as B
+     - as B
+
+Revision C behaves as A1 in every cycle, and revision D as B. C's clock gates change no register's value in any cycle (the design review's section on revision C), so software and the chip see no difference beyond power. C's pins stand where A1's do, and its view opens them to their edges as A1's does. In the text below, the ECO revision is B, and D stands to C as B stands to A1.
 
 The ECO revision behaves as the base revision until software sets ``SLICE_CONTROL[1]`` in each slice (addresses ``0x42000`` to ``0x72000``). The byte bucket is signed in both revisions.
 

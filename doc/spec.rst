@@ -879,6 +879,21 @@ The base RTL leaves the owner of a group index above the last group open. The ba
 At the top, A1 draws each ingress pin on to the notch's edge and its view leaves every signal pin open to its edge on its own layer (run ``pins-a1``, see the integration notes).
 
 
+Revision C
+~~~~~~~~~~
+
+Revision C is an all-layer revision of A1 for power and hold buffers. Its function is exactly A1's: its RTL is the frozen RTL with A1's patches and then ``eco/c-rtl-slice.patch`` and ``eco/c-rtl-top.patch``, which synthesize A1's fix as logic and add clock gates, and its bench is A1's with ``eco/c-tests.patch``. Its outline, pins, memories and locked limits are A1's, its ingress pins stand on the notch's edge from the start, and both levels are built by the base's flow from their own synthesis (``make c-top``).
+
+Each new gate is the ``clock_gate`` wrapper, with its register group's own load condition, the synchronous reset and any initialization pass included, as enable and ``scan_en`` as test enable, so every flop shifts and a gated group captures only when its enable is true. Every register keeps its name, width, reset value and next-value logic. The slice gates 2,308 flops behind 35 new gates (the update port's pending bits, lanes, links and parameter buffer, the timer wheel, the scrub and queue picker's cursors and the rarely loaded registers of the group picker, work vector and meter). The top gates 2,523 flops behind 98 gates: its copies of the four work vectors, which load when a slice's bits differ from the copy, the ingress FIFO entries, the tenant flags and pending quanta (16 tenants a gate), the issue stage's request fields and the meter's initialization count. No memory clock is gated, because a memory gates itself through its enable and these views draw the same clock power busy or idle. Groups that load in most cycles, the meters' stage data and the top meter's rotating ring among them, stay on the free clock (run ``c-plan``).
+
+The flow orders the scan chains again along the built tree and repairs hold by class of path (run record ``flow-hold``), and takes the gates of the top's copies of the work vectors two levels up the tree (run ``c-layout``). C keeps none of A1's exceptions: the fix's logic is synthesized with the rest and meets the clock without the false path that A1's spare-cell fix needed.
+
+Revision D
+~~~~~~~~~~
+
+Revision D is revision B's debt rule on revision C: B's patches apply after A1's and C's, and B's ECO runs on C's routed slice, adding the debt enable flop on an ungated leaf of C's tree and in one of C's chains. D's top is C's top layout with D's slices. After reset D behaves as C, and with ``SLICE_CONTROL[1]`` set as revision B.
+
+
 Verification plan
 -----------------
 

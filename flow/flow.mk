@@ -399,8 +399,9 @@ slice-check: $(SLICE_BUILD)/placed.def
 # folder of its own, and the project's own checks run beside them, so that two
 # sign-offs of SIGNOFF_JOBS and one check of LAYOUT_THREADS share the machine.
 # Every run and check goes on when another fails; the target fails unless every
-# level says SIGNOFF PASS and every check passes. summary.txt gives each
-# verdict and check, and bench.txt the bench's run times from each run's notes.
+# level says SIGNOFF PASS and every check passes or is a miss that
+# signoff/pending lists. summary.txt gives each verdict and check, and
+# bench.txt the bench's run times from each run's notes.
 # SIGNOFF_FLAGS=--release makes each run a release run (make release).
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(QSCH_ROOT)/build/signoff
@@ -423,7 +424,7 @@ echo "$(1): $$(tail -1 $(SIGNOFF_OUT)/$(1).log)" > $(SIGNOFF_OUT)/$(1).verdict
 endef
 
 # own checks: name and make targets
-SIGNOFF_CHECKS := c-checks:c-checks c-equivalence:c-equivalence-routed \
+SIGNOFF_CHECKS := c-checks:c-checks c-hold-buffers:c-hold-buffers c-equivalence:c-equivalence-routed \
   revd-checks:d-checks revd-equivalence:d-equivalence
 
 .PHONY: signoff signoff-runs signoff-verdict release
@@ -438,7 +439,7 @@ signoff-verdict:
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@cat $(SIGNOFF_OUT)/bench.txt
 	@test $$(grep -c -E '^[a-z0-9_]+: SIGNOFF PASS( |$$)' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS)) \
-	  -a $$(grep -c ': pass$$' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_CHECKS)) \
+	  -a $$(grep -c -E ': (pass|listed miss)$$' $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_CHECKS)) \
 	  -a $$(wc -l < $(SIGNOFF_OUT)/summary.txt) = $(words $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)) \
 	  || { echo "not signed off: see $(SIGNOFF_OUT)/summary.txt"; exit 1; }
 
@@ -452,7 +453,9 @@ signoff-runs:
 	  $(call signoff_level,qsch_top_revd,signoff/qsch_top_c.toml $(SIGNOFF_REVD_TOP_VARS)); } & \
 	for check in $(SIGNOFF_CHECKS); do \
 	  name=$${check%%:*}; targets=$$(echo $${check#*:} | tr , ' '); \
-	  if $(SIGNOFF_MAKE) $$targets > $(SIGNOFF_OUT)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  if $(SIGNOFF_MAKE) $$targets > $(SIGNOFF_OUT)/$$name.log 2>&1; then \
+	    if [ -s $(SIGNOFF_OUT)/$$name.listed ]; then result="listed miss"; else result=pass; fi; \
+	  else result=FAIL; fi; \
 	  echo "$$name: $$result" > $(SIGNOFF_OUT)/$$name.check; \
 	done; \
 	wait

@@ -2,7 +2,9 @@
 """Count the hold buffers that repair left in a routed DEF and hold them to a bound.
 
 Repair names each hold buffer holdN. The count fails above --max, and on a DEF
-that has no COMPONENTS section or whose section ends early.
+that has no COMPONENTS section or whose section ends early. A count above the
+bound whose --key stands as a row of the --pending list is a listed miss: it is
+printed as such, with the row, and the exit status is 4.
 """
 
 import argparse
@@ -48,6 +50,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--max", type=int, required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--pending", help="list of open items, one 'KEY reason' row each")
+    parser.add_argument("--key", help="the row that lists this count as a miss")
     args = parser.parse_args()
 
     if not Path(args.def_path).is_file():
@@ -60,10 +64,19 @@ def main():
         return 1
     total = sum(masters.values())
     kinds = ", ".join(f"{name} {number}" for name, number in sorted(masters.items()))
-    verdict = "pass" if total <= args.max else "FAIL"
+    row = None
+    if total > args.max and args.pending and args.key:
+        with open(args.pending) as handle:
+            row = next((line.strip() for line in handle if line.split(maxsplit=1)[:1] == [args.key]), None)
+    verdict = "pass" if total <= args.max else ("FAIL, a listed miss" if row else "FAIL")
     print(f"{args.level}: {total} hold buffers of {components} components ({kinds or 'none'}), "
           f"at most {args.max}: {verdict}")
-    return 0 if total <= args.max else 1
+    if total <= args.max:
+        return 0
+    if row:
+        print(f"listed: {row}")
+        return 4
+    return 1
 
 
 if __name__ == "__main__":

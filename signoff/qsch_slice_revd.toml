@@ -1,14 +1,18 @@
 # Revision D: revision B's debt rule, brought by the same ECO onto revision C's routed slice
 include = "signoff/qsch_slice.limits.toml"
-design = "build/revd/designs/qsch_slice.json"
+design = "$revd_build/designs/qsch_slice.json"
+
+[vars]
+revd_build = "build/revd"
+c_slice = "build/c/qsch_slice"
 
 [files]
-synth = "build/revd/synth/qsch_slice.v"
-def = "build/revd/qsch_slice/final.def"
-gds = "build/revd/qsch_slice/final.gds"
+synth = "$revd_build/synth/qsch_slice.v"
+def = "$revd_build/qsch_slice/final.def"
+gds = "$revd_build/qsch_slice/final.gds"
 
 [frozen]
-start = "build/c/qsch_slice/final.def"
+start = "$c_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["debt_enable*"]
 reason = "revision D, made on revision C's routed slice, adds the debt enable flop as a new sink of an existing leaf of the clock tree; placement is held by the goal on moved cells, since the cells of the old admission logic are removed"
