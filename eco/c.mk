@@ -29,9 +29,13 @@ C_TOP_RTL = $(call design_files,$(C_BUILD)/designs/qsch_top.json)
 # capacity with no edge short of tracks, which detailed routing cleared with no
 # violation (run c-layout-1), so the slice's gate allows 700. The gates of the
 # top's copies of the work vectors are taken two levels up the tree (see the
-# top's config.mk).
+# top's config.mk). Flat timing counts the port budgets from the mean clock
+# arrival over every register of the flat design, which in C lies about 54 ps
+# before the top's own mean at the fast corner (276 against 330 ps), and the
+# ingress beats missed flat hold by 11.2 ps with the top's 20 ps on the global
+# routes (run c-layout-2), so C's port paths take 35 ps there.
 C_FLOW_VARS ?= SCAN_STITCH_STAGE=tree HOLD_MARGIN_SCOPE=ports INGRESS_PIN_EDGE=1 TOP_VIEW_OPEN_PINS=1 \
-  SLICE_ADJUSTED_OVERFLOW=700 TOP_CLOCK_GATE_ADVANCE='g_work* 2'
+  SLICE_ADJUSTED_OVERFLOW=700 TOP_CLOCK_GATE_ADVANCE='g_work* 2' TOP_ROUTE_HOLD_MARGIN=35
 
 # every A0 target of the flow, checks and hand-off, run on C's build folder
 C_MAKE = $(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory \

@@ -270,7 +270,8 @@ $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(TO
 
 $(STAMPS)/top_flow.stamp: FORCE
 	+@$(STAMP_CMD) $@ $(TOP_SDC) $(QSCH_ROOT)/flow/qsch_top/config.mk $(TOP_SCRIPTS) $(QSCH_ROOT)/flow/qsch_top/pins_frozen.tcl \
-	  --value "hold=$(HOLD_SETTINGS)" --value "gates=$(TOP_CLOCK_GATE_ADVANCE)"
+	  --value "hold=$(HOLD_SETTINGS)" --value "gates=$(TOP_CLOCK_GATE_ADVANCE)" \
+	  --value "route_hold=$(TOP_ROUTE_HOLD_MARGIN)"
 
 $(TOP_RESULTS)/inputs.stamp: $(TOP_BUILD)/floorplan/floorplan.mk $(TOP_NETLIST) $(SLICE_ABSTRACT_VIEWS) $(TOP_VIEWS)/fakeregfile_128x64.lef \
   $(STAMPS)/top_flow.stamp

@@ -113,7 +113,8 @@ export POST_GLOBAL_ROUTE_TCL = $(QSCH_FLOW)/scripts/route_hold.tcl
 # was set, and the other paths are repaired to the core margin again.
 # ROUTE_HOLD_BOUNDARY_CELLS = qsch_slice gives it to the slice pins' paths too,
 # at 998 more hold buffers (run flow-hold-treepins).
-export ROUTE_HOLD_MARGIN = 20
+# TOP_ROUTE_HOLD_MARGIN replaces it where given (revision C: see eco/c.mk)
+export ROUTE_HOLD_MARGIN = $(or $(TOP_ROUTE_HOLD_MARGIN),20)
 export ROUTE_HOLD_BOUNDARY_CELLS ?=
 export SKIP_INCREMENTAL_REPAIR = 1
 
