@@ -203,9 +203,81 @@ define eqcheck_gated_job
 	@cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
 
+# one module of a netlist that keeps its units as modules, against the golden
+# RTL of that module, with clock gates read as enables as above
+# A unit of the candidate that has a scan_en port where the golden's has none
+# gets scan_en tied low inside it, since the checker refuses a port that only
+# one side has. Units named as boxes are boxes on both sides: their bodies are
+# taken out of the candidate, and their instances lose the scan_en pin where the
+# golden's box has none, which the proof of the unit itself covers. The job
+# never stops the make: it writes result.txt (exit status, seconds, verdict).
+# With two clocks the control rule is off, as in the top's own proof.
+# $(1) module, $(2) job folder, $(3) netlist, $(4) golden sources (from the
+# project's root), $(5) clocks, $(6) resets, $(7) units taken as boxes,
+# $(8) ports taken off both sides, $(9) parameters of the module (NAME=VALUE)
+EQCHECK_UNIT_WALL_S ?= 900
+EQCHECK_UNIT_THREADS ?= 2
+
+eqcheck_unit_awk = BEGIN { n = split(boxes, list, " "); for (i = 1; i <= n; i++) boxed[list[i]] = 1; \
+    n = split(strip, list, " "); for (i = 1; i <= n; i++) stripped[list[i]] = 1 } \
+  /^module / { name = $$2; sub(/\(.*/, "", name); header = (name == top) } \
+  name in boxed { next } \
+  header && tie { sub(/\(scan_en, /, "("); sub(/ scan_en,/, ""); sub(/, scan_en\);/, ");") } \
+  header && /\);$$/ { header = 0 } \
+  name == top && tie && /^  input scan_en;$$/ { print "  wire scan_en;"; print "  assign scan_en = 1\047b0;"; next } \
+  name == top && /^  [A-Za-z_0-9]+ [^ ]+ \($$/ { cell = $$1 } \
+  name == top && (cell in stripped) && /^ *\.scan_en\(/ { next } \
+  /\);$$/ { cell = "" } \
+  { print }
+
+eqcheck_verdict = import json, sys; report = json.load(open(sys.argv[1])); \
+  print(report.get("verdict", ""), report.get("why") or "; ".join(reason.get("code", "") for reason in report.get("reasons", [])))
+
+define eqcheck_unit_job
+	@rm -rf $(2)
+	@mkdir -p $(2)/in
+	@echo "$(1): golden reference and netlist in $(2)"
+	@if ! $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(8)) $(addprefix --blackbox ,$(7)) $(addprefix -G ,$(9)) \
+	    --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(4) > $(2)/reference.log 2>&1; then \
+	  echo "5 0 the reference was not written (reference.log)" > $(2)/result.txt; exit 0; fi; \
+	if grep -q '^  input scan_en;' $(2)/in/reference.v; then tie=0; else tie=1; fi; \
+	strip=; for unit in $(7); do \
+	  sed -n "/^module $$unit(/,/^endmodule/p" $(2)/in/reference.v.boxes | grep -q '^  input scan_en;' || strip="$$strip $$unit"; done; \
+	$(if $(8),$(PYTHON) tools/drop_ports.py --top $(1) $(addprefix --port ,$(8)) $(3) /dev/stdout,cat $(3)) \
+	  | awk -v top=$(1) -v tie=$$tie -v boxes="$(7)" -v strip="$$strip" '$(eqcheck_unit_awk)' > $(2)/in/netlist.v; \
+	cp -rl $(dir $(3))stages $(2)/in/stages; \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(eqcheck_libs)]" \
+	  "mode: replace" \
+	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/findings.txt && echo dont_care || echo free)" \
+	  "coarse_cells: true" \
+	  "clock_gates: as_enables" \
+	  "hints: [in/stages]" \
+	  $(if $(5),"clock: [$(5)]" "reset: {$(6)}" "reset_cycles: 4") \
+	  "threads: $(EQCHECK_UNIT_THREADS)" \
+	  "budget_wall_s: $(EQCHECK_UNIT_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" \
+	  $(if $(word 2,$(subst $(comma), ,$(5))),"control_rule: off") > $(2)/job.yaml; \
+	if [ $$tie = 0 ]; then echo "constants: {scan_en: 0}" >> $(2)/job.yaml; fi
+	@[ -f $(2)/job.yaml ] || exit 0; cd "$$(realpath $(2))" && start=$$(date +%s); \
+	timeout $$(( $(EQCHECK_UNIT_WALL_S) + 300 )) $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status = 124 ]; then verdict="stopped past the budget"; \
+	elif [ -s report.json ]; then verdict=$$($(PYTHON) -c '$(eqcheck_verdict)' report.json 2>&1 | head -1); \
+	else verdict="no report"; fi; \
+	echo "$$status $$seconds $$verdict" > result.txt; echo "$(1): exit $$status after $$seconds s, $$verdict"
+endef
+
 # the step's names for the makefiles outside tools/
 equivalence_job = $(call eqcheck_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
 gated_equivalence_job = $(call eqcheck_gated_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+unit_equivalence_job = $(call eqcheck_unit_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9))
 equivalence_inputs = $(call eqcheck_inputs,$(1),$(2))
 
 # A proof is kept until the netlist, the reference sources or the job's inputs
