@@ -101,6 +101,89 @@ c-a1-equivalence: c-tree a1-tree
 	$(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory $(STAMPS)/c_a1_equivalence_slice.proven $(STAMPS)/c_a1_equivalence_top.proven
 	@echo "C's netlists against A1's RTL:"; cat $(STAMPS)/c_a1_equivalence_slice.proven $(STAMPS)/c_a1_equivalence_top.proven
 
+# C's netlists against A1's RTL unit by unit
+# The flat slice found no answer in 20 minutes (run record c-a1-equivalence), so
+# each unit is proved on its own from the synthesis that keeps the units as
+# modules, and then the level's own logic (glue) with its units as boxes. A
+# level is proved when all of its unit and glue jobs exit 0, or when its whole
+# job does. These netlists are not the layout's, which sign-off proves against
+# C's own RTL. The top's units netlist flattens qsch_update_port into
+# qsch_ingress, its only user, so that job covers it.
+C_A1_UNITS_EQUIV := $(C_BUILD)/equivalence_a1_units
+C_SLICE_UNITS_NETLIST := $(C_BUILD)/units/qsch_slice/qsch_slice.v
+C_TOP_UNITS_NETLIST := $(C_BUILD)/units/qsch_top/qsch_top.v
+C_A1_SLICE_GOLDEN = $(call design_files,$(A1_BUILD)/designs/qsch_slice.json)
+C_A1_TOP_GOLDEN = $(call design_files,$(A1_BUILD)/designs/qsch_top.json)
+
+C_A1_SLICE_UNITS := slice_update_port slice_group_picker slice_queue_picker slice_meter slice_work \
+  slice_timer_wheel slice_scrub slice_port_schedule
+C_A1_TOP_UNITS := qsch_ingress qsch_picker qsch_issue qsch_meter qsch_dispatch reset_sync
+
+# the whole levels tried beside the units
+# The whole slice, from the same netlist, ended without an answer at the
+# 900 s budget, so it runs only when named here.
+C_A1_WHOLE_LEVELS ?= qsch_top
+C_A1_UNIT_JOBS ?= 3
+
+# unit settings
+# slice_work's own default is 64 groups, so the units that take NUM_GROUPS are
+# given the slice's 48. slice_port_schedule has no register.
+C_A1_NUM_GROUPS ?= 48
+C_A1_GROUP_UNITS := slice_update_port slice_group_picker slice_queue_picker slice_meter slice_work
+C_A1_CLOCK_slice_port_schedule :=
+C_A1_RESET_qsch_ingress := reset_n: 0$(comma) ready_reset_n: 0
+C_A1_RESET_reset_sync := rst_async_n: 0
+c_a1_clock = $(if $(filter undefined,$(origin C_A1_CLOCK_$(1))),clk,$(C_A1_CLOCK_$(1)))
+c_a1_reset = $(if $(filter undefined,$(origin C_A1_RESET_$(1))),$(2),$(C_A1_RESET_$(1)))
+
+# the whole levels first, since they take longest
+C_A1_UNIT_RESULTS := $(foreach level,$(C_A1_WHOLE_LEVELS),$(C_A1_UNITS_EQUIV)/$(level)/whole/result.txt) \
+  $(foreach unit,$(C_A1_SLICE_UNITS) glue,$(C_A1_UNITS_EQUIV)/qsch_slice/$(unit)/result.txt) \
+  $(foreach unit,$(C_A1_TOP_UNITS) glue,$(C_A1_UNITS_EQUIV)/qsch_top/$(unit)/result.txt)
+
+$(C_A1_UNITS_EQUIV)/qsch_slice/%/result.txt: $(C_SLICE_UNITS_NETLIST) $(A1_TREE)/applied
+	$(call unit_equivalence_job,$*,$(@D),$<,$(C_A1_SLICE_GOLDEN),$(call c_a1_clock,$*),$(call c_a1_reset,$*,rst_n: 0),,,$(if $(filter $*,$(C_A1_GROUP_UNITS)),NUM_GROUPS=$(C_A1_NUM_GROUPS)))
+
+$(C_A1_UNITS_EQUIV)/qsch_top/%/result.txt: $(C_TOP_UNITS_NETLIST) $(A1_TREE)/applied
+	$(call unit_equivalence_job,$*,$(@D),$<,$(C_A1_TOP_GOLDEN),$(call c_a1_clock,$*),$(call c_a1_reset,$*,reset_n: 0),,,)
+
+$(C_A1_UNITS_EQUIV)/qsch_slice/glue/result.txt: $(C_SLICE_UNITS_NETLIST) $(A1_TREE)/applied
+	$(call unit_equivalence_job,qsch_slice,$(@D),$<,$(C_A1_SLICE_GOLDEN),clk_core,rst_n: 0,$(C_A1_SLICE_UNITS),scan_out,)
+
+$(C_A1_UNITS_EQUIV)/qsch_slice/whole/result.txt: $(C_SLICE_UNITS_NETLIST) $(A1_TREE)/applied
+	$(call unit_equivalence_job,qsch_slice,$(@D),$<,$(C_A1_SLICE_GOLDEN),clk_core,rst_n: 0,,scan_out,)
+
+$(C_A1_UNITS_EQUIV)/qsch_top/glue/result.txt: $(C_TOP_UNITS_NETLIST) $(A1_TREE)/applied
+	$(call unit_equivalence_job,qsch_top,$(@D),$<,$(C_A1_TOP_GOLDEN),clk_core$(comma) clk_ref,rst_core_n: 0$(comma) rst_ref_n: 0,$(C_A1_TOP_UNITS) qsch_slice,scan_out,)
+
+$(C_A1_UNITS_EQUIV)/qsch_top/whole/result.txt: $(C_TOP_UNITS_NETLIST) $(A1_TREE)/applied
+	$(call unit_equivalence_job,qsch_top,$(@D),$<,$(C_A1_TOP_GOLDEN),clk_core$(comma) clk_ref,rst_core_n: 0$(comma) rst_ref_n: 0,qsch_slice,scan_out,)
+
+# Only exit 0 counts. Every other outcome, a missing result among them, is
+# listed as not proved with its verdict, and fails the target unless the other
+# route proves the level.
+.PHONY: c-a1-equivalence-units
+c-a1-equivalence-units: c-tree a1-tree
+	$(C_MAKE) $(C_SLICE_UNITS_NETLIST) $(C_TOP_UNITS_NETLIST)
+	rm -f $(C_A1_UNIT_RESULTS) $(C_A1_UNITS_EQUIV)/summary.txt
+	-$(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory -k -j $(C_A1_UNIT_JOBS) $(C_A1_UNIT_RESULTS)
+	@cd $(C_A1_UNITS_EQUIV) && failed=0; \
+	printf '%-11s %-20s %-11s %5s %8s  %s\n' level job result exit seconds verdict > summary.txt; \
+	for result in $(patsubst $(C_A1_UNITS_EQUIV)/%,%,$(C_A1_UNIT_RESULTS)); do \
+	  level=$${result%%/*}; job=$${result#*/}; job=$${job%/result.txt}; \
+	  if [ -s $$result ]; then read status seconds verdict < $$result; else status=-; seconds=-; verdict="no result"; fi; \
+	  if [ "$$status" = 0 ]; then outcome=proved; else outcome="not proved"; fi; \
+	  printf '%-11s %-20s %-11s %5s %8s  %s\n' $$level $$job "$$outcome" $$status $$seconds "$$verdict" >> summary.txt; \
+	done; \
+	for level in qsch_slice qsch_top; do \
+	  if awk -v level=$$level '$$1 == level && $$2 != "whole" && $$3 != "proved" { missed = 1 } END { exit missed }' summary.txt; then \
+	    echo "$$level: proved unit by unit" >> summary.txt; \
+	  elif awk -v level=$$level '$$1 == level && $$2 == "whole" && $$3 == "proved" { found = 1 } END { exit !found }' summary.txt; then \
+	    echo "$$level: proved as a whole" >> summary.txt; \
+	  else echo "$$level: not proved" >> summary.txt; failed=1; fi; \
+	done; \
+	cat summary.txt; exit $$failed
+
 # early sign-off of both levels: the slice at global placement, the top from
 # its synthesis with the slice's views of that stage
 c-early: c-slice-place
@@ -170,7 +253,7 @@ c-pin-trial: c-top
 	  A1_PIN_TRIAL_VIEW=$(C_BUILD)/qsch_top/abstract/qsch_top.lef A1_PIN_TRIAL=$(C_BUILD)/pin_trial
 
 .PHONY: c-pins-check c-pin-trial
-c-checks: c-scan-check c-xcheck c-top-check c-pins-check c-pin-trial c-flat-timing c-targets-check
+c-checks: c-scan-check c-xcheck c-top-check c-pins-check c-pin-trial c-flat-timing c-targets-check c-a1-equivalence-units
 
 c-equivalence-routed: c-slice
 	$(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory c-equivalence C_EQUIV_STAGE=routed
