@@ -899,7 +899,7 @@ Verification plan
 
 The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. In revisions A1 and B, after a ``GROUP_CONFIG`` write the next pick of the slice's slot passes over the written group's old owner, as the block's pick does, while the new owner counts from the write on, one pick earlier than in the block. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear,early_clear_tenants`` (with ``owner_write_clear`` after them in revisions A1 and B), ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch``, ``test=config,config_reads``, ``test=core_reset,group_order``, ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns), and ``test=metering``, which waits past 2^16 ticks, at 1.51 (1.676 ns). Both rates keep to the rules that the design's time base and refreshes rest on: Gray steps more than one core period apart (see Time base), a scrub sweep of 32,768 cycles within 2^15 ticks (21,700 ticks at 1.51 core periods) and a tenant sweep of 256 cycles within 2,048 ticks. Bounds of ``test=metering`` that mix ticks and cycles convert with the run's own rate, so the faster rate changes no bound. The one check whose margin follows the rate is the scrub's refresh of the idle queues, which comes nearer its bound at the faster rate (stamps up to 14,715 ticks old against 2^15 allowed, where 2.51 core periods gave 2,988, run ``bench-speed-4``). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear,early_clear_tenants`` (with ``owner_write_clear`` after them in revisions A1 and B), ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch``, ``test=config,config_reads``, ``test=core_reset,group_order`` (with ``reset_pending`` after them in revisions C and D), ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns), and ``test=metering``, which waits past 2^16 ticks, at 1.51 (1.676 ns). Both rates keep to the rules that the design's time base and refreshes rest on: Gray steps more than one core period apart (see Time base), a scrub sweep of 32,768 cycles within 2^15 ticks (21,700 ticks at 1.51 core periods) and a tenant sweep of 256 cycles within 2,048 ticks. Bounds of ``test=metering`` that mix ticks and cycles convert with the run's own rate, so the faster rate changes no bound. The one check whose margin follows the rate is the scrub's refresh of the idle queues, which comes nearer its bound at the faster rate (stamps up to 14,715 ticks old against 2^15 allowed, where 2.51 core periods gave 2,988, run ``bench-speed-4``). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
 
 The scoreboard applies to every run:
 
@@ -962,6 +962,8 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
      - Tenant 44 owns groups 18 and 21 of slice 2, one bunch of eight in the picker, with one queue listed in each. In four rounds the slice is enabled, and the second record must follow the first in the next slot, because the first pull leaves the tenant listed.
    * - ``test=owner_write_clear``
      - Revisions A1 and B only. Slices 1 and 3 are loaded together. In each, a light tenant with commands of one unit is the only eligible tenant of the slot, and a heavy tenant with maximum commands has spent its deficit and keeps listed work. Four ``GROUP_CONFIG`` writes in each slice move a group away from the tenant that has had the slice's last three records, one in each slot: twice a group whose old owner keeps another listed group, and twice the old owner's last listed group, handed to a tenant without work and back. Each write's beat is taken alone at the ingress in a chosen cycle of the slice's frame, and over both slices each kind of move is taken in all four cycles. The slice must give a record in every slot but the write's own, and an old owner that keeps a listed group must have a record within three slots of the write. On the base revision each move of a last group loses one more slot (run ``a1-function``).
+   * - ``test=reset_pending``
+     - Revisions C and D only, after ``test=core_reset,group_order`` in their entry. Every tenant owns one group with one queue whose refill can't admit its command for thousands of ticks, so its pull is refused and its pending quantum stands, and 16 tenants, one in every block of 16, spend their deficit on 17 unmetered queues until they read out of profile with a positive deficit. After a core reset the 16 spent tenants, read first, and then all 256 must read ``TENANT_FLAGS`` 1. It fails where the gates of the pending quanta or of the tenant flags lose their reset term (the design review's finding C-1).
    * - ``test=second_append_tenants``
      - Every tenant, 128 at a time, owns a group of its own in a disabled slice and gets one queue in it. The update of that queue follows an update of a listed queue of another tenant, in another bank, so that the slice takes the two in one frame and appends the tenant's queue in its second lane. A tenant's queue shares its bank with the listed queue's next update, so a pair that falls out of step is taken alone and the next one is in step again. Once the slices are enabled every tenant's queue must leave. In these two passes each slice sees 64 tenants, so six more passes of 32 tenants give slice 2 alone the other 192, and slice 2 sees every tenant number. Those passes wait for the owner writes by reading them back, and send four listed updates ahead of the pairs instead of two.
    * - ``test=single_group``
