@@ -398,7 +398,9 @@ slice-check: $(SLICE_BUILD)/placed.def
 # C's slice. Sign-off runs each revision's slice, then its top, whose levels
 # check reads the slice's run; the two revisions go side by side, each run in a
 # folder of its own, and the project's own checks run beside them, so that two
-# sign-offs of SIGNOFF_JOBS and one check of LAYOUT_THREADS share the machine.
+# sign-offs of SIGNOFF_JOBS and one check of LAYOUT_THREADS share the machine:
+# 5, 5 and 4 of its 15 cores by default. LAYOUT_THREADS also fixes the layouts,
+# which repeat exactly at one thread count; the recorded figures are of 4.
 # Every run and check goes on when another fails; the target fails unless every
 # level says SIGNOFF PASS and every check passes or is a miss that
 # signoff/pending lists. summary.txt gives each verdict and check, and
@@ -406,7 +408,7 @@ slice-check: $(SLICE_BUILD)/placed.def
 # SIGNOFF_FLAGS=--release makes each run a release run (make release).
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(QSCH_ROOT)/build/signoff
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) -f $(QSCH_ROOT)/Makefile --no-print-directory
 SIGNOFF_LEVELS := qsch_slice_c qsch_top_c qsch_slice_revd qsch_top_revd

@@ -35,7 +35,12 @@ Run c-layout-4: two levels up, a looser skew bound
 
 Two levels up with the tree builder's skew bound at 78 ps, the bound that its own report said leaves room at 30 ps. Hold buffers 2,480, setup +19.6 ps at the end and -16.6 ps at global route. The 145 fewer buffers do not pay for 23 ps of setup, so the bound stays at 30 ps.
 
+Run c-layout-5: flat timing, and the ports' margin
+--------------------------------------------------
+
+Flat timing of run c-layout-2's top with four of its slices (``make c-flat-timing``) failed hold by 11.2 ps at 36 ingress beats, in both modes. It counts port budgets from the mean clock arrival over every register of the flat design, 276 ps at the fast corner, while the top alone counts from its own registers' mean, about 330 ps, so the 20 ps that the top's port paths take on the global routes is too little for C. C gives them 35 ps there (``TOP_ROUTE_HOLD_MARGIN``). The top then had 2,663 hold buffers, setup +42.6 ps and hold +10.2 ps, and flat timing passed in both modes at both corners: setup +27.8 ps, hold +2.6 ps at the ports and +10.0 ps between registers, crossing paths +92.5 ps and +28.3 ps. The slice-pin paths keep 10 ps on the global routes, which the flat crossing hold of +28.3 ps supports (the design review's finding C-2).
+
 Outcome
 -------
 
-C takes run c-layout-2's settings. The slice meets both goals. The top meets the power goal and misses the hold-buffer goal, 2,625 against 1,500, after these attempts; ``signoff/pending`` lists it with its cause. What limits it: the copies of the four work vectors capture the slices' outputs on gated leaves, and the slices launch those outputs from their earliest leaves, so each of the 1,024 copies needs about a buffer more than in A1. Ungating the copies would give back their 1.1 mW and miss the power goal instead. A gate per eight copies, driving its flops without a buffer, or a repair that removes the excess buffers on the extracted wires, were not tried.
+C takes run c-layout-5's settings. The slice meets both goals. The top meets the power goal and misses the hold-buffer goal, 2,663 against 1,500, after these attempts; ``signoff/pending`` lists it with its cause. What limits it: the copies of the four work vectors capture the slices' outputs on gated leaves, and the slices launch those outputs from their earliest leaves, so each of the 1,024 copies needs about a buffer more than in A1. Ungating the copies would give back their 1.1 mW and miss the power goal instead. A gate per eight copies, driving its flops without a buffer, or a repair that removes the excess buffers on the extracted wires, were not tried.

@@ -277,6 +277,66 @@ One row for each run that decided something. Slack figures are the worst over th
      - no new route
      - 0 (router and sign-off)
      - A1 0 cells changed; B 310 added, 0 moved
+   * - c-layout-0
+     - ``qsch_slice``
+     - C's
+     - routed, the base's flow
+     - +23.8
+     - 0
+     - +9.5
+     - 304 adjusted, 0 edges short
+     - 0
+     - 1,889 hold buffers; logic power 4.235 mW
+   * - c-layout-1
+     - C, both levels
+     - C's
+     - routed, chains in tree order, margins by class
+     - +18.9, +71.4
+     - 0
+     - +11.0, +10.3
+     - 550 and 291 adjusted, 0 edges short
+     - 0 (132 at the top's ingress pins before the notch's obstruction was opened)
+     - 448 and 6,863 hold buffers; logic power 4.27 and 9.75 mW
+   * - c-layout-2
+     - ``qsch_top``
+     - C's
+     - routed, the copies' gates two levels up the tree
+     - +42.6
+     - 0
+     - +10.2
+     - not read
+     - 0
+     - 2,625 hold buffers
+   * - c-layout-3
+     - ``qsch_top``
+     - C's
+     - routed, three levels up
+     - +34.6
+     - 0
+     - +10.1
+     - 270 adjusted
+     - 0
+     - 5,580 hold buffers
+   * - c-layout-4
+     - ``qsch_top``
+     - C's
+     - routed, two levels up, skew bound 78 ps
+     - +19.6 (-16.6 at global route)
+     - 0
+     - +10.4
+     - 231 adjusted
+     - 0
+     - 2,480 hold buffers
+   * - c-layout-5
+     - ``qsch_top``
+     - C's
+     - routed, two levels up, ports 35 ps on the global routes
+     - +42.6
+     - 0
+     - +10.2
+     - not read
+     - 0
+     - 2,663 hold buffers; flat timing passes (hold +2.6 ps at the ports), where 20 ps missed it by 11.2 ps
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
