@@ -426,3 +426,5 @@ Hold margins. The margins of the flow-hold record were checked class by class ag
      - ``make c-scan-check``
 
 The redundant reset terms were tried as well. Without its reset term the wheel gate still opens through the initialization pass, and a ``work_seen`` gate opens because the cleared slice bits differ from the copy. Both copies differed from A1 only in the cycles of the reset. The scan shift, the equivalence proofs of C's netlists against A1, and any timing or power of C's top were not run in this review.
+
+Every finding was settled before the release run. C-1 is closed by ``test=reset_pending`` in C's bench patch, which spends 16 tenants before a core reset and fails on both copies of the review's probe, and on a copy where either flag alone is not reset (the specification's verification plan). C-2 is closed: C's top is built on C's own routed slice views, and flat timing with four C slices passes in both modes at both corners, with crossing paths at +92.5 ps setup and +28.3 ps hold while the slice pins keep 10 ps on the global routes; it failed at the ports instead, by 11.2 ps, and C's port paths now take 35 ps there (run ``c-layout``). C-3 is closed: C's settings order the chains along the tree and give margins by class, and the slice has 448 hold buffers. C-4 stays as designed: the top's memory pins keep the core margin of 10 ps, because the 25 ps was set for flat timing's port reference, which memory pins do not touch, and sign-off times their hold at the fast corner with its 10% derate on the typical-only views; sign-off's hold check of C's top is the judge. C-5 is closed: on C's first top layout the worst enable of its 119 gates keeps +50.4 ps of setup (the pending gates fed by the round start) and +88.0 ps of hold, above the 20 ps that would have opened the pending gates on ``pull_issue`` (run ``c-layout``). C-6 and C-7 need nothing; the scan shift check runs on both of C's routed levels in ``make c-checks``.
