@@ -291,7 +291,9 @@ for {set round 0} {$round < 4 && $waiting != {}} {incr round} {
 
 # clock of each new register: the nearest leaf of the tree below its root
 # Only buffers and inverters are followed from the root, so a gated branch is
-# never taken. A leaf net is one that drives register clock pins.
+# never taken. A leaf net is one that drives register clock pins; a net that
+# drives only clock gates is a branch, whose arrival is the gates' and not the
+# registers'.
 proc tree_leaves { root } {
   set leaves {}
   set queue [list [list $root 0]]
@@ -311,7 +313,7 @@ proc tree_leaves { root } {
             lappend queue [list [$out getNet] [expr { $kind in {INV CKINV} ? !$parity : $parity }]]
           }
         }
-      } elseif { ![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] == "CLK" } {
+      } elseif { ![[$inst getMaster] isBlock] && ![string match ICG* $master] && [[$iterm getMTerm] getName] == "CLK" } {
         incr registers
       }
     }
