@@ -37,6 +37,24 @@ qsch_slice_a1,setup_slack_ns,0.00109
 qsch_slice_a1,synth_cells,35829
 qsch_slice_a1,timed_endpoints,29254
 qsch_slice_a1,wire_length_um,318392
+qsch_slice_c,bench_cycles,12577
+qsch_slice_c,bench_loaded_dispatch_per_cycle,1
+qsch_slice_c,bench_power_window_end_ns,9326.8
+qsch_slice_c,bench_power_window_start_ns,5434.8
+qsch_slice_c,bench_single_slice_dispatch_per_cycle,0.25
+qsch_slice_c,cell_area_um2,5877.31
+qsch_slice_c,core_area_um2,17515.2
+qsch_slice_c,die_area_um2,18139.9
+qsch_slice_c,excepted_endpoints,0
+qsch_slice_c,exceptions,2
+qsch_slice_c,hold_slack_ns,0.010424
+qsch_slice_c,logic_power_mw,4.26624
+qsch_slice_c,period_ns,1.111
+qsch_slice_c,power_mw,32.3868
+qsch_slice_c,setup_slack_ns,0.031375
+qsch_slice_c,synth_cells,35126
+qsch_slice_c,timed_endpoints,29314
+qsch_slice_c,wire_length_um,339294
 qsch_slice_revb,bench_cycles,12577
 qsch_slice_revb,bench_loaded_dispatch_per_cycle,1
 qsch_slice_revb,bench_power_window_end_ns,9326.8
@@ -59,6 +77,28 @@ qsch_slice_revb,setup_slack_ns,0.001302
 qsch_slice_revb,synth_cells,36006
 qsch_slice_revb,timed_endpoints,29258
 qsch_slice_revb,wire_length_um,320579
+qsch_slice_revd,bench_cycles,12577
+qsch_slice_revd,bench_loaded_dispatch_per_cycle,1
+qsch_slice_revd,bench_power_window_end_ns,9326.8
+qsch_slice_revd,bench_power_window_start_ns,5434.8
+qsch_slice_revd,bench_single_slice_dispatch_per_cycle,0.25
+qsch_slice_revd,cell_area_um2,5892.29
+qsch_slice_revd,core_area_um2,17515.2
+qsch_slice_revd,die_area_um2,18139.9
+qsch_slice_revd,eco_cells_added_moved,363
+qsch_slice_revd,eco_cells_moved,0
+qsch_slice_revd,eco_cells_removed,208
+qsch_slice_revd,eco_cells_resized,0
+qsch_slice_revd,eco_nets_rerouted,841
+qsch_slice_revd,excepted_endpoints,0
+qsch_slice_revd,exceptions,2
+qsch_slice_revd,hold_slack_ns,0.011807
+qsch_slice_revd,period_ns,1.111
+qsch_slice_revd,power_mw,32.4369
+qsch_slice_revd,setup_slack_ns,0.030669
+qsch_slice_revd,synth_cells,35637
+qsch_slice_revd,timed_endpoints,29318
+qsch_slice_revd,wire_length_um,343003
 qsch_top,bench_cycles,12577
 qsch_top,bench_loaded_dispatch_per_cycle,1
 qsch_top,bench_power_window_end_ns,9326.8
