@@ -135,6 +135,25 @@ qsch_top_a1,setup_slack_ns,0.074205
 qsch_top_a1,synth_cells,25507
 qsch_top_a1,timed_endpoints,31988
 qsch_top_a1,wire_length_um,447041
+qsch_top_c,bench_cycles,12577
+qsch_top_c,bench_loaded_dispatch_per_cycle,1
+qsch_top_c,bench_power_window_end_ns,9326.8
+qsch_top_c,bench_power_window_start_ns,5434.8
+qsch_top_c,bench_single_slice_dispatch_per_cycle,0.25
+qsch_top_c,cell_area_um2,5429.53
+qsch_top_c,core_area_um2,118676
+qsch_top_c,die_area_um2,121317
+qsch_top_c,excepted_endpoints,36
+qsch_top_c,exceptions,10
+qsch_top_c,hold_slack_ns,0.009965
+qsch_top_c,logic_power_mw,9.77463
+qsch_top_c,max_delays_ns,1.111
+qsch_top_c,period_ns,1.111
+qsch_top_c,power_mw,165.67
+qsch_top_c,setup_slack_ns,0.065963
+qsch_top_c,synth_cells,25510
+qsch_top_c,timed_endpoints,32184
+qsch_top_c,wire_length_um,464804
 qsch_top_revb,bench_cycles,12577
 qsch_top_revb,bench_loaded_dispatch_per_cycle,1
 qsch_top_revb,bench_power_window_end_ns,9326.8
