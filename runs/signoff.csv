@@ -172,3 +172,22 @@ qsch_top_revb,setup_slack_ns,0.074205
 qsch_top_revb,synth_cells,25507
 qsch_top_revb,timed_endpoints,31988
 qsch_top_revb,wire_length_um,447041
+qsch_top_revd,bench_cycles,12577
+qsch_top_revd,bench_loaded_dispatch_per_cycle,1
+qsch_top_revd,bench_power_window_end_ns,9326.8
+qsch_top_revd,bench_power_window_start_ns,5434.8
+qsch_top_revd,bench_single_slice_dispatch_per_cycle,0.25
+qsch_top_revd,cell_area_um2,5429.53
+qsch_top_revd,core_area_um2,118676
+qsch_top_revd,die_area_um2,121317
+qsch_top_revd,excepted_endpoints,36
+qsch_top_revd,exceptions,10
+qsch_top_revd,hold_slack_ns,0.009965
+qsch_top_revd,logic_power_mw,9.77465
+qsch_top_revd,max_delays_ns,1.111
+qsch_top_revd,period_ns,1.111
+qsch_top_revd,power_mw,165.87
+qsch_top_revd,setup_slack_ns,0.065963
+qsch_top_revd,synth_cells,25510
+qsch_top_revd,timed_endpoints,32184
+qsch_top_revd,wire_length_um,464804
