@@ -222,13 +222,13 @@ The Makefile builds every view from the repository and the installed tools. The 
 
 The LEF view gives the L as two rectangles on the OVERLAP layer, the band under the notch and the part west of it, and obstructs M1 to M8 and the implant layers over those rectangles alone, so the notch is free on every layer. The M4 and M5 obstructions are open at the signal pins as the section Outline and pins describes. M9 holds only the supply pins. A tool reads the OVERLAP shape only where the technology LEF declares a layer of that type, and the ASAP7 kit's technology LEF has its OVERLAP layer commented out, so the chip's technology LEF must declare it (``LAYER OVERLAP``, ``TYPE OVERLAP``). The OVERLAP shape stands last in the view's obstructions, because a reader without that layer drops the rest of the section after it. Such a reader warns and keeps the obstructions, which still leave the notch free, but places cells as if the block filled its box. The floorplan check (``make top-check``, and ``make a1-top-check`` on revision A1's view) holds the written view to the frozen outline, and holds every signal pin to its edge with no obstruction of its layer between the pin and the edge, nor nearer to them than the spacing that the obstruction keeps. ``make a1-pin-trial`` routes a small floorplan of the view with a block in the notch whose pins face the ingress pins, and with ports facing the west and south pins. With revision A1's view, OpenROAD's detailed router and the project's router each reach all 161 signal pins with no violation (run ``pins-a1``).
 
-``make handoff`` writes revision A0's views to ``build/handoff/qsch_slice`` and ``build/handoff/qsch_top``, revision A1's to ``build/handoff/a1`` and the ECO revision's to ``build/handoff/revb``, each set with a ``SHA256SUMS`` file. The routed databases stay beside them in each level's flow folder (``6_final.odb``), and the sign-off reports of each level and revision in ``build/signoff``. ``make signoff`` builds A0 from the repository as the start, then every level of A1 and the ECO revision, runs sign-off and the project's own checks on those four levels, and ``make release`` does the same with sign-off's release bars and then writes the views. A0's sign-off is release 1.1's. The ECO revision's top is A1's top layout with the ECO revision's slice in its GDS, so its LEF, netlist and SPEF equal A1's, and only its GDS and Liberty views differ. A1's slice SDC for the functional mode carries the fix's exception (``constraints/qsch_slice_a1.sdc``) after the slice's own constraints.
+In release 1.3, ``make release`` builds C from its own synthesis and D by the ECO on C's slice, runs sign-off and the project's own checks on their four levels with the release bars, and writes C's views to ``build/handoff/c`` and D's to ``build/handoff/revd``, each set with a ``SHA256SUMS`` file (``make c-handoff``, ``make d-handoff``). D's top is C's top layout with D's slice in its GDS, so its LEF, netlist and SPEF equal C's, and only its GDS and Liberty views differ. Neither C nor D carries A1's exception: their slice SDC for the functional mode is the slice's own. The routed databases stay beside the views in each level's flow folder (``6_final.odb``), and the sign-off reports in ``build/signoff``. The views of A0, A1 and B are release 1.2's: ``make handoff`` on a checkout of its commit writes them to ``build/handoff/qsch_slice`` and ``build/handoff/qsch_top`` (A0), ``build/handoff/a1`` and ``build/handoff/revb``.
 
 Known limitations
 -----------------
 
 - The SRAM figures in every Liberty view rest on the macros' typical-only timing models, and the paths through the SRAMs are estimates at the slow and fast corners.
-- The top's Liberty view times the slices by their own views, so paths inside a slice are not in it. Flat timing across the hierarchy, with every slice's netlist and parasitics, is the project's own check and passes in both modes at both corners for both revisions.
+- The top's Liberty view times the slices by their own views, so paths inside a slice are not in it. Flat timing across the hierarchy, with every slice's netlist and parasitics, is the project's own check and passes in both modes at both corners for A1 and B (release 1.2) and for C and D (release 1.3). In C and D the ports keep only +2.6 and +2.7 ps of hold flat, because flat timing counts port budgets from the mean arrival over every register of the flat design, about 54 ps before the top's own (run ``c-layout``).
 - In revision A0, a ``GROUP_CONFIG`` write that moves a group away from a tenant can make one pull of the old owner miss in the next frame. In A1 and the ECO revision every ``GROUP_CONFIG`` write leaves its group's owner out of the slot's next pick instead, so where that owner is the slot's only candidate one slot carries no pull. A burst of updates to one slice stalls the ingress for the time that the specification gives under Ingress decoder, and a burst of tenant-table reads takes pull slots of every slice.
 - The specification's section Known limitations lists these and the testbench's weaknesses in full.
 - Release 1.1's view of revision A0 is delivered as it was. Its ingress pins stand 0.100 um back from the notch's edge, and its M4 and M5 obstructions cover every signal pin, because the layout tool's abstract writer obstructs each layer over the whole block. OpenROAD's detailed router reports no access point for ``ingress_data[0]`` in that view, and the floorplan check fails on it. Revision A1's view replaces it.
