@@ -121,7 +121,7 @@ Counts at the same stage
 ------------------------
 
 Both levels were built from A0's netlists, the top with A0's routed slice views
-(``/var/cache/qsch-build/qsch_slice/abstract``), four threads. Run
+(``build/qsch_slice/abstract`` of the base's routed slice), four threads. Run
 ``flow-hold-base`` is today's flow (``build/base``) and ``flow-hold-tree`` the
 new one (``build/tree``). A hold buffer is classed by the pins that it finally
 drives, past further hold buffers (``make hold-report``): the scan input or data
