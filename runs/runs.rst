@@ -337,6 +337,16 @@ One row for each run that decided something. Slack figures are the worst over th
      - not read
      - 0
      - 2,663 hold buffers; flat timing passes (hold +2.6 ps at the ports), where 20 ps missed it by 11.2 ps
+   * - release-1.3
+     - C and D, all four levels
+     - C's and D's patches
+     - release bars, SIGNOFF PASS at every level, views written
+     - +31.4, +66.0, +30.7, +66.0 (sign-off)
+     - 0
+     - +10.4, +10.0, +11.8, +10.0 (sign-off)
+     - C's slice 550 adjusted, 0 edges short
+     - 0 (router and sign-off)
+     - D 363 added, 0 moved, 208 removed
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
