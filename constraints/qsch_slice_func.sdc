@@ -10,8 +10,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # memories with a typical view only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+# The memories have typical views only, so their delays and setup and hold
+# checks take the kit's worst slow-to-typical and fast-to-typical ratios of a
+# flop and the buffers, as scripts/memory_derates.py prints them.
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.67 $memories
+set_timing_derate -late -cell_delay 1.60 $memories
+set_timing_derate -early -cell_check 0.67 $memories
+set_timing_derate -late -cell_check 1.77 $memories
 
 # scan off
 # scan_en is held low in functional operation. It is also the clock gates' test

@@ -11,8 +11,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # memories with a typical view only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+# The memories have typical views only, so their delays and setup and hold
+# checks take the kit's worst slow-to-typical and fast-to-typical ratios of a
+# flop and the buffers, as scripts/memory_derates.py prints them.
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.67 $memories
+set_timing_derate -late -cell_delay 1.60 $memories
+set_timing_derate -early -cell_check 0.67 $memories
+set_timing_derate -late -cell_check 1.77 $memories
 
 # scan off
 # scan_en is held low in functional operation. It is also the clock gates' test
@@ -45,14 +51,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports {dispatch_valid dispatch_dat
 # The chains carry no data in this mode. The pins keep a tenth of the core
 # period, and the rest is left to the wires to the first and last scan flops.
 # Chains 0 to 18 are on clk_core, chain 19 on clk_ref.
-set core_chains {}
-for {set chain 0} {$chain < 19} {incr chain} {
-  lappend core_chains "scan_in\[$chain\]"
-}
-set_input_delay {*}$core_outside -max 111 [get_ports $core_chains]
-set_input_delay {*}$core_outside -min 0 [get_ports $core_chains]
-set_output_delay {*}$core_outside -max 111 [get_ports [string map {scan_in scan_out} $core_chains]]
-set_output_delay {*}$core_outside -min 0 [get_ports [string map {scan_in scan_out} $core_chains]]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay {*}$core_outside -max 111 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 111 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$ref_outside -max 111 [get_ports {scan_in[19]}]
 set_input_delay {*}$ref_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$ref_outside -max 111 [get_ports {scan_out[19]}]

@@ -75,9 +75,12 @@ set_propagated_clock [all_clocks]
 
 # The top's constraints derate the memories that the top instantiates. The
 # slice's state memories also have a typical view only, so they take the
-# slice's 10% here.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# slice's derates here, the kit's ratios that scripts/memory_derates.py prints.
+set state_memories [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.67 $state_memories
+set_timing_derate -late -cell_delay 1.60 $state_memories
+set_timing_derate -early -cell_check 0.67 $state_memories
+set_timing_derate -late -cell_check 1.77 $state_memories
 read_wires
 
 # annotation
