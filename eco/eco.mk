@@ -288,7 +288,8 @@ $(REVB_TOP_ABSTRACT)/qsch_top_%.lib: $(REVB_TOP_VIEWS_RESULTS)/6_final.odb $(REV
 # hand-off views of revision B, beside the base's
 REVB_HANDOFF ?= $(QSCH_ROOT)/build/handoff/revb
 REVB_HANDOFF_FILES := $(foreach level,qsch_slice qsch_top,$(addprefix $(REVB_HANDOFF)/$(level)/$(level),.gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,func shift,_$(mode).sdc)))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))))
 
 $(REVB_HANDOFF)/qsch_slice/qsch_slice.gds: $(REVB_SLICE)/final.gds
 	$(copy_file)
@@ -303,9 +304,6 @@ $(REVB_HANDOFF)/qsch_slice/qsch_slice_%.lib: $(REVB_ABSTRACT)/qsch_slice_%.lib
 	$(copy_file)
 
 $(REVB_HANDOFF)/qsch_slice/qsch_slice_%.spef: $(REVB_PARASITICS)/qsch_slice_%.spef
-	$(copy_file)
-
-$(REVB_HANDOFF)/qsch_slice/qsch_slice_%.sdc: $(REVB_TREE)/constraints/qsch_slice_%.sdc
 	$(copy_file)
 
 $(REVB_HANDOFF)/qsch_top/qsch_top.gds: $(REVB_TOP)/final.gds
@@ -323,8 +321,15 @@ $(REVB_HANDOFF)/qsch_top/qsch_top_%.lib: $(REVB_TOP_ABSTRACT)/qsch_top_%.lib
 $(REVB_HANDOFF)/qsch_top/qsch_top_%.spef: $(REVB_TOP_START_PARASITICS)/qsch_top_%.spef
 	$(copy_file)
 
-$(REVB_HANDOFF)/qsch_top/qsch_top_%.sdc: $(REVB_TREE)/constraints/qsch_top_%.sdc
-	$(copy_file)
+# constraints of each mode and corner, written as the base's are, with the
+# mean clock arrival of the changed slice and of the top's layout
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(REVB_HANDOFF)/qsch_slice/qsch_slice_$(mode)_$(corner).sdc,$(REVB_TREE)/constraints/qsch_slice_$(mode).sdc,\
+    $(corner),$(REVB_RESULTS)/6_final.def,$(SLICE_EXTRACT_LEFS),$(HANDOFF_LIBS_$(corner)),\
+    $(REVB_PARASITICS)/qsch_slice_$(corner).spef,$(REVB_TREE)/applied))\
+  $(eval $(call handoff_sdc_rule,$(REVB_HANDOFF)/qsch_top/qsch_top_$(mode)_$(corner).sdc,$(REVB_TREE)/constraints/qsch_top_$(mode).sdc,\
+    $(corner),$(REVB_TOP_START_RESULTS)/6_final.def,$(filter-out $(SLICE_ABSTRACT)/%,$(TOP_EXTRACT_LEFS)) $(REVB_ABSTRACT)/qsch_slice.lef,\
+    $(HANDOFF_LIBS_$(corner)) $(REVB_ABSTRACT)/qsch_slice_$(corner).lib,$(REVB_TOP_START_PARASITICS)/qsch_top_$(corner).spef,$(REVB_TREE)/applied))))
 
 $(REVB_HANDOFF)/SHA256SUMS: $(REVB_HANDOFF_FILES)
 	cd $(REVB_HANDOFF) && sha256sum $(patsubst $(REVB_HANDOFF)/%,%,$(REVB_HANDOFF_FILES)) > $@

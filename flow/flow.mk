@@ -629,16 +629,10 @@ outline-table:
 # hand-off views of each level
 HANDOFF ?= $(QSCH_ROOT)/build/handoff
 HANDOFF_LEVELS := qsch_slice qsch_top
-HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))) $(HANDOFF_SDCS)
-
-$(STAMPS)/handoff_constraints.stamp: FORCE
-	+@$(STAMP_CMD) $@ $(addprefix $(QSCH_ROOT)/constraints/,$(notdir $(HANDOFF_SDCS)))
-
-$(HANDOFF_SDCS): $(STAMPS)/handoff_constraints.stamp
-	mkdir -p $(@D)
-	cp $(QSCH_ROOT)/constraints/$(notdir $@) $@
 
 define copy_file
 	mkdir -p $(@D)
@@ -691,6 +685,9 @@ handoff-views: $(HANDOFF)/SHA256SUMS
 # SIMPLE_RVT_FF file that the layout does not read, whose delays would win.
 FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_NLDM)/asap7sc7p5t_,AO_$(vt)_FF_nldm_211120.lib.gz \
   INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib SIMPLE_$(vt)_FF_nldm_211120.lib.gz)) \
+  $(addprefix $(ASAP7_NLDM)/,fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_128x64.lib)
+TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_NLDM)/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
+  INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib SIMPLE_$(vt)_TT_nldm_211120.lib.gz)) \
   $(addprefix $(ASAP7_NLDM)/,fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_128x64.lib)
 FLAT_TIMING_BUILD := $(TOP_BUILD)/flat_timing
 FLAT_TIMING_REPORT := $(TOP_BUILD)/flat_timing.rpt
@@ -754,3 +751,39 @@ $(FLAT_TIMING_BUILD)/flat_timing.passed: $(FLAT_TIMING_INPUTS) $(STAMPS)/flat_ti
 flat-timing:
 	$(routed_present)
 	$(AS_ROUTED) $(FLAT_TIMING_BUILD)/flat_timing.passed
+
+# hand-off constraints, one file for each mode and corner
+# The sign-off SDCs take their port delays from the mean clock arrival at the
+# block's registers, which only the sign-off tool's helper measures. Each
+# hand-off file is the mode's SDC with that arrival measured on the routed
+# layout at its corner and written into the port delays as a number, so that
+# any timer reads it alone.
+HANDOFF_SDC_EXE ?= openroad
+HANDOFF_LIBS_slow = $(SLOW_LIBS)
+HANDOFF_LIBS_typical = $(TYPICAL_LIBS)
+HANDOFF_LIBS_fast = $(FAST_LIBS)
+
+$(STAMPS)/handoff_sdc.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(QSCH_ROOT)/flow/scripts/handoff_sdc.tcl --value "exe=$(HANDOFF_SDC_EXE)"
+
+# $(1) file, $(2) mode's SDC, $(3) corner, $(4) routed DEF, $(5) LEF files, $(6) libraries, $(7) wires, $(8) stamp of the SDC
+define handoff_sdc_rule
+$(strip $(1)): $(4) $(7) $(filter-out $(ASAP7_NLDM)/%,$(6)) $(8) $$(STAMPS)/handoff_sdc.stamp
+	mkdir -p $$(@D)/logs
+	HANDOFF_LEFS="$(strip $(5))" HANDOFF_LIBS="$(strip $(6))" HANDOFF_DEF=$(strip $(4)) HANDOFF_SPEF=$(strip $(7)) \
+	  HANDOFF_SDC=$(strip $(2)) HANDOFF_CORNER=$(strip $(3)) HANDOFF_OUT=$$@.part \
+	  $$(HANDOFF_SDC_EXE) -no_splash -no_init -exit -threads $$(LAYOUT_THREADS) $$(QSCH_ROOT)/flow/scripts/handoff_sdc.tcl \
+	  > $$(@D)/logs/$$(@F).log 2>&1 || (tail -20 $$(@D)/logs/$$(@F).log; false)
+	mv $$@.part $$@
+endef
+
+$(STAMPS)/handoff_constraints.stamp: FORCE
+	+@$(STAMP_CMD) $@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(QSCH_ROOT)/constraints/$(level)_$(mode).sdc))
+
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(HANDOFF)/qsch_slice/qsch_slice_$(mode)_$(corner).sdc,$(QSCH_ROOT)/constraints/qsch_slice_$(mode).sdc,\
+    $(corner),$(SLICE_RESULTS)/6_final.def,$(SLICE_EXTRACT_LEFS),$(HANDOFF_LIBS_$(corner)),\
+    $(SLICE_PARASITICS)/qsch_slice_$(corner).spef,$(STAMPS)/handoff_constraints.stamp))\
+  $(eval $(call handoff_sdc_rule,$(HANDOFF)/qsch_top/qsch_top_$(mode)_$(corner).sdc,$(QSCH_ROOT)/constraints/qsch_top_$(mode).sdc,\
+    $(corner),$(TOP_RESULTS)/6_final.def,$(TOP_EXTRACT_LEFS),$(HANDOFF_LIBS_$(corner)) $(SLICE_ABSTRACT)/qsch_slice_$(corner).lib,\
+    $(TOP_PARASITICS)/qsch_top_$(corner).spef,$(STAMPS)/handoff_constraints.stamp))))
