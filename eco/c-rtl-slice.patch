@@ -98,7 +98,7 @@ index 2af8e92..49e1d11 100644
      .init_done        (init_done),
      .s6_valid         (s6_valid),
 diff --git a/rtl/slice/slice_group_picker.sv b/rtl/slice/slice_group_picker.sv
-index 2b15c7f..a205f58 100644
+index 2b15c7f..8bf7c88 100644
 --- a/rtl/slice/slice_group_picker.sv
 +++ b/rtl/slice/slice_group_picker.sv
 @@ -222,11 +222,18 @@ module slice_group_picker #(
@@ -125,7 +125,7 @@ index 2b15c7f..a205f58 100644
    end
  
    // early clear of the work bit
-@@ -338,21 +345,35 @@ module slice_group_picker #(
+@@ -338,21 +345,39 @@ module slice_group_picker #(
      end
    end
  
@@ -152,11 +152,15 @@ index 2b15c7f..a205f58 100644
  
    // group deficit charge, dropped when a pop emptied the list since this one
    logic [15:0] charge_deficit;
++  logic [10:0] charge_units;
  
 -  always_ff @(posedge clk) begin
 -    if (s4_pop) begin
 -      charge_deficit <= deficit_selected - {5'd0, s4_length};
 -    end
++  // a length of 0 takes one unit, so that a backlog of them still spends the deficit
++  assign charge_units = {s4_length[10:1], s4_length[0] || (s4_length == 11'd0)};
++
 +  logic charge_clk;
 +
 +  clock_gate u_charge_gate (
@@ -167,12 +171,12 @@ index 2b15c7f..a205f58 100644
 +  );
 +
 +  always_ff @(posedge charge_clk) begin
-+    charge_deficit <= deficit_selected - {5'd0, s4_length};
++    charge_deficit <= deficit_selected - {5'd0, charge_units};
    end
  
    assign deficit_value = (phase == 2'd3) ? 16'd0 : charge_deficit;
 diff --git a/rtl/slice/slice_meter.sv b/rtl/slice/slice_meter.sv
-index baf7862..2797dc6 100644
+index baf7862..08f3ed1 100644
 --- a/rtl/slice/slice_meter.sv
 +++ b/rtl/slice/slice_meter.sv
 @@ -3,6 +3,7 @@ module slice_meter #(
@@ -183,7 +187,30 @@ index baf7862..2797dc6 100644
    input  logic [1:0]                          phase,
    input  logic [15:0]                         now_q,
    input  logic [3:0][63:0]                    state_rdata,
-@@ -323,11 +324,18 @@ module slice_meter #(
+@@ -294,10 +295,12 @@ module slice_meter #(
+   assign operation_ticks = operation_shortfall >> s4_operation_shift;
+ 
+   // one tick more than the rounded-down quotient, at most 1,024 ticks
++  // A metered code with a mantissa of 0 never refills, so a shortfall under it
++  // waits the full 1,024 ticks.
+   always_comb begin
+     if (byte_shortfall == 20'd0) begin
+       byte_wait = 11'd0;
+-    end else if (byte_ticks >= 20'd1023) begin
++    end else if ((s4_byte_code[3:0] == 4'd0) || (byte_ticks >= 20'd1023)) begin
+       byte_wait = 11'd1024;
+     end else begin
+       byte_wait = byte_ticks[10:0] + 11'd1;
+@@ -307,6 +310,8 @@ module slice_meter #(
+   always_comb begin
+     if (operation_shortfall == 9'd0) begin
+       operation_wait = 11'd0;
++    end else if (s4_operation_code[3:0] == 4'd0) begin
++      operation_wait = 11'd1024;
+     end else begin
+       operation_wait = {2'd0, operation_ticks} + 11'd1;
+     end
+@@ -323,11 +328,18 @@ module slice_meter #(
      end
    end
  
@@ -299,7 +326,7 @@ index 7181b48..0089c0b 100644
        scrub_queue <= {scrub_cursor[scrub_bank], scrub_bank};
      end
 diff --git a/rtl/slice/slice_timer_wheel.sv b/rtl/slice/slice_timer_wheel.sv
-index 6946a46..8dd91d5 100644
+index 6946a46..d304b3e 100644
 --- a/rtl/slice/slice_timer_wheel.sv
 +++ b/rtl/slice/slice_timer_wheel.sv
 @@ -1,6 +1,7 @@
@@ -310,7 +337,29 @@ index 6946a46..8dd91d5 100644
    input  logic [1:0]       phase,
    input  logic             init_done,
    input  logic [15:0]      now_q,
-@@ -52,7 +53,17 @@ module slice_timer_wheel (
+@@ -40,19 +41,38 @@ module slice_timer_wheel (
+   logic [5:0]       wheel_pointer;
+   logic [5:0]       wheel_next;
+   logic [10:0]      park_wait;
++  logic [11:0]      park_ahead;
++  logic [10:0]      park_due;
+   logic [5:0]       park_tick;
+   logic [5:0]       park_slot;
+   logic             wheel_take;
+ 
+   assign park = s5_pop && !s5_admit;
+   assign park_wait = (s5_byte_wait > s5_operation_wait) ? s5_byte_wait : s5_operation_wait;
+-  assign park_tick = 6'((s5_stamp[10:0] + park_wait) >> 5);
++
++  // due tick, the later of stamp plus wait and now_q
++  // The wait is at most 1,024 ticks and the stamp a few ticks old, so their
++  // distance from now_q fits 12 bits signed.
++  // park_slot lies 1 to 33 slots past now_q[10:5], ahead of a pointer that trails now_q by under 31 slots
++  assign park_ahead = s5_stamp[11:0] + {1'b0, park_wait} - now_q[11:0];
++  assign park_due = park_ahead[11] ? now_q[10:0] : 11'(s5_stamp[10:0] + park_wait);
++  assign park_tick = park_due[10:5];
+   assign park_slot = park_tick + 6'd1;
+   assign park_link = wheel_valid[park_slot] ? wheel_head[park_slot] : s5_queue;
    assign wheel_next = wheel_pointer + 6'd1;
    assign wheel_take = init_done && (wheel_pointer != now_q[10:5]) && !due_valid;
  
@@ -329,7 +378,7 @@ index 6946a46..8dd91d5 100644
      if (!rst_n) begin
        wheel_valid <= '0;
        wheel_pointer <= 6'd0;
-@@ -69,10 +80,16 @@ module slice_timer_wheel (
+@@ -69,10 +89,16 @@ module slice_timer_wheel (
      end
    end
  

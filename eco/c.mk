@@ -119,10 +119,17 @@ C_A1_SLICE_UNITS := slice_update_port slice_group_picker slice_queue_picker slic
   slice_timer_wheel slice_scrub slice_port_schedule
 C_A1_TOP_UNITS := qsch_ingress qsch_picker qsch_issue qsch_meter qsch_dispatch reset_sync
 
+# units that C's repairs change
+# The repairs of the tenant pick, the length-0 charge, the wheel's park slot and
+# the zero-mantissa wait give these units and the top's glue another function
+# than A1's, so they are not compared with A1 and the summary lists them as
+# changed. The whole top holds them too, so it is no longer tried.
+C_A1_CHANGED_UNITS ?= slice_group_picker slice_meter slice_timer_wheel qsch_picker qsch_issue qsch_meter qsch_top/glue
+
 # the whole levels tried beside the units
 # The whole slice, from the same netlist, ended without an answer at the
 # 900 s budget, so it runs only when named here.
-C_A1_WHOLE_LEVELS ?= qsch_top
+C_A1_WHOLE_LEVELS ?=
 C_A1_UNIT_JOBS ?= 3
 
 # unit settings
@@ -137,9 +144,10 @@ c_a1_clock = $(if $(filter undefined,$(origin C_A1_CLOCK_$(1))),clk,$(C_A1_CLOCK
 c_a1_reset = $(if $(filter undefined,$(origin C_A1_RESET_$(1))),$(2),$(C_A1_RESET_$(1)))
 
 # the whole levels first, since they take longest
+c_a1_compared = $(foreach unit,$(2),$(if $(filter $(unit) $(1)/$(unit),$(C_A1_CHANGED_UNITS)),,$(C_A1_UNITS_EQUIV)/$(1)/$(unit)/result.txt))
 C_A1_UNIT_RESULTS := $(foreach level,$(C_A1_WHOLE_LEVELS),$(C_A1_UNITS_EQUIV)/$(level)/whole/result.txt) \
-  $(foreach unit,$(C_A1_SLICE_UNITS) glue,$(C_A1_UNITS_EQUIV)/qsch_slice/$(unit)/result.txt) \
-  $(foreach unit,$(C_A1_TOP_UNITS) glue,$(C_A1_UNITS_EQUIV)/qsch_top/$(unit)/result.txt)
+  $(call c_a1_compared,qsch_slice,$(C_A1_SLICE_UNITS) glue) \
+  $(call c_a1_compared,qsch_top,$(C_A1_TOP_UNITS) glue)
 
 $(C_A1_UNITS_EQUIV)/qsch_slice/%/result.txt: $(C_SLICE_UNITS_NETLIST) $(A1_TREE)/applied
 	$(call unit_equivalence_job,$*,$(@D),$<,$(C_A1_SLICE_GOLDEN),$(call c_a1_clock,$*),$(call c_a1_reset,$*,rst_n: 0),,,$(if $(filter $*,$(C_A1_GROUP_UNITS)),NUM_GROUPS=$(C_A1_NUM_GROUPS)))
@@ -175,9 +183,14 @@ c-a1-equivalence-units: c-tree a1-tree
 	  if [ "$$status" = 0 ]; then outcome=proved; else outcome="not proved"; fi; \
 	  printf '%-11s %-20s %-11s %5s %8s  %s\n' $$level $$job "$$outcome" $$status $$seconds "$$verdict" >> summary.txt; \
 	done; \
+	for unit in $(C_A1_CHANGED_UNITS); do \
+	  case $$unit in */*) level=$${unit%/*}; job=$${unit#*/};; \
+	    slice_*) level=qsch_slice; job=$$unit;; *) level=qsch_top; job=$$unit;; esac; \
+	  printf '%-11s %-20s %-11s %5s %8s  %s\n' $$level $$job changed - - "not compared: C's repairs change its function" >> summary.txt; \
+	done; \
 	for level in qsch_slice qsch_top; do \
-	  if awk -v level=$$level '$$1 == level && $$2 != "whole" && $$3 != "proved" { missed = 1 } END { exit missed }' summary.txt; then \
-	    echo "$$level: proved unit by unit" >> summary.txt; \
+	  if awk -v level=$$level '$$1 == level && $$2 != "whole" && $$3 != "proved" && $$3 != "changed" { missed = 1 } END { exit missed }' summary.txt; then \
+	    echo "$$level: every unchanged unit proved" >> summary.txt; \
 	  elif awk -v level=$$level '$$1 == level && $$2 == "whole" && $$3 == "proved" { found = 1 } END { exit !found }' summary.txt; then \
 	    echo "$$level: proved as a whole" >> summary.txt; \
 	  else echo "$$level: not proved" >> summary.txt; failed=1; fi; \
