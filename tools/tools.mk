@@ -48,7 +48,8 @@ SLICE_LIB ?= build/qsch_slice/abstract/qsch_slice_slow.lib
 
 # Each run synthesizes a copy of its sources, which the equivalence check then
 # reads as its reference, so that both see the same text. A netlist equal to
-# the one it replaces keeps that one's date, so that the layout behind it stands.
+# the one it replaces keeps that one's date, so that the layout behind it stands,
+# and its stamp takes that date too, or the next make would run it again.
 # $(1) top, $(2) variant, $(3) netlist, $(4) constraints, $(5) sources,
 # $(6) folder that the source names count from, by default the project's,
 # $(7) choices file of an earlier run to build like
@@ -60,7 +61,7 @@ define synth_run
 	cd $(or $(6),.) && cp --parents $(5) $(abspath $(dir $(3)))/sources
 	SLICE_LIB=$(SLICE_LIB) SYNTH_LIKE=$(7) $(GATESYN) $(QSCH_ROOT)/tools/synth.tcl $(1) $(2) $(dir $(3)) $(4) $(addprefix $(dir $(3))sources/,$(5)) > $(patsubst %/,%,$(dir $(3))).log 2>&1 || (tail -20 $(patsubst %/,%,$(dir $(3))).log; false)
 	@grep -E "FLOW-040|PROOF-001" $(patsubst %/,%,$(dir $(3))).log
-	if cmp -s $(3) $(patsubst %/,%,$(dir $(3))).previous.v; then touch -r $(patsubst %/,%,$(dir $(3))).previous.v $(3); echo "$(3): unchanged"; fi
+	if cmp -s $(3) $(patsubst %/,%,$(dir $(3))).previous.v; then touch -r $(patsubst %/,%,$(dir $(3))).previous.v $(3); touch -r $(3) $<; echo "$(3): unchanged"; fi
 	rm -f $(patsubst %/,%,$(dir $(3))).previous.v
 endef
 
