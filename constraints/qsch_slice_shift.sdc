@@ -10,13 +10,21 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # memories with a typical view only
-# The memories have typical views only, so their delays and setup and hold
-# checks take the kit's worst slow-to-typical and fast-to-typical ratios of a
-# flop and the buffers, as scripts/memory_derates.py prints them.
+# The memories have typical views only, so their delays take the kit's worst
+# slow-to-typical and fast-to-typical ratios of a flop and the buffers, and
+# their setup checks the worst slow-to-typical ratio, as
+# scripts/memory_derates.py prints them. A hold check is longest at the slow
+# corner and shorter at the fast one than in the typical view, so it takes the
+# slow ratio in a session of the slow corner and is left as the view gives it
+# elsewhere, where a derate below one would ease it.
 set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.67 $memories
 set_timing_derate -late -cell_delay 1.60 $memories
-set_timing_derate -early -cell_check 0.67 $memories
+set memory_hold_check 1.0
+if { [info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) == "slow" } {
+  set memory_hold_check 1.65
+}
+set_timing_derate -early -cell_check $memory_hold_check $memories
 set_timing_derate -late -cell_check 1.77 $memories
 
 # scan on

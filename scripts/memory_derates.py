@@ -238,6 +238,9 @@ def main():
 
     print(f"{'cell':<22} {'arc':<10} {'table':<16} {'kind':<6} {'points':>6} {'SS/TT':>13} {'FF/TT':>13}")
     # a setup check takes the late derate and a hold check the early one
+    # One SDC serves every corner, and a hold check is longest at the slow one,
+    # so the hold check takes the worst slow-to-typical ratio too: a derate below
+    # one would ease it.
     worst = {("late", "cell_delay"): [], ("early", "cell_delay"): [], ("late", "cell_check"): [], ("early", "cell_check"): []}
     for name, corners in cells.items():
         for key in sorted(corners["TT"]):
@@ -257,20 +260,23 @@ def main():
             label = f"{name} {arc} {table_name}"
             if kind in ("delay", "setup"):
                 worst[("late", "cell_check" if kind == "setup" else "cell_delay")].append((max(slow), label))
-            if kind in ("delay", "hold"):
-                worst[("early", "cell_check" if kind == "hold" else "cell_delay")].append((min(fast), label))
+            if kind == "delay":
+                worst[("early", "cell_delay")].append((min(fast), label))
+            if kind == "hold":
+                worst[("early", "cell_check")].append((max(slow), label))
 
     print()
     for (side, kind), found in worst.items():
         if not found:
             sys.exit(f"memory_derates: no ratio for the {side} {kind} derate")
-        if side == "late":
+        slow_side = side == "late" or kind == "cell_check"
+        if slow_side:
             ratio, label = max(found)
             derate = math.ceil(ratio * 100 - 1e-9) / 100
         else:
             ratio, label = min(found)
             derate = math.floor(ratio * 100 + 1e-9) / 100
-        corner = "SS/TT" if side == "late" else "FF/TT"
+        corner = "SS/TT" if slow_side else "FF/TT"
         print(f"{side:<5} -{kind:<10} {derate:.2f}  (worst {corner} {ratio:.3f}, {label})")
 
 

@@ -49,6 +49,7 @@ read_wires
 
 # constraints of the mode on the built trees
 set ::clock_tree_built 1
+set ::env(SIGNOFF_CORNER) $corner
 read_sdc $::env(FLAT_SDC)
 # each object list of the slice's own constraints is named under every instance
 foreach sdc $::env(FLAT_BLOCK_SDC) {
@@ -79,7 +80,11 @@ set_propagated_clock [all_clocks]
 set state_memories [get_lib_cells */fakeram_256x64]
 set_timing_derate -early -cell_delay 0.67 $state_memories
 set_timing_derate -late -cell_delay 1.60 $state_memories
-set_timing_derate -early -cell_check 0.67 $state_memories
+set state_hold_check 1.0
+if { $corner == "slow" } {
+  set state_hold_check 1.65
+}
+set_timing_derate -early -cell_check $state_hold_check $state_memories
 set_timing_derate -late -cell_check 1.77 $state_memories
 read_wires
 

@@ -10,6 +10,7 @@ read_def $::env(HANDOFF_DEF)
 # The SDC's set_load lines are timed only once the wires are read again.
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
+set ::env(SIGNOFF_CORNER) $::env(HANDOFF_CORNER)
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
@@ -70,11 +71,43 @@ foreach clock [lsort -unique [dict values $references]] {
   dict set means $clock [dict create -max $late -min $early]
 }
 
+# settings chosen by corner
+# A value that the SDC sets by the session's corner is written as a number
+# into the lines that use it, and the choice itself is left out.
+set by_corner {}
+set inside 0
+foreach line $source_lines {
+  if { [regexp {^\s*if\s.*SIGNOFF_CORNER.*\{\s*$} $line] } {
+    set inside 1
+  } elseif { $inside && [regexp {^\s*\}\s*$} $line] } {
+    set inside 0
+  } elseif { $inside && [regexp {^\s*set\s+(\w+)\s} $line -> name] } {
+    lappend by_corner $name
+  }
+}
+
 # the source's lines, each port delay counted from the clock's edge
 # An input delay grows by the mean arrival and an output delay shrinks by it,
 # so the budgets keep their place against the block's registers.
+set skipping 0
 set lines {}
 foreach line $source_lines {
+  if { $skipping } {
+    if { [regexp {^\s*\}\s*$} $line] } {
+      set skipping 0
+    }
+    continue
+  }
+  if { [regexp {^\s*if\s.*SIGNOFF_CORNER.*\{\s*$} $line] } {
+    set skipping 1
+    continue
+  }
+  if { [regexp {^\s*set\s+(\w+)\s} $line -> name] && $name in $by_corner } {
+    continue
+  }
+  foreach name $by_corner {
+    set line [string map [list "\$$name" [set ::$name]] $line]
+  }
   if { [regexp {^\s*source\s} $line] || [regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s} $line] } {
     continue
   }
@@ -88,7 +121,7 @@ foreach line $source_lines {
     lappend lines [format "%sset_%s_delay -clock %s %s %.1f %s" $indent $direction $clock $side $delay $objects]
     continue
   }
-  if { [regexp {at_mean_arrival|mean_clock_arrival|\{\*\}|/opt/signoff} $line] } {
+  if { [regexp {at_mean_arrival|mean_clock_arrival|SIGNOFF_CORNER|\{\*\}|/opt/signoff} $line] } {
     utl::error FLW 803 "$::env(HANDOFF_SDC): line not understood: $line"
   }
   lappend lines $line
