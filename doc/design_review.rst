@@ -339,7 +339,9 @@ The timing of the new paths, from the configuration address register through the
 Review of revision C
 --------------------
 
-Revision C keeps A1's function and adds 35 clock gates in the slice and 98 at the top, each through the ``clock_gate`` wrapper with ``scan_en`` as its test enable. Its layout flow is to order the scan chains along the built tree and to give hold margins by class of path. The change was reviewed from A1's RTL, the two RTL patches of C, the gating records of both levels (runs ``c-gating-slice`` and ``c-gating-top``), the power analysis of A1 and the flow-hold record, and worked through as below. Where reasoning was not enough, copies of A1 and C were run in Verilator side by side and C's first slice layout and A1's routed levels were timed in OpenROAD (run ``c-review-probe``).
+Revision C, as reviewed here, kept A1's function and added 35 clock gates in the slice and 98 at the top, each through the ``clock_gate`` wrapper with ``scan_en`` as its test enable. Its layout flow is to order the scan chains along the built tree and to give hold margins by class of path. The change was reviewed from A1's RTL, the two RTL patches of C, the gating records of both levels (runs ``c-gating-slice`` and ``c-gating-top``), the power analysis of A1 and the flow-hold record, and worked through as below. Where reasoning was not enough, copies of A1 and C were run in Verilator side by side and C's first slice layout and A1's routed levels were timed in OpenROAD (run ``c-review-probe``).
+
+The repairs of C's tenant pick, length-0 charge, park slot and zero-mantissa wait (run record ``c-repairs``) came after this review and are not covered by it.
 
 Equal function. Every new enable was set against the A1 condition under which its registers load. The gates of 13 slice groups and those of the top's FIFO entries, request fields and initialization count open on exactly that condition and drop the ``if``. The others open on a wider condition and keep it: the flags on ``s3_valid``, which ``sweep_profile`` contains, the pending quanta on ``slot_round``, which every ``round_tenants`` bit contains, and the lane items on the choice window. ``link_target`` opens on ``lane_try``, which contains both lanes' appends, and ``work_seen`` opens whenever the slice's bits differ from the copy, the only cycles in which A1 changes it. The initialization count may drop ``if (!init_done)``, because its gate opens on exactly that term or the reset. No enable is narrower than A1's condition. In the twelve bench runs the value of every gated group changed in the same cycles and to the same values in A1 and in C. The 3.2 million changes covered every group, 1,187 of them in the wheel heads.
 

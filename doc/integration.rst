@@ -121,7 +121,7 @@ The block takes its supplies on M9 at the top level and carries them down to the
 Revisions
 ---------
 
-Release 1.2 delivers revision A1, a metal revision of the base revision (A0, release 1.1), and the ECO revision (revision B) made on A1. All three have the same outline, pin order, macros and clock tree, and A1 and the ECO revision share their top. Release 1.3 delivers revision C, an all-layer revision of A1 with A1's function, outline, pins and macros, built for lower power with clock gates on its rarely loaded registers, and revision D, the debt ECO made on C. A0, A1 and B stay as release 1.2 delivered them.
+Release 1.2 delivers revision A1, a metal revision of the base revision (A0, release 1.1), and the ECO revision (revision B) made on A1. All three have the same outline, pin order, macros and clock tree, and A1 and the ECO revision share their top. Release 1.3 delivers revision C, an all-layer revision of A1 with A1's outline, pins and macros, built for lower power with clock gates on its rarely loaded registers, and revision D, the debt ECO made on C. A0, A1 and B stay as release 1.2 delivered them.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ Release 1.2 delivers revision A1, a metal revision of the base revision (A0, rel
    * - C
      - low-power A1
      - 1.3
-     - every layer, from A1's function with clock gates
+     - every layer, from A1's function with clock gates and the scheduling rules of the interface specification
      - as A0
      - reserved, reads 0
    * - D
@@ -163,7 +163,7 @@ Release 1.2 delivers revision A1, a metal revision of the base revision (A0, rel
      - as B
      - as B
 
-Revision C behaves as A1 in every cycle, and revision D as B. C's clock gates change no register's value in any cycle (the design review's section on revision C), so software and the chip see no difference beyond power. C's pins stand where A1's do, and its view opens them to their edges as A1's does. In the text below, the ECO revision is B, and D stands to C as B stands to A1.
+Revision C behaves as A1 except in the tenant pick (active tenants, round starts and spare picks, and no reset of an idle tenant's deficit), in the deficit charge of a length of 0, in the due tick of a parked queue and in the wait of a rate code with a zero mantissa, all as the interface specification gives them. Revision D stands to B as C stands to A1. C's clock gates change no register's value in any cycle (the design review's section on revision C). C's pins stand where A1's do, and its view opens them to their edges as A1's does. In the text below, the ECO revision is B, and D stands to C as B stands to A1.
 
 The ECO revision behaves as the base revision until software sets ``SLICE_CONTROL[1]`` in each slice (addresses ``0x42000`` to ``0x72000``). The byte bucket is signed in both revisions.
 

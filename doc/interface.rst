@@ -85,7 +85,7 @@ Both streams follow the usual valid/ready rules. A transfer takes place at a ris
 Units and sizes
 ---------------
 
-A command length counts in units of 64 bytes. The longest command is 2,047 units (131,008 bytes), called one maximum command below. A length of 0 is legal and is charged as one operation and no bytes. A tick is one period of ``clk_ref`` (10 ns), and ``now`` is the block's 16-bit tick count.
+A command length counts in units of 64 bytes. The longest command is 2,047 units (131,008 bytes), called one maximum command below. A length of 0 is legal. It is charged to the buckets as one operation and no bytes, and to the tenant and group deficits as one unit. A tick is one period of ``clk_ref`` (10 ns), and ``now`` is the block's 16-bit tick count. While the time base runs, ``now`` counts every rising edge of ``clk_ref`` once, at the third or fourth rising edge of ``clk_core`` after it (two synchronizer stages, then the add), so it lags the time base by two to four core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -160,27 +160,36 @@ Each cycle the top offers the pull slot to one slice in rotation (slice 0, 1, 2,
 Tenant pick
 ~~~~~~~~~~~
 
-A tenant can be picked in the slot of slice ``s`` when its work bit from slice ``s`` is set, it is in profile, it has a positive deficit or a pending quantum, and the dispatch queue has room for the response. Among those, the first tenant after the one last picked in that slot is taken, in increasing tenant number with wrap-around. After reset each slot's search starts at tenant 0. When tenants with work in slice ``s`` are in profile but none of them has a positive deficit or a pending quantum, a new round starts for that slot. Each of those tenants gets a pending quantum, and the pick is made from them in the same cycle.
+A tenant is a candidate in the slot of slice ``s`` when its work bit from slice ``s`` is set and it is in profile, and an eligible candidate when it also has a positive deficit or a pending quantum. A tenant is active while its work bit is set in any slice and for 64 to 128 cycles after the last of its bits falls, which covers the gap between a queue's record and the append of its next update. A slot with a candidate and room in the dispatch queue for the response issues a pull:
+
+- When it has eligible candidates, it takes the first after the tenant last picked in that slot, in increasing tenant number with wrap-around.
+- When none of its candidates is eligible and no in-profile active tenant has a positive deficit or a pending quantum, a new round starts. Every in-profile active tenant with neither gets a pending quantum, and the slot picks from the new round in the same cycle.
+- When none of its candidates is eligible but some in-profile active tenant still has a positive deficit or a pending quantum, the slot makes a spare pick of the first candidate after its last pick. Such a tenant has no ready queue in this slice, so the slot would otherwise go unused.
+
+After reset each slot's search starts at tenant 0.
 
 A charge of tenant ``t`` for a command of length ``L`` is made when the slice returns the command, whether or not the record has left the dispatch stream yet:
 
 1. Its buckets are refilled (see Token buckets).
 2. A pending quantum is added to its deficit and cleared.
-3. If no slice reports work for ``t``, its deficit is set to zero.
-4. ``L`` is taken from its deficit, ``L`` units from its byte bucket and one operation from its operations bucket.
-5. Its flags are set again: in profile when both buckets are positive (or unmetered), positive deficit when the deficit is above zero.
+3. ``L`` units, or one unit for a length of 0, are taken from its deficit, except for a spare pick, which leaves the deficit as it is. ``L`` units are taken from its byte bucket and one operation from its operations bucket.
+4. Its flags are set again: in profile when both buckets are positive (or unmetered), positive deficit when the deficit is above zero.
+
+A tenant keeps its deficit while it has no work. A quantum is added only to a deficit of zero or less, so a deficit never exceeds the tenant quantum.
 
 A tenant whose buckets are refilled while it is not charged is put back in profile within 600 cycles of the tick at which both buckets turn positive. A tenant can be picked again before its earlier charges land, so it can overshoot its profile and its deficit by at most 16 commands (the overshoot bound), counting the command whose charge takes it out of profile or to a deficit of zero or less. Its byte bucket therefore never falls below -16 maximum commands (-32,752 units), which the bucket's field holds. The tenant quantum is clamped to at least 16 maximum commands, so that one quantum always clears the debt of one round.
 
 Group pick
 ~~~~~~~~~~
 
-A pull for tenant ``t`` considers the groups that ``t`` owns and whose ready lists are not empty. If one of them has a positive deficit, the first such group after the group last picked in the slice, in increasing group number with wrap-around, is taken. If none has a positive deficit, every one of them gets its quantum added to its deficit, and the first of them after the group last picked is taken. If ``t`` owns no group with a non-empty list, the pull misses. A dispatched command's length is taken from its group's deficit. A group's deficit is zero while its list is empty. The charge is dropped when the group's list has turned empty between the pick and the charge, even if an append has filled it again since. Each pick sees the charges of every pull made two frames (eight cycles) or more before it, and every replenish and pop. The charge of the pull one frame earlier can come too late, so a group can be taken once more on a deficit that this charge would have made non-positive. After reset the search starts at group 0.
+A pull for tenant ``t`` considers the groups that ``t`` owns and whose ready lists are not empty. If one of them has a positive deficit, the first such group after the group last picked in the slice, in increasing group number with wrap-around, is taken. If none has a positive deficit, every one of them gets its quantum added to its deficit, and the first of them after the group last picked is taken. If ``t`` owns no group with a non-empty list, the pull misses. A dispatched command's length, or one unit for a length of 0, is taken from its group's deficit. A group's deficit is zero while its list is empty. The charge is dropped when the group's list has turned empty between the pick and the charge, even if an append has filled it again since. Each pick sees the charges of every pull made two frames (eight cycles) or more before it, and every replenish and pop. The charge of the pull one frame earlier can come too late, so a group can be taken once more on a deficit that this charge would have made non-positive. After reset the search starts at group 0.
 
 Ready lists and parking
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An update of a queue that is not pending appends it to the tail of its group's list. The pull pops the head. A refused queue leaves its list and its tenant's work, and is parked until the tick at which its refill covers its shortfall. With ``w`` the wait, or 1,024 ticks where the wait is longer or the rate never covers the shortfall, the queue is appended again between ``w`` and ``2w + 64`` ticks after the refusal. The upper bound holds while no more queues fall due within 32 ticks than the update port can take in that time (about 36 when updates arrive every frame). When due re-appends and updates both wait at a slice, they are taken in turn.
+An update of a queue that is not pending appends it to the tail of its group's list. Queues join a list in the order of their appends. That order can differ from the order in which the slice took their updates, because the update port lets a later update pass one that is blocked or held, and the slice's ports give no fixed bound on the difference. The pull pops the head. A refused queue leaves its list and its tenant's work, and is parked until the tick at which its refill covers its shortfall. With ``w`` the wait, or 1,024 ticks where the wait is longer or the bucket never refills, the queue is appended again between ``w`` and ``2w + 64`` ticks after the refusal. The upper bound holds while no more queues fall due within 32 ticks than the update port can take in that time (about 36 when updates arrive every frame). When due re-appends and updates both wait at a slice, they are taken in turn.
+
+Above that load the queues that have fallen due wait in the slice's due list, in the order of their wheel slots, and the next slot is taken only when the list is empty. A queue is then appended again later than ``2w + 64`` ticks by the time that the update port needs for the queues ahead of it, which it takes in turn with updates and configuration writes. It is never appended before ``w`` ticks, lost or appended twice, while the due list runs less than 30 slots of 32 ticks (960 ticks) behind ``now``. Nothing is stated beyond that.
 
 The shortfall of a refused queue's byte bucket is ``length * 256 - bucket`` under the base rule and ``min(length * 256, 1) - bucket`` with ``SLICE_CONTROL[1]`` set, so under the new rule the wait ``w`` is the time for the refill to make the bucket positive, not to cover the head length. The operations bucket's shortfall is the same under both rules. The queue's wait is the larger of the two, and the bounds above apply to it under either rule.
 
@@ -210,9 +219,9 @@ Each queue and each tenant has an operations bucket and a byte bucket, with a re
      - 12 bits, LSB 1/16 operation, depth 64 operations
      - 12 bits, with a saturating wrap count of 7 bits in flops
 
-A rate code ``c`` has 7 bits. Code 0 means unmetered: the bucket is neither refilled, checked nor charged, and counts as positive. Any other code adds ``c[3:0] << c[6:4]`` LSBs of its bucket per tick.
+A rate code ``c`` has 7 bits. Code 0 means unmetered: the bucket is neither refilled, checked nor charged, and counts as positive. Any other code adds ``c[3:0] << c[6:4]`` LSBs of its bucket per tick, so a code with ``c[3:0]`` = 0 meters the bucket and never refills it.
 
-A refill at tick ``now`` computes the elapsed ticks ``e = (now - stamp) mod 2^16`` for a queue. For a tenant, ``e`` is the wrap count times 4,096 plus ``(now - stamp) mod 4,096``, at most 2^19 - 1. Each bucket becomes ``min(bucket + e * rate, depth)``, unless it already exceeds ``depth``, and the stamp becomes ``now``. A dispatch write and a scrub write of a queue's state word refill and restamp it. A write of the link alone keeps the buckets and stamp, because refills compose exactly. The slice refreshes every idle queue at least once in 2^15 ticks, so ``e`` never wraps. The tenant wrap count is kept by the tenant sweep, which visits every tenant at least once in 2,048 ticks, and is cleared by a charge.
+A queue's dispatch refill takes ``now`` of the cycle eight cycles before its record can first be valid, and a tenant's charge takes ``now`` of the cycle two cycles before (the cycle in which the record enters the dispatch queue). A refill at tick ``now`` computes the elapsed ticks ``e = (now - stamp) mod 2^16`` for a queue. For a tenant, ``e`` is the wrap count times 4,096 plus ``(now - stamp) mod 4,096``, at most 2^19 - 1. Each bucket becomes ``min(bucket + e * rate, depth)``, unless it already exceeds ``depth``, and the stamp becomes ``now``. A dispatch write and a scrub write of a queue's state word refill and restamp it. A write of the link alone keeps the buckets and stamp, because refills compose exactly. The slice refreshes every idle queue at least once in 2^15 ticks, so ``e`` never wraps. The tenant wrap count is kept by the tenant sweep, which visits every tenant at least once in 2,048 ticks, and is cleared by a charge.
 
 A queue is admitted when its operations bucket holds at least one operation and its byte bucket holds at least its head length. An admitted queue is charged one operation and its length in units. The charge is seen by the next access to the same state word, however soon it follows.
 
@@ -239,7 +248,7 @@ A configuration address has 20 bits. Bits 19 to 16 select the target.
    * - ``0x4`` to ``0x7``
      - slice 0 to 3, with ``addr[15:0]`` as the slice address
 
-Reads of an address that holds nothing return 0, and writes to it are dropped. A read response carries the read's tag. A write lands within 600 cycles of its beat being taken. A read of the same address that follows a write can return the old value until the write has landed, so the order of a write and a later read of one address is free within that time.
+Reads of an address that holds nothing return 0, and writes to it are dropped. Bits that no field of a register names read as 0, and writes to them are ignored. A read response carries the read's tag. Only one configuration access is in flight at a time, and a read is issued only against a free entry of the dispatch queue. A write lands within 600 cycles of its beat being taken, not counting the cycles in which a configuration read taken before it waits for ``dispatch_ready``. A read of the same address that follows a write can return the old value until the write has landed, so the order of a write and a later read of one address is free within that time.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -262,7 +271,7 @@ Top registers
    * - ``0x00002``
      - ``NOW``
      - RO
-     - ``[15:0]`` ``now``
+     - ``[15:0]`` ``now`` of the cycle in which the response enters the dispatch queue, two cycles before it can first be valid
 
 Tenant table
 ~~~~~~~~~~~~
@@ -310,7 +319,7 @@ Slice addresses are 16 bits. ``q`` is the queue number within the slice and ``g`
    * - ``0x0000 + q``
      - ``QUEUE_PARAM``
      - RW
-     - ``[6:0]`` operations rate code, ``[13:7]`` byte rate code, ``[20:14]`` group, ``[31:21]`` head length (read only)
+     - ``[6:0]`` operations rate code, ``[13:7]`` byte rate code, ``[20:14]`` group, ``[31:21]`` head length of the last update (read only), kept after its dispatch
    * - ``0x0800 + 2q``
      - ``QUEUE_STATE_LO``
      - RO
@@ -352,14 +361,20 @@ Requests that meet
      - Outcome
    * - update of a pending queue, listed or parked
      - the head length is replaced, and the queue keeps its place
+   * - update of a listed queue and a pull of it
+     - a pull picked 600 cycles or more after the update's beat carries the new length or a later one
    * - update of a queue in flight
      - waits for the verdict, then acts as an update of a queue that is pending (after a refusal) or not pending (after a dispatch)
    * - ``QUEUE_PARAM`` write and update of one queue
      - both land, in either order
+   * - ``QUEUE_PARAM`` read and update of one queue
+     - the read shows the head length of an update whose beat came 600 cycles or more before the read's, or of a later one. Because updates go on while the read waits for its slot, that can be an update whose beat came after the read's
    * - ``QUEUE_PARAM`` write of a listed or parked queue's group
      - takes effect at the queue's next append
    * - ``QUEUE_PARAM`` write of a rate while the queue is in flight
      - the verdict uses the old or the new rate, in either order
+   * - ``QUEUE_PARAM`` write of a rate while the queue is parked
+     - the queue keeps the wait computed at its refusal, up to 2,112 ticks, and the new rate applies when it is pulled again
    * - ``QUEUE_PARAM`` write of a rate
      - no refill at the old rate is made first, so the new rate applies back to the word's last refill
    * - back-to-back charges of one queue or one tenant
@@ -392,7 +407,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - Effect alone
    * - ``rst_core_n``
      - 8 cycles of ``clk_core``
-     - Clears every core register, the configuration and, by an initialization pass that ends at most 270 cycles after release, every memory. ``now`` restarts at 0. ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion, and the logic behind it is reset one edge later, so no beat is taken by logic in reset. ``dispatch_valid`` falls by the second edge. ``ingress_ready`` rises when initialization ends.
+     - Clears every core register, the configuration and, by an initialization pass that ends at most 270 cycles after release, every memory. ``now`` is 0 from the second ``clk_core`` edge after the assertion, the edge that resets the core logic, and counts again from the seventh edge after the release. ``ingress_ready`` falls at the first ``clk_core`` edge after the assertion, and the logic behind it is reset one edge later, so no beat is taken by logic in reset. ``dispatch_valid`` falls by the second edge. ``ingress_ready`` rises when initialization ends.
    * - ``rst_ref_n``
      - 4 cycles of ``clk_ref``
      - Stops and clears the time-base counter. ``now`` stands still from at most two ticks after the assertion until the counter runs again, and never jumps or goes back. Traffic goes on.
@@ -404,7 +419,7 @@ With both asserted together, the core reset's effect applies and ``now`` restart
 Slice partition ports
 ---------------------
 
-Every port is registered inside the slice, and every output is registered again at the top.
+Every port but ``rst_n`` is registered inside the slice, and every output is registered again at the top. ``slice_id`` is a tie, and ``scan_en`` goes only to the clock gates' test enables.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +473,22 @@ Every port is registered inside the slice, and every output is registered again 
      - 1, 4, 4
      - scan, outputs low until insertion
 
-The slice runs a frame of four cycles. Its phase counter is cleared by ``rst_n`` to ``(4 - slice_id) mod 4`` and counts up by one each cycle. The top keeps a copy of each counter, and ``pull_valid`` and ``cfg_valid`` are high only in phase 0, and never together. A read is always taken. A write is taken when ``cfg_ready`` is high, and otherwise offered again at the next phase 0.
+The slice runs a frame of four cycles. Its phase counter reads ``(4 - slice_id) mod 4`` in the first cycle in which ``rst_n`` is high and counts up by one each cycle. The top keeps a copy of each counter, and ``pull_valid`` and ``cfg_valid`` are high only in phase 0, and never together. A read is always taken. A write is taken when ``cfg_ready`` is high, and otherwise offered again at the next phase 0.
 
-``upd_ready`` comes from a register, and the slice takes at most two updates per frame, never in two consecutive cycles. The top sees ``upd_ready`` a cycle late, so it offers an update it has just seen taken once more, and relies on the slice refusing that offer.
+A configuration write taken in cycle F.0 (phase 0 of frame F) takes effect as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Takes effect
+   * - ``GROUP_CONFIG``
+     - at the end of F.1, so the pull of frame F+1 sees it
+   * - ``SLICE_CONTROL``
+     - at the end of F.1
+   * - ``SLICE_STATUS`` clear
+     - at the end of F.1
+   * - ``QUEUE_PARAM``
+     - when the update port gives it a lane, at the end of F+2.1 at the earliest. ``cfg_ready`` is low until then. The port takes it in turn with updates and due re-appends, and holds it while an item of its memory bank waits in a lane, so the slice's ports give no fixed bound. At the block's ports the 600 cycles of Configuration apply
+
+``upd_ready`` comes from a register, and the slice takes at most two updates per frame, never in two consecutive cycles. The top sees ``upd_ready`` a cycle late, so it offers an update it has just seen taken once more, and relies on the slice refusing that offer. An update taken in cycle T is committed in a phase 0 at T + 4 at the earliest. It is appended then, or replaces the head length of a queue that is already pending, and a pull at the slice's ports in that cycle or later sees the append and the new length. As with a ``QUEUE_PARAM`` write, the slice's ports give no fixed bound on the commit, and at the block's ports the 600 cycles of Requests that meet apply.

@@ -251,7 +251,7 @@ Namespace-group picker
 
 The picker is a deficit round robin over ``NUM_GROUPS`` groups with all state in flops. Each group holds its owner tenant (8 bits), quantum (12 bits), signed deficit (16 bits), ready-list head and tail (10 bits each) and count (11 bits), 67 flops in all. On a pull for tenant ``t`` it picks, in round-robin order from the group after the one last picked in the slice, a group owned by ``t`` with a non-empty list and a positive deficit. When ``t`` has such lists but none with a positive deficit, only its non-empty groups are replenished by their quanta, in the same cycle, and the pick is made among them. The pointer resets to group ``NUM_GROUPS - 1``, so the first search after reset starts at group 0.
 
-A group quantum is at least one maximum command (2,047 units), and smaller writes are clamped. A deficit that a replenishment does not lift above zero (possible because a charge lands after the next pick, see below) does not stop the pick, which is then made among the tenant's listed groups, so no pull misses for a deficit. A group's deficit is cleared when its list turns empty, at the pop, and stays zero while the list is empty.
+A group quantum is at least one maximum command (2,047 units), and smaller writes are clamped. A deficit that a replenishment does not lift above zero (possible because a charge lands after the next pick, see below) does not stop the pick, which is then made among the tenant's listed groups, so no pull misses for a deficit. A group's deficit is cleared when its list turns empty, at the pop, and stays zero while the list is empty. The charge takes the command's length from the deficit, and one unit for a length of 0, so a group of length-0 commands spends its quantum like any other.
 
 Each group has one clock gate, open when any of its fields is written, and each field (owner and quantum, deficit, count, head, tail) has a plain enable behind it. The slice has 50 clock gates, one for each group and two for the work vector (its raw bits and its output copy). The arithmetic is built once, for the group that changes, on shared reads whose index depends on the phase. The appends of the two lanes in phase 0 each have their own shared reads, and each group takes its new count, head and tail from one lane or, when both append to it, from the pair. Only the replenish adder, a 12-bit add with a carry into the upper four bits, is repeated in each group. Apart from the two appends, no two writers of a field share a phase. A ``GROUP_CONFIG`` write lands at the end of F.1 of its frame, so the pull of the next frame sees the new owner.
 
@@ -296,7 +296,7 @@ Timer wheel
 
 The wheel has 64 slots of 32 ticks each. A slot is a list chained through the link field of the state words. The slot head registers have plain enables on the ungated clock. A list ends at a queue linked to itself.
 
-For each metered bucket the wait of a refused queue is ``(shortfall >> (floor(log2(c[3:0])) + c[6:4])) + 1`` ticks, where ``c`` is the bucket's rate code. This is at least the true wait and less than twice it plus one. The queue takes the larger wait of its two buckets, capped at 1,024 ticks, and is placed in slot ``((now + wait) >> 5) + 1``. It falls due more than ``wait`` and at most 32 ticks after that. A drain pointer follows ``now[10:5]`` and moves one due slot at a time to the due list, which re-appends through the update port.
+For each metered bucket the wait of a refused queue is ``(shortfall >> (m + c[6:4])) + 1`` ticks, where ``c`` is the bucket's rate code and ``m`` the position of the highest set bit of ``c[3:0]``. This is at least the true wait and less than twice it plus one. A code with ``c[3:0]`` = 0 never refills its bucket, and its wait is 1,024 ticks. The queue takes the larger wait of its two buckets, capped at 1,024 ticks. Its due tick is the later of its refill stamp plus the wait and ``now`` in the cycle of the park, in the wheel's modular tick count, and it is placed in slot ``(due >> 5) + 1``. It therefore falls due more than ``wait`` ticks after the stamp and at most 32 ticks after the due tick, on a slot that the drain pointer has not yet reached, whatever the rate of ``clk_ref``. A drain pointer follows ``now[10:5]`` and moves one due slot at a time to the due list, which re-appends through the update port. The pointer takes the next slot only when the due list is empty, so under a load of re-appends beyond the update port's rate it falls behind ``now``, and the placement holds while it is less than 30 slots behind.
 
 The shortfall is that of the rule in force at the verdict: ``length * 256 - bucket`` under the base rule and ``min(length * 256, 1) - bucket`` with ``SLICE_CONTROL[1]`` set. Under the new rule the bucket at a refusal is at most 0 and at least -524,031 LSBs, so the byte wait is at most ``(524,032 >> shift) + 1`` ticks. A queue keeps the slot it was given at its refusal when the enable changes, because the wheel holds no rule, and is judged under the rule in force when it is pulled again.
 
@@ -358,11 +358,18 @@ Tenant picker
 
 Each cycle one slice holds the pull slot, in the rotation 0, 1, 2, 3. The picker decides in one cycle from registered state. The candidates are the work vector of the slot's slice, as registered at the top, masked with the in-profile bits. The eligible tenants are the candidates with a positive deficit or a pending quantum. Four 256-bit lowest-set-bit trees run in parallel, over the eligible tenants above the slot's last pick, all eligible tenants, the candidates above the last pick and all candidates. The first tree that finds a tenant gives the pick. Each slot keeps its own last pick, which resets to tenant 255.
 
-If no tenant is eligible but some are candidates, and the pull is issued, a new round starts. At the same edge every in-profile tenant with work in any slice and neither a positive deficit nor a pending quantum gets a pending quantum, so the slot picks from the new round at once. Tenants that are out of profile take no part, so one throttled tenant with a positive deficit can't hold back the round of the others. The quantum goes to spent tenants of every slice, not only to those of the slot's slice. Otherwise tenants that share several slices would be refilled by the rounds of the other slots, stay eligible in this slot, and keep it from ever starting a round, while a tenant with work in this slice alone waited for good.
+A tenant is active while its work bit is set in any slice and for 64 to 128 cycles after the last of its bits falls. Two 256-bit flag vectors over the 64-cycle epochs of a free-running 6-bit counter keep this. Any work bit of a tenant sets its flag of the current epoch, and at the end of an epoch the flag of the previous epoch takes the current flag or the work bits, and the current flag takes the work bits. A tenant is active while it has a work bit or either flag. Both vectors have a clock gate for each 16 tenants, enabled at the epoch's end and, for the current flags, when a bit of the 16 is about to be set. The window covers the gap between a queue's record and the append of its next update from a manager that answers within about 50 cycles, so a tenant whose list in a slice empties for a few cycles at full load is still counted as waiting.
+
+A holder is an in-profile active tenant with a positive deficit or a pending quantum, and a reduction over the holders runs beside the trees. When a pull is issued in a slot that has candidates but no eligible candidate, one of two things happens:
+
+- With no holder, a new round starts. At the same edge every in-profile active tenant with neither a positive deficit nor a pending quantum gets a pending quantum, so the slot picks from the new round at once (the first candidate above the last pick, else the first candidate).
+- With a holder, which has no ready queue in this slice, the slot makes a spare pick of the same candidate. The spare flag travels with the pull through the slot history to the charge, which takes nothing from the tenant's deficit. The buckets are charged as for any command, and a pending quantum that is set when the charge lands is added and cleared as usual.
+
+Out-of-profile tenants are neither candidates nor holders, so a throttled tenant with a positive deficit can't hold back the round of the others, and a tenant with work in another slice alone holds no slot back, because the slot makes spare picks meanwhile. The charge leaves the deficit of a tenant with no work as it is. A quantum is added only to a deficit of zero or less, so a deficit is at most the tenant quantum.
 
 A pull is issued only with a free dispatch credit, no configuration access in the slot, initialization done, and no tenant rate write in flight (see Tenant meter).
 
-The wait of a tenant follows from the rounds of each slot. While tenant ``t`` is eligible in a slot it is picked before any other tenant is picked twice in that slot, so at the latest with the 256th pick of the slot, 1,024 cycles when every slot issues a pull. Configuration accesses in the slot, a full dispatch queue and rate writes can each take slots and lengthen that time. Once ``t`` has used its deficit it waits for the next round start in any slot, which gives it a quantum. A slot starts a round when none of its candidates is eligible, and each other tenant ``u`` can take at most its quantum plus the overshoot of 15 commands of the tenant pick (Overshoot below) before it stops being eligible, plus one more command where the round robin of a slot reaches it before ``t``. So between the last pick of ``t`` that spends its deficit and its next quantum, the block serves at most the sum over the other tenants with work of ``Q(u) + 16 * 2,047`` units, where ``Q(u)`` is the tenant quantum. The bound in cycles follows from it with commands of at least one unit. ``test=tenants`` runs at seeds 1, 2 and 4, and checks the waits that it sets up against this bound.
+The wait of a tenant follows from the rounds. While tenant ``t`` is eligible in a slot it is picked before any other tenant is picked twice in that slot, so at the latest with the 256th pick of the slot, 1,024 cycles when every slot issues a pull. Configuration accesses in the slot, a full dispatch queue and rate writes can each take slots and lengthen that time. Once ``t`` has used its deficit it waits for the next round start, which gives it a quantum. A round starts when no holder is left, and each other tenant ``u`` can take at most its quantum plus the overshoot of 15 commands of the tenant pick (Overshoot below) before it stops being a holder, plus one more command where the round robin of a slot reaches it before ``t``. So between the pick that spends the deficit of ``t`` and its next pending quantum, the other tenants take at most the sum over them of ``Q(u) + 16 * 2,047`` units from their deficits, where ``Q(u)`` is the tenant quantum, and every command counts at least one unit. To that come at most 128 cycles in which a tenant that has lost its work still counts as active. Spare picks take nothing from a deficit and are not counted, and ``t`` itself can get spare picks in that time. ``test=tenants`` runs at seeds 1, 2 and 4, and checks the waits that it sets up against this bound.
 
 A slice configuration read takes the pull slot of its slice, and only one configuration access is in flight at a time, so under full load each slice read costs its slice exactly one pull and no other slice loses any. A read is in flight from its slot to its response, 11 cycles, plus at most 4 cycles of waiting for the slice's slot, so back-to-back reads of one slice take at most one pull in every 15 cycles, and with ``dispatch_ready`` high the ingress waits at most 15 cycles behind each of them. A low ``dispatch_ready`` holds the response, and the wait grows by the cycles it stays low.
 
@@ -376,7 +383,7 @@ A pull or a configuration read reserves an entry at its issue edge, and only whi
 Tenant meter
 ~~~~~~~~~~~~
 
-The charge pipeline is the only writer of tenant state. For each command response it reads the tenant's word from the first macro of the tenant's pair and the rate codes and quantum from ``u_trate``. It refills from the stamp and the wrap count, adds a pending quantum, charges as Tenant pick in the interface specification gives, writes the word to both macros of the pair and sets the tenant's in-profile and positive-deficit flops. Its stages are given under Pipelines.
+The charge pipeline is the only writer of tenant state. For each command response it reads the tenant's word from the first macro of the tenant's pair and the rate codes and quantum from ``u_trate``. It refills from the stamp and the wrap count, adds a pending quantum, charges as Tenant pick in the interface specification gives, writes the word to both macros of the pair and sets the tenant's in-profile and positive-deficit flops. The deficit is charged the command's length, one unit for a length of 0, and nothing for a spare pick. Its stages are given under Pipelines.
 
 An operation of the same tenant in stages B, C, D or E, or one cycle past E, has not landed in the macro when a later one reads it. The newest such result replaces the read word in stage D. A forwarded charge uses zero elapsed ticks and keeps the forwarded stamp, so the refill that it skips is made by the next charge that reads the macro.
 
@@ -527,7 +534,7 @@ Charge pipeline
      - read of the first macro of the pair and of ``u_trate`` for the slot's tenant, wrap count sampled
    * - A
      - P + 11
-     - words arrive with the response, hit known. Pending quantum read and cleared, work of every slice read, elapsed ticks from the stamp, ``now`` and the wrap count, forwarding match against the five operations still to land
+     - words arrive with the response, hit known. Pending quantum read and cleared, spare flag taken from the slot history, elapsed ticks from the stamp, ``now`` and the wrap count, forwarding match against the five operations still to land
    * - B
      - P + 12
      - elapsed ticks times the rate mantissa, for both buckets
@@ -882,9 +889,9 @@ At the top, A1 draws each ingress pin on to the notch's edge and its view leaves
 Revision C
 ~~~~~~~~~~
 
-Revision C is an all-layer revision of A1 for power and hold buffers. Its function is exactly A1's: its RTL is the frozen RTL with A1's patches and then ``eco/c-rtl-slice.patch`` and ``eco/c-rtl-top.patch``, which synthesize A1's fix as logic and add clock gates, and its bench is A1's with ``eco/c-tests.patch``. Its outline, pins, memories and locked limits are A1's, its ingress pins stand on the notch's edge from the start, and both levels are built by the base's flow from their own synthesis (``make c-top``).
+Revision C is an all-layer revision of A1 for power and hold buffers. Its function is A1's except in the tenant pick (active tenants, round start and spare picks, no reset of an idle tenant's deficit), the deficit charge of a length of 0, the timer wheel's due tick and the wait of a rate code with a zero mantissa, which this document gives. Its RTL is the frozen RTL with A1's patches and then ``eco/c-rtl-slice.patch`` and ``eco/c-rtl-top.patch``, which synthesize A1's fix as logic, add clock gates and make those changes, and its bench is A1's with ``eco/c-tests.patch``. Its outline, pins, memories and locked limits are A1's, its ingress pins stand on the notch's edge from the start, and both levels are built by the base's flow from their own synthesis (``make c-top``).
 
-Each new gate is the ``clock_gate`` wrapper, with its register group's own load condition, the synchronous reset and any initialization pass included, as enable and ``scan_en`` as test enable, so every flop shifts and a gated group captures only when its enable is true. Every register keeps its name, width, reset value and next-value logic. The slice gates 2,308 flops behind 35 new gates (the update port's pending bits, lanes, links and parameter buffer, the timer wheel, the scrub and queue picker's cursors and the rarely loaded registers of the group picker, work vector and meter). The top gates 2,523 flops behind 98 gates: its copies of the four work vectors, which load when a slice's bits differ from the copy, the ingress FIFO entries, the tenant flags and pending quanta (16 tenants a gate), the issue stage's request fields and the meter's initialization count. No memory clock is gated, because a memory gates itself through its enable and these views draw the same clock power busy or idle. Groups that load in most cycles, the meters' stage data and the top meter's rotating ring among them, stay on the free clock (run ``c-plan``).
+Each new gate is the ``clock_gate`` wrapper, with its register group's own load condition, the synchronous reset and any initialization pass included, as enable and ``scan_en`` as test enable, so every flop shifts and a gated group captures only when its enable is true. Apart from those changes, every register of A1 keeps its name, width, reset value and next-value logic. The slice gates 2,308 flops behind 35 new gates (the update port's pending bits, lanes, links and parameter buffer, the timer wheel, the scrub and queue picker's cursors and the rarely loaded registers of the group picker, work vector and meter). The top gates 3,035 flops behind 130 gates: its copies of the four work vectors, which load when a slice's bits differ from the copy, the ingress FIFO entries, the tenant flags, pending quanta and active flags (16 tenants a gate), the issue stage's request fields and the meter's initialization count. No memory clock is gated, because a memory gates itself through its enable and these views draw the same clock power busy or idle. Groups that load in most cycles, the meters' stage data and the top meter's rotating ring among them, stay on the free clock (run ``c-plan``).
 
 The flow orders the scan chains again along the built tree and repairs hold by class of path (run record ``flow-hold``), and takes the gates of the top's copies of the work vectors two levels up the tree (run ``c-layout``). C keeps none of A1's exceptions: the fix's logic is synthesized with the rest and meets the clock without the false path that A1's spare-cell fix needed.
 
@@ -899,7 +906,7 @@ Verification plan
 
 The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. In revisions A1 and B, after a ``GROUP_CONFIG`` write the next pick of the slice's slot passes over the written group's old owner, as the block's pick does, while the new owner counts from the write on, one pick earlier than in the block. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank``, ``test=deficits,early_clear,early_clear_tenants`` (with ``owner_write_clear`` after them in revisions A1 and B), ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch``, ``test=config,config_reads``, ``test=core_reset,group_order`` (with ``reset_pending`` after them in revisions C and D), ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair``), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns), and ``test=metering``, which waits past 2^16 ticks, at 1.51 (1.676 ns). Both rates keep to the rules that the design's time base and refreshes rest on: Gray steps more than one core period apart (see Time base), a scrub sweep of 32,768 cycles within 2^15 ticks (21,700 ticks at 1.51 core periods) and a tenant sweep of 256 cycles within 2,048 ticks. Bounds of ``test=metering`` that mix ticks and cycles convert with the run's own rate, so the faster rate changes no bound. The one check whose margin follows the rate is the scrub's refresh of the idle queues, which comes nearer its bound at the faster rate (stamps up to 14,715 ticks old against 2^15 allowed, where 2.51 core periods gave 2,988, run ``bench-speed-4``). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank`` (with ``wheel_parking`` after them in the slice's list of revisions C and D), ``test=deficits,early_clear,early_clear_tenants`` (with ``owner_write_clear`` after them in revisions A1, B, C and D), ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch`` (with ``group_zero_length,zero_mantissa`` after them in the slice's list of C and D), ``test=config,config_reads``, ``test=core_reset,group_order`` (with ``reset_pending`` after them in the top's list of C and D), ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair`` (with ``tenant_weights,zero_length_wait`` after them in the top's list of C and D)), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns), and ``test=metering``, which waits past 2^16 ticks, at 1.51 (1.676 ns). Both rates keep to the rules that the design's time base and refreshes rest on: Gray steps more than one core period apart (see Time base), a scrub sweep of 32,768 cycles within 2^15 ticks (21,700 ticks at 1.51 core periods) and a tenant sweep of 256 cycles within 2,048 ticks. Bounds of ``test=metering`` that mix ticks and cycles convert with the run's own rate, so the faster rate changes no bound. The one check whose margin follows the rate is the scrub's refresh of the idle queues, which comes nearer its bound at the faster rate (stamps up to 14,715 ticks old against 2^15 allowed, where 2.51 core periods gave 2,988, run ``bench-speed-4``). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
 
 The scoreboard applies to every run:
 
@@ -961,9 +968,19 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=owned_pair``
      - Tenant 44 owns groups 18 and 21 of slice 2, one bunch of eight in the picker, with one queue listed in each. In four rounds the slice is enabled, and the second record must follow the first in the next slot, because the first pull leaves the tenant listed.
    * - ``test=owner_write_clear``
-     - Revisions A1 and B only. Slices 1 and 3 are loaded together. In each, a light tenant with commands of one unit is the only eligible tenant of the slot, and a heavy tenant with maximum commands has spent its deficit and keeps listed work. Four ``GROUP_CONFIG`` writes in each slice move a group away from the tenant that has had the slice's last three records, one in each slot: twice a group whose old owner keeps another listed group, and twice the old owner's last listed group, handed to a tenant without work and back. Each write's beat is taken alone at the ingress in a chosen cycle of the slice's frame, and over both slices each kind of move is taken in all four cycles. The slice must give a record in every slot but the write's own, and an old owner that keeps a listed group must have a record within three slots of the write. On the base revision each move of a last group loses one more slot (run ``a1-function``).
+     - Revisions A1, B, C and D. Slices 1 and 3 are loaded together. In each, a light tenant with commands of one unit is the only eligible tenant of the slot, and a heavy tenant with maximum commands has spent its deficit and keeps listed work. Four ``GROUP_CONFIG`` writes in each slice move a group away from the tenant that has had the slice's last three records, one in each slot: twice a group whose old owner keeps another listed group, and twice the old owner's last listed group, handed to a tenant without work and back. Each write's beat is taken alone at the ingress in a chosen cycle of the slice's frame, and over both slices each kind of move is taken in all four cycles. The slice must give a record in every slot but the write's own, and an old owner that keeps a listed group must have a record within three slots of the write. On the base revision each move of a last group loses one more slot (run ``a1-function``). In C and D the slices are loaded and moved one at a time, because a light tenant of the other slice would hold its deficit and keep the rounds from starting. The heavy tenant first has a quantum of 64 maximum commands and is served alone until it holds a deficit, then the light tenant's queues are listed, and the order of the moves starts with the group that its old owner keeps.
    * - ``test=reset_pending``
-     - Revisions C and D only, after ``test=core_reset,group_order`` in their entry. Every tenant owns one group with one queue whose refill can't admit its command for thousands of ticks, so its pull is refused and its pending quantum stands, and 16 tenants, one in every block of 16, spend their deficit on 17 unmetered queues until they read out of profile with a positive deficit. After a core reset the 16 spent tenants, read first, and then all 256 must read ``TENANT_FLAGS`` 1. It fails where the gates of the pending quanta or of the tenant flags lose their reset term (the design review's finding C-1).
+     - Revisions C and D only, after ``test=core_reset,group_order`` in their entry. Every tenant owns one group with one queue whose refill can't admit its command for thousands of ticks, so its pull is refused and its pending quantum stands, and 16 tenants, one in every block of 16, spend their deficit on 17 unmetered queues until they read out of profile with a positive deficit. Pulls are held off, by reads against a low ``dispatch_ready``, while each batch of tenants' queues lands, so that one round start gives every tenant of the batch its quantum. After a core reset the 16 spent tenants, read first, and then all 256 must read ``TENANT_FLAGS`` 1. It fails where the gates of the pending quanta or of the tenant flags lose their reset term (the design review's finding C-1).
+   * - ``test=tenant_weights``
+     - Revisions C and D, top. Two unmetered tenants of quanta 32,752 and 262,016 units, each owning a group of 5 to 8 queues in every slice, with maximum commands and each queue's next update sent after its record. The heavy tenant's rate alone is measured first. With both loaded, over 6,000 cycles after 2,000, the heavy tenant must get at least 8/9 of the smaller of the records and its rate alone, less 5%, and the block at least 0.98 records a cycle. Then five tenants of quanta 1, 2, 3, 5 and 8 times the minimum, eight queues each in every slice, listed while the slices are disabled, must each get its share of 4,000 cycles within two of its rounds.
+   * - ``test=zero_length_wait``
+     - Revisions C and D, top. Tenant 140 owns group 0 of every slice with 32 queues, spends most of its quantum on maximum commands and then takes only commands of length 0. Its ``TENANT_DEFICIT`` must fall by one unit for each record, within 64, and tenant 141, given one command of 100 units, must be served before tenant 140 has taken its deficit as read plus 112 commands.
+   * - ``test=group_zero_length``
+     - Revisions C and D, slice. In slice 1, group 3 of tenant 30 keeps 32 queues busy with commands of length 0, and group 7 of the same tenant then gets one command of 100 units, which must be served within group 3's quantum plus 8 of its records.
+   * - ``test=wheel_parking``
+     - Revisions C and D, slice. In each slice 6 to 8 queues of one tenant at operations rate codes 0x0b, 0x0d and 0x0f, refused again and again under the manager's updates for 12,000 cycles at ``clk_ref`` of 2.51 core periods. Each update must be dispatched within the re-append bound plus two pick times, no queue may be dispatched twice without an update or lost, and at least 2,000 waits must be checked.
+   * - ``test=zero_mantissa``
+     - Revisions C and D, slice. One queue in each slice at operations rate code 0x50 (length 1,579), byte rate code 0x60 (length 164), operations rate code 0x10 (length 1), and operations 0x7f with byte 0x70 (length 100), each refused at its first pull and made unmetered 200 cycles after its update. Each record must come 1,022 to 2,192 ticks after the update (the 1,024-tick wait less two ticks of the time base's lag, up to 2,112 ticks and the pick).
    * - ``test=second_append_tenants``
      - Every tenant, 128 at a time, owns a group of its own in a disabled slice and gets one queue in it. The update of that queue follows an update of a listed queue of another tenant, in another bank, so that the slice takes the two in one frame and appends the tenant's queue in its second lane. A tenant's queue shares its bank with the listed queue's next update, so a pair that falls out of step is taken alone and the next one is in step again. Once the slices are enabled every tenant's queue must leave. In these two passes each slice sees 64 tenants, so six more passes of 32 tenants give slice 2 alone the other 192, and slice 2 sees every tenant number. Those passes wait for the owner writes by reading them back, and send four listed updates ahead of the pairs instead of two.
    * - ``test=single_group``
@@ -983,7 +1000,7 @@ A second bench outside the sign-off set, ``groups_tb``, runs the slice alone at 
 
 Three mutants of the slice's sign-off draw survive the bench, and no port-level check can tell them apart from the design.
 
-- The recompute of the work bit in phase 1 is made in every frame, for the tenant of the last first-lane append. A recompute copies the groups' owners and counts into the bit, which the bit already shows, except in F.1 of a pull whose early clear names the same tenant. The recompute then keeps the raw bit set, so the output copy shows the bit again from F.3 until the recompute after the pop clears it at the end of F+1.1. The slot's picks read the copy of F.2 and F+1.2, which are cleared in both. The copy's extra two cycles can reach only the tenant meter's test for a tenant with no work, and the interface specification does not fix the cycle at which a charge or a round start samples the work bits.
+- The recompute of the work bit in phase 1 is made in every frame, for the tenant of the last first-lane append. A recompute copies the groups' owners and counts into the bit, which the bit already shows, except in F.1 of a pull whose early clear names the same tenant. The recompute then keeps the raw bit set, so the output copy shows the bit again from F.3 until the recompute after the pop clears it at the end of F+1.1. The slot's picks read the copy of F.2 and F+1.2, which are cleared in both. The copy's extra two cycles can reach only the tenant picker's active flags, whose window after the last work bit falls the interface specification gives only as 64 to 128 cycles.
 - The recompute of the popped tenant in phase 0 is skipped after every pop and made in every frame without one. A pop that empties a tenant's last list is always announced by the early clear in F.1 of its frame, which has already cleared both copies, and a pop that leaves the tenant listed does not change its bit. The extra recomputes give the value that the bit already holds, so the vector is the same in every cycle.
 - The reset value of the pull valid at the first metering stage is taken from the pop valid instead of zero. The pop valid is itself a register reset to zero, and ``rst_n`` is low for at least 8 cycles, so the stage holds zero at the release either way.
 
@@ -1056,6 +1073,9 @@ The following were found by the bench, by probes on the RTL or by reasoning, and
 - The ingress holds every beat behind an update whose slice's update queue is full. A burst of updates for one slice therefore stalls the other slices for the time given under Ingress decoder, and for twice that when all its queues and old tails lie in one bank.
 - Configuration reads take pull slots (see Slot schedule), and a read of the tenant table takes whichever slot comes next, so a burst of them takes slots of every slice. Each slot taken delays the later pulls of its slice by one frame. A parked queue is therefore dispatched within its re-append bound of ``2w + 64`` ticks, plus the wait of its tenant in the slot of its slice (see Tenant picker), plus ``4 * B`` cycles for the ``B`` reads answered while it waits. At 10 ns ticks that adds ``ceil(4 * B * 1.111 / 10)`` ticks, 29 ticks for a burst of 64 reads. ``test=metering`` reads its 64 tenant words as one burst under full load, over a wait of its parked queue, and holds the queue to that bound. In run ``bench-1.1`` the queue was dispatched at least 565 ticks of the bench (2.788 ns each) inside it, with 64 reads in flight during one wait, and in run ``bench-speed-4`` at least 544 ticks of 1.676 ns.
 - A tenant that has used its deficit waits for the next round start, which can take as many units as the other tenants' quanta and overshoots together. With large quanta that is many thousand cycles, as deficit round robin intends.
+- In revisions C and D the quanta set the shares of tenants in the slots where more than one of them has a ready queue, and a slot whose candidates are all spent makes spare picks. When every record brings the next update of its queue, the one ingress is full at one dispatch a cycle, and each spare pick of a spent tenant delays an update of a tenant that holds a share. With tenants of quanta 1 and 8 and 5 to 8 queues a slice, the larger tenant then got 10,472, 10,222 and 9,601 of 16,000 records, where the smaller of 8/9 of the records and its rate alone would be 11,249, 14,222 and 14,000, and five tenants of quanta 1, 2, 3, 5 and 8 with 6 queues a slice got 7,951, 8,404, 7,472, 7,149 and 9,023 records of 40,000 (run ``c-repairs``). A slot that waited for the holder instead met the 8/9 but fell short of the loaded throughput of 1.0.
+- The update port gives no fixed bound on the time from an update or a ``QUEUE_PARAM`` write taken at the slice's ports to its commit. Its choices take updates and due re-appends ahead of a waiting write, and an item waits while another of its memory bank holds a lane, so traffic that keeps supplying due re-appends and updates of one bank can hold a write there. A formal trace of the port with its neighbours' RTL, and the due lists, memories and verdicts left free, landed a write 65 cycles after its port cycle and kept another waiting past 81 cycles (run ``update-bounds``). The bench saw at most 38 cycles from an update to its commit and 17 for a write, and the block's landing bound of 600 cycles rests on the bench's scoreboard.
+- The timer wheel's placement of a refused queue holds while the drain pointer trails ``now`` by fewer than 31 slots. The pointer stops while the due list re-appends, and nothing in the design bounds that lag beyond the load condition of Ready lists and parking in the interface specification.
 
 The bench and the checks have these weaknesses, found while writing them:
 
