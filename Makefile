@@ -9,19 +9,24 @@ include eco/c.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci model-test ci-parallel ci-function-c-top ci-function-c-slice ci-layout-c ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early
+.PHONY: ci model-test c-model-test ci-parallel ci-function-c-top ci-function-c-slice ci-layout-c ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early
 
 # checks that CI runs on every landing, on revision C: its bench at both
 # levels beside its slice's flow through global placement, the proof of that
 # netlist against C's RTL and the early sign-off of both levels
 ci: model-test
 	$(MAKE) c-tree a1-tree
+	$(MAKE) c-model-test
 	$(MAKE) -j3 ci-parallel
 
 ci-parallel: ci-function-c-top ci-function-c-slice ci-layout-c
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -t . -q
+
+# the reference model of C's tree, which follows C's rules
+c-model-test:
+	cd $(C_TREE) && $(PYTHON) -m unittest discover -s model -t . -q
 
 ci-function-c-top:
 	$(SIGNOFF) run signoff/qsch_top_c.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/c_top_function

@@ -1,9 +1,10 @@
 QSCH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # revision C
-# An all-layer revision of A1 for power and hold buffers: A1's function, A1's
-# outline, pins and memories. Its RTL is the frozen RTL with A1's patches and
-# then C's (eco/c-*.patch) applied to a copy, its bench is A1's, and every
+# An all-layer revision of A1 for power and hold buffers, with A1's outline,
+# pins and memories, and A1's function but for the scheduling rules that its
+# repairs change. Its RTL is the frozen RTL with A1's patches and then C's
+# (eco/c-*.patch) applied to a copy, its bench is A1's with C's tests, and every
 # level is built from its own synthesis by the same flow as the base, in a
 # make of its own whose build folder is build/c. C's flow settings are the
 # variables below; the base keeps the defaults.

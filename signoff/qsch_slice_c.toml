@@ -63,7 +63,9 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 5.82
 
-# no more placed cells than A1's slice (40,929, fillers and taps left out as there)
+# no more placed cells than A1's slice (40,929, fillers and taps left out as
+# there) and the 172 cells that C's repairs add to the synthesized slice under
+# the same constraints (35,134 to 35,306, run record c-repairs)
 [[goal]]
 figure = "placed_cells"
-max = 40929
+max = 41101
