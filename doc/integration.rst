@@ -220,7 +220,7 @@ Each revision is delivered with the following views.
 
 The Makefile builds every view from the repository and the installed tools. The SRAM figures in the Liberty views rest on the macros' typical-only models and are estimates.
 
-Every port budget in the SDC views counts from the mean clock arrival at the block's registers, as in sign-off. The arrival is measured on the routed level at the file's corner, over the level's own registers with the macros and clock gates left out, and is written into the port delays as a number. The mean late arrival is added to each maximum input delay and taken from each maximum output delay, and the mean early arrival is used in the same way for the minimum delays, because the timer takes a reference register's late arrival for setup and its early arrival for hold. Every delay in the file therefore counts from the clock's edge at the block's clock pin. A timer that reads the block's netlist and SPEF with the file and propagates the clock times the 444 ps ingress and 611 ps dispatch budgets of the top, and the slice's 555 ps, against the same register arrival as sign-off. Each file holds the mode's clocks, uncertainties, derates, case analysis, drive and load, port delays and timing exceptions, and states the arrivals that it includes in its first lines. It sources no script and calls no procedure of the sign-off tool.
+Every port budget in the SDC views counts from the mean clock arrival at the block's registers, as in sign-off. The arrival is measured on the routed level at the file's corner, over the level's own registers with the macros and clock gates left out, and is written into the port delays as a number. The mean late arrival is added to each maximum input delay and taken from each maximum output delay, and the mean early arrival is used in the same way for the minimum delays, because the timer takes a reference register's late arrival for setup and its early arrival for hold. Every delay in the file therefore counts from the clock's edge at the block's clock pin. A timer that reads the block's netlist and SPEF with the file and propagates the clock times the 444 ps ingress and 611 ps dispatch budgets of the top, and the slice's 555 ps, against the same register arrival as sign-off. Each file holds the mode's clocks, uncertainties, derates, case analysis, drive and load, port delays and timing exceptions, and states the arrivals that it includes in its first lines. It sources no script and calls no procedure of the sign-off tool. The memories' hold checks are derated by 1.65 in the files of the slow corner alone, as a number, because the same check is shorter than the typical view's at the other corners.
 
 The LEF view gives the L as two rectangles on the OVERLAP layer, the band under the notch and the part west of it, and obstructs M1 to M8 and the implant layers over those rectangles alone, so the notch is free on every layer. The M4 and M5 obstructions are open at the signal pins as the section Outline and pins describes. M9 holds only the supply pins. A tool reads the OVERLAP shape only where the technology LEF declares a layer of that type, and the ASAP7 kit's technology LEF has its OVERLAP layer commented out, so the chip's technology LEF must declare it (``LAYER OVERLAP``, ``TYPE OVERLAP``). The OVERLAP shape stands last in the view's obstructions, because a reader without that layer drops the rest of the section after it. Such a reader warns and keeps the obstructions, which still leave the notch free, but places cells as if the block filled its box. The floorplan check (``make top-check``, and ``make a1-top-check`` on revision A1's view) holds the written view to the frozen outline, and holds every signal pin to its edge with no obstruction of its layer between the pin and the edge, nor nearer to them than the spacing that the obstruction keeps. ``make a1-pin-trial`` routes a small floorplan of the view with a block in the notch whose pins face the ingress pins, and with ports facing the west and south pins. With revision A1's view, OpenROAD's detailed router and the project's router each reach all 161 signal pins with no violation (run ``pins-a1``).
 

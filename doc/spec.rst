@@ -906,7 +906,7 @@ Verification plan
 
 The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. In revisions A1 and B, after a ``GROUP_CONFIG`` write the next pick of the slice's slot passes over the written group's old owner, as the block's pick does, while the new owner counts from the write on, one pick earlier than in the block. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank`` (with ``wheel_parking`` after them in the slice's list of revisions C and D), ``test=deficits,early_clear,early_clear_tenants`` (with ``owner_write_clear`` after them in revisions A1, B, C and D), ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch`` (with ``group_zero_length,zero_mantissa`` after them in the slice's list of C and D), ``test=config,config_reads``, ``test=core_reset,group_order`` (with ``reset_pending`` after them in the top's list of C and D), ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair`` (with ``tenant_weights,zero_length_wait`` after them in the top's list of C and D)), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns), and ``test=metering``, which waits past 2^16 ticks, at 1.51 (1.676 ns). Both rates keep to the rules that the design's time base and refreshes rest on: Gray steps more than one core period apart (see Time base), a scrub sweep of 32,768 cycles within 2^15 ticks (21,700 ticks at 1.51 core periods) and a tenant sweep of 256 cycles within 2,048 ticks. Bounds of ``test=metering`` that mix ticks and cycles convert with the run's own rate, so the faster rate changes no bound. The one check whose margin follows the rate is the scrub's refresh of the idle queues, which comes nearer its bound at the faster rate (stamps up to 14,715 ticks old against 2^15 allowed, where 2.51 core periods gave 2,988, run ``bench-speed-4``). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank`` (with ``wheel_parking`` after them in revisions C and D), ``test=deficits,early_clear,early_clear_tenants`` (with ``owner_write_clear`` after them in revisions A1, B, C and D), ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch`` (with ``group_zero_length,zero_mantissa`` after them in C and D), ``test=config,config_reads``, ``test=core_reset,group_order`` (with ``reset_pending`` after them in the top's list of C and D), ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair`` (with ``tenant_weights,zero_length_wait`` after them in the top's list of C and D)), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns), and ``test=metering``, which waits past 2^16 ticks, at 1.51 (1.676 ns). Both rates keep to the rules that the design's time base and refreshes rest on: Gray steps more than one core period apart (see Time base), a scrub sweep of 32,768 cycles within 2^15 ticks (21,700 ticks at 1.51 core periods) and a tenant sweep of 256 cycles within 2,048 ticks. Bounds of ``test=metering`` that mix ticks and cycles convert with the run's own rate, so the faster rate changes no bound. The one check whose margin follows the rate is the scrub's refresh of the idle queues, which comes nearer its bound at the faster rate (stamps up to 14,715 ticks old against 2^15 allowed, where 2.51 core periods gave 2,988, run ``bench-speed-4``). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
 
 The scoreboard applies to every run:
 
@@ -976,11 +976,11 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
    * - ``test=zero_length_wait``
      - Revisions C and D, top. Tenant 140 owns group 0 of every slice with 32 queues, spends most of its quantum on maximum commands and then takes only commands of length 0. Its ``TENANT_DEFICIT`` must fall by one unit for each record, within 64, and tenant 141, given one command of 100 units, must be served before tenant 140 has taken its deficit as read plus 112 commands.
    * - ``test=group_zero_length``
-     - Revisions C and D, slice. In slice 1, group 3 of tenant 30 keeps 32 queues busy with commands of length 0, and group 7 of the same tenant then gets one command of 100 units, which must be served within group 3's quantum plus 8 of its records.
+     - Revisions C and D, both levels. In slice 1, group 3 of tenant 30 keeps 32 queues busy with commands of length 0, and group 7 of the same tenant then gets one command of 100 units, which must be served within group 3's quantum plus 8 of its records.
    * - ``test=wheel_parking``
-     - Revisions C and D, slice. In each slice 6 to 8 queues of one tenant at operations rate codes 0x0b, 0x0d and 0x0f, refused again and again under the manager's updates for 12,000 cycles at ``clk_ref`` of 2.51 core periods. Each update must be dispatched within the re-append bound plus two pick times, no queue may be dispatched twice without an update or lost, and at least 2,000 waits must be checked.
+     - Revisions C and D, both levels. In each slice 6 to 8 queues of one tenant at operations rate codes 0x0b, 0x0d and 0x0f, refused again and again under the manager's updates for 12,000 cycles at ``clk_ref`` of 2.51 core periods. Each update must be dispatched within the re-append bound plus two pick times, no queue may be dispatched twice without an update or lost, and at least 2,000 waits must be checked.
    * - ``test=zero_mantissa``
-     - Revisions C and D, slice. One queue in each slice at operations rate code 0x50 (length 1,579), byte rate code 0x60 (length 164), operations rate code 0x10 (length 1), and operations 0x7f with byte 0x70 (length 100), each refused at its first pull and made unmetered 200 cycles after its update. Each record must come 1,022 to 2,192 ticks after the update (the 1,024-tick wait less two ticks of the time base's lag, up to 2,112 ticks and the pick).
+     - Revisions C and D, both levels. One queue in each slice at operations rate code 0x50 (length 1,579), byte rate code 0x60 (length 164), operations rate code 0x10 (length 1), and operations 0x7f with byte 0x70 (length 100), each refused at its first pull and made unmetered 200 cycles after its update. Each record must come 1,022 to 2,192 ticks after the update (the 1,024-tick wait less two ticks of the time base's lag, up to 2,112 ticks and the pick).
    * - ``test=second_append_tenants``
      - Every tenant, 128 at a time, owns a group of its own in a disabled slice and gets one queue in it. The update of that queue follows an update of a listed queue of another tenant, in another bank, so that the slice takes the two in one frame and appends the tenant's queue in its second lane. A tenant's queue shares its bank with the listed queue's next update, so a pair that falls out of step is taken alone and the next one is in step again. Once the slices are enabled every tenant's queue must leave. In these two passes each slice sees 64 tenants, so six more passes of 32 tenants give slice 2 alone the other 192, and slice 2 sees every tenant number. Those passes wait for the owner writes by reading them back, and send four listed updates ahead of the pairs instead of two.
    * - ``test=single_group``
@@ -1003,6 +1003,11 @@ Three mutants of the slice's sign-off draw survive the bench, and no port-level 
 - The recompute of the work bit in phase 1 is made in every frame, for the tenant of the last first-lane append. A recompute copies the groups' owners and counts into the bit, which the bit already shows, except in F.1 of a pull whose early clear names the same tenant. The recompute then keeps the raw bit set, so the output copy shows the bit again from F.3 until the recompute after the pop clears it at the end of F+1.1. The slot's picks read the copy of F.2 and F+1.2, which are cleared in both. The copy's extra two cycles can reach only the tenant picker's active flags, whose window after the last work bit falls the interface specification gives only as 64 to 128 cycles.
 - The recompute of the popped tenant in phase 0 is skipped after every pop and made in every frame without one. A pop that empties a tenant's last list is always announced by the early clear in F.1 of its frame, which has already cleared both copies, and a pop that leaves the tenant listed does not change its bit. The extra recomputes give the value that the bit already holds, so the vector is the same in every cycle.
 - The reset value of the pull valid at the first metering stage is taken from the pop valid instead of zero. The pop valid is itself a register reset to zero, and ``rst_n`` is low for at least 8 cycles, so the stage holds zero at the release either way.
+
+In revisions C and D the top's draw of run ``signoff-c8`` left three survivors. The first, bit 7 of the wheel's stamp-plus-wait inverted in the compare that picks the later of it and ``now``, parks a queue behind ``now`` in half of the cases the repair is for, and survived because ``test=wheel_parking`` ran only in the slice's list. The top's list now runs it too (with ``test=group_zero_length`` and ``test=zero_mantissa``), and a copy of the RTL with that mutant fails there four times. The other two can't be told apart from the design at the ports:
+
+- A constant bit of the issue stage's response length, taken when no slice holds the response slot, is inverted. The copies of the phase counters reset to four different values and count together, so exactly one slice holds the response slot in every cycle and the constant is never taken.
+- The reset term of the clock gate of the active flags of tenants 96 to 111 is stuck off, so those flags keep their values through a core reset. The epoch counter is reset, and its first two epoch ends, 64 and 128 cycles after the release, load the flags from the work vectors, which are zero until the slices are initialized and enabled. No pull is issued before initialization ends, at least 256 cycles after the release, and the holders also need a positive deficit or a pending quantum, which the reset clears, so the stale flags reach no round start.
 
 The control-logic draw of run ``slice-signoff-4`` caught 16 of 20. Each of its four survivors changes the slice at one tenant, group or lane, and each now has a test that covers every tenant, group or offset in turn. Each test was seen to fail in the simulator on a copy of the RTL with the change applied and to pass on the design:
 
