@@ -347,7 +347,57 @@ One row for each run that decided something. Slack figures are the worst over th
      - C's slice 550 adjusted, 0 edges short
      - 0 (router and sign-off)
      - D 363 added, 0 moved, 208 removed
+   * - memory-derates-0
+     - C, both levels
+     - C's of release 1.3
+     - the routed layouts of ``c-layout-5`` timed with the memories' new derates
+     - -73.8, -43.0 (slow corner)
+     - -28,900, -96
+     - +10.4, +10.0
+     -
+     -
+     - every failing slice path from a parameter memory's read data
+   * - c-layout-6
+     - C, both levels; D's slice
+     - C's repaired
+     - routed, the new derates with the hold checks at 0.67
+     - +33.4, +42.3 (flow); +38.2, +44.7 (sign-off)
+     - 0
+     - +13.5, +10.8 (flow); +12.9, +10.5 (sign-off)
+     - not read
+     - 0
+     - 337 and 2,336 hold buffers; sign-off's SDC check failed on the hold-check derate; D's ECO 319 added, 0 moved, 205 removed
+   * - c-layout-7
+     - C, both levels
+     - C's repaired
+     - routed, hold checks at 1.65 at every corner
+     - +23.2, +46.6 (flow)
+     - 0
+     - +12.1, +10.9 (flow)
+     - not read
+     - 0
+     - 1,027 and 3,033 hold buffers
+   * - c-layout-8
+     - C, both levels; D's slice
+     - C's repaired
+     - routed, hold checks at 1.65 at the slow corner alone
+     - +45.5, +33.6 (flow)
+     - 0
+     - +12.6, +10.6 (flow)
+     - 242 and 226 adjusted, 0 edges short
+     - 0
+     - 476 and 1,107 hold buffers; D's ECO 331 added, 0 moved, 205 removed
+   * - signoff-c8
+     - C and D, all four levels
+     - C's and D's patches
+     - whole sign-off with --record; SIGNOFF PASS at every level after C's slice goal counted the repairs' cells
+     - +49.9, +66.5, +35.0, +66.5 (sign-off)
+     - 0
+     - +12.1, +10.2, +11.5, +10.2 (sign-off)
+     - C's slice 242 adjusted, 0 edges short
+     - 0 (router and sign-off)
+     - D 317 added or moved, 0 moved, 205 removed; placed 41,053 and 34,431
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
-Sign-off and probe runs have records of their own: ``slice-signoff-1``, ``slice-signoff-2``, ``slice-signoff-3`` and ``slice-signoff-4`` (SIGNOFF PASS), ``top-signoff-3``, ``slice-split``, ``update-path`` (with ``update-path-bench``, ``slice-route-3`` and ``top-route-3``), ``revb-function-2``, ``eco-revb``, ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks``, ``eco-revb-flat`` (revision B's ECO), ``eco-revb-2`` (its second repair, with the four-level run ``signoff-revb-1`` that called for it), ``eco-correlation`` (the flow's extraction against sign-off's), ``release-1.0`` (the release runs of both revisions, ``release-1.0`` and ``release-1.0b``), ``bench-1.1`` (bench changes after the release, with the timing runs ``bench-speed-0`` to ``bench-speed-3``), ``bench-speed`` (the bench's time, with runs ``bench-speed-4`` and ``bench-speed-5``), ``spares-1`` (spare cells at both levels, against ``spares-before``, with ``spares-2`` to ``spares-4``), ``release-1.1`` (the release run of both revisions, with the whole runs ``signoff-1.1a`` and ``signoff-1.1b`` before it), ``pins-a1`` (revision A1's top pins and view, with the pin trial), ``eco-a1`` (revision A1's metal-only fix of the slice, with the budget ``eco-a1-0`` and the attempts ``eco-a1-1`` to ``eco-a1-5``), ``a1-function`` (the new test on the base revision and on A1), ``bench-setup`` (set-ups that end on readbacks, not landed), ``signoff-1.2`` and ``release-1.2`` (release 1.2's whole run and its first release run, stopped by a full disk, with ``release-1.2b`` after it) and ``a1-review-probe`` (probes of revision A1's RTL change).
+Sign-off and probe runs have records of their own: ``c-repairs`` (the repairs of C and D and their tests, with the tenant rule's probes), ``memory-derates`` (the memories' derates, with runs ``memory-derates-0`` and ``c-layout-6`` to ``c-layout-8``), ``update-bounds`` (the slice's update port from a take to its commit), ``slice-signoff-1``, ``slice-signoff-2``, ``slice-signoff-3`` and ``slice-signoff-4`` (SIGNOFF PASS), ``top-signoff-3``, ``slice-split``, ``update-path`` (with ``update-path-bench``, ``slice-route-3`` and ``top-route-3``), ``revb-function-2``, ``eco-revb``, ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks``, ``eco-revb-flat`` (revision B's ECO), ``eco-revb-2`` (its second repair, with the four-level run ``signoff-revb-1`` that called for it), ``eco-correlation`` (the flow's extraction against sign-off's), ``release-1.0`` (the release runs of both revisions, ``release-1.0`` and ``release-1.0b``), ``bench-1.1`` (bench changes after the release, with the timing runs ``bench-speed-0`` to ``bench-speed-3``), ``bench-speed`` (the bench's time, with runs ``bench-speed-4`` and ``bench-speed-5``), ``spares-1`` (spare cells at both levels, against ``spares-before``, with ``spares-2`` to ``spares-4``), ``release-1.1`` (the release run of both revisions, with the whole runs ``signoff-1.1a`` and ``signoff-1.1b`` before it), ``pins-a1`` (revision A1's top pins and view, with the pin trial), ``eco-a1`` (revision A1's metal-only fix of the slice, with the budget ``eco-a1-0`` and the attempts ``eco-a1-1`` to ``eco-a1-5``), ``a1-function`` (the new test on the base revision and on A1), ``bench-setup`` (set-ups that end on readbacks, not landed), ``signoff-1.2`` and ``release-1.2`` (release 1.2's whole run and its first release run, stopped by a full disk, with ``release-1.2b`` after it) and ``a1-review-probe`` (probes of revision A1's RTL change).

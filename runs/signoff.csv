@@ -42,19 +42,19 @@ qsch_slice_c,bench_loaded_dispatch_per_cycle,1
 qsch_slice_c,bench_power_window_end_ns,9326.8
 qsch_slice_c,bench_power_window_start_ns,5434.8
 qsch_slice_c,bench_single_slice_dispatch_per_cycle,0.25
-qsch_slice_c,cell_area_um2,5877.31
+qsch_slice_c,cell_area_um2,5941.99
 qsch_slice_c,core_area_um2,17515.2
 qsch_slice_c,die_area_um2,18139.9
 qsch_slice_c,excepted_endpoints,0
 qsch_slice_c,exceptions,2
-qsch_slice_c,hold_slack_ns,0.010424
-qsch_slice_c,logic_power_mw,4.26624
+qsch_slice_c,hold_slack_ns,0.012143
+qsch_slice_c,logic_power_mw,4.41681
 qsch_slice_c,period_ns,1.111
-qsch_slice_c,power_mw,32.3868
-qsch_slice_c,setup_slack_ns,0.031375
-qsch_slice_c,synth_cells,35126
-qsch_slice_c,timed_endpoints,29314
-qsch_slice_c,wire_length_um,339294
+qsch_slice_c,power_mw,32.535
+qsch_slice_c,setup_slack_ns,0.04989
+qsch_slice_c,synth_cells,35648
+qsch_slice_c,timed_endpoints,29316
+qsch_slice_c,wire_length_um,344011
 qsch_slice_revb,bench_cycles,12577
 qsch_slice_revb,bench_loaded_dispatch_per_cycle,1
 qsch_slice_revb,bench_power_window_end_ns,9326.8
@@ -82,23 +82,23 @@ qsch_slice_revd,bench_loaded_dispatch_per_cycle,1
 qsch_slice_revd,bench_power_window_end_ns,9326.8
 qsch_slice_revd,bench_power_window_start_ns,5434.8
 qsch_slice_revd,bench_single_slice_dispatch_per_cycle,0.25
-qsch_slice_revd,cell_area_um2,5892.29
+qsch_slice_revd,cell_area_um2,5952.58
 qsch_slice_revd,core_area_um2,17515.2
 qsch_slice_revd,die_area_um2,18139.9
-qsch_slice_revd,eco_cells_added_moved,363
+qsch_slice_revd,eco_cells_added_moved,317
 qsch_slice_revd,eco_cells_moved,0
-qsch_slice_revd,eco_cells_removed,208
+qsch_slice_revd,eco_cells_removed,205
 qsch_slice_revd,eco_cells_resized,0
-qsch_slice_revd,eco_nets_rerouted,841
+qsch_slice_revd,eco_nets_rerouted,842
 qsch_slice_revd,excepted_endpoints,0
 qsch_slice_revd,exceptions,2
-qsch_slice_revd,hold_slack_ns,0.011807
+qsch_slice_revd,hold_slack_ns,0.011532
 qsch_slice_revd,period_ns,1.111
-qsch_slice_revd,power_mw,32.4369
-qsch_slice_revd,setup_slack_ns,0.030669
-qsch_slice_revd,synth_cells,35637
-qsch_slice_revd,timed_endpoints,29318
-qsch_slice_revd,wire_length_um,343003
+qsch_slice_revd,power_mw,32.5622
+qsch_slice_revd,setup_slack_ns,0.034955
+qsch_slice_revd,synth_cells,35827
+qsch_slice_revd,timed_endpoints,29320
+qsch_slice_revd,wire_length_um,346166
 qsch_top,bench_cycles,12577
 qsch_top,bench_loaded_dispatch_per_cycle,1
 qsch_top,bench_power_window_end_ns,9326.8
@@ -140,20 +140,20 @@ qsch_top_c,bench_loaded_dispatch_per_cycle,1
 qsch_top_c,bench_power_window_end_ns,9326.8
 qsch_top_c,bench_power_window_start_ns,5434.8
 qsch_top_c,bench_single_slice_dispatch_per_cycle,0.25
-qsch_top_c,cell_area_um2,5429.53
+qsch_top_c,cell_area_um2,5679.11
 qsch_top_c,core_area_um2,118676
 qsch_top_c,die_area_um2,121317
 qsch_top_c,excepted_endpoints,36
 qsch_top_c,exceptions,10
-qsch_top_c,hold_slack_ns,0.009965
-qsch_top_c,logic_power_mw,9.77463
+qsch_top_c,hold_slack_ns,0.010211
+qsch_top_c,logic_power_mw,9.908
 qsch_top_c,max_delays_ns,1.111
 qsch_top_c,period_ns,1.111
-qsch_top_c,power_mw,165.67
-qsch_top_c,setup_slack_ns,0.065963
-qsch_top_c,synth_cells,25510
-qsch_top_c,timed_endpoints,32184
-qsch_top_c,wire_length_um,464804
+qsch_top_c,power_mw,166.395
+qsch_top_c,setup_slack_ns,0.066464
+qsch_top_c,synth_cells,27362
+qsch_top_c,timed_endpoints,34320
+qsch_top_c,wire_length_um,470982
 qsch_top_revb,bench_cycles,12577
 qsch_top_revb,bench_loaded_dispatch_per_cycle,1
 qsch_top_revb,bench_power_window_end_ns,9326.8
@@ -177,17 +177,17 @@ qsch_top_revd,bench_loaded_dispatch_per_cycle,1
 qsch_top_revd,bench_power_window_end_ns,9326.8
 qsch_top_revd,bench_power_window_start_ns,5434.8
 qsch_top_revd,bench_single_slice_dispatch_per_cycle,0.25
-qsch_top_revd,cell_area_um2,5429.53
+qsch_top_revd,cell_area_um2,5679.11
 qsch_top_revd,core_area_um2,118676
 qsch_top_revd,die_area_um2,121317
 qsch_top_revd,excepted_endpoints,36
 qsch_top_revd,exceptions,10
-qsch_top_revd,hold_slack_ns,0.009965
-qsch_top_revd,logic_power_mw,9.77465
+qsch_top_revd,hold_slack_ns,0.010211
+qsch_top_revd,logic_power_mw,9.908
 qsch_top_revd,max_delays_ns,1.111
 qsch_top_revd,period_ns,1.111
-qsch_top_revd,power_mw,165.87
-qsch_top_revd,setup_slack_ns,0.065963
-qsch_top_revd,synth_cells,25510
-qsch_top_revd,timed_endpoints,32184
-qsch_top_revd,wire_length_um,464804
+qsch_top_revd,power_mw,166.503
+qsch_top_revd,setup_slack_ns,0.066464
+qsch_top_revd,synth_cells,27362
+qsch_top_revd,timed_endpoints,34320
+qsch_top_revd,wire_length_um,470982
