@@ -313,3 +313,33 @@ d-checks: d-top
 
 d-handoff: d-top
 	$(D_MAKE) revb-handoff
+
+# probe of tenant shares at full load (run record shares-probe)
+# C's bench with runs/shares-probe.patch, whose test=probe_shares loads tenants
+# of quanta 1 and 8 in every slice and prints their records, the beats waiting
+# at the ingress and the heavy tenant's queues in the block. Each case is a list
+# of plusargs; the cases run one after another, and a case that ends without
+# its PROBE line or without BENCH PASS fails the target.
+C_SHARES_PROBE := $(C_BUILD)/shares-probe
+C_SHARES_CASES ?= queues=32 queues=32,drain=1 queues=32,drain=1,reads=1 queues=32,reads=1 \
+  $(foreach q,5 6 7 8 9 10 12 16,queues=$(q),drain=1 queues=$(q),drain=1,alone=1) \
+  queues=5 queues=6 queues=8 queues=10 queues=16 queues=8,drain=1,reads=1 queues=10,drain=1,reads=1 queues=16,drain=1,reads=1
+
+.PHONY: c-shares-probe
+c-shares-probe: c-tree
+	$(call check_simulator)
+	rm -rf $(C_SHARES_PROBE)
+	mkdir -p $(C_SHARES_PROBE)/tb
+	cp $(C_TREE)/tb/qsch_tb_pkg.sv $(C_TREE)/tb/qsch_tb.sv $(C_SHARES_PROBE)/tb/
+	patch -s -p1 -d $(C_SHARES_PROBE) < $(QSCH_ROOT)/runs/shares-probe.patch
+	printf '%s\n' $(MACRO_MODELS) $(addprefix $(QSCH_ROOT)/,$(C_TOP_RTL)) \
+	  $(wildcard $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v) $(addprefix $(C_SHARES_PROBE)/tb/,qsch_tb_pkg.sv qsch_tb.sv) \
+	  > $(C_SHARES_PROBE)/files.f
+	@cd $(C_SHARES_PROBE) && status=0; rm -f shares.txt; \
+	for case in $(C_SHARES_CASES); do \
+	  args=$$(echo $$case | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
+	  $(call SIM_RUN,files.f,qsch_tb) +test=probe_shares +period_ns=1.111 $$args > $$case.log 2>&1; \
+	  if grep -q "BENCH PASS" $$case.log && grep -q "PROBE shares" $$case.log; then grep "PROBE shares" $$case.log >> shares.txt; \
+	  else echo "$$case: no result (see $(C_SHARES_PROBE)/$$case.log)" >> shares.txt; status=1; fi; \
+	done; \
+	cat shares.txt; exit $$status

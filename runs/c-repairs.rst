@@ -55,7 +55,7 @@ Three rules were measured on probe benches outside the repository (the issue's 1
      - metering, due_bank, early_clear, tenants and workload fail
      - workload (0.9255 dispatches a cycle), tenants (upper half 0.971 and 0.959) fail
 
-Every record brings an update beat on the one ingress, so at one dispatch a cycle the ingress is full and each spare pick of A delays one of B's updates. Only the rules that leave a slot idle give B its 8/9, and they break the loaded throughput of 1.0 and the single-slice throughput that the specification's limits ask for, so the spare picks stay. With few queues a tenant, loaded live, the shares then follow the queue counts more than the quanta (the five-tenant row), and the 1:8 aim above is missed by 7 to 31%. The spare picks are the landed rule; the misses are listed in the README.
+Every record brings an update beat on the one ingress, so at one dispatch a cycle the ingress is full and each spare pick of A delays one of B's updates. Only the rules that leave a slot idle give B its 8/9, and they break the loaded throughput of 1.0 and the single-slice throughput that the specification's limits ask for, so the spare picks stay. With few queues a tenant, loaded live, the shares then follow the queue counts more than the quanta (the five-tenant row), and the 1:8 aim above is missed by 7 to 31%. The spare picks are the landed rule; the misses are listed in the README. Run ``shares-probe`` later separated two causes in these rows: updates that wait at the ingress from the burst of first updates (8 and 22 beats waiting throughout at 6 and 8 queues), and, with few queues, the heavy tenant's own rate.
 
 Length 0
 --------
