@@ -160,11 +160,13 @@ Each cycle the top offers the pull slot to one slice in rotation (slice 0, 1, 2,
 Tenant pick
 ~~~~~~~~~~~
 
-A tenant is a candidate in the slot of slice ``s`` when its work bit from slice ``s`` is set and it is in profile, and an eligible candidate when it also has a positive deficit or a pending quantum. A tenant is active while its work bit is set in any slice and for 64 to 128 cycles after the last of its bits falls, which covers the gap between a queue's record and the append of its next update. A slot with a candidate and room in the dispatch queue for the response issues a pull:
+A tenant is a candidate in the slot of slice ``s`` when its work bit from slice ``s`` is set and it is in profile, and an eligible candidate when it also has a positive deficit or a pending quantum. A tenant is active while its work bit is set in any slice and for 64 to 128 cycles after the last of its bits falls, which covers the gap between a queue's record and the append of its next update when that update is taken within the window. A slot with a candidate and room in the dispatch queue for the response issues a pull:
 
 - When it has eligible candidates, it takes the first after the tenant last picked in that slot, in increasing tenant number with wrap-around.
 - When none of its candidates is eligible and no in-profile active tenant has a positive deficit or a pending quantum, a new round starts. Every in-profile active tenant with neither gets a pending quantum, and the slot picks from the new round in the same cycle.
 - When none of its candidates is eligible but some in-profile active tenant still has a positive deficit or a pending quantum, the slot makes a spare pick of the first candidate after its last pick. Such a tenant has no ready queue in this slice, so the slot would otherwise go unused.
+
+The quanta act on queues whose updates have been appended. At one dispatch a cycle the ingress takes one update a cycle, so updates that wait at the ingress keep waiting while every slot issues a pull, and the shares then follow the order of their arrival.
 
 After reset each slot's search starts at tenant 0.
 

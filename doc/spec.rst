@@ -358,7 +358,7 @@ Tenant picker
 
 Each cycle one slice holds the pull slot, in the rotation 0, 1, 2, 3. The picker decides in one cycle from registered state. The candidates are the work vector of the slot's slice, as registered at the top, masked with the in-profile bits. The eligible tenants are the candidates with a positive deficit or a pending quantum. Four 256-bit lowest-set-bit trees run in parallel, over the eligible tenants above the slot's last pick, all eligible tenants, the candidates above the last pick and all candidates. The first tree that finds a tenant gives the pick. Each slot keeps its own last pick, which resets to tenant 255.
 
-A tenant is active while its work bit is set in any slice and for 64 to 128 cycles after the last of its bits falls. Two 256-bit flag vectors over the 64-cycle epochs of a free-running 6-bit counter keep this. Any work bit of a tenant sets its flag of the current epoch, and at the end of an epoch the flag of the previous epoch takes the current flag or the work bits, and the current flag takes the work bits. A tenant is active while it has a work bit or either flag. Both vectors have a clock gate for each 16 tenants, enabled at the epoch's end and, for the current flags, when a bit of the 16 is about to be set. The window covers the gap between a queue's record and the append of its next update from a manager that answers within about 50 cycles, so a tenant whose list in a slice empties for a few cycles at full load is still counted as waiting.
+A tenant is active while its work bit is set in any slice and for 64 to 128 cycles after the last of its bits falls. Two 256-bit flag vectors over the 64-cycle epochs of a free-running 6-bit counter keep this. Any work bit of a tenant sets its flag of the current epoch, and at the end of an epoch the flag of the previous epoch takes the current flag or the work bits, and the current flag takes the work bits. A tenant is active while it has a work bit or either flag. Both vectors have a clock gate for each 16 tenants, enabled at the epoch's end and, for the current flags, when a bit of the 16 is about to be set. The window covers the gap between a queue's record and the append of its next update when the ingress takes that update within the window, as it does from a manager that answers within about 50 cycles while no updates wait at the ingress, so a tenant whose list in a slice empties for a few cycles at full load is then still counted as waiting.
 
 A holder is an in-profile active tenant with a positive deficit or a pending quantum, and a reduction over the holders runs beside the trees. When a pull is issued in a slot that has candidates but no eligible candidate, one of two things happens:
 
@@ -1078,7 +1078,8 @@ The following were found by the bench, by probes on the RTL or by reasoning, and
 - The ingress holds every beat behind an update whose slice's update queue is full. A burst of updates for one slice therefore stalls the other slices for the time given under Ingress decoder, and for twice that when all its queues and old tails lie in one bank.
 - Configuration reads take pull slots (see Slot schedule), and a read of the tenant table takes whichever slot comes next, so a burst of them takes slots of every slice. Each slot taken delays the later pulls of its slice by one frame. A parked queue is therefore dispatched within its re-append bound of ``2w + 64`` ticks, plus the wait of its tenant in the slot of its slice (see Tenant picker), plus ``4 * B`` cycles for the ``B`` reads answered while it waits. At 10 ns ticks that adds ``ceil(4 * B * 1.111 / 10)`` ticks, 29 ticks for a burst of 64 reads. ``test=metering`` reads its 64 tenant words as one burst under full load, over a wait of its parked queue, and holds the queue to that bound. In run ``bench-1.1`` the queue was dispatched at least 565 ticks of the bench (2.788 ns each) inside it, with 64 reads in flight during one wait, and in run ``bench-speed-4`` at least 544 ticks of 1.676 ns.
 - A tenant that has used its deficit waits for the next round start, which can take as many units as the other tenants' quanta and overshoots together. With large quanta that is many thousand cycles, as deficit round robin intends.
-- In revisions C and D the quanta set the shares of tenants in the slots where more than one of them has a ready queue, and a slot whose candidates are all spent makes spare picks. When every record brings the next update of its queue, the one ingress is full at one dispatch a cycle, and each spare pick of a spent tenant delays an update of a tenant that holds a share. With tenants of quanta 1 and 8 and 5 to 8 queues a slice, the larger tenant then got 10,472, 10,222 and 9,601 of 16,000 records, where the smaller of 8/9 of the records and its rate alone would be 11,249, 14,222 and 14,000, and five tenants of quanta 1, 2, 3, 5 and 8 with 6 queues a slice got 7,951, 8,404, 7,472, 7,149 and 9,023 records of 40,000 (run ``c-repairs``). A slot that waited for the holder instead met the 8/9 but fell short of the loaded throughput of 1.0.
+- In revisions C and D the quanta set the shares of tenants only among queues whose updates have been appended. At one dispatch a cycle every record brings its queue's next update, and the ingress, which takes one beat a cycle, stays full, so updates that wait there, after a burst of first updates or behind configuration reads, keep waiting while the block dispatches every cycle. The shares then follow the order in which those updates arrive, at any number of queues. The updates land, and the quanta act again, only while the block dispatches less than one command a cycle, for example while ``dispatch_ready`` is low. With unmetered tenants of quanta 32,752 and 262,016 units, 32 queues each in every slice, maximum commands and all first updates sent together, the larger tenant got 9,088 of 16,000 records with 194 beats waiting at the ingress throughout and no more than 32 of its 128 queues in the block; with ``dispatch_ready`` held low until the first updates had been taken it got 14,224, 8/9 of the records, and with two tenant reads every 200 cycles on top of that the waiting beats rose to 234 and it got 8,220 of 15,582 (run ``shares-probe``).
+- A tenant with few queues is limited by its own rate beside the other tenants' spare picks, whose records bring ingress beats of their own. With the waiting updates taken as above and 5 to 9 queues a slice, the larger tenant got 10,437, 10,955, 12,770, 13,181 and 13,760 records of 16,000, against 11,250, 15,000, 14,000, 14,000 and 16,000 alone, and from 10 queues a slice 14,224 (run ``shares-probe``).
 - The update port gives no fixed bound on the time from an update or a ``QUEUE_PARAM`` write taken at the slice's ports to its commit. Its choices take updates and due re-appends ahead of a waiting write, and an item waits while another of its memory bank holds a lane, so traffic that keeps supplying due re-appends and updates of one bank can hold a write there. A formal trace of the port with its neighbours' RTL, and the due lists, memories and verdicts left free, landed a write 65 cycles after its port cycle and kept another waiting past 81 cycles (run ``update-bounds``). The bench saw at most 38 cycles from an update to its commit and 17 for a write, and the block's landing bound of 600 cycles rests on the bench's scoreboard.
 - The timer wheel's placement of a refused queue holds while the drain pointer trails ``now`` by fewer than 31 slots. The pointer stops while the due list re-appends, and nothing in the design bounds that lag beyond the load condition of Ready lists and parking in the interface specification.
 
