@@ -11,12 +11,14 @@ include eco/eco.mk
 .DEFAULT_GOAL := ci
 .PHONY: ci model-test c-model-test ci-parallel ci-function-c-top ci-function-c-slice ci-layout-c ci-layout ci-slice-place ci-slice-views ci-equivalence ci-early
 
-# checks that CI runs on every landing, on revision C: its bench at both
-# levels beside its slice's flow through global placement, the proof of that
-# netlist against C's RTL and the early sign-off of both levels
+# checks that CI runs on every landing, on revision C: the ingress fault
+# against its bench's test=unknown_opcodes, then its bench at both levels
+# beside its slice's flow through global placement, the proof of that netlist
+# against C's RTL and the early sign-off of both levels
 ci: model-test
 	$(MAKE) c-tree a1-tree
 	$(MAKE) c-model-test
+	$(MAKE) c-ingress-fault
 	$(MAKE) -j3 ci-parallel
 
 ci-parallel: ci-function-c-top ci-function-c-slice ci-layout-c

@@ -906,7 +906,7 @@ Verification plan
 
 The reference model (``model/``) is a transaction-level model of the block in Python. It covers rate codes and refill, admission, charge and parking, both deficit round robins, the ingress and dispatch formats and the configuration register map. Options let a tenant's charge land a number of picks late (up to 15, to check the overshoot bound) and a group's charge land after the next pick of its slice. In revisions A1 and B, after a ``GROUP_CONFIG`` write the next pick of the slice's slot passes over the written group's old owner, as the block's pick does, while the new owner counts from the write on, one pick earlier than in the block. ``python3 -m unittest`` runs its self-test on the worked examples of the interface specification, and ``python3 -m model.vectors FILE`` writes vector files for the testbench, each naming its generator in its first line.
 
-The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank`` (with ``wheel_parking`` after them in revisions C and D), ``test=deficits,early_clear,early_clear_tenants`` (with ``owner_write_clear`` after them in revisions A1, B, C and D), ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch`` (with ``group_zero_length,zero_mantissa`` after them in C and D), ``test=config,config_reads``, ``test=core_reset,group_order`` (with ``reset_pending`` after them in the top's list of C and D), ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair`` (with ``tenant_weights,zero_length_wait`` after them in the top's list of C and D)), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns), and ``test=metering``, which waits past 2^16 ticks, at 1.51 (1.676 ns). Both rates keep to the rules that the design's time base and refreshes rest on: Gray steps more than one core period apart (see Time base), a scrub sweep of 32,768 cycles within 2^15 ticks (21,700 ticks at 1.51 core periods) and a tenant sweep of 256 cycles within 2,048 ticks. Bounds of ``test=metering`` that mix ticks and cycles convert with the run's own rate, so the faster rate changes no bound. The one check whose margin follows the rate is the scrub's refresh of the idle queues, which comes nearer its bound at the faster rate (stamps up to 14,715 ticks old against 2^15 allowed, where 2.51 core periods gave 2,988, run ``bench-speed-4``). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
+The self-checking testbench ``qsch_tb`` is written from the interface specification alone and judges the block only at its ports. Each test below runs in the sign-off bench. Sign-off allows twelve plusargs entries, so some entries run several tests in turn (``test=single_slice,due_bank,double_update``, ``test=lists,update_burst,scrub_bank`` (with ``wheel_parking`` after them in revisions C and D), ``test=deficits,early_clear,early_clear_tenants`` (with ``owner_write_clear`` after them in revisions A1, B, C and D), ``test=tenants,second_append_tenants,single_group,in_flight_update,paired_appends,reset_listed_work,scrub_dispatch`` (with ``group_zero_length,zero_mantissa`` after them in C and D), ``test=config,config_reads`` (with ``unknown_opcodes`` after them in the top's list of C and D), ``test=core_reset,group_order`` (with ``reset_pending`` after them in the top's list of C and D), ``test=ref_reset,both_resets``, ``test=random,owner_moves,owned_pair`` (with ``tenant_weights,zero_length_wait`` after them in the top's list of C and D)), with a core reset between them. ``test=tenants`` runs with seeds 1, 2 and 4, and the six tests that follow it only with seed 1. ``test=random`` runs with ``seed=1``. ``clk_ref`` runs at 10 ns in ``test=workload``, ``test=ref_reset`` and ``test=both_resets``. The other runs shorten time by running it at 2.51 core periods (2.788 ns), and ``test=metering``, which waits past 2^16 ticks, at 1.51 (1.676 ns). Both rates keep to the rules that the design's time base and refreshes rest on: Gray steps more than one core period apart (see Time base), a scrub sweep of 32,768 cycles within 2^15 ticks (21,700 ticks at 1.51 core periods) and a tenant sweep of 256 cycles within 2,048 ticks. Bounds of ``test=metering`` that mix ticks and cycles convert with the run's own rate, so the faster rate changes no bound. The one check whose margin follows the rate is the scrub's refresh of the idle queues, which comes nearer its bound at the faster rate (stamps up to 14,715 ticks old against 2^15 allowed, where 2.51 core periods gave 2,988, run ``bench-speed-4``). The bench sets its own time unit and precision of 1 ps, and every delay is a whole number of picoseconds. Each half period of ``clk_core`` is 556 ps (a period of 1.112 ns against the 1.111 ns given to the bench), so its edges fall on even picoseconds, and ``clk_ref`` starts at 371 ps with half periods of an even number of picoseconds, so its edges fall on odd ones. Both simulators therefore place every edge at the same time, and the two clocks never share a time step.
 
 The scoreboard applies to every run:
 
@@ -975,6 +975,8 @@ The landing windows count cycles with ``dispatch_ready`` high. Each run has a wa
      - Revisions C and D, top. Two unmetered tenants of quanta 32,752 and 262,016 units, each owning a group of 5 to 8 queues in every slice, with maximum commands and each queue's next update sent after its record. The heavy tenant's rate alone is measured first. With both loaded, over 6,000 cycles after 2,000, the heavy tenant must get at least 8/9 of the smaller of the records and its rate alone, less 5%, and the block at least 0.98 records a cycle. Then five tenants of quanta 1, 2, 3, 5 and 8 times the minimum, eight queues each in every slice, listed while the slices are disabled, must each get its share of 4,000 cycles within two of its rounds.
    * - ``test=zero_length_wait``
      - Revisions C and D, top. Tenant 140 owns group 0 of every slice with 32 queues, spends most of its quantum on maximum commands and then takes only commands of length 0. Its ``TENANT_DEFICIT`` must fall by one unit for each record, within 64, and tenant 141, given one command of 100 units, must be served before tenant 140 has taken its deficit as read plus 112 commands.
+   * - ``test=unknown_opcodes``
+     - Revisions C and D, top, after ``test=config,config_reads`` in their entry. Each of the 13 opcodes that Ingress beats in the interface specification does not list (0x0 and 0x4 to 0xf) comes in three beats, shaped as an update, a write and a read, and each of those follows a beat of a listed opcode. All of them must be taken. No queue named by a dropped update may be dispatched, and its ``QUEUE_PARAM`` must read 0, while the update before it is dispatched. The ``TENANT_RATE``, ``GROUP_CONFIG`` and ``QUEUE_PARAM`` registers named by dropped writes must keep their reset values, while the ``TENANT_RATE`` write before each lands. No dropped read may be answered, and the ``ID`` read before each must be answered in order, one response for each. Opcodes 0x9, 0xa and 0xb differ from an update, a write and a read in bit 63 alone, so the test fails where the port register loses that bit: a copy of C's RTL with that fault fails it in the simulator and in sign-off's bench, where every other run of the top's list passes (``make c-ingress-fault``, run ``ingress-fault``).
    * - ``test=group_zero_length``
      - Revisions C and D, both levels. In slice 1, group 3 of tenant 30 keeps 32 queues busy with commands of length 0, and group 7 of the same tenant then gets one command of 100 units, which must be served within group 3's quantum plus 8 of its records.
    * - ``test=wheel_parking``

@@ -343,3 +343,34 @@ c-shares-probe: c-tree
 	  else echo "$$case: no result (see $(C_SHARES_PROBE)/$$case.log)" >> shares.txt; status=1; fi; \
 	done; \
 	cat shares.txt; exit $$status
+
+# the ingress fault of run record ingress-fault
+# Bit 63 of a beat lost at the ingress port register, so that opcodes 0x9, 0xa
+# and 0xb act as an update, a write and a read. C's bench runs the test below in
+# the simulator on C's RTL, where it must pass, and on a copy of that RTL with
+# the fault on one line, where it must fail.
+C_INGRESS_FAULT := $(C_BUILD)/ingress-fault
+C_INGRESS_FAULT_TEST ?= unknown_opcodes
+
+.PHONY: c-ingress-fault
+c-ingress-fault: c-tree
+	$(call check_simulator)
+	rm -rf $(C_INGRESS_FAULT)
+	mkdir -p $(C_INGRESS_FAULT)/rtl
+	sed 's/beat <= {ingress_data\[63:60\], /beat <= {ingress_data[62:60], /' $(C_TREE)/rtl/top/qsch_ingress.sv \
+	  > $(C_INGRESS_FAULT)/rtl/qsch_ingress.sv
+	test "$$(diff $(C_TREE)/rtl/top/qsch_ingress.sv $(C_INGRESS_FAULT)/rtl/qsch_ingress.sv | grep -c '^>')" = 1
+	printf '%s\n' $(MACRO_MODELS) $(addprefix $(QSCH_ROOT)/,$(C_TOP_RTL)) \
+	  $(wildcard $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v) $(C_TREE)/tb/qsch_tb_pkg.sv $(C_TREE)/tb/qsch_tb.sv \
+	  > $(C_INGRESS_FAULT)/design.f
+	sed 's#^.*/rtl/top/qsch_ingress.sv$$#$(C_INGRESS_FAULT)/rtl/qsch_ingress.sv#' $(C_INGRESS_FAULT)/design.f > $(C_INGRESS_FAULT)/fault.f
+	test "$$(grep -c '^$(C_INGRESS_FAULT)/rtl/qsch_ingress.sv$$' $(C_INGRESS_FAULT)/fault.f)" = 1
+	@cd $(C_INGRESS_FAULT) && status=0; \
+	for rtl in design fault; do \
+	  $(call SIM_RUN,$$rtl.f,qsch_tb) --seed 1 +test=$(C_INGRESS_FAULT_TEST) +period_ns=1.111 > $$rtl.log 2>&1; \
+	  echo "$$rtl: exit $$?, $$(grep -c 'BENCH FAIL' $$rtl.log) failures, $$(grep -c 'BENCH PASS' $$rtl.log) BENCH PASS"; \
+	done; \
+	if ! grep -q "BENCH PASS" design.log; then echo "the test fails on C's RTL (see $(C_INGRESS_FAULT)/design.log)"; status=1; fi; \
+	if grep -q "BENCH PASS" fault.log || ! grep -q "BENCH FAIL $(C_INGRESS_FAULT_TEST)" fault.log; then \
+	  echo "the test passes on the copy with the fault (see $(C_INGRESS_FAULT)/fault.log)"; status=1; fi; \
+	grep -m 3 "BENCH FAIL" fault.log; exit $$status

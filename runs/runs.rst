@@ -400,4 +400,4 @@ One row for each run that decided something. Slack figures are the worst over th
 
 Hold is not timed before the clock tree is built. Slack after routing is from extracted parasitics, one corner a session.
 
-Sign-off and probe runs have records of their own: ``c-repairs`` (the repairs of C and D and their tests, with the tenant rule's probes), ``shares-probe`` (tenant shares at full load on C's RTL, ``make c-shares-probe``), ``memory-derates`` (the memories' derates, with runs ``memory-derates-0`` and ``c-layout-6`` to ``c-layout-8``), ``update-bounds`` (the slice's update port from a take to its commit), ``slice-signoff-1``, ``slice-signoff-2``, ``slice-signoff-3`` and ``slice-signoff-4`` (SIGNOFF PASS), ``top-signoff-3``, ``slice-split``, ``update-path`` (with ``update-path-bench``, ``slice-route-3`` and ``top-route-3``), ``revb-function-2``, ``eco-revb``, ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks``, ``eco-revb-flat`` (revision B's ECO), ``eco-revb-2`` (its second repair, with the four-level run ``signoff-revb-1`` that called for it), ``eco-correlation`` (the flow's extraction against sign-off's), ``release-1.0`` (the release runs of both revisions, ``release-1.0`` and ``release-1.0b``), ``bench-1.1`` (bench changes after the release, with the timing runs ``bench-speed-0`` to ``bench-speed-3``), ``bench-speed`` (the bench's time, with runs ``bench-speed-4`` and ``bench-speed-5``), ``spares-1`` (spare cells at both levels, against ``spares-before``, with ``spares-2`` to ``spares-4``), ``release-1.1`` (the release run of both revisions, with the whole runs ``signoff-1.1a`` and ``signoff-1.1b`` before it), ``pins-a1`` (revision A1's top pins and view, with the pin trial), ``eco-a1`` (revision A1's metal-only fix of the slice, with the budget ``eco-a1-0`` and the attempts ``eco-a1-1`` to ``eco-a1-5``), ``a1-function`` (the new test on the base revision and on A1), ``bench-setup`` (set-ups that end on readbacks, not landed), ``signoff-1.2`` and ``release-1.2`` (release 1.2's whole run and its first release run, stopped by a full disk, with ``release-1.2b`` after it) and ``a1-review-probe`` (probes of revision A1's RTL change).
+Sign-off and probe runs have records of their own: ``c-repairs`` (the repairs of C and D and their tests, with the tenant rule's probes), ``shares-probe`` (tenant shares at full load on C's RTL, ``make c-shares-probe``), ``ingress-fault`` (``test=unknown_opcodes`` against a fault of the ingress port register, ``make c-ingress-fault``), ``memory-derates`` (the memories' derates, with runs ``memory-derates-0`` and ``c-layout-6`` to ``c-layout-8``), ``update-bounds`` (the slice's update port from a take to its commit), ``slice-signoff-1``, ``slice-signoff-2``, ``slice-signoff-3`` and ``slice-signoff-4`` (SIGNOFF PASS), ``top-signoff-3``, ``slice-split``, ``update-path`` (with ``update-path-bench``, ``slice-route-3`` and ``top-route-3``), ``revb-function-2``, ``eco-revb``, ``top-signoff-1`` and ``top-signoff-2``, ``top-grid`` (the grid rework of both levels, with runs ``slice-ir``, ``top-grid-1`` to ``top-grid-4`` and ``top-ir3``), ``top-drop`` (the top's drop, with runs ``top-drop-0`` to ``top-drop-2``), ``throughput-probe``, ``own-checks``, ``eco-revb-flat`` (revision B's ECO), ``eco-revb-2`` (its second repair, with the four-level run ``signoff-revb-1`` that called for it), ``eco-correlation`` (the flow's extraction against sign-off's), ``release-1.0`` (the release runs of both revisions, ``release-1.0`` and ``release-1.0b``), ``bench-1.1`` (bench changes after the release, with the timing runs ``bench-speed-0`` to ``bench-speed-3``), ``bench-speed`` (the bench's time, with runs ``bench-speed-4`` and ``bench-speed-5``), ``spares-1`` (spare cells at both levels, against ``spares-before``, with ``spares-2`` to ``spares-4``), ``release-1.1`` (the release run of both revisions, with the whole runs ``signoff-1.1a`` and ``signoff-1.1b`` before it), ``pins-a1`` (revision A1's top pins and view, with the pin trial), ``eco-a1`` (revision A1's metal-only fix of the slice, with the budget ``eco-a1-0`` and the attempts ``eco-a1-1`` to ``eco-a1-5``), ``a1-function`` (the new test on the base revision and on A1), ``bench-setup`` (set-ups that end on readbacks, not landed), ``signoff-1.2`` and ``release-1.2`` (release 1.2's whole run and its first release run, stopped by a full disk, with ``release-1.2b`` after it) and ``a1-review-probe`` (probes of revision A1's RTL change).
