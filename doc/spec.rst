@@ -1006,7 +1006,7 @@ Three mutants of the slice's sign-off draw survive the bench, and no port-level 
 - The recompute of the popped tenant in phase 0 is skipped after every pop and made in every frame without one. A pop that empties a tenant's last list is always announced by the early clear in F.1 of its frame, which has already cleared both copies, and a pop that leaves the tenant listed does not change its bit. The extra recomputes give the value that the bit already holds, so the vector is the same in every cycle.
 - The reset value of the pull valid at the first metering stage is taken from the pop valid instead of zero. The pop valid is itself a register reset to zero, and ``rst_n`` is low for at least 8 cycles, so the stage holds zero at the release either way.
 
-In revisions C and D the top's draw of run ``signoff-c8`` left three survivors. The first, bit 7 of the wheel's stamp-plus-wait inverted in the compare that picks the later of it and ``now``, parks a queue behind ``now`` in half of the cases the repair is for, and survived because ``test=wheel_parking`` ran only in the slice's list. The top's list now runs it too (with ``test=group_zero_length`` and ``test=zero_mantissa``), and a copy of the RTL with that mutant fails there four times. The other two can't be told apart from the design at the ports:
+In revisions C and D the top's draw of run ``signoff-c8`` left three survivors. The first, bit 7 of the wheel's stamp-plus-wait inverted in the compare that picks the later of it and ``now``, parks a queue behind ``now`` in half of the cases the repair is for, and survived because ``test=wheel_parking`` ran only in the slice's list. The top's list now runs it too (with ``test=group_zero_length`` and ``test=zero_mantissa``), and a copy of the RTL with that change in all four slices fails there four times, in slices 1 and 3. Sign-off's mutant changes ``u_slice0`` alone, and it still survives the top's list: in CI's mutants check on a clean clone of commit ``d562109`` it survived every run, and its ``test=lists,update_burst,scrub_bank,wheel_parking`` run, repeated from that check's folder, checked 6,652 waits with none late. No test reaches the case in slice 0, so it stays a listed survivor. The other two can't be told apart from the design at the ports:
 
 - A constant bit of the issue stage's response length, taken when no slice holds the response slot, is inverted. The copies of the phase counters reset to four different values and count together, so exactly one slice holds the response slot in every cycle and the constant is never taken.
 - The reset term of the clock gate of the active flags of tenants 96 to 111 is stuck off, so those flags keep their values through a core reset. The epoch counter is reset, and its first two epoch ends, 64 and 128 cycles after the release, load the flags from the work vectors, which are zero until the slices are initialized and enabled. No pull is issued before initialization ends, at least 256 cycles after the release, and the holders also need a positive deficit or a pending quantum, which the reset clears, so the stale flags reach no round start.
